@@ -1,0 +1,84 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by reviewers who had no part in it, and a second set of cases was worked through later. Each row gives the failing case as it stood in the plan, its severity, the fix now in ``plan.rst`` and ``interface.rst``, and the test or run that covers it. Bench runs are named by their plusargs in ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A PRELOAD of the kernel being refitted is overwritten a few cycles later by the fitter's write of the old tap plus its update.
+     - high
+     - A PRELOAD for the refitted cavity cancels the fitter's remaining writes in that pass, its pipeline included. A PRELOAD waits one cycle when the sweep reads its tap.
+     - bench run ``test=preload_fit``: PRELOADs at the start, middle and end of a refit pass, every tap checked by READ_TAP and by later corrections
+   * - R2
+     - A reset of one domain in the middle of a multi-word preload packet leaves the decoder misframed, so later words are taken as headers or as taps.
+     - high
+     - Every link word is a packet of its own, so the decoder holds no framing state.
+     - bench runs ``test=reset_tl`` and ``test=reset_core``: each reset in the middle of a PRELOAD burst and of pattern traffic
+   * - R3
+     - Three kernels, three lane strips and the history do not fit one column of the 1,095 um core.
+     - high
+     - The history moves to a south band under the spine, K1 and K2 stand back to back, lane strips are sized from the synthesized area.
+     - floorplan run of the first synthesis (runs/)
+   * - R4
+     - After a core reset the history holds stale or random words, so the first 256 corrections and the fitter's updates are wrong.
+     - medium
+     - Pass 0 after a core reset clears the history and the lookahead and sends no correction, and the fitter starts in pass 1.
+     - bench run ``test=reset_core``, with fitting enabled, checked against the model
+   * - R5
+     - A shift, step or lead written at a pass boundary applies to the last taps of the previous pass, which are still in the pipelines.
+     - medium
+     - Each pipeline carries its pass's settings with its data.
+     - bench run ``test=settings``: settings changed on every pass
+   * - R6
+     - With fewer than six lanes some cavities have no kernel.
+     - medium
+     - Six kernel macros in every case. Fewer lanes would need a registered select in the spine, built only if the first synthesis calls for it.
+     - first-synthesis cell count and the choice of ``LANES`` (runs/)
+   * - R7
+     - Holding ``scan_en`` by case analysis in both modes leaves shift paths untimed, and ``scan_in`` is an unconstrained endpoint in ``func``.
+     - medium
+     - ``func`` holds ``scan_en`` and ``test_mode`` low, ``shift`` holds only ``test_mode`` high and times ``scan_en``. ``scan_in`` has a false path in ``func`` with its reason, and scan outputs are gated low outside test mode.
+     - ``signoff run --early`` in both modes in CI, random ``scan_in`` in every bench run
+   * - R8
+     - The plan understated the SRAM clock to output and hold.
+     - low
+     - ``plan.rst`` derives the read path, the hold margin and the macro clock offset from the Liberty figures with derates.
+     - placed and routed timing runs (runs/)
+   * - R9
+     - Moving the transport register into the lane makes a west lane drive the east output register across the die in one cycle. Five Booth digits read a charge of 1023 as -1.
+     - low
+     - Rounding and saturation would merge instead, so the spine register stays. The Booth recoding uses six digits.
+     - bench run ``test=arith``: full-scale products and the latency check
+   * - S1
+     - Pattern words carried no interval number, so one lost word (a link reset flushes up to eight) shifted every later charge by one interval until a core reset.
+     - high
+     - PATTERN words carry the interval number and are stored in its slot. A missing interval has zero charge, a late word is dropped and flagged, and the host can read and set the interval number.
+     - bench run ``test=link``: lost and late intervals
+   * - S2
+     - An asynchronous core reset at a random time clears SRAM address and enable registers inside the macros' hold window, which can corrupt a kernel that is then used again.
+     - high
+     - The core reset is sampled by a synchronizer, so it is asserted on a clock edge, and the kernels keep their contents through it.
+     - bench run ``test=reset_core``: kernels read back after resets at every phase
+   * - S3
+     - A host that reads responses only after a long PRELOAD burst fills the response FIFO, the decoder stalls, the input FIFO fills and the pattern stream stops.
+     - high
+     - A full response FIFO never stalls the decoder. The response is dropped and a sticky status flag is set.
+     - bench run ``test=link``: burst without draining, patterns keep flowing
+   * - S4
+     - A cavity whose correction is disabled has its lane's clock gated, so a refit reads one stale tap for all 256 taps and writes it back over the whole kernel.
+     - medium
+     - A lane's kernel reads and operand registers stay enabled while its cavity is refitted. Only the later stages of an idle lane are gated.
+     - bench run ``test=fit``: refit with the correction disabled
+   * - S5
+     - After residuals stop, the last captured residual is applied on every refit, so the kernel drifts to saturation within about 0.4 s.
+     - medium
+     - A new-residual flag per cavity, set on capture and cleared when a refit takes the value. A refit without a new residual is skipped.
+     - bench run ``test=fit``: residuals stop while patterns go on

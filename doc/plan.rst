@@ -1,0 +1,209 @@
+Implementation plan
+===================
+
+``blff`` is the beam-loading feedforward engine of one LLRF chip. It runs one 256-cycle pass per beam interval. In each pass six lanes convolve the predicted charge of the last 256 intervals with each cavity's 256-tap complex kernel, and a shared fitter refits one kernel from the field controller's residuals. A 256-bit probe bus passes through in two cycles. The block is hardened flat on IHP SG13G2 with eight SRAM macros. What is seen at the ports is specified in ``interface.rst``, and this note covers how the block is built to meet it.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Contents
+   * - link input
+     - ``blff_link_in``
+     - ``clk_tl``, then ``clk_core``
+     - eight-word Gray-pointer FIFO
+   * - link output
+     - ``blff_link_out``
+     - ``clk_core``, then ``clk_tl``
+     - eight-word Gray-pointer FIFO
+   * - control
+     - ``blff_control``
+     - ``clk_core``
+     - word decoder, settings, 16 x 10-bit calibration table, status, responses, requests to the lookahead and the kernels' port B
+   * - sequencer
+     - ``blff_sequencer``
+     - ``clk_core``
+     - pass cycle and pass counters, interval number, cavity to refit, clear pass, fitter hold after a lead change
+   * - lookahead
+     - ``blff_lookahead``
+     - ``clk_core``
+     - single-port 256x32, one slot per interval
+   * - history
+     - ``blff_history``
+     - ``clk_core``
+     - two-port 256x32, word = {charge, delayed charge}, relays to both kernel columns
+   * - lane 0 to 5
+     - ``blff_lane``
+     - ``clk_core``
+     - two-port 256x32 kernel, real-by-complex multiply-accumulate, shift, rounding, saturation
+   * - fitter
+     - ``blff_fitter``
+     - ``clk_core``
+     - one refit datapath shared by the lanes
+   * - east I/O
+     - ``blff_east_io``
+     - ``clk_core``
+     - residual capture, correction transport and output registers
+   * - pass-through
+     - ``blff_passthru``
+     - ``clk_core``
+     - two register stages of 257 bits
+
+SRAMs sit behind ``blff_sram_tp`` and ``blff_sram_sp``, clock gates behind ``blff_clock_gate`` (``sg13g2_slgcp_1``) and synchronizers behind ``blff_sync``, ``blff_reset_sync`` and ``blff_core_reset_sync``.
+
+We build six lanes (``LANES`` = 6), one per cavity. The first synthesis decides whether that stands (see Size).
+
+Arithmetic
+----------
+
+* Charge is unsigned 10-bit. Taps and residuals are signed 16-bit (Q1.15).
+* A product of charge and tap needs 26 bits. The largest is 1023 x -32768 = -33,521,664, inside the 26-bit range of plus or minus 33,554,432.
+* A sum of 256 products needs 34 bits, which the accumulators hold.
+* The multiplier recodes the charge in radix 4 (Booth) with six digits. Five digits would read 1023 as -1, because the top digit needs the zero extension bit.
+* Rounding adds half of the last kept bit and removes it again on an exact tie with an even result. The rounded value can exceed 16 bits, so saturation follows in its own stage.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+     - Domain
+   * - ``clk_core``
+     - 7.2727 ns (137.5 MHz)
+     - 0.22 ns
+     - 0.05 ns
+     - everything but the link side of the FIFOs
+   * - ``clk_tl``
+     - 16 ns (62.5 MHz)
+     - 0.5 ns
+     - 0.05 ns
+     - link side of both FIFOs
+   * - both, shift mode
+     - 40 ns (25 MHz)
+     - as above
+     - 0.05 ns
+     - scan
+
+The clocks are asynchronous. Only the FIFOs cross between them: Gray pointers through two-stage synchronizers, and FIFO words read in the other domain through a mux that the synchronized pointer qualifies. Each crossing is bounded by a maximum delay of one ``clk_core`` period with latency ignored, and its hold check is removed. The resets are bounded the same way.
+
+SRAM timing
+~~~~~~~~~~~
+
+The figures come from the macros' Liberty files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow (1.08 V, 125 C)
+     - Fast (1.32 V, -55 C)
+   * - clock to ``A_DOUT``
+     - 5.15 to 5.57 ns
+     - (not binding)
+   * - setup at address, data and enables
+     - up to 0.97 ns
+     - up to 0.51 ns
+   * - hold at address and data
+     - up to 1.38 ns
+     - up to 0.64 ns
+   * - hold at the bit mask
+     - up to 1.20 ns
+     - up to 0.46 ns
+
+The read path binds. With the 5% late derate the clock to ``A_DOUT`` is 5.85 ns. With about 0.1 ns of capture setup that leaves 1.1 ns of the 7.05 ns (the period less uncertainty) for the wire to the operand registers. That is why the operand registers stand directly at the kernel's ``A_DOUT`` pins, and why nothing but a wire lies between the macro and them.
+
+Paths into the macros start at registers, so they have about 5.4 ns to spare. Their hold is the harder check. A register's clock to output is about 0.3 ns at the slow corner, and the macros need up to 1.38 ns.
+
+Macro clock offset
+~~~~~~~~~~~~~~~~~~
+
+Let x be how much earlier the macros' clock pins see the edge than the registers. Then
+
+* read path slack is about 1.1 + x ns, minus the wire;
+* setup slack into the macros is about 5.4 - x ns;
+* hold at the slow corner needs x + 0.3 ns to exceed 1.43 ns (hold plus uncertainty), so x of 1.1 ns needs no hold buffers;
+* hold at the fast corner needs x + 0.15 ns to exceed 0.69 ns.
+
+Every x from 0 to 4 ns meets setup both ways. We take x = 1.0 ns as the target for the clock tree, which the macros reach by being tapped near the root of ``clk_core``. The hold repair then covers the last 0.1 ns at the slow corner instead of about 0.6 ns at every macro input that an offset of 0.5 ns would leave.
+
+Resets
+------
+
+``rst_tl_n`` is asserted asynchronously and released through a two-flop synchronizer. ``rst_core_n`` is sampled by three flops without reset, so the core enters and leaves reset on a clock edge. The core reset is then distributed to the asynchronous reset pins of the core's flops, but since it changes only just after a clock edge, the registers that drive SRAM pins can change only then. An asynchronous clear at a random time could break the macros' hold during an access, which can corrupt a kernel word.
+
+Each FIFO side is reset by the AND of both reset pins, through its own domain's synchronizer, so a reset of either domain flushes both FIFOs. In ``test_mode`` all synchronizers are bypassed.
+
+The minimum reset length is 128 ns (eight ``clk_tl`` cycles). It covers:
+
+* the core synchronizer's three ``clk_core`` edges (21.8 ns) before the core is in reset;
+* the FIFO synchronizers, two edges of each clock (32 ns on the link side);
+* one more ``clk_tl`` cycle for an edge that the pin misses, and margin for the host's own reset logic.
+
+Size
+----
+
+The plan estimates 29,000 cells before repair and about 3,800 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells (plan)
+   * - six lanes
+     - 20,400
+   * - fitter
+     - 3,000
+   * - link, lookahead, history, sequencer
+     - 3,800
+   * - pass-through and east I/O
+     - 1,700
+
+Floorplan
+---------
+
+The outline is a rectangle twice as wide as tall, sized for 53% starting utilization from the synthesized cell area with scan flops plus the macro area. The macros take 723,357 um2 (seven two-port macros of 702.83 x 136.97 um and one single-port macro of 416.64 x 118.78 um). With the plan's 545,000 um2 of cells the core is about 2,190 x 1,095 um.
+
+::
+
+            north: tl_in_*, tl_out_*
+ +----+---------------------+----------------+---------------------+------+
+ |    | K0  R0, pins down   | link FIFOs,    | K3  R0, pins down   |      |
+ | pt | lane 0              | control        | lane 3              | pt   |
+ | in | lane 1              | lookahead      | lane 4              | out, |
+ | st | K1  MX, pins up     | sequencer,     | K4  MX, pins up     | res, |
+ | 1  | K2  R0, pins down   | fitter, relays | K5  R0, pins down   | cor  |
+ |    | lane 2              |                | lane 5              |      |
+ |    |          south band: history MX, pins up, centred                 |
+ +----+--------------------------------------------------------------------+
+            south: clocks, resets, scan
+
+* The kernels stand in two columns of three, 703 um wide, each kernel's pin edge facing its lane. K1 and K2 stand back to back.
+* A lane strip is sized from the synthesized lane area at the placement density.
+* The spine between the columns holds the link side, the control, the lookahead, the sequencer, the fitter and the relays. The history lies in the south band under the spine.
+* Pass-through bit i enters on the west edge and leaves on the east edge at the same height. Stage 1 is a column of flops by the west pins and stage 2 a column by the east pins, in bit order. Over a macro a pass-through wire can only use Metal5, so the Metal5 grid stripes over the macros leave tracks for it.
+* Each lane's operand, product, accumulator and rounding registers have scripted bit-sliced sites in bit order, the operand registers under the kernel's ``A_DOUT`` pins. The sites are placed after the scan swap and fixed, and a script measures each register's distance from its site (at most 5 um at sign-off).
+
+Power grid
+----------
+
+* Metal1 rails in the rows.
+* Metal5 stripes over the macros, crossing their Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``).
+* TopMetal1 stripes over the whole core, which are also the block's supply pins.
+* Nothing on TopMetal2, which belongs to the chip.
+
+The static drop limit is 2% of the supply on each rail, for this block alone.
+
+Scan
+----
+
+Full scan with ``sg13g2_sdfrbpq_1``. Flops are swapped after the floorplan and stitched by location after a first global placement into eight chains. Chain 0 holds the ``clk_tl`` flops and chains 1 to 7 the ``clk_core`` flops, so no chain mixes clocks. No chain ends on a synchronizer's first stage. Each ``scan_out`` is gated by ``test_mode``, so it is a constant in functional mode. ``test_mode`` bypasses the reset synchronizers and opens every clock gate.
