@@ -213,7 +213,7 @@ Any other address reads as zero.
 Passes
 ------
 
-The block works in passes of exactly 256 ``clk_core`` cycles, one pass per interval, with no gap between passes. Passes are counted from the core reset: pass 0 is the first. Let S(p) = R + 4 + 256 p. In pass p every kernel is read once per cycle, tap 255 first at edge S(p) and tap k at edge S(p) + 255 - k, so the last kernel read of pass p is at edge S(p) + 255. Pass p starts at edge S(p) - 1, and that edge is the pass start that settings and residuals refer to below.
+The block works in passes of exactly 256 ``clk_core`` cycles, one pass per interval, with no gap between passes. Passes are counted from the core reset: pass 0 is the first. Let S(p) = R + 4 + 256 p. In pass p the kernel of every cavity that is corrected or refitted in that pass is read once per cycle, tap 255 first at edge S(p) and tap k at edge S(p) + 255 - k, so the last kernel read of pass p is at edge S(p) + 255. Pass p starts at edge S(p) - 1, and that edge is the pass start that settings and residuals refer to below.
 
 Each pass has an interval number n, which is 0 in pass 0 and increments by one (modulo 256) every pass unless an INTERVAL word has set it for the pass.
 
@@ -245,7 +245,7 @@ Fitter
 Pass p (p of 1 or more) refits cavity c = p mod 6 when all of these hold:
 
 * the cavity's fit enable is set in pass p;
-* a residual for the cavity has been captured since its last refit, or since the core reset;
+* a residual has been captured since the start of pass p - 6, or since the core reset if that is later;
 * no LEAD word has taken effect in passes p - 255 to p;
 * no PRELOAD word for cavity c has been executed yet in pass p.
 
@@ -259,7 +259,7 @@ separately for I (with r the residual's I half) and Q (with r its Q half), where
 
 The new value of tap k is written by the start of pass p + 1's read of that tap, so pass p + 1 uses every update of pass p.
 
-A PRELOAD word for cavity c executed in pass p cancels the fitter's remaining writes to cavity c in that pass, including writes already in the fitter's pipeline. Taps whose new value was written before the PRELOAD word was executed keep it. Every later tap keeps its old value, and the preloaded tap holds exactly the preloaded half. The fitter next writes cavity c in pass p + 6 if no PRELOAD word for it is executed there.
+A PRELOAD word is executed at the edge at which its write reaches the kernel. A PRELOAD word for cavity c cancels every fitter write to cavity c that has not been made by then, including writes already in the fitter's pipeline and the last taps of the previous pass's refit. Taps whose new value was written before the PRELOAD word was executed keep it. Every later tap keeps its old value, and the preloaded tap holds exactly the preloaded half. A PRELOAD word executed at or after the start of pass p counts for pass p. The fitter next writes cavity c in its next refit pass that no PRELOAD word for it reaches.
 
 Residuals
 ~~~~~~~~~
