@@ -1,0 +1,2 @@
+tb/blff_model.sv
+tb/blff_tb.sv
