@@ -52,3 +52,11 @@ build/synth/eqcheck/PASS: build/synth/blff.v tools/tools.mk
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	  grep -h "Verdict" eqcheck.log; exit $$status
 	touch $@
+
+# TOOLS PRESENT
+SIMULATOR = poppy
+.PHONY: tools-present
+tools-present:
+	@for tool in $(SYNTH) $(PNR_EXE) $(EQCHECK) $(SIMULATOR); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done

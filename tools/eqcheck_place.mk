@@ -1,0 +1,37 @@
+# EQUIVALENCE AFTER PLACEMENT
+# eqcheck_placed(netlist, folder, status) proves a netlist of the layout
+# against a fresh reference of the RTL, and passes only when eqcheck exits
+# with the given status (0 equivalent, 1 not equivalent). Scan enable is held
+# low. The scan outputs are gated by test_mode in the layout and tied low in
+# the RTL, so they are taken off the reference here and off the netlist copy
+# by the caller. The other test_mode logic stays compared.
+PLACED_LIBS = $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+              $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+              $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+define eqcheck_placed
+rm -rf $(2) && mkdir -p $(2)/in
+$(SYNTH) ref --top blff $(addprefix --lib ,$(PLACED_LIBS)) --remove-port scan_out \
+  --findings $(2)/in/reference.findings -o $(2)/in/reference.v $(RTL_FILES) > $(2)/reference.log 2>&1
+cp $(1) $(2)/in/netlist.v
+printf '%s\n' \
+  "input_paths:" \
+  "  - ['in/reference.v', 'in/reference.v.boxes']" \
+  "  - ['in/netlist.v', 'in/reference.v.boxes']" \
+  "verilog_design1_top: 'blff'" \
+  "verilog_design2_top: 'blff'" \
+  "liberty_files: [$$(printf "'%s', " $(PLACED_LIBS) | sed 's/, $$//')]" \
+  "mode: replace" \
+  "golden_x: $$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(2)/in/reference.findings && echo dont_care || echo free)" \
+  "coarse_cells: true" \
+  "clock: ['clk_core', 'clk_tl']" \
+  "control_rule: off" \
+  "constants: {scan_en: 0}" \
+  "threads: 8" \
+  "budget_wall_s: 600" \
+  "report_json: 'report.json'" \
+  > $(2)/job.yaml
+cd $(2) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+  grep -h "Verdict" eqcheck.log; \
+  if [ $$status -ne $(3) ]; then echo "eqcheck exited with $$status, expected $(3)"; exit 1; fi
+endef

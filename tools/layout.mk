@@ -1,0 +1,6 @@
+# LAYOUT AFTER PLACEMENT
+# laypnr builds a latency set on a clock pin as real skew only when the tree
+# builder is given -latency_as_skew; the SRAM clock offset relies on it.
+PNR_CTS_OPTIONS = -latency_as_skew
+PNR_LATE_TCL = $(CURDIR)/tools/pnr_late.tcl
+PNR_LATE_VARS = PNR_CTS_OPTIONS="$(PNR_CTS_OPTIONS)" BLFF_PNR_TCL=$(PNR_LATE_TCL)
