@@ -28,7 +28,7 @@ eqcheck-synth: build/synth/eqcheck/PASS
 FLOW_THREADS = 8
 FLOW_WORK = $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/blff/base
-FLOW_INPUTS = build/synth/blff.v $(CONSTRAINTS) $(sort $(wildcard flow/*)) tools/tools.mk
+FLOW_INPUTS = build/synth/blff.v $(CONSTRAINTS) $(filter-out $(LATE_FLOW_FILES),$(sort $(wildcard flow/*))) tools/tools.mk
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(PNR_EXE)
 PLACED_DB = $(FLOW_RESULTS)/3_place.odb
@@ -84,3 +84,85 @@ check-floorplan-fault: build/flow/place.done
 
 early: build/flow/place.done
 	signoff run signoff/blff.toml --early $(PLACED_DEF)
+
+# ==== EQUIVALENCE AFTER PLACEMENT ====
+# The placed netlist, after scan stitching and repair, is proved against the
+# RTL. The fault target changes one gate of a copy and must see the proof fail.
+include tools/eqcheck_place.mk
+
+PLACED_NETLIST = build/flow/placed.v
+EQ_PLACE_DIR = $(realpath build)/eqcheck_place
+LATE_FLOW_FILES += flow/write_netlist.tcl
+
+.PHONY: eqcheck-place eqcheck-place-fault
+eqcheck-place: build/eqcheck_place/PASS
+
+$(PLACED_NETLIST): build/flow/place.done flow/write_netlist.tcl
+	BLFF_DB=$(PLACED_DB) BLFF_NETLIST=$@ $(PNR_EXE) -exit flow/write_netlist.tcl > build/flow/write_netlist.log 2>&1
+
+# The scan outputs leave the netlist copy, as they leave the reference.
+build/flow/placed_no_scan_out.v: $(PLACED_NETLIST)
+	sed -e '/^ *scan_out,$$/d' -e 's/^ output \[7:0\] scan_out;/ wire [7:0] scan_out;/' $< > $@
+
+build/eqcheck_place/PASS: build/flow/placed_no_scan_out.v $(RTL_FILES) tools/eqcheck_place.mk
+	$(call eqcheck_placed,$<,$(EQ_PLACE_DIR)/netlist,0)
+	touch $@
+
+# The first two-input NAND becomes a NOR.
+eqcheck-place-fault: build/flow/placed_no_scan_out.v tools/eqcheck_place.mk
+	sed -e '0,/ sg13g2_nand2_1 /s// sg13g2_nor2_1 /' $< > build/flow/placed_fault.v
+	! cmp -s $< build/flow/placed_fault.v
+	$(call eqcheck_placed,build/flow/placed_fault.v,$(EQ_PLACE_DIR)/fault,1)
+
+# ==== CLOCK TREE AND GLOBAL ROUTE ====
+# Each stage starts from the saved database of the stage before it, so a change
+# of the tree or routing settings never redoes placement.
+include tools/layout.mk
+
+CTS_FILES = flow/config_cts.mk flow/cts_macro_offset.tcl flow/cts_repair.tcl flow/stage_report.tcl \
+            tools/layout.mk tools/pnr_late.tcl
+ROUTE_FILES = flow/config_route.mk flow/groute_layers.tcl flow/groute_report.tcl
+LATE_FLOW_FILES += $(filter flow/%,$(CTS_FILES) $(ROUTE_FILES))
+ORFS_LATE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(FLOW_WORK) \
+            NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(PNR_EXE) $(PNR_LATE_VARS)
+FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/blff/base
+CTS_DB = $(FLOW_RESULTS)/4_cts.odb
+GROUTE_DB = $(FLOW_RESULTS)/5_1_grt.odb
+
+.PHONY: cts groute check-slices-cts check-slices-groute
+cts: build/flow/cts.done check-slices-cts
+groute: build/flow/groute.done check-slices-groute
+
+build/flow/cts_inputs.sha: FORCE
+	$(call content_stamp,$(CTS_FILES),$(PNR_EXE) -version)
+
+build/flow/cts.done: build/flow/place.done build/flow/cts_inputs.sha
+	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* build/flow/groute.done
+	$(ORFS_LATE) DESIGN_CONFIG=$(CURDIR)/flow/config_cts.mk do-cts > build/flow/cts.log 2>&1 || { tail -40 build/flow/cts.log; exit 1; }
+	for corner in slow typ; do \
+	  BLFF_DB=$(CTS_DB) BLFF_CORNER=$$corner $(PNR_EXE) -exit scripts/clock_report.tcl > build/flow/clock_$$corner.log 2>&1 || exit 1; \
+	  grep -E '^(Clock|SRAM clock)' build/flow/clock_$$corner.log; \
+	done
+	head -3 $(FLOW_REPORTS)/4_cts.timing.rpt
+	touch $@
+
+check-slices-cts: build/flow/cts.done
+	BLFF_DB=$(CTS_DB) $(PNR_EXE) -exit scripts/check_slices.tcl
+
+build/flow/groute_inputs.sha: FORCE
+	$(call content_stamp,$(ROUTE_FILES),$(PNR_EXE) -version)
+
+build/flow/groute.done: build/flow/cts.done build/flow/groute_inputs.sha
+	rm -f $(FLOW_RESULTS)/5_*
+	$(ORFS_LATE) DESIGN_CONFIG=$(CURDIR)/flow/config_route.mk do-grt > build/flow/groute.log 2>&1 || { tail -40 build/flow/groute.log; exit 1; }
+	head -3 $(FLOW_REPORTS)/5_grt.timing.rpt
+	touch $@
+
+check-slices-groute: build/flow/groute.done
+	BLFF_DB=$(GROUTE_DB) $(PNR_EXE) -exit scripts/check_slices.tcl
+
+# ==== CONTINUOUS INTEGRATION ====
+# Every step runs, and the last line counts them.
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

@@ -1,0 +1,19 @@
+include $(dir $(DESIGN_CONFIG))config.mk
+
+# CLOCK TREE
+# The Liberty fanout limit of 8 binds the tree too. The root wires from the
+# south edge are buffered every 500 um; shorter spacings made the tree twice
+# as deep for the same skew.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 500
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) $(PNR_CTS_OPTIONS)
+export BLFF_MACRO_CLOCK_OFFSET = 1.0
+export PRE_CTS_TCL = $(BLFF_FLOW)/cts_macro_offset.tcl
+
+# REPAIR AFTER THE TREE
+# The constraints are read again once the tree exists, so that the port delays
+# count from the mean register arrival.
+export SKIP_CTS_REPAIR_TIMING = 1
+export BLFF_SDC = $(BLFF_ROOT)/constraints/blff_flow.sdc
+export POST_CTS_TCL = $(BLFF_FLOW)/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 0.1

@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# Runs every CI step, goes on after a failure, and ends with one summary line.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  echo "=== $name: $*"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "    pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "    FAIL ($((SECONDS - start)) s), last lines of $log:"
+    tail -25 "$log" | sed 's/^/    /'
+  fi
+}
+
+# SIGN-OFF ON THE SOURCES
+step signoff_function signoff run signoff/blff.toml --only lock,design,bench,mutants -j 8 --out build/signoff-ci
+step fifo bash tests/fifo/run.sh all
+
+# SYNTHESIS AND LAYOUT THROUGH PLACEMENT
+step place make place
+step floorplan_fault make check-floorplan-fault
+step slices_fault make check-slices-fault
+step eqcheck_place make eqcheck-place
+step early make early
+
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
