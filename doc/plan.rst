@@ -149,6 +149,61 @@ The minimum reset length is 128 ns (eight ``clk_tl`` cycles). It covers:
 * the FIFO synchronizers, two edges of each clock (32 ns on the link side);
 * one more ``clk_tl`` cycle for an edge that the pin misses, and margin for the host's own reset logic.
 
+Pass schedule
+-------------
+
+Edges are counted from S = S(p), the edge at which the kernels read tap 255 of pass p (``interface.rst``). The sequencer's cycle counter holds c after edge S - 1 + c, and the strobes that mark a pass start are delayed to each stage that loads a setting.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Edge
+     - Action
+   * - sequencer
+     - S - 1, S + 1, S + 2, S + 3
+     - pass start, fitter select, product and accumulate strobes
+   * - lookahead
+     - S, S + 1, S + 2
+     - read of slot n + 1, clear of that slot, charge q(p + 1) registered after calibration
+   * - lookahead
+     - S + 1 to S + 254
+     - PATTERN writes granted, each written one edge later
+   * - history
+     - S + c - 2, S + c - 1, S + c
+     - address of the word for tap 255 - c read, word registered at the macro, then in the west, east and fitter relays
+   * - history
+     - S + 256 - L (L of 1 or more), S + 255 (L = 0)
+     - delayed charge q(p + 1 - L) captured from the sweep
+   * - history
+     - S(p + 1) + 1
+     - word p + 1 written, while port A reads address p + 5
+   * - lane
+     - S + c to S + c + 3
+     - kernel read, operands, product, accumulator (cleared by the first tap at S + 3)
+   * - lane
+     - S + 259, S + 260
+     - rounding, then saturation
+   * - east I/O
+     - S + 261, S + 262
+     - transport register, then ``cor_out_data`` and ``cor_out_valid``
+   * - fitter
+     - S + c + 2 to S + c + 7
+     - tap select, product, shift, add and saturate, port B register, kernel write
+   * - control
+     - Y, Y + 1, Y + 2
+     - PRELOAD or READ_TAP granted, port B register in the lane, kernel access
+
+The last kernel read is at S + 255 and ``cor_out_valid`` rises at S + 262, seven cycles later, which leaves one cycle of the eight that the bunch lead allows.
+
+The fitter writes tap k seven edges after the sweep reads it, so port A is then reading tap k - 7 and a write never meets a read of its own address. Tap 0 of pass p is written at S(p + 1) + 6 and read again at S(p + 1) + 255, so every pass sees all of the previous pass's updates.
+
+Pass 0 after a core reset clears lookahead slot c and history address c + 1 at edge S(0) + c, one edge after port A has read that address.
+
+A PRELOAD or READ_TAP granted at edge Y reaches the kernel at Y + 2. It waits one cycle if the sweep reads its tap at Y + 2, and a READ_TAP also waits while the fitter has a write due to that kernel at Y + 2. A setting word is executed five edges after the link accepts it, and a PRELOAD reaches its kernel seven edges after acceptance.
+
+The rounding registers (``rounded_i``, ``rounded_q``) hold 19 bits each: the low 16 bits of the shifted sum, the round-up bit, and flags for a value above or below the 16-bit range. The increment is made in the saturation stage, which shortens the rounding stage, the lane's worst path after the multiply.
+
 Size
 ----
 

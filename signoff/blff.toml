@@ -29,7 +29,7 @@ reason = "scan chains are stitched after global placement; the RTL ties scan_out
 
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload,seed=1"
 
 [decks]
 extra_rules = false

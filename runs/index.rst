@@ -1,0 +1,68 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and the locked uncertainty, and before the clock tree it uses ideal clocks. Area is standard-cell area, macros aside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - synth-1
+     - 072d616
+     - synthesis
+     - +0.13 (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 469,561
+     - ``synth-1.rst``
+   * - place-0
+     - before 072d616
+     - detailed placement
+     - -4.93
+     - -1,310
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ``place-0.rst``
+   * - place-1
+     - 072d616
+     - detailed placement
+     - +0.606
+     - 0
+     - -0.62 (ideal clocks)
+     - not run
+     - not run
+     - 536,476 with scan
+     - ``place-1.rst``
+   * - early-1
+     - 990fb09
+     - sign-off on the placed DEF
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - as place-1
+     - ``early-1.rst``
+   * - bench-1
+     - aad7ecc
+     - RTL simulation, mutants, coverage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``bench-1.rst``
