@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and the locked uncertainty, and before the clock tree it uses ideal clocks. Area is standard-cell area, macros aside.
+One row per run that decided something. A clean CI run at commit 60adc4f reproduced synth-1 and place-1 exactly (29,790 cells, WNS +0.606 ns), and passed in 5 minutes. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and the locked uncertainty, and before the clock tree it uses ideal clocks. Area is standard-cell area, macros aside.
 
 .. list-table::
    :header-rows: 1
