@@ -57,11 +57,15 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
+      "+test=arith +seed=1",
       "+test=arith +seed=2",
       "+test=fitter +seed=3",
+      "+test=fitter +seed=13",
       "+test=lead +seed=4",
       "+test=link +seed=5",
+      "+test=link +seed=15",
       "+test=reset_core +seed=6",
+      "+test=reset_core +seed=16",
       "+test=reset_link +seed=7",
       "+test=reset_sweep +seed=8"
     ]

@@ -16,12 +16,12 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - A PRELOAD of the kernel being refitted is overwritten a few cycles later by the fitter's write of the old tap plus its update.
      - high
      - A PRELOAD for the refitted cavity cancels the fitter's remaining writes in that pass, its pipeline included. A PRELOAD waits one cycle when the sweep reads its tap.
-     - bench run ``test=preload_fit``: PRELOADs at the start, middle and end of a refit pass, every tap checked by READ_TAP and by later corrections
+     - bench runs ``test=fitter`` and ``test=lead``: PRELOADs at the start, middle and end of a refit pass, every tap checked by READ_TAP and by later corrections
    * - R2
      - A reset of one domain in the middle of a multi-word preload packet leaves the decoder misframed, so later words are taken as headers or as taps.
      - high
      - Every link word is a packet of its own, so the decoder holds no framing state.
-     - bench runs ``test=reset_tl`` and ``test=reset_core``: each reset in the middle of a PRELOAD burst and of pattern traffic
+     - bench runs ``test=reset_link``, ``test=reset_core`` and ``test=reset_sweep``: each reset in the middle of a PRELOAD burst and of pattern traffic, and across every cycle of a transfer
    * - R3
      - Three kernels, three lane strips and the history do not fit one column of the 1,095 um core.
      - high
@@ -36,7 +36,7 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - A shift, step or lead written at a pass boundary applies to the last taps of the previous pass, which are still in the pipelines.
      - medium
      - Each pipeline carries its pass's settings with its data.
-     - bench run ``test=settings``: settings changed on every pass
+     - bench run ``test=lead``: shift, step, lead, enables and calibration changed on every pass
    * - R6
      - With fewer than six lanes some cavities have no kernel.
      - medium
@@ -66,7 +66,7 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - An asynchronous core reset at a random time clears SRAM address and enable registers inside the macros' hold window, which can corrupt a kernel that is then used again.
      - high
      - The core reset is sampled by a synchronizer, so it is asserted on a clock edge, and the kernels keep their contents through it.
-     - bench run ``test=reset_core``: kernels read back after resets at every phase
+     - bench run ``test=reset_core``: kernels read back after core resets in mid-traffic
    * - S3
      - A host that reads responses only after a long PRELOAD burst fills the response FIFO, the decoder stalls, the input FIFO fills and the pattern stream stops.
      - high
