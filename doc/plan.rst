@@ -207,26 +207,42 @@ The rounding registers (``rounded_i``, ``rounded_q``) hold 19 bits each: the low
 Size
 ----
 
-The plan estimates 29,000 cells before repair and about 3,800 flops.
+The plan estimated 29,000 cells before repair and about 3,800 flops. The first synthesis of the full design (run synth-1) gives:
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
      - Cells (plan)
+     - Cells (synthesis)
    * - six lanes
      - 20,400
+     - 22,800
    * - fitter
      - 3,000
-   * - link, lookahead, history, sequencer
+     - 3,242
+   * - control, link, lookahead, history, sequencer
      - 3,800
+     - about 3,300
    * - pass-through and east I/O
      - 1,700
+     - 1,343
+   * - total
+     - 29,000
+     - 29,790 (4,610 flops)
+
+Six lanes come nearest the 32,000 cells of the requirements, so ``LANES`` stays at 6 and no lane serves two cavities.
 
 Floorplan
 ---------
 
-The outline is a rectangle twice as wide as tall, sized for 53% starting utilization from the synthesized cell area with scan flops plus the macro area. The macros take 723,357 um2 (seven two-port macros of 702.83 x 136.97 um and one single-port macro of 416.64 x 118.78 um). With the plan's 545,000 um2 of cells the core is about 2,190 x 1,095 um.
+The outline is a rectangle twice as wide as tall, sized for 53% starting utilization from the synthesized cell area with scan flops plus the macro area. The macros take 723,355 um2 (seven two-port macros of 702.83 x 136.97 um and one single-port macro of 416.64 x 118.78 um). The cells of synth-1 take 536,594 um2 with every flop counted as its scan twin, so
+
+.. math::
+
+   A_{core} = \frac{536{,}594 + 723{,}355}{0.53} \approx 2{,}377{,}000\ \mathrm{um^2}, \qquad H = \sqrt{A_{core} / 2}
+
+which the outline script rounds to the site and row grid: a core of 2,180.64 x 1,088.64 um (53.1%) and a die of 2,200.80 x 1,111.32 um, with margins of 10.08 um in x and 11.34 um in y. The outline is computed from the netlist until RTL freeze, when these figures are fixed in the flow settings.
 
 ::
 
@@ -243,7 +259,8 @@ The outline is a rectangle twice as wide as tall, sized for 53% starting utiliza
             south: clocks, resets, scan
 
 * The kernels stand in two columns of three, 703 um wide, each kernel's pin edge facing its lane. K1 and K2 stand back to back.
-* A lane strip is sized from the synthesized lane area at the placement density.
+* A lane strip is 177.73 um high. It holds about 124,900 um2 of rows for about 58,900 um2 of lane cells with scan, which is 47% and leaves room for repair and the clock tree, so the lanes stay in their strips.
+* Halos are 10.08 um at the kernels' blind edges and 7.56 um (two rows) at their pin edges. The spine is 654.02 um wide, and the history reaches 24 um under each column.
 * The spine between the columns holds the link side, the control, the lookahead, the sequencer, the fitter and the relays. The history lies in the south band under the spine.
 * Pass-through bit i enters on the west edge and leaves on the east edge at the same height. Stage 1 is a column of flops by the west pins and stage 2 a column by the east pins, in bit order. Over a macro a pass-through wire can only use Metal5, so the Metal5 grid stripes over the macros leave tracks for it.
 * Each lane's operand, product, accumulator and rounding registers have scripted bit-sliced sites in bit order, the operand registers under the kernel's ``A_DOUT`` pins. The sites are placed after the scan swap and fixed, and a script measures each register's distance from its site (at most 5 um at sign-off).
