@@ -161,6 +161,53 @@ build/flow/groute.done: build/flow/cts.done build/flow/groute_inputs.sha
 check-slices-groute: build/flow/groute.done
 	BLFF_DB=$(GROUTE_DB) $(PNR_EXE) -exit scripts/check_slices.tcl
 
+# ==== SCAN SHIFT AND RESET SIMULATIONS ====
+# The shift simulation runs on the placed netlist, with the chain lengths that
+# the stitch writes beside the placed database. The reset simulation runs on
+# the RTL and on the synthesized netlist. Each fault target plants one fault
+# in a copy and passes only when its check fails on it.
+SCAN_NETLIST = $(PLACED_NETLIST)
+SCAN_CHAIN_LIST = $(FLOW_RESULTS)/scan_chains.txt
+SCAN_FILES = tests/scan/blff_scan_tb.sv tests/scan/run.sh tools/simulate.sh
+RESET_X_FILES = tests/reset_x/blff_reset_x_tb.sv tests/reset_x/run.sh tools/simulate.sh
+
+.PHONY: check-scan check-scan-fault check-reset-x check-reset-x-fault
+check-scan: build/scan/PASS
+check-scan-fault: build/scan/fault/CAUGHT
+check-reset-x: build/reset_x/PASS
+check-reset-x-fault: build/reset_x/fault/CAUGHT
+
+build/scan/PASS: $(SCAN_NETLIST) $(SCAN_FILES)
+	bash tests/scan/run.sh $(SCAN_NETLIST) $(SCAN_CHAIN_LIST) build/scan/shift
+	touch $@
+
+# The first two scan flops of the netlist swap their scan data nets.
+build/scan/fault/CAUGHT: $(SCAN_NETLIST) $(SCAN_FILES)
+	rm -rf build/scan/fault && mkdir -p build/scan/fault
+	awk 'NR == FNR { if (/^ *\.SCD\(/ && count < 2) link[++count] = $$0; next } \
+	     /^ *\.SCD\(/ && done < 2 { done++; $$0 = link[3 - done] } { print }' \
+	  $(SCAN_NETLIST) $(SCAN_NETLIST) > build/scan/fault/swapped.v
+	! cmp -s $(SCAN_NETLIST) build/scan/fault/swapped.v
+	! bash tests/scan/run.sh build/scan/fault/swapped.v $(SCAN_CHAIN_LIST) build/scan/fault
+	grep -q "^chain .*FAIL" build/scan/fault/shift.log
+	touch $@
+
+build/reset_x/PASS: $(RTL_FILES) build/synth/blff.v $(RESET_X_FILES)
+	bash tests/reset_x/run.sh build/reset_x/rtl
+	bash tests/reset_x/run.sh build/reset_x/netlist --netlist build/synth/blff.v
+	touch $@
+
+# A copy of the RTL in which the core's transport valid register keeps its
+# value through reset.
+build/reset_x/fault/CAUGHT: $(RTL_FILES) $(RESET_X_FILES)
+	rm -rf build/reset_x/fault && mkdir -p build/reset_x/fault/rtl
+	cp $(RTL_FILES) build/reset_x/fault/rtl/
+	sed -i "s/^      transport_valid <= '0;/      transport_valid <= transport_valid;/" build/reset_x/fault/rtl/blff_east_io.sv
+	! cmp -s rtl/blff_east_io.sv build/reset_x/fault/rtl/blff_east_io.sv
+	! bash tests/reset_x/run.sh build/reset_x/fault $(addprefix build/reset_x/fault/,$(RTL_FILES))
+	grep -q "^unknown cor_out_valid" build/reset_x/fault/seed1.log
+	touch $@
+
 # ==== CONTINUOUS INTEGRATION ====
 # Every step runs, and the last line counts them.
 .PHONY: ci

@@ -107,6 +107,7 @@ for {set chain 1} {$chain < $chain_count} {incr chain} {
 set scan_enable [net_of $block scan_en]
 set test_mode [net_of $block test_mode]
 set gate_master [[ord::get_db] findMaster sg13g2_and2_1]
+set chain_list [open $::env(RESULTS_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set flops [lindex $chains $chain]
   set tail [llength $flops]
@@ -145,7 +146,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   $gate setPlacementStatus PLACED
   puts [format "Scan: chain %d, %d flip-flops on %s, ends at %s" $chain [llength $flops] \
     [expr {$chain ? "clk_core" : "clk_tl"}] [[lindex $flops end] getName]]
+  puts $chain_list "$chain [llength $flops]"
 }
+close $chain_list
 global_connect
 
 source $::env(BLFF_FLOW)/fanout_trees.tcl

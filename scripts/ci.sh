@@ -36,6 +36,12 @@ step slices_fault make check-slices-fault
 step eqcheck_place make eqcheck-place
 step early make early
 
+# THE PROJECT'S OWN SIMULATIONS
+step scan_shift make check-scan
+step scan_shift_fault make check-scan-fault
+step reset_x make check-reset-x
+step reset_x_fault make check-reset-x-fault
+
 for name in "${failures[@]}"; do
   echo "failed: $name"
 done
