@@ -239,6 +239,7 @@ module blff_tb;
   // counters
   longint corrections_checked  = 0;
   longint corrections_open     = 0;
+  longint corrections_cut      = 0;
   longint responses_checked    = 0;
   longint responses_lost       = 0;
   longint words_accepted       = 0;
@@ -475,7 +476,8 @@ module blff_tb;
   // The core is in reset from edge F + 2: the pass in progress is cut, its
   // correction and those after it are not sent, and registers reset.
   function automatic void enter_core_reset();
-    int sweep = 0;
+    int              sweep = 0;
+    correction_set_t cut;
     if (epoch && pass_now >= 0)
       sweep = clamp_sweep(cycle - pass_start_edge(pass_now));
     reset_losses(0);
@@ -485,7 +487,10 @@ module blff_tb;
       model.core_reset();
     while (due_edge.size() > 0 && due_edge[$] >= cycle) begin
       void'(due_edge.pop_back());
-      void'(due_set.pop_back());
+      cut = due_set.pop_back();
+      for (int c = 0; c < 6; c++)
+        if (cut[c].valid)
+          corrections_cut++;
     end
     for (int c = 0; c < 6; c++)
       last_correction[c] = 0;
@@ -1471,6 +1476,8 @@ module blff_tb;
 
   task automatic test_reset_core();
     longint ready_low_before;
+    longint fall_edge;
+    longint cut_before;
     kernel_limit = 10000;
     bring_up(6'h3F, KERNEL_MODERATE);
     reconfigure(6'h1F, 6'h1F);
@@ -1555,6 +1562,25 @@ module blff_tb;
     run_passes(8);
     residual_mode = 1;
     run_passes(4);
+
+    // the core enters reset (edge F + 2) at each edge from S(p) + 255 to
+    // S(p) + 265, around the last kernel read and the cor_out_valid of pass p
+    residual_mode = 0;
+    for (int j = 0; j < 11; j++) begin
+      reconfigure(6'h00, 6'h3F);
+      run_passes(1);
+      fall_edge = pass_start_edge(pass_now + 1) + 1 + 253 + j;
+      while (cycle < fall_edge - 1)
+        @(negedge clk_core);
+      cut_before = corrections_cut;
+      reset_pulse(1, j % 3 == 2, 128.0);
+      if (edge_f != fall_edge)
+        fail($sformatf("bench: rst_core_n sampled low at edge %0d, meant for %0d", edge_f, fall_edge));
+      if ((corrections_cut == cut_before + 6) != (j >= 1 && j <= 7))
+        fail($sformatf("bench: the reset at edge %0d cut %0d corrections", fall_edge, corrections_cut - cut_before));
+      wait_epoch();
+      sync_link();
+    end
   endtask
 
   // LINK RESET
