@@ -66,3 +66,13 @@ One row per run that decided something. A clean CI run at commit 60adc4f reprodu
      - n/a
      - n/a
      - ``bench-1.rst``
+   * - bench-2
+     - ecf2400
+     - RTL simulation, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``bench-2.rst``
