@@ -156,6 +156,12 @@ build/flow/groute.done: build/flow/cts.done build/flow/groute_inputs.sha
 	rm -f $(FLOW_RESULTS)/5_*
 	$(ORFS_LATE) DESIGN_CONFIG=$(CURDIR)/flow/config_route.mk do-grt > build/flow/groute.log 2>&1 || { tail -40 build/flow/groute.log; exit 1; }
 	head -3 $(FLOW_REPORTS)/5_grt.timing.rpt
+	grep -E 'GRT-9010|GRT-9011' build/flow/groute.log | tail -2
+	BLFF_DB=$(GROUTE_DB) BLFF_GUIDES=$(FLOW_RESULTS)/route.guide $(PNR_EXE) -exit scripts/passthru_routes.tcl \
+	  > build/flow/passthru_routes.log 2>&1 && grep '^Pass-through' build/flow/passthru_routes.log
+	BLFF_DB=$(GROUTE_DB) BLFF_DEF=build/flow/groute.def $(PNR_EXE) -exit flow/write_def.tcl > build/flow/write_def.log 2>&1
+	BLFF_DEF=build/flow/groute.def BLFF_IMAGE=build/flow/groute.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > build/flow/picture.log 2>&1
 	touch $@
 
 check-slices-groute: build/flow/groute.done

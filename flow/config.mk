@@ -58,6 +58,7 @@ export POST_PDN_TCL = $(BLFF_FLOW)/check_grid.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.65
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(BLFF_FLOW)/spine_density.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BLFF_FLOW)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(BLFF_FLOW)/release_trees.tcl
 export POST_DETAIL_PLACE_TCL = $(BLFF_FLOW)/check_timing.tcl

@@ -5,9 +5,8 @@
 # between them; the middle and bottom kernels stand back to back with no
 # channel, and the bottom one faces down onto its own lane. The history lies
 # in the south band under the spine, facing up into it, and the lookahead
-# faces up in the middle of the spine, towards the link logic on the north
-# edge. An edge column on each side keeps the pass-through flip-flops clear of
-# the kernels.
+# faces up in the spine, towards the link logic on the north edge. An edge
+# column on each side keeps the pass-through flip-flops clear of the kernels.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -81,7 +80,11 @@ foreach x $columns first {0 3} {
 set history_width [expr {[[$history getMaster] getWidth] / double($dbu)}]
 place $history [snap_x [expr {$core_middle - $history_width / 2.0}]] $core_bottom MX
 
+# The lookahead stands level with the upper lane channels. At the height of
+# the middle kernels the spine is the only way for vertical wires between the
+# upper and lower halves of the core, so it is left open there.
 set lookahead_width [expr {[[$lookahead getMaster] getWidth] / double($dbu)}]
 set lookahead_height [expr {[[$lookahead getMaster] getHeight] / double($dbu)}]
+set channel_middle [expr {($back_y + $kernel_height + $top_y) / 2.0}]
 place $lookahead [snap_x [expr {$core_middle - $lookahead_width / 2.0}]] \
-  [snap_row [expr {($core_bottom + $core_top - $lookahead_height) / 2.0}]] MX
+  [snap_row [expr {$channel_middle - $lookahead_height / 2.0}]] MX

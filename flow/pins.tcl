@@ -24,8 +24,7 @@ proc bus {name width} {
 }
 
 # WEST AND EAST
-# Each row has nine Metal3 tracks. The pass-through takes track 5 of its row,
-# and tracks 2 and 8 carry the residual and correction pins.
+# Each row has nine Metal3 tracks. The pass-through takes track 5 of its row.
 set pass_bits [concat [bus pt_in_data 256] pt_in_valid]
 set pass_out [concat [bus pt_out_data 256] pt_out_valid]
 set pass_count [llength $pass_bits]
@@ -36,13 +35,37 @@ for {set i 0} {$i < $pass_count} {incr i} {
   place_pin -pin_name [lindex $pass_out $i] -layer Metal3 -location [list $die_width $y] -force_to_die_boundary
 }
 
+# The east kernels block Metal2 to Metal4 up to the edge column, so a pin that
+# faces a kernel is reached only by wires up that narrow column. The residual
+# pins therefore take the rows of the upper east lane channel, between the top
+# and middle kernels, and the correction pins those of the lower lane strip,
+# under the bottom kernel, which keeps them apart from the write buses of the
+# upper kernels. Each takes tracks 1 to 3 and 6 to 8. The channels are found
+# as the macro placement stacks the column: the top kernel at the core's top
+# edge, then three equal lane strips in the height left above the history and
+# its halo.
+set kernel_height [expr {[[[ord::get_db] findMaster RM_IHPSG13_2P_256x32_c2_bm_bist] getHeight] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+set column_bottom [expr {$core_bottom + $kernel_height + $halo_y}]
+set strip [expr {($core_top - $column_bottom - 3 * $kernel_height) / 3.0}]
+set upper_channel [list [expr {$core_top - $kernel_height - 2 * $strip}] [expr {$core_top - $kernel_height}]]
+set lower_strip [list $column_bottom [expr {$column_bottom + $strip}]]
+
 set residual [concat [bus res_in_data 192] res_in_valid]
 set correction [concat [bus cor_out_data 192] [bus cor_out_valid 6]]
-foreach group [list $residual $correction] offset {0.84 3.36} {
+foreach group [list $residual $correction] span [list $upper_channel $lower_strip] {
+  lassign $span bottom top
+  set slots {}
+  set last_row [expr {int(floor(($top - $core_bottom) / $row_height)) - 1}]
+  for {set row [expr {int(ceil(($bottom - $core_bottom) / $row_height))}]} {$row <= $last_row} {incr row} {
+    foreach track {1 2 3 6 7 8} {
+      lappend slots [expr {$core_bottom + $row * $row_height + $track * 0.42}]
+    }
+  }
   set count [llength $group]
   for {set i 0} {$i < $count} {incr i} {
-    set row [expr {$::pass_first_row + $i * $pass_count / $count}]
-    set y [expr {$core_bottom + $row * $row_height + $offset}]
+    set y [lindex $slots [expr {$i * [llength $slots] / $count}]]
     place_pin -pin_name [lindex $group $i] -layer Metal3 -location [list $die_width $y] -force_to_die_boundary
   }
 }
