@@ -7,7 +7,7 @@ Placement and abutment
 ----------------------
 
 * The RF receiver abuts the west edge. Pass-through bit i enters on the west edge and leaves on the east edge at the same height, so the receiver and the field controller can line up their buses without crossing.
-* The field controller sits across a channel on the east edge (residuals in, corrections and pass-through out).
+* The field controller sits across a channel on the east edge. The residual pins (``res_in_*``) lie in the rows of the upper east lane channel, the correction pins (``cor_out_*``) in the lower east lane strip, and the pass-through outputs over the full height, level with their inputs.
 * The timing link connects on the north edge, and the clocks, resets and scan on the south edge.
 * The block uses Metal1 to Metal5 for signals. TopMetal1 carries its supply stripes, which are also its supply pins. TopMetal2 is free for the chip.
 
@@ -66,3 +66,8 @@ Power
 -----
 
 The static drop limit of 2% per rail is this block's whole share. A chip that adds its own grid drop must budget it on top.
+
+Scan
+----
+
+Eight chains are stitched by location. Chain 0 holds the 317 ``clk_tl`` flops and chains 1 to 7 hold 613 or 614 ``clk_core`` flops each. ``scan_in[0]`` is timed on ``clk_tl`` and ``scan_in[7:1]`` on ``clk_core``. Each ``scan_out`` is an AND of ``test_mode`` and its chain's last flop, so it is low in functional operation. In shift mode both clocks run at 25 MHz with ``test_mode`` high, and ``scan_en`` is timed as an input.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. A clean CI run at commit 60adc4f reproduced synth-1 and place-1 exactly (29,790 cells, WNS +0.606 ns), and passed in 5 minutes. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and the locked uncertainty, and before the clock tree it uses ideal clocks. Area is standard-cell area, macros aside.
+One row per run that decided something. A clean CI run at commit 60adc4f reproduced synth-1 and place-1 exactly (29,790 cells, WNS +0.606 ns), and passed in 5 minutes. A second clean CI run at commit 0be0d14, after the floorplan changes of groute-1, placed the design at WNS +0.613 ns and passed its eleven steps in 6 minutes. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and the locked uncertainty, and before the clock tree it uses ideal clocks. Area is standard-cell area, macros aside.
 
 .. list-table::
    :header-rows: 1
@@ -76,3 +76,13 @@ One row per run that decided something. A clean CI run at commit 60adc4f reprodu
      - n/a
      - n/a
      - ``bench-2.rst``
+   * - groute-1 (run 8)
+     - 0be0d14
+     - global route
+     - +0.323
+     - 0
+     - +0.100 (fast corner)
+     - 95 tracks
+     - not run
+     - 615,992 (39,097 cells, tree and repair included)
+     - ``groute-1.rst``

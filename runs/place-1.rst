@@ -3,7 +3,7 @@ place-1: floorplan and placement of the full design
 
 ``make place`` on the netlist of synth-1, through floorplan, scan swap, macro and pin placement, the grid, global placement with the scan stitch, resizing and detailed placement, on eight threads in about one minute.
 
-.. image:: placed.png
+The placement as it stands after groute-1's floorplan changes is pictured in ``groute-1.rst``.
 
 Outline
 -------
