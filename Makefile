@@ -167,6 +167,44 @@ build/flow/groute.done: build/flow/cts.done build/flow/groute_inputs.sha
 check-slices-groute: build/flow/groute.done
 	BLFF_DB=$(GROUTE_DB) $(PNR_EXE) -exit scripts/check_slices.tcl
 
+# ==== DETAILED ROUTE, FILLER AND GDS ====
+# Detailed routing starts from the global-route database; the final stage
+# writes the DEF, the netlist and the merged GDS, which are copied to
+# build/flow/final under the block's name for sign-off.
+FINISH_FILES = flow/config_finish.mk flow/droute_report.tcl
+LATE_FLOW_FILES += $(FINISH_FILES)
+ROUTE_DB = $(FLOW_RESULTS)/5_route.odb
+FINAL_DIR = build/flow/final
+
+.PHONY: route finish check-slices-route
+route: build/flow/route.done check-slices-route
+finish: build/flow/finish.done
+
+build/flow/finish_inputs.sha: FORCE
+	$(call content_stamp,$(FINISH_FILES),$(PNR_EXE) -version)
+
+build/flow/route.done: build/flow/groute.done build/flow/finish_inputs.sha
+	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route* $(FLOW_RESULTS)/6_* build/flow/finish.done
+	$(ORFS_LATE) DESIGN_CONFIG=$(CURDIR)/flow/config_finish.mk do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	  > build/flow/route.log 2>&1 || { tail -40 build/flow/route.log; exit 1; }
+	head -3 $(FLOW_REPORTS)/5_route.timing.rpt
+	touch $@
+
+check-slices-route: build/flow/route.done
+	BLFF_DB=$(ROUTE_DB) $(PNR_EXE) -exit scripts/check_slices.tcl
+
+build/flow/finish.done: build/flow/route.done
+	rm -rf $(FINAL_DIR) $(FLOW_RESULTS)/6_*
+	$(ORFS_LATE) DESIGN_CONFIG=$(CURDIR)/flow/config_finish.mk do-finish do-gds \
+	  > build/flow/finish.log 2>&1 || { tail -40 build/flow/finish.log; exit 1; }
+	mkdir -p $(FINAL_DIR)
+	cp $(FLOW_RESULTS)/6_final.def $(FINAL_DIR)/blff.def
+	cp $(FLOW_RESULTS)/6_final.gds $(FINAL_DIR)/blff.gds
+	cp $(FLOW_RESULTS)/6_final.v $(FINAL_DIR)/blff.v
+	BLFF_DEF=$(FINAL_DIR)/blff.def BLFF_IMAGE=$(FINAL_DIR)/blff.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > build/flow/picture.log 2>&1
+	touch $@
+
 # ==== SCAN SHIFT AND RESET SIMULATIONS ====
 # The shift simulation runs on the placed netlist, with the chain lengths that
 # the stitch writes beside the placed database. The reset simulation runs on

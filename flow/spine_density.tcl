@@ -12,11 +12,18 @@ set strip_width 100.0
 set strip_density 40
 
 set stacks {}
+set lookahead ""
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match *u_lookahead* [$inst getName]]} {
+    set lookahead [$inst getBBox]
+  }
   if {![[$inst getMaster] isBlock] || ![regexp {^g_lane\\?\[(\d+)\\?\]\..*u_kernel} [$inst getName] -> lane]} continue
   if {$lane % 3 == 0} continue
   set side [expr {[[$inst getBBox] xMax] < $middle ? "west" : "east"}]
   dict lappend stacks $side [$inst getBBox]
+}
+if {$lookahead eq ""} {
+  error "Placement: no lookahead macro found for the spine strips"
 }
 dict for {side boxes} $stacks {
   set bottom [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
@@ -32,4 +39,14 @@ dict for {side boxes} $stacks {
   set region [list $x0 [expr {$bottom / double($dbu)}] $x1 [expr {$top / double($dbu)}]]
   create_blockage -region $region -max_density $strip_density
   puts [format "Placement: %s spine strip %.1f %.1f %.1f %.1f held to %d%% density" $side {*}$region $strip_density]
+  # The corner between the top of the stack and the lookahead's lower edge
+  # is where the wires from the lower spine turn into the upper lane channel;
+  # the strip goes on up to the lookahead, and across to its side.
+  if {$side eq "west"} {
+    set corner [list $x0 [expr {$top / double($dbu)}] [expr {[$lookahead xMin] / double($dbu)}] [expr {[$lookahead yMin] / double($dbu)}]]
+  } else {
+    set corner [list [expr {[$lookahead xMax] / double($dbu)}] [expr {$top / double($dbu)}] $x1 [expr {[$lookahead yMin] / double($dbu)}]]
+  }
+  create_blockage -region $corner -max_density $strip_density
+  puts [format "Placement: %s corner %.1f %.1f %.1f %.1f held to %d%% density" $side {*}$corner $strip_density]
 }
