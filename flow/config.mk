@@ -30,9 +30,15 @@ export DONT_USE_CELLS += sg13g2_dfrbp_1 sg13g2_dfrbpq_2 sg13g2_sdfbbp_1 sg13g2_s
                          sg13g2_sdfrbpq_2 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
 
 # FLOORPLAN
+# The outline is frozen with the RTL: it is the one that 53 % starting
+# utilization and a 2:1 core gave the synthesized netlist (standard cells
+# 536,594 um2 with every flip-flop counted as its scan twin, macros
+# 723,355 um2). outline.tcl prints what the netlist of the day would give.
 export BLFF_UTILIZATION = 0.53
 export BLFF_ASPECT_RATIO = 2.0
 export BLFF_DIE_MARGIN = 10.08 11.34
+export CORE_AREA = 10.08 11.34 2190.72 1099.98
+export DIE_AREA = 0 0 2200.80 1111.32
 export PRE_FLOORPLAN_TCL = $(BLFF_FLOW)/outline.tcl
 export MAKE_TRACKS = $(BLFF_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(BLFF_FLOW)/routing_layers.tcl

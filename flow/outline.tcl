@@ -34,10 +34,22 @@ set core_width [expr {round($core_width / $site_width) * $site_width}]
 lassign $::env(BLFF_DIE_MARGIN) margin_x margin_y
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-set ::env(DIE_AREA) [format "0 0 %.2f %.2f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin_x $margin_y \
+set derived_die [format "0 0 %.2f %.2f" $die_width $die_height]
+set derived_core [format "%.2f %.2f %.2f %.2f" $margin_x $margin_y \
   [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+puts [format "Outline: cells %.0f um2 with scan, macros %.0f um2" $cell_area $macro_area]
+puts "Outline: this netlist gives core $derived_core, die $derived_die"
 
-puts [format "Outline: cells %.0f um2 with scan, macros %.0f um2, utilization %.3f" \
-  $cell_area $macro_area [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
-puts [format "Outline: core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
+# FROZEN OUTLINE
+# Since RTL freeze, DIE_AREA and CORE_AREA are set in config.mk and stay;
+# the netlist's own figures are printed beside them.
+if {[info exists ::env(CORE_AREA)] && [info exists ::env(DIE_AREA)]} {
+  lassign $::env(CORE_AREA) x0 y0 x1 y1
+  set utilization [expr {($cell_area + $macro_area) / (($x1 - $x0) * ($y1 - $y0))}]
+  puts [format "Outline: frozen core %s, die %s, utilization %.3f" $::env(CORE_AREA) $::env(DIE_AREA) $utilization]
+} else {
+  set ::env(DIE_AREA) $derived_die
+  set ::env(CORE_AREA) $derived_core
+  puts [format "Outline: core %.2f x %.2f um, die %.2f x %.2f um, utilization %.3f" $core_width $core_height \
+    $die_width $die_height [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+}

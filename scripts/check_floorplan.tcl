@@ -55,6 +55,18 @@ set halo_y [expr {round($halo_y * $dbu)}]
 
 # OUTLINE AND UTILIZATION
 # The starting utilization of 53 % grows only by the cells that placement adds.
+# The outline is frozen in config.mk, and the database has it.
+foreach {name box} [list CORE_AREA $core DIE_AREA $die] {
+  if {![dict exists $settings $name]} {
+    fault "$name is not frozen in config.mk"
+    continue
+  }
+  set drawn [format "%.2f %.2f %.2f %.2f" [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  set frozen [format "%.2f %.2f %.2f %.2f" {*}[dict get $settings $name]]
+  if {$drawn ne $frozen} {
+    fault "$name is $drawn in the database, $frozen in config.mk"
+  }
+}
 set aspect [expr {double([$core dx]) / [$core dy]}]
 if {abs($aspect - 2.0) > 0.01} {
   fault [format "core aspect ratio %.3f, not 2" $aspect]
