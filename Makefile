@@ -205,6 +205,28 @@ build/flow/finish.done: build/flow/route.done
 	  openroad -no_splash -exit flow/picture.tcl > build/flow/picture.log 2>&1
 	touch $@
 
+# ==== CHECKS ON THE ROUTED LAYOUT ====
+# The floorplan and slice checks read the final database, the equivalence
+# proof and the scan shift simulation its netlist.
+FINAL_DB = $(FLOW_RESULTS)/6_final.odb
+FINAL_NETLIST = $(FINAL_DIR)/blff.v
+
+.PHONY: check-floorplan-final check-slices-final eqcheck-final
+check-floorplan-final: build/flow/finish.done
+	BLFF_DB=$(FINAL_DB) $(PNR_EXE) -exit scripts/check_floorplan.tcl
+
+check-slices-final: build/flow/finish.done
+	BLFF_DB=$(FINAL_DB) $(PNR_EXE) -exit scripts/check_slices.tcl
+
+eqcheck-final: build/eqcheck_final/PASS
+
+build/flow/final_no_scan_out.v: build/flow/finish.done
+	sed -e '/^ *scan_out,$$/d' -e 's/^ output \[7:0\] scan_out;/ wire [7:0] scan_out;/' $(FINAL_NETLIST) > $@
+
+build/eqcheck_final/PASS: build/flow/final_no_scan_out.v $(RTL_FILES) tools/eqcheck_place.mk
+	$(call eqcheck_placed,$<,$(realpath build)/eqcheck_final/netlist,0)
+	touch $@
+
 # ==== SCAN SHIFT AND RESET SIMULATIONS ====
 # The shift simulation runs on the placed netlist, with the chain lengths that
 # the stitch writes beside the placed database. The reset simulation runs on
@@ -215,7 +237,7 @@ SCAN_CHAIN_LIST = $(FLOW_RESULTS)/scan_chains.txt
 SCAN_FILES = tests/scan/blff_scan_tb.sv tests/scan/run.sh tools/simulate.sh
 RESET_X_FILES = tests/reset_x/blff_reset_x_tb.sv tests/reset_x/run.sh tools/simulate.sh
 
-.PHONY: check-scan check-scan-fault check-reset-x check-reset-x-fault
+.PHONY: check-scan check-scan-final check-scan-fault check-reset-x check-reset-x-fault
 check-scan: build/scan/PASS
 check-scan-fault: build/scan/fault/CAUGHT
 check-reset-x: build/reset_x/PASS
@@ -223,6 +245,13 @@ check-reset-x-fault: build/reset_x/fault/CAUGHT
 
 build/scan/PASS: $(SCAN_NETLIST) $(SCAN_FILES)
 	bash tests/scan/run.sh $(SCAN_NETLIST) $(SCAN_CHAIN_LIST) build/scan/shift
+	touch $@
+
+# The same simulation on the netlist of the routed layout.
+check-scan-final: build/scan/final/PASS
+
+build/scan/final/PASS: build/flow/finish.done $(SCAN_FILES)
+	bash tests/scan/run.sh $(FINAL_NETLIST) $(SCAN_CHAIN_LIST) build/scan/final
 	touch $@
 
 # The first two scan flops of the netlist swap their scan data nets.
@@ -251,6 +280,29 @@ build/reset_x/fault/CAUGHT: $(RTL_FILES) $(RESET_X_FILES)
 	! bash tests/reset_x/run.sh build/reset_x/fault $(addprefix build/reset_x/fault/,$(RTL_FILES))
 	grep -q "^unknown cor_out_valid" build/reset_x/fault/seed1.log
 	touch $@
+
+# ==== SIGN-OFF ====
+# make signoff builds each stage whose inputs changed, from synthesis to the
+# GDS (from a clean checkout, all of them), runs the project's own checks on
+# the routed layout, each fault target beside its check, and then the
+# sign-off command on every check and both modes. It goes on after a failing
+# check and fails at the end if any did. SIGNOFF_ARGS="--record" renews
+# runs/signoff.csv.
+SIGNOFF_OUT = build/signoff/blff
+SIGNOFF_ARGS =
+OWN_CHECKS = check-floorplan-final check-floorplan-fault check-slices-final check-slices-fault \
+             eqcheck-final eqcheck-place-fault check-scan-final check-scan-fault \
+             check-reset-x check-reset-x-fault
+
+.PHONY: signoff own-checks
+own-checks: $(OWN_CHECKS)
+
+signoff: build/flow/finish.done
+	status=0; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	signoff run signoff/blff.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
+	echo "make signoff: own checks and sign-off at commit $$(git describe --always --dirty 2>/dev/null || echo unknown), status $$status"; \
+	exit $$status
 
 # ==== CONTINUOUS INTEGRATION ====
 # Every step runs, and the last line counts them.
