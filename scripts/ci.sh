@@ -26,7 +26,7 @@ step() {
 }
 
 # SIGN-OFF ON THE SOURCES
-step signoff_function signoff run signoff/blff.toml --only lock,design,bench,mutants -j 8 --out build/signoff-ci
+step signoff_function signoff run signoff/blff.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci
 step fifo bash tests/fifo/run.sh all
 
 # SYNTHESIS AND LAYOUT THROUGH PLACEMENT
@@ -35,6 +35,14 @@ step floorplan_fault make check-floorplan-fault
 step slices_fault make check-slices-fault
 step eqcheck_place make eqcheck-place
 step early make early
+
+# CLOCK TREE, ROUTING AND GDS
+step finish make finish
+step floorplan_final make check-floorplan-final
+step slices_final make check-slices-final
+step eqcheck_final make eqcheck-final
+step scan_shift_final make check-scan-final
+step signoff_layout signoff run signoff/blff.toml --only crossings,slack -j 8 --out build/signoff-ci-layout
 
 # THE PROJECT'S OWN SIMULATIONS
 step scan_shift make check-scan
