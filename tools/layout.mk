@@ -4,3 +4,8 @@
 PNR_CTS_OPTIONS = -latency_as_skew
 PNR_LATE_TCL = $(CURDIR)/tools/pnr_late.tcl
 PNR_LATE_VARS = PNR_CTS_OPTIONS="$(PNR_CTS_OPTIONS)" BLFF_PNR_TCL=$(PNR_LATE_TCL)
+
+# ROUTE SUMMARY
+# The lines of the global route log that give the overflow and the tightest
+# area.
+PNR_ROUTE_SUMMARY = grep -E 'GRT-9010|GRT-9011'

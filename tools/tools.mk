@@ -25,10 +25,10 @@ build/synth/blff.v: build/synth/inputs.sha
 # clocks need control_rule off, which leaves glitches and crossings unchecked
 # here. Where the reference holds x, as a read past the end of an array does,
 # the findings say so and any value of the netlist passes there.
-EQ_DIR = $(realpath build)/synth/eqcheck
+EQ_DIR = $(realpath build)/synth/equiv
 KIT_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-build/synth/eqcheck/PASS: build/synth/blff.v tools/tools.mk
+build/synth/equiv/PASS: build/synth/blff.v tools/tools.mk
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	cp build/synth/blff.v build/synth/reference.v build/synth/reference.v.boxes $(EQ_DIR)/in/
 	cp -r build/synth/stages $(EQ_DIR)/in/stages

@@ -1,5 +1,5 @@
-# EQUIVALENCE AFTER PLACEMENT
-# eqcheck_placed(netlist, folder, status) proves a netlist of the layout
+# EQUIVALENCE OF LAYOUT NETLISTS
+# prove_equal(netlist, folder, status) proves a netlist of the layout
 # against a fresh reference of the RTL, and passes only when eqcheck exits
 # with the given status (0 equivalent, 1 not equivalent). Scan enable is held
 # low. The scan outputs are gated by test_mode in the layout and tied low in
@@ -9,7 +9,7 @@ PLACED_LIBS = $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
               $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
               $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-define eqcheck_placed
+define prove_equal
 rm -rf $(2) && mkdir -p $(2)/in
 $(SYNTH) ref --top blff $(addprefix --lib ,$(PLACED_LIBS)) --remove-port scan_out \
   --findings $(2)/in/reference.findings -o $(2)/in/reference.v $(RTL_FILES) > $(2)/reference.log 2>&1
