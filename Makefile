@@ -17,9 +17,9 @@ endef
 include tools/tools.mk
 
 # ==== SYNTHESIS AND EQUIVALENCE ====
-.PHONY: synth eqcheck-synth
+.PHONY: synth equiv-synth
 synth: build/synth/blff.v
-eqcheck-synth: build/synth/eqcheck/PASS
+equiv-synth: build/synth/equiv/PASS
 
 # ==== FLOORPLAN TO PLACEMENT ====
 # The flow runs from the netlist through global placement, resizing and
@@ -88,14 +88,14 @@ early: build/flow/place.done
 # ==== EQUIVALENCE AFTER PLACEMENT ====
 # The placed netlist, after scan stitching and repair, is proved against the
 # RTL. The fault target changes one gate of a copy and must see the proof fail.
-include tools/eqcheck_place.mk
+include tools/equiv.mk
 
 PLACED_NETLIST = build/flow/placed.v
-EQ_PLACE_DIR = $(realpath build)/eqcheck_place
+EQ_PLACE_DIR = $(realpath build)/equiv_place
 LATE_FLOW_FILES += flow/write_netlist.tcl
 
-.PHONY: eqcheck-place eqcheck-place-fault
-eqcheck-place: build/eqcheck_place/PASS
+.PHONY: equiv-place equiv-place-fault
+equiv-place: build/equiv_place/PASS
 
 $(PLACED_NETLIST): build/flow/place.done flow/write_netlist.tcl
 	BLFF_DB=$(PLACED_DB) BLFF_NETLIST=$@ $(PNR_EXE) -exit flow/write_netlist.tcl > build/flow/write_netlist.log 2>&1
@@ -104,15 +104,15 @@ $(PLACED_NETLIST): build/flow/place.done flow/write_netlist.tcl
 build/flow/placed_no_scan_out.v: $(PLACED_NETLIST)
 	sed -e '/^ *scan_out,$$/d' -e 's/^ output \[7:0\] scan_out;/ wire [7:0] scan_out;/' $< > $@
 
-build/eqcheck_place/PASS: build/flow/placed_no_scan_out.v $(RTL_FILES) tools/eqcheck_place.mk
-	$(call eqcheck_placed,$<,$(EQ_PLACE_DIR)/netlist,0)
+build/equiv_place/PASS: build/flow/placed_no_scan_out.v $(RTL_FILES) tools/equiv.mk
+	$(call prove_equal,$<,$(EQ_PLACE_DIR)/netlist,0)
 	touch $@
 
 # The first two-input NAND becomes a NOR.
-eqcheck-place-fault: build/flow/placed_no_scan_out.v tools/eqcheck_place.mk
+equiv-place-fault: build/flow/placed_no_scan_out.v tools/equiv.mk
 	sed -e '0,/ sg13g2_nand2_1 /s// sg13g2_nor2_1 /' $< > build/flow/placed_fault.v
 	! cmp -s $< build/flow/placed_fault.v
-	$(call eqcheck_placed,build/flow/placed_fault.v,$(EQ_PLACE_DIR)/fault,1)
+	$(call prove_equal,build/flow/placed_fault.v,$(EQ_PLACE_DIR)/fault,1)
 
 # ==== CLOCK TREE AND GLOBAL ROUTE ====
 # Each stage starts from the saved database of the stage before it, so a change
@@ -156,7 +156,7 @@ build/flow/groute.done: build/flow/cts.done build/flow/groute_inputs.sha
 	rm -f $(FLOW_RESULTS)/5_*
 	$(ORFS_LATE) DESIGN_CONFIG=$(CURDIR)/flow/config_route.mk do-grt > build/flow/groute.log 2>&1 || { tail -40 build/flow/groute.log; exit 1; }
 	head -3 $(FLOW_REPORTS)/5_grt.timing.rpt
-	grep -E 'GRT-9010|GRT-9011' build/flow/groute.log | tail -2
+	$(PNR_ROUTE_SUMMARY) build/flow/groute.log | tail -2
 	BLFF_DB=$(GROUTE_DB) BLFF_GUIDES=$(FLOW_RESULTS)/route.guide $(PNR_EXE) -exit scripts/passthru_routes.tcl \
 	  > build/flow/passthru_routes.log 2>&1 && grep '^Pass-through' build/flow/passthru_routes.log
 	BLFF_DB=$(GROUTE_DB) BLFF_DEF=build/flow/groute.def $(PNR_EXE) -exit flow/write_def.tcl > build/flow/write_def.log 2>&1
@@ -211,20 +211,20 @@ build/flow/finish.done: build/flow/route.done
 FINAL_DB = $(FLOW_RESULTS)/6_final.odb
 FINAL_NETLIST = $(FINAL_DIR)/blff.v
 
-.PHONY: check-floorplan-final check-slices-final eqcheck-final
+.PHONY: check-floorplan-final check-slices-final equiv-final
 check-floorplan-final: build/flow/finish.done
 	BLFF_DB=$(FINAL_DB) $(PNR_EXE) -exit scripts/check_floorplan.tcl
 
 check-slices-final: build/flow/finish.done
 	BLFF_DB=$(FINAL_DB) $(PNR_EXE) -exit scripts/check_slices.tcl
 
-eqcheck-final: build/eqcheck_final/PASS
+equiv-final: build/equiv_final/PASS
 
 build/flow/final_no_scan_out.v: build/flow/finish.done
 	sed -e '/^ *scan_out,$$/d' -e 's/^ output \[7:0\] scan_out;/ wire [7:0] scan_out;/' $(FINAL_NETLIST) > $@
 
-build/eqcheck_final/PASS: build/flow/final_no_scan_out.v $(RTL_FILES) tools/eqcheck_place.mk
-	$(call eqcheck_placed,$<,$(realpath build)/eqcheck_final/netlist,0)
+build/equiv_final/PASS: build/flow/final_no_scan_out.v $(RTL_FILES) tools/equiv.mk
+	$(call prove_equal,$<,$(realpath build)/equiv_final/netlist,0)
 	touch $@
 
 # ==== SCAN SHIFT AND RESET SIMULATIONS ====
@@ -291,7 +291,7 @@ build/reset_x/fault/CAUGHT: $(RTL_FILES) $(RESET_X_FILES)
 SIGNOFF_OUT = build/signoff/blff
 SIGNOFF_ARGS =
 OWN_CHECKS = check-floorplan-final check-floorplan-fault check-slices-final check-slices-fault \
-             eqcheck-final eqcheck-place-fault check-scan-final check-scan-fault \
+             equiv-final equiv-place-fault check-scan-final check-scan-fault \
              check-reset-x check-reset-x-fault
 
 .PHONY: signoff own-checks

@@ -82,9 +82,7 @@ Global route uses Metal2 to Metal5 with capacity adjustments of 0.65, 0.5, 0.15 
 * Run 5: more router rounds changed nothing, because the router stops once every edge has free tracks.
 * Run 8: a 100 um strip of the spine beside each middle and bottom kernel pair is held to 40% cell density.
 
-The last 95 tracks lie on 78 edges (Metal2 60, Metal3 18, Metal4 11, Metal5 13), worst beside the middle east kernel::
-
-   [INFO GRT-9010] 78 gcell edges exceed the adjusted capacity by 95 tracks; all have free tracks.
+The last 95 tracks lie on 78 edges (Metal2 60, Metal3 18, Metal4 11, Metal5 13), worst beside the middle east kernel. The router reports free tracks on every one of those edges; the log line is kept in ``tools/logs/groute-1.txt``.
 
 Timing at global route
 ----------------------

@@ -33,14 +33,14 @@ step fifo bash tests/fifo/run.sh all
 step place make place
 step floorplan_fault make check-floorplan-fault
 step slices_fault make check-slices-fault
-step eqcheck_place make eqcheck-place
+step equiv_place make equiv-place
 step early make early
 
 # CLOCK TREE, ROUTING AND GDS
 step finish make finish
 step floorplan_final make check-floorplan-final
 step slices_final make check-slices-final
-step eqcheck_final make eqcheck-final
+step equiv_final make equiv-final
 step scan_shift_final make check-scan-final
 step signoff_layout signoff run signoff/blff.toml --only crossings,slack -j 8 --out build/signoff-ci-layout
 

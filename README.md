@@ -58,7 +58,7 @@ The project needs the installed sign-off command (`signoff`), OpenROAD-flow-scri
 | `make check-scan`, `make check-reset-x` | the scan shift simulation and the four-state reset simulation |
 | `make synth` | synthesis, with the cell report in `build/synth/REPORT.txt` |
 | `make place` | floorplan to detailed placement, with the floorplan and slice checks |
-| `make eqcheck-synth`, `make eqcheck-place` | equivalence of the synthesized and the placed netlists with the RTL |
+| `make equiv-synth`, `make equiv-place` | equivalence of the synthesized and the placed netlists with the RTL |
 | `make early` | sign-off of the constraints on the placed design |
 | `signoff run signoff/blff.toml` | the whole sign-off |
 
