@@ -242,7 +242,7 @@ The outline is a rectangle twice as wide as tall, sized for 53% starting utiliza
 
    A_{core} = \frac{536{,}594 + 723{,}355}{0.53} \approx 2{,}377{,}000\ \mathrm{um^2}, \qquad H = \sqrt{A_{core} / 2}
 
-which the outline script rounds to the site and row grid: a core of 2,180.64 x 1,088.64 um (53.1%) and a die of 2,200.80 x 1,111.32 um, with margins of 10.08 um in x and 11.34 um in y. The outline is computed from the netlist until RTL freeze, when these figures are fixed in the flow settings.
+which the outline script rounds to the site and row grid: a core of 2,180.64 x 1,088.64 um (53.1%) and a die of 2,200.80 x 1,111.32 um, with margins of 10.08 um in x and 11.34 um in y. These figures were fixed in the flow settings (``DIE_AREA`` and ``CORE_AREA`` in ``flow/config.mk``) at RTL freeze, and the floorplan check holds the database to them. The outline script still prints the outline that the netlist of the day would give.
 
 ::
 

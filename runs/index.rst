@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. A clean CI run at commit 60adc4f reproduced synth-1 and place-1 exactly (29,790 cells, WNS +0.606 ns), and passed in 5 minutes. A second clean CI run at commit 0be0d14, after the floorplan changes of groute-1, placed the design at WNS +0.613 ns and passed its eleven steps in 6 minutes. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and the locked uncertainty, and before the clock tree it uses ideal clocks. Area is standard-cell area, macros aside.
+One row per run that decided something. A clean CI run at commit 60adc4f reproduced synth-1 and place-1 exactly (29,790 cells, WNS +0.606 ns), and passed in 5 minutes. A second clean CI run at commit 0be0d14, after the floorplan changes of groute-1, placed the design at WNS +0.613 ns and passed its eleven steps in 6 minutes. ``make signoff`` in a clean checkout of commit a79cf25 rebuilt route-1 exactly and signed it off (signoff-1). Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and the locked uncertainty, and before the clock tree it uses ideal clocks. Area is standard-cell area, macros aside.
 
 .. list-table::
    :header-rows: 1
@@ -86,3 +86,23 @@ One row per run that decided something. A clean CI run at commit 60adc4f reprodu
      - not run
      - 615,992 (39,097 cells, tree and repair included)
      - ``groute-1.rst``
+   * - route-1
+     - c69e207
+     - detailed route, filler, GDS
+     - +1.325 (flow's extraction)
+     - 0
+     - -0.040 (flow's extraction, fast corner)
+     - 55 tracks at global route
+     - 0 router violations
+     - 615,604 (39,221 cells)
+     - ``route-1.rst``
+   * - signoff-1
+     - a79cf25
+     - sign-off of route-1, both modes, three corners
+     - +0.415
+     - 0
+     - +0.048 (shift, fast corner)
+     - none left after detailed routing
+     - 0 markers, LVS clean
+     - as route-1
+     - ``signoff-1.rst``

@@ -2,51 +2,54 @@
 
 `blff` is the beam-loading feedforward block of an LLRF chip for one six-cavity cryomodule. It predicts the beam charge of each interval from the injector's pattern stream, convolves it with a 256-tap complex kernel for each cavity, and sends every cavity its drive correction once per 256-cycle pass, ahead of the bunches. A shared fitter adapts one kernel per pass from the field controller's residuals, and a 256-bit probe bus passes through in two cycles. It is hardened as one flat block on IHP SG13G2 at 137.5 MHz, with about 30,000 standard cells and eight SRAM macros.
 
-![layout at global route](runs/groute.png)
+![routed layout](runs/route.png)
 
-The layout above is the design at global route, run groute-1: kernels in two columns with their lanes between them, the history in the south band and the lookahead in the spine.
+The layout above is the routed design of run route-1: kernels in two columns with their lanes between them, the history in the south band and the lookahead in the spine. Metal5 is drawn on top.
 
-**Status: not signed off.** The design is synthesized, placed, clock-tree synthesized and globally routed. Detailed routing, the GDS and the sign-off checks that need a routed layout are open.
+**Status: signed off.** `make signoff` in a clean checkout of commit a79cf25 rebuilt the block from the RTL to the GDS, the project's own checks passed, and the sign-off command gave SIGNOFF PASS (29 checks passed, both modes, slow, typical and fast corners). The record is `runs/signoff-1.rst`.
+
+**RTL freeze** is declared at commit c69e207. The synthesized netlist has 29,790 cells (27,824 without buffers) and 469,561 um2 of standard cells, with 4,610 flip-flops and 8 macros (723,355 um2). At 53% starting utilization and a 2:1 aspect ratio it gives a core of 2,180.64 x 1,088.64 um (10.08, 11.34 to 2,190.72, 1,099.98) and a die of 2,200.80 x 1,111.32 um, so die_area_um2 = 2,445,793. The outline is fixed in `flow/config.mk`. Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from commit 0be0d14 and the runs that each row names. Runs are recorded in [runs/](runs/index.rst).
+Figures come from the sign-off run at commit a79cf25 and the runs that each row names. Runs are recorded in [runs/](runs/index.rst).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| `clk_core` setup, slow corner | 137.5 MHz (7.2727 ns), 0.22 ns uncertainty, 5% OCV | WNS +0.323 ns at global route, propagated clocks, not extracted | groute-1 |
-| hold, slow and fast corners | 50 ps uncertainty | +0.260 ns slow, +0.100 ns fast, at global route | groute-1 |
-| routing | no overflow, Metal1 to Metal5 | 95 tracks of overflow at global route; detailed routing not run | groute-1 |
-| `clk_tl` | 62.5 MHz, asynchronous | constrained, early sign-off passes | early-1 |
-| scan shift | 25 MHz on both clocks | constrained, early sign-off passes in `shift` | early-1 |
-| port budgets | pass-through in 2.6 / out 2.9 ns, residuals in 2.9 ns, corrections out 3.3 ns, link 8.0 ns | in the constraints, met at global route | groute-1 |
-| throughput | 537 kS/s per cavity | 537.2 kS/s | bench-1 |
+| `clk_core` setup, slow corner | 137.5 MHz (7.2727 ns), 0.22 ns uncertainty, 5% OCV | WNS +0.415 ns, extracted | signoff-1 |
+| hold, every mode and corner | 50 ps uncertainty | +0.084 ns `func` fast, +0.048 ns `shift` fast | signoff-1 |
+| `clk_tl` | 62.5 MHz, asynchronous | met; crossings listed and checked | signoff-1 |
+| scan shift | 25 MHz on both clocks | setup +18.58 ns, hold +0.048 ns; all eight chains shift in simulation | signoff-1 |
+| port budgets | pass-through in 2.6 / out 2.9 ns, residuals in 2.9 ns, corrections out 3.3 ns, link 8.0 ns | met | signoff-1 |
+| routing | Metal1 to Metal5, DRC and LVS clean | 0 router violations, 0 DRC markers, LVS clean | route-1, signoff-1 |
+| static IR drop | 2% per rail | 0.079% (0.95 mV) at 61.4 mW | signoff-1 |
+| throughput | 537 kS/s per cavity | 537.2 kS/s | signoff-1 |
 | correction latency | at most 8 cycles after the last tap read | 7 cycles, checked on every correction | bench-1 |
 | pass-through | exactly two cycles | checked every cycle | bench-1 |
-| size | about 32,000 cells | 29,790 cells, 469,561 um2, 4,610 flops | synth-1 |
-| outline | 2:1 rectangle at 53% starting utilization | core 2,180.64 x 1,088.64 um, 53.1% | place-1 |
-| slice placement | within 5 um of the scripted sites at sign-off | 1,714 registers at 0.00 um after global route | groute-1 |
-| static IR drop | 2% per rail | not analysed yet | |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | held by the floorplan check | place-1 |
-| coverage | 90% of lines and branches | 100% lines, 99.0% branches | bench-1 |
-| mutants | 85% of 30, 70% of 20 | 90%, 80% | bench-2 |
+| size | about 32,000 cells | 29,790 cells after synthesis, 39,221 after routing | synth-1, route-1 |
+| outline | 2:1 rectangle at 53% starting utilization, fixed at RTL freeze | core 2,180.64 x 1,088.64 um, 53.1% at the start, 56.4% routed | place-1, route-1 |
+| slice placement | within 5 um of the scripted sites at sign-off | 1,714 registers at 0.00 um on the final database | signoff-1 |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | held by the floorplan check and by sign-off | signoff-1 |
+| coverage | 90% of lines and branches | 100% lines, 99.0% branches | signoff-1 |
+| mutants | 85% of 30, 70% of 20 | 90%, 80% | signoff-1 |
 
 ## What is closed and what is open
 
 Closed:
-- the specification (`doc/interface.rst`), the plan with its derivations (`doc/plan.rst`), the review table (`doc/design_review.rst`) and first integration notes (`doc/integration.rst`);
-- the full RTL (`rtl/`), the reference model and the testbench (`tb/`), and the link FIFO unit test (`tests/fifo/`);
-- constraints by mode (`constraints/`), synthesis, the equivalence of the synthesized and the placed netlists with the RTL;
-- the clock tree (SRAM clock pins about 1.0 ns ahead of the registers at the slow corner) and repair with hold at both corners;
-- the floorplan, macro and pin placement, power grid, scan swap and stitching, slice placement, and the checks that hold the placed design to them;
-- the scan shift simulation through all eight chains of the placed netlist, and the four-state simulation in which no control output is unknown after reset (RTL and synthesized netlist).
+- the specification (`doc/interface.rst`), the plan with its derivations (`doc/plan.rst`), the review table (`doc/design_review.rst`) and the integration notes (`doc/integration.rst`);
+- the full RTL (`rtl/`), frozen, with the reference model and the testbench (`tb/`), and the link FIFO unit test (`tests/fifo/`);
+- constraints by mode (`constraints/`), synthesis, and the equivalence of the synthesized, placed and final netlists with the RTL;
+- the floorplan, macro and pin placement, power grid, scan swap and stitching, slice placement, clock tree, repair, global and detailed routing, filler and the GDS, with the checks that hold the layout to them;
+- sign-off of the routed layout in both modes, and the project's own checks on it: the floorplan and slice checks, the scan shift simulation through all eight chains, and the four-state simulation in which no control output is unknown after reset;
+- `make signoff`, which rebuilds everything from a clean checkout and runs all of the above.
 
-Open (each is a row in `signoff/pending`):
-- the last 95 tracks of global-route overflow, detailed routing, the GDS and every sign-off check that reads a routed layout;
+Open or not done:
+- the hand-off views beyond the GDS and the netlist (LEF abstract, Liberty at the slow and fast corners, SPEF, the SDC of each mode) have no make target yet;
+- 55 tracks of overflow remain at global route, against the adjusted capacity; detailed routing absorbs them with no violation;
+- the pass-through repeaters stand where repair put them, not at scripted sites;
 - seven mutant survivors, each analysed in `runs/bench-2.rst` (both mutant bars pass);
-- the scan shift simulation on a routed netlist;
-- static IR drop;
-- the locked limits plan 64,000 cells where the requirements estimate about 32,000.
+- the kit's extra DRC rules and the metal density rules are not run (`runs/signoff-1.rst`);
+- the locked limits plan 64,000 cells where the requirements estimate about 32,000, so the size check allows 96,000 instead of 48,000 (a row in `signoff/pending`).
 
 ## Building and testing
 
@@ -54,12 +57,12 @@ The project needs the installed sign-off command (`signoff`), OpenROAD-flow-scri
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off function checks with mutants, FIFO tests, synthesis and placement with their checks, the placed-netlist proof, the early sign-off, and the scan shift and reset simulations with their fault targets |
-| `make check-scan`, `make check-reset-x` | the scan shift simulation and the four-state reset simulation |
+| `make ci` | the test command: sign-off function checks with coverage and mutants, FIFO tests, synthesis and placement with their checks, the placed-netlist proof, the early sign-off, the layout to GDS with the checks on the routed layout and its crossings and slack, and the scan shift and reset simulations with their fault targets |
+| `make signoff` | every stage that its inputs call for, from synthesis to the GDS, then the own checks with their fault targets and the whole sign-off; from a clean checkout it rebuilds everything |
 | `make synth` | synthesis, with the cell report in `build/synth/REPORT.txt` |
-| `make place` | floorplan to detailed placement, with the floorplan and slice checks |
-| `make equiv-synth`, `make equiv-place` | equivalence of the synthesized and the placed netlists with the RTL |
+| `make place`, `make cts`, `make groute`, `make route`, `make finish` | the layout stage by stage, each from the saved database of the one before; `make finish` writes `build/flow/final/blff.{def,v,gds,png}` |
+| `make equiv-synth`, `make equiv-place`, `make equiv-final` | equivalence of the synthesized, placed and final netlists with the RTL |
+| `make check-scan`, `make check-scan-final`, `make check-reset-x` | the scan shift simulation on the placed and final netlists, and the four-state reset simulation |
 | `make early` | sign-off of the constraints on the placed design |
-| `signoff run signoff/blff.toml` | the whole sign-off |
 
 `build/` holds every result and is never committed.
