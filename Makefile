@@ -81,6 +81,20 @@ check-floorplan-fault: build/flow/place.done
 	  'write_db $$::env(BLFF_FAULT_DB)' > build/flow/bad_floorplan.tcl
 	BLFF_DB=$(PLACED_DB) BLFF_FAULT_DB=build/flow/bad_floorplan.odb $(PNR_EXE) -exit build/flow/bad_floorplan.tcl | grep turned
 	! BLFF_DB=build/flow/bad_floorplan.odb $(PNR_EXE) -exit scripts/check_floorplan.tcl
+	printf '%s\n' 'read_db $$::env(BLFF_DB)' \
+	  'set block [ord::get_db_block]' \
+	  'set dbu [$$block getDbUnitsPerMicron]' \
+	  'foreach name {res_in_data[0] res_in_data[1]} {' \
+	  '  set box [lindex [[lindex [[$$block findBTerm $$name] getBPins] 0] getBoxes] 0]' \
+	  '  dict set places $$name [list [expr {([$$box xMin] + [$$box xMax]) / 2.0 / $$dbu}] [expr {([$$box yMin] + [$$box yMax]) / 2.0 / $$dbu}]]' \
+	  '}' \
+	  'place_pin -pin_name {res_in_data[0]} -layer Metal3 -location [dict get $$places {res_in_data[1]}] -force_to_die_boundary' \
+	  'place_pin -pin_name {res_in_data[1]} -layer Metal3 -location [dict get $$places {res_in_data[0]}] -force_to_die_boundary' \
+	  'puts "swapped res_in_data[0] and res_in_data[1]"' \
+	  'write_db $$::env(BLFF_FAULT_DB)' > build/flow/swap_pins.tcl
+	BLFF_DB=$(PLACED_DB) BLFF_FAULT_DB=build/flow/swapped_pins.odb $(PNR_EXE) -exit build/flow/swap_pins.tcl | grep swapped
+	! BLFF_DB=build/flow/swapped_pins.odb $(PNR_EXE) -exit scripts/check_floorplan.tcl > build/flow/swapped_pins.log
+	grep "bit order: res_in_data" build/flow/swapped_pins.log
 
 early: build/flow/place.done
 	signoff run signoff/blff.toml --early $(PLACED_DEF)

@@ -176,6 +176,7 @@ set sides {
   clk_* south rst_* south scan_* south test_mode south
 }
 set heights {}
+set places {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   foreach bpin [$bterm getBPins] {
@@ -203,7 +204,29 @@ foreach bterm [$block getBTerms] {
         fault "pin $name on the $side edge, not $wanted"
       }
       dict set heights $name [expr {([$box yMin] + [$box yMax]) / 2}]
+      dict set places $name [list $side [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
+  }
+}
+
+# BIT ORDER
+# Every bus runs in bit order along its edge: upwards on the west and east
+# edges, eastwards on the north and south edges.
+set buses {}
+dict for {name place} $places {
+  if {[regexp {^(.+)\[(\d+)\]$} $name -> bus bit]} {
+    dict lappend buses $bus [list $bit {*}$place]
+  }
+}
+dict for {bus bits} $buses {
+  set last ""
+  foreach bit [lsort -integer -index 0 $bits] {
+    lassign $bit index side x y
+    set position [expr {$side in {west east} ? $y : $x}]
+    if {$last ne "" && $position <= $last} {
+      fault "bit order: $bus\[$index\] does not follow bit [expr {$index - 1}] along the $side edge"
+    }
+    set last $position
   }
 }
 for {set bit 0} {$bit <= 256} {incr bit} {
