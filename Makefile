@@ -295,12 +295,46 @@ build/reset_x/fault/CAUGHT: $(RTL_FILES) $(RESET_X_FILES)
 	grep -q "^unknown cor_out_valid" build/reset_x/fault/seed1.log
 	touch $@
 
+# ==== HAND-OFF VIEWS ====
+# The chip level gets the GDS, the DEF and netlist, a LEF abstract, the
+# parasitics, the constraints of each mode written out flat, and a timing
+# model at each corner. The models are written from the functional
+# constraints less their driving cells, each corner in a session of its own.
+HANDOFF = build/handoff
+HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_FILES = flow/handoff_views.tcl flow/handoff_constraints.tcl flow/handoff_model.tcl
+
+.PHONY: handoff
+handoff: build/handoff/done
+
+build/handoff/done: build/flow/finish.done $(HANDOFF_FILES) $(CONSTRAINTS)
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/logs
+	cp $(FINAL_DIR)/blff.gds $(FINAL_DIR)/blff.def $(FINAL_DIR)/blff.v $(HANDOFF)/
+	BLFF_DB=$(FINAL_DB) BLFF_HANDOFF=$(HANDOFF) $(PNR_EXE) -exit flow/handoff_views.tcl > $(HANDOFF)/logs/views.log 2>&1
+	for mode in func shift; do \
+	  BLFF_DB=$(FINAL_DB) BLFF_HANDOFF=$(HANDOFF) BLFF_MODE=$$mode $(PNR_EXE) -exit flow/handoff_constraints.tcl \
+	    > $(HANDOFF)/logs/constraints_$$mode.log 2>&1 || exit 1; \
+	  grep -q -- '-reference_pin' $(HANDOFF)/blff_$$mode.sdc || { echo "blff_$$mode.sdc has no port delay from the clock tree"; exit 1; }; \
+	done
+	grep -v '^set_driving_cell' $(HANDOFF)/blff_func.sdc > $(HANDOFF)/logs/model_func.sdc
+	pids=""; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  BLFF_DB=$(FINAL_DB) BLFF_HANDOFF=$(HANDOFF) BLFF_CORNER=$$corner $(PNR_EXE) -exit flow/handoff_model.tcl \
+	    > $(HANDOFF)/logs/model_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || exit 1; done
+	for corner in $(HANDOFF_CORNERS); do \
+	  test -s $(HANDOFF)/blff_$$corner.lib || { echo "no timing model at $$corner"; exit 1; }; \
+	done
+	ls -l $(HANDOFF)
+	touch $@
+
 # ==== SIGN-OFF ====
 # make signoff builds each stage whose inputs changed, from synthesis to the
 # GDS (from a clean checkout, all of them), runs the project's own checks on
-# the routed layout, each fault target beside its check, and then the
-# sign-off command on every check and both modes. It goes on after a failing
-# check and fails at the end if any did. SIGNOFF_ARGS="--record" renews
+# the routed layout, each fault target beside its check, writes the hand-off
+# views, and then runs the sign-off command on every check and both modes.
+# It goes on after a failing check and fails at the end if any did. SIGNOFF_ARGS="--record" renews
 # runs/signoff.csv.
 SIGNOFF_OUT = build/signoff/blff
 SIGNOFF_ARGS =
@@ -313,7 +347,7 @@ own-checks: $(OWN_CHECKS)
 
 signoff: build/flow/finish.done
 	status=0; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory -k own-checks handoff || status=1; \
 	signoff run signoff/blff.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	echo "make signoff: own checks and sign-off at commit $$(git describe --always --dirty 2>/dev/null || echo unknown), status $$status"; \
 	exit $$status

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``blff`` is delivered as one hard block with its GDS, a LEF abstract, the final netlist, Liberty views at the slow and fast corners, SPEF and the SDC of each mode. These notes give what the chip level needs to place, connect and time it. The ports and their behaviour are specified in ``interface.rst``.
+``blff`` is delivered as one hard block with its GDS, a LEF abstract, the final netlist, Liberty views at the slow, typical and fast corners, SPEF and the SDC of each mode, all written by ``make handoff`` into ``build/handoff``. These notes give what the chip level needs to place, connect and time it. The ports and their behaviour are specified in ``interface.rst``.
 
 Placement and abutment
 ----------------------
@@ -71,3 +71,24 @@ Scan
 ----
 
 Eight chains are stitched by location. Chain 0 holds the 317 ``clk_tl`` flops and chains 1 to 7 hold 613 or 614 ``clk_core`` flops each. ``scan_in[0]`` is timed on ``clk_tl`` and ``scan_in[7:1]`` on ``clk_core``. Each ``scan_out`` is an AND of ``test_mode`` and its chain's last flop, so it is low in functional operation. In shift mode both clocks run at 25 MHz with ``test_mode`` high, and ``scan_en`` is timed as an input.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``blff.gds``, ``blff.def``, ``blff.v``
+     - the final layout with the SRAM layouts merged, its DEF, and the netlist without filler cells
+   * - ``blff.lef``
+     - the abstract: pins on their layers, and every layer that the block uses blocked over the whole die, so the chip routes over it on TopMetal2 only
+   * - ``blff.spef``
+     - parasitics of the routed layout from the platform's extraction rules, which hold one nominal corner
+   * - ``blff_func.sdc``, ``blff_shift.sdc``
+     - the constraints of each mode, written out flat on the routed layout; port delays count from the register clock pin nearest the mean clock arrival at the slow corner
+   * - ``blff_slow_1p08V_125C.lib``, ``blff_typ_1p20V_25C.lib``, ``blff_fast_1p32V_m40C.lib``
+     - timing models of the functional mode, each written in a session with only its corner loaded, from the functional constraints without driving cells and with no source latency; they include the block's clock tree delay
+
+Sign-off timed the block with its own extraction at maximum RC for the slow corner and minimum RC for the fast one. The models use the nominal parasitics at every corner, so their delays can differ from sign-off's by the spread between nominal and extreme RC. We have not measured that spread. Path exceptions with ``-through`` or ``-to`` are left out of the models, which can make them tighter than the block.
