@@ -1,8 +1,9 @@
 # CONSTRAINTS OF ONE MODE
-# The mode's constraints are read on the routed layout with the tree built,
-# so that the port delays count from the register nearest the mean clock
-# arrival, and written out flat. The chip level then needs none of the
-# block's scripts.
+# The mode's constraints are read on the routed layout and written out flat,
+# so the chip level needs none of the block's scripts. The port delays count
+# from the register nearest the mean clock arrival only when the tree is
+# marked as built before they are read; without it they would count from
+# the clock port.
 read_db $::env(BLFF_DB)
 set out $::env(BLFF_HANDOFF)
 set mode $::env(BLFF_MODE)
