@@ -88,7 +88,7 @@ The project's own checks in the same target passed: the floorplan and slice chec
 Not checked
 -----------
 
-* The kit's extra DRC rules are left out (``[decks] extra_rules = false``), as a release run leaves them out above 10,000 cells. Metal density is not checked, since the block has no fill of its own.
+* The kit's extra DRC rules are left out of ``make signoff`` (``[decks] extra_rules = false``), as a release run leaves them out above 10,000 cells. A separate run of the ``drc`` check with them on, on the same GDS, passed (3 of 3 items, 28 minutes on 4 cores). Metal density is not checked, since the block has no fill of its own.
 * The IR drop is static, with ideal supplies on the 45 VDD and 43 VSS pin shapes of TopMetal1. The chip's own grid drop comes on top (``doc/integration.rst``).
 * Crossings are checked for structure only: the Gray coding and the FIFO words' stability rest on the bench and the FIFO unit test. The shift-mode reset bypass is taken on its reason.
 * Equivalence and the gate-level runs hold ``scan_en`` at 0. The scan path is covered by the shift simulation.

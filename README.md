@@ -41,14 +41,15 @@ Closed:
 - constraints by mode (`constraints/`), synthesis, and the equivalence of the synthesized, placed and final netlists with the RTL;
 - the floorplan, macro and pin placement, power grid, scan swap and stitching, slice placement, clock tree, repair, global and detailed routing, filler and the GDS, with the checks that hold the layout to them;
 - sign-off of the routed layout in both modes, and the project's own checks on it: the floorplan and slice checks, the scan shift simulation through all eight chains, and the four-state simulation in which no control output is unknown after reset;
+- the hand-off views (`make handoff`): GDS, DEF, netlist, LEF abstract, SPEF, the flat constraints of each mode and timing models at the slow, typical and fast corners;
 - `make signoff`, which rebuilds everything from a clean checkout and runs all of the above.
 
 Open or not done:
-- the hand-off views beyond the GDS and the netlist (LEF abstract, Liberty at the slow and fast corners, SPEF, the SDC of each mode) have no make target yet;
+- the hand-off timing models use the platform's nominal parasitics at every corner, and their difference from sign-off's timing is not measured (`doc/integration.rst`);
 - 55 tracks of overflow remain at global route, against the adjusted capacity; detailed routing absorbs them with no violation;
 - the pass-through repeaters stand where repair put them, not at scripted sites;
 - seven mutant survivors, each analysed in `runs/bench-2.rst` (both mutant bars pass);
-- the kit's extra DRC rules and the metal density rules are not run (`runs/signoff-1.rst`);
+- the kit's extra DRC rules are left out of `make signoff` for time (one run on the same GDS passed them), and the metal density rules are not run (`runs/signoff-1.rst`);
 - the locked limits plan 64,000 cells where the requirements estimate about 32,000, so the size check allows 96,000 instead of 48,000 (a row in `signoff/pending`).
 
 ## Building and testing
@@ -58,7 +59,8 @@ The project needs the installed sign-off command (`signoff`), OpenROAD-flow-scri
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off function checks with coverage and mutants, FIFO tests, synthesis and placement with their checks, the placed-netlist proof, the early sign-off, the layout to GDS with the checks on the routed layout and its crossings and slack, and the scan shift and reset simulations with their fault targets |
-| `make signoff` | every stage that its inputs call for, from synthesis to the GDS, then the own checks with their fault targets and the whole sign-off; from a clean checkout it rebuilds everything |
+| `make signoff` | every stage that its inputs call for, from synthesis to the GDS, then the own checks with their fault targets, the hand-off views and the whole sign-off; from a clean checkout it rebuilds everything |
+| `make handoff` | the hand-off views in `build/handoff` |
 | `make synth` | synthesis, with the cell report in `build/synth/REPORT.txt` |
 | `make place`, `make cts`, `make groute`, `make route`, `make finish` | the layout stage by stage, each from the saved database of the one before; `make finish` writes `build/flow/final/blff.{def,v,gds,png}` |
 | `make equiv-synth`, `make equiv-place`, `make equiv-final` | equivalence of the synthesized, placed and final netlists with the RTL |
