@@ -67,6 +67,11 @@ Power
 
 The static drop limit of 2% per rail is this block's whole share. A chip that adds its own grid drop must budget it on top.
 
+Fill
+----
+
+The block carries no active or metal fill, so on its own it breaks the kit's minimum density rules on every layer. The chip must fill over and inside the block, TopMetal2 included, before its density check.
+
 Scan
 ----
 

@@ -5,6 +5,8 @@ We signed off the layout of route-1 twice. The first run, on the layout in the w
 
 The second run was ``make signoff SIGNOFF_ARGS=--record`` in a clean checkout of commit a79cf25. It rebuilt everything from synthesis to the GDS in about 4 minutes, ran the project's own checks with their fault targets, and then the sign-off command on every check, in both modes at the slow, typical and fast corners. The whole target took 14.5 minutes on 8 threads, and it wrote the figures in ``runs/signoff.csv``. The layout equalled the working build's (the same slacks, cells and wire length).
 
+After the hand-off views and the bit-order check were added, ``make signoff`` ran once more in a clean checkout of commit 043219f, without ``--record``. It took 17.9 minutes, wrote the hand-off views, and gave the same figures and ``SIGNOFF PASS blff: 30 passed; not applicable: frozen, rebuilt, levels, faults``; ``record`` now passed against ``runs/signoff.csv`` (16 of 16 figures).
+
 Verdict
 -------
 
@@ -88,7 +90,8 @@ The project's own checks in the same target passed: the floorplan and slice chec
 Not checked
 -----------
 
-* The kit's extra DRC rules are left out of ``make signoff`` (``[decks] extra_rules = false``), as a release run leaves them out above 10,000 cells. A separate run of the ``drc`` check with them on, on the same GDS, passed (3 of 3 items, 28 minutes on 4 cores). Metal density is not checked, since the block has no fill of its own.
+* The kit's extra DRC rules are left out of ``make signoff`` (``[decks] extra_rules = false``), as a release run leaves them out above 10,000 cells. A separate run of the ``drc`` check with them on, on the same GDS, passed (3 of 3 items, 28 minutes on 4 cores).
+* Metal density is not checked in ``make signoff``. A separate ``drc`` run with ``density = true`` on the same GDS failed the minimum density rules of Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 (global density, and the 800 um window rules on Metal2 to Metal5), because the block carries no fill. Fill is left to the chip, which owns TopMetal2 (``doc/integration.rst``).
 * The IR drop is static, with ideal supplies on the 45 VDD and 43 VSS pin shapes of TopMetal1. The chip's own grid drop comes on top (``doc/integration.rst``).
 * Crossings are checked for structure only: the Gray coding and the FIFO words' stability rest on the bench and the FIFO unit test. The shift-mode reset bypass is taken on its reason.
 * Equivalence and the gate-level runs hold ``scan_en`` at 0. The scan path is covered by the shift simulation.

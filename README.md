@@ -6,13 +6,13 @@
 
 The layout above is the routed design of run route-1: kernels in two columns with their lanes between them, the history in the south band and the lookahead in the spine. Metal5 is drawn on top.
 
-**Status: signed off.** `make signoff` in a clean checkout of commit a79cf25 rebuilt the block from the RTL to the GDS, the project's own checks passed, and the sign-off command gave SIGNOFF PASS (29 checks passed, both modes, slow, typical and fast corners). The record is `runs/signoff-1.rst`.
+**Status: signed off.** `make signoff` in a clean checkout of commit 043219f rebuilt the block from the RTL to the GDS and the hand-off views, the project's own checks passed, and the sign-off command gave SIGNOFF PASS (30 checks passed, both modes, slow, typical and fast corners). The record is `runs/signoff-1.rst`.
 
 **RTL freeze** is declared at commit c69e207. The synthesized netlist has 29,790 cells (27,824 without buffers) and 469,561 um2 of standard cells, with 4,610 flip-flops and 8 macros (723,355 um2). At 53% starting utilization and a 2:1 aspect ratio it gives a core of 2,180.64 x 1,088.64 um (10.08, 11.34 to 2,190.72, 1,099.98) and a die of 2,200.80 x 1,111.32 um, so die_area_um2 = 2,445,793. The outline is fixed in `flow/config.mk`. Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from the sign-off run at commit a79cf25 and the runs that each row names. Runs are recorded in [runs/](runs/index.rst).
+Figures come from the sign-off runs at commits a79cf25 and 043219f, which gave the same figures, and the runs that each row names. Runs are recorded in [runs/](runs/index.rst).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -49,7 +49,7 @@ Open or not done:
 - 55 tracks of overflow remain at global route, against the adjusted capacity; detailed routing absorbs them with no violation;
 - the pass-through repeaters stand where repair put them, not at scripted sites;
 - seven mutant survivors, each analysed in `runs/bench-2.rst` (both mutant bars pass);
-- the kit's extra DRC rules are left out of `make signoff` for time (one run on the same GDS passed them), and the metal density rules are not run (`runs/signoff-1.rst`);
+- the kit's extra DRC rules are left out of `make signoff` for time (one run on the same GDS passed them), and the block has no fill, so it meets the kit's density rules only once the chip fills it (`runs/signoff-1.rst`);
 - the locked limits plan 64,000 cells where the requirements estimate about 32,000, so the size check allows 96,000 instead of 48,000 (a row in `signoff/pending`).
 
 ## Building and testing
