@@ -297,12 +297,16 @@ build/reset_x/fault/CAUGHT: $(RTL_FILES) $(RESET_X_FILES)
 
 # ==== HAND-OFF VIEWS ====
 # The chip level gets the GDS, the DEF and netlist, a LEF abstract, the
-# parasitics, the constraints of each mode written out flat, and a timing
-# model at each corner. The models are written from the functional
-# constraints less their driving cells, each corner in a session of its own.
+# parasitics and a timing model at each corner, and the constraints of each
+# mode and corner written out flat. The parasitics are sign-off's own
+# extraction. Each corner's model is written in a session of its own, from
+# the functional constraints of that corner less their driving cells and
+# derates, which the chip applies itself.
 HANDOFF = build/handoff
+HANDOFF_EXTRACTION = build/handoff-extraction
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_FILES = flow/handoff_views.tcl flow/handoff_constraints.tcl flow/handoff_model.tcl
+LATE_FLOW_FILES += $(HANDOFF_FILES)
 
 .PHONY: handoff
 handoff: build/handoff/done
@@ -311,14 +315,29 @@ build/handoff/done: build/flow/finish.done $(HANDOFF_FILES) $(CONSTRAINTS)
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/logs
 	cp $(FINAL_DIR)/blff.gds $(FINAL_DIR)/blff.def $(FINAL_DIR)/blff.v $(HANDOFF)/
 	BLFF_DB=$(FINAL_DB) BLFF_HANDOFF=$(HANDOFF) $(PNR_EXE) -exit flow/handoff_views.tcl > $(HANDOFF)/logs/views.log 2>&1
-	for mode in func shift; do \
-	  BLFF_DB=$(FINAL_DB) BLFF_HANDOFF=$(HANDOFF) BLFF_MODE=$$mode $(PNR_EXE) -exit flow/handoff_constraints.tcl \
-	    > $(HANDOFF)/logs/constraints_$$mode.log 2>&1 || exit 1; \
-	  grep -q -- '-reference_pin' $(HANDOFF)/blff_$$mode.sdc || { echo "blff_$$mode.sdc has no port delay from the clock tree"; exit 1; }; \
+	signoff run signoff/blff.toml --only parasitics -j 3 --out $(HANDOFF_EXTRACTION) > $(HANDOFF)/logs/extraction.log 2>&1 || \
+	  { tail -20 $(HANDOFF)/logs/extraction.log; exit 1; }
+	for corner in $(HANDOFF_CORNERS); do \
+	  cp $(HANDOFF_EXTRACTION)/parasitics/$$corner.spef $(HANDOFF)/blff_$$corner.spef || exit 1; \
 	done
-	grep -v '^set_driving_cell' $(HANDOFF)/blff_func.sdc > $(HANDOFF)/logs/model_func.sdc
+	pids=""; \
+	for mode in func shift; do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    BLFF_DB=$(FINAL_DB) BLFF_HANDOFF=$(HANDOFF) BLFF_MODE=$$mode BLFF_CORNER=$$corner $(PNR_EXE) -exit flow/handoff_constraints.tcl \
+	      > $(HANDOFF)/logs/constraints_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	  done; \
+	done; \
+	for pid in $$pids; do wait $$pid || exit 1; done
+	for mode in func shift; do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    grep -q -- '-reference_pin' $(HANDOFF)/blff_$${mode}_$$corner.sdc || \
+	      { echo "blff_$${mode}_$$corner.sdc has no port delay from the clock tree"; exit 1; }; \
+	    grep -E '^worst slack' $(HANDOFF)/logs/constraints_$${mode}_$$corner.log | sed "s/^/$$mode $$corner: /"; \
+	  done; \
+	done
 	pids=""; \
 	for corner in $(HANDOFF_CORNERS); do \
+	  grep -v -e '^set_driving_cell' -e '^set_timing_derate' $(HANDOFF)/blff_func_$$corner.sdc > $(HANDOFF)/logs/model_func_$$corner.sdc; \
 	  BLFF_DB=$(FINAL_DB) BLFF_HANDOFF=$(HANDOFF) BLFF_CORNER=$$corner $(PNR_EXE) -exit flow/handoff_model.tcl \
 	    > $(HANDOFF)/logs/model_$$corner.log 2>&1 & pids="$$pids $$!"; \
 	done; \

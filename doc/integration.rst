@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``blff`` is delivered as one hard block with its GDS, a LEF abstract, the final netlist, Liberty views at the slow, typical and fast corners, SPEF and the SDC of each mode, all written by ``make handoff`` into ``build/handoff``. These notes give what the chip level needs to place, connect and time it. The ports and their behaviour are specified in ``interface.rst``.
+``blff`` is delivered as one hard block with its GDS, a LEF abstract, the final netlist, and Liberty views, SPEF and the SDC of each mode at the slow, typical and fast corners, all written by ``make handoff`` into ``build/handoff``. These notes give what the chip level needs to place, connect and time it. The ports and their behaviour are specified in ``interface.rst``.
 
 Placement and abutment
 ----------------------
@@ -89,11 +89,11 @@ Hand-off views
      - the final layout with the SRAM layouts merged, its DEF, and the netlist without filler cells
    * - ``blff.lef``
      - the abstract: pins on their layers, and every layer that the block uses blocked over the whole die, so the chip routes over it on TopMetal2 only
-   * - ``blff.spef``
-     - parasitics of the routed layout from the platform's extraction rules, which hold one nominal corner
-   * - ``blff_func.sdc``, ``blff_shift.sdc``
-     - the constraints of each mode, written out flat on the routed layout; port delays count from the register clock pin nearest the mean clock arrival at the slow corner
+   * - ``blff_slow_1p08V_125C.spef``, ``blff_typ_1p20V_25C.spef``, ``blff_fast_1p32V_m40C.spef``
+     - parasitics of the routed layout from sign-off's extraction, which scales the kit's nominal capacitance by 1.12 for the slow corner and 0.88 for the fast one
+   * - ``blff_func_CORNER.sdc``, ``blff_shift_CORNER.sdc``
+     - the constraints of each mode, written out flat on the routed layout at each corner; port delays count from the register clock pin nearest the mean clock arrival at that corner, so the reference pin can differ between corners
    * - ``blff_slow_1p08V_125C.lib``, ``blff_typ_1p20V_25C.lib``, ``blff_fast_1p32V_m40C.lib``
-     - timing models of the functional mode, each written in a session with only its corner loaded, from the functional constraints without driving cells and with no source latency; they include the block's clock tree delay
+     - timing models of the functional mode, each written in a session with only its corner's Liberty and parasitics loaded, from that corner's functional constraints without driving cells, without the on-chip variation derates and with no source latency; they include the block's clock tree delay
 
-Sign-off timed the block with its own extraction at maximum RC for the slow corner and minimum RC for the fast one. The models use the nominal parasitics at every corner, so their delays can differ from sign-off's by the spread between nominal and extreme RC. We have not measured that spread. Path exceptions with ``-through`` or ``-to`` are left out of the models, which can make them tighter than the block.
+The constraints and models are written with the layout platform's standard-cell Liberty, which sign-off reads too. Synthesis and the equivalence proofs read the kit's own copy, a later revision with the same cells and functions and slightly different pin capacitances. The chip applies its own derates to the models. Path exceptions with ``-through`` or ``-to`` are left out of the models, which can make them tighter than the block.
