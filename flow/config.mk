@@ -67,4 +67,5 @@ export PLACE_DENSITY = 0.65
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(BLFF_FLOW)/spine_density.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BLFF_FLOW)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(BLFF_FLOW)/release_trees.tcl
+export PRE_DETAIL_PLACE_TCL = $(BLFF_FLOW)/spine_release.tcl
 export POST_DETAIL_PLACE_TCL = $(BLFF_FLOW)/check_timing.tcl
