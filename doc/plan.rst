@@ -262,7 +262,7 @@ which the outline script rounds to the site and row grid: a core of 2,180.64 x 1
 * A lane strip is 177.73 um high. It holds about 124,900 um2 of rows for about 58,900 um2 of lane cells with scan, which is 47% and leaves room for repair and the clock tree, so the lanes stay in their strips.
 * Halos are 10.08 um at the kernels' blind edges and 7.56 um (two rows) at their pin edges. The spine is 654.02 um wide, and the history reaches 24 um under each column.
 * The spine between the columns holds the link side, the control, the lookahead, the sequencer, the fitter and the relays. The history lies in the south band under the spine.
-* At the height of the middle kernels the columns block Metal2 to Metal4 across their whole width, so the spine is the only way for vertical wires between the upper and lower halves. The lookahead therefore stands level with the upper lane channels, not in the middle of the spine, and a 100 um strip of the spine beside each middle and bottom kernel pair is held to 40% cell density (run groute-1).
+* At the height of the middle kernels the columns block Metal2 to Metal4 across their whole width, so the spine is the only way for vertical wires between the upper and lower halves. The lookahead therefore stands level with the upper lane channels, not in the middle of the spine, and a 100 um strip of the spine beside each middle and bottom kernel pair is held to 40% cell density in global placement and released before legalization, which would otherwise empty it (runs groute-1 and groute-2).
 * The residual pins sit in the rows of the upper east lane channel and the correction pins in the lower east lane strip, where their wires reach the east I/O registers without crossing the kernels or the fitter's write buses (run groute-1).
 * Pass-through bit i enters on the west edge and leaves on the east edge at the same height. Stage 1 is a column of flops by the west pins and stage 2 a column by the east pins, in bit order. Over a macro a pass-through wire can only use Metal5, so the Metal5 grid stripes over the macros leave tracks for it.
 * Each lane's operand, product, accumulator and rounding registers have scripted bit-sliced sites in bit order, the operand registers under the kernel's ``A_DOUT`` pins. The sites are placed after the scan swap and fixed, and a script measures each register's distance from its site (at most 5 um at sign-off).

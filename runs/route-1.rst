@@ -44,6 +44,8 @@ We carried the strip on up to the lookahead's lower edge and across to its side,
 
 The 55 tracks lie on 51 edges, against the capacity left after the layer adjustments (0.65 on Metal2, 0.5 on Metal3, 0.15 above), and the router reports free tracks on each of them. The tightest area is now beside the lookahead's lower right corner, at 109% of what detailed routing can fill, over 0.1% of the die. We started detailed routing with this overflow, since the adjustments hold back most of Metal2 and Metal3 and the overflow lies within them.
 
+Run groute-2 later found that legalization empties the strips instead of holding them to 40%, and heaps their cells on the strips' edges. That is also why the try with the column beside the lookahead failed here.
+
 Detailed routing
 ----------------
 
