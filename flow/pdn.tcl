@@ -15,7 +15,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 50.4 -offset 25.2
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# The stacks are held to two cuts across the strap. At full strap width their
+# pads on Metal2 and Metal4 closed 9 of the 15 vertical tracks under every
+# strap, in every row, and global route overflowed in those columns.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 
 # SRAM GRID
 # The SRAM supply pins run up the macro on Metal4, VDD! and VDDARRAY! in two
