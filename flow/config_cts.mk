@@ -17,3 +17,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export BLFF_SDC = $(BLFF_ROOT)/constraints/blff_flow.sdc
 export POST_CTS_TCL = $(BLFF_FLOW)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 0.1
+# Repair closes setup with margin, since sign-off read the control's readback
+# paths, whose wires cross the lanes, 0.4 ns below the estimate after the tree.
+export SETUP_SLACK_MARGIN = 0.4
