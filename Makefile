@@ -95,6 +95,23 @@ check-floorplan-fault: build/flow/place.done
 	BLFF_DB=$(PLACED_DB) BLFF_FAULT_DB=build/flow/swapped_pins.odb $(PNR_EXE) -exit build/flow/swap_pins.tcl | grep swapped
 	! BLFF_DB=build/flow/swapped_pins.odb $(PNR_EXE) -exit scripts/check_floorplan.tcl > build/flow/swapped_pins.log
 	grep "bit order: res_in_data" build/flow/swapped_pins.log
+	printf '%s\n' 'read_db $$::env(BLFF_DB)' \
+	  'set block [ord::get_db_block]' \
+	  'set inverter [odb::dbInst_create $$block [[ord::get_db] findMaster sg13g2_inv_1] fault_inverter]' \
+	  'set net [odb::dbNet_create $$block fault_inverted_test_mode]' \
+	  '[$$inverter findITerm A] connect [[$$block findBTerm test_mode] getNet]' \
+	  '[$$inverter findITerm Y] connect $$net' \
+	  'set gate [[[$$block findBTerm {scan_out[4]}] getNet] getFirstOutput]' \
+	  'while {![string match sg13g2_and2_* [[[$$gate getInst] getMaster] getName]]} {' \
+	  '  set gate [[[[$$gate getInst] findITerm A] getNet] getFirstOutput]' \
+	  '}' \
+	  '[[$$gate getInst] findITerm B] disconnect' \
+	  '[[$$gate getInst] findITerm B] connect $$net' \
+	  'puts "gated scan_out[4] with an inverted test_mode"' \
+	  'write_db $$::env(BLFF_FAULT_DB)' > build/flow/invert_test_mode.tcl
+	BLFF_DB=$(PLACED_DB) BLFF_FAULT_DB=build/flow/inverted_test_mode.odb $(PNR_EXE) -exit build/flow/invert_test_mode.tcl | grep gated
+	! BLFF_DB=build/flow/inverted_test_mode.odb $(PNR_EXE) -exit scripts/check_floorplan.tcl > build/flow/inverted_test_mode.log
+	grep "chain 4 does not reach scan_out" build/flow/inverted_test_mode.log
 
 early: build/flow/place.done
 	signoff run signoff/blff.toml --early $(PLACED_DEF)

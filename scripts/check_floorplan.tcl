@@ -284,35 +284,50 @@ proc next_stages {net} {
   return $found
 }
 
-# Whether a net reaches a port, through buffers.
+# Whether a net reaches a port, through buffers and inverter pairs.
 proc reaches_port {net port} {
+  set inverted 0
   for {set depth 0} {$depth < 32} {incr depth} {
     if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] $port] >= 0} {
-      return 1
+      return [expr {!$inverted}]
     }
-    set buffers [lmap iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
+    set stages [lmap iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} continue
       $iterm getInst
     }]
-    if {[llength $buffers] != 1} {
+    if {[llength $stages] != 1} {
       return 0
     }
-    set net [[[lindex $buffers 0] findITerm X] getNet]
+    set stage [lindex $stages 0]
+    if {[string match sg13g2_inv_* [[$stage getMaster] getName]]} {
+      set inverted [expr {!$inverted}]
+      set net [[$stage findITerm Y] getNet]
+    } else {
+      set net [[$stage findITerm X] getNet]
+    }
   }
   return 0
 }
 
-# Whether a port drives a net, through buffers.
+# Whether a port drives a net, through buffers and inverter pairs. Repair
+# puts inverter pairs on test_mode's tree.
 proc driven_by_port {net port} {
+  set inverted 0
   for {set depth 0} {$depth < 32} {incr depth} {
     if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] $port] >= 0} {
-      return 1
+      return [expr {!$inverted}]
     }
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL"} {
       return 0
     }
-    set net [[[$driver getInst] findITerm A] getNet]
+    set stage [$driver getInst]
+    switch -glob -- [[$stage getMaster] getName] {
+      sg13g2_buf_* {}
+      sg13g2_inv_* { set inverted [expr {!$inverted}] }
+      default { return 0 }
+    }
+    set net [[$stage findITerm A] getNet]
   }
   return 0
 }
@@ -338,15 +353,17 @@ for {set chain 0} {$chain < 8} {incr chain} {
     lappend flops $flop
     set net [[$flop findITerm Q] getNet]
   }
+  # The chain's last flop can also feed functional AND gates, so the gate is
+  # the one whose output reaches the chain's scan_out.
   set gate ""
   foreach iterm [next_stages $net] {
     set inst [$iterm getInst]
-    if {[string match sg13g2_and2_* [[$inst getMaster] getName]]} {
+    if {[string match sg13g2_and2_* [[$inst getMaster] getName]] &&
+        [reaches_port [[$inst findITerm X] getNet] "scan_out\[$chain\]"]} {
       set gate $inst
     }
   }
-  if {$gate eq "" || ![reaches_port [[$gate findITerm X] getNet] "scan_out\[$chain\]"] ||
-      ![driven_by_port [[$gate findITerm B] getNet] test_mode]} {
+  if {$gate eq "" || ![driven_by_port [[$gate findITerm B] getNet] test_mode]} {
     fault "chain $chain does not reach scan_out\[$chain\] through an AND gate with test_mode"
   }
   if {![llength $flops]} {
