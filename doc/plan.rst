@@ -272,7 +272,8 @@ Power grid
 
 * Metal1 rails in the rows.
 * Metal5 stripes over the macros, crossing their Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``).
-* TopMetal1 stripes over the whole core, which are also the block's supply pins.
+* TopMetal1 stripes over the whole core, 4 um wide at a 50.4 um pitch, which are also the block's supply pins.
+* Via stacks from each rail to each strap of its net that it crosses, two cuts wide. Stacks as wide as the strap closed 9 of the 15 upright tracks on Metal2 and Metal4 under every strap, and global route overflowed there (run groute-3).
 * Nothing on TopMetal2, which belongs to the chip.
 
 The static drop limit is 2% of the supply on each rail, for this block alone.
