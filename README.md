@@ -2,36 +2,37 @@
 
 `blff` is the beam-loading feedforward block of an LLRF chip for one six-cavity cryomodule. It predicts the beam charge of each interval from the injector's pattern stream, convolves it with a 256-tap complex kernel for each cavity, and sends every cavity its drive correction once per 256-cycle pass, ahead of the bunches. A shared fitter adapts one kernel per pass from the field controller's residuals, and a 256-bit probe bus passes through in two cycles. It is hardened as one flat block on IHP SG13G2 at 137.5 MHz, with about 30,000 standard cells and eight SRAM macros.
 
-![routed layout](runs/route.png)
+![routed layout](runs/signoff-2.png)
 
-The layout above is the routed design of run route-1: kernels in two columns with their lanes between them, the history in the south band and the lookahead in the spine. Metal5 is drawn on top.
+The layout above is the signed-off design of run signoff-2: kernels in two columns with their lanes between them, the history in the south band and the lookahead in the spine. Metal5 is drawn on top.
 
-**Status: signed off.** `make signoff` in a clean checkout of commit 043219f rebuilt the block from the RTL to the GDS and the hand-off views, the project's own checks passed, and the sign-off command gave SIGNOFF PASS (30 checks passed, both modes, slow, typical and fast corners). The record is `runs/signoff-1.rst`.
+**Status: signed off.** `make signoff` in a clean checkout of commit 84a8d15 rebuilt the block from the RTL to the GDS and the hand-off views, the project's own checks passed, and the sign-off command gave SIGNOFF PASS (30 checks passed, both modes, slow, typical and fast corners). The record is `runs/signoff-2.rst`.
 
 **RTL freeze** is declared at commit c69e207. The synthesized netlist has 29,790 cells (27,824 without buffers) and 469,561 um2 of standard cells, with 4,610 flip-flops and 8 macros (723,355 um2). At 53% starting utilization and a 2:1 aspect ratio it gives a core of 2,180.64 x 1,088.64 um (10.08, 11.34 to 2,190.72, 1,099.98) and a die of 2,200.80 x 1,111.32 um, so die_area_um2 = 2,445,793. The outline is fixed in `flow/config.mk`. Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from the sign-off runs at commits a79cf25 and 043219f, which gave the same figures, and the runs that each row names. Runs are recorded in [runs/](runs/index.rst).
+Figures come from the sign-off runs in clean checkouts of commits 7109816 and 84a8d15, which built the same layout, and the runs that each row names. Runs are recorded in [runs/](runs/index.rst).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| `clk_core` setup, slow corner | 137.5 MHz (7.2727 ns), 0.22 ns uncertainty, 5% OCV | WNS +0.415 ns, extracted | signoff-1 |
-| hold, every mode and corner | 50 ps uncertainty | +0.084 ns `func` fast, +0.048 ns `shift` fast | signoff-1 |
-| `clk_tl` | 62.5 MHz, asynchronous | met; crossings listed and checked | signoff-1 |
-| scan shift | 25 MHz on both clocks | setup +18.58 ns, hold +0.048 ns; all eight chains shift in simulation | signoff-1 |
-| port budgets | pass-through in 2.6 / out 2.9 ns, residuals in 2.9 ns, corrections out 3.3 ns, link 8.0 ns | met | signoff-1 |
-| routing | Metal1 to Metal5, DRC and LVS clean | 0 router violations, 0 DRC markers, LVS clean | route-1, signoff-1 |
-| static IR drop | 2% per rail | 0.079% (0.95 mV) at 61.4 mW | signoff-1 |
-| throughput | 537 kS/s per cavity | 537.2 kS/s | signoff-1 |
+| `clk_core` setup, slow corner | 137.5 MHz (7.2727 ns), 0.22 ns uncertainty, 5% OCV | WNS +0.495 ns, extracted | signoff-2 |
+| hold, every mode and corner | 50 ps uncertainty | +0.079 ns `func` fast, +0.067 ns `shift` fast | signoff-2 |
+| `clk_tl` | 62.5 MHz, asynchronous | met; crossings listed and checked | signoff-2 |
+| scan shift | 25 MHz on both clocks | setup +18.68 ns, hold +0.067 ns; all eight chains shift in simulation | signoff-2 |
+| port budgets | pass-through in 2.6 / out 2.9 ns, residuals in 2.9 ns, corrections out 3.3 ns, link 8.0 ns | met | signoff-2 |
+| routing | Metal1 to Metal5, DRC and LVS clean | 0 router violations, 0 DRC markers, LVS clean | groute-3, signoff-2 |
+| static IR drop | 2% per rail | 0.171% (2.05 mV) at 61.5 mW | signoff-2 |
+| throughput | 537 kS/s per cavity | 537.2 kS/s | signoff-2 |
 | correction latency | at most 8 cycles after the last tap read | 7 cycles, checked on every correction | bench-1 |
 | pass-through | exactly two cycles | checked every cycle | bench-1 |
-| size | about 32,000 cells | 29,790 cells after synthesis, 39,221 after routing | synth-1, route-1 |
-| outline | 2:1 rectangle at 53% starting utilization, fixed at RTL freeze | core 2,180.64 x 1,088.64 um, 53.1% at the start, 56.4% routed | place-1, route-1 |
-| slice placement | within 5 um of the scripted sites at sign-off | 1,714 registers at 0.00 um on the final database | signoff-1 |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | held by the floorplan check and by sign-off | signoff-1 |
-| coverage | 90% of lines and branches | 100% lines, 99.0% branches | signoff-1 |
-| mutants | 85% of 30, 70% of 20 | 90%, 80% | signoff-1 |
+| size | about 32,000 cells | 29,790 cells after synthesis, 39,340 after routing | synth-1, groute-3 |
+| outline | 2:1 rectangle at 53% starting utilization, fixed at RTL freeze | core 2,180.64 x 1,088.64 um, 53.1% at the start, 56.6% routed | place-1, groute-3 |
+| slice placement | within 5 um of the scripted sites at sign-off | 1,714 registers at 0.00 um on the final database | signoff-2 |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | held by the floorplan check and by sign-off | signoff-2 |
+| coverage | 90% of lines and branches | 100% lines, 99.0% branches | signoff-2 |
+| mutants | 85% of 30, 70% of 20 | 90%, 80% | signoff-2 |
+| hand-off timing | Liberty at the slow and fast corners | slow, typical and fast, from sign-off's parasitics; their sessions read sign-off's setup and hold within 52 ps | handoff-1 |
 
 ## What is closed and what is open
 
@@ -41,15 +42,16 @@ Closed:
 - constraints by mode (`constraints/`), synthesis, and the equivalence of the synthesized, placed and final netlists with the RTL;
 - the floorplan, macro and pin placement, power grid, scan swap and stitching, slice placement, clock tree, repair, global and detailed routing, filler and the GDS, with the checks that hold the layout to them;
 - sign-off of the routed layout in both modes, and the project's own checks on it: the floorplan and slice checks, the scan shift simulation through all eight chains, and the four-state simulation in which no control output is unknown after reset;
-- the hand-off views (`make handoff`): GDS, DEF, netlist, LEF abstract, SPEF, the flat constraints of each mode and timing models at the slow, typical and fast corners;
+- the hand-off views (`make handoff`): GDS, DEF, netlist and LEF abstract, and at the slow, typical and fast corners the SPEF from sign-off's extraction, the flat constraints of each mode and the timing models;
 - `make signoff`, which rebuilds everything from a clean checkout and runs all of the above.
 
 Open or not done:
-- the hand-off timing models use the platform's nominal parasitics at every corner, and their difference from sign-off's timing is not measured (`doc/integration.rst`);
-- 55 tracks of overflow remain at global route, against the adjusted capacity; detailed routing absorbs them with no violation;
+- 9 tracks of overflow remain at global route, one on each of 9 edges, against the adjusted capacity; detailed routing absorbs them with no violation (`runs/groute-3.rst`);
 - the pass-through repeaters stand where repair put them, not at scripted sites;
 - seven mutant survivors, each analysed in `runs/bench-2.rst` (both mutant bars pass);
-- the kit's extra DRC rules are left out of `make signoff` for time (one run on the same GDS passed them), and the block has no fill, so it meets the kit's density rules only once the chip fills it (`runs/signoff-1.rst`);
+- the kit's extra DRC rules are left out of `make signoff` for time, and were last run on the route-1 layout, where they passed; the block has no fill, so it meets the kit's density rules only once the chip fills it (`runs/signoff-1.rst`);
+- the layout flow's own timing report after routing does not match sign-off (setup +1.483 ns, hold -0.061 ns at the slow corner, against sign-off's +0.495 and +0.308 ns), since it extracts one nominal corner for both library corners; only sign-off and the hand-off sessions, which agree, are used (`runs/handoff-1.rst`);
+- no chip-level run has read the hand-off models, so their arcs are not compared with flat timing inside a top (`runs/handoff-1.rst`);
 - the locked limits plan 64,000 cells where the requirements estimate about 32,000, so the size check allows 96,000 instead of 48,000 (a row in `signoff/pending`).
 
 ## Building and testing
