@@ -24,7 +24,7 @@ Fix
 
 The 7 tracks that remained lay mostly on horizontal edges of gcells that hold a stack. Each stack still closes about five of the 24 horizontal tracks of its gcell on Metal3 and Metal5, because the router takes a track that a pad blocks as blocked across the gcell. A second change, a hook after the grid that removed every second stack of each rail (4,276 of 8,318 kept), took the overflow to 6 tracks. It raised the static drop to 0.24%, placed the design at +0.062 ns, and its flow report after routing showed a hold miss of -0.028 ns at the slow corner on lane 4's kernel write data. One track did not justify that, and it was not kept.
 
-Sign-off of the layout with two cuts at commit 351b857 passed every check but ``record`` (the figures had moved), with setup +0.125 ns at the slow corner on the control's readback path (``u_control.command[26]`` to ``response_data[8]``). The flow's estimate after the tree had read the same path at +0.516 ns, since its wires cross the lanes and their routed length and extracted capacitance exceed the placement estimate. The repair after the tree therefore works to a setup margin of 0.4 ns (``SETUP_SLACK_MARGIN`` in ``flow/config_cts.mk``, commit 7109816). Sign-off's slack check on that layout gave setup +0.495 ns, now on a lane multiplier, and hold +0.067 ns.
+Sign-off of the layout with two cuts at commit 351b857 passed every check of the sign-off command but ``record`` (the figures had moved), with setup +0.125 ns at the slow corner on the control's readback path (``u_control.command[26]`` to ``response_data[8]``). The flow's estimate after the tree had read the same path at +0.516 ns, since its wires cross the lanes and their routed length and extracted capacitance exceed the placement estimate. The repair after the tree therefore works to a setup margin of 0.4 ns (``SETUP_SLACK_MARGIN`` in ``flow/config_cts.mk``, commit 7109816). Sign-off's slack check on that layout gave setup +0.495 ns, now on a lane multiplier, and hold +0.067 ns.
 
 .. list-table::
    :header-rows: 1

@@ -8,7 +8,7 @@ The layout changed three times after signoff-1: the spine strips are released be
 Runs
 ----
 
-* ``make signoff`` in the working build at commit 351b857 (two cuts, no setup margin) passed every check but ``record``, whose setup figure had moved, with setup +0.125 ns on the control's readback path. That led to the setup margin.
+* ``make signoff`` in the working build at commit 351b857 (two cuts, no setup margin): the sign-off command passed every check but ``record``, whose setup figure had moved, with setup +0.125 ns on the control's readback path. That led to the setup margin. The project's floorplan check on the final database reported chain 1 as ungated, a fault of the check that is described below; we saw it only after the next run.
 * ``make signoff SIGNOFF_ARGS=--record`` in a clean checkout of commit 7109816 rebuilt everything from synthesis in 19 minutes on 8 threads and gave ``SIGNOFF PASS blff: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``. It wrote the figures into ``runs/signoff.csv``. The target still failed, since the project's floorplan check on the final database reported the scan outputs of chains 0 to 3 as ungated. Repair had put an inverter pair on ``test_mode``'s tree, and chain 1's last flop also feeds functional AND gates, neither of which the check followed. Equivalence and the scan shift simulation passed on the same netlist. The check was corrected in commit cfaa03e, with a new fault target that gates one scan output with an inverted ``test_mode``.
 * ``make signoff`` in a clean checkout of commit 84a8d15, after those fixes, rebuilt the same layout in 22 minutes, every own check and fault target passed, and the sign-off command gave ``SIGNOFF PASS blff: 30 passed; not applicable: frozen, rebuilt, levels, faults``, with ``record`` matching the 16 figures recorded at 7109816. The target ended with status 0.
 
