@@ -111,7 +111,8 @@ The mode table gives the ``setup`` and ``hold`` items of the slack check; the ou
 Not checked
 -----------
 
-* The kit's extra DRC rules and the density rules were not run on this layout. On the route-1 layout the extra rules passed and the density rules failed for lack of fill (signoff-1); the block still carries no fill.
+* The kit's extra DRC rules are left out of ``make signoff`` (``[decks] extra_rules = false``). A separate ``drc`` run with them on, on the GDS of the working build at commit 7109816 (the same DEF, byte for byte, as the clean checkouts), passed 3 of 3 items in 33 minutes on 4 cores.
+* The density rules were not run on this layout. On the route-1 layout they failed for lack of fill (signoff-1), and the block still carries no fill.
 * The IR drop is static, with ideal supplies on the TopMetal1 pin shapes.
 * Crossings are checked for structure only, and the shift-mode reset bypass is taken on its reason.
 * Equivalence and the gate-level runs hold ``scan_en`` at 0. The scan path is covered by the shift simulation through all eight chains.

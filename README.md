@@ -49,7 +49,7 @@ Open or not done:
 - 9 tracks of overflow remain at global route, one on each of 9 edges, against the adjusted capacity; detailed routing absorbs them with no violation (`runs/groute-3.rst`);
 - the pass-through repeaters stand where repair put them, not at scripted sites;
 - seven mutant survivors, each analysed in `runs/bench-2.rst` (both mutant bars pass);
-- the kit's extra DRC rules are left out of `make signoff` for time, and were last run on the route-1 layout, where they passed; the block has no fill, so it meets the kit's density rules only once the chip fills it (`runs/signoff-1.rst`);
+- the kit's extra DRC rules are left out of `make signoff` for time; a separate run with them on the same GDS passed (`runs/signoff-2.rst`); the block has no fill, so it meets the kit's density rules only once the chip fills it (`runs/signoff-1.rst`);
 - the layout flow's own timing report after routing does not match sign-off (setup +1.483 ns, hold -0.061 ns at the slow corner, against sign-off's +0.495 and +0.308 ns), since it extracts one nominal corner for both library corners; only sign-off and the hand-off sessions, which agree, are used (`runs/handoff-1.rst`);
 - no chip-level run has read the hand-off models, so their arcs are not compared with flat timing inside a top (`runs/handoff-1.rst`);
 - the locked limits plan 64,000 cells where the requirements estimate about 32,000, so the size check allows 96,000 instead of 48,000 (a row in `signoff/pending`).
