@@ -162,7 +162,7 @@ GROUTE_DB = $(FLOW_RESULTS)/5_1_grt.odb
 
 .PHONY: cts groute check-slices-cts check-slices-groute
 cts: build/flow/cts.done check-slices-cts
-groute: build/flow/groute.done check-slices-groute
+groute: build/flow/groute.done check-slices-groute build/flow/groute_overflow.png
 
 build/flow/cts_inputs.sha: FORCE
 	$(call content_stamp,$(CTS_FILES),$(PNR_EXE) -version)
@@ -194,6 +194,18 @@ build/flow/groute.done: build/flow/cts.done build/flow/groute_inputs.sha
 	BLFF_DEF=build/flow/groute.def BLFF_IMAGE=build/flow/groute.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > build/flow/picture.log 2>&1
 	touch $@
+
+# The overflow left after the last repair, drawn over the placed cells.
+LATE_FLOW_FILES += flow/overflow_picture.tcl
+build/flow/groute_overflow.png: build/flow/groute.done flow/overflow_picture.tcl
+	for report in congestion_post_recover_power congestion_post_repair_timing congestion_post_repair_design congestion; do \
+	  test -f $(FLOW_REPORTS)/$$report.rpt || continue; \
+	  BLFF_DEF=build/flow/groute.def BLFF_MARKERS=$(FLOW_REPORTS)/$$report.rpt BLFF_IMAGE=$@ \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/overflow_picture.tcl > build/flow/overflow_picture.log 2>&1 || exit 1; \
+	  grep '^Overflow picture' build/flow/overflow_picture.log; \
+	  test -s $@ && exit 0; \
+	done; \
+	echo "no congestion report to draw"; exit 1
 
 check-slices-groute: build/flow/groute.done
 	BLFF_DB=$(GROUTE_DB) $(PNR_EXE) -exit scripts/check_slices.tcl

@@ -89,7 +89,11 @@ Sign-off of the layout with two cuts at commit 351b857 passed every check of the
      - 590,112
      - 608,361
 
-The placed and tree figures move with each new placement. In every run the worst paths at global route are the lanes' accumulate loops and multipliers. With the setup margin the repair after the tree resized more of the lanes' cells, and two more edges overflow, each by one track. The router's first pass puts most of the remaining tracks at the mouth of the upper east lane channel (x 1,433 to 1,447 um, y 598 to 655 um), where the kernel write data, tap operands and readback of lanes 4 and 5 turn the corner of lane 4's kernel, and in the lower east strip by the correction pins. The router's lines of these runs are kept in ``tools/logs/groute-3.txt``.
+The placed and tree figures move with each new placement. In every run the worst paths at global route are the lanes' accumulate loops and multipliers. With the setup margin the repair after the tree resized more of the lanes' cells, and two more edges overflow, each by one track.
+
+.. image:: groute-3.png
+
+The picture (``make groute``, ``flow/overflow_picture.tcl``) marks the 9 edges that the router's last report lists, over the placed cells. Five lie at the mouth of the upper east lane channel (x 1,433 to 1,447 um, y 598 to 655 um), where the kernel write data, tap operands and readback of lanes 4 and 5 turn the corner of lane 4's kernel. Two more lie further into that channel (x 1,591 and 1,642 um), one in the lower east strip by the correction pins (x 1,663 um, y 252 um), and one beside the lookahead's lower right corner (x 1,310 um, y 713 um). The router's lines of these runs are kept in ``tools/logs/groute-3.txt``.
 
 Detailed route of the kept layout
 ---------------------------------
