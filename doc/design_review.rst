@@ -51,7 +51,7 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - The plan understated the SRAM clock to output and hold.
      - low
      - ``plan.rst`` derives the read path, the hold margin and the macro clock offset from the Liberty figures with derates.
-     - sign-off of the routed layout in both modes at three corners, SRAM pins included (runs/signoff-1.rst)
+     - sign-off of the routed layout in both modes at three corners, SRAM pins included (runs/signoff-1.rst, runs/signoff-2.rst)
    * - R9
      - Moving the transport register into the lane makes a west lane drive the east output register across the die in one cycle. Five Booth digits read a charge of 1023 as -1.
      - low
