@@ -233,6 +233,8 @@ The plan estimated 29,000 cells before repair and about 3,800 flops. The first s
 
 Six lanes come nearest the 32,000 cells of the requirements, so ``LANES`` stays at 6 and no lane serves two cavities.
 
+The requirements estimate about 32,000 cells, and the size rows of the README measure against that estimate. The sign-off size check has a ceiling of its own: the locked limits plan 64,000 cells, twice the estimate, because synthesis settings alone move the count by about half, and the check fails a synthesized netlist above 1.5 times that plan, 96,000 cells. The ceiling is there to catch a netlist gone wrong, not to measure the design against its estimate.
+
 Floorplan
 ---------
 

@@ -85,3 +85,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_cavity_ksps"
 min = 537.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 2445800
