@@ -331,12 +331,13 @@ build/reset_x/fault/CAUGHT: $(RTL_FILES) $(RESET_X_FILES)
 # extraction. Each corner's model is written in a session of its own, from
 # the functional constraints of that corner less their driving cells and
 # derates, which the chip applies itself. The abstract then gets each signal
-# pin's gate or diffusion area from the final database.
+# pin's gate or diffusion area from the final database, and the pin table
+# lists every signal pin with its edge, layer and centre.
 HANDOFF = build/handoff
 HANDOFF_EXTRACTION = build/handoff-extraction
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_FILES = flow/handoff_views.tcl flow/handoff_constraints.tcl flow/handoff_model.tcl \
-                flow/handoff_antenna.tcl
+                flow/handoff_antenna.tcl flow/handoff_pins.tcl
 LATE_FLOW_FILES += $(HANDOFF_FILES)
 
 .PHONY: handoff
@@ -349,6 +350,9 @@ build/handoff/done: build/flow/finish.done $(HANDOFF_FILES) $(CONSTRAINTS)
 	BLFF_DB=$(FINAL_DB) BLFF_HANDOFF=$(HANDOFF) $(PNR_EXE) -exit flow/handoff_antenna.tcl > $(HANDOFF)/logs/antenna.log 2>&1 || \
 	  { tail -20 $(HANDOFF)/logs/antenna.log; exit 1; }
 	grep '^Antenna' $(HANDOFF)/logs/antenna.log
+	BLFF_DB=$(FINAL_DB) BLFF_PINS=$(HANDOFF)/blff_pins.csv $(PNR_EXE) -exit flow/handoff_pins.tcl > $(HANDOFF)/logs/pins.log 2>&1 || \
+	  { tail -5 $(HANDOFF)/logs/pins.log; exit 1; }
+	grep '^Pins' $(HANDOFF)/logs/pins.log
 	signoff run signoff/blff.toml --only parasitics -j 3 --out $(HANDOFF_EXTRACTION) > $(HANDOFF)/logs/extraction.log 2>&1 || \
 	  { tail -20 $(HANDOFF)/logs/extraction.log; exit 1; }
 	for corner in $(HANDOFF_CORNERS); do \
