@@ -386,6 +386,22 @@ build/handoff/done: build/flow/finish.done $(HANDOFF_FILES) $(CONSTRAINTS)
 	ls -l $(HANDOFF)
 	touch $@
 
+# ==== LEF CHECK ====
+# The abstract is held to the final database: outline, every pin's name,
+# direction, use and shapes, the antenna data and the blockages. The fault
+# target moves one pin in a copy and must see the check fail.
+LEF_FAULT = build/lef_fault
+
+.PHONY: check-lef check-lef-fault
+check-lef: build/handoff/done
+	BLFF_DB=$(FINAL_DB) BLFF_LEF=$(HANDOFF)/blff.lef $(PNR_EXE) -exit scripts/check_lef.tcl
+
+check-lef-fault: build/handoff/done
+	mkdir -p $(LEF_FAULT)
+	tclsh tests/faults/lef_moved_pin.tcl $(HANDOFF)/blff.lef $(LEF_FAULT)/blff.lef
+	! BLFF_DB=$(FINAL_DB) BLFF_LEF=$(LEF_FAULT)/blff.lef $(PNR_EXE) -exit scripts/check_lef.tcl > $(LEF_FAULT)/check.log 2>&1
+	grep -F 'LEF: cor_out_data[3] has Metal3' $(LEF_FAULT)/check.log
+
 # ==== SIGN-OFF ====
 # make signoff builds each stage whose inputs changed, from synthesis to the
 # GDS (from a clean checkout, all of them), runs the project's own checks on
@@ -397,7 +413,7 @@ SIGNOFF_OUT = build/signoff/blff
 SIGNOFF_ARGS =
 OWN_CHECKS = check-floorplan-final check-floorplan-fault check-slices-final check-slices-fault \
              equiv-final equiv-place-fault check-scan-final check-scan-fault \
-             check-reset-x check-reset-x-fault
+             check-reset-x check-reset-x-fault check-lef check-lef-fault
 
 .PHONY: signoff own-checks
 own-checks: $(OWN_CHECKS)
