@@ -1,14 +1,13 @@
 # ANTENNA DATA OF THE ABSTRACT
-# Every signal pin of the abstract gets its gate and diffusion area from the
-# final database: an input the gate area of every cell and SRAM pin on its
-# net up to the first driver, an output the diffusion area of its driver and
-# of any antenna diode on its net. Values that the abstract writer already
-# gives must agree with the database. The writer names the highest layer of
-# the path inside the block; we also give the gate area on the pin's own
-# layer, where the chip's wire meets it, so that a checker that reads the
-# layer checks the chip's wires from that layer up. Diffusion is given on the
-# highest layer of the net, since it protects the chip's wires only from
-# there.
+# Every signal pin gets its gate and diffusion areas from the final database:
+# an input the gate area of every cell and SRAM pin on its net up to the
+# first driver, an output the diffusion area of its driver and of any antenna
+# diode on its net. Values that the abstract writer gives must agree with
+# these. The writer puts each area on the highest layer of the port's net,
+# but a gate can join the pin on a lower one, so the gate area is also given
+# on the pin's own layer, from where a checker that reads the layer then
+# counts the chip's wires. Diffusion protects the chip's wires only once the
+# highest layer joins it, so it stays there.
 read_db $::env(BLFF_DB)
 set lef_file $::env(BLFF_HANDOFF)/blff.lef
 set block [ord::get_db_block]
