@@ -146,3 +146,13 @@ One row per run that decided something. A clean CI run at commit 60adc4f reprodu
      - n/a
      - n/a
      - ``handoff-1.rst``
+   * - handoff-lef-1
+     - fc2f32a
+     - hand-off views with antenna data, pin table and LEF check
+     - +0.495 (slow session)
+     - 0
+     - +0.066 (shift, fast session)
+     - n/a
+     - n/a
+     - n/a
+     - ``handoff-lef-1.rst``
