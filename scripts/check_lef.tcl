@@ -13,6 +13,9 @@ proc fault {text} {
 }
 
 proc dbu {text line_number} {
+  if {![string is double -strict $text]} {
+    error "LEF: line $line_number gives $text where a length in um belongs"
+  }
   set value [expr {$text * $::dbu}]
   if {abs($value - round($value)) > 1e-6} {
     error "LEF: line $line_number gives $text um, off the database grid"
@@ -72,7 +75,7 @@ foreach line $lines {
         }
       } elseif {[regexp {^FOREIGN \S+ (\S+) (\S+) ;$} $line -> x y] || [regexp {^ORIGIN (\S+) (\S+) ;$} $line -> x y]} {
         if {[dbu $x $line_number] != [$die xMin] || [dbu $y $line_number] != [$die yMin]} {
-          fault "line $line_number puts the origin at $x $y, the die's is at 0 0"
+          fault "line $line_number puts the origin at $x $y, the die starts at [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}]"
         }
       } elseif {[regexp {^SIZE (\S+) BY (\S+) ;$} $line -> width height]} {
         set size [list [dbu $width $line_number] [dbu $height $line_number]]
