@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by reviewers who had no part in it, and a second set of cases was worked through later. Each row gives the failing case as it stood in the plan, its severity, the fix now in ``plan.rst`` and ``interface.rst``, and the test or run that covers it. Bench runs are named by their plusargs in ``design.json``.
+The plan was reviewed against the requirements by reading before design work, and a second set of cases was worked through later. Each row gives the failing case as it stood in the plan, its severity, the fix now in ``plan.rst`` and ``interface.rst``, and the test or run that covers it. Bench runs are named by their plusargs in ``design.json``.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +26,7 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - Three kernels, three lane strips and the history do not fit one column of the 1,095 um core.
      - high
      - The history moves to a south band under the spine, K1 and K2 stand back to back, lane strips are sized from the synthesized area.
-     - floorplan run of the first synthesis (runs/)
+     - run place-1 (``runs/place-1.rst``): the first synthesis placed in the 2,180.64 x 1,088.64 um core with K1 and K2 back to back and the history in the south band, and every later layout run on the same floorplan
    * - R4
      - After a core reset the history holds stale or random words, so the first 256 corrections and the fitter's updates are wrong.
      - medium
@@ -41,7 +41,7 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - With fewer than six lanes some cavities have no kernel.
      - medium
      - Six kernel macros in every case. Fewer lanes would need a registered select in the spine, built only if the first synthesis calls for it.
-     - first-synthesis cell count and the choice of ``LANES`` (runs/)
+     - run synth-1 (``runs/synth-1.rst``, choice of ``LANES``): 29,790 cells with six lanes, so the fewer-lane select is not built
    * - R7
      - Holding ``scan_en`` by case analysis in both modes leaves shift paths untimed, and ``scan_in`` is an unconstrained endpoint in ``func``.
      - medium
@@ -76,9 +76,9 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - A cavity whose correction is disabled has its lane's clock gated, so a refit reads one stale tap for all 256 taps and writes it back over the whole kernel.
      - medium
      - A lane's kernel reads and operand registers stay enabled while its cavity is refitted. Only the later stages of an idle lane are gated.
-     - bench run ``test=fit``: refit with the correction disabled
+     - bench runs ``test=fitter`` (seeds 3 and 13): refit with the correction disabled
    * - S5
      - After residuals stop, the last captured residual is applied on every refit, so the kernel drifts to saturation within about 0.4 s.
      - medium
      - A new-residual flag per cavity, set on capture and cleared when a refit takes the value. A refit without a new residual is skipped.
-     - bench run ``test=fit``: residuals stop while patterns go on
+     - bench runs ``test=fitter`` (seeds 3 and 13): residuals stop while patterns go on
