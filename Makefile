@@ -221,7 +221,7 @@ FINAL_DIR = build/flow/final
 
 .PHONY: route finish check-slices-route
 route: build/flow/route.done check-slices-route
-finish: build/flow/finish.done
+finish: build/flow/finish.done $(FINAL_DIR)/blff_floorplan.png
 
 build/flow/finish_inputs.sha: FORCE
 	$(call content_stamp,$(FINISH_FILES),$(PNR_EXE) -version)
@@ -232,6 +232,13 @@ build/flow/route.done: build/flow/groute.done build/flow/finish_inputs.sha
 	  > build/flow/route.log 2>&1 || { tail -40 build/flow/route.log; exit 1; }
 	head -3 $(FLOW_REPORTS)/5_route.timing.rpt
 	touch $@
+
+# The routed layout with its cells only, so that the floorplan shows.
+LATE_FLOW_FILES += flow/floorplan_picture.tcl
+$(FINAL_DIR)/blff_floorplan.png: build/flow/finish.done flow/floorplan_picture.tcl
+	BLFF_DEF=$(FINAL_DIR)/blff.def BLFF_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/floorplan_picture.tcl > build/flow/floorplan_picture.log 2>&1
+	test -s $@
 
 check-slices-route: build/flow/route.done
 	BLFF_DB=$(ROUTE_DB) $(PNR_EXE) -exit scripts/check_slices.tcl
