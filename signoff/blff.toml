@@ -69,5 +69,7 @@ reason = "in shift mode test_mode takes every reset straight from its pin, so th
 mode = "func"
 workload = "test=workload,seed=1"
 
+# The kit's density rules are left to the chip, which fills over and inside
+# the block; the block itself carries no fill.
 [decks]
-extra_rules = false
+extra_rules = true
