@@ -390,7 +390,9 @@ build/handoff/done: build/flow/finish.done $(HANDOFF_FILES) $(CONSTRAINTS)
 # the routed layout, each fault target beside its check, writes the hand-off
 # views, and then runs the sign-off command on every check and both modes.
 # It goes on after a failing check and fails at the end if any did. SIGNOFF_ARGS="--record" renews
-# runs/signoff.csv.
+# runs/signoff.csv. The release run follows, since it compares its figures
+# with that record; for a block of this size it leaves out the kit's extra
+# DRC rules, which the first run holds.
 SIGNOFF_OUT = build/signoff/blff
 SIGNOFF_ARGS =
 OWN_CHECKS = check-floorplan-final check-floorplan-fault check-slices-final check-slices-fault \
@@ -404,6 +406,7 @@ signoff: build/flow/finish.done
 	status=0; \
 	$(MAKE) --no-print-directory -k own-checks handoff || status=1; \
 	signoff run signoff/blff.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/blff.toml -j 8 --release --out $(SIGNOFF_OUT)-release || status=1; \
 	echo "make signoff: own checks and sign-off at commit $$(git describe --always --dirty 2>/dev/null || echo unknown), status $$status"; \
 	exit $$status
 
