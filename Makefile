@@ -270,6 +270,62 @@ build/equiv_final/PASS: build/flow/final_no_scan_out.v $(RTL_FILES) tools/equiv.
 	$(call prove_equal,$<,$(realpath build)/equiv_final/netlist,0)
 	touch $@
 
+# ==== TIMING EXCEPTIONS ====
+# Each mode's exceptions are counted on the final database, one session a mode,
+# and every path that they cover in func is held to its listed proof. The table
+# in the plan is written from these counts. The fault target adds a false path
+# over the residual inputs and a multicycle path inside the east I/O registers,
+# each with a reason but no proof, and an exception that can't be read.
+EXCEPTION_FILES = scripts/count_exceptions.tcl scripts/exception_proofs.tcl $(CONSTRAINTS)
+EXCEPTION_MODES = func shift
+EXCEPTIONS = build/exceptions
+
+.PHONY: check-exceptions check-exceptions-fault exceptions-table
+check-exceptions: $(EXCEPTIONS)/PASS
+check-exceptions-fault: $(EXCEPTIONS)/fault/CAUGHT
+
+$(EXCEPTIONS)/PASS: build/flow/finish.done $(EXCEPTION_FILES)
+	rm -rf $(EXCEPTIONS)/func* $(EXCEPTIONS)/shift* $@ && mkdir -p $(EXCEPTIONS)
+	for mode in $(EXCEPTION_MODES); do \
+	  BLFF_DB=$(FINAL_DB) BLFF_MODE=$$mode BLFF_TABLE=$(EXCEPTIONS)/$$mode.tsv BLFF_PATHS=$(EXCEPTIONS)/$${mode}_paths.tsv \
+	    $(PNR_EXE) -exit scripts/count_exceptions.tcl > $(EXCEPTIONS)/$$mode.log 2>&1; status=$$?; \
+	  grep -E '^(FAULT|Error|Mode|Exception check)' $(EXCEPTIONS)/$$mode.log; \
+	  test $$status -eq 0 || exit 1; \
+	  grep -q "^Exception check in $$mode: passed" $(EXCEPTIONS)/$$mode.log || exit 1; \
+	  test -s $(EXCEPTIONS)/$$mode.tsv || exit 1; \
+	done
+	touch $@
+
+doc/exceptions.rst: $(EXCEPTIONS)/PASS scripts/exception_table.tcl
+	tclsh scripts/exception_table.tcl $@ \
+	  "the final database of commit $$(git describe --always --dirty) (6_final.odb, sha256 $$(sha256sum $(FINAL_DB) | cut -c1-12))" \
+	  $(addprefix $(EXCEPTIONS)/,$(addsuffix .tsv,$(EXCEPTION_MODES)))
+
+exceptions-table: doc/exceptions.rst
+
+$(EXCEPTIONS)/fault/CAUGHT: build/flow/finish.done $(EXCEPTION_FILES)
+	rm -rf $(EXCEPTIONS)/fault && mkdir -p $(EXCEPTIONS)/fault
+	cp constraints/blff_func.sdc $(EXCEPTIONS)/fault/broad.sdc
+	printf '%s\n' '' '# Deliberate fault: residual inputs and east I/O registers taken off timing.' \
+	  'set_false_path -from [get_ports {res_in_data[*] res_in_valid}]' \
+	  'set_multicycle_path 2 -setup -to [get_cells {u_east_io.*}]' >> $(EXCEPTIONS)/fault/broad.sdc
+	cp scripts/exception_proofs.tcl $(EXCEPTIONS)/fault/proofs.tcl
+	printf '%s\n' '' \
+	  'exception {set_false_path -from [get_ports {res_in_data[*] res_in_valid}]} modes func reason {a deliberate fault with a reason and no proof}' \
+	  'exception {set_multicycle_path 2 -setup -to [get_cells {u_east_io.*}]} modes func reason {a deliberate fault with a reason and no proof}' \
+	  >> $(EXCEPTIONS)/fault/proofs.tcl
+	! BLFF_DB=$(FINAL_DB) BLFF_MODE=func BLFF_SDC=$(EXCEPTIONS)/fault/broad.sdc BLFF_PROOFS=$(EXCEPTIONS)/fault/proofs.tcl \
+	  $(PNR_EXE) -exit scripts/count_exceptions.tcl > $(EXCEPTIONS)/fault/broad.log 2>&1
+	grep "^FAULT: set_false_path at .*broad.sdc:.* endpoints of functional paths with no proof" $(EXCEPTIONS)/fault/broad.log
+	grep "^FAULT: set_multicycle_path at .*broad.sdc:.* endpoints of functional paths with no proof" $(EXCEPTIONS)/fault/broad.log
+	cp constraints/blff_func.sdc $(EXCEPTIONS)/fault/unread.sdc
+	printf '%s\n' '' '# Deliberate fault: an option that the count does not read.' \
+	  'set_false_path -rise -from [get_ports {scan_in[*]}]' >> $(EXCEPTIONS)/fault/unread.sdc
+	! BLFF_DB=$(FINAL_DB) BLFF_MODE=func BLFF_SDC=$(EXCEPTIONS)/fault/unread.sdc \
+	  $(PNR_EXE) -exit scripts/count_exceptions.tcl > $(EXCEPTIONS)/fault/unread.log 2>&1
+	grep "cannot read option -rise" $(EXCEPTIONS)/fault/unread.log
+	touch $@
+
 # ==== SCAN SHIFT AND RESET SIMULATIONS ====
 # The shift simulation runs on the placed netlist, with the chain lengths that
 # the stitch writes beside the placed database. The reset simulation runs on
@@ -388,7 +444,7 @@ SIGNOFF_OUT = build/signoff/blff
 SIGNOFF_ARGS =
 OWN_CHECKS = check-floorplan-final check-floorplan-fault check-slices-final check-slices-fault \
              equiv-final equiv-place-fault check-scan-final check-scan-fault \
-             check-reset-x check-reset-x-fault
+             check-reset-x check-reset-x-fault check-exceptions check-exceptions-fault
 
 .PHONY: signoff own-checks
 own-checks: $(OWN_CHECKS)
