@@ -24,7 +24,7 @@ Clocks and resets
    * - ``clk_tl``
      - 62.5 MHz, asynchronous to ``clk_core``, 25 MHz in shift
    * - ``rst_core_n``, ``rst_tl_n``
-     - active low, asynchronous, at least 128 ns long with both clocks running
+     - active low, asynchronous, at least 128 ns long with both clocks running. Held inactive in shift mode, because removal from these pins is not checked there.
    * - ``test_mode``
      - low in functional operation, high for scan; it bypasses the reset synchronizers and opens every clock gate
    * - ``scan_en``
