@@ -200,6 +200,7 @@ foreach call $calls {
   }
 }
 set timed_before [dict size [end_pins [ends max]]]
+set early_before [dict size [end_pins [ends min]]]
 
 # CONSTANTS
 # Each constant is lifted in turn to find the endpoints of the paths through
@@ -339,6 +340,7 @@ foreach call $calls {
   }
 }
 set timed_after [dict size [end_pins [ends max]]]
+set early_after [dict size [end_pins [ends min]]]
 
 # LISTED BUT UNUSED
 set used {}
@@ -363,7 +365,7 @@ dict for {site row} $rows {
   }
   puts [format "%-6s %-34s %-18s %9d %7d %6d %8d %7d %6d %9d" {*}[lmap key $columns {dict get $row $key}]]
 }
-puts "Mode $mode: [llength $calls] exceptions; path exceptions cover $covered endpoints, [dict size $excepted] of them distinct; $timed_before endpoints timed late before them, $timed_after after"
+puts "Mode $mode: [llength $calls] exceptions; path exceptions cover $covered endpoints, [dict size $excepted] of them distinct; $timed_before endpoints timed late before them and $timed_after after, $early_before timed early before them and $early_after after"
 
 if {[info exists ::env(BLFF_TABLE)]} {
   set file [open $::env(BLFF_TABLE) w]
