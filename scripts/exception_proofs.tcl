@@ -57,7 +57,7 @@ exception {set_false_path -hold -from [get_ports rst_tl_n]} \
 
 # CLOCK DOMAIN CROSSINGS
 exception {set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_tl] -to [get_clocks clk_core]} \
-  modes {func shift} \
+  modes func \
   reason {clk_tl and clk_core are asynchronous. One clk_core period bounds the skew between Gray pointer bits and keeps a FIFO word stable before it is selected.} \
   proof {Every covered path is a listed crossing: Gray write pointer into its two-flop synchronizer, FIFO words into the command register behind the mux that the synchronized pointer qualifies, the link side's synchronized reset into the hold synchronizer, and rst_tl_n into the core reset synchronizers. Sign-off's crossings check holds each to its scheme (run signoff-2), and the FIFO testbench covers the pointers (tests/fifo).} \
   paths {
@@ -69,7 +69,7 @@ exception {set_max_delay $core_period -ignore_clock_latency -from [get_clocks cl
   }
 
 exception {set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_tl]} \
-  modes {func shift} \
+  modes func \
   reason {clk_core and clk_tl are asynchronous. One clk_core period bounds the skew between Gray pointer bits and keeps a FIFO word stable before it is selected.} \
   proof {Every covered path is a listed crossing: Gray pointers into their two-flop synchronizers, response FIFO words into tl_out_data behind the qualified mux, and rst_core_n into the link side's reset synchronizers. Sign-off's crossings check holds each to its scheme (run signoff-2), and the FIFO testbench covers the pointers (tests/fifo).} \
   paths {
@@ -80,7 +80,7 @@ exception {set_max_delay $core_period -ignore_clock_latency -from [get_clocks cl
   }
 
 exception {set_false_path -hold -from [get_clocks clk_tl] -to [get_clocks clk_core]} \
-  modes {func shift} \
+  modes func \
   reason {Hold between edges of unrelated clocks is not a real check. The bound above keeps the crossing timed.} \
   proof {The same crossings as the bound in this direction.} \
   paths {
@@ -92,7 +92,7 @@ exception {set_false_path -hold -from [get_clocks clk_tl] -to [get_clocks clk_co
   }
 
 exception {set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_tl]} \
-  modes {func shift} \
+  modes func \
   reason {Hold between edges of unrelated clocks is not a real check. The bound above keeps the crossing timed.} \
   proof {The same crossings as the bound in this direction.} \
   paths {
@@ -101,6 +101,22 @@ exception {set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_
     {u_link_out.u_fifo.g_word*.word* u_link_out.tl_out_data*/D}
     {rst_core_n u_link_*.u_tl_reset_sync.stage?*/RESET_B}
   }
+
+exception {set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_tl] -to [get_clocks clk_core]} \
+  modes shift \
+  reason {The clocks stay asynchronous in shift mode, and the FIFO crossings keep their bound. scan_en has an input delay on each clock, so its arrival at the clk_core scan enables against clk_tl falls under this bound too, while each stays fully timed against clk_core.}
+
+exception {set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_tl]} \
+  modes shift \
+  reason {The clocks stay asynchronous in shift mode, and the FIFO crossings keep their bound. scan_en has an input delay on each clock, so its arrival at the clk_tl scan enables against clk_core falls under this bound too, while each stays fully timed against clk_tl.}
+
+exception {set_false_path -hold -from [get_clocks clk_tl] -to [get_clocks clk_core]} \
+  modes shift \
+  reason {Hold between edges of unrelated clocks is not a real check. Every scan enable keeps its hold check against its own clock.}
+
+exception {set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_tl]} \
+  modes shift \
+  reason {Hold between edges of unrelated clocks is not a real check. Every scan enable keeps its hold check against its own clock.}
 
 # TEST CONTROLS
 exception {set_case_analysis 0 [get_ports scan_en]} \
