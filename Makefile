@@ -298,7 +298,7 @@ $(EXCEPTIONS)/PASS: build/flow/finish.done $(EXCEPTION_FILES)
 
 doc/exceptions.rst: $(EXCEPTIONS)/PASS scripts/exception_table.tcl
 	tclsh scripts/exception_table.tcl $@ \
-	  "commit $$(git describe --always --dirty) on the final database (6_final.odb, sha256 $$(sha256sum $(FINAL_DB) | cut -c1-12))" \
+	  "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- $(EXCEPTION_FILES) scripts/exception_table.tcl || echo ' with local changes to the count') on the final database (6_final.odb, sha256 $$(sha256sum $(FINAL_DB) | cut -c1-12))" \
 	  $(addprefix $(EXCEPTIONS)/,$(addsuffix .tsv,$(EXCEPTION_MODES)))
 
 exceptions-table: doc/exceptions.rst
