@@ -204,6 +204,27 @@ A PRELOAD or READ_TAP granted at edge Y reaches the kernel at Y + 2. It waits on
 
 The rounding registers (``rounded_i``, ``rounded_q``) hold 19 bits each: the low 16 bits of the shifted sum, the round-up bit, and flags for a value above or below the 16-bit range. The increment is made in the saturation stage, which shortens the rounding stage, the lane's worst path after the multiply.
 
+Constraints
+-----------
+
+Each mode has its own SDC: ``blff_func.sdc`` at the functional periods and ``blff_shift.sdc`` at 25 MHz on both clocks. Both source ``blff_common.sdc`` (clocks, uncertainty, derates, drivers and loads, and the bounds on resets and crossings), and sign-off times both. ``blff_io.sdc`` holds the functional port budgets, which ``func`` and the layout flow's ``blff_flow.sdc`` share.
+
+Exceptions
+~~~~~~~~~~
+
+Sign-off counts 12 exceptions and 18,442 excepted endpoints against 33,527 timed ones (``runs/signoff.csv``). Both figures add the two modes up. The exceptions are the distinct SDC lines: eight common path exceptions, a false path and two constants of ``func``, and the constant of ``shift``. The endpoints are counted at the slow corner for each path exception in turn, as if it were absent, so an endpoint covered by a bound and by the hold false path on the same paths counts twice. Constants add no endpoints to the figure.
+
+* ``func`` gives 228 of them, 102 distinct endpoints: the resets into their synchronizers, the FIFO crossings and the first scan data pin of each chain.
+* ``shift`` gives 18,214, 8,803 distinct. With ``test_mode`` high each reset pin drives the reset of every register of its domain, 4,145 endpoints from ``rst_core_n`` and 152 from ``rst_tl_n``. ``scan_en`` is timed against both clocks, so its arrival at the scan enables of 4,293 ``clk_core`` flops and 317 ``clk_tl`` flops also counts as a crossing. Each scan enable keeps its setup and hold checks against its own clock.
+
+In ``func`` no register-to-register path inside ``clk_core`` or ``clk_tl`` lies under an exception. The count reads every path that an exception covers, startpoint by startpoint, and holds each one that starts at a register or an input port and ends at a register of either clock to the proof listed for its exception (``scripts/exception_proofs.tcl``). Those from ports are the reset pins into their synchronizers and ``scan_in`` into the scan data pin of each chain's first flop, whose scan enable is reached from the held ``scan_en``. Those between registers are the crossings that sign-off's crossings check holds to their schemes. ``make check-exceptions`` fails on any other covered path, on an exception without a listed reason and on an option that it can't read. ``make check-exceptions-fault`` shows it failing on a false path over the residual inputs and a multicycle path into the east I/O registers.
+
+In ``shift`` the hold false paths on the reset pins leave removal unchecked at 4,089 reset pins (4,110 endpoints lose every early check). They rest on the tester keeping both resets inactive while it shifts and captures, as the integration notes require.
+
+The table is written by ``make exceptions-table`` from the count on the final database.
+
+.. include:: exceptions.rst
+
 Size
 ----
 

@@ -146,3 +146,13 @@ One row per run that decided something. A clean CI run at commit 60adc4f reprodu
      - n/a
      - n/a
      - ``handoff-1.rst``
+   * - exceptions-1
+     - 8da55ae, layout of signoff-2
+     - exceptions counted on the final database, both modes
+     - not judged
+     - not judged
+     - not judged
+     - n/a
+     - n/a
+     - as groute-3
+     - ``exceptions-1.rst``
