@@ -92,7 +92,7 @@ The fault target added, to copies of the ``func`` SDC and of the list of proofs:
 
    FAULT: set_false_path at build/exceptions/fault/broad.sdc:24 covers 199 endpoints of functional paths with no proof, such as res_in_valid to u_east_io.u_residual_gate.u_cell/GATE (port)
    FAULT: set_multicycle_path at build/exceptions/fault/broad.sdc:25 covers 1892 endpoints of functional paths with no proof, such as u_core_reset.stage3$_DFF_P_/Q to u_east_io.cor_out_valid[2]$_DFF_PP0_/RESET_B (inside)
-   Error: count_exceptions.tcl, 150 cannot read option -rise of set_false_path -rise -from [get_ports {scan_in[*]}] (build/exceptions/fault/unread.sdc:24)
+   Error: count_exceptions.tcl, 154 cannot read option -rise of set_false_path -rise -from [get_ports {scan_in[*]}] (build/exceptions/fault/unread.sdc:24)
 
 By hand we also ran the count on a copy of the ``func`` SDC without the constant on ``scan_en``. The ``scan_in`` false path then failed for want of its proof.
 
