@@ -4,7 +4,10 @@
 # with the given status (0 equivalent, 1 not equivalent). Scan enable is held
 # low. The scan outputs are gated by test_mode in the layout and tied low in
 # the RTL, so they are taken off the reference here and off the netlist copy
-# by the caller. The other test_mode logic stays compared.
+# by the caller. The other test_mode logic stays compared. The outcome is
+# printed again in plain words, which the fault entries of the sign-off
+# configuration match.
+EQ_THREADS = 8
 PLACED_LIBS = $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
               $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
               $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
@@ -27,11 +30,16 @@ printf '%s\n' \
   "clock: ['clk_core', 'clk_tl']" \
   "control_rule: off" \
   "constants: {scan_en: 0}" \
-  "threads: 8" \
+  "threads: $(EQ_THREADS)" \
   "budget_wall_s: 600" \
   "report_json: 'report.json'" \
   > $(2)/job.yaml
 cd $(2) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
   grep -h "Verdict" eqcheck.log; \
+  case $$status in \
+    0) echo "equivalence: the netlist equals the RTL" ;; \
+    1) echo "equivalence: the netlist differs from the RTL" ;; \
+    *) echo "equivalence: no answer, eqcheck exited with $$status" ;; \
+  esac; \
   if [ $$status -ne $(3) ]; then echo "eqcheck exited with $$status, expected $(3)"; exit 1; fi
 endef
