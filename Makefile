@@ -55,63 +55,25 @@ check-floorplan: build/flow/place.done
 check-slices: build/flow/place.done
 	BLFF_DB=$(PLACED_DB) $(PNR_EXE) -exit scripts/check_slices.tcl
 
-# Both checks must fail on a database with one fault planted.
+# FAULTS IN THE PLACED DATABASE
+# catch(fault, check, message) plants tests/faults/FAULT.tcl in a copy of the
+# placed database and passes only when the check fails on it with the message.
+define catch
+@mkdir -p build/faults
+BLFF_DB=$(PLACED_DB) BLFF_FAULT_DB=build/faults/$(1).odb $(PNR_EXE) -exit tests/faults/$(1).tcl > build/faults/$(1)_plant.log 2>&1 || \
+  { cat build/faults/$(1)_plant.log; exit 1; }
+grep '^fault:' build/faults/$(1)_plant.log
+! BLFF_DB=build/faults/$(1).odb $(PNR_EXE) -exit scripts/$(2).tcl > build/faults/$(1).log 2>&1
+grep "$(3)" build/faults/$(1).log
+endef
+
 check-slices-fault: build/flow/place.done
-	printf '%s\n' 'read_db $$::env(BLFF_DB)' \
-	  'foreach inst [[ord::get_db_block] getInsts] {' \
-	  '  if {![string match *u_passthru.stage1_data* [$$inst getName]]} continue' \
-	  '  $$inst setPlacementStatus PLACED' \
-	  '  $$inst setLocation {*}[lmap value [$$inst getLocation] {expr {$$value + 20000}}]' \
-	  '  puts "moved [$$inst getName] by 20 um in x and y"' \
-	  '  break' \
-	  '}' \
-	  'write_db $$::env(BLFF_FAULT_DB)' > build/flow/move_register.tcl
-	BLFF_DB=$(PLACED_DB) BLFF_FAULT_DB=build/flow/moved_register.odb $(PNR_EXE) -exit build/flow/move_register.tcl | grep moved
-	! BLFF_DB=build/flow/moved_register.odb $(PNR_EXE) -exit scripts/check_slices.tcl
+	$(call catch,move_register,check_slices,um from its site)
 
 check-floorplan-fault: build/flow/place.done
-	printf '%s\n' 'read_db $$::env(BLFF_DB)' \
-	  'foreach inst [[ord::get_db_block] getInsts] {' \
-	  '  if {![[$$inst getMaster] isBlock]} continue' \
-	  '  $$inst setPlacementStatus PLACED' \
-	  '  $$inst setOrient R180' \
-	  '  puts "turned [$$inst getName] to R180"' \
-	  '  break' \
-	  '}' \
-	  'write_db $$::env(BLFF_FAULT_DB)' > build/flow/bad_floorplan.tcl
-	BLFF_DB=$(PLACED_DB) BLFF_FAULT_DB=build/flow/bad_floorplan.odb $(PNR_EXE) -exit build/flow/bad_floorplan.tcl | grep turned
-	! BLFF_DB=build/flow/bad_floorplan.odb $(PNR_EXE) -exit scripts/check_floorplan.tcl
-	printf '%s\n' 'read_db $$::env(BLFF_DB)' \
-	  'set block [ord::get_db_block]' \
-	  'set dbu [$$block getDbUnitsPerMicron]' \
-	  'foreach name {res_in_data[0] res_in_data[1]} {' \
-	  '  set box [lindex [[lindex [[$$block findBTerm $$name] getBPins] 0] getBoxes] 0]' \
-	  '  dict set places $$name [list [expr {([$$box xMin] + [$$box xMax]) / 2.0 / $$dbu}] [expr {([$$box yMin] + [$$box yMax]) / 2.0 / $$dbu}]]' \
-	  '}' \
-	  'place_pin -pin_name {res_in_data[0]} -layer Metal3 -location [dict get $$places {res_in_data[1]}] -force_to_die_boundary' \
-	  'place_pin -pin_name {res_in_data[1]} -layer Metal3 -location [dict get $$places {res_in_data[0]}] -force_to_die_boundary' \
-	  'puts "swapped res_in_data[0] and res_in_data[1]"' \
-	  'write_db $$::env(BLFF_FAULT_DB)' > build/flow/swap_pins.tcl
-	BLFF_DB=$(PLACED_DB) BLFF_FAULT_DB=build/flow/swapped_pins.odb $(PNR_EXE) -exit build/flow/swap_pins.tcl | grep swapped
-	! BLFF_DB=build/flow/swapped_pins.odb $(PNR_EXE) -exit scripts/check_floorplan.tcl > build/flow/swapped_pins.log
-	grep "bit order: res_in_data" build/flow/swapped_pins.log
-	printf '%s\n' 'read_db $$::env(BLFF_DB)' \
-	  'set block [ord::get_db_block]' \
-	  'set inverter [odb::dbInst_create $$block [[ord::get_db] findMaster sg13g2_inv_1] fault_inverter]' \
-	  'set net [odb::dbNet_create $$block fault_inverted_test_mode]' \
-	  '[$$inverter findITerm A] connect [[$$block findBTerm test_mode] getNet]' \
-	  '[$$inverter findITerm Y] connect $$net' \
-	  'set gate [[[$$block findBTerm {scan_out[4]}] getNet] getFirstOutput]' \
-	  'while {![string match sg13g2_and2_* [[[$$gate getInst] getMaster] getName]]} {' \
-	  '  set gate [[[[$$gate getInst] findITerm A] getNet] getFirstOutput]' \
-	  '}' \
-	  '[[$$gate getInst] findITerm B] disconnect' \
-	  '[[$$gate getInst] findITerm B] connect $$net' \
-	  'puts "gated scan_out[4] with an inverted test_mode"' \
-	  'write_db $$::env(BLFF_FAULT_DB)' > build/flow/invert_test_mode.tcl
-	BLFF_DB=$(PLACED_DB) BLFF_FAULT_DB=build/flow/inverted_test_mode.odb $(PNR_EXE) -exit build/flow/invert_test_mode.tcl | grep gated
-	! BLFF_DB=build/flow/inverted_test_mode.odb $(PNR_EXE) -exit scripts/check_floorplan.tcl > build/flow/inverted_test_mode.log
-	grep "chain 4 does not reach scan_out" build/flow/inverted_test_mode.log
+	$(call catch,turn_macro,check_floorplan,is R180)
+	$(call catch,swap_pins,check_floorplan,bit order: res_in_data)
+	$(call catch,invert_test_mode,check_floorplan,chain 4 does not reach scan_out)
 
 early: build/flow/place.done
 	signoff run signoff/blff.toml --early $(PLACED_DEF)
@@ -140,9 +102,8 @@ build/equiv_place/PASS: build/flow/placed_no_scan_out.v $(RTL_FILES) tools/equiv
 	touch $@
 
 # The first two-input NAND becomes a NOR.
-equiv-place-fault: build/flow/placed_no_scan_out.v tools/equiv.mk
-	sed -e '0,/ sg13g2_nand2_1 /s// sg13g2_nor2_1 /' $< > build/flow/placed_fault.v
-	! cmp -s $< build/flow/placed_fault.v
+equiv-place-fault: build/flow/placed_no_scan_out.v tools/equiv.mk tests/faults/nand_to_nor.sh
+	bash tests/faults/nand_to_nor.sh $< build/flow/placed_fault.v
 	$(call prove_equal,build/flow/placed_fault.v,$(EQ_PLACE_DIR)/fault,1)
 
 # ==== CLOCK TREE AND GLOBAL ROUTE ====
@@ -298,12 +259,9 @@ build/scan/final/PASS: build/flow/finish.done $(SCAN_FILES)
 	touch $@
 
 # The first two scan flops of the netlist swap their scan data nets.
-build/scan/fault/CAUGHT: $(SCAN_NETLIST) $(SCAN_FILES)
+build/scan/fault/CAUGHT: $(SCAN_NETLIST) $(SCAN_FILES) tests/faults/swap_scan_data.sh
 	rm -rf build/scan/fault && mkdir -p build/scan/fault
-	awk 'NR == FNR { if (/^ *\.SCD\(/ && count < 2) link[++count] = $$0; next } \
-	     /^ *\.SCD\(/ && done < 2 { done++; $$0 = link[3 - done] } { print }' \
-	  $(SCAN_NETLIST) $(SCAN_NETLIST) > build/scan/fault/swapped.v
-	! cmp -s $(SCAN_NETLIST) build/scan/fault/swapped.v
+	bash tests/faults/swap_scan_data.sh $(SCAN_NETLIST) build/scan/fault/swapped.v
 	! bash tests/scan/run.sh build/scan/fault/swapped.v $(SCAN_CHAIN_LIST) build/scan/fault
 	grep -q "^chain .*FAIL" build/scan/fault/shift.log
 	touch $@
@@ -315,14 +273,47 @@ build/reset_x/PASS: $(RTL_FILES) build/synth/blff.v $(RESET_X_FILES)
 
 # A copy of the RTL in which the core's transport valid register keeps its
 # value through reset.
-build/reset_x/fault/CAUGHT: $(RTL_FILES) $(RESET_X_FILES)
+build/reset_x/fault/CAUGHT: $(RTL_FILES) $(RESET_X_FILES) tests/faults/transport_valid_reset.patch
 	rm -rf build/reset_x/fault && mkdir -p build/reset_x/fault/rtl
 	cp $(RTL_FILES) build/reset_x/fault/rtl/
-	sed -i "s/^      transport_valid <= '0;/      transport_valid <= transport_valid;/" build/reset_x/fault/rtl/blff_east_io.sv
-	! cmp -s rtl/blff_east_io.sv build/reset_x/fault/rtl/blff_east_io.sv
+	patch -s -d build/reset_x/fault -p1 < tests/faults/transport_valid_reset.patch
 	! bash tests/reset_x/run.sh build/reset_x/fault $(addprefix build/reset_x/fault/,$(RTL_FILES))
 	grep -q "^unknown cor_out_valid" build/reset_x/fault/seed1.log
 	touch $@
+
+# ==== CHECKS ON THE FILES AS THEY STAND ====
+# Each recheck target runs one check on the routed layout's files in build/
+# and remakes nothing, not even a stage whose inputs changed. Sign-off's
+# faults run them in copies of the build in which plant-NAME, or a script in
+# tests/faults, has damaged a file, which a remake would mend. The reset run
+# takes the RTL alone, because a patched RTL would start synthesis.
+.PHONY: recheck-floorplan recheck-slices recheck-scan recheck-reset-x recheck-equiv
+
+# plant-NAME writes the fault tests/faults/NAME.tcl into the database FAULT_DB
+# in place. It takes no default database, to avoid damaging a working build
+# whose stamps would not show the change.
+plant-%: FORCE
+	@test -n "$(FAULT_DB)" || { echo "plant-$*: FAULT_DB must name the database to damage"; exit 1; }
+	BLFF_DB=$(FAULT_DB) BLFF_FAULT_DB=$(FAULT_DB) $(PNR_EXE) -exit tests/faults/$*.tcl
+
+recheck-floorplan:
+	BLFF_DB=$(FINAL_DB) $(PNR_EXE) -exit scripts/check_floorplan.tcl
+
+recheck-slices:
+	BLFF_DB=$(FINAL_DB) $(PNR_EXE) -exit scripts/check_slices.tcl
+
+recheck-scan:
+	bash tests/scan/run.sh $(FINAL_NETLIST) $(SCAN_CHAIN_LIST) build/scan/recheck
+
+recheck-reset-x:
+	bash tests/reset_x/run.sh build/reset_x/recheck
+
+# Sign-off runs its faults side by side, so the proof takes fewer threads.
+recheck-equiv: EQ_THREADS = 4
+recheck-equiv:
+	@mkdir -p build/equiv_final
+	sed -e '/^ *scan_out,$$/d' -e 's/^ output \[7:0\] scan_out;/ wire [7:0] scan_out;/' $(FINAL_NETLIST) > build/equiv_final/recheck.v
+	$(call prove_equal,build/equiv_final/recheck.v,$(realpath build)/equiv_final/recheck,0)
 
 # ==== HAND-OFF VIEWS ====
 # The chip level gets the GDS, the DEF and netlist, a LEF abstract, the

@@ -1,0 +1,22 @@
+#!/usr/bin/env bash
+# Usage: tests/faults/nand_to_nor.sh NETLIST OUTPUT
+# OUTPUT may be NETLIST itself.
+set -eu
+netlist=$1
+output=$2
+if [ ! -s "$netlist" ]; then
+  echo "fault: no netlist at $netlist"
+  exit 1
+fi
+changed=$(mktemp "$output.XXXXXX")
+trap 'rm -f "$changed"' EXIT
+
+# The first two-input NAND becomes a NOR.
+sed -e '0,/ sg13g2_nand2_1 /s// sg13g2_nor2_1 /' "$netlist" > "$changed"
+
+if cmp -s "$netlist" "$changed"; then
+  echo "fault: no two-input NAND in $netlist"
+  exit 1
+fi
+mv "$changed" "$output"
+echo "fault: made the first two-input NAND of $netlist a NOR"
