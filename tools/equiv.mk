@@ -6,7 +6,7 @@
 # the RTL, so they are taken off the reference here and off the netlist copy
 # by the caller. The other test_mode logic stays compared. The outcome is
 # printed again in plain words, which the fault entries of the sign-off
-# configuration match.
+# configuration match, so the line that prints it is not echoed.
 EQ_THREADS = 8
 PLACED_LIBS = $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
               $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
@@ -34,7 +34,7 @@ printf '%s\n' \
   "budget_wall_s: 600" \
   "report_json: 'report.json'" \
   > $(2)/job.yaml
-cd $(2) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+@cd $(2) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
   grep -h "Verdict" eqcheck.log; \
   case $$status in \
     0) echo "equivalence: the netlist equals the RTL" ;; \
