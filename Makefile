@@ -371,15 +371,14 @@ build/handoff/done: build/flow/finish.done $(HANDOFF_FILES) $(CONSTRAINTS)
 # ==== SIGN-OFF ====
 # make signoff builds each stage whose inputs changed, from synthesis to the
 # GDS (from a clean checkout, all of them), runs the project's own checks on
-# the routed layout, each fault target beside its check, writes the hand-off
-# views, and then runs the sign-off command on every check and both modes.
+# the routed layout, writes the hand-off views, and then runs the sign-off
+# command on every check and both modes. Its faults check plants each fault of
+# tests/faults in a copy of the build and sees the own check fail.
 # It goes on after a failing check and fails at the end if any did. SIGNOFF_ARGS="--record" renews
 # runs/signoff.csv.
 SIGNOFF_OUT = build/signoff/blff
 SIGNOFF_ARGS =
-OWN_CHECKS = check-floorplan-final check-floorplan-fault check-slices-final check-slices-fault \
-             equiv-final equiv-place-fault check-scan-final check-scan-fault \
-             check-reset-x check-reset-x-fault
+OWN_CHECKS = check-floorplan-final check-slices-final equiv-final check-scan-final check-reset-x
 
 .PHONY: signoff own-checks
 own-checks: $(OWN_CHECKS)

@@ -71,3 +71,56 @@ workload = "test=workload,seed=1"
 
 [decks]
 extra_rules = false
+
+# PLANTED FAULTS
+# Each fault damages one file of the routed layout in sign-off's copy of the
+# build, or patches the RTL, and its command runs the project's own check on
+# that copy without remaking anything (tests/faults/README.rst).
+
+[[fault]]
+name = "moved_register"
+build = "make FAULT_DB=build/flow/results/ihp-sg13g2/blff/base/6_final.odb plant-move_register"
+command = "make recheck-slices"
+says = "um from its site"
+needs = ["build/flow/results/ihp-sg13g2/blff/base/6_final.odb"]
+
+[[fault]]
+name = "turned_macro"
+build = "make FAULT_DB=build/flow/results/ihp-sg13g2/blff/base/6_final.odb plant-turn_macro"
+command = "make recheck-floorplan"
+says = "is R180, not"
+needs = ["build/flow/results/ihp-sg13g2/blff/base/6_final.odb"]
+
+[[fault]]
+name = "swapped_pins"
+build = "make FAULT_DB=build/flow/results/ihp-sg13g2/blff/base/6_final.odb plant-swap_pins"
+command = "make recheck-floorplan"
+says = "bit order: res_in_data"
+needs = ["build/flow/results/ihp-sg13g2/blff/base/6_final.odb"]
+
+[[fault]]
+name = "inverted_test_mode"
+build = "make FAULT_DB=build/flow/results/ihp-sg13g2/blff/base/6_final.odb plant-invert_test_mode"
+command = "make recheck-floorplan"
+says = "chain 4 does not reach scan_out"
+needs = ["build/flow/results/ihp-sg13g2/blff/base/6_final.odb"]
+
+[[fault]]
+name = "swapped_scan_data"
+build = "bash tests/faults/swap_scan_data.sh build/flow/final/blff.v build/flow/final/blff.v"
+command = "make recheck-scan"
+says = "bits compared, FAIL"
+needs = ["build/flow/final/blff.v", "build/flow/results/ihp-sg13g2/blff/base/scan_chains.txt"]
+
+[[fault]]
+name = "transport_valid_reset"
+patch = "tests/faults/transport_valid_reset.patch"
+command = "make recheck-reset-x"
+says = "unknown cor_out_valid"
+
+[[fault]]
+name = "nand_to_nor"
+build = "bash tests/faults/nand_to_nor.sh build/flow/final/blff.v build/flow/final/blff.v"
+command = "make recheck-equiv"
+says = "the netlist differs from the RTL"
+needs = ["build/flow/final/blff.v"]

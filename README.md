@@ -61,12 +61,13 @@ The project needs the installed sign-off command (`signoff`), OpenROAD-flow-scri
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off function checks with coverage and mutants, FIFO tests, synthesis and placement with their checks, the placed-netlist proof, the early sign-off, the layout to GDS with the checks on the routed layout and its crossings and slack, and the scan shift and reset simulations with their fault targets |
-| `make signoff` | every stage that its inputs call for, from synthesis to the GDS, then the own checks with their fault targets, the hand-off views and the whole sign-off; from a clean checkout it rebuilds everything |
+| `make signoff` | every stage that its inputs call for, from synthesis to the GDS, then the own checks, the hand-off views and the whole sign-off, which plants the faults of `tests/faults` in copies of the build; from a clean checkout it rebuilds everything |
 | `make handoff` | the hand-off views in `build/handoff` |
 | `make synth` | synthesis, with the cell report in `build/synth/REPORT.txt` |
 | `make place`, `make cts`, `make groute`, `make route`, `make finish` | the layout stage by stage, each from the saved database of the one before; `make finish` writes `build/flow/final/blff.{def,v,gds,png}` |
 | `make equiv-synth`, `make equiv-place`, `make equiv-final` | equivalence of the synthesized, placed and final netlists with the RTL |
 | `make check-scan`, `make check-scan-final`, `make check-reset-x` | the scan shift simulation on the placed and final netlists, and the four-state reset simulation |
 | `make early` | sign-off of the constraints on the placed design |
+| `make recheck-floorplan`, `make recheck-slices`, `make recheck-scan`, `make recheck-reset-x`, `make recheck-equiv` | one own check on the routed layout's files as they stand (the reset run on the RTL alone), remaking nothing; sign-off's faults run them in copies of the build (`tests/faults/README.rst`) |
 
 `build/` holds every result and is never committed.
