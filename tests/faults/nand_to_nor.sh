@@ -11,12 +11,14 @@ fi
 changed=$(mktemp "$output.XXXXXX")
 trap 'rm -f "$changed"' EXIT
 
-# The first two-input NAND becomes a NOR.
-sed -e '0,/ sg13g2_nand2_1 /s// sg13g2_nor2_1 /' "$netlist" > "$changed"
+# The first two-input NAND whose output drives a net becomes a NOR. An
+# unconnected output, as a spare cell may have, would leave the proof passing.
+driving=' sg13g2_nand2_1 [^ ]* (\.Y([^)]'
+sed -e "0,/$driving/{/$driving/s/ sg13g2_nand2_1 / sg13g2_nor2_1 /}" "$netlist" > "$changed"
 
 if cmp -s "$netlist" "$changed"; then
-  echo "fault: no two-input NAND in $netlist"
+  echo "fault: no two-input NAND that drives a net in $netlist"
   exit 1
 fi
 mv "$changed" "$output"
-echo "fault: made the first two-input NAND of $netlist a NOR"
+echo "fault: made a NOR of the first two-input NAND that drives a net in $netlist"
