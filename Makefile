@@ -214,14 +214,14 @@ check-slices-groute: build/flow/groute.done
 # Detailed routing starts from the global-route database; the final stage
 # writes the DEF, the netlist and the merged GDS, which are copied to
 # build/flow/final under the block's name for sign-off.
-FINISH_FILES = flow/config_finish.mk flow/droute_report.tcl
+FINISH_FILES = flow/config_finish.mk flow/droute_report.tcl flow/corner_parasitics.tcl flow/final_report.tcl
 LATE_FLOW_FILES += $(FINISH_FILES)
 ROUTE_DB = $(FLOW_RESULTS)/5_route.odb
 FINAL_DIR = build/flow/final
 
 .PHONY: route finish check-slices-route
 route: build/flow/route.done check-slices-route
-finish: build/flow/finish.done
+finish: build/flow/finish.done build/flow/final_timing.done
 
 build/flow/finish_inputs.sha: FORCE
 	$(call content_stamp,$(FINISH_FILES),$(PNR_EXE) -version)
@@ -246,6 +246,30 @@ build/flow/finish.done: build/flow/route.done
 	cp $(FLOW_RESULTS)/6_final.v $(FINAL_DIR)/blff.v
 	BLFF_DEF=$(FINAL_DIR)/blff.def BLFF_IMAGE=$(FINAL_DIR)/blff.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > build/flow/picture.log 2>&1
+	head -3 $(FLOW_REPORTS)/6_final.timing.rpt
+	touch $@
+
+# Setup and hold of each mode at the slow and fast corners, on the final
+# report's parasitics of that corner, in a session each as sign-off has them.
+TIMING_MODES = func shift
+TIMING_CORNERS = slow fast
+LATE_FLOW_FILES += flow/mode_timing.tcl
+
+build/flow/final_timing.done: build/flow/finish.done flow/mode_timing.tcl
+	pids=""; \
+	for mode in $(TIMING_MODES); do \
+	  for corner in $(TIMING_CORNERS); do \
+	    BLFF_DB=$(FLOW_RESULTS)/6_final.odb BLFF_SPEF=$(FLOW_RESULTS)/6_final_$$corner.spef BLFF_MODE=$$mode BLFF_CORNER=$$corner \
+	      BLFF_REPORT=$(FLOW_REPORTS)/6_final_$${mode}_$$corner.timing.rpt $(PNR_EXE) -threads 1 -exit flow/mode_timing.tcl \
+	      > build/flow/timing_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	  done; \
+	done; \
+	for pid in $$pids; do wait $$pid || exit 1; done
+	for mode in $(TIMING_MODES); do \
+	  for corner in $(TIMING_CORNERS); do \
+	    grep -E "^$$mode $$corner: " build/flow/timing_$${mode}_$$corner.log || { echo "no timing of $$mode at $$corner"; exit 1; }; \
+	  done; \
+	done
 	touch $@
 
 # ==== CHECKS ON THE ROUTED LAYOUT ====
