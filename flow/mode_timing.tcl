@@ -53,11 +53,16 @@ foreach {delay check} {max setup min hold} {
 }
 
 # WORST PATHS
+# Ten of each path group, in one list by slack.
 foreach {delay check} {max setup min hold} {
   puts $report "\n$check"
+  set paths {}
   foreach path_end [find_timing_paths -path_delay $delay -group_path_count 10 -sort_by_slack] {
-    puts $report [format "%8.3f %s -> %s" [get_property $path_end slack] \
+    lappend paths [list [get_property $path_end slack] \
       [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+  }
+  foreach path [lsort -real -index 0 $paths] {
+    puts $report [format "%8.3f %s -> %s" {*}$path]
   }
 }
 close $report
