@@ -146,3 +146,13 @@ One row per run that decided something. A clean CI run at commit 60adc4f reprodu
      - n/a
      - n/a
      - ``handoff-1.rst``
+   * - route-2
+     - bda3038, layout of 7109816
+     - the flow's reports after routing, each corner with its own parasitics
+     - +0.423 (flow's extraction; sign-off +0.495)
+     - 0
+     - +0.068 (shift, fast corner; sign-off +0.067)
+     - as groute-3
+     - as groute-3
+     - as groute-3
+     - ``route-2.rst``

@@ -43,6 +43,7 @@ Closed:
 - the floorplan, macro and pin placement, power grid, scan swap and stitching, slice placement, clock tree, repair, global and detailed routing, filler and the GDS, with the checks that hold the layout to them;
 - sign-off of the routed layout in both modes, and the project's own checks on it: the floorplan and slice checks, the scan shift simulation through all eight chains, and the four-state simulation in which no control output is unknown after reset;
 - the hand-off views (`make handoff`): GDS, DEF, netlist and LEF abstract, and at the slow, typical and fast corners the SPEF from sign-off's extraction, the flat constraints of each mode and the timing models;
+- the layout flow's own timing after routing, with each corner's parasitics and each mode timed at the slow and fast corners by `make finish`: hold and fast-corner setup within 13 ps of sign-off, and slow-corner setup 46 to 72 ps tighter, since the flow's extraction gives short nets more capacitance (`runs/route-2.rst`);
 - `make signoff`, which rebuilds everything from a clean checkout and runs all of the above.
 
 Open or not done:
@@ -50,7 +51,6 @@ Open or not done:
 - the pass-through repeaters stand where repair put them, not at scripted sites;
 - seven mutant survivors, each analysed in `runs/bench-2.rst` (both mutant bars pass);
 - the kit's extra DRC rules are left out of `make signoff` for time; a separate run with them on the same GDS passed (`runs/signoff-2.rst`); the block has no fill, so it meets the kit's density rules only once the chip fills it (`runs/signoff-1.rst`);
-- the layout flow's own timing report after routing does not match sign-off (setup +1.483 ns, hold -0.061 ns at the slow corner, against sign-off's +0.495 and +0.308 ns), since it extracts one nominal corner for both library corners; only sign-off and the hand-off sessions, which agree, are used (`runs/handoff-1.rst`);
 - no chip-level run has read the hand-off models, so their arcs are not compared with flat timing inside a top (`runs/handoff-1.rst`);
 - the locked limits plan 64,000 cells where the requirements estimate about 32,000, so the size check allows 96,000 instead of 48,000 (a row in `signoff/pending`).
 
@@ -64,7 +64,7 @@ The project needs the installed sign-off command (`signoff`), OpenROAD-flow-scri
 | `make signoff` | every stage that its inputs call for, from synthesis to the GDS, then the own checks with their fault targets, the hand-off views and the whole sign-off; from a clean checkout it rebuilds everything |
 | `make handoff` | the hand-off views in `build/handoff` |
 | `make synth` | synthesis, with the cell report in `build/synth/REPORT.txt` |
-| `make place`, `make cts`, `make groute`, `make route`, `make finish` | the layout stage by stage, each from the saved database of the one before; `make finish` writes `build/flow/final/blff.{def,v,gds,png}` |
+| `make place`, `make cts`, `make groute`, `make route`, `make finish` | the layout stage by stage, each from the saved database of the one before; `make finish` writes `build/flow/final/blff.{def,v,gds,png}` and prints setup and hold of each mode at the slow and fast corners |
 | `make equiv-synth`, `make equiv-place`, `make equiv-final` | equivalence of the synthesized, placed and final netlists with the RTL |
 | `make check-scan`, `make check-scan-final`, `make check-reset-x` | the scan shift simulation on the placed and final netlists, and the four-state reset simulation |
 | `make early` | sign-off of the constraints on the placed design |
