@@ -326,11 +326,11 @@ build/reset_x/fault/CAUGHT: $(RTL_FILES) $(RESET_X_FILES)
 
 # ==== HAND-OFF VIEWS ====
 # The chip level gets the GDS, the DEF and netlist, a LEF abstract, the
-# parasitics and a timing model at each corner, and the constraints of each
-# mode and corner written out flat. The parasitics are sign-off's own
-# extraction. Each corner's model is written in a session of its own, from
-# the functional constraints of that corner less their driving cells and
-# derates, which the chip applies itself.
+# parasitics, a timing model of each mode and corner, and the constraints of
+# each mode and corner written out flat. The parasitics are sign-off's own
+# extraction. Each model is written in a session of its own, from the
+# constraints of that mode and corner less their driving cells, which the
+# chip replaces with its own drivers.
 HANDOFF = build/handoff
 HANDOFF_EXTRACTION = build/handoff-extraction
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -365,14 +365,17 @@ build/handoff/done: build/flow/finish.done $(HANDOFF_FILES) $(CONSTRAINTS)
 	  done; \
 	done
 	pids=""; \
-	for corner in $(HANDOFF_CORNERS); do \
-	  grep -v -e '^set_driving_cell' -e '^set_timing_derate' $(HANDOFF)/blff_func_$$corner.sdc > $(HANDOFF)/logs/model_func_$$corner.sdc; \
-	  BLFF_DB=$(FINAL_DB) BLFF_HANDOFF=$(HANDOFF) BLFF_CORNER=$$corner $(PNR_EXE) -exit flow/handoff_model.tcl \
-	    > $(HANDOFF)/logs/model_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	for mode in func shift; do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    grep -v -e '^set_driving_cell' $(HANDOFF)/blff_$${mode}_$$corner.sdc > $(HANDOFF)/logs/model_$${mode}_$$corner.sdc; \
+	    BLFF_DB=$(FINAL_DB) BLFF_HANDOFF=$(HANDOFF) BLFF_MODE=$$mode BLFF_CORNER=$$corner $(PNR_EXE) -exit flow/handoff_model.tcl \
+	      > $(HANDOFF)/logs/model_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	  done; \
 	done; \
 	for pid in $$pids; do wait $$pid || exit 1; done
 	for corner in $(HANDOFF_CORNERS); do \
-	  test -s $(HANDOFF)/blff_$$corner.lib || { echo "no timing model at $$corner"; exit 1; }; \
+	  test -s $(HANDOFF)/blff_$$corner.lib || { echo "no functional timing model at $$corner"; exit 1; }; \
+	  test -s $(HANDOFF)/blff_shift_$$corner.lib || { echo "no shift timing model at $$corner"; exit 1; }; \
 	done
 	ls -l $(HANDOFF)
 	touch $@

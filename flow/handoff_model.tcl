@@ -1,12 +1,17 @@
-# TIMING MODEL OF ONE CORNER
-# Each corner is written in a session of its own, with only that corner's
+# TIMING MODEL OF ONE MODE AND CORNER
+# Each model is written in a session of its own, with only that corner's
 # Liberty and parasitics loaded, so that no arc takes another corner's
-# delays. The functional constraints of the same corner are read without
-# their driving cells, which would otherwise count into every input arc,
-# without the on-chip variation derates, which the chip applies to the model
-# in turn, and without source latency.
+# delays. The mode's constraints of the same corner are read without their
+# driving cells, which would otherwise count into every input arc, and
+# without source latency.
+#
+# The on-chip variation derates stay in. The model writer derates the paths
+# inside the block into the setup and hold checks of the inputs, which the
+# chip's own derates never reach, and leaves the clock-to-output arcs plain,
+# so that the chip derates those as it derates its own cells.
 read_db $::env(BLFF_DB)
 set out $::env(BLFF_HANDOFF)
+set mode $::env(BLFF_MODE)
 set corner $::env(BLFF_CORNER)
 set sram_corner [string map {fast_1p32V_m40C fast_1p32V_m55C} $corner]
 
@@ -17,7 +22,10 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram_corner.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$sram_corner.lib
 read_spef $out/blff_$corner.spef
-read_sdc $out/logs/model_func_$corner.sdc
+read_sdc $out/logs/model_${mode}_$corner.sdc
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name blff_$corner $out/blff_$corner.lib
+
+# The functional model keeps the name that the chip has used so far.
+set name [expr {$mode eq "func" ? "blff_$corner" : "blff_${mode}_$corner"}]
+write_timing_model -library_name $name $out/$name.lib
