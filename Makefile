@@ -380,6 +380,76 @@ build/handoff/done: build/flow/finish.done $(HANDOFF_FILES) $(CONSTRAINTS)
 	ls -l $(HANDOFF)
 	touch $@
 
+# ==== HAND-OFF MODELS IN A TOP ====
+# A small top puts a register stage on every data and scan port of the
+# block. It is timed at the slow and fast corners in both modes, once with
+# the block as its timing model and once flat with the final netlist and the
+# block's parasitics, one session at a time. The comparison fails where a
+# port's setup or hold slack differs by more than 25 ps between the two, or
+# where a port is missing or timed in one view only. The scan ports in shift
+# mode are printed but not judged, since the chip times them flat. The fault
+# target moves one setup arc of a copy of the slow model by 50 ps and passes
+# only when the comparison fails on it.
+include tools/handoff_top.mk
+
+HANDOFF_TOP = build/handoff_top
+HANDOFF_TOP_CASE = tests/cases/handoff_top
+HANDOFF_TOP_FILES = $(sort $(wildcard $(HANDOFF_TOP_CASE)/*))
+HANDOFF_TOP_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+HANDOFF_TOP_LIMIT = 0.025
+HANDOFF_TOP_FLAT_SCAN = shift
+
+.PHONY: check-handoff-models check-handoff-models-fault
+check-handoff-models: $(HANDOFF_TOP)/PASS
+check-handoff-models-fault: $(HANDOFF_TOP)/fault/CAUGHT
+
+$(HANDOFF_TOP)/handoff_top.v: build/handoff/done $(HANDOFF_TOP_CASE)/handoff_top.sv tools/handoff_top.mk
+	mkdir -p $(@D)
+	$(call elaborate_top,$(HANDOFF_TOP_CASE)/handoff_top.sv,handoff_top,$(HANDOFF)/blff_slow_1p08V_125C.lib)
+
+# port_slack(view, mode, corner, model, folder)
+define port_slack
+BLFF_VIEW=$(1) BLFF_MODE=$(2) BLFF_CORNER=$(3) BLFF_MODEL=$(4) BLFF_NETLIST=$(HANDOFF)/blff.v \
+  BLFF_SPEF=$(HANDOFF)/blff_$(3).spef BLFF_TOP_NETLIST=$(HANDOFF_TOP)/handoff_top.v \
+  BLFF_TOP_SDC=$(HANDOFF_TOP_CASE)/handoff_top_$(2).sdc BLFF_TABLE=$(5)/$(1)_$(2)_$(3).tsv \
+  $(PNR_EXE) -exit $(HANDOFF_TOP_CASE)/port_slack.tcl > $(5)/$(1)_$(2)_$(3).log 2>&1 || { tail -20 $(5)/$(1)_$(2)_$(3).log; exit 1; }
+endef
+
+$(HANDOFF_TOP)/PASS: $(HANDOFF_TOP)/handoff_top.v $(HANDOFF_TOP_FILES)
+	rm -rf $(HANDOFF_TOP)/slack && mkdir -p $(HANDOFF_TOP)/slack
+	for mode in func shift; do \
+	  for corner in $(HANDOFF_TOP_CORNERS); do \
+	    model=$(HANDOFF)/blff_$$corner.lib; \
+	    test $$mode = func || model=$(HANDOFF)/blff_$${mode}_$$corner.lib; \
+	    for view in model flat; do \
+	      $(call port_slack,$${view},$${mode},$${corner},$${model},$(HANDOFF_TOP)/slack); \
+	    done; \
+	  done; \
+	done
+	tclsh $(HANDOFF_TOP_CASE)/compare.tcl $(HANDOFF_TOP)/slack $(HANDOFF_TOP_LIMIT) "$(HANDOFF_TOP_FLAT_SCAN)" \
+	  $(foreach mode,func shift,$(foreach corner,$(HANDOFF_TOP_CORNERS),$(mode),$(corner))) \
+	  | tee $(HANDOFF_TOP)/table.txt; exit $${PIPESTATUS[0]}
+	touch $@
+
+$(HANDOFF_TOP)/fault/CAUGHT: $(HANDOFF_TOP)/PASS
+	rm -rf $(HANDOFF_TOP)/fault && mkdir -p $(HANDOFF_TOP)/fault
+	awk '/pin\("pt_in_data\[7\]"\)/ { pin = 1 } \
+	     pin && /timing_type : setup_rising/ { setup = 1 } \
+	     setup && /values\(/ { edit = 1 } \
+	     edit { text = ""; while (match($$0, /-?[0-9]+\.[0-9]+/)) { \
+	              text = text substr($$0, 1, RSTART - 1) sprintf("%.5f", substr($$0, RSTART, RLENGTH) + 0.05); \
+	              $$0 = substr($$0, RSTART + RLENGTH) } \
+	            $$0 = text $$0 } \
+	     edit && /\);/ { edit = 0; if (++tables == 2) { pin = 0; setup = 0 } } \
+	     { print }' $(HANDOFF)/blff_slow_1p08V_125C.lib > $(HANDOFF_TOP)/fault/blff_slow_1p08V_125C.lib
+	! cmp -s $(HANDOFF)/blff_slow_1p08V_125C.lib $(HANDOFF_TOP)/fault/blff_slow_1p08V_125C.lib
+	cp $(HANDOFF_TOP)/slack/flat_func_slow_1p08V_125C.tsv $(HANDOFF_TOP)/fault/
+	$(call port_slack,model,func,slow_1p08V_125C,$(HANDOFF_TOP)/fault/blff_slow_1p08V_125C.lib,$(HANDOFF_TOP)/fault)
+	! tclsh $(HANDOFF_TOP_CASE)/compare.tcl $(HANDOFF_TOP)/fault $(HANDOFF_TOP_LIMIT) "$(HANDOFF_TOP_FLAT_SCAN)" func,slow_1p08V_125C \
+	  > $(HANDOFF_TOP)/fault/table.txt
+	grep "over $(HANDOFF_TOP_LIMIT) ns: pt_in_data\[7\] setup" $(HANDOFF_TOP)/fault/table.txt
+	touch $@
+
 # ==== SIGN-OFF ====
 # make signoff builds each stage whose inputs changed, from synthesis to the
 # GDS (from a clean checkout, all of them), runs the project's own checks on
@@ -391,7 +461,7 @@ SIGNOFF_OUT = build/signoff/blff
 SIGNOFF_ARGS =
 OWN_CHECKS = check-floorplan-final check-floorplan-fault check-slices-final check-slices-fault \
              equiv-final equiv-place-fault check-scan-final check-scan-fault \
-             check-reset-x check-reset-x-fault
+             check-reset-x check-reset-x-fault check-handoff-models check-handoff-models-fault
 
 .PHONY: signoff own-checks
 own-checks: $(OWN_CHECKS)
