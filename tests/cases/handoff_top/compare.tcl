@@ -1,8 +1,5 @@
-# tclsh compare.tcl FOLDER LIMIT FLAT_SCAN_MODES MODE,CORNER ...
-# Reads the port slack of the model and flat views of each mode and corner
-# from FOLDER, prints one row for each port group and fails on a port whose
-# setup or hold slack differs by more than LIMIT ns, or that is timed in one
-# view only or found in one view only. In the modes named in
+# ARGUMENTS
+# FOLDER LIMIT FLAT_SCAN_MODES MODE,CORNER ... In the modes named in
 # FLAT_SCAN_MODES the chip times the scan ports flat, so their differences
 # are printed but not judged.
 lassign $argv folder limit flat_scan_modes

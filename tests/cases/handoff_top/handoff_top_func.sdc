@@ -18,6 +18,8 @@ set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
 # TEST CONTROLS
+# scan_en reaches the block from a stage register, so it is held low at that
+# register's output.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_pins u_launch_scan_en/Q]
 
