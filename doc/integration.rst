@@ -94,6 +94,59 @@ Hand-off views
    * - ``blff_func_CORNER.sdc``, ``blff_shift_CORNER.sdc``
      - the constraints of each mode, written out flat on the routed layout at each corner; port delays count from the register clock pin nearest the mean clock arrival at that corner, so the reference pin can differ between corners
    * - ``blff_slow_1p08V_125C.lib``, ``blff_typ_1p20V_25C.lib``, ``blff_fast_1p32V_m40C.lib``
-     - timing models of the functional mode, each written in a session with only its corner's Liberty and parasitics loaded, from that corner's functional constraints without driving cells, without the on-chip variation derates and with no source latency; they include the block's clock tree delay
+     - timing models of the functional mode, each written in a session with only its corner's Liberty and parasitics loaded, from that corner's functional constraints without driving cells and with no source latency; they include the block's clock tree delay
+   * - ``blff_shift_slow_1p08V_125C.lib``, ``blff_shift_typ_1p20V_25C.lib``, ``blff_shift_fast_1p32V_m40C.lib``
+     - timing models of shift mode, written in the same way from the shift constraints
 
-The constraints and models are written with the layout platform's standard-cell Liberty, which sign-off reads too. Synthesis and the equivalence proofs read the kit's own copy, a later revision with the same cells and functions and slightly different pin capacitances. The chip applies its own derates to the models. Path exceptions with ``-through`` or ``-to`` are left out of the models, which can make them tighter than the block.
+The constraints and models are written with the layout platform's standard-cell Liberty, which sign-off reads too. Synthesis and the equivalence proofs read the kit's own copy, a later revision with the same cells and functions and slightly different pin capacitances. Path exceptions with ``-through`` or ``-to`` are left out of the models, which can make them tighter than the block. How the chip applies its derates to the models is given under Timing at the chip.
+
+Timing at the chip
+------------------
+
+In functional mode the chip times the block with its functional model of each corner. Every arc counts from the block's clock pins, and the clock tree inside the block is part of the model, so the chip brings propagated clocks to ``clk_core`` and ``clk_tl`` and balances its own tree against the model's clock tree delays:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Shortest path inside the block (ns)
+     - Longest path inside the block (ns)
+   * - ``clk_core``
+     - slow
+     - 0.664
+     - 1.851
+   * - ``clk_core``
+     - fast
+     - 0.311
+     - 0.825
+   * - ``clk_tl``
+     - slow
+     - 1.202
+     - 1.234
+   * - ``clk_tl``
+     - fast
+     - 0.513
+     - 0.528
+
+These are the model's ``min_clock_tree_path`` and ``max_clock_tree_path`` at an ideal clock edge, from the layout of run handoff-2. The longest ``clk_core`` path reaches the registers. The shortest ends at the SRAM clock pins, which the tree clocks about 1.1 ns ahead of the registers at the slow corner.
+
+The models were written with the block's 5% on-chip variation in place. The writer derates the paths inside the block into the setup and hold checks of the inputs, and leaves the clock-to-output arcs and the clock tree delays plain. The chip must therefore apply its own cell and net derates to the model instance as to any other cell, and must not add ``-cell_check`` derates to it, since that would derate the inside of the block twice.
+
+Each input is specified for a driver of ``sg13g2_buf_4``. The model gives each pin's capacitance as one lumped value, wire included, so a driver at the end of a long, resistive port net is timed slower in the model than in flat timing. Against flat timing this stays within 10 ps on the functional inputs and within 18 ps on ``scan_in[7:1]``, but reaches 36 ps on ``scan_in[0]``, whose pin on the south edge is joined by about 1.2 mm of wire (0.16 pF) to its first buffer.
+
+In shift mode the chip times the scan ports (``scan_in``, ``scan_en`` and ``scan_out``) flat, from the final netlist and the SPEF of the block, because on ``scan_in[0]`` the shift model reads setup 36 ps pessimistic and hold 34 ps optimistic at the slow corner. Every other port can be timed with the shift model of each corner, which holds ``test_mode`` high. Both clocks run at 25 MHz, and our test top times them as one synchronous pair, so ``scan_en`` is also checked against the ``clk_tl`` registers. A flat session at the chip looks like this, one corner per session, with the standard cells and SRAMs of that corner read first::
+
+    read_verilog blff.v
+    read_verilog chip.v
+    link_design -hier chip
+    read_spef -path u_blff blff_slow_1p08V_125C.spef
+    read_spef chip_slow.spef
+    read_sdc chip_shift.sdc
+
+Note that the chip's SPEF must name the block's pins as nodes (``u_blff:scan_in[0]``) on every net that reaches the block, clocks included. Where a chip net has no parasitics, the timer finds the block's port nets cut off from their drivers and drops their resistance, which took up to 0.19 ns off ``cor_out_data[89]`` and about 20 ps off the clock arrival in our test.
+
+The hand-off netlist leaves out the five antenna diodes (``sg13g2_antennanp``) on ``res_in_valid``, ``scan_in[0]``, ``scan_in[4]``, ``scan_in[7]`` and ``tl_in_data[4]``, which the SPEF contains, so a flat session warns that their nodes are missing. Their load moves these ports by 2 ps at most.
+
+The comparison of both views in a test top is recorded in ``runs/handoff-2.rst``.
+

@@ -146,3 +146,13 @@ One row per run that decided something. A clean CI run at commit 60adc4f reprodu
      - n/a
      - n/a
      - ``handoff-1.rst``
+   * - handoff-2
+     - 4db2e22, figures at d187b06
+     - hand-off models of both modes against flat timing in a test top, slow and fast corners; every judged port within 10 ps, ``scan_in[0]`` 36 ps and timed flat
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``handoff-2.rst``

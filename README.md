@@ -32,7 +32,7 @@ Figures come from the sign-off runs in clean checkouts of commits 7109816 and 84
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | held by the floorplan check and by sign-off | signoff-2 |
 | coverage | 90% of lines and branches | 100% lines, 99.0% branches | signoff-2 |
 | mutants | 85% of 30, 70% of 20 | 90%, 80% | signoff-2 |
-| hand-off timing | Liberty at the slow and fast corners | slow, typical and fast, from sign-off's parasitics; their sessions read sign-off's setup and hold within 52 ps | handoff-1 |
+| hand-off timing | Liberty at the slow and fast corners | both modes at slow, typical and fast, from sign-off's parasitics; their sessions read sign-off's setup and hold within 52 ps, and in a test top every port agrees with flat timing within 10 ps but `scan_in[0]` (36 ps, timed flat in shift mode) | handoff-1, handoff-2 |
 
 ## What is closed and what is open
 
@@ -51,7 +51,7 @@ Open or not done:
 - seven mutant survivors, each analysed in `runs/bench-2.rst` (both mutant bars pass);
 - the kit's extra DRC rules are left out of `make signoff` for time; a separate run with them on the same GDS passed (`runs/signoff-2.rst`); the block has no fill, so it meets the kit's density rules only once the chip fills it (`runs/signoff-1.rst`);
 - the layout flow's own timing report after routing does not match sign-off (setup +1.483 ns, hold -0.061 ns at the slow corner, against sign-off's +0.495 and +0.308 ns), since it extracts one nominal corner for both library corners; only sign-off and the hand-off sessions, which agree, are used (`runs/handoff-1.rst`);
-- no chip-level run has read the hand-off models, so their arcs are not compared with flat timing inside a top (`runs/handoff-1.rst`);
+- the shift model reads `scan_in[0]` 34 ps optimistic in hold, since its port net runs about 1.2 mm to its first buffer, so the chip times the scan ports flat in shift mode (`runs/handoff-2.rst`);
 - the locked limits plan 64,000 cells where the requirements estimate about 32,000, so the size check allows 96,000 instead of 48,000 (a row in `signoff/pending`).
 
 ## Building and testing
