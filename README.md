@@ -63,6 +63,7 @@ The project needs the installed sign-off command (`signoff`), OpenROAD-flow-scri
 | `make ci` | the test command: sign-off function checks with coverage and mutants, FIFO tests, synthesis and placement with their checks, the placed-netlist proof, the early sign-off, the layout to GDS with the checks on the routed layout and its crossings and slack, and the scan shift and reset simulations with their fault targets |
 | `make signoff` | every stage that its inputs call for, from synthesis to the GDS, then the own checks with their fault targets, the hand-off views and the whole sign-off; from a clean checkout it rebuilds everything |
 | `make handoff` | the hand-off views in `build/handoff` |
+| `make check-handoff-models`, `make check-handoff-models-fault` | the hand-off models against flat timing of the block in a test top, and the same comparison on a model with one arc moved |
 | `make synth` | synthesis, with the cell report in `build/synth/REPORT.txt` |
 | `make place`, `make cts`, `make groute`, `make route`, `make finish` | the layout stage by stage, each from the saved database of the one before; `make finish` writes `build/flow/final/blff.{def,v,gds,png}` |
 | `make equiv-synth`, `make equiv-place`, `make equiv-final` | equivalence of the synthesized, placed and final netlists with the RTL |
