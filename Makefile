@@ -336,6 +336,8 @@ HANDOFF_EXTRACTION = build/handoff-extraction
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_FILES = flow/handoff_views.tcl flow/handoff_constraints.tcl flow/handoff_model.tcl
 LATE_FLOW_FILES += $(HANDOFF_FILES)
+HANDOFF_JOBS = 3
+HANDOFF_SESSIONS = 6
 
 .PHONY: handoff
 handoff: build/handoff/done
@@ -344,7 +346,7 @@ build/handoff/done: build/flow/finish.done $(HANDOFF_FILES) $(CONSTRAINTS)
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/logs
 	cp $(FINAL_DIR)/blff.gds $(FINAL_DIR)/blff.def $(FINAL_DIR)/blff.v $(HANDOFF)/
 	BLFF_DB=$(FINAL_DB) BLFF_HANDOFF=$(HANDOFF) $(PNR_EXE) -exit flow/handoff_views.tcl > $(HANDOFF)/logs/views.log 2>&1
-	signoff run signoff/blff.toml --only parasitics -j 3 --out $(HANDOFF_EXTRACTION) > $(HANDOFF)/logs/extraction.log 2>&1 || \
+	signoff run signoff/blff.toml --only parasitics -j $(HANDOFF_JOBS) --out $(HANDOFF_EXTRACTION) > $(HANDOFF)/logs/extraction.log 2>&1 || \
 	  { tail -20 $(HANDOFF)/logs/extraction.log; exit 1; }
 	for corner in $(HANDOFF_CORNERS); do \
 	  cp $(HANDOFF_EXTRACTION)/parasitics/$$corner.spef $(HANDOFF)/blff_$$corner.spef || exit 1; \
@@ -352,6 +354,7 @@ build/handoff/done: build/flow/finish.done $(HANDOFF_FILES) $(CONSTRAINTS)
 	pids=""; \
 	for mode in func shift; do \
 	  for corner in $(HANDOFF_CORNERS); do \
+	    while [ $$(jobs -rp | wc -l) -ge $(HANDOFF_SESSIONS) ]; do sleep 1; done; \
 	    BLFF_DB=$(FINAL_DB) BLFF_HANDOFF=$(HANDOFF) BLFF_MODE=$$mode BLFF_CORNER=$$corner $(PNR_EXE) -exit flow/handoff_constraints.tcl \
 	      > $(HANDOFF)/logs/constraints_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
 	  done; \
@@ -367,6 +370,7 @@ build/handoff/done: build/flow/finish.done $(HANDOFF_FILES) $(CONSTRAINTS)
 	pids=""; \
 	for corner in $(HANDOFF_CORNERS); do \
 	  grep -v -e '^set_driving_cell' -e '^set_timing_derate' $(HANDOFF)/blff_func_$$corner.sdc > $(HANDOFF)/logs/model_func_$$corner.sdc; \
+	  while [ $$(jobs -rp | wc -l) -ge $(HANDOFF_SESSIONS) ]; do sleep 1; done; \
 	  BLFF_DB=$(FINAL_DB) BLFF_HANDOFF=$(HANDOFF) BLFF_CORNER=$$corner $(PNR_EXE) -exit flow/handoff_model.tcl \
 	    > $(HANDOFF)/logs/model_$$corner.log 2>&1 & pids="$$pids $$!"; \
 	done; \
@@ -376,6 +380,42 @@ build/handoff/done: build/flow/finish.done $(HANDOFF_FILES) $(CONSTRAINTS)
 	done
 	ls -l $(HANDOFF)
 	touch $@
+
+# ==== HAND-OFF TABLES ====
+# Beside the views: the clock insertion delay of each clock and corner, the
+# TopMetal1 supply pins, and the current of each supply on the workload run,
+# from sign-off's power and ir checks. Each corner's insertion delay is read
+# in a session of its own with the model's constraints. make handoff-doc
+# copies the tables into doc/generated for the integration notes.
+HANDOFF_POWER = build/handoff-power
+TABLE_FILES = scripts/clock_insertion.tcl scripts/supply_pins.tcl scripts/supply_current.tcl scripts/handoff_tables.tcl
+
+.PHONY: handoff-doc
+handoff: build/handoff/tables.done
+
+build/handoff/tables.done: build/handoff/done $(TABLE_FILES)
+	rm -rf $(HANDOFF)/doc $(HANDOFF)/blff_clock_insertion.csv $(HANDOFF)/blff_supply_*.csv
+	for corner in $(HANDOFF_CORNERS); do \
+	  BLFF_DB=$(FINAL_DB) BLFF_CORNER=$$corner BLFF_SPEF=$(HANDOFF)/blff_$$corner.spef \
+	    BLFF_SDC=$(HANDOFF)/logs/model_func_$$corner.sdc BLFF_TABLE=$(HANDOFF)/logs/clock_insertion_$$corner.csv \
+	    $(PNR_EXE) -exit scripts/clock_insertion.tcl > $(HANDOFF)/logs/clock_insertion_$$corner.log 2>&1 || \
+	    { tail -5 $(HANDOFF)/logs/clock_insertion_$$corner.log; exit 1; }; \
+	  grep '^Insertion' $(HANDOFF)/logs/clock_insertion_$$corner.log; \
+	done
+	{ echo clock,corner,sinks,pins,min_ns,mean_ns,max_ns; \
+	  for corner in $(HANDOFF_CORNERS); do cat $(HANDOFF)/logs/clock_insertion_$$corner.csv; done; } > $(HANDOFF)/blff_clock_insertion.csv
+	BLFF_DB=$(FINAL_DB) BLFF_TABLE=$(HANDOFF)/blff_supply_pins.csv $(PNR_EXE) -exit scripts/supply_pins.tcl \
+	  > $(HANDOFF)/logs/supply_pins.log 2>&1 || { tail -5 $(HANDOFF)/logs/supply_pins.log; exit 1; }
+	grep '^Supply pins' $(HANDOFF)/logs/supply_pins.log
+	signoff run signoff/blff.toml --only power,ir -j $(HANDOFF_JOBS) --out $(HANDOFF_POWER) > $(HANDOFF)/logs/power.log 2>&1 || \
+	  { tail -20 $(HANDOFF)/logs/power.log; exit 1; }
+	tclsh scripts/supply_current.tcl $(HANDOFF_POWER) $(HANDOFF)/blff_supply_pins.csv $(HANDOFF)/blff_supply_current.csv
+	tclsh scripts/handoff_tables.tcl $(HANDOFF) "$$(git describe --always --dirty)"
+	touch $@
+
+handoff-doc: build/handoff/tables.done
+	mkdir -p doc/generated
+	cp $(HANDOFF)/doc/*.rst doc/generated/
 
 # ==== SIGN-OFF ====
 # make signoff builds each stage whose inputs changed, from synthesis to the
