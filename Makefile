@@ -393,7 +393,12 @@ TABLE_FILES = scripts/clock_insertion.tcl scripts/supply_pins.tcl scripts/supply
 .PHONY: handoff-doc
 handoff: build/handoff/tables.done
 
-build/handoff/tables.done: build/handoff/done $(TABLE_FILES)
+build/handoff/power.done: build/handoff/done
+	signoff run signoff/blff.toml --only power,ir -j $(HANDOFF_JOBS) --out $(HANDOFF_POWER) > $(HANDOFF)/logs/power.log 2>&1 || \
+	  { tail -20 $(HANDOFF)/logs/power.log; exit 1; }
+	touch $@
+
+build/handoff/tables.done: build/handoff/power.done $(TABLE_FILES)
 	rm -rf $(HANDOFF)/doc $(HANDOFF)/blff_clock_insertion.csv $(HANDOFF)/blff_supply_*.csv
 	for corner in $(HANDOFF_CORNERS); do \
 	  BLFF_DB=$(FINAL_DB) BLFF_CORNER=$$corner BLFF_SPEF=$(HANDOFF)/blff_$$corner.spef \
@@ -407,8 +412,6 @@ build/handoff/tables.done: build/handoff/done $(TABLE_FILES)
 	BLFF_DB=$(FINAL_DB) BLFF_TABLE=$(HANDOFF)/blff_supply_pins.csv $(PNR_EXE) -exit scripts/supply_pins.tcl \
 	  > $(HANDOFF)/logs/supply_pins.log 2>&1 || { tail -5 $(HANDOFF)/logs/supply_pins.log; exit 1; }
 	grep '^Supply pins' $(HANDOFF)/logs/supply_pins.log
-	signoff run signoff/blff.toml --only power,ir -j $(HANDOFF_JOBS) --out $(HANDOFF_POWER) > $(HANDOFF)/logs/power.log 2>&1 || \
-	  { tail -20 $(HANDOFF)/logs/power.log; exit 1; }
 	tclsh scripts/supply_current.tcl $(HANDOFF_POWER) $(HANDOFF)/blff_supply_pins.csv $(HANDOFF)/blff_supply_current.csv
 	tclsh scripts/handoff_tables.tcl $(HANDOFF) "$$(git describe --always --dirty)"
 	touch $@

@@ -18,6 +18,25 @@ read_spef $::env(BLFF_SPEF)
 read_sdc $::env(BLFF_SDC)
 set_propagated_clock [all_clocks]
 
+# PARASITICS
+# A clock net left without parasitics, as with the SPEF of another layout,
+# would count its wires as ideal.
+sta::with_output_to_variable unannotated { report_parasitic_annotation -report_unannotated }
+foreach line [split $unannotated \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} continue
+  set driver [get_pins -quiet $name]
+  if {![llength $driver]} {
+    set driver [get_ports -quiet $name]
+  }
+  if {![llength $driver]} {
+    error "unread line of the parasitic report: $line"
+  }
+  if {[llength [get_property $driver clocks]]} {
+    error "the clock net driven by $name has no parasitics"
+  }
+}
+
 # MACRO MASTERS
 set macros {}
 foreach lib [[ord::get_db] getLibs] {
