@@ -62,10 +62,69 @@ Port delays count from the mean arrival of the clock at the block's registers.
 
 Inputs are specified for a driver of ``sg13g2_buf_4`` and outputs for a load of 10 fF.
 
+Clock insertion delay
+---------------------
+
+The chip balances its clock tree against the delay from each clock pin of the block to its sinks. The table gives the arrival of the rising edge at every register clock pin and at every SRAM clock pin (``A_CLK`` of the lookahead, ``A_CLK`` and ``B_CLK`` of the history and the six kernels). ``clk_tl`` reaches no SRAM. The port budgets count from the mean register arrival, so the chip balances its own launching and capturing registers to that figure. The spread about the mean is the block's own skew, which sign-off has already timed.
+
+We read each corner in a timing session of its own, with only that corner's Liberty and sign-off's extracted parasitics loaded, because two corners in one session mix their latencies. The constraints are those that the timing models are written from. They have no driving cell, no on-chip variation derate and no source latency, so the clock pin sees an ideal edge, and the chip adds its own driver, slew and derates as it does to the models.
+
+.. include:: generated/clock_insertion.rst
+
+The SRAMs are tapped near the root of ``clk_core`` and see the edge earlier than the mean register, by 1.04 ns at the slow corner, 0.65 ns at the typical and 0.43 ns at the fast one. The plan's target for this offset is 1.0 ns at the slow corner.
+
+The block's own constraints drive each clock pin from a ``sg13g2_buf_4``. With that driver every arrival is later than in the table, by 0.112 ns (``clk_core``) and 0.129 ns (``clk_tl``) at the slow corner and by 0.033 and 0.042 ns at the fast corner. The means are then 1.869 and 1.347 ns at the slow corner and 0.811 and 0.561 ns at the fast one, which are exactly sign-off's mean clock arrivals.
+
+``make handoff`` writes the table again into ``build/handoff/blff_clock_insertion.csv`` on every layout, and ``make handoff-doc`` copies it here. The figures above come from run handoff-notes-1 on the signed-off layout of run signoff-2.
+
 Power
 -----
 
 The static drop limit of 2% per rail is this block's whole share. A chip that adds its own grid drop must budget it on top.
+
+Sign-off's power check runs the testbench's sustained workload (``test=workload``, seed 1, 465.6 us) on the final netlist, with extracted parasitics, at the typical corner (1.2 V, 25 C) and with both clocks at their functional frequency. The workload keeps every cavity correcting and refitting, with a pattern word every interval, a residual every pass and a toggling probe bus.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power
+     - mW
+   * - total
+     - 61.51
+   * - internal
+     - 46.78
+   * - switching
+     - 14.73
+   * - leakage
+     - 0.01
+   * - SRAMs (eight macros)
+     - 22.56
+   * - clock network
+     - 9.04
+   * - registers
+     - 19.71
+   * - combinational logic
+     - 10.20
+
+Internal, switching and leakage power add up to the total, and so do the SRAM, clock, register and logic rows. The activity comes from a simulation without cell delays, so glitch power is left out. Only the typical corner was run, and no figure exists for the slow or fast corner.
+
+Supplies
+~~~~~~~~
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V. ``VDD`` feeds the standard cells and both supplies of every SRAM (``VDD!`` and ``VDDARRAY!``), which are joined to it inside the block, so the chip has no separate array supply to route. The SRAMs' Liberty gives one power figure for each macro, so the split between periphery and array is not known.
+
+.. include:: generated/supply_current.rst
+
+The current of each net is the workload power divided by the supply. The current per stripe is the sum over the vias from Metal5 into each TopMetal1 pin stripe in sign-off's static drop analysis, which feeds each net over the full length of all its pin stripes. The stripes carry the whole current within 1%, or the table is not written. The drop is the worst static drop inside the block at that current.
+
+Supply pins
+~~~~~~~~~~~
+
+The supply pins are the TopMetal1 straps of the block's grid, 4 um wide and upright, across the whole core. ``VDD`` and ``VSS`` alternate at 25.2 um. One more ``VDD`` stripe at x = 19.7 um stands off the pitch, in two pieces (y from 316.89 to 612.99 um and from 951.93 to 1100.20 um). The chip joins every stripe from its TopMetal2 grid, since the drop above assumes each stripe fed along its whole length.
+
+.. include:: generated/supply_pins.rst
+
+``make handoff`` writes both tables again into ``build/handoff`` (``blff_supply_current.csv`` and ``blff_supply_pins.csv``) on every layout, with a power and drop run of sign-off of its own in ``build/handoff-power``. The figures above come from run handoff-notes-1 on the layout of run signoff-2.
 
 Fill
 ----
@@ -76,6 +135,74 @@ Scan
 ----
 
 Eight chains are stitched by location. Chain 0 holds the 317 ``clk_tl`` flops and chains 1 to 7 hold 613 or 614 ``clk_core`` flops each. ``scan_in[0]`` is timed on ``clk_tl`` and ``scan_in[7:1]`` on ``clk_core``. Each ``scan_out`` is an AND of ``test_mode`` and its chain's last flop, so it is low in functional operation. In shift mode both clocks run at 25 MHz with ``test_mode`` high, and ``scan_en`` is timed as an input.
+
+Reset and test sequences
+------------------------
+
+Power-up and reset
+~~~~~~~~~~~~~~~~~~
+
+The chip brings the block up as follows.
+
+1. From power-up, hold ``test_mode``, ``scan_en`` and both resets low, and tie ``scan_in`` to a level.
+2. Start both clocks, ``clk_core`` at 137.5 MHz and ``clk_tl`` at 62.5 MHz. Both must run as long as either reset is asserted.
+3. Hold each reset low for at least 128 ns after both clocks run.
+4. Release the resets, together or in either order. The core leaves reset at edge R + 2 and starts pass 0 at edge R + 3, which clears the lookahead and the history. ``tl_in_ready`` rises at most three ``clk_tl`` cycles after the later release.
+5. Load every kernel that will be used with PRELOAD words, then write the calibration table, shifts, step, lead and enables. No reset clears the kernels, so they hold unknown data after power-up. The enables reset to 0, so no correction or refit runs before they are written.
+
+Each reset can later be asserted alone, for at least 128 ns with both clocks running. A core reset returns every setting to its reset value and flushes both link FIFOs but keeps the kernels, so the host writes the settings again. A link reset leaves the core running, and words in flight in either direction can be lost, so the host reads back or sends again what it cannot confirm. The interface specification gives the exact edges of both.
+
+Each step is checked against the RTL as follows. ``rst_core_n`` is sampled by three flops without reset (``blff_core_reset_sync``), so the core enters and leaves reset on a clock edge. ``rst_tl_n`` is asserted asynchronously and released by two flops (``blff_reset_sync``). Each FIFO side is reset by the AND of both pins through its own domain's synchronizer (``blff_link_in`` and ``blff_link_out``), which is why either reset flushes both FIFOs and why both clocks must run. The kernels sit in SRAMs with no reset, and the enables are core registers with a reset value of 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Simulated by
+     - Not simulated
+   * - 1 to 3
+     - the testbench, which holds both resets low from time 0 while the clocks start at random phases, on the RTL and on the synthesized and final netlists (sign-off's bench and gatesim checks, signoff-2); the four-state reset simulation (``make check-reset-x``), which asserts both resets for exactly 128 ns from an unknown state, on the RTL and the synthesized netlist
+     - a clock that stops during reset, and a reset shorter than 128 ns, both outside the specification; every netlist run is without cell delays, and the reset paths are timed by sign-off instead
+   * - 4
+     - the testbench releases the resets at independent times from 130 to 210 ns after power-up, checks that a residual at edge R + 3 is captured and one at R + 2 is not, and that ``tl_in_ready`` is high three ``clk_tl`` cycles after the release
+     - none
+   * - 5
+     - the testbench loads the kernels before it sets the enables
+     - none
+   * - later resets
+     - the testbench's ``reset_core``, ``reset_link`` and ``reset_sweep`` runs, with each reset alone and both together, at 128 ns and longer, in mid-traffic and in each cycle of a word's crossing between the clocks
+     - none
+
+Test mode
+~~~~~~~~~
+
+The tester takes the block through scan as follows.
+
+1. Set ``test_mode`` high and keep it high for the whole test. It opens every clock gate, takes each reset straight from its pin past the synchronizers, and lets each ``scan_out`` show its chain's last flop.
+2. Hold ``rst_core_n`` and ``rst_tl_n`` high throughout shift and capture. In test mode a low reset clears the flops at once.
+3. Set ``scan_en`` high and shift, with both clocks at 25 MHz or slower. Chain 0 (317 flops) shifts on ``clk_tl`` and chains 1 to 7 (613 or 614 flops) on ``clk_core``, so a full load takes 614 cycles of both clocks. The shift constraints allow the tester up to 8.0 ns after a rising edge to change an input, and expect it to sample outputs no earlier than 8.0 ns before the next one.
+4. Set ``scan_en`` low, apply the primary inputs and pulse the clocks to capture. Then set ``scan_en`` high again and shift the result out while the next pattern goes in. The two clocks are unrelated in the constraints, so no hold check is made between them, and a capture should pulse one clock at a time or mask the flops that receive a word or pointer across the link FIFOs.
+5. To leave test mode, set ``scan_en`` and ``test_mode`` low and run the power-up sequence from step 2 with the clocks at their functional frequencies. The 128 ns are eight ``clk_tl`` cycles at 62.5 MHz, so with slower clocks the reset must last eight cycles of the slower clock instead. Then load the kernels again.
+
+Note that nothing holds the SRAMs during scan. Their enables and addresses come from scan flops, so shift and capture can write any kernel, lookahead or history word. The reset synchronizer flops are in the chains too, so the moment ``test_mode`` falls they may hold either level, and the reset in step 5 is what brings the core to a known state.
+
+Each step is checked against the RTL as follows. ``test_mode`` drives the scan enable of every clock gate cell (``blff_clock_gate``) and the bypass of both reset synchronizers. The gate on each ``scan_out`` and the chains themselves are added in the layout and checked on the final database by the floorplan check. ``scan_en`` has no load in the RTL, and the SRAM wrappers (``blff_sram_sp``, ``blff_sram_tp``) take their enables straight from the core logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Simulated by
+     - Not simulated
+   * - 1 to 3
+     - the scan shift simulation on the placed and final netlists (``make check-scan``, ``make check-scan-final``), with ``test_mode`` and ``scan_en`` high and both resets high from the start, and both clocks at 25 MHz in phase for 1,244 cycles, comparing every bit through all eight chains
+     - entering test mode from functional operation; the simulation has no cell delays, and the shift timing is covered by sign-off in shift mode instead (signoff-2: worst setup or output check +18.683 ns at the slow corner, hold +0.067 ns at the fast corner)
+   * - 4
+     - none
+     - capture; no pattern set exists for it, and its paths are timed only by sign-off in shift mode, where ``scan_en`` is left free
+   * - 5
+     - none
+     - leaving test mode and the reset that follows it; the reset alone is covered as in the power-up table
 
 Hand-off views
 --------------
@@ -97,3 +224,52 @@ Hand-off views
      - timing models of the functional mode, each written in a session with only its corner's Liberty and parasitics loaded, from that corner's functional constraints without driving cells, without the on-chip variation derates and with no source latency; they include the block's clock tree delay
 
 The constraints and models are written with the layout platform's standard-cell Liberty, which sign-off reads too. Synthesis and the equivalence proofs read the kit's own copy, a later revision with the same cells and functions and slightly different pin capacitances. The chip applies its own derates to the models. Path exceptions with ``-through`` or ``-to`` are left out of the models, which can make them tighter than the block.
+
+Views and their checks
+----------------------
+
+Every view of ``build/handoff`` is listed below with the check that covers it, the run that made that check and what is left unchecked. Runs signoff-2, handoff-1 and handoff-notes-1 are all on the layout that commits 7109816 and 84a8d15 built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Check
+     - Run
+     - Not checked
+   * - ``blff.gds``
+     - sign-off's DRC with the kit's deck (0 markers) and LVS (clean); the kit's extra rules in a separate DRC run on the same GDS (passed)
+     - signoff-2
+     - the density rules, which fail for lack of fill until the chip fills the block
+   * - ``blff.def``
+     - sign-off's placement, routing (router's checker, opens, shorts), antenna, grid, macro and static drop checks, and the project's floorplan and slice checks on the final database
+     - signoff-2
+     - nothing further
+   * - ``blff.v``
+     - equivalence with the RTL (``make equiv-final`` and sign-off's equiv check); the testbench on the netlist from four start states (gatesim); the scan shift simulation through all eight chains
+     - signoff-2
+     - ``scan_en`` is held at 0 in equivalence and in the testbench; every simulation runs without cell delays
+   * - ``blff.lef``
+     - LEF check: none yet
+     - none
+     - no run has compared the abstract with the layout
+   * - ``blff_CORNER.spef``
+     - sign-off's own extraction, which its timing reads; every loaded net annotated (parasitics check)
+     - signoff-2, handoff-1
+     - the slow and fast corners scale the nominal capacitance by 1.12 and 0.88 and were not compared with the kit's minimum and maximum rules
+   * - ``blff_func_CORNER.sdc``, ``blff_shift_CORNER.sdc``
+     - each constraints session's worst slack against sign-off's, within 5 ps in shift mode and 52 ps in func mode; handoff-notes-1 read the same twelve figures
+     - handoff-1, handoff-notes-1
+     - the remaining difference in func mode is not traced
+   * - ``blff_CORNER.lib``
+     - model comparison: none yet
+     - none
+     - no chip-level run has read the models, so their arcs are not compared with flat timing; path exceptions with ``-through`` or ``-to`` are left out of them
+   * - ``blff_clock_insertion.csv``
+     - every register and every SRAM reached by a clock, and every clock net extracted, in each corner's session, or no table is written; with the block's own clock driver the slow and fast means equal sign-off's mean clock arrivals
+     - handoff-notes-1
+     - not compared with a chip-level tree
+   * - ``blff_supply_pins.csv``, ``blff_supply_current.csv``
+     - the stripe currents add up to the workload power within 1%, or no table is written; sign-off's power and static drop checks passed in the same run
+     - handoff-notes-1
+     - the slow and fast corners, dynamic drop, and current density, which sign-off does not judge
