@@ -146,3 +146,13 @@ One row per run that decided something. A clean CI run at commit 60adc4f reprodu
      - n/a
      - n/a
      - ``handoff-1.rst``
+   * - handoff-notes-1
+     - 30d3286, layout of 84a8d15
+     - clock insertion, supply pin and supply current tables
+     - +0.495 (slow session)
+     - 0
+     - +0.066 (shift, fast session)
+     - n/a
+     - n/a
+     - n/a
+     - ``handoff-notes-1.rst``
