@@ -383,10 +383,10 @@ build/handoff/done: build/flow/finish.done $(HANDOFF_FILES) $(CONSTRAINTS)
 
 # ==== HAND-OFF TABLES ====
 # Beside the views: the clock insertion delay of each clock and corner, the
-# TopMetal1 supply pins, and the current of each supply on the workload run,
-# from sign-off's power and ir checks. Each corner's insertion delay is read
-# in a session of its own with the model's constraints. make handoff-doc
-# copies the tables into doc/generated for the integration notes.
+# TopMetal1 supply pins, and the power and the current of each supply on the
+# workload run, from sign-off's power and ir checks. Each corner's insertion
+# delay is read in a session of its own with the model's constraints. make
+# handoff-doc copies the tables into doc/generated for the integration notes.
 HANDOFF_POWER = build/handoff-power
 TABLE_FILES = scripts/clock_insertion.tcl scripts/supply_pins.tcl scripts/supply_current.tcl scripts/handoff_tables.tcl
 
@@ -413,7 +413,7 @@ build/handoff/tables.done: build/handoff/power.done $(TABLE_FILES)
 	  > $(HANDOFF)/logs/supply_pins.log 2>&1 || { tail -5 $(HANDOFF)/logs/supply_pins.log; exit 1; }
 	grep '^Supply pins' $(HANDOFF)/logs/supply_pins.log
 	tclsh scripts/supply_current.tcl $(HANDOFF_POWER) $(HANDOFF)/blff_supply_pins.csv $(HANDOFF)/blff_supply_current.csv
-	tclsh scripts/handoff_tables.tcl $(HANDOFF) "$$(git describe --always --dirty)"
+	tclsh scripts/handoff_tables.tcl $(HANDOFF) $(HANDOFF_POWER) "$$(git describe --always --dirty)"
 	touch $@
 
 handoff-doc: build/handoff/tables.done

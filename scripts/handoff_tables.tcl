@@ -1,8 +1,10 @@
 # HAND-OFF TABLES FOR THE INTEGRATION NOTES
-# Usage: tclsh scripts/handoff_tables.tcl HANDOFF COMMIT
-# Writes the clock insertion and supply tables of HANDOFF as reStructuredText
+# Usage: tclsh scripts/handoff_tables.tcl HANDOFF POWER_RUN COMMIT
+# Writes the clock insertion, power and supply tables as reStructuredText
 # fragments into HANDOFF/doc, each naming its source and commit.
-lassign $argv handoff commit
+package require json
+
+lassign $argv handoff power_run commit
 file mkdir $handoff/doc
 
 proc read_table {name} {
@@ -46,6 +48,23 @@ foreach row [lrange [read_table $handoff/blff_clock_insertion.csv] 1 end] {
 }
 set out [open_fragment $handoff/doc/clock_insertion.rst blff_clock_insertion.csv]
 list_table $out {Clock Corner Sinks Pins "Minimum (ns)" "Mean (ns)" "Maximum (ns)"} $rows
+close $out
+
+# POWER
+set file [open $power_run/report.json]
+set figures [dict get [json::json2dict [read $file]] figures]
+close $file
+set rows {}
+foreach {key name} {power_mw total internal_power_mw internal switching_power_mw switching leakage_power_mw leakage
+                    macro_power_mw "SRAMs (eight macros)" clock_power_mw "clock network" sequential_power_mw registers
+                    combinational_power_mw "combinational logic"} {
+  if {![dict exists $figures $key]} {
+    error "$power_run/report.json has no figure $key"
+  }
+  lappend rows [list $name [format %.2f [dict get $figures $key]]]
+}
+set out [open_fragment $handoff/doc/power.rst "the report of [file tail $power_run]"]
+list_table $out {Power mW} $rows
 close $out
 
 # SUPPLY PINS
