@@ -84,27 +84,7 @@ The static drop limit of 2% per rail is this block's whole share. A chip that ad
 
 Sign-off's power check runs the testbench's sustained workload (``test=workload``, seed 1, 465.6 us) on the final netlist, with extracted parasitics, at the typical corner (1.2 V, 25 C) and with both clocks at their functional frequency. The workload keeps every cavity correcting and refitting, with a pattern word every interval, a residual every pass and a toggling probe bus.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Power
-     - mW
-   * - total
-     - 61.51
-   * - internal
-     - 46.78
-   * - switching
-     - 14.73
-   * - leakage
-     - 0.01
-   * - SRAMs (eight macros)
-     - 22.56
-   * - clock network
-     - 9.04
-   * - registers
-     - 19.71
-   * - combinational logic
-     - 10.20
+.. include:: generated/power.rst
 
 Internal, switching and leakage power add up to the total, and so do the SRAM, clock, register and logic rows. The activity comes from a simulation without cell delays, so glitch power is left out. Only the typical corner was run, and no figure exists for the slow or fast corner.
 
