@@ -1,10 +1,7 @@
 # CLOCK INSERTION DELAY OF ONE CORNER
-# Arrival of each clock's rising edge at the register clock pins and at the
-# SRAM clock pins of the final database, with only this corner's Liberty and
-# sign-off's parasitics loaded. Two corners in one session would mix their
-# latencies. The constraints are the ones the timing models are written from,
-# without driving cells and derates, so the chip adds its own driver and
-# variation to the figures as it does to the models.
+# Only this corner's Liberty is loaded, since two corners in one session mix
+# their latencies. The constraints are the timing models' own, without
+# driving cells and derates, which the chip adds as it does to the models.
 set corner $::env(BLFF_CORNER)
 set sram_corner [string map {fast_1p32V_m40C fast_1p32V_m55C} $corner]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
