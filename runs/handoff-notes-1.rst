@@ -11,7 +11,7 @@ All runs are on the final database of the signed-off layout (the flow's inputs a
 * ``signoff run signoff/blff.toml --only power,ir -j 2`` at commit 7348101, to see the figures and files that the tables read. It passed, power in 218 s and ir in 366 s.
 * ``make handoff HANDOFF_JOBS=2 HANDOFF_SESSIONS=2`` at commit ede40eb. The flow's content stamps matched, so only the hand-off ran. The hand-off views in the build had been written from an earlier final database and were all written again. It ended with status 0 after 725 s, of which the power and drop run took 614 s.
 * ``make handoff HANDOFF_JOBS=2 HANDOFF_SESSIONS=2`` at commit 30d3286, after the clock insertion script gained its parasitics check and the power run its own stamp. Only the power run and the tables ran, and they gave the same figures, in 304 s. A second ``make handoff`` then had nothing to do.
-* ``make handoff HANDOFF_JOBS=2 HANDOFF_SESSIONS=2`` at commit 00829a0, after the power table joined the generated ones, with the table script touched so that the tables ran again. ``make handoff-doc`` then copied the four tables into the integration notes.
+* ``make handoff HANDOFF_JOBS=2 HANDOFF_SESSIONS=2`` at commit 00829a0, after the power table joined the generated ones, with the table script touched so that the tables ran again. The same run at commit b1d3c46, after a comment change in the clock insertion script, gave the same figures, and ``make handoff-doc`` then copied the four tables into the integration notes.
 * ``signoff run signoff/blff.toml --only clocks -j 2``, to compare the table with sign-off's clock figures. It passed 16 of 16 items in 608 s.
 * The clock insertion script by hand at the slow and fast corners, with the flat functional constraints of the hand-off less their derates, so with the block's own driving cell on each clock pin.
 

@@ -147,7 +147,7 @@ One row per run that decided something. A clean CI run at commit 60adc4f reprodu
      - n/a
      - ``handoff-1.rst``
    * - handoff-notes-1
-     - 30d3286 and 00829a0, layout of 84a8d15
+     - 30d3286 to b1d3c46, layout of 84a8d15
      - clock insertion, supply pin and supply current tables
      - +0.495 (slow session)
      - 0
