@@ -55,63 +55,25 @@ check-floorplan: build/flow/place.done
 check-slices: build/flow/place.done
 	BLFF_DB=$(PLACED_DB) $(PNR_EXE) -exit scripts/check_slices.tcl
 
-# Both checks must fail on a database with one fault planted.
+# FAULTS IN THE PLACED DATABASE
+# catch(fault, check, message) plants tests/faults/FAULT.tcl in a copy of the
+# placed database and passes only when the check fails on it with the message.
+define catch
+@mkdir -p build/faults
+BLFF_DB=$(PLACED_DB) BLFF_FAULT_DB=build/faults/$(1).odb $(PNR_EXE) -exit tests/faults/$(1).tcl > build/faults/$(1)_plant.log 2>&1 || \
+  { cat build/faults/$(1)_plant.log; exit 1; }
+grep '^fault:' build/faults/$(1)_plant.log
+! BLFF_DB=build/faults/$(1).odb $(PNR_EXE) -exit scripts/$(2).tcl > build/faults/$(1).log 2>&1
+grep "$(3)" build/faults/$(1).log
+endef
+
 check-slices-fault: build/flow/place.done
-	printf '%s\n' 'read_db $$::env(BLFF_DB)' \
-	  'foreach inst [[ord::get_db_block] getInsts] {' \
-	  '  if {![string match *u_passthru.stage1_data* [$$inst getName]]} continue' \
-	  '  $$inst setPlacementStatus PLACED' \
-	  '  $$inst setLocation {*}[lmap value [$$inst getLocation] {expr {$$value + 20000}}]' \
-	  '  puts "moved [$$inst getName] by 20 um in x and y"' \
-	  '  break' \
-	  '}' \
-	  'write_db $$::env(BLFF_FAULT_DB)' > build/flow/move_register.tcl
-	BLFF_DB=$(PLACED_DB) BLFF_FAULT_DB=build/flow/moved_register.odb $(PNR_EXE) -exit build/flow/move_register.tcl | grep moved
-	! BLFF_DB=build/flow/moved_register.odb $(PNR_EXE) -exit scripts/check_slices.tcl
+	$(call catch,move_register,check_slices,um from its site)
 
 check-floorplan-fault: build/flow/place.done
-	printf '%s\n' 'read_db $$::env(BLFF_DB)' \
-	  'foreach inst [[ord::get_db_block] getInsts] {' \
-	  '  if {![[$$inst getMaster] isBlock]} continue' \
-	  '  $$inst setPlacementStatus PLACED' \
-	  '  $$inst setOrient R180' \
-	  '  puts "turned [$$inst getName] to R180"' \
-	  '  break' \
-	  '}' \
-	  'write_db $$::env(BLFF_FAULT_DB)' > build/flow/bad_floorplan.tcl
-	BLFF_DB=$(PLACED_DB) BLFF_FAULT_DB=build/flow/bad_floorplan.odb $(PNR_EXE) -exit build/flow/bad_floorplan.tcl | grep turned
-	! BLFF_DB=build/flow/bad_floorplan.odb $(PNR_EXE) -exit scripts/check_floorplan.tcl
-	printf '%s\n' 'read_db $$::env(BLFF_DB)' \
-	  'set block [ord::get_db_block]' \
-	  'set dbu [$$block getDbUnitsPerMicron]' \
-	  'foreach name {res_in_data[0] res_in_data[1]} {' \
-	  '  set box [lindex [[lindex [[$$block findBTerm $$name] getBPins] 0] getBoxes] 0]' \
-	  '  dict set places $$name [list [expr {([$$box xMin] + [$$box xMax]) / 2.0 / $$dbu}] [expr {([$$box yMin] + [$$box yMax]) / 2.0 / $$dbu}]]' \
-	  '}' \
-	  'place_pin -pin_name {res_in_data[0]} -layer Metal3 -location [dict get $$places {res_in_data[1]}] -force_to_die_boundary' \
-	  'place_pin -pin_name {res_in_data[1]} -layer Metal3 -location [dict get $$places {res_in_data[0]}] -force_to_die_boundary' \
-	  'puts "swapped res_in_data[0] and res_in_data[1]"' \
-	  'write_db $$::env(BLFF_FAULT_DB)' > build/flow/swap_pins.tcl
-	BLFF_DB=$(PLACED_DB) BLFF_FAULT_DB=build/flow/swapped_pins.odb $(PNR_EXE) -exit build/flow/swap_pins.tcl | grep swapped
-	! BLFF_DB=build/flow/swapped_pins.odb $(PNR_EXE) -exit scripts/check_floorplan.tcl > build/flow/swapped_pins.log
-	grep "bit order: res_in_data" build/flow/swapped_pins.log
-	printf '%s\n' 'read_db $$::env(BLFF_DB)' \
-	  'set block [ord::get_db_block]' \
-	  'set inverter [odb::dbInst_create $$block [[ord::get_db] findMaster sg13g2_inv_1] fault_inverter]' \
-	  'set net [odb::dbNet_create $$block fault_inverted_test_mode]' \
-	  '[$$inverter findITerm A] connect [[$$block findBTerm test_mode] getNet]' \
-	  '[$$inverter findITerm Y] connect $$net' \
-	  'set gate [[[$$block findBTerm {scan_out[4]}] getNet] getFirstOutput]' \
-	  'while {![string match sg13g2_and2_* [[[$$gate getInst] getMaster] getName]]} {' \
-	  '  set gate [[[[$$gate getInst] findITerm A] getNet] getFirstOutput]' \
-	  '}' \
-	  '[[$$gate getInst] findITerm B] disconnect' \
-	  '[[$$gate getInst] findITerm B] connect $$net' \
-	  'puts "gated scan_out[4] with an inverted test_mode"' \
-	  'write_db $$::env(BLFF_FAULT_DB)' > build/flow/invert_test_mode.tcl
-	BLFF_DB=$(PLACED_DB) BLFF_FAULT_DB=build/flow/inverted_test_mode.odb $(PNR_EXE) -exit build/flow/invert_test_mode.tcl | grep gated
-	! BLFF_DB=build/flow/inverted_test_mode.odb $(PNR_EXE) -exit scripts/check_floorplan.tcl > build/flow/inverted_test_mode.log
-	grep "chain 4 does not reach scan_out" build/flow/inverted_test_mode.log
+	$(call catch,turn_macro,check_floorplan,is R180)
+	$(call catch,swap_pins,check_floorplan,bit order: res_in_data)
+	$(call catch,invert_test_mode,check_floorplan,chain 4 does not reach scan_out)
 
 early: build/flow/place.done
 	signoff run signoff/blff.toml --early $(PLACED_DEF)
@@ -140,9 +102,8 @@ build/equiv_place/PASS: build/flow/placed_no_scan_out.v $(RTL_FILES) tools/equiv
 	touch $@
 
 # The first two-input NAND becomes a NOR.
-equiv-place-fault: build/flow/placed_no_scan_out.v tools/equiv.mk
-	sed -e '0,/ sg13g2_nand2_1 /s// sg13g2_nor2_1 /' $< > build/flow/placed_fault.v
-	! cmp -s $< build/flow/placed_fault.v
+equiv-place-fault: build/flow/placed_no_scan_out.v tools/equiv.mk tests/faults/nand_to_nor.sh
+	bash tests/faults/nand_to_nor.sh $< build/flow/placed_fault.v
 	$(call prove_equal,build/flow/placed_fault.v,$(EQ_PLACE_DIR)/fault,1)
 
 # ==== CLOCK TREE AND GLOBAL ROUTE ====
@@ -214,14 +175,14 @@ check-slices-groute: build/flow/groute.done
 # Detailed routing starts from the global-route database; the final stage
 # writes the DEF, the netlist and the merged GDS, which are copied to
 # build/flow/final under the block's name for sign-off.
-FINISH_FILES = flow/config_finish.mk flow/droute_report.tcl
+FINISH_FILES = flow/config_finish.mk flow/droute_report.tcl flow/corner_parasitics.tcl flow/final_report.tcl
 LATE_FLOW_FILES += $(FINISH_FILES)
 ROUTE_DB = $(FLOW_RESULTS)/5_route.odb
 FINAL_DIR = build/flow/final
 
 .PHONY: route finish check-slices-route
 route: build/flow/route.done check-slices-route
-finish: build/flow/finish.done
+finish: build/flow/finish.done build/flow/final_timing.done $(FINAL_DIR)/blff_floorplan.png
 
 build/flow/finish_inputs.sha: FORCE
 	$(call content_stamp,$(FINISH_FILES),$(PNR_EXE) -version)
@@ -232,6 +193,13 @@ build/flow/route.done: build/flow/groute.done build/flow/finish_inputs.sha
 	  > build/flow/route.log 2>&1 || { tail -40 build/flow/route.log; exit 1; }
 	head -3 $(FLOW_REPORTS)/5_route.timing.rpt
 	touch $@
+
+# The routed layout with its cells only, so that the floorplan shows.
+LATE_FLOW_FILES += flow/floorplan_picture.tcl
+$(FINAL_DIR)/blff_floorplan.png: build/flow/finish.done flow/floorplan_picture.tcl
+	BLFF_DEF=$(FINAL_DIR)/blff.def BLFF_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/floorplan_picture.tcl > build/flow/floorplan_picture.log 2>&1
+	test -s $@
 
 check-slices-route: build/flow/route.done
 	BLFF_DB=$(ROUTE_DB) $(PNR_EXE) -exit scripts/check_slices.tcl
@@ -246,6 +214,30 @@ build/flow/finish.done: build/flow/route.done
 	cp $(FLOW_RESULTS)/6_final.v $(FINAL_DIR)/blff.v
 	BLFF_DEF=$(FINAL_DIR)/blff.def BLFF_IMAGE=$(FINAL_DIR)/blff.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > build/flow/picture.log 2>&1
+	head -3 $(FLOW_REPORTS)/6_final.timing.rpt
+	touch $@
+
+# Setup and hold of each mode at the slow and fast corners, on the final
+# report's parasitics of that corner, in a session each as sign-off has them.
+TIMING_MODES = func shift
+TIMING_CORNERS = slow fast
+LATE_FLOW_FILES += flow/mode_timing.tcl
+
+build/flow/final_timing.done: build/flow/finish.done flow/mode_timing.tcl
+	pids=""; \
+	for mode in $(TIMING_MODES); do \
+	  for corner in $(TIMING_CORNERS); do \
+	    BLFF_DB=$(FLOW_RESULTS)/6_final.odb BLFF_SPEF=$(FLOW_RESULTS)/6_final_$$corner.spef BLFF_MODE=$$mode BLFF_CORNER=$$corner \
+	      BLFF_REPORT=$(FLOW_REPORTS)/6_final_$${mode}_$$corner.timing.rpt $(PNR_EXE) -threads 1 -exit flow/mode_timing.tcl \
+	      > build/flow/timing_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	  done; \
+	done; \
+	for pid in $$pids; do wait $$pid || exit 1; done
+	for mode in $(TIMING_MODES); do \
+	  for corner in $(TIMING_CORNERS); do \
+	    grep -E "^$$mode $$corner: " build/flow/timing_$${mode}_$$corner.log || { echo "no timing of $$mode at $$corner"; exit 1; }; \
+	  done; \
+	done
 	touch $@
 
 # ==== CHECKS ON THE ROUTED LAYOUT ====
@@ -268,6 +260,62 @@ build/flow/final_no_scan_out.v: build/flow/finish.done
 
 build/equiv_final/PASS: build/flow/final_no_scan_out.v $(RTL_FILES) tools/equiv.mk
 	$(call prove_equal,$<,$(realpath build)/equiv_final/netlist,0)
+	touch $@
+
+# ==== TIMING EXCEPTIONS ====
+# Each mode's exceptions are counted on the final database, one session a mode,
+# and every path that they cover in func is held to its listed proof. The table
+# in the plan is written from these counts. The fault target adds a false path
+# over the residual inputs and a multicycle path inside the east I/O registers,
+# each with a reason but no proof, and an exception that can't be read.
+EXCEPTION_FILES = scripts/count_exceptions.tcl scripts/exception_proofs.tcl $(CONSTRAINTS)
+EXCEPTION_MODES = func shift
+EXCEPTIONS = build/exceptions
+
+.PHONY: check-exceptions check-exceptions-fault exceptions-table
+check-exceptions: $(EXCEPTIONS)/PASS
+check-exceptions-fault: $(EXCEPTIONS)/fault/CAUGHT
+
+$(EXCEPTIONS)/PASS: build/flow/finish.done $(EXCEPTION_FILES)
+	rm -rf $(EXCEPTIONS)/func* $(EXCEPTIONS)/shift* $@ && mkdir -p $(EXCEPTIONS)
+	for mode in $(EXCEPTION_MODES); do \
+	  BLFF_DB=$(FINAL_DB) BLFF_MODE=$$mode BLFF_TABLE=$(EXCEPTIONS)/$$mode.tsv BLFF_PATHS=$(EXCEPTIONS)/$${mode}_paths.tsv \
+	    $(PNR_EXE) -exit scripts/count_exceptions.tcl > $(EXCEPTIONS)/$$mode.log 2>&1; status=$$?; \
+	  grep -E '^(FAULT|Error|Mode|Exception check)' $(EXCEPTIONS)/$$mode.log; \
+	  test $$status -eq 0 || exit 1; \
+	  grep -q "^Exception check in $$mode: passed" $(EXCEPTIONS)/$$mode.log || exit 1; \
+	  test -s $(EXCEPTIONS)/$$mode.tsv || exit 1; \
+	done
+	touch $@
+
+doc/exceptions.rst: $(EXCEPTIONS)/PASS scripts/exception_table.tcl
+	tclsh scripts/exception_table.tcl $@ \
+	  "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- $(EXCEPTION_FILES) scripts/exception_table.tcl || echo ' with local changes to the count') on the final database (6_final.odb, sha256 $$(sha256sum $(FINAL_DB) | cut -c1-12))" \
+	  $(addprefix $(EXCEPTIONS)/,$(addsuffix .tsv,$(EXCEPTION_MODES)))
+
+exceptions-table: doc/exceptions.rst
+
+$(EXCEPTIONS)/fault/CAUGHT: build/flow/finish.done $(EXCEPTION_FILES)
+	rm -rf $(EXCEPTIONS)/fault && mkdir -p $(EXCEPTIONS)/fault
+	cp constraints/blff_func.sdc $(EXCEPTIONS)/fault/broad.sdc
+	printf '%s\n' '' '# Deliberate fault: residual inputs and east I/O registers taken off timing.' \
+	  'set_false_path -from [get_ports {res_in_data[*] res_in_valid}]' \
+	  'set_multicycle_path 2 -setup -to [get_cells {u_east_io.*}]' >> $(EXCEPTIONS)/fault/broad.sdc
+	cp scripts/exception_proofs.tcl $(EXCEPTIONS)/fault/proofs.tcl
+	printf '%s\n' '' \
+	  'exception {set_false_path -from [get_ports {res_in_data[*] res_in_valid}]} modes func reason {a deliberate fault with a reason and no proof}' \
+	  'exception {set_multicycle_path 2 -setup -to [get_cells {u_east_io.*}]} modes func reason {a deliberate fault with a reason and no proof}' \
+	  >> $(EXCEPTIONS)/fault/proofs.tcl
+	! BLFF_DB=$(FINAL_DB) BLFF_MODE=func BLFF_SDC=$(EXCEPTIONS)/fault/broad.sdc BLFF_PROOFS=$(EXCEPTIONS)/fault/proofs.tcl \
+	  $(PNR_EXE) -exit scripts/count_exceptions.tcl > $(EXCEPTIONS)/fault/broad.log 2>&1
+	grep "^FAULT: set_false_path at .*broad.sdc:.* endpoints of functional paths with no proof" $(EXCEPTIONS)/fault/broad.log
+	grep "^FAULT: set_multicycle_path at .*broad.sdc:.* endpoints of functional paths with no proof" $(EXCEPTIONS)/fault/broad.log
+	cp constraints/blff_func.sdc $(EXCEPTIONS)/fault/unread.sdc
+	printf '%s\n' '' '# Deliberate fault: an option that the count does not read.' \
+	  'set_false_path -rise -from [get_ports {scan_in[*]}]' >> $(EXCEPTIONS)/fault/unread.sdc
+	! BLFF_DB=$(FINAL_DB) BLFF_MODE=func BLFF_SDC=$(EXCEPTIONS)/fault/unread.sdc \
+	  $(PNR_EXE) -exit scripts/count_exceptions.tcl > $(EXCEPTIONS)/fault/unread.log 2>&1
+	grep "cannot read option -rise" $(EXCEPTIONS)/fault/unread.log
 	touch $@
 
 # ==== SCAN SHIFT AND RESET SIMULATIONS ====
@@ -298,12 +346,9 @@ build/scan/final/PASS: build/flow/finish.done $(SCAN_FILES)
 	touch $@
 
 # The first two scan flops of the netlist swap their scan data nets.
-build/scan/fault/CAUGHT: $(SCAN_NETLIST) $(SCAN_FILES)
+build/scan/fault/CAUGHT: $(SCAN_NETLIST) $(SCAN_FILES) tests/faults/swap_scan_data.sh
 	rm -rf build/scan/fault && mkdir -p build/scan/fault
-	awk 'NR == FNR { if (/^ *\.SCD\(/ && count < 2) link[++count] = $$0; next } \
-	     /^ *\.SCD\(/ && done < 2 { done++; $$0 = link[3 - done] } { print }' \
-	  $(SCAN_NETLIST) $(SCAN_NETLIST) > build/scan/fault/swapped.v
-	! cmp -s $(SCAN_NETLIST) build/scan/fault/swapped.v
+	bash tests/faults/swap_scan_data.sh $(SCAN_NETLIST) build/scan/fault/swapped.v
 	! bash tests/scan/run.sh build/scan/fault/swapped.v $(SCAN_CHAIN_LIST) build/scan/fault
 	grep -q "^chain .*FAIL" build/scan/fault/shift.log
 	touch $@
@@ -315,22 +360,55 @@ build/reset_x/PASS: $(RTL_FILES) build/synth/blff.v $(RESET_X_FILES)
 
 # A copy of the RTL in which the core's transport valid register keeps its
 # value through reset.
-build/reset_x/fault/CAUGHT: $(RTL_FILES) $(RESET_X_FILES)
+build/reset_x/fault/CAUGHT: $(RTL_FILES) $(RESET_X_FILES) tests/faults/transport_valid_reset.patch
 	rm -rf build/reset_x/fault && mkdir -p build/reset_x/fault/rtl
 	cp $(RTL_FILES) build/reset_x/fault/rtl/
-	sed -i "s/^      transport_valid <= '0;/      transport_valid <= transport_valid;/" build/reset_x/fault/rtl/blff_east_io.sv
-	! cmp -s rtl/blff_east_io.sv build/reset_x/fault/rtl/blff_east_io.sv
+	patch -s -d build/reset_x/fault -p1 < tests/faults/transport_valid_reset.patch
 	! bash tests/reset_x/run.sh build/reset_x/fault $(addprefix build/reset_x/fault/,$(RTL_FILES))
 	grep -q "^unknown cor_out_valid" build/reset_x/fault/seed1.log
 	touch $@
 
+# ==== CHECKS ON THE FILES AS THEY STAND ====
+# Each recheck target runs one check on the routed layout's files in build/
+# and remakes nothing, not even a stage whose inputs changed. Sign-off's
+# faults run them in copies of the build in which plant-NAME, or a script in
+# tests/faults, has damaged a file, which a remake would mend. The reset run
+# takes the RTL alone, because a patched RTL would start synthesis.
+.PHONY: recheck-floorplan recheck-slices recheck-scan recheck-reset-x recheck-equiv
+
+# plant-NAME writes the fault tests/faults/NAME.tcl into the database FAULT_DB
+# in place. It takes no default database, to avoid damaging a working build
+# whose stamps would not show the change.
+plant-%: FORCE
+	@test -n "$(FAULT_DB)" || { echo "plant-$*: FAULT_DB must name the database to damage"; exit 1; }
+	BLFF_DB=$(FAULT_DB) BLFF_FAULT_DB=$(FAULT_DB) $(PNR_EXE) -exit tests/faults/$*.tcl
+
+recheck-floorplan:
+	BLFF_DB=$(FINAL_DB) $(PNR_EXE) -exit scripts/check_floorplan.tcl
+
+recheck-slices:
+	BLFF_DB=$(FINAL_DB) $(PNR_EXE) -exit scripts/check_slices.tcl
+
+recheck-scan:
+	bash tests/scan/run.sh $(FINAL_NETLIST) $(SCAN_CHAIN_LIST) build/scan/recheck
+
+recheck-reset-x:
+	bash tests/reset_x/run.sh build/reset_x/recheck
+
+# Sign-off runs its faults side by side, so the proof takes fewer threads.
+recheck-equiv: EQ_THREADS = 4
+recheck-equiv:
+	@mkdir -p build/equiv_final
+	sed -e '/^ *scan_out,$$/d' -e 's/^ output \[7:0\] scan_out;/ wire [7:0] scan_out;/' $(FINAL_NETLIST) > build/equiv_final/recheck.v
+	$(call prove_equal,build/equiv_final/recheck.v,$(realpath build)/equiv_final/recheck,0)
+
 # ==== HAND-OFF VIEWS ====
 # The chip level gets the GDS, the DEF and netlist, a LEF abstract, the
-# parasitics and a timing model at each corner, and the constraints of each
-# mode and corner written out flat. The parasitics are sign-off's own
-# extraction. Each corner's model is written in a session of its own, from
-# the functional constraints of that corner less their driving cells and
-# derates, which the chip applies itself. The abstract then gets each signal
+# parasitics, a timing model of each mode and corner, and the constraints of
+# each mode and corner written out flat. The parasitics are sign-off's own
+# extraction. Each model is written in a session of its own, from the
+# constraints of that mode and corner less their driving cells, which the
+# chip replaces with its own drivers. The abstract then gets each signal
 # pin's gate or diffusion area from the final database, and the pin table
 # lists every signal pin with its edge, layer and centre.
 HANDOFF = build/handoff
@@ -339,6 +417,8 @@ HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_FILES = flow/handoff_views.tcl flow/handoff_constraints.tcl flow/handoff_model.tcl \
                 flow/handoff_antenna.tcl flow/handoff_pins.tcl
 LATE_FLOW_FILES += $(HANDOFF_FILES)
+HANDOFF_JOBS = 3
+HANDOFF_SESSIONS = 6
 
 .PHONY: handoff
 handoff: build/handoff/done
@@ -353,7 +433,7 @@ build/handoff/done: build/flow/finish.done $(HANDOFF_FILES) $(CONSTRAINTS)
 	BLFF_DB=$(FINAL_DB) BLFF_PINS=$(HANDOFF)/blff_pins.csv $(PNR_EXE) -exit flow/handoff_pins.tcl > $(HANDOFF)/logs/pins.log 2>&1 || \
 	  { tail -5 $(HANDOFF)/logs/pins.log; exit 1; }
 	grep '^Pins' $(HANDOFF)/logs/pins.log
-	signoff run signoff/blff.toml --only parasitics -j 3 --out $(HANDOFF_EXTRACTION) > $(HANDOFF)/logs/extraction.log 2>&1 || \
+	signoff run signoff/blff.toml --only parasitics -j $(HANDOFF_JOBS) --out $(HANDOFF_EXTRACTION) > $(HANDOFF)/logs/extraction.log 2>&1 || \
 	  { tail -20 $(HANDOFF)/logs/extraction.log; exit 1; }
 	for corner in $(HANDOFF_CORNERS); do \
 	  cp $(HANDOFF_EXTRACTION)/parasitics/$$corner.spef $(HANDOFF)/blff_$$corner.spef || exit 1; \
@@ -361,6 +441,7 @@ build/handoff/done: build/flow/finish.done $(HANDOFF_FILES) $(CONSTRAINTS)
 	pids=""; \
 	for mode in func shift; do \
 	  for corner in $(HANDOFF_CORNERS); do \
+	    while [ $$(jobs -rp | wc -l) -ge $(HANDOFF_SESSIONS) ]; do sleep 1; done; \
 	    BLFF_DB=$(FINAL_DB) BLFF_HANDOFF=$(HANDOFF) BLFF_MODE=$$mode BLFF_CORNER=$$corner $(PNR_EXE) -exit flow/handoff_constraints.tcl \
 	      > $(HANDOFF)/logs/constraints_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
 	  done; \
@@ -374,14 +455,18 @@ build/handoff/done: build/flow/finish.done $(HANDOFF_FILES) $(CONSTRAINTS)
 	  done; \
 	done
 	pids=""; \
-	for corner in $(HANDOFF_CORNERS); do \
-	  grep -v -e '^set_driving_cell' -e '^set_timing_derate' $(HANDOFF)/blff_func_$$corner.sdc > $(HANDOFF)/logs/model_func_$$corner.sdc; \
-	  BLFF_DB=$(FINAL_DB) BLFF_HANDOFF=$(HANDOFF) BLFF_CORNER=$$corner $(PNR_EXE) -exit flow/handoff_model.tcl \
-	    > $(HANDOFF)/logs/model_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	for mode in func shift; do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    grep -v -e '^set_driving_cell' $(HANDOFF)/blff_$${mode}_$$corner.sdc > $(HANDOFF)/logs/model_$${mode}_$$corner.sdc; \
+	    while [ $$(jobs -rp | wc -l) -ge $(HANDOFF_SESSIONS) ]; do sleep 1; done; \
+	    BLFF_DB=$(FINAL_DB) BLFF_HANDOFF=$(HANDOFF) BLFF_MODE=$$mode BLFF_CORNER=$$corner $(PNR_EXE) -exit flow/handoff_model.tcl \
+	      > $(HANDOFF)/logs/model_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	  done; \
 	done; \
 	for pid in $$pids; do wait $$pid || exit 1; done
 	for corner in $(HANDOFF_CORNERS); do \
-	  test -s $(HANDOFF)/blff_$$corner.lib || { echo "no timing model at $$corner"; exit 1; }; \
+	  test -s $(HANDOFF)/blff_$$corner.lib || { echo "no functional timing model at $$corner"; exit 1; }; \
+	  test -s $(HANDOFF)/blff_shift_$$corner.lib || { echo "no shift timing model at $$corner"; exit 1; }; \
 	done
 	ls -l $(HANDOFF)
 	touch $@
@@ -392,7 +477,7 @@ build/handoff/done: build/flow/finish.done $(HANDOFF_FILES) $(CONSTRAINTS)
 # target moves one pin in a copy and must see the check fail.
 LEF_FAULT = build/lef_fault
 
-.PHONY: check-lef check-lef-fault
+.PHONY: check-lef check-lef-fault recheck-lef
 check-lef: build/handoff/done
 	BLFF_DB=$(FINAL_DB) BLFF_LEF=$(HANDOFF)/blff.lef $(PNR_EXE) -exit scripts/check_lef.tcl
 
@@ -402,18 +487,135 @@ check-lef-fault: build/handoff/done
 	! BLFF_DB=$(FINAL_DB) BLFF_LEF=$(LEF_FAULT)/blff.lef $(PNR_EXE) -exit scripts/check_lef.tcl > $(LEF_FAULT)/check.log 2>&1
 	grep -F 'LEF: cor_out_data[3] has Metal3' $(LEF_FAULT)/check.log
 
+# The check on the abstract as it stands, for sign-off's faults.
+recheck-lef:
+	BLFF_DB=$(FINAL_DB) BLFF_LEF=$(HANDOFF)/blff.lef $(PNR_EXE) -exit scripts/check_lef.tcl
+
+# ==== HAND-OFF MODELS IN A TOP ====
+# A small top puts a register stage on every data and scan port of the
+# block. It is timed at the slow and fast corners in both modes, once with
+# the block as its timing model and once flat with the final netlist and the
+# block's parasitics, one session at a time. The comparison fails where a
+# port's setup or hold slack differs by more than 25 ps between the two, or
+# where a port is missing or timed in one view only. The scan ports in shift
+# mode are printed but not judged, since the chip times them flat. The fault
+# target moves one setup arc of a copy of the slow model by 50 ps and passes
+# only when the comparison fails on it.
+include tools/handoff_top.mk
+
+HANDOFF_TOP = build/handoff_top
+HANDOFF_TOP_CASE = tests/cases/handoff_top
+HANDOFF_TOP_FILES = $(sort $(wildcard $(HANDOFF_TOP_CASE)/*))
+HANDOFF_TOP_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+HANDOFF_TOP_LIMIT = 0.025
+HANDOFF_TOP_FLAT_SCAN = shift
+
+.PHONY: check-handoff-models check-handoff-models-fault
+check-handoff-models: $(HANDOFF_TOP)/PASS
+check-handoff-models-fault: $(HANDOFF_TOP)/fault/CAUGHT
+
+$(HANDOFF_TOP)/handoff_top.v: build/handoff/done $(HANDOFF_TOP_CASE)/handoff_top.sv tools/handoff_top.mk
+	mkdir -p $(@D)
+	$(call elaborate_top,$(HANDOFF_TOP_CASE)/handoff_top.sv,handoff_top,$(HANDOFF)/blff_slow_1p08V_125C.lib)
+
+# port_slack(view, mode, corner, model, folder)
+define port_slack
+BLFF_VIEW=$(1) BLFF_MODE=$(2) BLFF_CORNER=$(3) BLFF_MODEL=$(4) BLFF_NETLIST=$(HANDOFF)/blff.v \
+  BLFF_SPEF=$(HANDOFF)/blff_$(3).spef BLFF_TOP_NETLIST=$(HANDOFF_TOP)/handoff_top.v \
+  BLFF_TOP_SDC=$(HANDOFF_TOP_CASE)/handoff_top_$(2).sdc BLFF_TABLE=$(5)/$(1)_$(2)_$(3).tsv \
+  $(PNR_EXE) -exit $(HANDOFF_TOP_CASE)/port_slack.tcl > $(5)/$(1)_$(2)_$(3).log 2>&1 || { tail -20 $(5)/$(1)_$(2)_$(3).log; exit 1; }
+endef
+
+$(HANDOFF_TOP)/PASS: $(HANDOFF_TOP)/handoff_top.v $(HANDOFF_TOP_FILES)
+	rm -rf $(HANDOFF_TOP)/slack && mkdir -p $(HANDOFF_TOP)/slack
+	for mode in func shift; do \
+	  for corner in $(HANDOFF_TOP_CORNERS); do \
+	    model=$(HANDOFF)/blff_$$corner.lib; \
+	    test $$mode = func || model=$(HANDOFF)/blff_$${mode}_$$corner.lib; \
+	    for view in model flat; do \
+	      $(call port_slack,$${view},$${mode},$${corner},$${model},$(HANDOFF_TOP)/slack); \
+	    done; \
+	  done; \
+	done
+	tclsh $(HANDOFF_TOP_CASE)/compare.tcl $(HANDOFF_TOP)/slack $(HANDOFF_TOP_LIMIT) "$(HANDOFF_TOP_FLAT_SCAN)" \
+	  $(foreach mode,func shift,$(foreach corner,$(HANDOFF_TOP_CORNERS),$(mode),$(corner))) \
+	  | tee $(HANDOFF_TOP)/table.txt; exit $${PIPESTATUS[0]}
+	touch $@
+
+$(HANDOFF_TOP)/fault/CAUGHT: $(HANDOFF_TOP)/PASS
+	rm -rf $(HANDOFF_TOP)/fault && mkdir -p $(HANDOFF_TOP)/fault
+	awk '/pin\("pt_in_data\[7\]"\)/ { pin = 1 } \
+	     pin && /timing_type : setup_rising/ { setup = 1 } \
+	     setup && /values\(/ { edit = 1 } \
+	     edit { text = ""; while (match($$0, /-?[0-9]+\.[0-9]+/)) { \
+	              text = text substr($$0, 1, RSTART - 1) sprintf("%.5f", substr($$0, RSTART, RLENGTH) + 0.05); \
+	              $$0 = substr($$0, RSTART + RLENGTH) } \
+	            $$0 = text $$0 } \
+	     edit && /\);/ { edit = 0; if (++tables == 2) { pin = 0; setup = 0 } } \
+	     { print }' $(HANDOFF)/blff_slow_1p08V_125C.lib > $(HANDOFF_TOP)/fault/blff_slow_1p08V_125C.lib
+	! cmp -s $(HANDOFF)/blff_slow_1p08V_125C.lib $(HANDOFF_TOP)/fault/blff_slow_1p08V_125C.lib
+	cp $(HANDOFF_TOP)/slack/flat_func_slow_1p08V_125C.tsv $(HANDOFF_TOP)/fault/
+	$(call port_slack,model,func,slow_1p08V_125C,$(HANDOFF_TOP)/fault/blff_slow_1p08V_125C.lib,$(HANDOFF_TOP)/fault)
+	! tclsh $(HANDOFF_TOP_CASE)/compare.tcl $(HANDOFF_TOP)/fault $(HANDOFF_TOP_LIMIT) "$(HANDOFF_TOP_FLAT_SCAN)" func,slow_1p08V_125C \
+	  > $(HANDOFF_TOP)/fault/table.txt
+	grep "over $(HANDOFF_TOP_LIMIT) ns: pt_in_data\[7\] setup" $(HANDOFF_TOP)/fault/table.txt
+	touch $@
+
+# ==== HAND-OFF TABLES ====
+# Beside the views: the clock insertion delay of each clock and corner, the
+# TopMetal1 supply pins, and the power and the current of each supply on the
+# workload run, from sign-off's power and ir checks. Each corner's insertion
+# delay is read in a session of its own with the model's constraints. make
+# handoff-doc copies the tables into doc/generated for the integration notes.
+HANDOFF_POWER = build/handoff-power
+TABLE_FILES = scripts/clock_insertion.tcl scripts/supply_pins.tcl scripts/supply_current.tcl scripts/handoff_tables.tcl
+
+.PHONY: handoff-doc
+handoff: build/handoff/tables.done
+
+build/handoff/power.done: build/handoff/done
+	signoff run signoff/blff.toml --only power,ir -j $(HANDOFF_JOBS) --out $(HANDOFF_POWER) > $(HANDOFF)/logs/power.log 2>&1 || \
+	  { tail -20 $(HANDOFF)/logs/power.log; exit 1; }
+	touch $@
+
+build/handoff/tables.done: build/handoff/power.done $(TABLE_FILES)
+	rm -rf $(HANDOFF)/doc $(HANDOFF)/blff_clock_insertion.csv $(HANDOFF)/blff_supply_*.csv
+	for corner in $(HANDOFF_CORNERS); do \
+	  grep -v -e '^set_driving_cell' -e '^set_timing_derate' $(HANDOFF)/blff_func_$$corner.sdc > $(HANDOFF)/logs/insertion_func_$$corner.sdc; \
+	  BLFF_DB=$(FINAL_DB) BLFF_CORNER=$$corner BLFF_SPEF=$(HANDOFF)/blff_$$corner.spef \
+	    BLFF_SDC=$(HANDOFF)/logs/insertion_func_$$corner.sdc BLFF_TABLE=$(HANDOFF)/logs/clock_insertion_$$corner.csv \
+	    $(PNR_EXE) -exit scripts/clock_insertion.tcl > $(HANDOFF)/logs/clock_insertion_$$corner.log 2>&1 || \
+	    { tail -5 $(HANDOFF)/logs/clock_insertion_$$corner.log; exit 1; }; \
+	  grep '^Insertion' $(HANDOFF)/logs/clock_insertion_$$corner.log; \
+	done
+	{ echo clock,corner,sinks,pins,min_ns,mean_ns,max_ns; \
+	  for corner in $(HANDOFF_CORNERS); do cat $(HANDOFF)/logs/clock_insertion_$$corner.csv; done; } > $(HANDOFF)/blff_clock_insertion.csv
+	BLFF_DB=$(FINAL_DB) BLFF_TABLE=$(HANDOFF)/blff_supply_pins.csv $(PNR_EXE) -exit scripts/supply_pins.tcl \
+	  > $(HANDOFF)/logs/supply_pins.log 2>&1 || { tail -5 $(HANDOFF)/logs/supply_pins.log; exit 1; }
+	grep '^Supply pins' $(HANDOFF)/logs/supply_pins.log
+	tclsh scripts/supply_current.tcl $(HANDOFF_POWER) $(HANDOFF)/blff_supply_pins.csv $(HANDOFF)/blff_supply_current.csv
+	tclsh scripts/handoff_tables.tcl $(HANDOFF) $(HANDOFF_POWER) "$$(git describe --always --dirty)"
+	touch $@
+
+handoff-doc: build/handoff/tables.done
+	mkdir -p doc/generated
+	cp $(HANDOFF)/doc/*.rst doc/generated/
+
 # ==== SIGN-OFF ====
 # make signoff builds each stage whose inputs changed, from synthesis to the
 # GDS (from a clean checkout, all of them), runs the project's own checks on
-# the routed layout, each fault target beside its check, writes the hand-off
-# views, and then runs the sign-off command on every check and both modes.
+# the routed layout, writes the hand-off views, and then runs the sign-off
+# command on every check and both modes. Its faults check plants each fault of
+# tests/faults in a copy of the build and sees the own check fail.
 # It goes on after a failing check and fails at the end if any did. SIGNOFF_ARGS="--record" renews
-# runs/signoff.csv.
+# runs/signoff.csv. The release run follows, since it compares its figures
+# with that record; for a block of this size it leaves out the kit's extra
+# DRC rules, which the first run holds.
 SIGNOFF_OUT = build/signoff/blff
 SIGNOFF_ARGS =
-OWN_CHECKS = check-floorplan-final check-floorplan-fault check-slices-final check-slices-fault \
-             equiv-final equiv-place-fault check-scan-final check-scan-fault \
-             check-reset-x check-reset-x-fault check-lef check-lef-fault
+OWN_CHECKS = check-floorplan-final check-slices-final equiv-final check-scan-final check-reset-x \
+             check-exceptions check-exceptions-fault check-handoff-models check-handoff-models-fault \
+             check-lef check-lef-fault
 
 .PHONY: signoff own-checks
 own-checks: $(OWN_CHECKS)
@@ -422,6 +624,7 @@ signoff: build/flow/finish.done
 	status=0; \
 	$(MAKE) --no-print-directory -k own-checks handoff || status=1; \
 	signoff run signoff/blff.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/blff.toml -j 8 --release --out $(SIGNOFF_OUT)-release || status=1; \
 	echo "make signoff: own checks and sign-off at commit $$(git describe --always --dirty 2>/dev/null || echo unknown), status $$status"; \
 	exit $$status
 

@@ -146,6 +146,46 @@ One row per run that decided something. A clean CI run at commit 60adc4f reprodu
      - n/a
      - n/a
      - ``handoff-1.rst``
+   * - exceptions-1
+     - 8da55ae, layout of signoff-2
+     - exceptions counted on the final database, both modes
+     - not judged
+     - not judged
+     - not judged
+     - n/a
+     - n/a
+     - as groute-3
+     - ``exceptions-1.rst``
+   * - route-2
+     - bda3038, layout of 7109816
+     - the flow's reports after routing, each corner with its own parasitics
+     - +0.423 (flow's extraction; sign-off +0.495)
+     - 0
+     - +0.068 (shift, fast corner; sign-off +0.067)
+     - as groute-3
+     - as groute-3
+     - as groute-3
+     - ``route-2.rst``
+   * - handoff-2
+     - 4db2e22, figures at d187b06
+     - hand-off models of both modes against flat timing in a test top, slow and fast corners; every judged port within 10 ps, ``scan_in[0]`` 36 ps and timed flat
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``handoff-2.rst``
+   * - handoff-notes-1
+     - 30d3286 to b1d3c46, layout of 84a8d15
+     - clock insertion, supply pin and supply current tables
+     - +0.495 (slow session)
+     - 0
+     - +0.066 (shift, fast session)
+     - n/a
+     - n/a
+     - n/a
+     - ``handoff-notes-1.rst``
    * - handoff-lef-1
      - fc2f32a
      - hand-off views with antenna data, pin table and LEF check

@@ -32,7 +32,7 @@ Figures come from the sign-off runs in clean checkouts of commits 7109816 and 84
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | held by the floorplan check and by sign-off | signoff-2 |
 | coverage | 90% of lines and branches | 100% lines, 99.0% branches | signoff-2 |
 | mutants | 85% of 30, 70% of 20 | 90%, 80% | signoff-2 |
-| hand-off timing | Liberty at the slow and fast corners | slow, typical and fast, from sign-off's parasitics; their sessions read sign-off's setup and hold within 52 ps | handoff-1 |
+| hand-off timing | Liberty at the slow and fast corners | both modes at slow, typical and fast, from sign-off's parasitics; their sessions read sign-off's setup and hold within 52 ps, and in a test top every port agrees with flat timing within 10 ps but `scan_in[0]` (36 ps, timed flat in shift mode) | handoff-1, handoff-2 |
 
 ## What is closed and what is open
 
@@ -43,6 +43,7 @@ Closed:
 - the floorplan, macro and pin placement, power grid, scan swap and stitching, slice placement, clock tree, repair, global and detailed routing, filler and the GDS, with the checks that hold the layout to them;
 - sign-off of the routed layout in both modes, and the project's own checks on it: the floorplan and slice checks, the scan shift simulation through all eight chains, and the four-state simulation in which no control output is unknown after reset;
 - the hand-off views (`make handoff`): GDS, DEF, netlist and LEF abstract, and at the slow, typical and fast corners the SPEF from sign-off's extraction, the flat constraints of each mode and the timing models;
+- the layout flow's own timing after routing, with each corner's parasitics and each mode timed at the slow and fast corners by `make finish`: hold and fast-corner setup within 13 ps of sign-off, and slow-corner setup 46 to 72 ps tighter, since the flow's extraction gives short nets more capacitance (`runs/route-2.rst`);
 - `make signoff`, which rebuilds everything from a clean checkout and runs all of the above.
 
 Open or not done:
@@ -50,8 +51,7 @@ Open or not done:
 - the pass-through repeaters stand where repair put them, not at scripted sites;
 - seven mutant survivors, each analysed in `runs/bench-2.rst` (both mutant bars pass);
 - the kit's extra DRC rules are left out of `make signoff` for time; a separate run with them on the same GDS passed (`runs/signoff-2.rst`); the block has no fill, so it meets the kit's density rules only once the chip fills it (`runs/signoff-1.rst`);
-- the layout flow's own timing report after routing does not match sign-off (setup +1.483 ns, hold -0.061 ns at the slow corner, against sign-off's +0.495 and +0.308 ns), since it extracts one nominal corner for both library corners; only sign-off and the hand-off sessions, which agree, are used (`runs/handoff-1.rst`);
-- no chip-level run has read the hand-off models, so their arcs are not compared with flat timing inside a top (`runs/handoff-1.rst`);
+- the shift model reads `scan_in[0]` 34 ps optimistic in hold, since its port net runs about 1.2 mm to its first buffer, so the chip times the scan ports flat in shift mode (`runs/handoff-2.rst`);
 - the locked limits plan 64,000 cells where the requirements estimate about 32,000, so the size check allows 96,000 instead of 48,000 (a row in `signoff/pending`).
 
 ## Building and testing
@@ -61,12 +61,14 @@ The project needs the installed sign-off command (`signoff`), OpenROAD-flow-scri
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off function checks with coverage and mutants, FIFO tests, synthesis and placement with their checks, the placed-netlist proof, the early sign-off, the layout to GDS with the checks on the routed layout and its crossings and slack, and the scan shift and reset simulations with their fault targets |
-| `make signoff` | every stage that its inputs call for, from synthesis to the GDS, then the own checks with their fault targets, the hand-off views and the whole sign-off; from a clean checkout it rebuilds everything |
+| `make signoff` | every stage that its inputs call for, from synthesis to the GDS, then the own checks, the hand-off views and the whole sign-off, which plants the faults of `tests/faults` in copies of the build; from a clean checkout it rebuilds everything |
 | `make handoff` | the hand-off views in `build/handoff` |
+| `make check-handoff-models`, `make check-handoff-models-fault` | the hand-off models against flat timing of the block in a test top, and the same comparison on a model with one arc moved |
 | `make synth` | synthesis, with the cell report in `build/synth/REPORT.txt` |
-| `make place`, `make cts`, `make groute`, `make route`, `make finish` | the layout stage by stage, each from the saved database of the one before; `make finish` writes `build/flow/final/blff.{def,v,gds,png}` |
+| `make place`, `make cts`, `make groute`, `make route`, `make finish` | the layout stage by stage, each from the saved database of the one before; `make finish` writes `build/flow/final/blff.{def,v,gds,png}` and prints setup and hold of each mode at the slow and fast corners |
 | `make equiv-synth`, `make equiv-place`, `make equiv-final` | equivalence of the synthesized, placed and final netlists with the RTL |
 | `make check-scan`, `make check-scan-final`, `make check-reset-x` | the scan shift simulation on the placed and final netlists, and the four-state reset simulation |
 | `make early` | sign-off of the constraints on the placed design |
+| `make recheck-floorplan`, `make recheck-slices`, `make recheck-scan`, `make recheck-reset-x`, `make recheck-equiv` | one own check on the routed layout's files as they stand (the reset run on the RTL alone), remaking nothing; sign-off's faults run them in copies of the build (`tests/faults/README.rst`) |
 
 `build/` holds every result and is never committed.
