@@ -31,4 +31,4 @@ if {!$moved} {
 set file [open $destination w]
 puts -nonewline $file [join $output \n]
 close $file
-puts "moved $pin by $step um in y"
+puts "fault: moved $pin by $step um in y"
