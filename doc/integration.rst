@@ -349,7 +349,7 @@ LEF check
 * that every input has a gate area on its pin layer and every output a diffusion area;
 * that Metal1 to TopMetal1 are each blocked over the whole die and no other layer is blocked, so TopMetal2 stays free for the chip.
 
-``make check-lef`` runs it after ``make handoff``, and ``make check-lef-fault`` moves ``cor_out_data[3]`` one Metal3 track (0.42 um) up the east edge in a copy of the LEF and passes only when the check reports that pin. Both are among the own checks of ``make signoff``. The antenna values themselves are compared with the database by the antenna step when it writes them. The check does not compare the abstract with the GDS.
+``make check-lef`` runs it after ``make handoff``, and ``make check-lef-fault`` moves ``cor_out_data[3]`` one Metal3 track (0.42 um) up the east edge in a copy of the LEF and passes only when the check reports that pin. Both are among the own checks of ``make signoff``. ``make recheck-lef`` runs the same check on the abstract as it stands and remakes nothing, which sign-off's ``faults`` check uses with the same fault (``tests/faults/README.rst``). The antenna values themselves are compared with the database by the antenna step when it writes them. The check does not compare the abstract with the GDS.
 
 Views and their checks
 ----------------------
