@@ -126,3 +126,10 @@ build = "bash tests/faults/nand_to_nor.sh build/flow/final/blff.v build/flow/fin
 command = "make recheck-equiv"
 says = "the netlist differs from the RTL"
 needs = ["build/flow/final/blff.v"]
+
+[[fault]]
+name = "lef_moved_pin"
+build = "tclsh tests/faults/lef_moved_pin.tcl build/handoff/blff.lef build/handoff/blff.lef"
+command = "make recheck-lef"
+says = "cor_out_data[3] has Metal3"
+needs = ["build/flow/results/ihp-sg13g2/blff/base/6_final.odb"]
