@@ -112,6 +112,19 @@ check-floorplan-fault: build/flow/place.done
 	BLFF_DB=$(PLACED_DB) BLFF_FAULT_DB=build/flow/inverted_test_mode.odb $(PNR_EXE) -exit build/flow/invert_test_mode.tcl | grep gated
 	! BLFF_DB=build/flow/inverted_test_mode.odb $(PNR_EXE) -exit scripts/check_floorplan.tcl > build/flow/inverted_test_mode.log
 	grep "chain 4 does not reach scan_out" build/flow/inverted_test_mode.log
+	printf '%s\n' 'read_db $$::env(BLFF_DB)' \
+	  'set block [ord::get_db_block]' \
+	  'foreach inst [$$block getInsts] {' \
+	  '  if {![string match spare_*_flop [$$inst getName]]} continue' \
+	  '  [$$inst findITerm CLK] disconnect' \
+	  '  [$$inst findITerm CLK] connect [[$$block findBTerm clk_core] getNet]' \
+	  '  puts "clocked [$$inst getName] by clk_core"' \
+	  '  break' \
+	  '}' \
+	  'write_db $$::env(BLFF_FAULT_DB)' > build/flow/clock_spare.tcl
+	BLFF_DB=$(PLACED_DB) BLFF_FAULT_DB=build/flow/clocked_spare.odb $(PNR_EXE) -exit build/flow/clock_spare.tcl | grep clocked
+	! BLFF_DB=build/flow/clocked_spare.odb $(PNR_EXE) -exit scripts/check_floorplan.tcl > build/flow/clocked_spare.log
+	grep "pin CLK is not tied" build/flow/clocked_spare.log
 
 early: build/flow/place.done
 	signoff run signoff/blff.toml --early $(PLACED_DEF)
@@ -247,6 +260,13 @@ build/flow/finish.done: build/flow/route.done
 	BLFF_DEF=$(FINAL_DIR)/blff.def BLFF_IMAGE=$(FINAL_DIR)/blff.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > build/flow/picture.log 2>&1
 	touch $@
+
+# ==== SPARE CELLS ====
+# The table of spare and tie cells that a metal-only fix can use, written from
+# the final database into the documents, where it is committed.
+.PHONY: spare-table
+spare-table: build/flow/finish.done scripts/spare_table.tcl
+	BLFF_DB=$(FINAL_DB) BLFF_TABLE=doc/spare_cells.rst $(PNR_EXE) -exit scripts/spare_table.tcl
 
 # ==== CHECKS ON THE ROUTED LAYOUT ====
 # The floorplan and slice checks read the final database, the equivalence

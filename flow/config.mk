@@ -58,6 +58,11 @@ export POST_MACRO_PLACE_TCL = $(BLFF_FLOW)/check_macros.tcl
 export TAPCELL_TCL = $(BLFF_FLOW)/rows.tcl
 export POST_TAPCELL_TCL = $(BLFF_FLOW)/slices.tcl
 
+# SPARE CELLS
+# Placed and fixed after the slice sites, ahead of the grid, which connects
+# their supplies.
+export PRE_PDN_TCL = $(BLFF_FLOW)/spares.tcl
+
 # POWER GRID
 export PDN_TCL = $(BLFF_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(BLFF_FLOW)/check_grid.tcl

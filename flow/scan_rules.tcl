@@ -30,3 +30,9 @@ proc scan_clock {net} {
 proc first_stage {inst} {
   return [regexp {\.stage1(\\?\[\d+\\?\])?(\$|$)} [$inst getName]]
 }
+
+# Spare cells are named by flow/spares.tcl, and their flops stay off the
+# chains.
+proc spare_cell {inst} {
+  return [string match spare_* [$inst getName]]
+}

@@ -6,7 +6,8 @@
 # half, so that it starts and ends near the scan ports on the south edge. A
 # chain never ends on the first stage of a synchronizer, and each scan_out is
 # driven through an AND gate with test_mode, in place of the constant that
-# the netlist gives it.
+# the netlist gives it. The spare flip-flops, whose pins are tied, stay off
+# the chains.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chain_count 8
@@ -85,7 +86,7 @@ proc drop_unread {inst} {
 set core_flops {}
 set link_flops {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} continue
+  if {[[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1" || [spare_cell $inst]} continue
   set clock [scan_clock [[$inst findITerm CLK] getNet]]
   switch -- $clock {
     clk_core { lappend core_flops $inst }

@@ -253,8 +253,8 @@ foreach net [$block getNets] {
 # SCAN CHAINS
 # Eight chains from scan_in to scan_out through the SCD pins, with buffers and
 # inverters allowed between stages: chain 0 on clk_tl, the others on clk_core, every
-# scan flip-flop on one of them, none ending on a synchronizer's first stage,
-# and each scan_out gated by test_mode.
+# scan flip-flop but the spares on one of them, none ending on a synchronizer's
+# first stage, and each scan_out gated by test_mode.
 proc next_stages {net} {
   set found {}
   set nets [list $net]
@@ -384,6 +384,12 @@ set flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match sg13g2_*df* $master]} continue
+  if {[spare_cell $inst]} {
+    if {[dict exists $chained $inst]} {
+      fault "spare [$inst getName] is on scan chain [dict get $chained $inst]"
+    }
+    continue
+  }
   incr flops
   if {![string match sg13g2_sdf* $master]} {
     fault "[$inst getName] is $master, which has no scan input"
@@ -394,6 +400,32 @@ foreach inst [$block getInsts] {
 if {$flops != [dict size $chained]} {
   fault "[dict size $chained] of $flops flip-flops are on the chains"
 }
+
+# SPARE CELLS
+# Every spare cell is fixed, and each of its inputs is driven by a tie cell.
+set spares 0
+set tied 0
+foreach inst [$block getInsts] {
+  if {![spare_cell $inst]} continue
+  incr spares
+  if {[$inst getPlacementStatus] ne "FIRM"} {
+    fault "spare [$inst getName] is [$inst getPlacementStatus], not fixed"
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      fault "spare [$inst getName] pin [[$iterm getMTerm] getName] is not tied"
+    } else {
+      incr tied
+    }
+  }
+}
+if {!$spares} {
+  fault "no spare cells"
+}
+puts "Floorplan: $spares spare and tie cells, $tied inputs tied"
 
 foreach text $faults {
   puts "Floorplan: $text"
