@@ -65,7 +65,7 @@ export PRE_PDN_TCL = $(BLFF_FLOW)/spares.tcl
 
 # POWER GRID
 export PDN_TCL = $(BLFF_FLOW)/pdn.tcl
-export POST_PDN_TCL = $(BLFF_FLOW)/check_grid.tcl
+export POST_PDN_TCL = $(BLFF_FLOW)/strap_stacks.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.65
