@@ -31,7 +31,8 @@ if [ ${#lengths[@]} -ne 8 ]; then
 fi
 
 # A chain list from another run of the stitch would not cover every flop.
-flops=$(grep -cE '^ *sg13g2_sdf[a-z0-9_]+ ' "$netlist")
+# The spare flops, whose pins are tied, are on no chain.
+flops=$(grep -E '^ *sg13g2_sdf[a-z0-9_]+ ' "$netlist" | grep -cv ' spare_')
 if [ "$flops" -ne "$total" ]; then
   echo "scan: the chains hold $total flip-flops, the netlist $flops"
   exit 1
