@@ -77,6 +77,18 @@ Scan
 
 Eight chains are stitched by location. Chain 0 holds the 317 ``clk_tl`` flops and chains 1 to 7 hold 613 or 614 ``clk_core`` flops each. ``scan_in[0]`` is timed on ``clk_tl`` and ``scan_in[7:1]`` on ``clk_core``. Each ``scan_out`` is an AND of ``test_mode`` and its chain's last flop, so it is low in functional operation. In shift mode both clocks run at 25 MHz with ``test_mode`` high, and ``scan_en`` is timed as an input.
 
+Spare cells
+-----------
+
+The block holds 378 spare cells for metal-only fixes, in 54 groups spread over the lane strips, the spine and the edge columns. Each group contains:
+
+* a scan flop (``sg13g2_sdfrbpq_1``) and a mux (``sg13g2_mux2_1``)
+* a buffer (``sg13g2_buf_2``) and an inverter (``sg13g2_inv_2``)
+* a two-input NAND (``sg13g2_nand2_1``) and NOR (``sg13g2_nor2_1``)
+* an AND-OR (``sg13g2_a21oi_1``) or an OR-AND cell (``sg13g2_o21ai_1``), in a checkerboard over the groups
+
+Every input is tied low by one of the group's three ``sg13g2_tielo`` cells, at most eight pins to each, and every output is open. The spare flop is held in reset with its clock tied, so it is no clock sink and is on no scan chain. A fix takes the inputs that it needs off their tie net and wires the cell on the metal and via layers alone. A spare flop that is put to use needs a clock branch and stays outside the chains unless the fix stitches it in. The cells are fixed in place, and ``spare_cells.rst`` lists each of them with its master, place and region. It is generated from the final database by ``make spare-table``.
+
 Hand-off views
 --------------
 
