@@ -263,10 +263,14 @@ build/flow/finish.done: build/flow/route.done
 
 # ==== SPARE CELLS ====
 # The table of spare and tie cells that a metal-only fix can use, written from
-# the final database into the documents, where it is committed.
+# the final database into the documents, where it is committed, and a picture
+# of the final layout with the spare cells highlighted.
 .PHONY: spare-table
-spare-table: build/flow/finish.done scripts/spare_table.tcl
+spare-table: build/flow/finish.done scripts/spare_table.tcl scripts/spare_picture.tcl
 	BLFF_DB=$(FINAL_DB) BLFF_TABLE=doc/spare_cells.rst $(PNR_EXE) -exit scripts/spare_table.tcl
+	BLFF_DEF=$(FINAL_DIR)/blff.def BLFF_IMAGE=build/flow/spares.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -gui -exit scripts/spare_picture.tcl > build/flow/spare_picture.log 2>&1
+	grep '^Spare picture' build/flow/spare_picture.log
 
 # ==== CHECKS ON THE ROUTED LAYOUT ====
 # The floorplan and slice checks read the final database, the equivalence
