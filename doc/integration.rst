@@ -80,7 +80,7 @@ Eight chains are stitched by location. Chain 0 holds the 317 ``clk_tl`` flops an
 Spare cells
 -----------
 
-The block holds 378 spare cells for metal-only fixes, in 54 groups spread over the lane strips, the spine and the edge columns. Each group contains:
+The block holds 364 spare cells for metal-only fixes, in 52 groups spread over the lane strips, the spine and the edge columns. Each group contains:
 
 * a scan flop (``sg13g2_sdfrbpq_1``) and a mux (``sg13g2_mux2_1``)
 * a buffer (``sg13g2_buf_2``) and an inverter (``sg13g2_inv_2``)

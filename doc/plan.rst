@@ -268,7 +268,7 @@ which the outline script rounds to the site and row grid: a core of 2,180.64 x 1
 * The residual pins sit in the rows of the upper east lane channel and the correction pins in the lower east lane strip, where their wires reach the east I/O registers without crossing the kernels or the fitter's write buses (run groute-1).
 * Pass-through bit i enters on the west edge and leaves on the east edge at the same height. Stage 1 is a column of flops by the west pins and stage 2 a column by the east pins, in bit order. Over a macro a pass-through wire can only use Metal5, so the Metal5 grid stripes over the macros leave tracks for it.
 * Each lane's operand, product, accumulator and rounding registers have scripted bit-sliced sites in bit order, the operand registers under the kernel's ``A_DOUT`` pins. The sites are placed after the scan swap and fixed, and a script measures each register's distance from its site (at most 5 um at sign-off).
-* Spare cells for metal-only fixes stand in 54 groups on a regular grid through the edge columns, the lane strips and the spine. Its 12 columns run from the middle of the west edge column to the middle of the east one, 194.58 um apart, and its rows are 175.75 um apart, so that each lower lane strip has a row through its middle and each upper lane channel two rows, a quarter of its height in from either side. A grid point in a macro or its halo gets no group. Each group holds a scan flop, a mux, a buffer, an inverter, a two-input NAND and NOR, and an AND-OR or an OR-AND cell in a checkerboard, with three tie cells that hold every input low. That is 378 spare cells, about 1% of the routed cell count. The groups are placed and fixed after the slice sites and before the power grid, so that global placement works around them.
+* Spare cells for metal-only fixes stand in 52 groups on a regular grid through the edge columns, the lane strips and the spine. Its 12 columns run from the middle of the west edge column to the middle of the east one, 194.58 um apart, and its rows are 175.75 um apart, so that each lower lane strip has a row through its middle and each upper lane channel two rows, a quarter of its height in from either side. A grid point in a macro or its halo gets no group, and neither does one in the passages beside the lookahead, from the floor of the upper lane channels up to the lookahead's top, where the spine's wires turn into the channels (run groute-4). Each group holds a scan flop, a mux, a buffer, an inverter, a two-input NAND and NOR, and an AND-OR or an OR-AND cell in a checkerboard, with three tie cells that hold every input low. That is 364 spare cells, about 1% of the routed cell count. The groups are placed and fixed after the slice sites and before the power grid, so that global placement works around them.
 
 Power grid
 ----------
@@ -285,4 +285,4 @@ The static drop limit is 2% of the supply on each rail, for this block alone.
 Scan
 ----
 
-Full scan with ``sg13g2_sdfrbpq_1``. Flops are swapped after the floorplan and stitched by location after a first global placement into eight chains. Chain 0 holds the ``clk_tl`` flops and chains 1 to 7 the ``clk_core`` flops, so no chain mixes clocks. No chain ends on a synchronizer's first stage. Each ``scan_out`` is gated by ``test_mode``, so it is a constant in functional mode. ``test_mode`` bypasses the reset synchronizers and opens every clock gate. The 54 spare flops are on no chain, and all their inputs, the clock included, are tied low.
+Full scan with ``sg13g2_sdfrbpq_1``. Flops are swapped after the floorplan and stitched by location after a first global placement into eight chains. Chain 0 holds the ``clk_tl`` flops and chains 1 to 7 the ``clk_core`` flops, so no chain mixes clocks. No chain ends on a synchronizer's first stage. Each ``scan_out`` is gated by ``test_mode``, so it is a constant in functional mode. ``test_mode`` bypasses the reset synchronizers and opens every clock gate. The 52 spare flops are on no chain, and all their inputs, the clock included, are tied low.

@@ -1,9 +1,9 @@
 # SPARE CELLS
 # A group of spare cells stands at each point of a regular grid that falls in
-# a lane strip, the spine or an edge column. The groups are placed after the
-# slice sites and fixed, so that global placement works around them. Every
-# input is tied low through a tie cell of the group, with at most eight pins
-# to a tie cell, which is the kit's fanout limit.
+# a lane strip, the spine or an edge column, outside the macros' halos. The
+# groups are placed after the slice sites and fixed, so that global placement
+# works around them. Every input is tied low through a tie cell of the group,
+# with at most eight pins to a tie cell, which is the kit's fanout limit.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -14,17 +14,21 @@ set halo_y [expr {round($halo_y * $dbu)}]
 # MACROS BY QUERY
 set kernels {}
 set keepouts {}
+set lookahead ""
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   lappend keepouts [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
                          [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+  if {[string match *u_lookahead* [$inst getName]]} {
+    set lookahead [lindex $keepouts end]
+  }
   if {[regexp {^g_lane\\?\[(\d+)\\?\]\..*u_kernel} [$inst getName] -> lane]} {
     lappend kernels [list $lane [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
-if {[llength $kernels] != 6} {
-  error "Spares: found [llength $kernels] kernels, not 6"
+if {[llength $kernels] != 6 || $lookahead eq ""} {
+  error "Spares: found [llength $kernels] kernels and lookahead '$lookahead'"
 }
 set middle [expr {([$core xMin] + [$core xMax]) / 2}]
 set columns {}
@@ -64,6 +68,20 @@ foreach side {west east} {
     set below $kernel
   }
 }
+
+# PASSAGES BESIDE THE LOOKAHEAD
+# The spine's wires pass the lookahead on both sides and turn there into the
+# upper lane channels, so no group stands in these passages, from the
+# channels' floor to the top of the lookahead's halo.
+set spine [lindex $regions 2]
+set channel_floor [tcl::mathfunc::min {*}[lmap region $regions {
+  if {![string match lane_* [lindex $region 0]] || [lindex $region 2] == [$core yMin]} continue
+  lindex $region 2
+}]]
+lassign $lookahead lookahead_x0 lookahead_y0 lookahead_x1 lookahead_y1
+lappend keepouts [list [lindex $spine 1] $channel_floor $lookahead_x0 $lookahead_y1] \
+                 [list $lookahead_x1 $channel_floor [lindex $spine 3] $lookahead_y1]
+
 foreach region $regions {
   puts [format "Spares: region %-12s %8.2f %8.2f %8.2f %8.2f" [lindex $region 0] \
     {*}[lmap value [lrange $region 1 4] {expr {$value / double($dbu)}}]]
