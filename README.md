@@ -41,12 +41,14 @@ Closed:
 - the full RTL (`rtl/`), frozen, with the reference model and the testbench (`tb/`), and the link FIFO unit test (`tests/fifo/`);
 - constraints by mode (`constraints/`), synthesis, and the equivalence of the synthesized, placed and final netlists with the RTL;
 - the floorplan, macro and pin placement, power grid, scan swap and stitching, slice placement, clock tree, repair, global and detailed routing, filler and the GDS, with the checks that hold the layout to them;
+- 364 spare cells for metal-only fixes in 52 fixed groups, listed in `doc/spare_cells.rst` (`runs/groute-4.rst`);
 - sign-off of the routed layout in both modes, and the project's own checks on it: the floorplan and slice checks, the scan shift simulation through all eight chains, and the four-state simulation in which no control output is unknown after reset;
 - the hand-off views (`make handoff`): GDS, DEF, netlist and LEF abstract, and at the slow, typical and fast corners the SPEF from sign-off's extraction, the flat constraints of each mode and the timing models;
 - `make signoff`, which rebuilds everything from a clean checkout and runs all of the above.
 
 Open or not done:
-- 9 tracks of overflow remain at global route, one on each of 9 edges, against the adjusted capacity; detailed routing absorbs them with no violation (`runs/groute-3.rst`);
+- 18 tracks of overflow remain at global route on 18 edges, against the adjusted capacity, most of them where the correction outputs cross lane 5's strip; detailed routing absorbs them with no violation (`runs/groute-4.rst`);
+- the layout with the spare cells (run groute-4) has passed only part of sign-off, and the figures in the table above are those of signoff-2;
 - the pass-through repeaters stand where repair put them, not at scripted sites;
 - seven mutant survivors, each analysed in `runs/bench-2.rst` (both mutant bars pass);
 - the kit's extra DRC rules are left out of `make signoff` for time; a separate run with them on the same GDS passed (`runs/signoff-2.rst`); the block has no fill, so it meets the kit's density rules only once the chip fills it (`runs/signoff-1.rst`);
@@ -68,5 +70,6 @@ The project needs the installed sign-off command (`signoff`), OpenROAD-flow-scri
 | `make equiv-synth`, `make equiv-place`, `make equiv-final` | equivalence of the synthesized, placed and final netlists with the RTL |
 | `make check-scan`, `make check-scan-final`, `make check-reset-x` | the scan shift simulation on the placed and final netlists, and the four-state reset simulation |
 | `make early` | sign-off of the constraints on the placed design |
+| `make spare-table` | the table of spare cells in `doc/spare_cells.rst` and a picture of them, from the final database |
 
 `build/` holds every result and is never committed.
