@@ -168,7 +168,7 @@ Sign-off figures are from ``signoff run signoff/blff.toml --only parasitics,slac
 Checks
 ------
 
-Passed on the final layout: ``make check-floorplan check-slices`` on the placed database, ``make equiv-place``, ``make check-floorplan-final check-slices-final equiv-final check-scan-final``, ``make check-scan``, and the fault targets ``check-floorplan-fault`` (with the new spare fault), ``check-slices-fault``, ``check-scan-fault`` and ``equiv-place-fault``, whose planted faults were caught. Sign-off's structure, equivalence, placement, parasitics, slack, routing, grid, power, IR, antenna, electrical, clock and ``constrained`` checks passed on it, so the tied clock pins of the spare flops leave no unclocked register or unconstrained end behind. A whole run of the sign-off command (``signoff run signoff/blff.toml -j 4``) in the working build of commit ff7ceb7 then gave SIGNOFF PASS: 30 checks passed, DRC, LVS, gate-level simulation and ``record`` among them, and frozen, rebuilt, levels and faults had nothing to judge.
+Passed on the final layout: ``make check-floorplan check-slices`` on the placed database, ``make equiv-place``, ``make check-floorplan-final check-slices-final equiv-final check-scan-final``, ``make check-scan``, and the fault targets ``check-floorplan-fault`` (with the new spare fault), ``check-slices-fault``, ``check-scan-fault`` and ``equiv-place-fault``, whose planted faults were caught. Sign-off's structure, equivalence, placement, parasitics, slack, routing, grid, power, IR, antenna, electrical, clock and ``constrained`` checks passed on it, so the tied clock pins of the spare flops leave no unclocked register or unconstrained end behind. A whole run of the sign-off command (``signoff run signoff/blff.toml -j 4``) on the same layout (flow files of commit eb2a8c8) then gave SIGNOFF PASS: 30 checks passed, DRC, LVS, gate-level simulation and ``record`` among them, and frozen, rebuilt, levels and faults had nothing to judge.
 
 What went unchecked
 -------------------
