@@ -54,7 +54,7 @@ Fix
 ---
 
 * ``flow/strap_stacks.tcl`` (``POST_PDN_TCL``, before the grid check) removes the rail stacks within 60 um of each kernel's inner corners and of the lookahead's four corners, 608 of the 8,318 stacks. The rails there are still fed from the straps beyond, and the static drop rose from 0.171% to 0.206% on VDD. Overflow fell from 29 to 21 tracks.
-* Two spare groups had landed in the passages between the lookahead and the kernel columns, at the height of the lookahead's lower corners, where the spine's wires pass the lookahead and turn into the upper channels. Each group is about 45 um by 15 um of fixed cells, and most nets on the overflowing edges there belonged to the fitter's product and select registers, which placement puts beside the lookahead. ``flow/spares.tcl`` now keeps groups out of these passages, from the floor of the upper channels to the top of the lookahead's halo. The eight edges at the lookahead's corner fell to one, the west channel mouth cleared, and the overflow fell to 18 tracks on 18 edges.
+* Two spare groups had landed in the passages between the lookahead and the kernel columns, at the height of the lookahead's lower corners, where the spine's wires pass the lookahead and turn into the upper channels. Each group is about 45 um by 15 um of fixed cells, and the most common nets on the overflowing edges there were those of the fitter's product registers, which placement puts beside the lookahead. ``flow/spares.tcl`` now keeps groups out of these passages, from the floor of the upper channels to the top of the lookahead's halo. The eight edges at the lookahead's corner fell to one, the west channel mouth cleared, and the overflow fell to 18 tracks on 18 edges.
 
 .. list-table::
    :header-rows: 1
@@ -111,8 +111,8 @@ What is left
 
 The picture (``make groute``) marks the edges of the router's last congestion report over the placed cells. The router's last count is 18 tracks on 18 edges, and its report lists 15 of them:
 
-* 11 in the lane 5 strip, in the gcell column of the VSS strap at x 1,646 um, from y 187 to 324 um, each one or two tracks over a capacity of 19 or 20. The correction outputs of cavities 0 to 2 leave their registers (``u_east_io.g_cavity[*].correction_data``), which placement puts in the lower spine near the lanes that feed them, and cross the whole of lane 5 to their pins at y 159 to 326 um, on top of lane 5's own datapath. Every strap column on the way takes five tracks per gcell, and this one lies where lane 5's datapath is densest. Thinning the stacks in that strip moved the overflow rather than clearing it. Clearing it needs the correction pins spread lower down the east edge, or the bus brought over another way, and both change the block's pins, which this run did not.
-* 3 at lane 4's kernel corner at the east channel mouth (x 1,432.8 to 1,440 um, y 597.6 to 626.4 um), capacity 16 and 22, one track over. The gcell at the corner lies 60% inside the kernel, and the wires from the spine to the kernel's write and read pins along its top edge turn there. No stack is left nearby.
+* 11 in the lane 5 strip, in the gcell column of the VSS strap at x 1,646 um, from y 187 to 324 um, each one or two tracks over a capacity of 19 or 20. The correction output registers of cavities 0 to 2 (``u_east_io.g_cavity[0..2].correction_data``) are placed in the lower spine (x 964 to 1,225 um, y 207 to 343 um), and those of cavities 3 to 5 by the east edge. The 96 output wires of the first three cross the whole of lane 5 to their pins at y 159 to 326 um, on top of lane 5's own datapath. Every strap column on the way takes five tracks per gcell, and this one lies where lane 5's datapath is densest. Thinning the stacks in that strip moved the overflow rather than clearing it. Clearing it needs the correction pins spread lower down the east edge, or the bus brought over another way, and both change the block's pins, which this run did not.
+* 3 at lane 4's kernel corner at the east channel mouth (x 1,432.8 to 1,440 um, y 597.6 to 626.4 um), capacity 16 and 22, one track over. The gcell at the corner lies partly inside the kernel, and the wires that enter the upper east channel from the spine pass the corner there. No stack is left nearby.
 * 1 in the gcell at the lookahead's lower right corner, which lies partly inside the macro (capacity 19, one track over).
 
 Detailed routing of this layout ended with no violation after six rounds (366, 31, 14, 16, 13, then 0), and the router cured 130 and then 9 antenna violations.
