@@ -168,12 +168,12 @@ Sign-off figures are from ``signoff run signoff/blff.toml --only parasitics,slac
 Checks
 ------
 
-Passed on the final layout: ``make check-floorplan check-slices`` on the placed database, ``make equiv-place``, ``make check-floorplan-final check-slices-final equiv-final check-scan-final``, ``make check-scan``, and the fault targets ``check-floorplan-fault`` (with the new spare fault), ``check-slices-fault``, ``check-scan-fault`` and ``equiv-place-fault``, whose planted faults were caught. Sign-off's structure, equivalence, placement, parasitics, slack, routing, grid, power, IR, antenna, electrical, clock and ``constrained`` checks passed on it, so the tied clock pins of the spare flops leave no unclocked register or unconstrained end behind. A whole run of the sign-off command (``signoff run signoff/blff.toml -j 4``) on the same layout (flow files of commit eb2a8c8) then gave SIGNOFF PASS: 30 checks passed, DRC, LVS, gate-level simulation and ``record`` among them, and frozen, rebuilt, levels and faults had nothing to judge.
+Passed on the final layout: ``make check-floorplan check-slices`` on the placed database, ``make equiv-place``, ``make check-floorplan-final check-slices-final equiv-final check-scan-final``, ``make check-scan``, and the fault targets ``check-floorplan-fault`` (with the new spare fault), ``check-slices-fault``, ``check-scan-fault`` and ``equiv-place-fault``, whose planted faults were caught. Sign-off's structure, equivalence, placement, parasitics, slack, routing, grid, power, IR, antenna, electrical, clock and ``constrained`` checks passed on it, so the tied clock pins of the spare flops leave no unclocked register or unconstrained end behind. A whole run of the sign-off command (``signoff run signoff/blff.toml -j 4``) on the same layout (flow files of commit eb2a8c8) then gave SIGNOFF PASS: 30 checks passed, DRC, LVS, gate-level simulation and ``record`` among them, and frozen, rebuilt, levels and faults had nothing to judge. ``make signoff`` in a clean clone of commit 617d55b rebuilt the same final DEF byte for byte, passed the project's own checks and their fault targets, wrote the hand-off views, and gave SIGNOFF PASS with 29 checks; ``lock`` had nothing to compare there, as the clone had no lock copy beside it.
 
 What went unchecked
 -------------------
 
 * The overflow is not zero. The 18 tracks left are explained above, and detailed routing absorbs them.
-* ``make signoff`` was not run from a clean checkout, so the hand-off views were not rebuilt with the spare cells, and ``runs/signoff.csv`` was not renewed. The sign-off command alone passed in the working build, whose figures lie within 2% of that file.
+* ``runs/signoff.csv`` was not renewed; the figures of this layout lie within 2% of it, so ``record`` passed.
 * ``make early`` and the reset simulations were not rerun; the spare cells do not touch the RTL or the synthesized netlist that the reset runs read.
 * The spare cells have not been used in a trial metal-only fix, so the routing access to their pins under a routed layout is untried.

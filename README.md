@@ -48,7 +48,7 @@ Closed:
 
 Open or not done:
 - 18 tracks of overflow remain at global route on 18 edges, against the adjusted capacity, most of them where the correction outputs cross lane 5's strip; detailed routing absorbs them with no violation (`runs/groute-4.rst`);
-- the layout with the spare cells (run groute-4) passed the sign-off command in the working build, but `make signoff` has not been run on it from a clean checkout, and the figures in the table above are those of signoff-2;
+- the figures in the table above are those of signoff-2; the layout with the spare cells passed `make signoff` in a clean clone of commit 617d55b (`runs/groute-4.rst`), and the table has not been brought up to it;
 - the pass-through repeaters stand where repair put them, not at scripted sites;
 - seven mutant survivors, each analysed in `runs/bench-2.rst` (both mutant bars pass);
 - the kit's extra DRC rules are left out of `make signoff` for time; a separate run with them on the same GDS passed (`runs/signoff-2.rst`); the block has no fill, so it meets the kit's density rules only once the chip fills it (`runs/signoff-1.rst`);
