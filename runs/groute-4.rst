@@ -175,5 +175,5 @@ What went unchecked
 
 * The overflow is not zero. The 18 tracks left are explained above, and detailed routing absorbs them.
 * ``runs/signoff.csv`` was not renewed; the figures of this layout lie within 2% of it, so ``record`` passed.
-* ``make early`` and the reset simulations were not rerun; the spare cells do not touch the RTL or the synthesized netlist that the reset runs read.
+* ``make early`` (sign-off of the constraints on the placed design) was not rerun.
 * The spare cells have not been used in a trial metal-only fix, so the routing access to their pins under a routed layout is untried.
