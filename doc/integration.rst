@@ -184,6 +184,18 @@ Each step is checked against the RTL as follows. ``test_mode`` drives the scan e
      - none
      - leaving test mode and the reset that follows it; the reset alone is covered as in the power-up table
 
+Spare cells
+-----------
+
+The block holds 364 spare cells for metal-only fixes, in 52 groups spread over the lane strips, the spine and the edge columns. Each group contains:
+
+* a scan flop (``sg13g2_sdfrbpq_1``) and a mux (``sg13g2_mux2_1``)
+* a buffer (``sg13g2_buf_2``) and an inverter (``sg13g2_inv_2``)
+* a two-input NAND (``sg13g2_nand2_1``) and NOR (``sg13g2_nor2_1``)
+* an AND-OR (``sg13g2_a21oi_1``) or an OR-AND cell (``sg13g2_o21ai_1``), in a checkerboard over the groups
+
+Every input is tied low by one of the group's three ``sg13g2_tielo`` cells, at most eight pins to each, and every output is open. The spare flop is held in reset with its clock tied, so it is no clock sink and is on no scan chain. A fix takes the inputs that it needs off their tie net and wires the cell on the metal and via layers alone. A spare flop that is put to use needs a clock branch and stays outside the chains unless the fix stitches it in. The cells are fixed in place, and ``spare_cells.rst`` lists each of them with its master, place and region. It is generated from the final database by ``make spare-table``.
+
 Hand-off views
 --------------
 

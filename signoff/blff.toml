@@ -133,3 +133,10 @@ build = "tclsh tests/faults/lef_moved_pin.tcl build/handoff/blff.lef build/hando
 command = "make recheck-lef"
 says = "cor_out_data[3] has Metal3"
 needs = ["build/flow/results/ihp-sg13g2/blff/base/6_final.odb"]
+
+[[fault]]
+name = "clocked_spare"
+build = "make FAULT_DB=build/flow/results/ihp-sg13g2/blff/base/6_final.odb plant-clock_spare"
+command = "make recheck-floorplan"
+says = "pin CLK is not tied"
+needs = ["build/flow/results/ihp-sg13g2/blff/base/6_final.odb"]
