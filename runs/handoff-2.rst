@@ -13,7 +13,7 @@ Both runs read the same top constraints of the mode: the block's clock periods a
 Findings
 --------
 
-* **Models without derates.** The models of handoff-1 were written without the block's derates, on the idea that the chip applies its own. The model writer, however, folds the paths inside the block into the setup and hold checks of the inputs, and the chip's ``-cell_delay`` derates never reach a check. The input checks therefore read up to 155 ps (setup) and 129 ps (hold) optimistic at the slow corner. The clock-to-output arcs and clock tree delays stay plain whether the derates are given or not, and take the chip's derates as they should. The models are now written with the derates in place (commit 4db2e22).
+* **Models without derates.** The models of handoff-1 were written without the block's derates, on the idea that the chip applies its own. The model writer, however, folds the paths inside the block into the setup and hold checks of the inputs, and the chip's ``-cell_delay`` derates never reach a check. The input checks therefore read up to 155 ps (setup) and 129 ps (hold) optimistic at the slow corner. The clock-to-output arcs and clock tree delays stay plain whether the derates are given or not, and take the chip's derates as they should. The models are now written with the derates in place (commit 69f5210).
 * **Port nets cut off in flat timing.** With no parasitics on the top's nets, the timer finds each block port net's resistors cut off from the driver outside the block, drops their delay and keeps only the capacitance. ``cor_out_data[89]``, whose output buffer drives 0.24 pF of wire to the east edge, read 191 ps better flat than in the model, and the missing wire into ``clk_core`` made every port about 20 ps off. Each flat session now writes a SPEF for the top's nets that reach the block, with a resistor of 1 mohm and no capacitance from each driver to every pin, block pins included, so both views see a top wire of zero length. A chip must cover these nets in its own SPEF in the same way.
 * **scan_in[0].** Its pin sits on the south edge at (1471.68, 0.36) and its first cell, ``input2713``, at (957.12, 672.84), so the port net carries 0.16 pF over about 1.2 mm. The model gives that as one lumped pin capacitance, and the driver is timed into all of it. Flat, the wire's resistance shields part of it:
 
@@ -28,7 +28,7 @@ Findings
 Figures
 -------
 
-All runs are on the signed-off layout of groute-3 and signoff-2, for which ``make handoff`` printed the same worst slack in every mode and corner as in handoff-1. ``make handoff``, ``make check-handoff-models`` and ``make check-handoff-models-fault`` ran at commit 49ce3cf, and the two checks again at d187b06 with the same figures. The model writer served shift mode as it serves the functional one, and its only warning in every session is the one about path exceptions with ``-through`` or ``-to``. The first two rows below come from copies of the scripts changed for that step alone. The table gives the largest difference of any judged port (between the flat view and the model, in ps) for setup and hold.
+All runs are on the signed-off layout of groute-3 and signoff-2, for which ``make handoff`` printed the same worst slack in every mode and corner as in handoff-1. ``make handoff``, ``make check-handoff-models`` and ``make check-handoff-models-fault`` ran at commit 184eecb, and the two checks again at 842b77b with the same figures. The model writer served shift mode as it serves the functional one, and its only warning in every session is the one about path exceptions with ``-through`` or ``-to``. The first two rows below come from copies of the scripts changed for that step alone. The table gives the largest difference of any judged port (between the flat view and the model, in ps) for setup and hold.
 
 .. list-table::
    :header-rows: 1

@@ -3,7 +3,7 @@ handoff-lef-1: antenna data, pin table and LEF check
 
 ``make handoff`` now gives every signal pin of the LEF abstract its antenna areas from the final database, writes the pin table ``blff_pins.csv`` beside the views, and ``make check-lef`` holds the abstract to the database. We ran ``make handoff check-lef check-lef-fault check-slices-final`` at commit fc2f32a on two cores, in a build whose layout stages were up to date for that commit, so make reran none of them. The layout is the one of handoff-1, and every constraints session printed the same worst slack as there (func slow +0.495 ns setup, +0.288 ns hold).
 
-We then merged main into the branch (commit 17ad68b) and ran the same targets at commit 9d899ca. Main's changes to the final stage's settings reran detailed routing and the final stage, which gave the same layout: the abstract and the pin table came out byte for byte as at fc2f32a, and every constraints session printed the same slack.
+We then merged main into the branch (commit b237e7d) and ran the same targets at commit efe9393. Main's changes to the final stage's settings reran detailed routing and the final stage, which gave the same layout: the abstract and the pin table came out byte for byte as at fc2f32a, and every constraints session printed the same slack.
 
 Findings
 --------
@@ -16,7 +16,7 @@ Findings
 Fix
 ---
 
-``flow/handoff_antenna.tcl`` runs after the writer in ``make handoff``. It fails on any value of the writer that differs from the database, adds the gate area on the pin's own layer where the writer puts it higher, and adds both areas where the writer gives none (commits 114976a and fc2f32a). ``flow/handoff_pins.tcl`` writes the pin table (775ecd9). ``scripts/check_lef.tcl`` compares the abstract with the database, and ``tests/faults/lef_moved_pin.tcl`` moves ``cor_out_data[3]`` one track in a copy for ``make check-lef-fault`` (03135cd). Both targets are among the own checks of ``make signoff``. ``make recheck-lef`` runs the check on the abstract as it stands, for sign-off's faults (17ad68b, 9d899ca).
+``flow/handoff_antenna.tcl`` runs after the writer in ``make handoff``. It fails on any value of the writer that differs from the database, adds the gate area on the pin's own layer where the writer puts it higher, and adds both areas where the writer gives none (commits 114976a and fc2f32a). ``flow/handoff_pins.tcl`` writes the pin table (775ecd9). ``scripts/check_lef.tcl`` compares the abstract with the database, and ``tests/faults/lef_moved_pin.tcl`` moves ``cor_out_data[3]`` one track in a copy for ``make check-lef-fault`` (03135cd). Both targets are among the own checks of ``make signoff``. ``make recheck-lef`` runs the check on the abstract as it stands, for sign-off's faults (b237e7d, efe9393).
 
 Figures
 -------
@@ -66,12 +66,12 @@ OpenROAD read both finished abstracts back (``read_lef`` in its Python database 
 
 We also made bad copies of the abstract by hand, and the check failed on each: TopMetal1's blockage moved to TopMetal2, a comma in an antenna area, a file cut off inside a pin, a size 0.42 um too tall, ``VSS`` used as POWER, and every input turned into an output. A missing LEF file fails too.
 
-The proposed sign-off fault entry ``lef_moved_pin`` runs the fault script on ``build/handoff/blff.lef`` in place, and its command must print ``cor_out_data[3] has Metal3``. We ran it through sign-off's ``faults`` check from a configuration in the build folder that repeats ``signoff/blff.toml`` with this entry alone: at fc2f32a with ``make check-lef`` as the command, and at 9d899ca with ``make recheck-lef``. Both gave ``PASS faults 1 of 1 items passed``, the clean copy passing and the faulted one failing. The entry is not yet in ``signoff/blff.toml``.
+The proposed sign-off fault entry ``lef_moved_pin`` runs the fault script on ``build/handoff/blff.lef`` in place, and its command must print ``cor_out_data[3] has Metal3``. We ran it through sign-off's ``faults`` check from a configuration in the build folder that repeats ``signoff/blff.toml`` with this entry alone: at fc2f32a with ``make check-lef`` as the command, and at efe9393 with ``make recheck-lef``. Both gave ``PASS faults 1 of 1 items passed``, the clean copy passing and the faulted one failing. The entry is not yet in ``signoff/blff.toml``.
 
 Not run
 -------
 
-* ``make signoff`` was not run. The layout did not change, and of the own checks only ``check-lef``, ``check-lef-fault`` and ``check-slices-final`` were run, with the rest of ``make handoff`` at 9d899ca (its model, power and table steps passed).
+* ``make signoff`` was not run. The layout did not change, and of the own checks only ``check-lef``, ``check-lef-fault`` and ``check-slices-final`` were run, with the rest of ``make handoff`` at efe9393 (its model, power and table steps passed).
 * No chip-level run has routed to the abstract, so no chip's router or antenna check has used these areas yet.
 * The writer's partial areas and maximum ratios are passed on as written and are not compared with the database.
 * The abstract is compared with the database only, not with the GDS.

@@ -167,7 +167,7 @@ One row per run that decided something. A clean CI run at commit 60adc4f reprodu
      - as groute-3
      - ``route-2.rst``
    * - handoff-2
-     - 4db2e22, figures at d187b06
+     - 69f5210, figures at 842b77b
      - hand-off models of both modes against flat timing in a test top, slow and fast corners; every judged port within 10 ps, ``scan_in[0]`` 36 ps and timed flat
      - n/a
      - n/a
