@@ -632,7 +632,7 @@ OWN_CHECKS = check-floorplan-final check-slices-final equiv-final check-scan-fin
 .PHONY: signoff own-checks
 own-checks: $(OWN_CHECKS)
 
-signoff: build/flow/finish.done
+signoff: build/flow/finish.done build/flow/final_timing.done $(FINAL_DIR)/blff_floorplan.png
 	status=0; \
 	$(MAKE) --no-print-directory -k own-checks handoff || status=1; \
 	signoff run signoff/blff.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
