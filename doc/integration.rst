@@ -71,11 +71,11 @@ We read each corner in a timing session of its own, with only that corner's Libe
 
 .. include:: generated/clock_insertion.rst
 
-The SRAMs are tapped near the root of ``clk_core`` and see the edge earlier than the mean register, by 1.04 ns at the slow corner, 0.65 ns at the typical and 0.43 ns at the fast one. The plan's target for this offset is 1.0 ns at the slow corner.
+The SRAMs are tapped near the root of ``clk_core`` and see the edge earlier than the mean register, by 1.02 ns at the slow corner, 0.65 ns at the typical and 0.44 ns at the fast one. The plan's target for this offset is 1.0 ns at the slow corner.
 
-The block's own constraints drive each clock pin from a ``sg13g2_buf_4``. With that driver every arrival is later than in the table, by 0.112 ns (``clk_core``) and 0.129 ns (``clk_tl``) at the slow corner and by 0.033 and 0.042 ns at the fast corner. The means are then 1.869 and 1.347 ns at the slow corner and 0.811 and 0.561 ns at the fast one, which are exactly sign-off's mean clock arrivals.
+The block's own constraints drive each clock pin from a ``sg13g2_buf_4``. With that driver every arrival is later than in the table, by 0.112 ns (``clk_core``) and 0.119 ns (``clk_tl``) at the slow corner and by 0.033 and 0.035 ns at the fast corner. The means are then 1.906 and 1.029 ns at the slow corner and 0.838 and 0.443 ns at the fast one, which are sign-off's mean clock arrivals in run signoff-3.
 
-``make handoff`` writes the table again into ``build/handoff/blff_clock_insertion.csv`` on every layout, and ``make handoff-doc`` copies it here. The figures above come from run handoff-notes-1 on the signed-off layout of run signoff-2.
+``make handoff`` writes the table again into ``build/handoff/blff_clock_insertion.csv`` on every layout, and ``make handoff-doc`` copies it here. The figures above come from the hand-off of run signoff-3, the release layout.
 
 Power
 -----
@@ -104,7 +104,7 @@ The supply pins are the TopMetal1 straps of the block's grid, 4 um wide and upri
 
 .. include:: generated/supply_pins.rst
 
-``make handoff`` writes both tables again into ``build/handoff`` (``blff_supply_current.csv`` and ``blff_supply_pins.csv``) on every layout, with a power and drop run of sign-off of its own in ``build/handoff-power``. The figures above come from run handoff-notes-1 on the layout of run signoff-2.
+``make handoff`` writes both tables again into ``build/handoff`` (``blff_supply_current.csv`` and ``blff_supply_pins.csv``) on every layout, with a power and drop run of sign-off of its own in ``build/handoff-power``. The figures above come from the hand-off of run signoff-3.
 
 Fill
 ----
@@ -141,7 +141,7 @@ Each step is checked against the RTL as follows. ``rst_core_n`` is sampled by th
      - Simulated by
      - Not simulated
    * - 1 to 3
-     - the testbench, which holds both resets low from time 0 while the clocks start at random phases, on the RTL and on the synthesized and final netlists (sign-off's bench and gatesim checks, signoff-2); the four-state reset simulation (``make check-reset-x``), which asserts both resets for exactly 128 ns from an unknown state, on the RTL and the synthesized netlist
+     - the testbench, which holds both resets low from time 0 while the clocks start at random phases, on the RTL and on the synthesized and final netlists (sign-off's bench and gatesim checks, signoff-3); the four-state reset simulation (``make check-reset-x``), which asserts both resets for exactly 128 ns from an unknown state, on the RTL and the synthesized netlist
      - a clock that stops during reset, and a reset shorter than 128 ns, both outside the specification; every netlist run is without cell delays, and the reset paths are timed by sign-off instead
    * - 4
      - the testbench releases the resets at independent times from 130 to 210 ns after power-up, checks that a residual at edge R + 3 is captured and one at R + 2 is not, and that ``tl_in_ready`` is high three ``clk_tl`` cycles after the release
@@ -176,7 +176,7 @@ Each step is checked against the RTL as follows. ``test_mode`` drives the scan e
      - Not simulated
    * - 1 to 3
      - the scan shift simulation on the placed and final netlists (``make check-scan``, ``make check-scan-final``), with ``test_mode`` and ``scan_en`` high and both resets high from the start, and both clocks at 25 MHz in phase for 1,244 cycles, comparing every bit through all eight chains
-     - entering test mode from functional operation; the simulation has no cell delays, and the shift timing is covered by sign-off in shift mode instead (signoff-2: worst setup or output check +18.683 ns at the slow corner, hold +0.067 ns at the fast corner)
+     - entering test mode from functional operation; the simulation has no cell delays, and the shift timing is covered by sign-off in shift mode instead (signoff-3: worst setup or output check +19.136 ns at the slow corner, hold +0.080 ns at the fast corner)
    * - 4
      - none
      - capture; no pattern set exists for it, and its paths are timed only by sign-off in shift mode, where ``scan_en`` is left free
@@ -235,28 +235,28 @@ In functional mode the chip times the block with its functional model of each co
      - Longest path inside the block (ns)
    * - ``clk_core``
      - slow
-     - 0.664
-     - 1.851
+     - 0.728
+     - 1.872
    * - ``clk_core``
      - fast
-     - 0.311
-     - 0.825
+     - 0.317
+     - 0.877
    * - ``clk_tl``
      - slow
-     - 1.202
-     - 1.234
+     - 0.895
+     - 0.929
    * - ``clk_tl``
      - fast
-     - 0.513
-     - 0.528
+     - 0.398
+     - 0.425
 
-These are the model's ``min_clock_tree_path`` and ``max_clock_tree_path`` at an ideal clock edge, from the layout of run handoff-2. The longest ``clk_core`` path reaches the registers. The shortest ends at the SRAM clock pins, which the tree clocks about 1.1 ns ahead of the registers at the slow corner.
+These are the model's ``min_clock_tree_path`` and ``max_clock_tree_path`` at an ideal clock edge, from the hand-off of run signoff-3. The longest ``clk_core`` path reaches the registers. The shortest ends at the SRAM clock pins, which the tree clocks about 1.0 ns ahead of the registers at the slow corner.
 
 The models were written with the block's 5% on-chip variation in place. The writer derates the paths inside the block into the setup and hold checks of the inputs, and leaves the clock-to-output arcs and the clock tree delays plain. The chip must therefore apply its own cell and net derates to the model instance as to any other cell, and must not add ``-cell_check`` derates to it, since that would derate the inside of the block twice.
 
-Each input is specified for a driver of ``sg13g2_buf_4``. The model gives each pin's capacitance as one lumped value, wire included, so a driver at the end of a long, resistive port net is timed slower in the model than in flat timing. Against flat timing this stays within 10 ps on the functional inputs and within 18 ps on ``scan_in[7:1]``, but reaches 36 ps on ``scan_in[0]``, whose pin on the south edge is joined by about 1.2 mm of wire (0.16 pF) to its first buffer.
+Each input is specified for a driver of ``sg13g2_buf_4``. The model gives each pin's capacitance as one lumped value, wire included, so a driver at the end of a long, resistive port net is timed slower in the model than in flat timing. Against flat timing this stays within 10 ps on the functional inputs and within 22 ps on ``scan_in[7:1]``, but reaches 55 ps on ``scan_in[0]``, whose pin on the south edge is joined by a long wire to its first buffer (about 1.2 mm and 0.16 pF before the spare cells were added).
 
-In shift mode the chip times the scan ports (``scan_in``, ``scan_en`` and ``scan_out``) flat, from the final netlist and the SPEF of the block, because on ``scan_in[0]`` the shift model reads setup 36 ps pessimistic and hold 34 ps optimistic at the slow corner. Every other port can be timed with the shift model of each corner, which holds ``test_mode`` high. Both clocks run at 25 MHz, and our test top times them as one synchronous pair, so ``scan_en`` is also checked against the ``clk_tl`` registers. A flat session at the chip looks like this, one corner per session, with the standard cells and SRAMs of that corner read first::
+In shift mode the chip times the scan ports (``scan_in``, ``scan_en`` and ``scan_out``) flat, from the final netlist and the SPEF of the block, because on ``scan_in[0]`` the shift model reads setup 55 ps pessimistic and hold 50 ps optimistic at the slow corner (run signoff-3). Every other port can be timed with the shift model of each corner, which holds ``test_mode`` high. Both clocks run at 25 MHz, and our test top times them as one synchronous pair, so ``scan_en`` is also checked against the ``clk_tl`` registers. A flat session at the chip looks like this, one corner per session, with the standard cells and SRAMs of that corner read first::
 
     read_verilog blff.v
     read_verilog chip.v
@@ -267,9 +267,9 @@ In shift mode the chip times the scan ports (``scan_in``, ``scan_en`` and ``scan
 
 Note that the chip's SPEF must name the block's pins as nodes (``u_blff:scan_in[0]``) on every net that reaches the block, clocks included. Where a chip net has no parasitics, the timer finds the block's port nets cut off from their drivers and drops their resistance, which took up to 0.19 ns off ``cor_out_data[89]`` and about 20 ps off the clock arrival in our test.
 
-The hand-off netlist leaves out the five antenna diodes (``sg13g2_antennanp``) on ``res_in_valid``, ``scan_in[0]``, ``scan_in[4]``, ``scan_in[7]`` and ``tl_in_data[4]``, which the SPEF contains, so a flat session warns that their nodes are missing. Their load moves these ports by 2 ps at most.
+The hand-off netlist leaves out the antenna diodes (``sg13g2_antennanp``, nine on the release layout, listed under Antenna data), which the DEF and the SPEF contain, so a flat session warns that their nodes are missing. In run handoff-2 their load moved these ports by 2 ps at most.
 
-The comparison of both views in a test top is recorded in ``runs/handoff-2.rst``.
+The comparison of both views in a test top is recorded in ``runs/handoff-2.rst``, and its figures on the release layout in ``runs/signoff-3.rst``.
 
 Pin order
 ---------
@@ -337,18 +337,18 @@ The abstract gives every signal pin its antenna areas, written from the final da
 
 * Each input gets ``ANTENNAGATEAREA``, the sum of the gate areas in the kit's LEFs of every cell and SRAM input pin on the port's net, which ends at the first driver. In run handoff-lef-1, 494 inputs reach the input of one ``sg13g2_buf_1`` (0.1807 um2), ``test_mode`` 0.6968 um2, ``clk_core`` 1.9344 um2, and ``clk_tl`` and ``scan_en`` 3.8688 um2.
 * Each output gets ``ANTENNADIFFAREA``, the diffusion of its driver's output pin, 0.7068 to 0.7086 um2 on all 497 outputs.
-* Five inputs also carry ``ANTENNADIFFAREA`` 2.0154 um2 from an antenna diode that the router's antenna repair put on their nets inside the block: ``res_in_valid``, ``scan_in[0]``, ``scan_in[4]``, ``scan_in[7]`` and ``tl_in_data[4]``.
+* On the release layout (run signoff-3), nine inputs also carry ``ANTENNADIFFAREA`` from an antenna diode (``sg13g2_antennanp``, 2.0154 um2) that the router's antenna repair put on their nets inside the block: ``res_in_data[76]``, ``res_in_data[129]``, ``res_in_data[144]``, ``scan_in[0]``, ``scan_in[2]``, ``scan_in[3]``, ``scan_in[4]``, ``scan_in[6]`` and ``tl_in_data[4]``. The diodes differ from layout to layout, and the abstract gives those of its own layout.
 
 The abstract writer already gives both areas, with partial metal, cut and side areas and the block's own maximum antenna ratios for each pin. It names the highest layer of the port's net for the gate and diffusion areas, which is where the last gate joins the pin but not always the first. ``flow/handoff_antenna.tcl`` runs after the writer in ``make handoff``. It computes both areas from the database, fails if any value of the writer differs by more than 0.0005 um2, and adds what is missing:
 
-* the gate area again on the pin's own layer, so that a checker that reads layers counts the chip's wires from the layer where they meet the pin (107 inputs whose net rises above the pin layer in run handoff-lef-1);
+* the gate area again on the pin's own layer, so that a checker that reads layers counts the chip's wires from the layer where they meet the pin (122 inputs whose net rises above the pin layer on the release layout, 107 in run handoff-lef-1);
 * where the writer gives none, the gate area on the pin layer and the diffusion area on the highest layer of the net, since the driver protects the chip's wires only once that layer joins it.
 
 With OpenROAD's own abstract writer, which writes no antenna data at all, the step added 498 gate areas and 502 diffusion areas on the same layout, and the LEF check passed on the result. The partial areas and ratios are then missing, and only the writer that the flow uses gives them. The step does not check them.
 
-The writer also gives the block's own cumulative ratio on each input (``ANTENNAMAXAREACAR``), which the chip's wires add to. Without a diode inside, it reaches 195.7 on ``tl_out_ready``, 195.0 on ``scan_in[2]`` and 180.8 on ``scan_in[3]``, against 200, so the chip has almost no room on these nets. A diode beside each such pin on the chip's side is the simplest cure.
+The writer also gives the block's own cumulative ratio on each input (``ANTENNAMAXAREACAR``), which the chip's wires add to. On the release layout, on inputs without a diode inside, it reaches 199.1 on ``res_in_data[131]``, 198.5 on ``res_in_data[77]`` and 198.4 on ``res_in_valid``, against 200, so the chip has almost no room on these nets. Inputs with a diode inside have a higher allowed ratio, and their figure (up to 1,058 on ``scan_in[0]``) is read against it. A diode beside each such pin on the chip's side is the simplest cure.
 
-Note that four inputs, ``scan_in[1]``, ``scan_in[2]``, ``tl_in_valid`` and ``tl_out_ready``, carry 39.8 to 155.1 um2 of metal inside the block on the pin side, more than 200 times their gate area. That metal joins the gate only on Metal4 or Metal5, so the block's own ratio stays within the limit, but a checker that counts all of it against the gate area given on the pin layer reports these four pins. A diode on the chip's side of each net clears that report too.
+Note that in run handoff-lef-1, before the spare cells, four inputs, ``scan_in[1]``, ``scan_in[2]``, ``tl_in_valid`` and ``tl_out_ready``, carried 39.8 to 155.1 um2 of metal inside the block on the pin side, more than 200 times their gate area. That metal joins the gate only on Metal4 or Metal5, so the block's own ratio stays within the limit, but a checker that counts all of it against the gate area given on the pin layer reports these four pins. A diode on the chip's side of each net clears that report too. This count was not repeated on the release layout.
 
 LEF check
 ---------
@@ -366,7 +366,7 @@ LEF check
 Views and their checks
 ----------------------
 
-Every view of ``build/handoff`` is listed below with the check that covers it, the run that made that check and what is left unchecked. Runs signoff-2, handoff-1 and handoff-notes-1 are all on the layout that commits 7109816 and 84a8d15 built.
+Every view of ``build/handoff`` is listed below with the check that covers it, the runs that made that check and what is left unchecked. Every check in the table ran again in ``make signoff`` of run signoff-3 on the release layout and passed there. The earlier runs named are those that first recorded the check, on the layout before the spare cells.
 
 .. list-table::
    :header-rows: 1
@@ -376,42 +376,42 @@ Every view of ``build/handoff`` is listed below with the check that covers it, t
      - Run
      - Not checked
    * - ``blff.gds``
-     - sign-off's DRC with the kit's deck (0 markers) and LVS (clean); the kit's extra rules in a separate DRC run on the same GDS (passed)
-     - signoff-2
+     - sign-off's DRC with the kit's main and extra rules (0 markers) and LVS (clean)
+     - signoff-3
      - the density rules, which fail for lack of fill until the chip fills the block
    * - ``blff.def``
      - sign-off's placement, routing (router's checker, opens, shorts), antenna, grid, macro and static drop checks, and the project's floorplan and slice checks on the final database
-     - signoff-2
+     - signoff-3
      - nothing further
    * - ``blff.v``
      - equivalence with the RTL (``make equiv-final`` and sign-off's equiv check); the testbench on the netlist from four start states (gatesim); the scan shift simulation through all eight chains
-     - signoff-2
+     - signoff-3
      - ``scan_en`` is held at 0 in equivalence and in the testbench; every simulation runs without cell delays
    * - ``blff.lef``
      - the LEF check against the final database: outline, every pin's name, direction, use and shapes, the supply pins on TopMetal1, an antenna area on every signal pin and the blockages (``make check-lef``, with a moved-pin fault); every gate and diffusion area against the database when ``make handoff`` writes it
-     - handoff-lef-1
+     - handoff-lef-1, signoff-3
      - the partial metal areas and the block's own antenna ratios, which the abstract writer gives and nothing compares; the abstract against the GDS
    * - ``blff_pins.csv``
      - written from the final database, failing on a pin off the die edge or with more than one shape; in handoff-lef-1 every bus rose along its edge in bit order and each pass-through bit had the same y on both edges
-     - handoff-lef-1
+     - handoff-lef-1, signoff-3
      - no check of its own compares it with the abstract
    * - ``blff_CORNER.spef``
      - sign-off's own extraction, which its timing reads; every loaded net annotated (parasitics check)
-     - signoff-2, handoff-1
+     - handoff-1, signoff-3
      - the slow and fast corners scale the nominal capacitance by 1.12 and 0.88 and were not compared with the kit's minimum and maximum rules
    * - ``blff_func_CORNER.sdc``, ``blff_shift_CORNER.sdc``
-     - each constraints session's worst slack against sign-off's, within 5 ps in shift mode and 52 ps in func mode; handoff-notes-1 read the same twelve figures
-     - handoff-1, handoff-notes-1
+     - each constraints session's worst slack against sign-off's; in signoff-3 within 4 ps in shift mode (26 ps on hold at the typical corner) and within 71 ps in func mode
+     - handoff-1, signoff-3
      - the remaining difference in func mode is not traced
    * - ``blff_CORNER.lib``, ``blff_shift_CORNER.lib``
-     - model comparison: a test top with a register stage on every port, timed with the models and flat with the final netlist and SPEF, at the slow and fast corners in both modes; every judged port within 10 ps (``make check-handoff-models``)
-     - handoff-2
-     - the typical corner, the reset ports and ``test_mode``, the scan ports in shift mode (36 ps on ``scan_in[0]``, so the chip times them flat), and path exceptions with ``-through`` or ``-to``, which the models leave out
+     - model comparison: a test top with a register stage on every port, timed with the models and flat with the final netlist and SPEF, at the slow and fast corners in both modes; every judged port within 10 ps in signoff-3 (``make check-handoff-models``)
+     - handoff-2, signoff-3
+     - the typical corner, the reset ports and ``test_mode``, the scan ports in shift mode (55 ps on ``scan_in[0]``, so the chip times them flat), and path exceptions with ``-through`` or ``-to``, which the models leave out
    * - ``blff_clock_insertion.csv``
      - every register and every SRAM reached by a clock, and every clock net extracted, in each corner's session, or no table is written; with the block's own clock driver the slow and fast means equal sign-off's mean clock arrivals
-     - handoff-notes-1
+     - handoff-notes-1, signoff-3
      - not compared with a chip-level tree
    * - ``blff_supply_pins.csv``, ``blff_supply_current.csv``
      - the stripe currents add up to the workload power within 1%, or no table is written; sign-off's power and static drop checks passed in the same run
-     - handoff-notes-1
+     - handoff-notes-1, signoff-3
      - the slow and fast corners, dynamic drop, and current density, which sign-off does not judge
