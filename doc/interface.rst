@@ -204,9 +204,9 @@ Every register below is in the core domain and returns to its reset value on a c
      - Interval number of the pass in progress.
    * - 0x1C
      - status
-     - 3
+     - 4
      - 0
-     - Sticky flags: [0] a response was dropped, [1] a late PATTERN word was dropped, [2] a word was not executed. A READ_REG of this address returns the flags and clears them.
+     - Sticky flags: [0] a response was dropped, [1] a late PATTERN word was dropped, [2] a word was not executed, [3] a correction was saturated (from revision 1.1). A READ_REG of this address returns the flags and clears them.
 
 Any other address reads as zero.
 
@@ -238,6 +238,13 @@ where h[k] is tap k of cavity c as read in pass p (Q1.15, signed 16-bit). Each p
 The result leaves on ``cor_out_data[32c+31:32c]`` with I in bits [32c+31:32c+16] and Q in [32c+15:32c]. ``cor_out_valid[c]`` is high for the single cycle that begins at edge S(p) + 262, which is seven cycles after the last kernel read. The data holds its value until the cavity's next correction. It is zero after a core reset.
 
 No correction is sent for pass 0, whose history is being cleared, or for a cavity whose correction enable is low in that pass.
+
+Saturation flag
+~~~~~~~~~~~~~~~
+
+From revision 1.1, status bit 3 is set when a correction that leaves on ``cor_out_data`` was out of range before rounding, in I or in Q. The test is on the shifted sum floor(A / 2^s), where s is the cavity's shift, and the bit is set when that value is below -32768 or above 32767. So -32768.5 (floor -32769) sets it although it is sent as -32768, and 32768 sets it. 32767.5 (floor 32767) does not set it, although it rounds to 32768 and is sent as 32767. Sums that land exactly on -32768 or 32767 do not set it. A cavity whose correction is disabled sends nothing and sets nothing.
+
+The bit is set at edge S(p) + 260, two edges before the cycle in which ``cor_out_valid[c]`` is high. A READ_REG of 0x1C returns the flags as they stood before the edge at which the decoder executes it, and clears them at that edge. A flag raised at that same edge stays set and is returned by the next read. Like the other flags, bit 3 is cleared by a core reset and kept through a link reset. In revision 1.0 the register is 3 bits wide and bit 3 reads as zero.
 
 Fitter
 ~~~~~~

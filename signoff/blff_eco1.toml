@@ -1,0 +1,76 @@
+include = "signoff/blff.limits.toml"
+design = "build/eco/design.json"
+patience = 3
+
+[files]
+synth = "build/eco/synth/blff.v"
+def = "build/eco/final/blff.def"
+gds = "build/eco/final/blff.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/blff_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/blff_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
+
+# CLOCK-DOMAIN CROSSINGS
+# clk_core and clk_tl are unrelated. The link FIFOs pass Gray-coded pointers
+# through two-flop synchronizers, and their words are read only below the
+# synchronized write pointer. Each reset pin is synchronized in every domain
+# that it resets; test_mode bypasses the synchronizers.
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_in.u_fifo.read_gray", "u_link_in.u_fifo.write_gray", "u_link_out.u_fifo.read_gray", "u_link_out.u_fifo.write_gray"]
+reason = "Gray-coded FIFO pointers: one bit changes per step, each bit into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_in.u_tl_reset_sync.stage2", "u_link_out.u_tl_reset_sync.stage2"]
+to = ["u_link_in.u_fifo.g_read_hold.u_hold_sync.stage1", "u_link_out.u_fifo.g_write_hold.u_hold_sync.stage1"]
+reason = "the link side's synchronized reset, a level, tells the core side of the FIFO through a two-flop synchronizer to hold its pointer until the other side is out of reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link_in.u_fifo.g_word[*].word", "u_link_out.u_fifo.g_word[*].word"]
+to = ["u_control.command", "u_link_out.tl_out_data"]
+reason = "FIFO words are written a clock before the write pointer moves and read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n", "rst_tl_n"]
+to = ["u_core_reset.stage1", "u_link_in.u_core_reset_sync.stage1", "u_link_out.u_core_reset_sync.stage1",
+      "u_link_in.u_tl_reset_sync.stage1", "u_link_in.u_tl_reset_sync.stage2",
+      "u_link_out.u_tl_reset_sync.stage1", "u_link_out.u_tl_reset_sync.stage2"]
+reason = "each reset pin reaches only reset synchronizers: an asynchronously asserted two-flop synchronizer on clk_tl, and a three-flop sampler on clk_core, as the specification asks for the core reset"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_core_n", "rst_tl_n"]
+reason = "in shift mode test_mode takes every reset straight from its pin, so that the tester controls it; the tester holds both resets inactive while it shifts and captures, and the shift constraints time both pins as inputs"
+
+[power]
+mode = "func"
+workload = "test=workload,seed=1"
+
+# The kit's density rules are left to the chip, which fills over and inside
+# the block; the block itself carries no fill.
+[decks]
+extra_rules = true
+
