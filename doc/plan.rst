@@ -307,3 +307,92 @@ Scan
 ----
 
 Full scan with ``sg13g2_sdfrbpq_1``. Flops are swapped after the floorplan and stitched by location after a first global placement into eight chains. Chain 0 holds the ``clk_tl`` flops and chains 1 to 7 the ``clk_core`` flops, so no chain mixes clocks. No chain ends on a synchronizer's first stage. Each ``scan_out`` is gated by ``test_mode``, so it is a constant in functional mode. ``test_mode`` bypasses the reset synchronizers and opens every clock gate. The 52 spare flops are on no chain, and all their inputs, the clock included, are tied low.
+
+Revision 1.1
+------------
+
+Revision 1.1 adds status bit 3 (a correction was saturated, ``doc/interface.rst``) to the signed-off 1.0 layout as a metal-only change. Every base layer of 1.0 stays as it is: the logic is built from the spare cells of ``doc/spare_cells.rst`` and new wires, and no cell is added, removed, moved or resized. The frozen 1.0 sources stay untouched, and the RTL change is the patch ``eco/rtl.patch``.
+
+The logic follows the patched RTL. Each lane's rounding stage already holds the two range flags of each half, bit 18 (above 32767) and bit 17 (below -32768), computed from the shifted sum before rounding. These registers keep their last values while a cavity's correction is off, so the lane's saturation-stage enable qualifies them, and the flags then match exactly the corrections that leave on ``cor_out_data``. For lane c::
+
+   saturated[c] = saturate_enable[c] and (rounded_i[18] or rounded_i[17] or rounded_q[18] or rounded_q[17])
+   status[3] next = (status[3] and not status_read) or saturated[0] or ... or saturated[5]
+
+The flag is set at the edge where the saturation stage loads, S(p) + 260, two edges before ``cor_out_valid[c]``.
+
+Taps
+~~~~
+
+The ECO script (``flow/eco_status_flag.tcl``) finds each tap by query on the 1.0 database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Net tapped
+     - Use
+   * - each lane
+     - Q of ``rounded_i[18]``, ``rounded_i[17]``, ``rounded_q[18]``, ``rounded_q[17]``
+     - range flags of I and Q
+   * - each lane
+     - Q of ``saturate_enable``
+     - qualifies the flags
+   * - control
+     - pin A2 of the AND-OR gate before ``status[0]``'s D, the decoder's "no status read" (``_02982_``)
+     - holds and clears bit 3, selects the read-back
+   * - control
+     - D of ``response_data[3]`` as synthesized (``_01902_``)
+     - read-back of every other register
+   * - control
+     - Q of ``status[0]``, and its reset and scan enable branches
+     - scan input, core reset and scan enable of the flag flop
+   * - clock
+     - ``clknet_leaf_86_clk_core``, the ungated leaf of ``status[0]`` to ``status[2]``
+     - clock of the flag flop
+
+Response bit 3 takes the flag while the status is read and its old value otherwise. A READ_REG completes in the cycle in which it is decoded, so when the status is read the response register loads the register value, whose bit 3 was zero in 1.0.
+
+Spare groups
+~~~~~~~~~~~~
+
+Each gate comes from the nearest spare group that still has the cell free. A two-input NOR stands beside each half's range flags, and a NAND and a mux stand in the group of the half nearer to the lane's enable register. The mux gives the AND with the enable, its other data input staying on its tie cell. The three lanes of each side meet in a spine group midway to the control (NOR of two, then a mux as AND-NOT), and the flag flop, its AND-OR-invert with the inverter, the NAND of the two sides and the read-back mux take the group nearest the status flops. The script's choice on the 1.0 layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Logic
+     - Groups
+   * - lanes 0, 1, 2 (I half, NAND, mux)
+     - ``lane_0_1_36``, ``lane_0_1_26``, ``lane_2_02`` (x = 410 um, beside the rounding registers)
+   * - lanes 0, 1, 2 (Q half)
+     - ``west_column_34``, ``west_column_24``, ``west_column_00``
+   * - lanes 3, 4, 5 (I half)
+     - ``lane_3_4_43``, ``lane_3_4_31``, ``lane_5_09``
+   * - lanes 3, 4, 5 (Q half, NAND, mux)
+     - ``spine_41``, ``lane_3_4_30``, ``spine_07`` (lane 4's NAND and mux in ``lane_3_4_31``)
+   * - west and east sides
+     - ``spine_19``, ``spine_22``
+   * - flag flop, status logic, read-back
+     - ``spine_28``, 80 um from the status flops
+
+This uses 33 of the 364 spare cells in 15 of the 52 groups. The tie cells that the used inputs leave stay in place.
+
+Clock
+~~~~~
+
+The flag flop takes ``clknet_leaf_86_clk_core``, as the other status flops do. A gated leaf would miss the clear (a READ_REG with no clock edge after it) or a set while its gate is shut. Liberty allows eight loads on a clock buffer, and that leaf has eight, so response bit 2, a register of that leaf with margin both ways (setup 1.20 ns in and 5.25 ns out at the slow corner, hold 0.33 ns in and 0.32 ns out at the fast corner), moves to the nearest ungated leaf of registers with a free place, ``clknet_leaf_101_clk_core``. Its registers are clocked 10 ps later than those of leaf 86 at the slow corner (5.588 against 5.578 ns).
+
+Timing estimate
+~~~~~~~~~~~~~~~
+
+The longest new path runs from lane 5's Q-half flags (x = 1,440 um, y = 210 um) through its NOR, 400 um to the NAND and mux, 750 um to the east side group and 570 um to the flag flop, about 1.7 mm of wire and seven gates. At the slow corner a one-drive cell spends about 0.5 ns on each of the three long wires and 0.15 ns on each other gate, so the path arrives about 3.5 ns after its clock edge and leaves about 3 ns of setup slack. At the fast corner the same path is over 1 ns long, so hold is not at risk. The shortest new paths are the scan hop from ``status[0]`` to the flag flop and on to its successor, on the same or a neighbouring leaf about 80 um apart, whose hold at the fast corner should match the existing scan hops (+0.08 ns and more). The read-back mux adds one gate, about 0.3 ns at the slow corner, to a path into ``response_data[3]`` with 1.35 ns of slack. ``runs/eco-1.rst`` gives the routed figures.
+
+Scan
+~~~~
+
+The flag flop joins chain 3 right after ``status[0]`` (flop 396 of 613), by rewiring: its scan input takes ``status[0]``'s output, and the successor's scan input takes the flag. Chain 3 grows to 614 flops, and the chain table and the shift simulation of revision 1.1 follow.
+
+Rerouted nets
+~~~~~~~~~~~~~
+
+The change connects pins on 95 nets: 33 new nets (four in each lane, two on each side and five at the control), 37 existing nets that gain or lose a load (30 lane taps, four control nets and the scan, reset and two clock leaves), and the 25 tie nets whose loads the used inputs leave. The router may also push a few neighbours of the new wires, so the revision's goal allows at most 100 rerouted nets.
