@@ -646,27 +646,6 @@ signoff: build/flow/finish.done build/flow/final_timing.done $(FINAL_DIR)/blff_f
 ci:
 	bash scripts/ci.sh
 
+
 # ==== REVISION 1.1 ====
-# Revision 1.1 adds status bit 3 by a metal-only change of the 1.0 layout.
-# The frozen sources stay as they are: the patches in eco/ are applied to a
-# copy in build/eco/src, whose design description names the copied files.
-ECO = build/eco
-ECO_SRC = $(ECO)/src
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_COPIED = rtl tb tests scripts design.json
-ECO_SOURCES = $(ECO_PATCHES) design.json $(RTL_FILES) $(sort $(wildcard tb/* tests/*/* scripts/*))
-
-.PHONY: eco-src
-eco-src: $(ECO_SRC)/done
-
-$(ECO)/src_inputs.sha: FORCE
-	$(call content_stamp,$(ECO_SOURCES),true)
-
-$(ECO_SRC)/done: $(ECO)/src_inputs.sha
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r $(ECO_COPIED) $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-	  patch -s -d $(ECO_SRC) -p1 < $$patch || { echo "$$patch does not apply"; exit 1; }; \
-	done
-	sed -E 's#"(rtl|tb)/#"$(ECO_SRC)/\1/#' $(ECO_SRC)/design.json > $(ECO)/design.json
-	touch $@
+include revision.mk

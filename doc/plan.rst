@@ -395,4 +395,4 @@ The flag flop joins chain 3 right after ``status[0]`` (flop 396 of 613), by rewi
 Rerouted nets
 ~~~~~~~~~~~~~
 
-The change connects pins on 95 nets: 33 new nets (four in each lane, two on each side and five at the control), 37 existing nets that gain or lose a load (30 lane taps, four control nets and the scan, reset and two clock leaves), and the 25 tie nets whose loads the used inputs leave. The router may also push a few neighbours of the new wires, so the revision's goal allows at most 100 rerouted nets.
+The change connects pins on 95 nets: 33 new nets (four in each lane, two on each side and five at the control), 37 existing nets that gain or lose a load (30 lane taps, three control nets, the reset and scan enable branches, and two clock leaves), and the 25 tie nets whose loads the used inputs leave. The router may also push a few neighbours of the new wires, so the revision's goal allows at most 100 rerouted nets.

@@ -74,3 +74,38 @@ workload = "test=workload,seed=1"
 [decks]
 extra_rules = true
 
+
+# FROZEN LAYOUT
+# Revision 1.1 changes metal and vias only. Its start is a copy of the 1.0
+# final DEF, kept aside by make. Three items can't be kept: the netlist and
+# the logic, because the change reconnects spare cells into new function,
+# and the clock tree, because the flag flop becomes a new sink of the
+# status flops' leaf and one register of that leaf moves to another leaf,
+# since Liberty allows eight loads on one (doc/plan.rst, Revision 1.1).
+[frozen]
+start = "build/eco/start/blff.def"
+keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline"]
+reason = "a metal-only change on the 1.0 layout: no cell added, removed, moved or resized, and ports, pins, their order and the outline as they were"
+
+# REVISION TARGETS
+# No cell may change, and the rerouted nets stay within the ceiling that the
+# plan derives from the connections the change makes.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 100
