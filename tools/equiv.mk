@@ -1,7 +1,8 @@
 # EQUIVALENCE OF LAYOUT NETLISTS
-# prove_equal(netlist, folder, status) proves a netlist of the layout
-# against a fresh reference of the RTL, and passes only when eqcheck exits
-# with the given status (0 equivalent, 1 not equivalent). Scan enable is held
+# prove_equal(netlist, folder, status[, sources]) proves a netlist of the
+# layout against a fresh reference of the RTL (rtl/ unless sources are
+# given), and passes only when eqcheck exits with the given status
+# (0 equivalent, 1 not equivalent). Scan enable is held
 # low. The scan outputs are gated by test_mode in the layout and tied low in
 # the RTL, so they are taken off the reference here and off the netlist copy
 # by the caller. The other test_mode logic stays compared. The outcome is
@@ -15,7 +16,7 @@ PLACED_LIBS = $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 define prove_equal
 rm -rf $(2) && mkdir -p $(2)/in
 $(SYNTH) ref --top blff $(addprefix --lib ,$(PLACED_LIBS)) --remove-port scan_out \
-  --findings $(2)/in/reference.findings -o $(2)/in/reference.v $(RTL_FILES) > $(2)/reference.log 2>&1
+  --findings $(2)/in/reference.findings -o $(2)/in/reference.v $(or $(4),$(RTL_FILES)) > $(2)/reference.log 2>&1
 cp $(1) $(2)/in/netlist.v
 printf '%s\n' \
   "input_paths:" \
