@@ -258,6 +258,11 @@ spare-table: build/flow/finish.done scripts/spare_table.tcl scripts/spare_pictur
 FINAL_DB = $(FLOW_RESULTS)/6_final.odb
 FINAL_NETLIST = $(FINAL_DIR)/blff.v
 
+# The exception count and the hand-off views also serve revision 1.1, whose
+# targets set these, and the final database and folder, to its own.
+LAYOUT_DONE = build/flow/finish.done
+SIGNOFF_CONFIG = signoff/blff.toml
+
 .PHONY: check-floorplan-final check-slices-final equiv-final
 check-floorplan-final: build/flow/finish.done
 	BLFF_DB=$(FINAL_DB) $(PNR_EXE) -exit scripts/check_floorplan.tcl
@@ -288,7 +293,7 @@ EXCEPTIONS = build/exceptions
 check-exceptions: $(EXCEPTIONS)/PASS
 check-exceptions-fault: $(EXCEPTIONS)/fault/CAUGHT
 
-$(EXCEPTIONS)/PASS: build/flow/finish.done $(EXCEPTION_FILES)
+$(EXCEPTIONS)/PASS: $(LAYOUT_DONE) $(EXCEPTION_FILES)
 	rm -rf $(EXCEPTIONS)/func* $(EXCEPTIONS)/shift* $@ && mkdir -p $(EXCEPTIONS)
 	for mode in $(EXCEPTION_MODES); do \
 	  BLFF_DB=$(FINAL_DB) BLFF_MODE=$$mode BLFF_TABLE=$(EXCEPTIONS)/$$mode.tsv BLFF_PATHS=$(EXCEPTIONS)/$${mode}_paths.tsv \
@@ -307,7 +312,7 @@ doc/exceptions.rst: $(EXCEPTIONS)/PASS scripts/exception_table.tcl
 
 exceptions-table: doc/exceptions.rst
 
-$(EXCEPTIONS)/fault/CAUGHT: build/flow/finish.done $(EXCEPTION_FILES)
+$(EXCEPTIONS)/fault/CAUGHT: $(LAYOUT_DONE) $(EXCEPTION_FILES)
 	rm -rf $(EXCEPTIONS)/fault && mkdir -p $(EXCEPTIONS)/fault
 	cp constraints/blff_func.sdc $(EXCEPTIONS)/fault/broad.sdc
 	printf '%s\n' '' '# Deliberate fault: residual inputs and east I/O registers taken off timing.' \
@@ -433,9 +438,9 @@ HANDOFF_JOBS = 3
 HANDOFF_SESSIONS = 6
 
 .PHONY: handoff
-handoff: build/handoff/done
+handoff: $(HANDOFF)/done
 
-build/handoff/done: build/flow/finish.done $(HANDOFF_FILES) $(CONSTRAINTS)
+$(HANDOFF)/done: $(LAYOUT_DONE) $(HANDOFF_FILES) $(CONSTRAINTS)
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/logs
 	cp $(FINAL_DIR)/blff.gds $(FINAL_DIR)/blff.def $(FINAL_DIR)/blff.v $(HANDOFF)/
 	BLFF_DB=$(FINAL_DB) BLFF_HANDOFF=$(HANDOFF) $(PNR_EXE) -exit flow/handoff_views.tcl > $(HANDOFF)/logs/views.log 2>&1
@@ -445,7 +450,7 @@ build/handoff/done: build/flow/finish.done $(HANDOFF_FILES) $(CONSTRAINTS)
 	BLFF_DB=$(FINAL_DB) BLFF_PINS=$(HANDOFF)/blff_pins.csv $(PNR_EXE) -exit flow/handoff_pins.tcl > $(HANDOFF)/logs/pins.log 2>&1 || \
 	  { tail -5 $(HANDOFF)/logs/pins.log; exit 1; }
 	grep '^Pins' $(HANDOFF)/logs/pins.log
-	signoff run signoff/blff.toml --only parasitics -j $(HANDOFF_JOBS) --out $(HANDOFF_EXTRACTION) > $(HANDOFF)/logs/extraction.log 2>&1 || \
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -j $(HANDOFF_JOBS) --out $(HANDOFF_EXTRACTION) > $(HANDOFF)/logs/extraction.log 2>&1 || \
 	  { tail -20 $(HANDOFF)/logs/extraction.log; exit 1; }
 	for corner in $(HANDOFF_CORNERS); do \
 	  cp $(HANDOFF_EXTRACTION)/parasitics/$$corner.spef $(HANDOFF)/blff_$$corner.spef || exit 1; \
@@ -490,10 +495,10 @@ build/handoff/done: build/flow/finish.done $(HANDOFF_FILES) $(CONSTRAINTS)
 LEF_FAULT = build/lef_fault
 
 .PHONY: check-lef check-lef-fault recheck-lef
-check-lef: build/handoff/done
+check-lef: $(HANDOFF)/done
 	BLFF_DB=$(FINAL_DB) BLFF_LEF=$(HANDOFF)/blff.lef $(PNR_EXE) -exit scripts/check_lef.tcl
 
-check-lef-fault: build/handoff/done
+check-lef-fault: $(HANDOFF)/done
 	mkdir -p $(LEF_FAULT)
 	tclsh tests/faults/lef_moved_pin.tcl $(HANDOFF)/blff.lef $(LEF_FAULT)/blff.lef
 	! BLFF_DB=$(FINAL_DB) BLFF_LEF=$(LEF_FAULT)/blff.lef $(PNR_EXE) -exit scripts/check_lef.tcl > $(LEF_FAULT)/check.log 2>&1
@@ -526,7 +531,7 @@ HANDOFF_TOP_FLAT_SCAN = shift
 check-handoff-models: $(HANDOFF_TOP)/PASS
 check-handoff-models-fault: $(HANDOFF_TOP)/fault/CAUGHT
 
-$(HANDOFF_TOP)/handoff_top.v: build/handoff/done $(HANDOFF_TOP_CASE)/handoff_top.sv tools/handoff_top.mk
+$(HANDOFF_TOP)/handoff_top.v: $(HANDOFF)/done $(HANDOFF_TOP_CASE)/handoff_top.sv tools/handoff_top.mk
 	mkdir -p $(@D)
 	$(call elaborate_top,$(HANDOFF_TOP_CASE)/handoff_top.sv,handoff_top,$(HANDOFF)/blff_slow_1p08V_125C.lib)
 
@@ -583,14 +588,14 @@ HANDOFF_POWER = build/handoff-power
 TABLE_FILES = scripts/clock_insertion.tcl scripts/supply_pins.tcl scripts/supply_current.tcl scripts/handoff_tables.tcl
 
 .PHONY: handoff-doc
-handoff: build/handoff/tables.done
+handoff: $(HANDOFF)/tables.done
 
-build/handoff/power.done: build/handoff/done
-	signoff run signoff/blff.toml --only power,ir -j $(HANDOFF_JOBS) --out $(HANDOFF_POWER) > $(HANDOFF)/logs/power.log 2>&1 || \
+$(HANDOFF)/power.done: $(HANDOFF)/done
+	signoff run $(SIGNOFF_CONFIG) --only power,ir -j $(HANDOFF_JOBS) --out $(HANDOFF_POWER) > $(HANDOFF)/logs/power.log 2>&1 || \
 	  { tail -20 $(HANDOFF)/logs/power.log; exit 1; }
 	touch $@
 
-build/handoff/tables.done: build/handoff/power.done $(TABLE_FILES)
+$(HANDOFF)/tables.done: $(HANDOFF)/power.done $(TABLE_FILES)
 	rm -rf $(HANDOFF)/doc $(HANDOFF)/blff_clock_insertion.csv $(HANDOFF)/blff_supply_*.csv
 	for corner in $(HANDOFF_CORNERS); do \
 	  grep -v -e '^set_driving_cell' -e '^set_timing_derate' $(HANDOFF)/blff_func_$$corner.sdc > $(HANDOFF)/logs/insertion_func_$$corner.sdc; \
@@ -609,22 +614,28 @@ build/handoff/tables.done: build/handoff/power.done $(TABLE_FILES)
 	tclsh scripts/handoff_tables.tcl $(HANDOFF) $(HANDOFF_POWER) "$$(git describe --always --dirty)"
 	touch $@
 
-handoff-doc: build/handoff/tables.done
+handoff-doc: $(HANDOFF)/tables.done
 	mkdir -p doc/generated
 	cp $(HANDOFF)/doc/*.rst doc/generated/
 
 # ==== SIGN-OFF ====
 # make signoff builds each stage whose inputs changed, from synthesis to the
-# GDS (from a clean checkout, all of them), runs the project's own checks on
-# the routed layout, writes the hand-off views, and then runs the sign-off
-# command on every check and both modes. Its faults check plants each fault of
-# tests/faults in a copy of the build and sees the own check fail.
-# It goes on after a failing check and fails at the end if any did. SIGNOFF_ARGS="--record" renews
-# runs/signoff.csv. The release run follows, since it compares its figures
-# with that record; for a block of this size it leaves out the kit's extra
-# DRC rules, which the first run holds.
+# GDS of release 1.0 and the ECO of revision 1.1 (from a clean checkout, all
+# of them), runs the project's own checks on both layouts, writes the
+# hand-off views of both, and then runs the sign-off command on every check
+# and both modes of each. Its faults check plants each fault in a copy of the
+# build and sees the own check fail. It goes on after a failing check and
+# fails at the end if any did. SIGNOFF_ARGS="--record" renews
+# runs/signoff.csv. The release runs follow, since they compare their figures
+# with that record; for a block of this size they leave out the kit's extra
+# DRC rules, which the first runs hold. The two configurations run side by
+# side on seven threads each, one after the other while recording, since
+# both write the record.
 SIGNOFF_OUT = build/signoff/blff
+SIGNOFF_ECO_OUT = build/signoff/blff_eco1
 SIGNOFF_ARGS =
+SIGNOFF_THREADS = 7
+SIGNOFF_SIDE = $(if $(findstring --record,$(SIGNOFF_ARGS)),wait,true)
 OWN_CHECKS = check-floorplan-final check-slices-final equiv-final check-scan-final check-reset-x \
              check-exceptions check-exceptions-fault check-handoff-models check-handoff-models-fault \
              check-lef check-lef-fault
@@ -632,11 +643,22 @@ OWN_CHECKS = check-floorplan-final check-slices-final equiv-final check-scan-fin
 .PHONY: signoff own-checks
 own-checks: $(OWN_CHECKS)
 
+# run_signoff(options): both configurations, each into its own folder and log.
+define run_signoff
+mkdir -p $(dir $(SIGNOFF_OUT)); \
+signoff run signoff/blff.toml -j $(SIGNOFF_THREADS) $(1) --out $(SIGNOFF_OUT)$(2) > $(SIGNOFF_OUT)$(2).log 2>&1 & first=$$!; \
+$(SIGNOFF_SIDE) $$first; \
+signoff run signoff/blff_eco1.toml -j $(SIGNOFF_THREADS) $(1) --out $(SIGNOFF_ECO_OUT)$(2) > $(SIGNOFF_ECO_OUT)$(2).log 2>&1 & second=$$!; \
+wait $$first || status=1; wait $$second || status=1; \
+cat $(SIGNOFF_OUT)$(2).log $(SIGNOFF_ECO_OUT)$(2).log
+endef
+
 signoff: build/flow/finish.done build/flow/final_timing.done $(FINAL_DIR)/blff_floorplan.png
 	status=0; \
 	$(MAKE) --no-print-directory -k own-checks handoff || status=1; \
-	signoff run signoff/blff.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
-	signoff run signoff/blff.toml -j 8 --release --out $(SIGNOFF_OUT)-release || status=1; \
+	$(MAKE) --no-print-directory -k eco-own-checks eco-handoff || status=1; \
+	$(call run_signoff,$(SIGNOFF_ARGS),); \
+	$(call run_signoff,--release,-release); \
 	echo "make signoff: own checks and sign-off at commit $$(git describe --always --dirty 2>/dev/null || echo unknown), status $$status"; \
 	exit $$status
 

@@ -74,3 +74,99 @@ $(ECO_FINAL)/blff.png: $(ECO)/layout.done
 	BLFF_DEF=$(ECO_FINAL)/blff.def BLFF_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > $(ECO_LAYOUT)/picture.log 2>&1
 	test -s $@
+
+# ECO NETLIST PROOF
+# The netlist of the ECO layout against the patched RTL, as for 1.0.
+.PHONY: eco-equiv
+eco-equiv: $(ECO)/equiv/PASS
+
+$(ECO)/final_no_scan_out.v: $(ECO)/layout.done
+	sed -e '/^ *scan_out,$$/d' -e 's/^ output \[7:0\] scan_out;/ wire [7:0] scan_out;/' $(ECO_FINAL)/blff.v > $@
+
+$(ECO)/equiv/PASS: $(ECO)/final_no_scan_out.v $(ECO_SRC)/done tools/equiv.mk
+	$(call prove_equal,$<,$(realpath build)/eco/equiv/netlist,0,$(ECO_RTL))
+	touch $@
+
+# HAND-OFF VIEWS AND LAYOUT CHECKS OF 1.1
+# The 1.0 rules run again on the ECO layout, with its sign-off configuration
+# and folders of its own.
+ECO_VIEWS = $(MAKE) --no-print-directory LAYOUT_DONE=$(ECO)/layout.done SIGNOFF_CONFIG=signoff/blff_eco1.toml \
+            FINAL_DB=$(ECO_DB) FINAL_DIR=$(ECO_FINAL) HANDOFF=$(ECO)/handoff HANDOFF_EXTRACTION=$(ECO)/handoff-extraction \
+            HANDOFF_POWER=$(ECO)/handoff-power HANDOFF_TOP=$(ECO)/handoff_top LEF_FAULT=$(ECO)/lef_fault \
+            EXCEPTIONS=$(ECO)/exceptions
+
+.PHONY: eco-handoff eco-check-views eco-check-exceptions
+eco-handoff: $(ECO)/layout.done
+	$(ECO_VIEWS) handoff
+
+eco-check-views: $(ECO)/layout.done
+	$(ECO_VIEWS) check-lef check-lef-fault check-handoff-models check-handoff-models-fault
+
+eco-check-exceptions: $(ECO)/layout.done
+	$(ECO_VIEWS) check-exceptions check-exceptions-fault
+
+# TIMING OF 1.1
+# Setup and hold of each mode at the slow and fast corners, as for 1.0, and
+# the worst paths through the new connections.
+.PHONY: eco-timing
+eco-timing: $(ECO)/timing.done
+
+$(ECO)/timing.done: $(ECO)/layout.done flow/mode_timing.tcl scripts/eco_paths.tcl
+	rm -rf $(ECO)/timing && mkdir -p $(ECO)/timing
+	pids=""; \
+	for mode in $(TIMING_MODES); do \
+	  for corner in $(TIMING_CORNERS); do \
+	    BLFF_DB=$(ECO_DB) BLFF_SPEF=$(ECO_RESULTS)/6_final_$$corner.spef BLFF_MODE=$$mode BLFF_CORNER=$$corner \
+	      BLFF_REPORT=$(ECO)/timing/$${mode}_$$corner.rpt $(PNR_EXE) -threads 1 -exit flow/mode_timing.tcl \
+	      > $(ECO)/timing/$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	    BLFF_DB=$(ECO_DB) BLFF_SPEF=$(ECO_RESULTS)/6_final_$$corner.spef BLFF_MODE=$$mode BLFF_CORNER=$$corner \
+	      BLFF_CHANGES=$(ECO_LAYOUT)/eco_changes.tsv $(PNR_EXE) -threads 1 -exit scripts/eco_paths.tcl \
+	      > $(ECO)/timing/paths_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	  done; \
+	done; \
+	for pid in $$pids; do wait $$pid || exit 1; done
+	for mode in $(TIMING_MODES); do \
+	  for corner in $(TIMING_CORNERS); do \
+	    grep -E "^$$mode $$corner: " $(ECO)/timing/$${mode}_$$corner.log $(ECO)/timing/paths_$${mode}_$$corner.log \
+	      | cut -d: -f2- | grep -E '^[a-z]+ [a-z]+: (setup|hold)' || { echo "no timing of $$mode at $$corner"; exit 1; }; \
+	  done; \
+	done
+	touch $@
+
+# COMPARISON WITH 1.0
+# The GDS layers whose shapes differ, and the differences of the abstract and
+# the pin table, for the release notes.
+.PHONY: eco-compare
+eco-compare: $(ECO)/compare/done
+
+$(ECO)/compare/done: $(ECO)/layout.done build/handoff/done $(ECO)/handoff/done scripts/compare_gds_layers.py
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/compare_gds_layers.py $(FINAL_DIR)/blff.gds $(ECO_FINAL)/blff.gds $(@D)/gds_layers.csv
+	for view in blff.lef blff_pins.csv; do \
+	  diff build/handoff/$$view $(ECO)/handoff/$$view > $(@D)/$$view.diff; \
+	  test $$? -le 1 || exit 1; \
+	  echo "$$view: $$(grep -c '^[<>]' $(@D)/$$view.diff) lines differ from 1.0"; \
+	done
+	touch $@
+
+# CHECKS ON THE FILES AS THEY STAND
+# The netlist proof and the abstract check of 1.1, for sign-off's faults.
+.PHONY: eco-recheck-equiv eco-recheck-lef
+eco-recheck-equiv: EQ_THREADS = 4
+eco-recheck-equiv:
+	@mkdir -p $(ECO)/equiv
+	sed -e '/^ *scan_out,$$/d' -e 's/^ output \[7:0\] scan_out;/ wire [7:0] scan_out;/' $(ECO_FINAL)/blff.v > $(ECO)/equiv/recheck.v
+	$(call prove_equal,$(ECO)/equiv/recheck.v,$(realpath build)/eco/equiv/recheck,0,$(ECO_RTL))
+
+eco-recheck-lef:
+	BLFF_DB=$(ECO_DB) BLFF_LEF=$(ECO)/handoff/blff.lef $(PNR_EXE) -exit scripts/check_lef.tcl
+
+# OWN CHECKS OF 1.1
+include revision_checks.mk
+
+ECO_OWN_CHECKS = eco-check-floorplan eco-check-slices eco-check-scan eco-check-reset-x \
+                 eco-check-floorplan-fault eco-check-slices-fault eco-check-scan-fault eco-check-reset-x-fault \
+                 eco-equiv eco-check-exceptions eco-check-views eco-timing eco-compare
+
+.PHONY: eco-own-checks
+eco-own-checks: $(ECO_OWN_CHECKS)

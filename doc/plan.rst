@@ -368,8 +368,8 @@ Each gate comes from the nearest spare group that still has the cell free. A two
      - ``west_column_34``, ``west_column_24``, ``west_column_00``
    * - lanes 3, 4, 5 (I half)
      - ``lane_3_4_43``, ``lane_3_4_31``, ``lane_5_09``
-   * - lanes 3, 4, 5 (Q half, NAND, mux)
-     - ``spine_41``, ``lane_3_4_30``, ``spine_07`` (lane 4's NAND and mux in ``lane_3_4_31``)
+   * - lanes 3, 4, 5 (Q half)
+     - ``spine_41``, ``lane_3_4_30``, ``spine_07`` (lane 3's NAND and mux in ``spine_41``, lanes 4 and 5's in their I-half groups)
    * - west and east sides
      - ``spine_19``, ``spine_22``
    * - flag flop, status logic, read-back

@@ -4,7 +4,7 @@ Release notes
 Release 1.0
 -----------
 
-Release 1.0 is the ``blff`` hard block of the layout of run signoff-3: the frozen RTL (c69e207), six lanes and eight SRAM macros on a die of 2,200.80 x 1,111.32 um, with 364 spare cells for metal-only fixes. ``make signoff SIGNOFF_ARGS=--record`` in a clean checkout of commit 7c6d0dd rebuilt it from the RTL, passed the project's own checks and their fault targets, wrote the hand-off views, and gave SIGNOFF PASS in the full sign-off run (30 checks, the kit's extra DRC rules included) and in the release run (31 checks, nothing open). ``signoff/pending`` and ``tb/pending`` are empty. The record is ``runs/signoff-3.rst``, and the figures are in ``runs/signoff.csv``. The release commit is efe2c6c, tagged ``v1.0``: ``make signoff`` in a clean checkout of it built the same layout byte for byte and gave SIGNOFF PASS in both runs again (31 checks each), with the record compared.
+Release 1.0 is the ``blff`` hard block of the layout of run signoff-3: the frozen RTL (c69e207), six lanes and eight SRAM macros on a die of 2,200.80 x 1,111.32 um, with 364 spare cells for metal-only fixes. ``make signoff SIGNOFF_ARGS=--record`` in a clean checkout of commit 7c6d0dd rebuilt it from the RTL, passed the project's own checks and their fault targets, wrote the hand-off views, and gave SIGNOFF PASS in the full sign-off run (30 checks, the kit's extra DRC rules included) and in the release run (31 checks, nothing open). ``signoff/pending`` and ``tb/pending`` are empty. The record is ``runs/signoff-3.rst``, and the figures are in ``runs/signoff.csv``. The release commit is efe2c6c: ``make signoff`` in a clean checkout of it built the same layout byte for byte and gave SIGNOFF PASS in both runs again (31 checks each), with the record compared.
 
 .. list-table::
    :header-rows: 1

@@ -27,7 +27,7 @@ The release run followed in the same checkout, with that record::
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS blff: 31 passed; not applicable: frozen, rebuilt, levels
 
-``make signoff`` in a clean checkout of commit efe2c6c, which adds only documents and the record to 7c6d0dd, built the same final DEF byte for byte in 52 minutes and gave ``SIGNOFF PASS blff: 31 passed; not applicable: frozen, rebuilt, levels`` in the full run, with ``record`` comparing the 16 figures, and the same in the release run. The target ended with status 0. That commit is tagged ``v1.0``.
+``make signoff`` in a clean checkout of commit efe2c6c, which adds only documents and the record to 7c6d0dd, built the same final DEF byte for byte in 52 minutes and gave ``SIGNOFF PASS blff: 31 passed; not applicable: frozen, rebuilt, levels`` in the full run, with ``record`` comparing the 16 figures, and the same in the release run. The target ended with status 0. That commit is release 1.0.
 
 With the extra rules the DRC check took 29 minutes of the first run, against 11 without them. The ``goals`` check holds the die to the locked 2,445,800 um2 (2,445,793 um2). The faults check planted the nine faults of ``tests/faults`` and each own check failed on its fault with its message.
 

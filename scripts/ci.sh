@@ -50,6 +50,14 @@ step scan_shift_fault make check-scan-fault
 step reset_x make check-reset-x
 step reset_x_fault make check-reset-x-fault
 
+# REVISION 1.1
+# The patches of eco/ on a copy of the sources, the patched RTL's function
+# checks, and the metal-only change on the layout built above.
+step eco_sources make eco-src
+step signoff_function_eco signoff run signoff/blff_eco1.toml --only design,bench,coverage,mutants -j 8 --out build/signoff-ci-eco
+step eco_layout make eco-layout
+step eco_equiv make eco-equiv
+
 for name in "${failures[@]}"; do
   echo "failed: $name"
 done

@@ -6,7 +6,7 @@
 
 The picture is the release layout of run signoff-3, drawn with its cells and macros only: kernels in two columns with their lane strips between them, the lookahead in the spine, the history in the south band, and the pass-through columns at the west and east edges.
 
-**Status: Release 1.0, commit efe2c6c (tag `v1.0`).** `make signoff` in a clean checkout of commit efe2c6c rebuilt the block from the RTL to the GDS and the hand-off views in 52 minutes, the project's own checks and their fault targets passed, and the sign-off command gave SIGNOFF PASS in the full run (31 checks, both modes, slow, typical and fast corners, the kit's extra DRC rules, nine planted faults, and the record) and in the release run that followed (31 checks, nothing open). The figures below were recorded by the same target with `--record` in a clean checkout of commit 7c6d0dd, which built the same layout byte for byte (run signoff-3). A clean CI run of efe2c6c passed its 17 steps in 9 minutes. The record is `runs/signoff-3.rst`, and the release notes are `doc/release_notes.rst`.
+**Status: Release 1.0, commit efe2c6c.** `make signoff` in a clean checkout of commit efe2c6c rebuilt the block from the RTL to the GDS and the hand-off views in 52 minutes, the project's own checks and their fault targets passed, and the sign-off command gave SIGNOFF PASS in the full run (31 checks, both modes, slow, typical and fast corners, the kit's extra DRC rules, nine planted faults, and the record) and in the release run that followed (31 checks, nothing open). The figures below were recorded by the same target with `--record` in a clean checkout of commit 7c6d0dd, which built the same layout byte for byte (run signoff-3). A clean CI run of efe2c6c passed its 17 steps in 9 minutes. The record is `runs/signoff-3.rst`, and the release notes are `doc/release_notes.rst`.
 
 **RTL freeze** is declared at commit c69e207. The synthesized netlist has 29,790 cells (27,824 without buffers) and 469,561 um2 of standard cells, with 4,610 flip-flops and 8 macros (723,355 um2). At 53% starting utilization and a 2:1 aspect ratio it gives a core of 2,180.64 x 1,088.64 um (10.08, 11.34 to 2,190.72, 1,099.98) and a die of 2,200.80 x 1,111.32 um, so die_area_um2 = 2,445,793, within the locked goal of 2,445,800. The outline is fixed in `flow/config.mk`. Later RTL changes need a reason from a report, a review or a failing test.
 
