@@ -1,15 +1,14 @@
 --- a/design.json
 +++ b/design.json
-@@ -67,7 +67,8 @@
-       "+test=reset_core +seed=6",
-       "+test=reset_core +seed=16",
-       "+test=reset_link +seed=7",
--      "+test=reset_sweep +seed=8"
-+      "+test=reset_sweep +seed=8",
-+      "+test=saturation +seed=9"
-     ]
-   },
-   "spec": "doc/interface.rst",
+@@ -58,7 +58,7 @@
+     "plusargs": [
+       "+test=workload +seed=1",
+       "+test=arith +seed=1",
+-      "+test=arith +seed=2",
++      "+test=saturation +seed=9 +then=arith",
+       "+test=fitter +seed=3",
+       "+test=fitter +seed=13",
+       "+test=lead +seed=4",
 --- a/tb/blff_model.sv
 +++ b/tb/blff_model.sv
 @@ -24,6 +24,7 @@
@@ -326,15 +325,47 @@
      foreach (model.groups[i])
        if (model.groups[i].members > 0)
          $display("blff_tb: %s: %0d taps open, %0d took the new value, %0d kept the old one",
-@@ -1076,6 +1110,7 @@
+@@ -1066,8 +1100,22 @@
+   endtask
+ 
+   // TESTS
++  // A second test may follow the first in the same run (+then=NAME), since
++  // the sign-off bench list holds at most twelve runs. The first must leave
++  // no traffic behind, and the second must not rely on the reset state.
+   task automatic run_test();
+-    case (test_name)
++    string next_test;
++    run_one(test_name);
++    if ($value$plusargs("then=%s", next_test)) begin
++      test_name = next_test;
++      $display("blff_tb: then test %s", test_name);
++      run_one(test_name);
++    end
++    finish_test();
++  endtask
++
++  task automatic run_one(string name);
++    case (name)
+       "arith":       test_arith();
+       "fitter":      test_fitter();
+       "lead":        test_lead();
+@@ -1076,13 +1124,13 @@
        "reset_link":  test_reset_link();
        "reset_sweep": test_reset_sweep();
        "workload":    test_workload();
 +      "saturation":  test_saturation();
        default: begin
-         fail($sformatf("unknown test %s", test_name));
+-        fail($sformatf("unknown test %s", test_name));
++        fail($sformatf("unknown test %s", name));
          $display("BENCH FAIL");
-@@ -1681,6 +1716,7 @@
+         $finish;
+       end
+     endcase
+-    finish_test();
+   endtask
+ 
+   // SEQUENCES SHARED BY THE TESTS
+@@ -1681,6 +1729,7 @@
      realtime end_time;
      real     rate;
      real     lowest;
@@ -342,7 +373,7 @@
      kernel_limit = 9000;
      bring_up(6'h1F, KERNEL_MODERATE);
      load_kernel(5, KERNEL_EXTREME);
-@@ -1703,7 +1739,12 @@
+@@ -1703,7 +1752,12 @@
      wait_offset(1);
      start_time = $realtime;
      window_on  = 1;
@@ -356,7 +387,7 @@
      wait_offset(1);
      window_on = 0;
      end_time  = $realtime;
-@@ -1714,6 +1755,276 @@
+@@ -1714,6 +1768,276 @@
          lowest = rate;
      end
      $display("FIGURE cavity_ksps %0.1f", lowest);
