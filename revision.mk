@@ -161,12 +161,33 @@ eco-recheck-equiv:
 eco-recheck-lef:
 	BLFF_DB=$(ECO_DB) BLFF_LEF=$(ECO)/handoff/blff.lef $(PNR_EXE) -exit scripts/check_lef.tcl
 
+# MUTANTS OF THE NEW LOGIC
+# Sign-off's own draw of mutants did not land in the flag's lines, so each
+# mutant of tests/mutants (eco/mutants.patch) changes one of them and the
+# saturation test must fail. The fault target lists a mutant that changes
+# only a comment, which must survive and fail the run.
+.PHONY: eco-mutants eco-mutants-fault
+eco-mutants: $(ECO)/mutants/PASS
+eco-mutants-fault: $(ECO)/mutants/fault/CAUGHT
+
+$(ECO)/mutants/PASS: $(ECO_SRC)/done tools/simulate.sh
+	rm -rf $(@D) && mkdir -p $(@D)
+	BLFF_TOOLS=$(CURDIR)/tools bash $(ECO_SRC)/tests/mutants/run.sh $(@D)
+	touch $@
+
+$(ECO)/mutants/fault/CAUGHT: $(ECO_SRC)/done tools/simulate.sh
+	rm -rf $(@D) && mkdir -p $(@D)
+	echo "comment_only|blff_lane.sv|s/  \/\/ READBACK/  \/\/ READ-BACK/" > $(@D)/mutants.txt
+	! BLFF_TOOLS=$(CURDIR)/tools bash $(ECO_SRC)/tests/mutants/run.sh $(@D) $(@D)/mutants.txt > $(@D)/run.log 2>&1
+	grep -q "^mutant comment_only: SURVIVED" $(@D)/run.log
+	touch $@
+
 # OWN CHECKS OF 1.1
 include revision_checks.mk
 
 ECO_OWN_CHECKS = eco-check-floorplan eco-check-slices eco-check-scan eco-check-reset-x \
                  eco-check-floorplan-fault eco-check-slices-fault eco-check-scan-fault eco-check-reset-x-fault \
-                 eco-equiv eco-check-exceptions eco-check-views eco-timing eco-compare
+                 eco-equiv eco-check-exceptions eco-check-views eco-timing eco-compare eco-mutants eco-mutants-fault
 
 .PHONY: eco-own-checks
 eco-own-checks: $(ECO_OWN_CHECKS)

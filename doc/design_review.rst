@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by reading before design work, and a second set of cases was worked through later. Each row gives the failing case as it stood in the plan, its severity, the fix now in ``plan.rst`` and ``interface.rst``, and the test or run that covers it. Bench runs are named by their plusargs in ``design.json``.
+The plan was reviewed against the requirements by reading before design work, and a second set of cases was worked through later. Rows E1 to E5 are the faults found by reading the change of revision 1.1 before it was made. Each row gives the failing case as it stood in the plan, its severity, the fix now in ``plan.rst`` and ``interface.rst``, and the test or run that covers it. Bench runs are named by their plusargs in ``design.json``.
 
 .. list-table::
    :header-rows: 1
@@ -82,3 +82,28 @@ The plan was reviewed against the requirements by reading before design work, an
      - medium
      - A new-residual flag per cavity, set on capture and cleared when a refit takes the value. A refit without a new residual is skipped.
      - bench runs ``test=fitter`` (seeds 3 and 13): residuals stop while patterns go on
+   * - E1
+     - Revision 1.1: a status flag flop on a clock-gate output misses its clear (a READ_REG with no clock edge after it) or a set while its gate is shut.
+     - high
+     - The flag flop takes ``clknet_leaf_86_clk_core``, the ungated leaf of the other status flops (``plan.rst``, Revision 1.1).
+     - bench run ``test=saturation`` (``+then=arith``) on the ECO netlist (gatesim of ``blff_eco1``): clear on read, the second read, and the sweep of reads across the flag edge; the 1.1 floorplan check holds the flop's clock pin to that leaf
+   * - E2
+     - Revision 1.1: a flag taken after rounding misses -32768.5, which is sent as -32768 but was out of range.
+     - medium
+     - The flag is the rounding stage's two range flags, computed from floor(A / 2^shift) before rounding.
+     - bench run ``test=saturation``: sums of -32768 (flag clear), -32768.5 and -32769 (flag set)
+   * - E3
+     - Revision 1.1: catching 32767.5, which rounds to 32768 and is clipped, would need about 192 more gates than the spare cells hold.
+     - medium
+     - The specification defines the flag before rounding, so 32767.5 does not set it and 32768 does.
+     - bench run ``test=saturation``: sums of 32767 and 32767.5 (flag clear) and 32768 (flag set)
+   * - E4
+     - Revision 1.1: the 1.0 floorplan check fails on any spare cell that is no longer tied, and would pass a used spare wired to the wrong net.
+     - medium
+     - The check of 1.1 (``eco/checks.patch``) holds each used spare to its connections in ``scripts/eco_connections.tsv``, the flag flop to its place in chain 3, and every other spare to its ties.
+     - ``make eco-check-floorplan`` on the ECO layout and its fault target; the planted ``clocked_spare`` fault of ``blff_eco1``, which clocks an unused spare flop
+   * - E5
+     - Revision 1.1: a metal-only change that starts from a rebuilt or altered layout rather than the signed-off one changes base layers unseen.
+     - high
+     - The frozen check starts from a copy of the 1.0 final DEF that make keeps aside, and keeps ports, placement, base layers, pins, pin order and outline.
+     - the ``frozen`` check of the 1.1 sign-off run (``runs/signoff-4.rst``)

@@ -55,8 +55,10 @@ step reset_x_fault make check-reset-x-fault
 # checks, and the metal-only change on the layout built above.
 step eco_sources make eco-src
 step signoff_function_eco signoff run signoff/blff_eco1.toml --only design,bench,coverage,mutants -j 8 --out build/signoff-ci-eco
+step eco_mutants make eco-mutants eco-mutants-fault
 step eco_layout make eco-layout
 step eco_equiv make eco-equiv
+step eco_checks make eco-check-floorplan eco-check-floorplan-fault eco-check-scan eco-check-reset-x
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
