@@ -415,3 +415,12 @@ Every view of ``build/handoff`` is listed below with the check that covers it, t
      - the stripe currents add up to the workload power within 1%, or no table is written; sign-off's power and static drop checks passed in the same run
      - handoff-notes-1, signoff-3
      - the slow and fast corners, dynamic drop, and current density, which sign-off does not judge
+
+Revision 1.1
+------------
+
+Revision 1.1 adds status bit 3 (``interface.rst``, Saturation flag) to the 1.0 layout by a metal-only change of 33 spare cells in 15 groups (``runs/eco-1.rst``). For the chip it changes only masks above the devices: the GDS differs from 1.0 on Metal1 to Metal5 and Via1 to Via4, and every base layer, TopVia1 and TopMetal1 are as in 1.0. The outline, the pins, their order and the supply pins are unchanged, so a chip that placed 1.0 takes 1.1 without a change of its own floorplan or routing.
+
+``make eco-handoff`` writes the views of 1.1 into ``build/eco/handoff`` with the same rules as for 1.0, from the ECO layout, its final database and sign-off's extraction of it. The LEF abstract and the pin table are identical to those of 1.0 (``make eco-compare``, 0 lines differ), and the models, constraints and parasitics are written afresh, since the block's internal wiring changed. The register read-back of 0x1C is 4 bits wide from 1.1 on, and a chip's software should ignore bit 3 on a 1.0 block, where it reads zero.
+
+Of the 1.0 spare cells, 331 remain free for later fixes. ``spare_cells.rst`` lists the cells as placed in 1.0, and ``scripts/eco_connections.tsv`` in the checks of 1.1 (``eco/checks.patch``) lists those now in use with their connections.
