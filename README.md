@@ -63,8 +63,8 @@ The project needs the installed sign-off command (`signoff`), OpenROAD-flow-scri
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off function checks with coverage and mutants, FIFO tests, synthesis and placement with their checks, the placed-netlist proof, the early sign-off, the layout to GDS with the checks on the routed layout and its crossings and slack, and the scan shift and reset simulations with their fault targets |
-| `make signoff` | every stage that its inputs call for, from synthesis to the GDS, then the own checks, the hand-off views and the whole sign-off, which plants the faults of `tests/faults` in copies of the build; from a clean checkout it rebuilds everything |
+| `make ci` | the test command: sign-off function checks with coverage and mutants, FIFO tests, synthesis and placement with their checks, the placed-netlist proof, the early sign-off, the layout to GDS with the checks on the routed layout and its crossings and slack, and the scan shift and reset simulations with their fault targets; then for revision 1.1 the patched sources, their function checks and hand mutants, the ECO, its netlist proof and its floorplan, scan and reset checks |
+| `make signoff` | every stage that its inputs call for, from synthesis to the GDS of 1.0 and the ECO of 1.1, then the own checks and hand-off views of both layouts, and the whole sign-off of both configurations followed by their release runs, which plant the faults in copies of the build; from a clean checkout it rebuilds everything |
 | `make handoff` | the hand-off views in `build/handoff` |
 | `make check-handoff-models`, `make check-handoff-models-fault` | the hand-off models against flat timing of the block in a test top, and the same comparison on a model with one arc moved |
 | `make synth` | synthesis, with the cell report in `build/synth/REPORT.txt` |
@@ -77,5 +77,9 @@ The project needs the installed sign-off command (`signoff`), OpenROAD-flow-scri
 | `make check-exceptions`, `make check-exceptions-fault`, `make exceptions-table` | the timing exceptions counted on the final netlist and held to their proofs, the count failing on broad exceptions, and the plan's exception table |
 | `make handoff-doc` | copies the clock insertion, power and supply tables of the hand-off into `doc/generated` |
 | `make spare-table` | the table of spare cells in `doc/spare_cells.rst` and a picture of them, from the final database |
+| `make eco-src` | revision 1.1's sources: a copy of `rtl/`, `tb/`, `tests/`, `scripts/` and `design.json` in `build/eco/src` with the patches of `eco/` applied |
+| `make eco-layout` | the metal-only change of revision 1.1 on the 1.0 routed database (`flow/eco_status_flag.tcl`), with its final report, GDS and picture in `build/eco/final`, and the 1.0 DEF kept aside in `build/eco/start` |
+| `make eco-own-checks`, `make eco-handoff` | every own check of the 1.1 layout with its fault targets (`revision.mk`, `revision_checks.mk`), and its hand-off views in `build/eco/handoff` |
+| `make eco-compare` | the GDS layers, abstract lines and pin rows in which 1.1 differs from 1.0 |
 
 `build/` holds every result and is never committed.
