@@ -185,7 +185,7 @@ $(ECO)/mutants/fault/CAUGHT: $(ECO_SRC)/done tools/simulate.sh
 # OWN CHECKS OF 1.1
 include revision_checks.mk
 
-ECO_OWN_CHECKS = eco-check-floorplan eco-check-slices eco-check-scan eco-check-reset-x \
+ECO_OWN_CHECKS = eco-synth eco-check-floorplan eco-check-slices eco-check-scan eco-check-reset-x \
                  eco-check-floorplan-fault eco-check-slices-fault eco-check-scan-fault eco-check-reset-x-fault \
                  eco-equiv eco-check-exceptions eco-check-views eco-timing eco-compare eco-mutants eco-mutants-fault
 
