@@ -1,6 +1,73 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with status bit 3, "a correction was saturated" (``interface.rst``, Saturation flag), made as a metal-only change: the ECO of run eco-1 rewires 33 of the 364 spare cells on the routed 1.0 database, and no cell is added, removed, moved or resized. The frozen RTL, testbench and scripts of 1.0 stay as they are, and ``make`` still rebuilds 1.0 byte for byte. The RTL change, the test changes and the changes to the project's own checks are the patches in ``eco/``, which make applies to a copy in ``build/eco/src``.
+
+``make signoff`` in a clean checkout of commit 6538206 built 1.0 and the ECO, passed the own checks of both layouts with their fault targets, wrote the views of both, and gave SIGNOFF PASS on ``signoff/blff.toml`` and on ``signoff/blff_eco1.toml``, each followed by its release run with nothing open (``runs/signoff-4.rst``). The configuration of 1.1 includes the same locked limits, starts its ``frozen`` check from a copy of the 1.0 final DEF, and holds the revision's own goals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - 1.1
+   * - cells added, removed, resized, moved
+     - the base layout
+     - 0, 0, 0, 0
+   * - nets rerouted (goal at most 100)
+     - the base layout
+     - 96
+   * - wire length, vias
+     - 3,173,553 um, 303,494
+     - 3,185,312 um, 303,871
+   * - ``clk_core`` setup WNS, slow corner
+     - +0.551 ns
+     - +0.550 ns
+   * - hold WNS, every mode and corner
+     - +0.080 ns
+     - +0.080 ns
+   * - worst new path (lanes to the flag), slow corner setup and fast corner hold
+     - no such path
+     - +2.221 ns and +0.762 ns (eco-1)
+   * - power, workload run
+     - 61.3 mW
+     - 61.5 mW
+   * - static IR drop
+     - 0.206%
+     - 0.206%
+   * - DRC, LVS
+     - 0 markers, clean
+     - 0 markers (main and extra rules), clean
+   * - coverage, mutants
+     - 100% lines, 99.0% branches; 90% and 80%
+     - 100% lines, 99.0% branches; 86.7% and 80%, and 11 of 11 hand mutants of the new logic
+
+Masks
+~~~~~
+
+A layer-by-layer comparison of the two GDS files (``make eco-compare``) finds differences on Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5 only. Every base layer, TopVia1 and TopMetal1 are as in 1.0, so 1.1 needs nine new masks. The LEF abstract and the pin table are identical to those of 1.0.
+
+Changes for 1.1
+~~~~~~~~~~~~~~~
+
+* Status register 0x1C reads 4 bits wide. Bit 3 is set at edge S(p) + 260 when a sent correction's shifted sum lies outside -32768 to 32767 before rounding, and it reads, clears and resets as the other flags.
+* The flag flop ``spare_spine_28_flop`` takes the status flops' clock leaf and core reset and sits in scan chain 3 after ``status[0]``, which is now 614 flops long. Response bit 2 moved to the neighbouring clock leaf ``clknet_leaf_101_clk_core`` to keep Liberty's fanout of eight (``runs/eco-1.rst``).
+* The testbench gains the flag in its model, status reads in the workload and a saturation test, which runs ahead of the arith test of seed 2 in one run, since sign-off's bench list holds at most twelve runs.
+
+Known limitations of 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The detailed router also rerouted one net that the change did not touch (``_12701_``). Holding every other net fixed in an open-router session was not tried.
+* Sign-off's own draw of mutants did not land in the new lines. The eleven hand mutants of ``eco/mutants.patch`` stand in for it, and all are caught.
+* The saturation test checks only that a read near the flag edge returns the flag exactly once over it and the next read, because the specification bounds the execution edge of a READ_REG only from above.
+* The testbench's ``reset_core`` run with seed 6 fails in the team's simulator, on 1.0 and on 1.1, with the model's complaint that the last fitter writes cut by a core reset landed in one half of tap 255 and not the other. It passes in Verilator, which sign-off runs. This was found while testing 1.1 and was not investigated.
+* The sign-off record of 1.1 (``runs/signoff.csv``) was taken in a working build; the clean ``make signoff`` compared its figures with it.
+* ``doc/spare_cells.rst`` lists the spare cells as placed in 1.0. The 33 now in use are listed with their connections in the checks of 1.1 and in ``runs/eco-1.rst``.
+* The limitations of 1.0 below still apply, except that a metal-only fix has now been made on the spare cells.
+
 Release 1.0
 -----------
 
@@ -66,4 +133,4 @@ Known limitations
 * Capture in test mode, and entering and leaving test mode, are not simulated. Nothing holds the SRAMs during scan, so the kernels must be loaded again after a test.
 * The IR drop is static and power is known only at the typical corner.
 * The pass-through repeaters stand where repair put them, not at scripted sites.
-* No chip-level run has read the views, and no metal-only fix has been tried on the spare cells.
+* No chip-level run has read the views. No metal-only fix had been tried on the spare cells at release 1.0; release 1.1 is the first.

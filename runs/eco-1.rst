@@ -105,6 +105,8 @@ The worst paths through the new connections (``scripts/eco_paths.tcl``):
      - +0.638 ns (flag to its scan successor)
      - +0.219 ns (``status[0]`` to the flag's scan input)
 
+The move of response bit 2 costs clock slew. With its 215 um branch, leaf 101 reaches its registers with a slew of 147 ps at the slow corner, against 91 ps in 1.0, and sign-off's worst clock slew (typical corner, limit 150 ps) rose from 64 to 90 ps, at response bit 2; the ``clocks`` check passes. Response bit 2 now has setup slack of 1.284 ns in and 5.119 ns out at the slow corner (1.195 and 5.250 in 1.0) and hold slack of 0.279 and 0.337 ns at the fast corner (0.325 and 0.319), and sign-off's worst setup and hold of the block are unchanged within 1 ps (+0.550 and +0.080 ns).
+
 The plan estimated about 3 ns of setup slack on the lane paths and no hold risk. The routed figure is 2.2 ns: the long wires cost more than the estimate allowed. The read-back path lost 0.30 ns (1.349 to 1.053 ns), as estimated.
 
 What failed on the way
