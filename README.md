@@ -6,7 +6,7 @@
 
 The picture is the release layout of run signoff-3, drawn with its cells and macros only: kernels in two columns with their lane strips between them, the lookahead in the spine, the history in the south band, and the pass-through columns at the west and east edges. Revision 1.1 changes only wires on it.
 
-**Status: Release 1.1, commit 6538206, on the base of release 1.0, commit efe2c6c.** Release 1.1 adds status bit 3, "a correction was saturated", as a metal-only change: the ECO of run eco-1 rewires 33 spare cells of the signed-off 1.0 layout and adds, removes, moves or resizes no cell, and the GDS differs from 1.0 on Metal1 to Metal5 and Via1 to Via4 only. `make signoff` in a clean checkout of commit 6538206 rebuilt 1.0 from the RTL byte for byte, applied the ECO, passed the project's own checks of both layouts with their fault targets, wrote the views of both, and gave SIGNOFF PASS on the 1.0 configuration and on the 1.1 configuration with its frozen table and goals, each followed by its release run with nothing open, in 85 minutes (run signoff-4). A clean CI run of CI_COMMIT passed its CI_STEPS steps in CI_MINUTES minutes. The records are `runs/eco-1.rst` and `runs/signoff-4.rst`, and the release notes are `doc/release_notes.rst`. Release 1.0 stays as signed off in run signoff-3.
+**Status: Release 1.1, commit 6538206, on the base of release 1.0, commit efe2c6c.** Release 1.1 adds status bit 3, "a correction was saturated", as a metal-only change: the ECO of run eco-1 rewires 33 spare cells of the signed-off 1.0 layout and adds, removes, moves or resizes no cell, and the GDS differs from 1.0 on Metal1 to Metal5 and Via1 to Via4 only. `make signoff` in a clean checkout of commit 6538206 rebuilt 1.0 from the RTL byte for byte, applied the ECO, passed the project's own checks of both layouts with their fault targets, wrote the views of both, and gave SIGNOFF PASS on the 1.0 configuration and on the 1.1 configuration with its frozen table and goals, each followed by its release run with nothing open, in 85 minutes (run signoff-4). A clean CI run of commit 2d98de9, which adds only documents to 6538206, passed its 23 steps in 16 minutes. The records are `runs/eco-1.rst` and `runs/signoff-4.rst`, and the release notes are `doc/release_notes.rst`. Release 1.0 stays as signed off in run signoff-3.
 
 **RTL freeze** is declared at commit c69e207, and release 1.1 keeps it: its RTL change is the patch `eco/rtl.patch`, which make applies to a copy. The synthesized netlist has 29,790 cells (27,824 without buffers) and 469,561 um2 of standard cells, with 4,610 flip-flops and 8 macros (723,355 um2). At 53% starting utilization and a 2:1 aspect ratio it gives a core of 2,180.64 x 1,088.64 um (10.08, 11.34 to 2,190.72, 1,099.98) and a die of 2,200.80 x 1,111.32 um, so die_area_um2 = 2,445,793, within the locked goal of 2,445,800. The outline is fixed in `flow/config.mk`. Later RTL changes need a reason from a report, a review or a failing test.
 
