@@ -100,6 +100,7 @@ package blff_model_pkg;
     int        first_second;  // lowest position that kept the second
     int        took_first;
     int        kept_second;
+    int        settled;       // taps whose candidates became one value
   } group_t;
 
   class blff_model;
@@ -162,6 +163,7 @@ package blff_model_pkg;
     bit        last_refit;
     int        last_refit_cavity;
     shortint   last_refit_old[2][256];
+    bit        last_refit_open[2][256];   // open taps that the last refit moved
 
     // CORRECTIONS OF THE LAST FINISHED PASS
     correction_set_t corrections;
@@ -272,7 +274,9 @@ package blff_model_pkg;
         group = new_group($sformatf("last writes of cavity %0d cut by core reset", last_refit_cavity));
         for (int k = 0; k < 256; k++)
           for (int h = 0; h < 2; h++)
-            if (255 - k >= sweep)
+            if (255 - k >= sweep && last_refit_open[h][k])
+              fail($sformatf("model: tap %0d/%0d/%0d was open at its refit when %s", last_refit_cavity, h, k, groups[group].name));
+            else if (255 - k >= sweep)
               reopen(last_refit_cavity, h, k, last_refit_old[h][k], group, 255 - k);
       end
       apply_late_writes();
@@ -378,14 +382,28 @@ package blff_model_pkg;
       g.first_second = 1 << 30;
       g.took_first   = 0;
       g.kept_second  = 0;
+      g.settled      = 0;
       groups.push_back(g);
       return groups.size() - 1;
     endfunction
 
-    function shortint fitted(int c, int h, int k);
+    function shortint fitted_from(int h, int k, shortint tap);
       longint r;
       r = h == 0 ? longint'($signed(refit_residual[31:16])) : longint'($signed(refit_residual[15:0]));
-      return shortint'(fitted_tap(tap_value[c][h][k], r, delayed_charge(pass - k), pass_step));
+      return shortint'(fitted_tap(tap, r, delayed_charge(pass - k), pass_step));
+    endfunction
+
+    function shortint fitted(int c, int h, int k);
+      return fitted_from(h, k, tap_value[c][h][k]);
+    endfunction
+
+    // A two-way tap that the refit in progress moves on either side. A cut
+    // or a read of its write would leave up to four values, which the model
+    // does not follow.
+    function bit open_and_moved(int c, int h, int k);
+      if (tap_state[c][h][k] != TAP_TWO_WAYS)
+        return 0;
+      return fitted(c, h, k) != tap_value[c][h][k] || fitted_from(h, k, tap_other[c][h][k]) != tap_other[c][h][k];
     endfunction
 
     // The tap takes value_first or keeps its present value.
@@ -439,12 +457,28 @@ package blff_model_pkg;
         tap_state[c][h][k] = TAP_UNLOADED;
     endfunction
 
+    // A two-way tap whose candidates have become one value holds that value.
+    // It tells nothing about which way it went, so it leaves its group's
+    // order alone.
+    function void settle_same(int c, int h, int k);
+      if (tap_state[c][h][k] != TAP_TWO_WAYS || tap_value[c][h][k] != tap_other[c][h][k])
+        return;
+      if (tap_group[c][h][k] >= 0)
+        groups[tap_group[c][h][k]].settled++;
+      tap_state[c][h][k] = TAP_KNOWN;
+      tap_group[c][h][k] = -1;
+    endfunction
+
     // Settle a tap from the value read back. Returns 0 if the value is
-    // neither candidate.
+    // neither candidate. A read that matches both candidates is no evidence.
     function bit resolve(int c, int h, int k, int group, bit [15:0] first, bit [15:0] second, bit [15:0] value);
       bit took_first;
       if (value != first && value != second)
         return 0;
+      if (first == second) begin
+        settle_same(c, h, k);
+        return 1;
+      end
       took_first = value == first;
       if (group >= 0 && tap_state[c][h][k] == TAP_TWO_WAYS && tap_group[c][h][k] == group) begin
         if (!took_first)
@@ -562,6 +596,8 @@ package blff_model_pkg;
         end
 
         TYPE_PRELOAD: begin
+          if (last_refit && c == last_refit_cavity)
+            last_refit_open[h][k] = 0;
           if (255 - k < sweep_early) begin
             late_cavity.push_back(c);
             late_half.push_back(h);
@@ -609,6 +645,10 @@ package blff_model_pkg;
 
         TYPE_READ_TAP: begin
           stored(c, h, k, state, value, other, group);
+          if ((state == TAP_TWO_WAYS && refit && c == refit_cavity && !preloaded[h][k]
+               && !(refit_cut && 255 - k >= refit_cut_sweep) && open_and_moved(c, h, k))
+              || (state == TAP_KNOWN && last_refit && c == last_refit_cavity && last_refit_open[h][k]))
+            fail($sformatf("model: READ_TAP of open tap %0d/%0d/%0d meets a write of the fitter", c, h, k));
           result.response = {4'hA, word[27:16], value};
           result.cavity   = c;
           result.half     = h;
@@ -730,8 +770,9 @@ package blff_model_pkg;
         refits++;
         for (int h = 0; h < 2; h++)
           for (int k = 0; k < 256; k++) begin
-            last_refit_old[h][k] = tap_value[refit_cavity][h][k];
-            next[h][k]           = fitted(refit_cavity, h, k);
+            last_refit_old[h][k]  = tap_value[refit_cavity][h][k];
+            last_refit_open[h][k] = open_and_moved(refit_cavity, h, k);
+            next[h][k]            = fitted(refit_cavity, h, k);
           end
         if (refit_cut)
           group = new_group($sformatf("refit of cavity %0d in pass %0d cut by PRELOAD", refit_cavity, p));
@@ -742,11 +783,14 @@ package blff_model_pkg;
             if (tap_state[refit_cavity][h][k] == TAP_TWO_WAYS) begin
               if (refit_cut && 255 - k < refit_cut_sweep)
                 fail($sformatf("model: open tap %0d/%0d/%0d met a cut refit", refit_cavity, h, k));
-              // both candidates take the same update
-              tap_other[refit_cavity][h][k] = shortint'(fitted_tap(tap_other[refit_cavity][h][k],
-                  h == 0 ? longint'($signed(refit_residual[31:16])) : longint'($signed(refit_residual[15:0])),
-                  delayed_charge(p - k), pass_step));
+              if (refit_cut)
+                continue;
+
+              // both candidates take the same update, and saturation can
+              // bring them together
+              tap_other[refit_cavity][h][k] = fitted_from(h, k, tap_other[refit_cavity][h][k]);
               tap_value[refit_cavity][h][k] = next[h][k];
+              settle_same(refit_cavity, h, k);
             end
             else if (tap_state[refit_cavity][h][k] == TAP_KNOWN) begin
               if (!refit_cut)

@@ -17,6 +17,7 @@ module blff_model_check;
     blff_model         model;
     result_t           result;
     bit [191:0]        residuals;
+    int                group;
 
     // ROUNDING TIES
     expect_value("5/2", round_shift(5, 1), 2);
@@ -117,6 +118,55 @@ module blff_model_check;
     expect_value("cavity 6 error", result.response, {4'hF, 3'd6, 20'h0, 5'd3});
     result = model.execute({4'h9, 20'h0, 8'h1C}, 0, 0);
     expect_value("status after error", result.response, 32'h901C_0004);
+
+    // CANDIDATES THAT MEET
+    // Tap 0 of cavity 1 is open between -32768 and its old value. Residual
+    // -24 in both halves, step 0 and charge 1023 move each candidate down by
+    // 24552 in the refit of pass 7: I stays open, Q saturates on both sides.
+    model = new();
+    model.core_reset();
+    model.pass_start(0);
+    result = model.execute(32'h3001_03FF, 0, 0);          // calibration entry 1 = 1023
+    result = model.execute(32'h7000_0200, 0, 0);          // fit 1, correct none
+    group = model.new_group("cut of tap 0");
+    model.write_tap(1, 0, 0, -16'sd32768);
+    model.write_tap(1, 1, 0, -16'sd32768);
+    model.reopen(1, 0, 0, 16'sd476, group, 255);
+    model.reopen(1, 1, 0, -16'sd29744, group, 255);
+    model.finish_pass(0);
+    for (int p = 1; p <= 7; p++) begin
+      model.pass_start(p);
+      if (p == 1)
+        for (int m = 3; m < 20; m++)
+          result = model.execute({4'h1, 8'(m), 16'h0, 4'h1}, 0, 0);
+      if (p == 6) begin
+        residuals = '0;
+        residuals[32 * 1 +: 32] = {-16'sd24, -16'sd24};
+        model.capture_residual(residuals);
+      end
+      if (p == 7) begin
+        expect_value("refit of cavity 1 in pass 7", model.refit, 1);
+        result = model.execute({4'hA, 3'd1, 1'b0, 8'd0, 16'h0}, 0, 0);
+        expect_value("read of an open tap in its refit", model.errors, 1);
+      end
+      model.finish_pass(p);
+    end
+    expect_value("I still open", model.tap_state[1][0][0], TAP_TWO_WAYS);
+    expect_value("I first", model.tap_value[1][0][0], -32768);
+    expect_value("I second", model.tap_other[1][0][0], -24076);
+    expect_value("Q settled", model.tap_state[1][1][0], TAP_KNOWN);
+    expect_value("Q value", model.tap_value[1][1][0], -32768);
+    expect_value("Q counted as settled", model.groups[group].settled, 1);
+    expect_value("read of both", model.resolve(1, 0, 0, group, 16'h8000, 16'h8000, 16'h8000), 1);
+    expect_value("no evidence", model.groups[group].took_first + model.groups[group].kept_second, 0);
+    expect_value("I kept old", model.resolve(1, 0, 0, group, 16'h8000, 16'ha1f4, 16'ha1f4), 1);
+    expect_value("I value", model.tap_value[1][0][0], -24076);
+    expect_value("one side seen", model.groups[group].kept_second, 1);
+    expect_value("no cut from the settled half", model.errors, 1);
+    result = model.execute({4'hA, 3'd1, 1'b1, 8'd0, 16'h0}, 0, 0);
+    expect_value("read of a settled tap before its last write", model.errors, 2);
+    model.core_reset_cut(3);
+    expect_value("cut of the last writes of open taps", model.errors, 4);
 
     // PRELOAD INTO THE REFIT OF PASS 10
     // Residual I = 64, step 0, charge 1 in every pass from 3 on: each tap k

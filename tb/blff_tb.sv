@@ -1054,8 +1054,9 @@ module blff_tb;
              model.ties_up, model.ties_down, model.saturated_high, model.saturated_low, model.full_scale_products, model.refits);
     foreach (model.groups[i])
       if (model.groups[i].members > 0)
-        $display("blff_tb: %s: %0d taps open, %0d took the new value, %0d kept the old one",
-                 model.groups[i].name, model.groups[i].members, model.groups[i].took_first, model.groups[i].kept_second);
+        $display("blff_tb: %s: %0d taps open, %0d took the new value, %0d kept the old one, %0d settled on one value",
+                 model.groups[i].name, model.groups[i].members, model.groups[i].took_first, model.groups[i].kept_second,
+                 model.groups[i].settled);
     if (corrections_checked == 0 && test_name != "reset_sweep")
       fail("no correction was checked");
     if (errors == 0)
