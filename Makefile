@@ -385,6 +385,19 @@ build/reset_x/fault/CAUGHT: $(RTL_FILES) $(RESET_X_FILES) tests/faults/transport
 	grep -q "^unknown cor_out_valid" build/reset_x/fault/seed1.log
 	touch $@
 
+# A copy of the RTL in which the fitter write that reaches a kernel at the
+# edge the core enters reset writes its I half only. The reset bench must
+# pass on rtl/ and fail on the copy.
+TORN_TAP_FILES = tests/faults/torn_tap.sh tests/faults/torn_tap.patch tb/blff_model.sv tb/blff_tb.sv tools/simulate.sh
+
+.PHONY: check-torn-tap-fault
+check-torn-tap-fault: build/torn_tap/CAUGHT
+
+build/torn_tap/CAUGHT: $(RTL_FILES) $(TORN_TAP_FILES)
+	rm -rf build/torn_tap && mkdir -p build/torn_tap
+	bash tests/faults/torn_tap.sh build/torn_tap
+	touch $@
+
 # ==== CHECKS ON THE FILES AS THEY STAND ====
 # Each recheck target runs one check on the routed layout's files in build/
 # and remakes nothing, not even a stage whose inputs changed. Sign-off's
