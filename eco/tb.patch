@@ -49,7 +49,7 @@
      bit [15:0] i;
      bit [15:0] q;
    } correction_t;
-@@ -110,7 +120,8 @@
+@@ -111,7 +121,8 @@
      bit [4:0]  step;
      bit [4:0]  lead;
      bit [13:0] enables;
@@ -59,7 +59,7 @@
      bit        interval_set;
      bit [7:0]  interval_next;
  
-@@ -173,6 +184,7 @@
+@@ -175,6 +186,7 @@
      int        saturated_low;
      int        full_scale_products;
      int        refits;
@@ -67,7 +67,7 @@
  
      group_t    groups[$];
      int        errors;
-@@ -186,6 +198,7 @@
+@@ -188,6 +200,7 @@
        saturated_low       = 0;
        full_scale_products = 0;
        refits              = 0;
@@ -75,7 +75,7 @@
        for (int c = 0; c < 6; c++)
          for (int h = 0; h < 2; h++)
            for (int k = 0; k < 256; k++) begin
-@@ -222,6 +235,7 @@
+@@ -224,6 +237,7 @@
        lead          = 0;
        enables       = 0;
        status        = 0;
@@ -83,7 +83,7 @@
        interval_set  = 0;
        interval_next = 0;
        pass          = -1;
-@@ -344,6 +358,28 @@
+@@ -348,6 +362,28 @@
        status[STATUS_DROPPED] = 1;
      endfunction
  
@@ -112,7 +112,7 @@
      // All six residuals captured at an edge after the pass start handling.
      function void capture_residual(bit [191:0] data);
        for (int c = 0; c < 6; c++) begin
-@@ -533,6 +569,7 @@
+@@ -567,6 +603,7 @@
  
        result.has_response = 1;
        result.response     = word;
@@ -120,7 +120,7 @@
        result.value_open   = 0;
        result.value_any    = 0;
        result.cavity       = 0;
-@@ -604,8 +641,11 @@
+@@ -640,8 +677,11 @@
            interval_next = word[7:0];
          end
  
@@ -133,7 +133,7 @@
  
          TYPE_READ_TAP: begin
            stored(c, h, k, state, value, other, group);
-@@ -658,8 +698,9 @@
+@@ -698,8 +738,9 @@
        else if (address == 8'h1B)
          value = interval;
        else if (address == 8'h1C) begin
@@ -145,7 +145,7 @@
        end
        return value;
      endfunction
-@@ -694,6 +735,7 @@
+@@ -734,6 +775,7 @@
        for (int c = 0; c < 6; c++) begin
          corrections[c].valid = p >= 1 && pass_enables[c];
          corrections[c].known = 0;
@@ -153,7 +153,7 @@
          corrections[c].i     = 0;
          corrections[c].q     = 0;
          if (!corrections[c].valid)
-@@ -719,6 +761,7 @@
+@@ -759,6 +801,7 @@
            count_cases(sum_q, pass_shift[c]);
          end
          corrections[c].known = known;
@@ -163,7 +163,7 @@
        end
 --- a/tb/blff_model_check.sv
 +++ b/tb/blff_model_check.sv
-@@ -58,6 +58,17 @@
+@@ -59,6 +59,17 @@
      expect_value("fit full scale", fitted_tap(0, -32768, 1023, 0), -32768);
      expect_value("fit floor", fitted_tap(100, -3, 3, 1), 95);
  
@@ -181,7 +181,7 @@
      // PASSES
      model = new();
      model.core_reset();
-@@ -167,6 +178,34 @@
+@@ -217,6 +228,34 @@
      expect_value("second cut seen", model.errors, 1);
      expect_value("neither value", model.resolve(4, 0, 5, model.tap_group[4][0][5], 1064, 1000, 5), 0);
  
@@ -324,8 +324,8 @@
 +    $display("blff_tb: %0d saturation flags raised, %0d status reads", model.saturation_flags, status_seen.size());
      foreach (model.groups[i])
        if (model.groups[i].members > 0)
-         $display("blff_tb: %s: %0d taps open, %0d took the new value, %0d kept the old one",
-@@ -1066,8 +1100,22 @@
+         $display("blff_tb: %s: %0d taps open, %0d took the new value, %0d kept the old one, %0d settled on one value",
+@@ -1067,8 +1101,22 @@
    endtask
  
    // TESTS
@@ -349,7 +349,7 @@
        "arith":       test_arith();
        "fitter":      test_fitter();
        "lead":        test_lead();
-@@ -1076,13 +1124,13 @@
+@@ -1077,13 +1125,13 @@
        "reset_link":  test_reset_link();
        "reset_sweep": test_reset_sweep();
        "workload":    test_workload();
@@ -365,7 +365,7 @@
    endtask
  
    // SEQUENCES SHARED BY THE TESTS
-@@ -1681,6 +1729,7 @@
+@@ -1682,6 +1730,7 @@
      realtime end_time;
      real     rate;
      real     lowest;
@@ -373,7 +373,7 @@
      kernel_limit = 9000;
      bring_up(6'h1F, KERNEL_MODERATE);
      load_kernel(5, KERNEL_EXTREME);
-@@ -1703,7 +1752,12 @@
+@@ -1704,7 +1753,12 @@
      wait_offset(1);
      start_time = $realtime;
      window_on  = 1;
@@ -387,7 +387,7 @@
      wait_offset(1);
      window_on = 0;
      end_time  = $realtime;
-@@ -1714,6 +1768,276 @@
+@@ -1715,6 +1769,276 @@
          lowest = rate;
      end
      $display("FIGURE cavity_ksps %0.1f", lowest);
