@@ -445,7 +445,7 @@ HANDOFF = build/handoff
 HANDOFF_EXTRACTION = build/handoff-extraction
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_FILES = flow/handoff_views.tcl flow/handoff_constraints.tcl flow/handoff_model.tcl \
-                flow/handoff_antenna.tcl flow/handoff_pins.tcl
+                flow/handoff_antenna.tcl flow/handoff_pins.tcl flow/handoff_netlist.tcl scripts/check_netlist_cells.py
 LATE_FLOW_FILES += $(HANDOFF_FILES)
 HANDOFF_JOBS = 3
 HANDOFF_SESSIONS = 6
@@ -455,7 +455,11 @@ handoff: $(HANDOFF)/done
 
 $(HANDOFF)/done: $(LAYOUT_DONE) $(HANDOFF_FILES) $(CONSTRAINTS)
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/logs
-	cp $(FINAL_DIR)/blff.gds $(FINAL_DIR)/blff.def $(FINAL_DIR)/blff.v $(HANDOFF)/
+	cp $(FINAL_DIR)/blff.gds $(FINAL_DIR)/blff.def $(HANDOFF)/
+	cp $(FINAL_DIR)/blff.v $(HANDOFF)/blff_functional.v
+	BLFF_DB=$(FINAL_DB) BLFF_NETLIST=$(HANDOFF)/blff.v $(PNR_EXE) -exit flow/handoff_netlist.tcl > $(HANDOFF)/logs/netlist.log 2>&1 || \
+	  { tail -5 $(HANDOFF)/logs/netlist.log; exit 1; }
+	python3 scripts/check_netlist_cells.py $(HANDOFF)/blff.def $(HANDOFF)/blff.v
 	BLFF_DB=$(FINAL_DB) BLFF_HANDOFF=$(HANDOFF) $(PNR_EXE) -exit flow/handoff_views.tcl > $(HANDOFF)/logs/views.log 2>&1
 	BLFF_DB=$(FINAL_DB) BLFF_HANDOFF=$(HANDOFF) $(PNR_EXE) -exit flow/handoff_antenna.tcl > $(HANDOFF)/logs/antenna.log 2>&1 || \
 	  { tail -20 $(HANDOFF)/logs/antenna.log; exit 1; }
@@ -499,6 +503,52 @@ $(HANDOFF)/done: $(LAYOUT_DONE) $(HANDOFF_FILES) $(CONSTRAINTS)
 	  test -s $(HANDOFF)/blff_shift_$$corner.lib || { echo "no shift timing model at $$corner"; exit 1; }; \
 	done
 	ls -l $(HANDOFF)
+	touch $@
+
+# ==== HAND-OFF NETLIST CHECK ====
+# The hand-off netlist holds every instance that the DEF connects, the
+# antenna diodes included. The fault target gives the check the functional
+# netlist, which has no diodes, and must see it fail.
+.PHONY: check-handoff-netlist-fault
+check-handoff-netlist-fault: $(HANDOFF)/done
+	! python3 scripts/check_netlist_cells.py $(HANDOFF)/blff.def $(HANDOFF)/blff_functional.v
+
+# ==== CORE RESET PATHS ====
+# The core reset's paths through the registers' clears to the macro pins, in
+# each mode at the slow and fast corners, with sign-off's parasitics. The
+# fault target slows the reset's first net by 2 ns and must see a miss.
+RESET_PATHS = build/reset_paths
+RESET_PATHS_FILES = scripts/check_reset_paths.tcl $(CONSTRAINTS)
+
+# reset_paths(mode, corner, folder, extra environment)
+define reset_paths
+$(4) BLFF_DB=$(FINAL_DB) BLFF_SPEF=$(HANDOFF)/blff_$$(test $(2) = slow && echo slow_1p08V_125C || echo fast_1p32V_m40C).spef \
+  BLFF_MODE=$(1) BLFF_CORNER=$(2) BLFF_REPORT=$(3)/$(1)_$(2).rpt \
+  $(PNR_EXE) -threads 1 -exit scripts/check_reset_paths.tcl > $(3)/$(1)_$(2).log 2>&1
+endef
+
+.PHONY: check-reset-paths check-reset-paths-fault
+check-reset-paths: $(RESET_PATHS)/PASS
+check-reset-paths-fault: $(RESET_PATHS)/fault/CAUGHT
+
+$(RESET_PATHS)/PASS: $(HANDOFF)/done $(RESET_PATHS_FILES)
+	rm -rf $(RESET_PATHS)/*_*.rpt $(RESET_PATHS)/*_*.log $@ && mkdir -p $(RESET_PATHS)
+	pids=""; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    ( $(call reset_paths,$${mode},$${corner},$(RESET_PATHS),) ) & pids="$$pids $$!"; \
+	  done; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h -e ': worst' -e 'endpoints' -e 'enables low' $(RESET_PATHS)/*_*.log; \
+	test $$status = 0 || { grep -h -e '^Error' -e ': miss' $(RESET_PATHS)/*_*.log; exit 1; }
+	touch $@
+
+$(RESET_PATHS)/fault/CAUGHT: $(HANDOFF)/done $(RESET_PATHS_FILES)
+	rm -rf $(@D) && mkdir -p $(@D)
+	! $(call reset_paths,func,slow,$(@D),BLFF_RESET_DELAY=2.0)
+	grep -h -e ': worst' -e 'endpoints' $(@D)/func_slow.log
+	grep -q 'core reset paths miss a macro window' $(@D)/func_slow.log
 	touch $@
 
 # ==== LEF CHECK ====
@@ -651,7 +701,7 @@ SIGNOFF_THREADS = 7
 SIGNOFF_SIDE = $(if $(findstring --record,$(SIGNOFF_ARGS)),wait,true)
 OWN_CHECKS = check-floorplan-final check-slices-final equiv-final check-scan-final check-reset-x \
              check-exceptions check-exceptions-fault check-handoff-models check-handoff-models-fault \
-             check-lef check-lef-fault
+             check-lef check-lef-fault check-handoff-netlist-fault check-reset-paths check-reset-paths-fault
 
 .PHONY: signoff own-checks
 own-checks: $(OWN_CHECKS)

@@ -93,7 +93,7 @@ $(ECO)/equiv/PASS: $(ECO)/final_no_scan_out.v $(ECO_SRC)/done tools/equiv.mk
 ECO_VIEWS = $(MAKE) --no-print-directory LAYOUT_DONE=$(ECO)/layout.done SIGNOFF_CONFIG=signoff/blff_eco1.toml \
             FINAL_DB=$(ECO_DB) FINAL_DIR=$(ECO_FINAL) HANDOFF=$(ECO)/handoff HANDOFF_EXTRACTION=$(ECO)/handoff-extraction \
             HANDOFF_POWER=$(ECO)/handoff-power HANDOFF_TOP=$(ECO)/handoff_top LEF_FAULT=$(ECO)/lef_fault \
-            EXCEPTIONS=$(ECO)/exceptions
+            EXCEPTIONS=$(ECO)/exceptions RESET_PATHS=$(ECO)/reset_paths
 
 .PHONY: eco-handoff eco-check-views eco-check-exceptions
 eco-handoff: $(ECO)/layout.done
@@ -104,6 +104,10 @@ eco-check-views: $(ECO)/layout.done
 
 eco-check-exceptions: $(ECO)/layout.done
 	$(ECO_VIEWS) check-exceptions check-exceptions-fault
+
+.PHONY: eco-check-reset-paths
+eco-check-reset-paths: $(ECO)/layout.done
+	$(ECO_VIEWS) check-handoff-netlist-fault check-reset-paths check-reset-paths-fault
 
 # TIMING OF 1.1
 # Setup and hold of each mode at the slow and fast corners, as for 1.0, and
@@ -187,7 +191,7 @@ include revision_checks.mk
 
 ECO_OWN_CHECKS = eco-synth eco-check-floorplan eco-check-slices eco-check-scan eco-check-reset-x \
                  eco-check-floorplan-fault eco-check-slices-fault eco-check-scan-fault eco-check-reset-x-fault \
-                 eco-equiv eco-check-exceptions eco-check-views eco-timing eco-compare eco-mutants eco-mutants-fault
+                 eco-equiv eco-check-exceptions eco-check-views eco-check-reset-paths eco-timing eco-compare eco-mutants eco-mutants-fault
 
 .PHONY: eco-own-checks
 eco-own-checks: $(ECO_OWN_CHECKS)

@@ -1,0 +1,179 @@
+# CORE RESET PATHS TO THE MACRO PINS
+# The core reset reaches the registers that drive the SRAM pins through their
+# asynchronous clears, just after the edge that asserts it, while the macros
+# are clocked about 1.0 ns ahead of the registers. The timer leaves clear and
+# preset arcs out of data paths by default, so these paths are timed here,
+# one mode and one corner a session, with the final layout and sign-off's
+# parasitics.
+#
+# Hold is judged on every macro pin, because an access may be in flight at
+# the edge that asserts the reset. Setup is judged at the next edge against
+# the macro's own windows: its Liberty conditions every pin's window on the
+# port's memory enable, except that of the enable itself. A conditioned pin
+# that misses therefore passes only where the enable of its port meets setup
+# and is low in reset, so that no access can start at that edge.
+set mode $::env(BLFF_MODE)
+set corner $::env(BLFF_CORNER)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+set sram_suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+set macro_libs [list $sram/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram_suffix.lib $sram/RM_IHPSG13_1P_256x32_c2_bm_bist_$sram_suffix.lib]
+read_liberty $platform/lib/sg13g2_stdcell_$suffix.lib
+foreach lib $macro_libs {
+  read_liberty $lib
+}
+read_db $::env(BLFF_DB)
+read_spef $::env(BLFF_SPEF)
+
+set ::clock_tree_built 1
+read_sdc constraints/blff_$mode.sdc
+set_propagated_clock [all_clocks]
+set sta_preset_clear_arcs_enabled 1
+
+# PLANTED FAULT
+# The fault target slows the core reset's first net by this much.
+set planted [expr {[info exists ::env(BLFF_RESET_DELAY)] ? $::env(BLFF_RESET_DELAY) : 0}]
+if {$planted > 0} {
+  set source [get_pins {u_core_reset.stage3$_DFF_P_/Q}]
+  foreach load [get_pins -of_objects [get_nets -of_objects $source] -filter "direction==input"] {
+    set_assigned_delay -net -from $source -to $load $planted
+  }
+  puts "planted: $planted ns on the core reset's first net"
+}
+
+# WINDOW CONDITIONS FROM LIBERTY
+# condition(pin) is the memory enable that a macro pin's setup window needs,
+# or "" for an unconditioned window.
+set condition {}
+foreach lib $macro_libs {
+  set text [read [set channel [open $lib]]]
+  close $channel
+  set pin ""
+  set kind ""
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(pin|bus)\s*\(\s*"?([A-Z_]+)} $line -> group name]} {
+      set pin $name
+    } elseif {[regexp {^\s*(timing|internal_power)\s*\(} $line]} {
+      set kind ""
+    } elseif {[regexp {timing_type\s*:\s*"?(\w+)} $line -> kind]} {
+    } elseif {[regexp {when\s*:\s*"([^"]*)"} $line -> when] && $kind eq "setup_rising" && $pin ne ""} {
+      regexp {^([AB])_} $pin -> side
+      if {[string match "*${side}_MEN*" $when]} {
+        dict set condition $pin ${side}_MEN
+      }
+      set kind ""
+    }
+  }
+}
+foreach pin {A_ADDR A_WEN A_REN A_DIN A_BM B_ADDR B_WEN B_REN B_DIN B_BM} {
+  if {![dict exists $condition $pin]} {
+    puts "condition of $pin not found in the macro Liberty"
+  }
+}
+
+# MACRO PINS AND CLEARS
+set macros [get_cells -filter "ref_name=~RM_IHPSG13*"]
+set inputs [get_pins -of_objects $macros -filter "direction==input"]
+set clears [get_pins -of_objects [all_registers] -filter "lib_pin_name==RESET_B"]
+if {[llength $macros] != 8} { error "found [llength $macros] macros, expected 8" }
+
+proc bus_name {pin} {
+  regsub {\[\d+\]$} [get_name $pin] {} name
+  return $name
+}
+
+proc worst_paths {delay} {
+  global clears inputs
+  set slack {}
+  foreach path [find_timing_paths -path_delay $delay -through $clears -to $inputs -group_path_count 1000000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    dict set slack [get_full_name [get_property $path endpoint]] [list [get_property $path slack] $path]
+  }
+  return $slack
+}
+
+set setup [worst_paths max]
+set hold [worst_paths min]
+# Shift mode takes the reset from its pin, whose hold the constraints leave
+# out, so only its bound on the delay is judged there.
+if {[dict size $setup] == 0} { error "no core reset path reaches a macro pin" }
+if {[dict size $hold] == 0 && $mode ne "shift"} { error "no core reset path reaches a macro pin for hold" }
+
+# ENABLES IN RESET
+# Each enable's registers are held at their reset value, which is 0 for every
+# flop of this netlist, and the enable must come out low.
+set enable_low {}
+foreach macro $macros {
+  foreach side {A B} {
+    set pin [get_pins -quiet [get_full_name $macro]/${side}_MEN]
+    if {$pin eq ""} continue
+    set starts [get_fanin -to $pin -startpoints_only -flat]
+    foreach start $starts {
+      if {[get_property $start is_port]} continue
+      set cell [get_cells -of_objects $start]
+      set master [get_property $cell ref_name]
+      if {$master ne "sg13g2_sdfrbpq_1"} { error "[get_full_name $pin] is fed by $master" }
+      set_case_analysis 0 [get_pins [get_full_name $cell]/Q]
+    }
+  }
+}
+foreach macro $macros {
+  foreach side {A B} {
+    set pin [get_pins -quiet [get_full_name $macro]/${side}_MEN]
+    if {$pin eq ""} continue
+    dict set enable_low [get_full_name $pin] [expr {[sta::pin_sim_logic_value $pin] eq "0"}]
+  }
+}
+unset_case_analysis [get_pins -of_objects [all_registers] -filter "lib_pin_name==Q"]
+puts [format "%s %s: %d of %d memory enables low in reset" $mode $corner \
+        [llength [lsearch -all [dict values $enable_low] 1]] [dict size $enable_low]]
+
+# VERDICT
+set report [open $::env(BLFF_REPORT) w]
+set failed 0
+set voided 0
+set worst_setup ""
+set worst_hold ""
+foreach {check table} [list setup $setup hold $hold] {
+  dict for {name entry} $table {
+    lassign $entry slack path
+    set pin [get_pins $name]
+    set macro [get_full_name [get_cells -of_objects $pin]]
+    set verdict ok
+    if {$slack < 0} {
+      set verdict miss
+      set enable [expr {[dict exists $condition [bus_name $pin]] ? [dict get $condition [bus_name $pin]] : ""}]
+      if {$check eq "setup" && $enable ne ""} {
+        set enable_pin $macro/$enable
+        set enable_slack [expr {[dict exists $setup $enable_pin] ? [lindex [dict get $setup $enable_pin] 0] : ""}]
+        if {$enable_slack ne "" && $enable_slack >= 0 && [dict get $enable_low $enable_pin]} {
+          set verdict [format "void, %s low with %+.3f ns" $enable $enable_slack]
+          incr voided
+        }
+      }
+    }
+    if {$verdict eq "miss"} { incr failed }
+    set line [format "%s %s %s %+.3f ns %s: %s" $mode $corner $check $slack $name $verdict]
+    if {$slack < 0} { puts $line }
+    puts $report $line
+    set worst_name [expr {$check eq "setup" ? "worst_setup" : "worst_hold"}]
+    if {[set $worst_name] eq "" || $slack < [lindex [set $worst_name] 0]} { set $worst_name [list $slack $name $path] }
+  }
+}
+foreach {check worst delay} [list setup $worst_setup max hold $worst_hold min] {
+  if {$worst eq ""} {
+    puts "$mode $corner: worst $check none"
+    puts $report "worst $check none"
+    continue
+  }
+  lassign $worst slack name path
+  puts [format "%s %s: worst %s %+.3f ns at %s, from %s" $mode $corner $check $slack $name \
+          [get_full_name [get_property $path startpoint]]]
+  puts $report [format "worst %s %+.3f ns at %s" $check $slack $name]
+}
+puts [format "%s %s: %d setup and %d hold endpoints, %d misses, %d voided by the enable" $mode $corner \
+        [dict size $setup] [dict size $hold] $failed $voided]
+close $report
+report_checks -path_delay max -through $clears -to $inputs -format full_clock_expanded -digits 3
+if {$failed} { error "$failed core reset paths miss a macro window" }
