@@ -247,7 +247,7 @@ build/flow/final_timing.done: build/flow/finish.done flow/mode_timing.tcl
 # of the final layout with the spare cells highlighted.
 .PHONY: spare-table
 spare-table: build/flow/finish.done scripts/spare_table.tcl scripts/spare_picture.tcl
-	BLFF_DB=$(FINAL_DB) BLFF_TABLE=doc/spare_cells.rst $(PNR_EXE) -exit scripts/spare_table.tcl
+	BLFF_DB=$(FINAL_DB) BLFF_TABLE=doc/spare_cells.rst BLFF_USED="$(SPARE_USE)" $(PNR_EXE) -exit scripts/spare_table.tcl
 	BLFF_DEF=$(FINAL_DIR)/blff.def BLFF_IMAGE=build/flow/spares.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -gui -exit scripts/spare_picture.tcl > build/flow/spare_picture.log 2>&1
 	grep '^Spare picture' build/flow/spare_picture.log

@@ -195,3 +195,7 @@ ECO_OWN_CHECKS = eco-synth eco-check-floorplan eco-check-slices eco-check-scan e
 
 .PHONY: eco-own-checks
 eco-own-checks: $(ECO_OWN_CHECKS)
+
+# SPARE TABLE WITH 1.1
+spare-table: $(ECO_SRC)/done
+spare-table: SPARE_USE = 1.1 $(ECO_SRC)/scripts/eco_connections.tsv
