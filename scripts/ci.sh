@@ -49,6 +49,7 @@ step scan_shift make check-scan
 step scan_shift_fault make check-scan-fault
 step reset_x make check-reset-x
 step reset_x_fault make check-reset-x-fault
+step torn_tap_fault make check-torn-tap-fault
 
 # REVISION 1.1
 # The patches of eco/ on a copy of the sources, the patched RTL's function
