@@ -671,3 +671,6 @@ ci:
 
 # ==== REVISION 1.1 ====
 include revision.mk
+
+# ==== SEED REGRESSION ====
+include regress.mk
