@@ -88,5 +88,6 @@ The project needs the installed sign-off command (`signoff`), OpenROAD-flow-scri
 | `make eco-layout` | the metal-only change of revision 1.1 on the 1.0 routed database (`flow/eco_status_flag.tcl`), with its final report, GDS and picture in `build/eco/final`, and the 1.0 DEF kept aside in `build/eco/start` |
 | `make eco-own-checks`, `make eco-handoff` | every own check of the 1.1 layout with its fault targets (`revision.mk`, `revision_checks.mk`), and its hand-off views in `build/eco/handoff` |
 | `make eco-compare` | the GDS layers, abstract lines and pin rows in which 1.1 differs from 1.0 |
+| `make regress`, `make regress-fault` | outside CI and sign-off: every test of the bench on seeds 101 up (25 a test, leaving out the listed runs) on revisions 1.0 and 1.1 (`REGRESS_REVISIONS`), four jobs of two simulator threads on CPUs 0 to 7, with the results in `build/regress/table.tsv` and `summary.txt`; the fault target runs a planted rounding bug and an unknown test name, which must fail |
 
 `build/` holds every result and is never committed.
