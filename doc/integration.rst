@@ -205,7 +205,9 @@ Hand-off views
    * - File
      - Contents
    * - ``blff.gds``, ``blff.def``, ``blff.v``
-     - the final layout with the SRAM layouts merged, its DEF, and the netlist without filler cells
+     - the final layout with the SRAM layouts merged, its DEF, and the netlist of every instance with a signal connection, the nine antenna diodes included; only the filler cells are left out
+   * - ``blff_functional.v``
+     - the layout flow's own netlist, which also leaves out the antenna diodes; it is the one that the equivalence proofs and the gate-level simulations read
    * - ``blff.lef``
      - the abstract: pins on their layers with the antenna areas of every signal pin, and every layer that the block uses blocked over the whole die, so the chip routes over it on TopMetal2 only
    * - ``blff_pins.csv``
@@ -267,7 +269,7 @@ In shift mode the chip times the scan ports (``scan_in``, ``scan_en`` and ``scan
 
 Note that the chip's SPEF must name the block's pins as nodes (``u_blff:scan_in[0]``) on every net that reaches the block, clocks included. Where a chip net has no parasitics, the timer finds the block's port nets cut off from their drivers and drops their resistance, which took up to 0.19 ns off ``cor_out_data[89]`` and about 20 ps off the clock arrival in our test.
 
-The hand-off netlist leaves out the antenna diodes (``sg13g2_antennanp``, nine on the release layout, listed under Antenna data), which the DEF and the SPEF contain, so a flat session warns that their nodes are missing. In run handoff-2 their load moved these ports by 2 ps at most.
+The hand-off netlist contains the antenna diodes (``sg13g2_antennanp``, nine on each release layout, listed under Antenna data), as the DEF, the SPEF and the GDS do, so a flat session finds every node of the SPEF and a chip LVS that reads the netlist finds every device. ``make handoff`` holds the netlist to the DEF: every instance that a DEF net connects must be in it and no other, and ``make check-handoff-netlist-fault`` sees the same check fail on the functional netlist, which lacks the nine diodes. Up to release 1.1 the hand-off netlist was the functional one, and in run handoff-2 the diodes' load moved the ports they sit on by 2 ps at most.
 
 The comparison of both views in a test top is recorded in ``runs/handoff-2.rst``, and its figures on the release layout in ``runs/signoff-3.rst``.
 
@@ -384,6 +386,10 @@ Every view of ``build/handoff`` is listed below with the check that covers it, t
      - signoff-3
      - nothing further
    * - ``blff.v``
+     - every instance that the DEF connects and no other (``make handoff``, with a fault target on the functional netlist)
+     - reset-1
+     - equivalence and simulation read the functional netlist, which differs from it by the nine diodes only
+   * - ``blff_functional.v``
      - equivalence with the RTL (``make equiv-final`` and sign-off's equiv check); the testbench on the netlist from four start states (gatesim); the scan shift simulation through all eight chains
      - signoff-3
      - ``scan_en`` is held at 0 in equivalence and in the testbench; every simulation runs without cell delays
@@ -423,4 +429,6 @@ Revision 1.1 adds status bit 3 (``interface.rst``, Saturation flag) to the 1.0 l
 
 ``make eco-handoff`` writes the views of 1.1 into ``build/eco/handoff`` with the same rules as for 1.0, from the ECO layout, its final database and sign-off's extraction of it. The LEF abstract and the pin table are identical to those of 1.0 (``make eco-compare``, 0 lines differ), and the models, constraints and parasitics are written afresh, since the block's internal wiring changed. The register read-back of 0x1C is 4 bits wide from 1.1 on, and a chip's software should ignore bit 3 on a 1.0 block, where it reads zero.
 
-Of the 1.0 spare cells, 331 remain free for later fixes. ``spare_cells.rst`` lists the cells as placed in 1.0, and ``scripts/eco_connections.tsv`` in the checks of 1.1 (``eco/checks.patch``) lists those now in use with their connections.
+Of the 1.0 spare cells, 331 remain free for later fixes. ``spare_cells.rst`` lists every spare and tie cell with its place, which 1.1 keeps, and marks the 33 that 1.1 uses, from the connection table ``scripts/eco_connections.tsv`` in the checks of 1.1 (``eco/checks.patch``), which also gives their connections.
+
+The views of both releases were written again at commit a5a8d19, with the hand-off netlist that contains the antenna diodes and the functional netlist beside it (``runs/reset-1.rst``). The layouts, GDS, DEF, abstracts, parasitics and models are unchanged by that.

@@ -1,6 +1,15 @@
 Release notes
 =============
 
+Findings on releases 1.0 and 1.1
+--------------------------------
+
+Neither layout changes. The testbench's ``reset_core`` run with seed 6 failed in the team's simulator on both releases, with the model's complaint that a core reset had split tap 0 of cavity 1 between its old and new values. A trace of the kernel macro's pins showed every access whole and both halves of the tap kept together (``runs/reset-1.rst``). The reference model was at fault: when a refit's saturation brought the two values that a cut tap may hold to one, it read that value as evidence of which way the tap went. The model now settles such a tap without evidence, a deliberately torn tap is still caught (``make check-torn-tap-fault``), and the run passes. Earlier notes said that the run passed in Verilator, which sign-off runs. The two simulators draw different random streams from one seed, so that pass was a different case and said nothing about this one.
+
+The core reset reaches the registers that drive the SRAM pins through their asynchronous clears, and sign-off's timer leaves clear arcs out of data paths, so these paths had never been timed. ``make check-reset-paths`` now times them on both layouts against the macros' own windows, in both modes at the slow and fast corners. Every window is met, so neither release has an erratum from it. The thinnest case is lane 4's ``B_WEN`` at the slow corner, which arrives 0.207 ns (1.0) and 0.215 ns (1.1) after the window that the macro applies only while ``B_MEN`` is high. ``B_MEN`` is cleared 1.676 and 1.659 ns before its own window, so no access starts at that edge. Worst hold on these paths is +0.755 ns at the fast corner.
+
+The hand-off netlist ``blff.v`` of both releases now contains the nine antenna diodes that the DEF, the SPEF and the GDS contain, and the functional netlist stands beside it as ``blff_functional.v``. ``doc/spare_cells.rst`` marks the 33 spare cells that 1.1 uses.
+
 Release 1.1
 -----------
 
@@ -63,9 +72,7 @@ Known limitations of 1.1
 * The detailed router also rerouted one net that the change did not touch (``_12701_``). Holding every other net fixed in an open-router session was not tried.
 * Sign-off's own draw of mutants did not land in the new lines. The eleven hand mutants of ``eco/mutants.patch`` stand in for it, and all are caught.
 * The saturation test checks only that a read near the flag edge returns the flag exactly once over it and the next read, because the specification bounds the execution edge of a READ_REG only from above.
-* The testbench's ``reset_core`` run with seed 6 fails in the team's simulator, on 1.0 and on 1.1, with the model's complaint that the last fitter writes cut by a core reset landed in one half of tap 255 and not the other. It passes in Verilator, which sign-off runs. This was found while testing 1.1 and was not investigated.
 * The sign-off record of 1.1 (``runs/signoff.csv``) was taken in a working build; the clean ``make signoff`` compared its figures with it.
-* ``doc/spare_cells.rst`` lists the spare cells as placed in 1.0. The 33 now in use are listed with their connections in the checks of 1.1 and in ``runs/eco-1.rst``.
 * The limitations of 1.0 below still apply, except that a metal-only fix has now been made on the spare cells.
 
 Release 1.0
@@ -126,7 +133,7 @@ Known limitations
 * The block carries no fill, so the kit's density rules were not run on it. The chip must fill over and inside the block.
 * The release run of the sign-off command leaves out the kit's extra DRC rules for a block of this size. The full run of the same ``make signoff`` held them.
 * 18 tracks of overflow remain at global route, at a strap column in the lane 5 strip and at two macro corners. Detailed routing absorbs them with no violation (``runs/groute-4.rst``).
-* The shift model of ``scan_in[0]`` differs from flat timing by 55 ps, so the chip times the scan ports flat in shift mode. The hand-off netlist leaves out the antenna diodes that the DEF and SPEF contain.
+* The shift model of ``scan_in[0]`` differs from flat timing by 55 ps, so the chip times the scan ports flat in shift mode.
 * Three inputs without an antenna diode inside reach a ratio of 198 to 199 against 200, so the chip should put a diode on its side of them.
 * The layout flow's own slow-corner setup reads 68 ps tighter than sign-off, from its extraction, and repair at global route judges the platform's nominal estimates.
 * Seven mutant survivors remain (``runs/bench-2.rst``); both mutant bars pass.
