@@ -30,7 +30,7 @@ A trace module, added to the simulation as a second top, printed the port B pins
      - 0x01dc8bd0
    * - 23269
      - 169210.556
-     - ``core_rst_n`` falls; the refit never reached addresses 1 and 0
+     - write, address 4, mask 0xffffffff, the cut refit's last access; ``core_rst_n`` falls after this edge, so addresses 3 to 0 are never written
      - 0x01dc8bd0
    * - 25343
      - 184292.684
@@ -40,6 +40,18 @@ A trace module, added to the simulation as a second top, printed the port B pins
      - 186699.716
      - read, address 0, for the READ_TAP of the I and then the Q half
      - 0xa1c18000
+
+Cycle by cycle around the cut, with the values that the macro samples at each edge (the synchronizer's output, lane 1's port B registers, the macro's B pins and the fitter's request)::
+
+   edge  core_rst_n  en wr addr data     mask i q  B_MEN B_WEN B_ADDR B_DIN    B_BM      fitter  word 0
+   23268 1           1  1  5    195511da 1 1       1     1     5      195511da ffffffff  1 cav 1 addr 4  01dc8bd0
+   23269 1           1  1  4    28bc255a 1 1       1     1     4      28bc255a ffffffff  1 cav 1 addr 3  01dc8bd0
+   23270 0           0  0  0    00000000 0 0       0     0     0      00000000 00000000  0                01dc8bd0
+   23271 0           0  0  0    00000000 0 0       0     0     0      00000000 00000000  0                01dc8bd0
+   ...
+   25342 1           1  1  1    d9e58000 1 1       1     1     1      d9e58000 ffffffff  1 cav 1 addr 0  01dc8bd0
+   25343 1           1  1  0    a1c18000 1 1       1     1     0      a1c18000 ffffffff  1 cav 2 addr 255 01dc8bd0
+   25344 1           0  1  0    a1c18000 1 1       0     1     0      a1c18000 ffffffff  1 cav 2 addr 254 a1c18000
 
 The word was never split. The reset cut the refit cleanly, so both halves of tap 0 kept the old value, and the next refit wrote both halves in one access. Prints added to a scratch copy of the model showed what the model made of it::
 
