@@ -387,7 +387,7 @@
      wait_offset(1);
      window_on = 0;
      end_time  = $realtime;
-@@ -1715,6 +1769,276 @@
+@@ -1715,6 +1769,279 @@
          lowest = rate;
      end
      $display("FIGURE cavity_ksps %0.1f", lowest);
@@ -404,6 +404,8 @@
 +  // around the edge that raises it, and each reset is applied alone.
 +
 +  // Reads the status register within the pass in progress and checks bit 3.
++  // The read is dropped if it finds no slot before that pass ends, so a
++  // caller that may be late in a pass waits for an early offset first.
 +  task automatic expect_saturation(bit want, string what);
 +    int        count;
 +    bit [15:0] value;
@@ -489,6 +491,7 @@
 +    set_cal(2, 2);
 +    set_cal(3, 3);
 +    set_cal(4, 1023);
++    wait_offset(1);
 +    expect_saturation(0, "after reset");
 +
 +    // EVERY CAVITY, BOTH SIGNS, I AND Q
