@@ -236,7 +236,7 @@
    // pass-through inputs by edge
    bit [255:0] pt_seen_data[4];
    bit         pt_seen_valid[4];
-@@ -383,6 +394,10 @@
+@@ -385,6 +396,10 @@
        w.old_value = value;
      end
      result = model.execute(w.word, sweep_early, sweep_late);
@@ -247,7 +247,7 @@
      last_execute_edge = cycle;
      if (result.has_response) begin
        entry.seq         = w.seq;
-@@ -430,7 +445,7 @@
+@@ -432,7 +447,7 @@
    function automatic bit response_matches(expect_t entry, bit [31:0] word);
      if (entry.result.value_open || entry.result.value_any)
        return word[31:16] == entry.result.response[31:16];
@@ -256,7 +256,7 @@
    endfunction
  
    function automatic void receive(bit [31:0] word);
-@@ -457,12 +472,16 @@
+@@ -459,12 +474,16 @@
          end
          else if (entry.result.value_any)
            model.learn(entry.result.cavity, entry.result.half, entry.result.tap, word[15:0]);
@@ -273,7 +273,7 @@
          void'(expected.pop_front());
          return;
        end
-@@ -494,6 +513,8 @@
+@@ -496,6 +515,8 @@
      end
      for (int c = 0; c < 6; c++)
        last_correction[c] = 0;
@@ -282,7 +282,7 @@
      epoch    = 0;
      pass_now = -1;
    endfunction
-@@ -541,6 +562,8 @@
+@@ -543,6 +564,8 @@
          model.finish_pass(p - 1);
          due_edge.push_back(pass_base + 263 + 256 * longint'(p - 1));
          due_set.push_back(model.corrections);
@@ -291,7 +291,7 @@
        end
        model.pass_start(p);
        pass_now        = p;
-@@ -561,6 +584,12 @@
+@@ -563,6 +586,12 @@
          break;
        execute_word(accepted.pop_front());
      end
@@ -304,7 +304,7 @@
    end
  
    // CORE OUTPUT CHECKS AND INPUT DRIVE
-@@ -724,7 +753,11 @@
+@@ -729,7 +758,11 @@
        accepted_now = 0;
        tl_in_valid  = 1'b0;
        tl_in_data   = $urandom;
@@ -317,7 +317,7 @@
            && slot_ok(timed_word, $realtime + 8.0, first_edge, last_edge)) begin
          present(timed_word, 1, first_edge, last_edge);
          timed_pending = 0;
-@@ -1052,6 +1085,7 @@
+@@ -1057,6 +1090,7 @@
               refits_seen, pt_checked, ready_low_cycles);
      $display("blff_tb: rounding ties %0d up and %0d down, %0d saturated high and %0d low, %0d full-scale products, %0d refits",
               model.ties_up, model.ties_down, model.saturated_high, model.saturated_low, model.full_scale_products, model.refits);
@@ -325,7 +325,7 @@
      foreach (model.groups[i])
        if (model.groups[i].members > 0)
          $display("blff_tb: %s: %0d taps open, %0d took the new value, %0d kept the old one, %0d settled on one value",
-@@ -1067,8 +1101,22 @@
+@@ -1072,8 +1106,22 @@
    endtask
  
    // TESTS
@@ -349,7 +349,7 @@
        "arith":       test_arith();
        "fitter":      test_fitter();
        "lead":        test_lead();
-@@ -1077,13 +1125,13 @@
+@@ -1082,13 +1130,13 @@
        "reset_link":  test_reset_link();
        "reset_sweep": test_reset_sweep();
        "workload":    test_workload();
@@ -365,7 +365,7 @@
    endtask
  
    // SEQUENCES SHARED BY THE TESTS
-@@ -1682,6 +1730,7 @@
+@@ -1764,6 +1812,7 @@
      realtime end_time;
      real     rate;
      real     lowest;
@@ -373,7 +373,7 @@
      kernel_limit = 9000;
      bring_up(6'h1F, KERNEL_MODERATE);
      load_kernel(5, KERNEL_EXTREME);
-@@ -1704,7 +1753,12 @@
+@@ -1786,7 +1835,12 @@
      wait_offset(1);
      start_time = $realtime;
      window_on  = 1;
@@ -387,7 +387,7 @@
      wait_offset(1);
      window_on = 0;
      end_time  = $realtime;
-@@ -1715,6 +1769,279 @@
+@@ -1797,6 +1851,279 @@
          lowest = rate;
      end
      $display("FIGURE cavity_ksps %0.1f", lowest);

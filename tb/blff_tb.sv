@@ -227,6 +227,8 @@ module blff_tb;
   int      residual_limit   = 32767;
   int      residual_percent = 3;
   longint  residual_edge    = -1;
+  bit      residual_fixed   = 1'b0;     // the capture at residual_edge takes fixed_residual
+  bit [191:0] fixed_residual = '0;
   bit [5:0] residual_zero   = 6'h00;    // cavities whose residual is held at zero
   bit      feeder_on        = 1'b0;
   int      feeder_ahead     = 4;
@@ -643,8 +645,11 @@ module blff_tb;
       2:       res_in_valid = chance(residual_percent);
       default: res_in_valid = 1'b0;
     endcase
-    if (residual_edge == cycle + 1)
+    if (residual_edge == cycle + 1) begin
       res_in_valid = 1'b1;
+      if (residual_fixed)
+        res_in_data = fixed_residual;
+    end
 
     // patterns for every interval
     if (feeder_on && epoch && pass_now >= 1 && offset_of(cycle) == feeder_offset) begin
@@ -1582,6 +1587,83 @@ module blff_tb;
       wait_epoch();
       sync_link();
     end
+
+    saturated_candidates();
+  endtask
+
+  // SATURATED CANDIDATES
+  // Only pass 3 has a charge (1023), so the refit of cavity 3 in pass 3
+  // moves tap 0 alone. The first refit takes both halves from 476 and -29744
+  // to -32768. The core enters reset at S(3) + 257, before the fitter writes
+  // tap 0 at S(3) + 262, so each half keeps its old value and the model holds
+  // both two-way. The refit after the reset adds -24 * 1023 to every
+  // candidate, which brings Q to -32768 on both sides and leaves I apart.
+
+  // From a core reset that has just been released, a refit of cavity 3 in
+  // pass 3 with the residual in fixed_residual.
+  task automatic refit_tap_zero(bit preload);
+    while (edge_r < edge_f)
+      @(negedge clk_core);
+    residual_edge = edge_r + 3;
+    wait_epoch();
+    if (preload) begin
+      send(preload_word(3, 0, 0, 16'sd476));
+      send(preload_word(3, 1, 0, -16'sd29744));
+    end
+    set_cal(1, 1023);
+    set_enables(6'h08, 6'h00);
+    send(pattern_word(8'd3, 4'd1));
+    sync_link();
+    wait_pass(3);
+    if (pass_now != 3 || !model.refit || model.refit_cavity != 3 || model.charge(3) != 1023)
+      fail("bench: no refit of cavity 3 with charge 1023 in pass 3");
+  endtask
+
+  task automatic saturated_candidates();
+    longint fall_edge;
+    int     first_group;
+    int     group;
+
+    residual_mode  = 0;
+    feeder_on      = 0;
+    residual_fixed = 1;
+    fixed_residual = '0;
+    fixed_residual[32 * 3 +: 32] = {-16'sd32768, -16'sd32768};
+    reset_pulse(1, 0, 128.0);
+    refit_tap_zero(1);
+
+    // rst_core_n sampled low at the edge that reads tap 0
+    fall_edge = pass_start_edge(4);
+    while (cycle < fall_edge - 1)
+      @(negedge clk_core);
+    fixed_residual[32 * 3 +: 32] = {-16'sd24, -16'sd24};
+    first_group = model.groups.size();
+    reset_pulse(1, 0, 128.0);
+    if (edge_f != fall_edge)
+      fail($sformatf("bench: rst_core_n sampled low at edge %0d, meant for %0d", edge_f, fall_edge));
+    refit_tap_zero(0);
+    residual_fixed = 0;
+
+    // read back once the last writes of that refit have landed
+    wait_pass(5);
+    send(read_tap_word(3, 0, 0));
+    send(read_tap_word(3, 1, 0));
+    sync_link();
+    read_open(3);
+    check_open_taps(3);
+    group = -1;
+    for (int i = first_group; i < model.groups.size(); i++)
+      if (model.groups[i].name == "last writes of cavity 3 cut by core reset")
+        group = i;
+    if (group < 0) begin
+      fail("bench: the reset cut no last writes of cavity 3");
+      return;
+    end
+    $display("blff_tb: saturated candidates, %s: %0d taps open, %0d took the new value, %0d kept the old one, %0d settled on one value",
+             model.groups[group].name, model.groups[group].members, model.groups[group].took_first,
+             model.groups[group].kept_second, model.groups[group].settled);
+    if (model.errors == 0 && model.groups[group].settled == 0)
+      fail("bench: no two-way tap of cavity 3 settled on one value after the cut");
   endtask
 
   // LINK RESET
