@@ -8,6 +8,8 @@ Neither layout changes. The testbench's ``reset_core`` run with seed 6 failed in
 
 The core reset reaches the registers that drive the SRAM pins through their asynchronous clears, and sign-off's timer leaves clear arcs out of data paths, so these paths had never been timed. ``make check-reset-paths`` now times them on both layouts against the macros' own windows, in both modes at the slow and fast corners. Every window is met, so neither release has an erratum from it. The thinnest case is lane 4's ``B_WEN`` at the slow corner, which arrives 0.207 ns (1.0) and 0.215 ns (1.1) after the window that the macro applies only while ``B_MEN`` is high. ``B_MEN`` is cleared 1.676 and 1.659 ns before its own window, so no access starts at that edge. Worst hold on these paths is +0.755 ns at the fast corner.
 
+The seed regression (``make regress``, ``runs/regress-1.rst``) runs every test of the bench on 25 seeds outside the listed runs, on the RTL and testbench of both releases. It found one more fault, in the 1.1 testbench: the saturation test's first status read could be bound to a pass too late for it to be sent, and failed on 6 of 25 seeds. The test now waits for a pass start first, and all 425 runs pass. The case of the seed-6 failure is now a directed part of the ``reset_core`` test, so both listed runs of that test reach it in Verilator as well.
+
 The hand-off netlist ``blff.v`` of both releases now contains the nine antenna diodes that the DEF, the SPEF and the GDS contain, and the functional netlist stands beside it as ``blff_functional.v``. ``doc/spare_cells.rst`` marks the 33 spare cells that 1.1 uses.
 
 Release 1.1

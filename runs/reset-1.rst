@@ -98,6 +98,12 @@ The model was corrected from the specification by an engineer who did not write 
      - pass
      - pass
 
+The case that seed 6 found is now a directed part of ``reset_core`` (commit 9cd4153), so every listed run of that test reaches it in either simulator, whatever the random stream. After a core reset it preloads tap 0 of cavity 3 with seed 6's old values (I 476, Q -29744), fits only cavity 3 from one charge with a residual of -32768, and asserts ``rst_core_n`` so that the core enters reset at S(3) + 257, five edges before the fitter writes tap 0. The refit after that reset, with a residual of -24, drives Q to -32768 from both candidates and leaves I apart (-32768 or -24076). The bench fails if the refit, the reset edge, the group or the settled tap is missing. Both listed runs of the test print, in the team's simulator and in Verilator::
+
+   blff_tb: saturated candidates, last writes of cavity 3 cut by core reset: 2 taps open, 0 took the new value, 1 kept the old one, 1 settled on one value
+
+With ``settle_same`` taken out of a scratch copy of the model, both runs fail in both simulators with ``position 255 took the new value after position 255 kept the old one``. The case relies on this RTL writing tap 0 seven edges after reading it, which the specification allows but does not fix.
+
 With the plant, seed 6 fails with ``position 252 took the new value after position 252 kept the old one``. Seed 16 does not catch it, because the torn taps there have no charge and the refit leaves them unchanged.
 
 The core reset's paths to the macros
