@@ -47,6 +47,10 @@ Closed:
 - the hand-off views (`make handoff`): GDS, DEF, netlist, LEF abstract with antenna data, pin table, and at the slow, typical and fast corners the SPEF from sign-off's extraction, the flat constraints and the timing models of each mode, with the clock insertion, power and supply tables;
 - the layout flow's own timing after routing, with each corner's parasitics (`runs/route-2.rst`): on the release layout every setup and hold figure within 17 ps of sign-off's but `func` setup at the slow corner, 68 ps tighter from the flow's extraction (`runs/signoff-3.rst`);
 - `make signoff`, which rebuilds everything from a clean checkout and runs all of the above for both releases;
+- the seed-6 failure of `reset_core` in the team's simulator, traced to the reference model, which read a tap whose two candidate values a refit's saturation had joined as evidence; the model corrected, the case made a directed part of `reset_core`, and a kernel write torn at reset entry planted and caught (`make check-torn-tap-fault`); the Verilator pass of the same seed was a different random stream (`runs/reset-1.rst`);
+- the core reset's paths through the registers' clears to the macro pins, timed in both modes at the slow and fast corners on both layouts against the macros' own windows (`make check-reset-paths`, `make eco-check-reset-paths`, with a fault target each; `runs/reset-1.rst`);
+- the seed regression (`make regress`): every test of the bench on 25 seeds outside the listed runs, on the 1.0 RTL and the patched 1.1 RTL, in the team's simulator; 425 of 425 pass at commit c725c98, after the fix of a race in the 1.1 saturation test that it found (`runs/regress-1.rst`);
+- the hand-off netlist with every connected instance, the antenna diodes included, held to the DEF, and the functional netlist beside it; `doc/spare_cells.rst` marks the spares that 1.1 uses;
 - revision 1.1: status bit 3 specified (`doc/interface.rst`), planned (`doc/plan.rst`, Revision 1.1) and made by the metal-only ECO of run eco-1 on the 1.0 layout; its RTL, testbench and check changes as patches in `eco/`; the patched RTL's function checks, hand mutants of the new logic, the ECO netlist's proof, the own checks of the 1.1 layout with their faults, its hand-off views, the layer comparison with 1.0 (`make eco-compare`), and its sign-off with the frozen table and goals (`signoff/blff_eco1.toml`, run signoff-4); review rows E1 to E5 (`doc/design_review.rst`).
 
 Open or not done:
@@ -55,14 +59,15 @@ Open or not done:
 - the pass-through repeaters stand where repair put them, not at scripted sites;
 - seven mutant survivors, each analysed in `runs/bench-2.rst` (both mutant bars pass);
 - the block has no fill, so the kit's density rules are not run at block level; the chip fills it;
-- the shift model of `scan_in[0]` differs from flat timing by 55 ps, so the chip times the scan ports flat in shift mode, and the hand-off netlist leaves out the antenna diodes that the DEF and SPEF contain (`doc/integration.rst`);
+- the shift model of `scan_in[0]` differs from flat timing by 55 ps, so the chip times the scan ports flat in shift mode (`doc/integration.rst`);
 - capture in test mode is not simulated;
 - no chip-level run has read the hand-off views;
 - the detailed router moved one net that the ECO did not touch (`_12701_`), so 96 nets were rerouted for 95 edited; holding the other nets fixed in an open-router session was not tried (`runs/eco-1.rst`);
 - sign-off's own draw of mutants did not land in the new logic, so eleven hand mutants (`make eco-mutants`) stand in for it;
 - the saturation test runs in one bench run ahead of the arith test of seed 2, because sign-off's bench list holds at most twelve runs, and it checks a read near the flag edge only for reporting the flag exactly once, since the specification bounds a READ_REG's execution edge only from above;
-- the bench's `reset_core` run with seed 6 fails in the team's simulator on 1.0 and 1.1 (the last fitter writes cut by a core reset land in one half of tap 255 only) and passes in Verilator, which sign-off runs; not investigated;
-- the sign-off record of 1.1 was taken in a working build and then matched by the clean run; `doc/spare_cells.rst` still lists the spares as placed in 1.0.
+- the core reset's paths to the macro pins meet the macros' windows only by the condition that Liberty puts on them: lane 4's `B_WEN` arrives 0.207 ns (1.0) and 0.215 ns (1.1) late at the slow corner for a window that applies only while `B_MEN` is high, and `B_MEN` is low in time with 1.676 and 1.659 ns to spare; sign-off's own timing does not see these paths, and the project's check times them (`runs/reset-1.rst`);
+- the paths from the registers' clears on to other registers and outputs are judged by no check (`runs/reset-1.rst`);
+- the sign-off record of 1.1 was taken in a working build and then matched by the clean run.
 
 ## Building and testing
 
@@ -70,7 +75,7 @@ The project needs the installed sign-off command (`signoff`), OpenROAD-flow-scri
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off function checks with coverage and mutants, FIFO tests, synthesis and placement with their checks, the placed-netlist proof, the early sign-off, the layout to GDS with the checks on the routed layout and its crossings and slack, and the scan shift and reset simulations with their fault targets; then for revision 1.1 the patched sources, their function checks and hand mutants, the ECO, its netlist proof and its floorplan, scan and reset checks |
+| `make ci` | the test command: sign-off function checks with coverage and mutants, FIFO tests, synthesis and placement with their checks, the placed-netlist proof, the early sign-off, the layout to GDS with the checks on the routed layout and its crossings and slack, and the scan shift and reset simulations with their fault targets and the torn-tap fault; then for revision 1.1 the patched sources, their function checks and hand mutants, the ECO, its netlist proof and its floorplan, scan and reset checks |
 | `make signoff` | every stage that its inputs call for, from synthesis to the GDS of 1.0 and the ECO of 1.1, then the own checks and hand-off views of both layouts, and the whole sign-off of both configurations followed by their release runs, which plant the faults in copies of the build; from a clean checkout it rebuilds everything |
 | `make handoff` | the hand-off views in `build/handoff` |
 | `make check-handoff-models`, `make check-handoff-models-fault` | the hand-off models against flat timing of the block in a test top, and the same comparison on a model with one arc moved |
@@ -88,6 +93,9 @@ The project needs the installed sign-off command (`signoff`), OpenROAD-flow-scri
 | `make eco-layout` | the metal-only change of revision 1.1 on the 1.0 routed database (`flow/eco_status_flag.tcl`), with its final report, GDS and picture in `build/eco/final`, and the 1.0 DEF kept aside in `build/eco/start` |
 | `make eco-own-checks`, `make eco-handoff` | every own check of the 1.1 layout with its fault targets (`revision.mk`, `revision_checks.mk`), and its hand-off views in `build/eco/handoff` |
 | `make eco-compare` | the GDS layers, abstract lines and pin rows in which 1.1 differs from 1.0 |
+| `make check-reset-paths`, `make check-reset-paths-fault`, `make eco-check-reset-paths` | the core reset's paths through the registers' clears to the macro pins, in both modes at the slow and fast corners, against the macros' windows; the fault target adds 2 ns to the reset and must see misses; the last runs both on the 1.1 layout |
+| `make check-handoff-netlist-fault` | the check that holds the hand-off netlist to the DEF, given the functional netlist without the diodes, which must fail |
+| `make check-torn-tap-fault` | the reset test on the RTL and on a copy whose fitter write at reset entry lands in one half only, which must fail |
 | `make regress`, `make regress-fault` | outside CI and sign-off: every test of the bench on seeds 101 up (25 a test, leaving out the listed runs) on revisions 1.0 and 1.1 (`REGRESS_REVISIONS`), four jobs of two simulator threads on CPUs 0 to 7, with the results in `build/regress/table.tsv` and `summary.txt`; the fault target runs a planted rounding bug and an unknown test name, which must fail |
 
 `build/` holds every result and is never committed.
