@@ -67,6 +67,9 @@ Open or not done:
 - the saturation test runs in one bench run ahead of the arith test of seed 2, because sign-off's bench list holds at most twelve runs, and it checks a read near the flag edge only for reporting the flag exactly once, since the specification bounds a READ_REG's execution edge only from above;
 - the core reset's paths to the macro pins meet the macros' windows only by the condition that Liberty puts on them: lane 4's `B_WEN` arrives 0.207 ns (1.0) and 0.215 ns (1.1) late at the slow corner for a window that applies only while `B_MEN` is high, and `B_MEN` is low in time with 1.676 and 1.659 ns to spare; sign-off's own timing does not see these paths, and the project's check times them (`runs/reset-1.rst`);
 - the paths from the registers' clears on to other registers and outputs are judged by no check (`runs/reset-1.rst`);
+- the reference model does not follow a two-way tap that a refit moves and that a READ_TAP or a core reset then meets while the refit's writes are due; it reports each such case as an error, and none occurs in any run;
+- the torn-tap fault is caught by three of the four seeds of its target (seed 16 tears taps that carry no charge, which the refit leaves unchanged), and by 28 of 40 seeds of `reset_core`; the directed case relies on this RTL writing a tap seven edges after reading it, which the specification allows but does not fix;
+- the seed regression runs the RTL in the team's simulator only, and the lead test binds setting words as late as offset 191 of a pass, where a dropped word would cost coverage, not a false result (`runs/regress-1.rst`);
 - the sign-off record of 1.1 was taken in a working build and then matched by the clean run.
 
 ## Building and testing
