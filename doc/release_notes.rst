@@ -114,7 +114,9 @@ Views
      - Checked by
    * - GDS, DEF
      - sign-off's DRC, LVS, routing, antenna, grid and drop checks; the floorplan and slice checks
-   * - netlist
+   * - netlist with the antenna diodes
+     - every instance that the DEF connects and no other (``make handoff``)
+   * - functional netlist
      - equivalence with the RTL, the testbench on the netlist (gatesim), the scan shift simulation
    * - LEF abstract with antenna data
      - the LEF check against the final database (``make check-lef``)
