@@ -6,33 +6,34 @@
 
 The picture is the release layout of run signoff-3, drawn with its cells and macros only: kernels in two columns with their lane strips between them, the lookahead in the spine, the history in the south band, and the pass-through columns at the west and east edges. Revision 1.1 changes only wires on it.
 
-**Status: Release 1.1, commit 6538206, on the base of release 1.0, commit efe2c6c.** Release 1.1 adds status bit 3, "a correction was saturated", as a metal-only change: the ECO of run eco-1 rewires 33 spare cells of the signed-off 1.0 layout and adds, removes, moves or resizes no cell, and the GDS differs from 1.0 on Metal1 to Metal5 and Via1 to Via4 only. `make signoff` in a clean checkout of commit 6538206 rebuilt 1.0 from the RTL byte for byte, applied the ECO, passed the project's own checks of both layouts with their fault targets, wrote the views of both, and gave SIGNOFF PASS on the 1.0 configuration and on the 1.1 configuration with its frozen table and goals, each followed by its release run with nothing open, in 85 minutes (run signoff-4). A clean CI run of commit 2d98de9, which adds only documents to 6538206, passed its 23 steps in 16 minutes. The records are `runs/eco-1.rst` and `runs/signoff-4.rst`, and the release notes are `doc/release_notes.rst`. Release 1.0 stays as signed off in run signoff-3.
+**Status: Release 1.1, commit 6538206, on the base of release 1.0, commit efe2c6c, both signed off again at commit edac262 (run signoff-5).** Release 1.1 adds status bit 3, "a correction was saturated", as a metal-only change: the ECO of run eco-1 rewires 33 spare cells of the signed-off 1.0 layout and adds, removes, moves or resizes no cell, and the GDS differs from 1.0 on Metal1 to Metal5 and Via1 to Via4 only. Run reset-1 traced the `reset_core` failure of seed 6 in the team's simulator to the reference model, not the design, and corrected the model; it also found that sign-off never timed the core reset's paths through the registers' clears to the macro pins, and the project now times them on both layouts, where every macro window is met. The seed regression (regress-1) passes 425 of 425 runs after the fix of a race in the 1.1 saturation test. Neither layout changed, and no release has an erratum. `make signoff` in a clean checkout of commit edac262 rebuilt both layouts byte for byte, passed every own check of both with its fault target, the new reset-path and netlist checks included, wrote the views of both again with the hand-off netlist that now contains the antenna diodes, and gave SIGNOFF PASS on both configurations, each followed by its release run with nothing open, in 43 minutes (run signoff-5). The records are `runs/reset-1.rst`, `runs/regress-1.rst`, `runs/signoff-5.rst` and, for the ECO, `runs/eco-1.rst`; the release notes are `doc/release_notes.rst`.
 
 **RTL freeze** is declared at commit c69e207, and release 1.1 keeps it: its RTL change is the patch `eco/rtl.patch`, which make applies to a copy. The synthesized netlist has 29,790 cells (27,824 without buffers) and 469,561 um2 of standard cells, with 4,610 flip-flops and 8 macros (723,355 um2). At 53% starting utilization and a 2:1 aspect ratio it gives a core of 2,180.64 x 1,088.64 um (10.08, 11.34 to 2,190.72, 1,099.98) and a die of 2,200.80 x 1,111.32 um, so die_area_um2 = 2,445,793, within the locked goal of 2,445,800. The outline is fixed in `flow/config.mk`. Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from the sign-off of release 1.1 in the clean checkout of commit 6538206 (signoff-4) and the runs that each row names; where 1.0 differs, its figure from signoff-3 follows. Runs are recorded in [runs/](runs/index.rst).
+Figures come from the sign-off of both releases in the clean checkout of commit edac262 (signoff-5), which equal those of signoff-4, and the runs that each row names; where 1.0 differs, its figure follows. Runs are recorded in [runs/](runs/index.rst).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| `clk_core` setup, slow corner | 137.5 MHz (7.2727 ns), 0.22 ns uncertainty, 5% OCV | WNS +0.550 ns, extracted (1.0: +0.551 ns); the new paths from the lanes +2.221 ns with the flow's parasitics | signoff-4, eco-1 |
-| hold, every mode and corner | 50 ps uncertainty | +0.085 ns `func` fast, +0.080 ns `shift` fast; the new paths +0.219 ns with the flow's parasitics | signoff-4, eco-1 |
-| `clk_tl` | 62.5 MHz, asynchronous | met; crossings listed and checked | signoff-4 |
-| scan shift | 25 MHz on both clocks | setup +19.14 ns (output check), hold +0.080 ns; all eight chains shift in simulation, chain 3 with the flag flop | signoff-4 |
-| port budgets | pass-through in 2.6 / out 2.9 ns, residuals in 2.9 ns, corrections out 3.3 ns, link 8.0 ns | met; worst output check +1.699 ns (`cor_out_data[52]`) | signoff-4 |
-| routing | Metal1 to Metal5, DRC and LVS clean | 0 router violations, 0 DRC markers with the kit's main and extra rules, LVS clean | signoff-4 |
-| static IR drop | 2% per rail | 0.206% (2.47 mV) at 61.5 mW (1.0: 61.3 mW) | signoff-4 |
-| throughput | 537 kS/s per cavity | 537.2 kS/s | signoff-4 |
+| `clk_core` setup, slow corner | 137.5 MHz (7.2727 ns), 0.22 ns uncertainty, 5% OCV | WNS +0.550 ns, extracted (1.0: +0.551 ns); the new paths from the lanes +2.221 ns with the flow's parasitics | signoff-5, eco-1 |
+| hold, every mode and corner | 50 ps uncertainty | +0.085 ns `func` fast, +0.080 ns `shift` fast; the new paths +0.219 ns with the flow's parasitics | signoff-5, eco-1 |
+| `clk_tl` | 62.5 MHz, asynchronous | met; crossings listed and checked | signoff-5 |
+| scan shift | 25 MHz on both clocks | setup +19.14 ns (output check), hold +0.080 ns; all eight chains shift in simulation, chain 3 with the flag flop | signoff-5 |
+| port budgets | pass-through in 2.6 / out 2.9 ns, residuals in 2.9 ns, corrections out 3.3 ns, link 8.0 ns | met; worst output check +1.699 ns (`cor_out_data[52]`) | signoff-5 |
+| routing | Metal1 to Metal5, DRC and LVS clean | 0 router violations, 0 DRC markers with the kit's main and extra rules, LVS clean | signoff-5 |
+| static IR drop | 2% per rail | 0.206% (2.47 mV) at 61.5 mW (1.0: 61.3 mW) | signoff-5 |
+| throughput | 537 kS/s per cavity | 537.2 kS/s | signoff-5 |
 | correction latency | at most 8 cycles after the last tap read | 7 cycles, checked on every correction | bench-1 |
 | pass-through | exactly two cycles | checked every cycle | bench-1 |
-| size | about 32,000 cells | 29,790 cells after synthesis, 39,947 after routing (520 spare and tie cells among them, 33 spares in use from 1.1) | synth-1, signoff-4 |
+| size | about 32,000 cells | 29,790 cells after synthesis, 39,947 after routing (520 spare and tie cells among them, 33 spares in use from 1.1) | synth-1, signoff-5 |
 | outline | 2:1 rectangle at 53% starting utilization, fixed at RTL freeze | core 2,180.64 x 1,088.64 um, 53.1% at the start, 56.8% routed | place-1, signoff-3 |
-| slice placement | within 5 um of the scripted sites at sign-off | 1,714 registers at 0.00 um on the final database | signoff-4 |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | held by the floorplan check and by sign-off | signoff-4 |
-| coverage | 90% of lines and branches | 100% lines, 99.0% branches | signoff-4 |
-| mutants | 85% of 30, 70% of 20 | 86.7%, 80% on the 1.1 RTL (1.0: 90%, 80%); 11 of 11 hand mutants of the new logic caught | signoff-4 |
-| metal-only change | the 1.0 base layers, pins, pin order and outline kept; no cell added, removed, moved or resized | kept, by sign-off's frozen check from the 1.0 DEF; 0 cells changed; 96 nets rerouted against the plan's ceiling of 100 | eco-1, signoff-4 |
+| slice placement | within 5 um of the scripted sites at sign-off | 1,714 registers at 0.00 um on the final database | signoff-5 |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | held by the floorplan check and by sign-off | signoff-5 |
+| coverage | 90% of lines and branches | 100% lines, 99.0% branches | signoff-5 |
+| mutants | 85% of 30, 70% of 20 | 86.7%, 80% on the 1.1 RTL (1.0: 90%, 80%); 11 of 11 hand mutants of the new logic caught | signoff-5 |
+| metal-only change | the 1.0 base layers, pins, pin order and outline kept; no cell added, removed, moved or resized | kept, by sign-off's frozen check from the 1.0 DEF; 0 cells changed; 96 nets rerouted against the plan's ceiling of 100 | eco-1, signoff-5 |
+| core reset at the macros | every macro pin's setup and hold window met when the core enters reset | worst hold +0.755 ns at the fast corner; setup met in every window, lane 4's `B_WEN` 0.207 ns (1.1: 0.215 ns) late for a window that applies only while `B_MEN` is high, which is low in time by 1.676 ns (1.1: 1.659 ns) | reset-1, signoff-5 |
 | hand-off timing | Liberty at the slow and fast corners | both modes at slow, typical and fast, from sign-off's parasitics; in a test top every judged port agrees with flat timing within 9 ps; `scan_in[0]` differs by 55 ps, so the scan ports are timed flat in shift mode | handoff-2, signoff-4 |
 
 ## What is closed and what is open
