@@ -102,28 +102,44 @@ if {[dict size $hold] == 0 && $mode ne "shift"} { error "no core reset path reac
 
 # ENABLES IN RESET
 # Each enable's registers are held at their reset value, which is 0 for every
-# flop of this netlist, and the enable must come out low.
-set enable_low {}
+# flop of this netlist, and the enable must come out low. A register counts
+# only if the same reset clears it, so its clear must be fed from a launch
+# point of the paths above and not be tied.
+proc launch_point {pin} {
+  regsub {/[^/]+$} [get_full_name $pin] {} name
+  return $name
+}
+
+set launches {}
+dict for {name entry} $setup {
+  dict set launches [launch_point [get_property [lindex $entry 1] startpoint]] 1
+}
+
+set reset_by_launch {}
 foreach macro $macros {
   foreach side {A B} {
     set pin [get_pins -quiet [get_full_name $macro]/${side}_MEN]
     if {$pin eq ""} continue
-    set starts [get_fanin -to $pin -startpoints_only -flat]
-    foreach start $starts {
+    set cleared 1
+    foreach start [get_fanin -to $pin -startpoints_only -flat] {
       if {[get_property $start is_port]} continue
       set cell [get_cells -of_objects $start]
       set master [get_property $cell ref_name]
       if {$master ne "sg13g2_sdfrbpq_1"} { error "[get_full_name $pin] is fed by $master" }
+      set clear [get_pins [get_full_name $cell]/RESET_B]
+      set from [lmap source [get_fanin -to $clear -startpoints_only -flat] { launch_point $source }]
+      if {[sta::pin_sim_logic_value $clear] eq "1" || ![llength [lmap name $from { if {[dict exists $launches $name]} { set name } else continue }]]} {
+        puts "[get_full_name $pin]: [get_full_name $cell] is not cleared by the core reset"
+        set cleared 0
+      }
       set_case_analysis 0 [get_pins [get_full_name $cell]/Q]
     }
+    dict set reset_by_launch [get_full_name $pin] $cleared
   }
 }
-foreach macro $macros {
-  foreach side {A B} {
-    set pin [get_pins -quiet [get_full_name $macro]/${side}_MEN]
-    if {$pin eq ""} continue
-    dict set enable_low [get_full_name $pin] [expr {[sta::pin_sim_logic_value $pin] eq "0"}]
-  }
+set enable_low {}
+dict for {name cleared} $reset_by_launch {
+  dict set enable_low $name [expr {$cleared && [sta::pin_sim_logic_value [get_pins $name]] eq "0"}]
 }
 unset_case_analysis [get_pins -of_objects [all_registers] -filter "lib_pin_name==Q"]
 puts [format "%s %s: %d of %d memory enables low in reset" $mode $corner \
