@@ -111,7 +111,7 @@ The core reset's paths to the macros
 
 In silicon the core reset reaches the registers that drive the macro pins through their asynchronous clears, just after the edge that asserts it, while the macros are clocked about 1.0 ns ahead of those registers. OpenSTA leaves clear and preset arcs out of data paths unless ``sta_preset_clear_arcs_enabled`` is set, and sign-off's timing script does not set it. In a session on the 1.1 layout with sign-off's parasitics, ``find_timing_paths -through`` the 4,662 clear pins to the 2,310 macro inputs found no path with the variable off and 567 endpoints with it on. Sign-off had never timed them.
 
-We time them in ``scripts/check_reset_paths.tcl``, one mode and corner a session, from the hand-off's copy of sign-off's parasitics. Hold is judged on every macro pin, since an access may be in flight at the edge that asserts the reset. Setup is judged at the next edge against the macro's own windows. The macro's Liberty conditions every pin's window on that port's memory enable (``when : "B_MEN"``, ``"(B_WEN & B_MEN)"`` and so on), and only the enable's own window is unconditioned. A conditioned pin that misses passes only where its port's enable meets setup and comes out low with every register of its fan-in at its reset value, and every such register is cleared by the same reset (its clear fed from the reset's launch point, and not tied), so that no access can start at that edge. Each of the 15 enables is driven by one such register. With the launch points taken away in a scratch copy of the check, no enable counted and the lane 4 pin failed it. ``make check-reset-paths`` runs it on 1.0 and ``make eco-check-reset-paths`` on 1.1, both inside ``make signoff``. The fault target adds 2 ns to the reset's first net and sees 46 misses.
+We time them in ``scripts/check_reset_paths.tcl``, one mode and corner a session, from the hand-off's copy of sign-off's parasitics. Hold is judged on every macro pin, since an access may be in flight at the edge that asserts the reset. Setup is judged at the next edge against the macro's own windows. The macro's Liberty conditions every pin's window on that port's memory enable (``when : "B_MEN"``, ``"(B_WEN & B_MEN)"`` and so on), and only the enable's own window is unconditioned. The kit's Verilog model of the macro qualifies its ``$setuphold`` checks by the enable in the same way (``posedge B_CLK &&& B_MEN``). A conditioned pin that misses passes only where its port's enable meets setup and comes out low with every register of its fan-in at its reset value, and every such register is cleared by the same reset (its clear fed from the reset's launch point, and not tied), so that no access can start at that edge. Each of the 15 enables is driven by one such register. With the launch points taken away in a scratch copy of the check, no enable counted and the lane 4 pin failed it. ``make check-reset-paths`` runs it on 1.0 and ``make eco-check-reset-paths`` on 1.1, both inside ``make signoff``. The fault target adds 2 ns to the reset's first net and sees 46 misses.
 
 .. list-table::
    :header-rows: 1
