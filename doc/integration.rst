@@ -431,4 +431,4 @@ Revision 1.1 adds status bit 3 (``interface.rst``, Saturation flag) to the 1.0 l
 
 Of the 1.0 spare cells, 331 remain free for later fixes. ``spare_cells.rst`` lists every spare and tie cell with its place, which 1.1 keeps, and marks the 33 that 1.1 uses, from the connection table ``scripts/eco_connections.tsv`` in the checks of 1.1 (``eco/checks.patch``), which also gives their connections.
 
-The views of both releases were written again by ``make signoff`` at commit edac262 (run signoff-5), with the hand-off netlist that contains the antenna diodes and the functional netlist beside it. The layouts and the GDS and DEF files are unchanged.
+The views of both releases were written again by ``make signoff`` at commit d4b0d68 (run signoff-5), with the hand-off netlist that contains the antenna diodes and the functional netlist beside it. The layouts and the GDS and DEF files are unchanged.

@@ -12,7 +12,7 @@ The seed regression (``make regress``, ``runs/regress-1.rst``) runs every test o
 
 The hand-off netlist ``blff.v`` of both releases now contains the nine antenna diodes that the DEF, the SPEF and the GDS contain, and the functional netlist stands beside it as ``blff_functional.v``. ``doc/spare_cells.rst`` marks the 33 spare cells that 1.1 uses.
 
-``make signoff`` in a clean checkout of commit edac262 rebuilt both layouts byte for byte, ran every own check with its fault target, the reset-path and netlist checks included, wrote the views of both releases again with the new netlist, and gave SIGNOFF PASS on both configurations, each followed by its release run with nothing open (``runs/signoff-5.rst``). The views of 1.0 and 1.1 to take are those of that commit.
+``make signoff`` in a clean checkout of commit d4b0d68 rebuilt both layouts byte for byte, ran every own check with its fault target, the reset-path and netlist checks included, wrote the views of both releases again with the new netlist, and gave SIGNOFF PASS on both configurations, each followed by its release run with nothing open (``runs/signoff-5.rst``). The views of 1.0 and 1.1 to take are those of that commit.
 
 Release 1.1
 -----------

@@ -1,9 +1,9 @@
 signoff-5: releases 1.0 and 1.1 after reset-1
 ==============================================
 
-Run signoff-5 is ``make signoff`` in a clean checkout of commit edac262. That commit holds the corrected reference model and the directed case of ``reset_core`` (reset-1), the fixed saturation test of 1.1 (regress-1), the check of the core reset's paths to the macros with its fault target on both layouts, and the hand-off netlist with its antenna diodes. The target built 1.0 from the RTL, applied the ECO of 1.1, ran the own checks of both layouts with their fault targets, wrote the views of both, and ran the sign-off command on ``signoff/blff.toml`` and ``signoff/blff_eco1.toml`` side by side, each followed by its release run. It took 43 minutes and ended with status 0. The DRC check with the kit's extra rules took 19 and 20 minutes here, against 37 and 39 in signoff-4.
+Run signoff-5 is ``make signoff`` in a clean checkout of commit d4b0d68. That commit holds the corrected reference model and the directed case of ``reset_core`` (reset-1), the fixed saturation test of 1.1 (regress-1), the check of the core reset's paths to the macros with its fault target on both layouts, and the hand-off netlist with its antenna diodes. The target built 1.0 from the RTL, applied the ECO of 1.1, ran the own checks of both layouts with their fault targets, wrote the views of both, and ran the sign-off command on ``signoff/blff.toml`` and ``signoff/blff_eco1.toml`` side by side, each followed by its release run. It took 41 minutes and ended with status 0. The DRC check with the kit's extra rules took 17 and 18 minutes here, against 37 and 39 in signoff-4. The same target in a clean checkout of commit edac262, before the last change to the reset-path check (d4b0d68, which requires an enable's registers to be cleared by the core reset itself), passed in the same way in 43 minutes.
 
-No layout changed. The final DEF of 1.0 and that of 1.1 equal those of the working build, which equal signoff-4's.
+No layout changed. The final DEF of 1.0 and that of 1.1 equal those of the working build and of the run at edac262, which equal signoff-4's.
 
 Verdicts
 --------
@@ -14,15 +14,15 @@ The full runs, with the kit's extra DRC rules and the planted faults, and the re
    SIGNOFF PASS blff_eco1: 32 passed; not applicable: rebuilt, levels
    SIGNOFF PASS blff: 31 passed; not applicable: frozen, rebuilt, levels
    SIGNOFF PASS blff_eco1: 32 passed; not applicable: rebuilt, levels
-   make signoff: own checks and sign-off at commit edac262, status 0
+   make signoff: own checks and sign-off at commit d4b0d68, status 0
 
 Lines of the 1.1 full run::
 
-   PASS  bench        16 of 16 items passed, 200 s
-   PASS  frozen       6 of 6 items passed, 227 s
-   PASS  drc          3 of 3 items passed, 1197 s
+   PASS  bench        16 of 16 items passed, 131 s
+   PASS  frozen       6 of 6 items passed, 159 s
+   PASS  drc          3 of 3 items passed, 1097 s
    PASS  goals        7 of 7 items passed, 0 s
-   PASS  faults       9 of 9 items passed, 77 s
+   PASS  faults       9 of 9 items passed, 57 s
    PASS  record       16 of 16 items passed, 0 s
 
 The ``record`` check of both configurations compared their figures with ``runs/signoff.csv`` and found them within its bounds, so the record was not written again.
