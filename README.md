@@ -6,7 +6,7 @@
 
 The picture is the release layout of run signoff-3, drawn with its cells and macros only: kernels in two columns with their lane strips between them, the lookahead in the spine, the history in the south band, and the pass-through columns at the west and east edges. Revision 1.1 changes only wires on it.
 
-**Status: Release 1.1, commit 6538206, on the base of release 1.0, commit efe2c6c, both signed off again at commit d4b0d68 (run signoff-5).** Release 1.1 adds status bit 3, "a correction was saturated", as a metal-only change: the ECO of run eco-1 rewires 33 spare cells of the signed-off 1.0 layout and adds, removes, moves or resizes no cell, and the GDS differs from 1.0 on Metal1 to Metal5 and Via1 to Via4 only. Run reset-1 traced the `reset_core` failure of seed 6 in the team's simulator to the reference model, not the design, and corrected the model; it also found that sign-off never timed the core reset's paths through the registers' clears to the macro pins, and the project now times them on both layouts, where every macro window is met. The seed regression (regress-1) passes 425 of 425 runs after the fix of a race in the 1.1 saturation test. Neither layout changed, and no release has an erratum. `make signoff` in a clean checkout of commit d4b0d68 rebuilt both layouts byte for byte, passed every own check of both with its fault target, the new reset-path and netlist checks included, wrote the views of both again with the hand-off netlist that now contains the antenna diodes, and gave SIGNOFF PASS on both configurations, each followed by its release run with nothing open, in 41 minutes (run signoff-5; an earlier clean run at commit edac262, before the check's last tightening, also passed). The records are `runs/reset-1.rst`, `runs/regress-1.rst`, `runs/signoff-5.rst` and, for the ECO, `runs/eco-1.rst`; the release notes are `doc/release_notes.rst`.
+**Status: Release 1.1, commit 6538206, on the base of release 1.0, commit efe2c6c, both signed off again at commit d4b0d68 (run signoff-5).** Release 1.1 adds status bit 3, "a correction was saturated", as a metal-only change: the ECO of run eco-1 rewires 33 spare cells of the signed-off 1.0 layout and adds, removes, moves or resizes no cell, and the GDS differs from 1.0 on Metal1 to Metal5 and Via1 to Via4 only. Run reset-1 traced the `reset_core` failure of seed 6 in the team's simulator to the reference model, not the design, and corrected the model; it also found that sign-off never timed the core reset's paths through the registers' clears to the macro pins, and the project now times them on both layouts, where every macro window is met. The seed regression (regress-1) passes 425 of 425 runs after the fix of a race in the 1.1 saturation test. Neither layout changed, and no release has an erratum. `make signoff` in a clean checkout of commit d4b0d68 rebuilt both layouts byte for byte, passed every own check of both with its fault target, the new reset-path and netlist checks included, wrote the views of both again with the hand-off netlist that now contains the antenna diodes, and gave SIGNOFF PASS on both configurations, each followed by its release run with nothing open, in 41 minutes (run signoff-5; an earlier clean run at commit edac262, before the check's last tightening, also passed). A clean CI run (empty HOME) of commit e2abded, which adds only documents to d4b0d68, passed its 24 steps in 8 minutes. The records are `runs/reset-1.rst`, `runs/regress-1.rst`, `runs/signoff-5.rst` and, for the ECO, `runs/eco-1.rst`; the release notes are `doc/release_notes.rst`.
 
 **RTL freeze** is declared at commit c69e207, and release 1.1 keeps it: its RTL change is the patch `eco/rtl.patch`, which make applies to a copy. The synthesized netlist has 29,790 cells (27,824 without buffers) and 469,561 um2 of standard cells, with 4,610 flip-flops and 8 macros (723,355 um2). At 53% starting utilization and a 2:1 aspect ratio it gives a core of 2,180.64 x 1,088.64 um (10.08, 11.34 to 2,190.72, 1,099.98) and a die of 2,200.80 x 1,111.32 um, so die_area_um2 = 2,445,793, within the locked goal of 2,445,800. The outline is fixed in `flow/config.mk`. Later RTL changes need a reason from a report, a review or a failing test.
 
