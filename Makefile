@@ -245,6 +245,9 @@ build/flow/final_timing.done: build/flow/finish.done flow/mode_timing.tcl
 # The table of spare and tie cells that a metal-only fix can use, written from
 # the final database into the documents, where it is committed, and a picture
 # of the final layout with the spare cells highlighted.
+# SPARE_USE holds pairs of a revision and its connection table, for a
+# metal-only change that connects spares.
+SPARE_USE =
 .PHONY: spare-table
 spare-table: build/flow/finish.done scripts/spare_table.tcl scripts/spare_picture.tcl
 	BLFF_DB=$(FINAL_DB) BLFF_TABLE=doc/spare_cells.rst BLFF_USED="$(SPARE_USE)" $(PNR_EXE) -exit scripts/spare_table.tcl
@@ -258,8 +261,8 @@ spare-table: build/flow/finish.done scripts/spare_table.tcl scripts/spare_pictur
 FINAL_DB = $(FLOW_RESULTS)/6_final.odb
 FINAL_NETLIST = $(FINAL_DIR)/blff.v
 
-# The exception count and the hand-off views also serve revision 1.1, whose
-# targets set these, and the final database and folder, to its own.
+# The exception count and the hand-off views take the layout and the
+# configuration from these, so that another layout can set its own.
 LAYOUT_DONE = build/flow/finish.done
 SIGNOFF_CONFIG = signoff/blff.toml
 
@@ -362,6 +365,15 @@ build/scan/final/PASS: build/flow/finish.done $(SCAN_FILES)
 	bash tests/scan/run.sh $(FINAL_NETLIST) $(SCAN_CHAIN_LIST) build/scan/final
 	touch $@
 
+# The reset simulation on the routed netlist, whose status flags are read
+# back after reset as on the RTL.
+.PHONY: check-reset-x-final
+check-reset-x-final: build/reset_x/final/PASS
+
+build/reset_x/final/PASS: build/flow/finish.done $(RESET_X_FILES)
+	bash tests/reset_x/run.sh build/reset_x/final --netlist $(FINAL_NETLIST)
+	touch $@
+
 # The first two scan flops of the netlist swap their scan data nets.
 build/scan/fault/CAUGHT: $(SCAN_NETLIST) $(SCAN_FILES) tests/faults/swap_scan_data.sh
 	rm -rf build/scan/fault && mkdir -p build/scan/fault
@@ -404,7 +416,52 @@ build/torn_tap/CAUGHT: $(RTL_FILES) $(TORN_TAP_FILES)
 # faults run them in copies of the build in which plant-NAME, or a script in
 # tests/faults, has damaged a file, which a remake would mend. The reset run
 # takes the RTL alone, because a patched RTL would start synthesis.
-.PHONY: recheck-floorplan recheck-slices recheck-scan recheck-reset-x recheck-equiv
+# REFERENCE MODEL
+# The model's unit check (tb/blff_model_check.sv) on the model, and on a copy
+# with a planted rounding bug, which must fail.
+.PHONY: check-model check-model-fault
+check-model: build/model/PASS
+check-model-fault: build/model/fault/CAUGHT
+
+MODEL_FILES = tb/blff_model.sv tb/blff_model_check.sv tests/model/run.sh tools/simulate.sh
+
+build/model/PASS: $(MODEL_FILES)
+	rm -rf $(@D) && mkdir -p $(@D)
+	bash tests/model/run.sh $(@D)
+	touch $@
+
+build/model/fault/CAUGHT: $(MODEL_FILES) tests/faults/model_ties_up.patch
+	rm -rf $(@D) && mkdir -p $(@D)/tb
+	cp tb/blff_model.sv $(@D)/tb/
+	patch -s -d $(@D) -p1 < tests/faults/model_ties_up.patch
+	! bash tests/model/run.sh $(@D) $(@D)/tb/blff_model.sv > $(@D)/run.log 2>&1
+	grep -q "^MODEL CHECK FAIL 5/2: got 3, want 2" $(@D)/run.log
+	touch $@
+
+# MUTANTS OF THE SATURATION FLAG
+# Each mutant of tests/mutants changes one line of the flag's logic in a copy
+# of the RTL, and the saturation test must fail on every one. The fault
+# target lists a mutant that changes only a comment, which must survive and
+# fail the run.
+.PHONY: check-flag-mutants check-flag-mutants-fault
+check-flag-mutants: build/flag_mutants/PASS
+check-flag-mutants-fault: build/flag_mutants/fault/CAUGHT
+
+FLAG_MUTANT_FILES = $(RTL_FILES) tb/blff_tb.sv tb/blff_model.sv tests/mutants/run.sh tests/mutants/mutants.txt tools/simulate.sh
+
+build/flag_mutants/PASS: $(FLAG_MUTANT_FILES)
+	rm -rf $(@D) && mkdir -p $(@D)
+	bash tests/mutants/run.sh $(@D)
+	touch $@
+
+build/flag_mutants/fault/CAUGHT: $(FLAG_MUTANT_FILES)
+	rm -rf $(@D) && mkdir -p $(@D)
+	echo "comment_only|blff_lane.sv|s/  \/\/ READBACK/  \/\/ READ-BACK/" > $(@D)/mutants.txt
+	! bash tests/mutants/run.sh $(@D) $(@D)/mutants.txt > $(@D)/run.log 2>&1
+	grep -q "^mutant comment_only: SURVIVED" $(@D)/run.log
+	touch $@
+
+.PHONY: recheck-floorplan recheck-slices recheck-scan recheck-reset-x recheck-reset-x-final recheck-equiv
 
 # plant-NAME writes the fault tests/faults/NAME.tcl into the database FAULT_DB
 # in place. It takes no default database, to avoid damaging a working build
@@ -424,6 +481,9 @@ recheck-scan:
 
 recheck-reset-x:
 	bash tests/reset_x/run.sh build/reset_x/recheck
+
+recheck-reset-x-final:
+	bash tests/reset_x/run.sh build/reset_x/recheck-final --netlist $(FINAL_NETLIST)
 
 # Sign-off runs its faults side by side, so the proof takes fewer threads.
 recheck-equiv: EQ_THREADS = 4
@@ -683,43 +743,35 @@ handoff-doc: $(HANDOFF)/tables.done
 
 # ==== SIGN-OFF ====
 # make signoff builds each stage whose inputs changed, from synthesis to the
-# GDS of release 1.0 and the ECO of revision 1.1 (from a clean checkout, all
-# of them), runs the project's own checks on both layouts, writes the
-# hand-off views of both, and then runs the sign-off command on every check
-# and both modes of each. Its faults check plants each fault in a copy of the
-# build and sees the own check fail. It goes on after a failing check and
-# fails at the end if any did. SIGNOFF_ARGS="--record" renews
-# runs/signoff.csv. The release runs follow, since they compare their figures
-# with that record; for a block of this size they leave out the kit's extra
-# DRC rules, which the first runs hold. The two configurations run side by
-# side on seven threads each, one after the other while recording, since
-# both write the record.
+# GDS (from a clean checkout, all of them), runs the project's own checks on
+# the layout with their fault targets, writes the hand-off views, and then
+# runs the sign-off command on every check and both modes. Its faults check
+# plants each fault in a copy of the build and sees the own check fail. It
+# goes on after a failing check and fails at the end if any did.
+# SIGNOFF_ARGS="--record" renews runs/signoff.csv. The release run follows,
+# since it compares its figures with that record; for a block of this size it
+# leaves out the kit's extra DRC rules, which the first run holds.
 SIGNOFF_OUT = build/signoff/blff
-SIGNOFF_ECO_OUT = build/signoff/blff_eco1
 SIGNOFF_ARGS =
-SIGNOFF_THREADS = 7
-SIGNOFF_SIDE = $(if $(findstring --record,$(SIGNOFF_ARGS)),wait,true)
-OWN_CHECKS = check-floorplan-final check-slices-final equiv-final check-scan-final check-reset-x \
+SIGNOFF_THREADS = 12
+OWN_CHECKS = check-floorplan-final check-slices-final equiv-final check-scan-final check-reset-x check-reset-x-final \
              check-exceptions check-exceptions-fault check-handoff-models check-handoff-models-fault \
-             check-lef check-lef-fault check-handoff-netlist-fault check-reset-paths check-reset-paths-fault
+             check-lef check-lef-fault check-handoff-netlist-fault check-reset-paths check-reset-paths-fault \
+             check-flag-mutants check-flag-mutants-fault check-model check-model-fault
 
 .PHONY: signoff own-checks
 own-checks: $(OWN_CHECKS)
 
-# run_signoff(options): both configurations, each into its own folder and log.
+# run_signoff(options, suffix): one run into its own folder and log.
 define run_signoff
 mkdir -p $(dir $(SIGNOFF_OUT)); \
-signoff run signoff/blff.toml -j $(SIGNOFF_THREADS) $(1) --out $(SIGNOFF_OUT)$(2) > $(SIGNOFF_OUT)$(2).log 2>&1 & first=$$!; \
-$(SIGNOFF_SIDE) $$first; \
-signoff run signoff/blff_eco1.toml -j $(SIGNOFF_THREADS) $(1) --out $(SIGNOFF_ECO_OUT)$(2) > $(SIGNOFF_ECO_OUT)$(2).log 2>&1 & second=$$!; \
-wait $$first || status=1; wait $$second || status=1; \
-cat $(SIGNOFF_OUT)$(2).log $(SIGNOFF_ECO_OUT)$(2).log
+signoff run signoff/blff.toml -j $(SIGNOFF_THREADS) $(1) --out $(SIGNOFF_OUT)$(2) > $(SIGNOFF_OUT)$(2).log 2>&1 || status=1; \
+cat $(SIGNOFF_OUT)$(2).log
 endef
 
 signoff: build/flow/finish.done build/flow/final_timing.done $(FINAL_DIR)/blff_floorplan.png
 	status=0; \
 	$(MAKE) --no-print-directory -k own-checks handoff || status=1; \
-	$(MAKE) --no-print-directory -k eco-own-checks eco-handoff || status=1; \
 	$(call run_signoff,$(SIGNOFF_ARGS),); \
 	$(call run_signoff,--release,-release); \
 	echo "make signoff: own checks and sign-off at commit $$(git describe --always --dirty 2>/dev/null || echo unknown), status $$status"; \
@@ -731,9 +783,6 @@ signoff: build/flow/finish.done build/flow/final_timing.done $(FINAL_DIR)/blff_f
 ci:
 	bash scripts/ci.sh
 
-
-# ==== REVISION 1.1 ====
-include revision.mk
 
 # ==== SEED REGRESSION ====
 include regress.mk

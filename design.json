@@ -58,7 +58,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=arith +seed=1",
-      "+test=arith +seed=2",
+      "+test=saturation +seed=9 +then=arith",
       "+test=fitter +seed=3",
       "+test=fitter +seed=13",
       "+test=lead +seed=4",

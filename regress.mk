@@ -1,9 +1,9 @@
 # Every test of the bench on seeds that the sign-off run list does not hold,
 # on each revision below (name:design description). It runs outside CI and
-# make signoff. A later revision made in the same way as 1.1 is one more
-# entry, such as 1.2:build/eco2/design.json.
+# make signoff. A revision of patched sources is one more entry, such as
+# planted:build/regress-fault/design.json.
 REGRESS = build/regress
-REGRESS_REVISIONS = 1.0:design.json 1.1:$(ECO)/design.json
+REGRESS_REVISIONS = main:design.json
 REGRESS_FIRST_SEED = 101
 REGRESS_SEEDS = 25
 REGRESS_THREADS = 2
@@ -20,7 +20,7 @@ regress: $(foreach revision,$(REGRESS_REVISIONS),$(lastword $(subst :, ,$(revisi
 build/%/design.json: build/%/src/done ;
 
 # PLANTED BUG
-# A copy of the 1.0 RTL whose ties always round up, run on two seeds of the
+# A copy of the RTL whose ties always round up, run on two seeds of the
 # arithmetic test and of a test name that the bench does not know. Every row
 # must fail, with the bench's own message, and the run must exit non-zero.
 REGRESS_FAULT = build/regress-fault

@@ -126,6 +126,7 @@ module blff (
   logic             fit_busy_valid;
   logic [2:0]       fit_busy_cavity;
   logic [5:0][31:0] readback;
+  logic [5:0]       lane_saturated;
 
   blff_control u_control (
     .clk               (clk_core),
@@ -163,7 +164,8 @@ module blff (
     .kernel_value      (kernel_value),
     .fit_busy_valid    (fit_busy_valid),
     .fit_busy_cavity   (fit_busy_cavity),
-    .readback          (readback)
+    .readback          (readback),
+    .lane_saturated    (lane_saturated)
   );
 
   // SEQUENCER
@@ -269,7 +271,8 @@ module blff (
       .operand_tap_q     (operand_tap_q[lane]),
       .readback          (readback[lane]),
       .result_valid      (result_valid[lane]),
-      .result            (result[lane])
+      .result            (result[lane]),
+      .saturated         (lane_saturated[lane])
     );
   end
 

@@ -47,7 +47,8 @@ module blff_control (
   output logic [15:0]      kernel_value,
   input  logic             fit_busy_valid,
   input  logic [2:0]       fit_busy_cavity,
-  input  logic [5:0][31:0] readback
+  input  logic [5:0][31:0] readback,
+  input  logic [5:0]       lane_saturated
 );
 
   // COMMAND REGISTER
@@ -292,18 +293,18 @@ module blff_control (
 
   // STATUS
   // A flag raised at the edge where a READ_REG clears the status stays set.
-  logic [2:0] status;
+  logic [3:0] status;
   logic       status_read;
-  logic [2:0] status_set;
+  logic [3:0] status_set;
 
   assign status_read = command_valid && is_read_register && (command[7:0] == 8'h1C);
-  assign status_set  = {command_valid && is_error, pattern_go && pattern_late, response_push && response_full};
+  assign status_set  = {|lane_saturated, command_valid && is_error, pattern_go && pattern_late, response_push && response_full};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status <= '0;
     end else begin
-      status <= (status & {3{!status_read}}) | status_set;
+      status <= (status & {4{!status_read}}) | status_set;
     end
   end
 
@@ -326,7 +327,7 @@ module blff_control (
         8'h19:   register_value = {11'd0, lead};
         8'h1A:   register_value = {2'd0, fit_enable, 2'd0, correction_enable};
         8'h1B:   register_value = {8'd0, interval};
-        8'h1C:   register_value = {13'd0, status};
+        8'h1C:   register_value = {12'd0, status};
         default: register_value = '0;
       endcase
     end

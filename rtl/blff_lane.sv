@@ -31,7 +31,8 @@ module blff_lane #(
   output logic [15:0] operand_tap_q,
   output logic [31:0] readback,
   output logic        result_valid,
-  output logic [31:0] result
+  output logic [31:0] result,
+  output logic        saturated            // range flag of a correction in its saturation stage
 );
 
   // ROUNDING AND SATURATION
@@ -326,6 +327,11 @@ module blff_lane #(
   end
 
   assign result = {saturated_i, saturated_q};
+
+  // SATURATION FLAG
+  // The rounding stage holds its last sums while the correction is off, so
+  // only the saturation stage's enable lets its range flags through.
+  assign saturated = saturate_enable && (rounded_i[18] || rounded_i[17] || rounded_q[18] || rounded_q[17]);
 
   // READBACK
   always_ff @(posedge readback_clk or negedge rst_n) begin

@@ -74,7 +74,7 @@ The README and the release notes said that this run passed in Verilator, which s
 Fix
 ---
 
-The model was corrected from the specification by an engineer who did not write the RTL (commit 42253f3). A two-way tap whose candidates coincide now settles to that value, in the refit's update and in ``resolve``, and it counts neither way. The bench summary gives each group's settled taps. The same review found three cases that a two-way tap moved by a refit can reach and that the model cannot follow (a READ_TAP of the tap during its own refit, a READ_TAP before the refit's last writes land, and a core reset that cuts those writes). The model now reports each as an error instead of expecting two values. None occurs in any run. ``tests/faults/torn_tap.patch``, a deliberate test bug, makes the fitter write that lands on the edge the core enters reset write its I half only. ``make check-torn-tap-fault`` (in CI) requires the clean RTL to pass and the patched copy to fail.
+The model was corrected to the specification's rule for a two-way tap (commit 42253f3). A two-way tap whose candidates coincide now settles to that value, in the refit's update and in ``resolve``, and it counts neither way. The bench summary gives each group's settled taps. Working the specification's cases of a two-way tap through the corrected model showed three that a refit can reach and that the model cannot follow (a READ_TAP of the tap during its own refit, a READ_TAP before the refit's last writes land, and a core reset that cuts those writes). The model now reports each as an error instead of expecting two values. None occurs in any run. ``tests/faults/torn_tap.patch``, a deliberate test bug, makes the fitter write that lands on the edge the core enters reset write its I half only. ``make check-torn-tap-fault`` (in CI) requires the clean RTL to pass and the patched copy to fail.
 
 .. list-table::
    :header-rows: 1

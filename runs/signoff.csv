@@ -13,17 +13,3 @@ blff,setup_slack_ns,0.550544
 blff,synth_cells,29790
 blff,timed_endpoints,33527
 blff,wire_length_um,3.17355e+06
-blff_eco1,bench_cavity_ksps,537.2
-blff_eco1,cell_area_um2,625322
-blff_eco1,core_area_um2,2.37393e+06
-blff_eco1,die_area_um2,2.44579e+06
-blff_eco1,excepted_endpoints,18446
-blff_eco1,exceptions,12
-blff_eco1,hold_slack_ns,0.079978
-blff_eco1,max_delays_ns,63.2727
-blff_eco1,period_ns,7.2727
-blff_eco1,power_mw,61.4901
-blff_eco1,setup_slack_ns,0.550322
-blff_eco1,synth_cells,29640
-blff_eco1,timed_endpoints,33534
-blff_eco1,wire_length_um,3.18531e+06

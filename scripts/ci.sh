@@ -50,16 +50,10 @@ step scan_shift_fault make check-scan-fault
 step reset_x make check-reset-x
 step reset_x_fault make check-reset-x-fault
 step torn_tap_fault make check-torn-tap-fault
+step model make check-model check-model-fault
 
-# REVISION 1.1
-# The patches of eco/ on a copy of the sources, the patched RTL's function
-# checks, and the metal-only change on the layout built above.
-step eco_sources make eco-src
-step signoff_function_eco signoff run signoff/blff_eco1.toml --only design,bench,coverage,mutants -j 8 --out build/signoff-ci-eco
-step eco_mutants make eco-mutants eco-mutants-fault
-step eco_layout make eco-layout
-step eco_equiv make eco-equiv
-step eco_checks make eco-check-floorplan eco-check-floorplan-fault eco-check-scan eco-check-reset-x
+# MUTANTS OF THE SATURATION FLAG
+step flag_mutants make check-flag-mutants check-flag-mutants-fault
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

@@ -121,6 +121,13 @@ command = "make recheck-reset-x"
 says = "unknown cor_out_valid"
 
 [[fault]]
+name = "unreset_status_flag"
+build = "bash tests/faults/status_flag_reset.sh build/flow/final/blff.v build/flow/final/blff.v"
+command = "make recheck-reset-x-final"
+says = "unknown status"
+needs = ["build/flow/final/blff.v"]
+
+[[fault]]
 name = "nand_to_nor"
 build = "bash tests/faults/nand_to_nor.sh build/flow/final/blff.v build/flow/final/blff.v"
 command = "make recheck-equiv"

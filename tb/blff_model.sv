@@ -24,6 +24,7 @@ package blff_model_pkg;
   localparam int STATUS_DROPPED = 0;
   localparam int STATUS_LATE    = 1;
   localparam int STATUS_ERROR   = 2;
+  localparam int STATUS_SATURATED = 3;
 
   // ARITHMETIC
 
@@ -61,6 +62,13 @@ package blff_model_pkg;
     return sat16(round_shift(sum, shift));
   endfunction
 
+  // The range test comes before rounding, on the floor of the shifted sum.
+  function automatic bit out_of_range(longint sum, int shift);
+    longint value;
+    value = floor_shift(sum, shift);
+    return value > 32767 || value < -32768;
+  endfunction
+
   function automatic longint fitted_tap(longint tap, longint residual, longint charge, int step);
     return sat16(tap + floor_shift(residual * charge, step));
   endfunction
@@ -70,6 +78,7 @@ package blff_model_pkg;
   typedef struct {
     bit        has_response;
     bit [31:0] response;
+    bit [31:0] open_bits;     // response bits that may take either value
     bit        value_open;    // READ_TAP of a tap that has two candidates
     bit        value_any;     // READ_TAP of a tap never loaded
     int        cavity;
@@ -83,6 +92,7 @@ package blff_model_pkg;
   typedef struct packed {
     bit        valid;
     bit        known;
+    bit        saturated;
     bit [15:0] i;
     bit [15:0] q;
   } correction_t;
@@ -111,7 +121,8 @@ package blff_model_pkg;
     bit [4:0]  step;
     bit [4:0]  lead;
     bit [13:0] enables;
-    bit [2:0]  status;
+    bit [3:0]  status;
+    bit [3:0]  status_open;        // flags that may or may not have been raised
     bit        interval_set;
     bit [7:0]  interval_next;
 
@@ -175,6 +186,7 @@ package blff_model_pkg;
     int        saturated_low;
     int        full_scale_products;
     int        refits;
+    int        saturation_flags;
 
     group_t    groups[$];
     int        errors;
@@ -188,6 +200,7 @@ package blff_model_pkg;
       saturated_low       = 0;
       full_scale_products = 0;
       refits              = 0;
+      saturation_flags    = 0;
       for (int c = 0; c < 6; c++)
         for (int h = 0; h < 2; h++)
           for (int k = 0; k < 256; k++) begin
@@ -224,6 +237,7 @@ package blff_model_pkg;
       lead          = 0;
       enables       = 0;
       status        = 0;
+      status_open   = 0;
       interval_set  = 0;
       interval_next = 0;
       pass          = -1;
@@ -346,6 +360,28 @@ package blff_model_pkg;
     // The bench saw responses dropped by a full response FIFO.
     function void response_dropped();
       status[STATUS_DROPPED] = 1;
+    endfunction
+
+    // SATURATION FLAG
+    // Raised at edge S(p) + 260 by the corrections of pass p. A correction
+    // with open taps may or may not have been out of range.
+    function void raise_saturation(correction_set_t set);
+      bit maybe;
+      maybe = 0;
+      for (int c = 0; c < 6; c++) begin
+        if (!set[c].valid)
+          continue;
+        if (set[c].known && set[c].saturated) begin
+          status[STATUS_SATURATED]      = 1;
+          status_open[STATUS_SATURATED] = 0;
+          saturation_flags++;
+          return;
+        end
+        if (!set[c].known)
+          maybe = 1;
+      end
+      if (maybe && !status[STATUS_SATURATED])
+        status_open[STATUS_SATURATED] = 1;
     endfunction
 
     // All six residuals captured at an edge after the pass start handling.
@@ -567,6 +603,7 @@ package blff_model_pkg;
 
       result.has_response = 1;
       result.response     = word;
+      result.open_bits    = 0;
       result.value_open   = 0;
       result.value_any    = 0;
       result.cavity       = 0;
@@ -640,8 +677,11 @@ package blff_model_pkg;
           interval_next = word[7:0];
         end
 
-        TYPE_READ_REG:
+        TYPE_READ_REG: begin
+          if (word[7:0] == 8'h1C)
+            result.open_bits = {28'd0, status_open};
           result.response = {4'h9, 4'h0, word[7:0], read_register(word[7:0])};
+        end
 
         TYPE_READ_TAP: begin
           stored(c, h, k, state, value, other, group);
@@ -698,8 +738,9 @@ package blff_model_pkg;
       else if (address == 8'h1B)
         value = interval;
       else if (address == 8'h1C) begin
-        value  = status;
-        status = 0;
+        value       = status;
+        status      = 0;
+        status_open = 0;
       end
       return value;
     endfunction
@@ -734,6 +775,7 @@ package blff_model_pkg;
       for (int c = 0; c < 6; c++) begin
         corrections[c].valid = p >= 1 && pass_enables[c];
         corrections[c].known = 0;
+        corrections[c].saturated = 0;
         corrections[c].i     = 0;
         corrections[c].q     = 0;
         if (!corrections[c].valid)
@@ -759,6 +801,7 @@ package blff_model_pkg;
           count_cases(sum_q, pass_shift[c]);
         end
         corrections[c].known = known;
+        corrections[c].saturated = out_of_range(sum_i, pass_shift[c]) || out_of_range(sum_q, pass_shift[c]);
         corrections[c].i     = 16'(correction_value(sum_i, pass_shift[c]));
         corrections[c].q     = 16'(correction_value(sum_q, pass_shift[c]));
       end

@@ -59,6 +59,17 @@ module blff_model_check;
     expect_value("fit full scale", fitted_tap(0, -32768, 1023, 0), -32768);
     expect_value("fit floor", fitted_tap(100, -3, 3, 1), 95);
 
+    // RANGE BEFORE ROUNDING
+    expect_value("range 32767", out_of_range(32767, 0), 0);
+    expect_value("range -32768", out_of_range(-32768, 0), 0);
+    expect_value("range 32768", out_of_range(32768, 0), 1);
+    expect_value("range -32769", out_of_range(-32769, 0), 1);
+    expect_value("range 32767.5", out_of_range(65535, 1), 0);
+    expect_value("range -32768.5", out_of_range(-65537, 1), 1);
+    expect_value("range -32768 at shift 1", out_of_range(-65536, 1), 0);
+    expect_value("range 2^33-1 >> 17", out_of_range(64'sd8589934591, 17), 1);
+    expect_value("range 2^33-1 >> 18", out_of_range(64'sd8589934591, 18), 0);
+
     // PASSES
     model = new();
     model.core_reset();
@@ -216,6 +227,34 @@ module blff_model_check;
     expect_value("resolve 7", model.resolve(4, 0, 7, model.tap_group[4][0][7], 1064, 1000, 1000), 1);
     expect_value("second cut seen", model.errors, 1);
     expect_value("neither value", model.resolve(4, 0, 5, model.tap_group[4][0][5], 1064, 1000, 5), 0);
+
+    // SATURATION FLAG
+    model = new();
+    model.core_reset();
+    model.pass_start(0);
+    model.corrections = '0;
+    model.corrections[2].valid     = 1;
+    model.corrections[2].known     = 1;
+    model.corrections[2].saturated = 1;
+    model.raise_saturation(model.corrections);
+    result = model.execute({4'h9, 20'h0, 8'h1C}, 0, 0);
+    expect_value("status after saturation", result.response, 32'h901C_0008);
+    result = model.execute({4'h9, 20'h0, 8'h1C}, 0, 0);
+    expect_value("saturation cleared", result.response, 32'h901C_0000);
+    model.corrections[2].valid = 0;
+    model.raise_saturation(model.corrections);
+    result = model.execute({4'h9, 20'h0, 8'h1C}, 0, 0);
+    expect_value("disabled cavity", result.response, 32'h901C_0000);
+    model.corrections[2].valid = 1;
+    model.corrections[2].known = 0;
+    model.raise_saturation(model.corrections);
+    result = model.execute({4'h9, 20'h0, 8'h1C}, 0, 0);
+    expect_value("open correction", result.open_bits, 32'h0000_0008);
+    model.corrections[2].known = 1;
+    model.raise_saturation(model.corrections);
+    model.core_reset();
+    result = model.execute({4'h9, 20'h0, 8'h1C}, 0, 0);
+    expect_value("saturation after core reset", result.response, 32'h901C_0000);
 
     if (failures == 0)
       $display("MODEL CHECK PASS");

@@ -1,4 +1,4 @@
-// Looks for unknown control outputs after both resets leave an unknown start.
+// Looks for unknown control outputs and status flags after both resets leave an unknown start.
 `timescale 1ns/1ps
 
 module blff_reset_x_tb;
@@ -154,20 +154,34 @@ module blff_reset_x_tb;
   end
 
   // LINK TRAFFIC
+  // The idle passes before the traffic carry only status reads, whose flags
+  // must be known. Later reads can return flags raised by unknown SRAM data.
+  localparam logic [31:0] STATUS_READ = {4'h9, 20'd0, 8'h1C};
+
   int words_sent = 0;
   int words_received = 0;
+  bit first_idle = 1'b1;
+  int status_requests = 0;
+  int status_reads = 0;
 
   always @(posedge clk_tl) begin
     bit taken;
     taken = tl_in_valid === 1'b1 && tl_in_ready === 1'b1;
     if (taken) words_sent++;
-    if (tl_out_valid === 1'b1 && tl_out_ready) words_received++;
+    if (taken && first_idle) status_requests--;
+    if (tl_out_valid === 1'b1 && tl_out_ready) begin
+      words_received++;
+      if (first_idle && tl_out_data[31:16] === {4'h9, 4'h0, STATUS_READ[7:0]}) begin
+        status_reads++;
+        if ($isunknown(tl_out_data[15:0])) report_unknown("status", tl_out_data[7:0]);
+      end
+    end
     #(LINK_PERIOD / 4);
     if (taken || !tl_in_valid) begin
-      tl_in_valid = busy && ($urandom % 4 == 0);
-      tl_in_data = random_word();
+      tl_in_valid = first_idle ? status_requests > 0 : busy && ($urandom % 4 == 0);
+      tl_in_data = first_idle ? STATUS_READ : random_word();
     end
-    tl_out_ready = busy && ($urandom % 3 != 0);
+    tl_out_ready = first_idle || (busy && ($urandom % 3 != 0));
   end
 
   // RUN
@@ -206,16 +220,19 @@ module blff_reset_x_tb;
     rst_tl_n = 1'b1;
     release_time = $realtime;
 
-    repeat (idle_passes * PASS_CYCLES) @(posedge clk_core);
+    repeat (PASS_CYCLES) @(posedge clk_core);
+    status_requests = 2;
+    repeat ((idle_passes - 1) * PASS_CYCLES) @(posedge clk_core);
+    first_idle = 1'b0;
     busy = 1'b1;
     repeat (busy_passes * PASS_CYCLES) @(posedge clk_core);
     busy = 1'b0;
     repeat (PASS_CYCLES) @(posedge clk_core);
     checking = 1'b0;
 
-    $display("asserted at %0.3f ns, released at %0.3f ns, %0d core and %0d link samples, %0d words in, %0d out, %0d corrections, %0d probe words, %0d unknown",
-             assert_time, release_time, core_samples, link_samples, words_sent, words_received, corrections, probe_words, unknowns);
-    if (unknowns > 0 || core_samples == 0 || link_samples == 0) begin
+    $display("asserted at %0.3f ns, released at %0.3f ns, %0d core and %0d link samples, %0d words in, %0d out, %0d status reads, %0d corrections, %0d probe words, %0d unknown",
+             assert_time, release_time, core_samples, link_samples, words_sent, words_received, status_reads, corrections, probe_words, unknowns);
+    if (unknowns > 0 || core_samples == 0 || link_samples == 0 || status_reads == 0) begin
       $display("reset_x: 0 passed, 1 failed");
       $error("unknown control outputs after reset");
     end else begin
