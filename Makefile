@@ -786,3 +786,6 @@ ci:
 
 # ==== SEED REGRESSION ====
 include regress.mk
+
+# ==== CORE RESET ENDPOINT CLASSES ====
+include reset_classes.mk
