@@ -42,20 +42,31 @@ proc fanout::place_of {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc fanout::buffer_tree {net master} {
+# Builds the tree of net bottom up. Each level's buffer comes from masters
+# (the last one serves every higher level), and the leaves are made within
+# each class of sinks that sink_class gives, so that a class never shares a
+# leaf with another.
+proc fanout::buffer_tree {net masters prefix {sink_class ""}} {
   variable leaf_size
   set block [ord::get_db_block]
   set name [$net getName]
-  set items [lmap iterm [$net getITerms] {
+  set classes {}
+  foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
-    list $iterm {*}[place_of $iterm]
-  }]
+    set class [expr {$sink_class eq "" ? "all" : [$sink_class $iterm]}]
+    dict lappend classes $class [list $iterm {*}[place_of $iterm]]
+  }
   set level 0
   set buffers {}
-  while {[llength $items] > $leaf_size} {
+  set groups {}
+  dict for {class items} $classes {
+    lappend groups {*}[groups $items $leaf_size]
+  }
+  while {[llength $groups] > 1 || [llength [lindex $groups 0]] > $leaf_size} {
+    set master [lindex $masters [expr {min($level, [llength $masters] - 1)}]]
     set next {}
-    foreach group [groups $items $leaf_size] {
-      set buffer [odb::dbInst_create $block $master "fanout_${level}_[llength $buffers]_[$net getId]"]
+    foreach group $groups {
+      set buffer [odb::dbInst_create $block $master "${prefix}_${level}_[llength $buffers]_[$net getId]"]
       lappend buffers $buffer
       set output [odb::dbNet_create $block "[$buffer getName]_net"]
       lassign [centre $group] x y
@@ -70,7 +81,7 @@ proc fanout::buffer_tree {net master} {
       [$buffer findITerm A] connect $net
       lappend next [list [$buffer findITerm A] $x $y]
     }
-    set items $next
+    set groups [groups $next $leaf_size]
     incr level
   }
   foreach buffer $buffers {
@@ -102,7 +113,44 @@ proc fanout::control_nets {} {
   return $nets
 }
 
+# CORE RESET TREE
+# The core reset leaves the synchronizer through the test mux and clears
+# every core register, and it reaches the SRAM pins through the clears of the
+# registers that drive them. Its tree is sized by level and stays as built
+# through every repair, which would otherwise string it into chains several
+# nanoseconds deep. Those registers get leaves of their own, next to the
+# macro pins they drive.
+proc fanout::core_reset_net {} {
+  foreach net [[ord::get_db_block] getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_mux2_* [[[$driver getInst] getMaster] getName]]} continue
+    set source [[[$driver getInst] findITerm A0] getNet]
+    if {$source ne "NULL" && [$source getName] eq "u_core_reset.stage3"} {
+      return $net
+    }
+  }
+  error "Fanout: no core reset net behind u_core_reset.stage3"
+}
+
+proc fanout::drives_macro {iterm} {
+  set output [[$iterm getInst] findITerm Q]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return register
+  }
+  foreach sink [[$output getNet] getITerms] {
+    if {[$sink isInputSignal] && [[[$sink getInst] getMaster] isBlock]} {
+      return macro
+    }
+  }
+  return register
+}
+
+set core_reset [fanout::core_reset_net]
+set core_reset_masters [lmap name {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {[ord::get_db] findMaster $name}]
+fanout::buffer_tree $core_reset $core_reset_masters reset_tree fanout::drives_macro
+
 set fanout_master [[ord::get_db] findMaster sg13g2_buf_8]
 foreach net [fanout::control_nets] {
-  fanout::buffer_tree $net $fanout_master
+  if {$net eq $core_reset} continue
+  fanout::buffer_tree $net [list $fanout_master] fanout
 }

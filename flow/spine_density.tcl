@@ -10,6 +10,8 @@ set core [$block getCoreArea]
 set middle [expr {([$core xMin] + [$core xMax]) / 2}]
 set strip_width 100.0
 set strip_density 40
+set mouth_width 60.0
+set mouth_height 30.0
 
 set stacks {}
 set lookahead ""
@@ -49,4 +51,14 @@ dict for {side boxes} $stacks {
   }
   create_blockage -region $corner -max_density $strip_density
   puts [format "Placement: %s corner %.1f %.1f %.1f %.1f held to %d%% density" $side {*}$corner $strip_density]
+  # Inside the channel the same wires turn along its floor, right above the
+  # kernel's corner, where global route overflowed by a track on each side.
+  set floor [expr {$top / double($dbu)}]
+  if {$side eq "west"} {
+    set mouth [list [expr {$x0 - $mouth_width}] $floor $x0 [expr {$floor + $mouth_height}]]
+  } else {
+    set mouth [list $x1 $floor [expr {$x1 + $mouth_width}] [expr {$floor + $mouth_height}]]
+  }
+  create_blockage -region $mouth -max_density $strip_density
+  puts [format "Placement: %s channel mouth %.1f %.1f %.1f %.1f held to %d%% density" $side {*}$mouth $strip_density]
 }

@@ -1,33 +1,94 @@
-# RAIL STACKS AT THE CHANNEL MOUTHS
-# The wires from the spine turn into the lane channels round the kernels'
-# inner corners and pass the lookahead close to its corners. A rail-to-strap
-# via stack closes Metal2 to Metal5 tracks across its whole gcell, so the
-# stacks within reach of those corners are removed. Their rails are still fed
-# by the straps beyond.
+# RAIL STACKS
+# A rail-to-strap via stack closes about five horizontal tracks of its gcell
+# on Metal3 and Metal5, and global route overflowed only in the strap columns
+# and round the macro corners. Two kinds of stack are removed:
+# - those within 60 um of a kernel's inner corners or the lookahead's
+#   corners, where the wires from the spine turn into the lane channels;
+# - every other stack along each strap and each rail, in a checkerboard, so
+#   that a rail is fed at every other strap of its net. A Metal1 rail piece of
+#   50.4 um carries about 8 uA, so doubling it raises the rail's own drop from
+#   about 30 to about 130 uV.
+# Rails are cut at the macros. A rail piece that would be left with no stack
+# keeps every stack it has.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set middle [expr {([$core xMin] + [$core xMax]) / 2}]
 set reach [expr {round(60.0 * $dbu)}]
 
+# MACRO CORNERS
+# The straps of the edge columns, outside the kernels, are cut into short
+# pieces by the grid over the kernels and reach the rest of the grid only
+# through their own stacks, so they keep all of them.
 set corners {}
+set inner_x {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   if {[string match *u_kernel* [$inst getName]]} {
+    set middle [expr {([$core xMin] + [$core xMax]) / 2}]
     set inner [expr {[$box xMax] < $middle ? [$box xMax] : [$box xMin]}]
     lappend corners $inner [$box yMin] $inner [$box yMax]
+    lappend inner_x [$box xMin] [$box xMax]
   } elseif {[string match *u_lookahead* [$inst getName]]} {
     lappend corners [$box xMin] [$box yMin] [$box xMax] [$box yMin] [$box xMin] [$box yMax] [$box xMax] [$box yMax]
   }
 }
+set west_edge [tcl::mathfunc::min {*}$inner_x]
+set east_edge [tcl::mathfunc::max {*}$inner_x]
 
-set removed 0
+# STRAPS AND RAIL PIECES
+set strap_xs {}
+set rail_ys {}
+set rails {}
 foreach net [list [$block findNet VDD] [$block findNet VSS]] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      # A stack is its vias and the small Metal3 patches that the grid adds
-      # between them. The SRAM grid's vias are 2 um tall.
+      if {[$box isVia]} continue
+      set layer [[$box getTechLayer] getName]
+      if {$layer eq "TopMetal1" && [$box getDY] > [$box getDX]} {
+        lappend strap_xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      } elseif {$layer eq "Metal1" && [$box getDX] > [$box getDY]} {
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        lappend rail_ys $y
+        dict lappend rails $y [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+set strap_xs [lsort -integer -unique $strap_xs]
+set rail_ys [lsort -integer -unique $rail_ys]
+
+proc nearest_index {values value} {
+  set low 0
+  set high [expr {[llength $values] - 1}]
+  while {$high - $low > 1} {
+    set middle [expr {($low + $high) / 2}]
+    if {[lindex $values $middle] <= $value} {
+      set low $middle
+    } else {
+      set high $middle
+    }
+  }
+  return [expr {abs([lindex $values $high] - $value) < abs([lindex $values $low] - $value) ? $high : $low}]
+}
+
+proc rail_piece {rails y x} {
+  foreach piece [dict get $rails $y] {
+    lassign $piece x_min x_max
+    if {$x >= $x_min && $x <= $x_max} {
+      return "$y,$x_min"
+    }
+  }
+  return ""
+}
+
+# STACK SHAPES BY RAIL PIECE
+# A stack is its vias and the small Metal3 patches that the grid adds between
+# them. The SRAM grid's vias are 2 um tall.
+set stacks {}
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
       if {[$box isVia]} {
         set via [$box getBlockVia]
         if {$via eq "NULL"} {
@@ -39,16 +100,41 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
       }
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$x < $west_edge || $x > $east_edge} continue
+      set rail [nearest_index $rail_ys $y]
+      set strap [nearest_index $strap_xs $x]
+      set reason ""
       foreach {corner_x corner_y} $corners {
         if {abs($x - $corner_x) < $reach && abs($y - $corner_y) < $reach} {
-          odb::dbSBox_destroy $box
-          incr removed
+          set reason corner
           break
         }
       }
+      if {$reason eq "" && (($strap >> 1) + ($rail >> 1)) % 2} {
+        set reason checkerboard
+      }
+      dict lappend stacks [rail_piece $rails [lindex $rail_ys $rail] $x] [list $box $reason]
     }
   }
 }
-puts "Grid: $removed rail stack shapes removed near [expr {[llength $corners] / 2}] macro corners"
+
+# REMOVAL
+set removed {corner 0 checkerboard 0}
+set whole 0
+dict for {piece shapes} $stacks {
+  if {$piece eq "" || ![llength [lsearch -all -index 1 -exact $shapes ""]]} {
+    incr whole
+    continue
+  }
+  foreach shape $shapes {
+    lassign $shape box reason
+    if {$reason ne ""} {
+      odb::dbSBox_destroy $box
+      dict incr removed $reason
+    }
+  }
+}
+puts "Grid: [dict get $removed corner] rail stack shapes removed near [expr {[llength $corners] / 2}] macro corners,\
+[dict get $removed checkerboard] in a checkerboard, $whole rail pieces kept whole"
 
 source $::env(BLFF_FLOW)/check_grid.tcl
