@@ -152,4 +152,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 close $chain_list
 global_connect
 
+# PASS-THROUGH REPEATERS
+# The stage-1 nets, now on the chains too, are kept from repair like the rest
+# of each bit's path.
+foreach inst [$block getInsts] {
+  if {[string match passthru_repeater_west_* [$inst getName]]} {
+    set_dont_touch [get_nets [[[$inst findITerm A] getNet] getName]]
+  }
+}
+
 source $::env(BLFF_FLOW)/fanout_trees.tcl

@@ -186,6 +186,98 @@ proc slice::pass_sites {insts} {
   return $sites
 }
 
+# PASS-THROUGH REPEATERS
+# Each pass-through bit runs about 2,180 um from its stage-1 flop to its
+# stage-2 flop. Two inverters repeat it at the spine's edges, in the bit's own
+# row: the west one just beyond the halo of the west kernels, the east one
+# just short of that of the east kernels. A row over a kernel has no site
+# nearer, and the three pieces stay under 800 um. In the south band, where
+# the history's halo covers the spine's edge, the repeater moves outward to
+# the nearest row.
+namespace eval slice {
+  variable repeater_gap 2.0
+}
+
+# The spine's edges are where the rows beside the kernels start again, one
+# halo from the kernels.
+proc slice::spine_edges {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+  set kernels [lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match *u_kernel* [$inst getName]]} continue
+    $inst getBBox
+  }]
+  set west [tcl::mathfunc::max {*}[lmap box $kernels {expr {[$box xMax] < $middle ? [$box xMax] : [$core xMin]}}]]
+  set east [tcl::mathfunc::min {*}[lmap box $kernels {expr {[$box xMin] > $middle ? [$box xMin] : [$core xMax]}}]]
+  set west_rows {}
+  set east_rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $west && [$box xMin] < $middle} {
+      lappend west_rows [$box xMin]
+    }
+    if {[$box xMax] <= $east && [$box xMax] > $middle} {
+      lappend east_rows [$box xMax]
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$west_rows] [tcl::mathfunc::max {*}$east_rows]]
+}
+
+# Sites of the repeaters of one bit, {x y orientation} west then east, in the
+# row of the bit's stage-1 flop.
+proc slice::repeater_sites {stage1 master} {
+  variable repeater_gap
+  set block [ord::get_db_block]
+  set width [$master getWidth]
+  lassign [spine_edges] west east
+  set gap [expr {round($repeater_gap * [$block getDbUnitsPerMicron])}]
+  set box [$stage1 getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set sites {}
+  foreach x [list [expr {$west + $gap}] [expr {$east - $gap - $width}]] outward {-1 1} {
+    set box [[row_piece $x $y $width $outward] getBBox]
+    set x [expr {max([$box xMin], min($x, [$box xMax] - $width))}]
+    lappend sites [site [row_at $x $y in] $x $width]
+  }
+  return $sites
+}
+
+# The row piece at height y that holds x, or where a macro's halo covers x
+# (the history's, in the south band), the nearest piece outward from it.
+proc slice::row_piece {x y width outward} {
+  set best ""
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {$y < [$box yMin] || $y >= [$box yMax]} continue
+    if {$x >= [$box xMin] && $x + $width <= [$box xMax]} {
+      return $row
+    }
+    set distance [expr {$outward < 0 ? $x - [$box xMax] : [$box xMin] - $x}]
+    if {$distance > 0 && ($best eq "" || $distance < [lindex $best 0])} {
+      set best [list $distance $row]
+    }
+  }
+  if {$best eq ""} {
+    error "Slices: no row for a repeater at [um $x] [um $y]"
+  }
+  return [lindex $best 1]
+}
+
+# Placed repeaters with the sites that their bit gives them now.
+proc slice::repeater_placements {} {
+  set block [ord::get_db_block]
+  set placements {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^passthru_repeater_west_(\d+)$} [$inst getName] -> bit]} continue
+    set east [$block findInst "passthru_repeater_east_$bit"]
+    set stage1 [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+    lassign [repeater_sites $stage1 [$inst getMaster]] west_site east_site
+    lappend placements [list $inst {*}$west_site] [list $east {*}$east_site]
+  }
+  return $placements
+}
+
 proc slice_sites {} {
   set block [ord::get_db_block]
   set insts [lmap inst [$block getInsts] {
@@ -199,5 +291,6 @@ proc slice_sites {} {
     }
   }
   lappend sites {*}[slice::pass_sites $insts]
+  lappend sites {*}[slice::repeater_placements]
   return $sites
 }

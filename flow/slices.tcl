@@ -9,3 +9,5 @@ foreach site $sites {
   $inst setPlacementStatus FIRM
 }
 puts "Slices: [llength $sites] registers fixed at their sites"
+
+source $::env(BLFF_FLOW)/passthru_repeaters.tcl

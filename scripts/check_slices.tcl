@@ -9,11 +9,12 @@ set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set sites [slice_sites]
 
 # 6 lanes of 16 + 16 + 10 + 26 + 26 + 34 + 34 operand, product and
-# accumulator bits and their rounding registers, and 2 x 257 pass-through bits.
-set expected [expr {6 * 162 + 2 * 257}]
+# accumulator bits and their rounding registers, and 2 x 257 pass-through bits
+# with two repeaters each.
+set expected [expr {6 * 162 + 2 * 257 + 2 * 257}]
 set rounding [llength [lsearch -all -regexp [lmap site $sites {[lindex $site 0] getName}] {rounded_[iq]}]]
 if {[llength $sites] - $rounding != $expected || $rounding == 0} {
-  puts "Slices: found [llength $sites] registers with sites ($rounding rounding), expected $expected and the rounding registers"
+  puts "Slices: found [llength $sites] cells with sites ($rounding rounding), expected $expected and the rounding registers"
   exit 1
 }
 
@@ -29,7 +30,7 @@ foreach site $sites {
     puts [format "Slices: %s is %.2f um from its site" [$inst getName] $distance]
   }
 }
-puts [format "Slices: %d registers, worst distance %.2f um, %d beyond %.1f um" [llength $sites] $worst $misses $limit]
+puts [format "Slices: %d cells, worst distance %.2f um, %d beyond %.1f um" [llength $sites] $worst $misses $limit]
 if {$misses} {
   exit 1
 }
