@@ -100,9 +100,13 @@ foreach line $lines {
     if {![dict exists $areas $pin]} {
       error "Antenna: the abstract gives $pin antenna data, but it is no signal port of the database"
     }
+    # A gate area on a layer below the net's highest counts only the gates
+    # that have joined the pin by that layer, so it may be smaller.
     set expected [dict get $areas $pin $kind]
-    if {abs($value - $expected) > $tolerance} {
-      lappend faults [format "%s: the abstract gives %s area %.4f, the database %.4f" $pin $kind $value $expected]
+    set partial [expr {$kind eq "gate" && $layer ne "" && $layer ne [dict get $areas $pin top_layer]}]
+    if {$partial ? ($value <= 0 || $value > $expected + $tolerance) : abs($value - $expected) > $tolerance} {
+      lappend faults [format "%s: the abstract gives %s area %.4f%s, the database %.4f" $pin $kind $value \
+        [expr {$layer eq "" ? "" : " on $layer"}] $expected]
     }
     if {$layer ne ""} {
       set level [[$tech findLayer $layer] getRoutingLevel]
