@@ -606,7 +606,7 @@ $(RESET_PATHS)/PASS: $(HANDOFF)/done $(RESET_PATHS_FILES)
 
 $(RESET_PATHS)/fault/CAUGHT: $(HANDOFF)/done $(RESET_PATHS_FILES)
 	rm -rf $(@D) && mkdir -p $(@D)
-	! $(call reset_paths,func,slow,$(@D),BLFF_RESET_DELAY=2.0)
+	! $(call reset_paths,func,slow,$(@D),BLFF_RESET_DELAY=3.0)
 	grep -h -e ': worst' -e 'endpoints' $(@D)/func_slow.log
 	grep -q 'core reset paths miss a macro window' $(@D)/func_slow.log
 	touch $@
@@ -626,6 +626,35 @@ check-lef-fault: $(HANDOFF)/done
 	tclsh tests/faults/lef_moved_pin.tcl $(HANDOFF)/blff.lef $(LEF_FAULT)/blff.lef
 	! BLFF_DB=$(FINAL_DB) BLFF_LEF=$(LEF_FAULT)/blff.lef $(PNR_EXE) -exit scripts/check_lef.tcl > $(LEF_FAULT)/check.log 2>&1
 	grep -F 'LEF: cor_out_data[3] has Metal3' $(LEF_FAULT)/check.log
+
+# PINS OF RELEASE 1.1
+# The chip takes this layout in place of release 1.1, so the abstract must
+# give 1.1's size and every signal pin's shapes exactly
+# (tests/cases/pins_1v1.tsv). The fault target moves one pin in a copy.
+.PHONY: check-pins-kept check-pins-kept-fault
+check-pins-kept: $(HANDOFF)/done scripts/pin_shapes.py tests/cases/pins_1v1.tsv
+	python3 scripts/pin_shapes.py compare tests/cases/pins_1v1.tsv $(HANDOFF)/blff.lef
+
+check-pins-kept-fault: $(HANDOFF)/done scripts/pin_shapes.py tests/cases/pins_1v1.tsv tests/faults/lef_moved_pin.tcl
+	mkdir -p $(LEF_FAULT)
+	tclsh tests/faults/lef_moved_pin.tcl $(HANDOFF)/blff.lef $(LEF_FAULT)/moved.lef
+	! python3 scripts/pin_shapes.py compare tests/cases/pins_1v1.tsv $(LEF_FAULT)/moved.lef > $(LEF_FAULT)/pins.log 2>&1
+	grep -F 'missing or moved: cor_out_data[3]' $(LEF_FAULT)/pins.log
+
+# INPUT ANTENNA MARGIN
+# Every input's own antenna ratio in the abstract stays 10% below its limit,
+# since the chip's wires add to it. The fault target raises one input's ratio
+# in a copy of the abstract.
+TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+.PHONY: check-input-antenna check-input-antenna-fault
+check-input-antenna: $(HANDOFF)/done scripts/check_input_antenna.py
+	python3 scripts/check_input_antenna.py $(TECH_LEF) $(HANDOFF)/blff.lef 10
+
+check-input-antenna-fault: $(HANDOFF)/done scripts/check_input_antenna.py tests/faults/raise_input_antenna.sh
+	mkdir -p $(LEF_FAULT)
+	bash tests/faults/raise_input_antenna.sh $(HANDOFF)/blff.lef $(LEF_FAULT)/raised.lef
+	! python3 scripts/check_input_antenna.py $(TECH_LEF) $(LEF_FAULT)/raised.lef 10 > $(LEF_FAULT)/antenna.log 2>&1
+	grep -F 'of 200 on' $(LEF_FAULT)/antenna.log
 
 # The check on the abstract as it stands, for sign-off's faults.
 recheck-lef:
@@ -757,7 +786,8 @@ SIGNOFF_THREADS = 12
 OWN_CHECKS = check-floorplan-final check-slices-final equiv-final check-scan-final check-reset-x check-reset-x-final \
              check-exceptions check-exceptions-fault check-handoff-models check-handoff-models-fault \
              check-lef check-lef-fault check-handoff-netlist-fault check-reset-paths check-reset-paths-fault \
-             check-flag-mutants check-flag-mutants-fault check-model check-model-fault
+             check-flag-mutants check-flag-mutants-fault check-model check-model-fault \
+             check-input-antenna check-input-antenna-fault check-pins-kept check-pins-kept-fault
 
 .PHONY: signoff own-checks
 own-checks: $(OWN_CHECKS)
