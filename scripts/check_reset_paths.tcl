@@ -7,11 +7,11 @@
 # parasitics.
 #
 # Hold is judged on every macro pin, because an access may be in flight at
-# the edge that asserts the reset. Setup is judged at the next edge against
-# the macro's own windows: its Liberty conditions every pin's window on the
-# port's memory enable, except that of the enable itself. A conditioned pin
-# that misses therefore passes only where the enable of its port meets setup
-# and is low in reset, so that no access can start at that edge.
+# the edge that asserts the reset. Setup is judged at the next edge on every
+# pin as well. The macro's Liberty conditions every pin's window but the
+# enable's on the port's memory enable, and that condition is not taken:
+# each pin must meet its window whatever the enable does. The enables must
+# still come out low in reset.
 set mode $::env(BLFF_MODE)
 set corner $::env(BLFF_CORNER)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -42,46 +42,11 @@ if {$planted > 0} {
   puts "planted: $planted ns on the core reset's first net"
 }
 
-# WINDOW CONDITIONS FROM LIBERTY
-# condition(pin) is the memory enable that a macro pin's setup window needs,
-# or "" for an unconditioned window.
-set condition {}
-foreach lib $macro_libs {
-  set text [read [set channel [open $lib]]]
-  close $channel
-  set pin ""
-  set kind ""
-  foreach line [split $text \n] {
-    if {[regexp {^\s*(pin|bus)\s*\(\s*"?([A-Z_]+)} $line -> group name]} {
-      set pin $name
-    } elseif {[regexp {^\s*(timing|internal_power)\s*\(} $line]} {
-      set kind ""
-    } elseif {[regexp {timing_type\s*:\s*"?(\w+)} $line -> kind]} {
-    } elseif {[regexp {when\s*:\s*"([^"]*)"} $line -> when] && $kind eq "setup_rising" && $pin ne ""} {
-      regexp {^([AB])_} $pin -> side
-      if {[string match "*${side}_MEN*" $when]} {
-        dict set condition $pin ${side}_MEN
-      }
-      set kind ""
-    }
-  }
-}
-foreach pin {A_ADDR A_WEN A_REN A_DIN A_BM B_ADDR B_WEN B_REN B_DIN B_BM} {
-  if {![dict exists $condition $pin]} {
-    puts "condition of $pin not found in the macro Liberty"
-  }
-}
-
 # MACRO PINS AND CLEARS
 set macros [get_cells -filter "ref_name=~RM_IHPSG13*"]
 set inputs [get_pins -of_objects $macros -filter "direction==input"]
 set clears [get_pins -of_objects [all_registers] -filter "lib_pin_name==RESET_B"]
 if {[llength $macros] != 8} { error "found [llength $macros] macros, expected 8" }
-
-proc bus_name {pin} {
-  regsub {\[\d+\]$} [get_name $pin] {} name
-  return $name
-}
 
 proc worst_paths {delay} {
   global clears inputs
@@ -148,27 +113,12 @@ puts [format "%s %s: %d of %d memory enables low in reset" $mode $corner \
 # VERDICT
 set report [open $::env(BLFF_REPORT) w]
 set failed 0
-set voided 0
 set worst_setup ""
 set worst_hold ""
 foreach {check table} [list setup $setup hold $hold] {
   dict for {name entry} $table {
     lassign $entry slack path
-    set pin [get_pins $name]
-    set macro [get_full_name [get_cells -of_objects $pin]]
-    set verdict ok
-    if {$slack < 0} {
-      set verdict miss
-      set enable [expr {[dict exists $condition [bus_name $pin]] ? [dict get $condition [bus_name $pin]] : ""}]
-      if {$check eq "setup" && $enable ne ""} {
-        set enable_pin $macro/$enable
-        set enable_slack [expr {[dict exists $setup $enable_pin] ? [lindex [dict get $setup $enable_pin] 0] : ""}]
-        if {$enable_slack ne "" && $enable_slack >= 0 && [dict get $enable_low $enable_pin]} {
-          set verdict [format "void, %s low with %+.3f ns" $enable $enable_slack]
-          incr voided
-        }
-      }
-    }
+    set verdict [expr {$slack < 0 ? "miss" : "ok"}]
     if {$verdict eq "miss"} { incr failed }
     set line [format "%s %s %s %+.3f ns %s: %s" $mode $corner $check $slack $name $verdict]
     if {$slack < 0} { puts $line }
@@ -188,8 +138,10 @@ foreach {check worst delay} [list setup $worst_setup max hold $worst_hold min] {
           [get_full_name [get_property $path startpoint]]]
   puts $report [format "worst %s %+.3f ns at %s" $check $slack $name]
 }
-puts [format "%s %s: %d setup and %d hold endpoints, %d misses, %d voided by the enable" $mode $corner \
-        [dict size $setup] [dict size $hold] $failed $voided]
+puts [format "%s %s: %d setup and %d hold endpoints, %d misses" $mode $corner \
+        [dict size $setup] [dict size $hold] $failed]
 close $report
 report_checks -path_delay max -through $clears -to $inputs -format full_clock_expanded -digits 3
+set low [llength [lsearch -all [dict values $enable_low] 1]]
+if {$low != [dict size $enable_low]} { error "[expr {[dict size $enable_low] - $low}] memory enables are not low in reset" }
 if {$failed} { error "$failed core reset paths miss a macro window" }
