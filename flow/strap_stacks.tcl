@@ -36,6 +36,24 @@ foreach inst [$block getInsts] {
 set west_edge [tcl::mathfunc::min {*}$inner_x]
 set east_edge [tcl::mathfunc::max {*}$inner_x]
 
+# CORRECTION BUS
+# The correction outputs of cavities 0 to 2 cross the whole lower east lane
+# strip to their pins on the east edge, on top of lane 5's own datapath, and
+# the strap columns there overflowed in every layout. In the band of the
+# correction pins, east of the spine, one stack in four is kept.
+set bus_ys {}
+foreach bterm [$block getBTerms] {
+  if {![string match cor_out_* [$bterm getName]]} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend bus_ys [$box yMin] [$box yMax]
+    }
+  }
+}
+set bus_low [tcl::mathfunc::min {*}$bus_ys]
+set bus_high [tcl::mathfunc::max {*}$bus_ys]
+set spine_east [tcl::mathfunc::min {*}[lmap x $inner_x {expr {$x > ([$core xMin] + [$core xMax]) / 2 ? $x : [$core xMax]}}]]
+
 # STRAPS AND RAIL PIECES
 set strap_xs {}
 set rail_ys {}
@@ -110,7 +128,8 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
           break
         }
       }
-      if {$reason eq "" && (($strap >> 1) + ($rail >> 1)) % 2} {
+      set period [expr {$y >= $bus_low && $y <= $bus_high && $x > $spine_east ? 4 : 2}]
+      if {$reason eq "" && (($strap >> 1) + ($rail >> 1)) % $period} {
         set reason checkerboard
       }
       dict lappend stacks [rail_piece $rails [lindex $rail_ys $rail] $x] [list $box $reason]
