@@ -1,6 +1,24 @@
 Release notes
 =============
 
+Sources after release 1.1
+-------------------------
+
+The sources now hold the function of release 1.1: the RTL, testbench and reset-test patches of 1.1 are applied to ``rtl/``, ``tb/``, ``tests/`` and ``design.json``, and the metal-only flow of 1.1 (its patches, ECO script, revision makefiles and ``signoff/blff_eco1.toml``) is gone from the working tree. ``make`` builds a new layout of that function, which is the start of release 2.0 and is not a release. The hand mutants of the saturation flag stay, as ``make check-flag-mutants``. Releases 1.0 and 1.1 are built and signed off again from their own commits, as below.
+
+Signing off a release again
+---------------------------
+
+Each release is judged against the locked limits of its own time, which is the ``signoff/blff.limits.toml`` committed with it. ``make signoff`` at the commit of release 1.1 builds 1.0 from its RTL, applies the ECO of 1.1, and signs off both configurations, so one run covers both releases. The sign-off command compares the project with its lock folder beside the checkout (``signoff help project``, under lock). A release therefore gets a folder of its own, in which that lock folder holds the release's own limits file at ``signoff/blff.limits.toml`` and nothing else, and no later lock is beside it::
+
+   git clone REPOSITORY release-1.1/main
+   git -C release-1.1/main checkout 6538206
+   # beside release-1.1/main: the lock folder, holding only a copy of
+   # release-1.1/main/signoff/blff.limits.toml at signoff/blff.limits.toml
+   cd release-1.1/main && make signoff
+
+For release 1.0 alone, check out efe2c6c instead. Commit d4b0d68, which adds the corrected reference model, the reset-path check and the hand-off netlist with the antenna diodes to 1.1's commit, builds and signs off both releases in the same way, and its views are the ones to take (see below).
+
 Findings on releases 1.0 and 1.1
 --------------------------------
 

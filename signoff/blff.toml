@@ -65,9 +65,15 @@ modes = ["shift"]
 from = ["rst_core_n", "rst_tl_n"]
 reason = "in shift mode test_mode takes every reset straight from its pin, so that the tester controls it; the tester holds both resets inactive while it shifts and captures, and the shift constraints time both pins as inputs"
 
+# The workload's measured passes: from the first pass start after the bench
+# opens its throughput window to the edge at which it closes it, both taken
+# from the seed 1 run (doc/plan.rst, Power). The bench prints no figure for
+# the window's end, so that end is given as a time.
 [power]
 mode = "func"
 workload = "test=workload,seed=1"
+from_ns = 93270.033
+to_ns = 463745.709
 
 # The kit's density rules are left to the chip, which fills over and inside
 # the block; the block itself carries no fill.
