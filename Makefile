@@ -819,3 +819,6 @@ include regress.mk
 
 # ==== CORE RESET ENDPOINT CLASSES ====
 include reset_classes.mk
+
+# ==== POWER BREAKDOWN ====
+include power.mk
