@@ -770,6 +770,43 @@ handoff-doc: $(HANDOFF)/tables.done
 	mkdir -p doc/generated
 	cp $(HANDOFF)/doc/*.rst doc/generated/
 
+# ==== POWER OVER THE WHOLE RUN ====
+# The power goal of signoff/blff.toml is judged over the workload's measured
+# passes. Over the whole run, reset and warm-up included, the power must not
+# rise above release 1.1's 61.49 mW (runs/signoff-5). The same configuration
+# without the window gives that figure, from a power run of its own. The
+# fault target raises the figure of a copy of the report.
+WHOLE_RUN = build/whole-run-power
+WHOLE_RUN_LIMIT_MW = 61.49
+
+.PHONY: check-whole-run-power check-whole-run-power-fault
+check-whole-run-power: $(WHOLE_RUN)/PASS
+check-whole-run-power-fault: $(WHOLE_RUN)/fault/CAUGHT
+
+$(WHOLE_RUN)/blff_whole_run.toml: signoff/blff.toml
+	mkdir -p $(@D)
+	sed -e '/^from_ns = /d' -e '/^to_ns = /d' $< > $@
+	grep -q '^workload = ' $@
+	! grep -q -e '^from_ns' -e '^to_ns' $@
+
+$(WHOLE_RUN)/PASS: $(HANDOFF)/done $(WHOLE_RUN)/blff_whole_run.toml scripts/figure_limit.py
+	rm -f $@
+	signoff run $(WHOLE_RUN)/blff_whole_run.toml --only power -j $(HANDOFF_JOBS) --out $(WHOLE_RUN)/signoff \
+	  > $(WHOLE_RUN)/signoff.log 2>&1 || { tail -5 $(WHOLE_RUN)/signoff.log; exit 1; }
+	python3 scripts/figure_limit.py $(WHOLE_RUN)/signoff/report.json power_mw $(WHOLE_RUN_LIMIT_MW)
+	touch $@
+
+$(WHOLE_RUN)/fault/CAUGHT: $(WHOLE_RUN)/PASS
+	rm -rf $(@D) && mkdir -p $(@D)
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"]["power_mw"] = $(WHOLE_RUN_LIMIT_MW) + 0.01; json.dump(report, open(sys.argv[2], "w"))' \
+	  $(WHOLE_RUN)/signoff/report.json $(@D)/report.json
+	! python3 scripts/figure_limit.py $(@D)/report.json power_mw $(WHOLE_RUN_LIMIT_MW) > $(@D)/raised.log
+	grep 'ABOVE the limit' $(@D)/raised.log
+	echo '{"figures": {}}' > $(@D)/empty.json
+	! python3 scripts/figure_limit.py $(@D)/empty.json power_mw $(WHOLE_RUN_LIMIT_MW) 2> $(@D)/empty.log
+	grep 'no figure power_mw' $(@D)/empty.log
+	touch $@
+
 # ==== SIGN-OFF ====
 # make signoff builds each stage whose inputs changed, from synthesis to the
 # GDS (from a clean checkout, all of them), runs the project's own checks on
@@ -787,7 +824,8 @@ OWN_CHECKS = check-floorplan-final check-slices-final equiv-final check-scan-fin
              check-exceptions check-exceptions-fault check-handoff-models check-handoff-models-fault \
              check-lef check-lef-fault check-handoff-netlist-fault check-reset-paths check-reset-paths-fault \
              check-flag-mutants check-flag-mutants-fault check-model check-model-fault \
-             check-input-antenna check-input-antenna-fault check-pins-kept check-pins-kept-fault
+             check-input-antenna check-input-antenna-fault check-pins-kept check-pins-kept-fault \
+             check-whole-run-power check-whole-run-power-fault
 
 .PHONY: signoff own-checks
 own-checks: $(OWN_CHECKS)

@@ -8,7 +8,6 @@ POWER_LAYOUT = $(FINAL_DIR)
 POWER_SYNTH = build/synth/blff.v
 POWER_SIGNOFF = $(HANDOFF_POWER)
 POWER_THREADS = 4
-POWER_CPUS = 0-3
 POWER_SEED = 1
 POWER_FROM_NS = 93270.033
 POWER_TO_NS = 463745.709
@@ -39,17 +38,17 @@ power-window: $(POWER)/window/PASS
 
 $(POWER)/window/sim.log: $(RTL_FILES) $(POWER_BENCH_FILES) tools/simulate.sh
 	mkdir -p $(@D)
-	taskset -c $(POWER_CPUS) tools/simulate.sh blff_tb $(POWER_SEED) --threads $(POWER_THREADS) \
+	tools/simulate.sh blff_tb $(POWER_SEED) --threads $(POWER_THREADS) \
 	  $(RTL_FILES) $(POWER_BENCH_FILES) -f tb/kit.f $(POWER_PLUSARGS) > $@ 2>&1
 	grep -qx 'BENCH PASS' $@
 
 $(POWER)/window/obj/bench: $(RTL_FILES) $(POWER_BENCH_FILES) scripts/power_clock_gate.sv
 	rm -rf $(@D) && mkdir -p $(@D)
-	taskset -c $(POWER_CPUS) $(POWER_VERILATOR) --Mdir $(@D) $(SRAM_MODELS) scripts/power_clock_gate.sv $(RTL_FILES) \
+	$(POWER_VERILATOR) --Mdir $(@D) $(SRAM_MODELS) scripts/power_clock_gate.sv $(RTL_FILES) \
 	  $(POWER_BENCH_FILES) > $(POWER)/window/build.log 2>&1 || { tail -20 $(POWER)/window/build.log; exit 1; }
 
 $(POWER)/window/window.log: $(POWER)/window/obj/bench
-	taskset -c $(POWER_CPUS) $< +verilator+seed+$(POWER_SEED) $(POWER_PLUSARGS) > $@ 2>&1
+	$< +verilator+seed+$(POWER_SEED) $(POWER_PLUSARGS) > $@ 2>&1
 	grep -qx 'BENCH PASS' $@
 
 $(POWER)/window/PASS: $(POWER)/window/sim.log $(POWER)/window/window.log
@@ -70,7 +69,7 @@ window_plusargs = +power_from_ns=$(POWER_FROM_NS) +power_to_ns=$(POWER_TO_NS)
 power-probe: $(POWER)/window/counts.log $(POWER)/netlist/counts.log
 
 $(POWER)/window/counts.log: $(POWER)/window/PASS
-	taskset -c $(POWER_CPUS) $(POWER)/window/obj/bench +verilator+seed+$(POWER_SEED) $(POWER_PLUSARGS) \
+	$(POWER)/window/obj/bench +verilator+seed+$(POWER_SEED) $(POWER_PLUSARGS) \
 	  $(window_plusargs) > $@ 2>&1
 	grep -qx 'BENCH PASS' $@
 
@@ -80,12 +79,12 @@ $(POWER)/netlist/cells.v: $(STDCELL_TYP)
 
 $(POWER)/netlist/obj/bench: $(POWER)/netlist/cells.v $(POWER_LAYOUT)/blff.v $(POWER_BENCH_FILES) scripts/power_clock_gate.sv
 	rm -rf $(@D) && mkdir -p $(@D)
-	taskset -c $(POWER_CPUS) $(POWER_VERILATOR) --Mdir $(@D) -DPOWER_PROBE_NETLIST --output-split 20000 $(SRAM_MODELS) \
+	$(POWER_VERILATOR) --Mdir $(@D) -DPOWER_PROBE_NETLIST --output-split 20000 $(SRAM_MODELS) \
 	  scripts/power_clock_gate.sv $(POWER)/netlist/cells.v $(POWER_LAYOUT)/blff.v $(POWER_BENCH_FILES) \
 	  > $(POWER)/netlist/build.log 2>&1 || { tail -20 $(POWER)/netlist/build.log; exit 1; }
 
 $(POWER)/netlist/counts.log: $(POWER)/netlist/obj/bench $(POWER)/window/PASS
-	taskset -c $(POWER_CPUS) $< +verilator+seed+$(POWER_SEED) $(POWER_PLUSARGS) $(window_plusargs) > $@ 2>&1
+	$< +verilator+seed+$(POWER_SEED) $(POWER_PLUSARGS) $(window_plusargs) > $@ 2>&1
 	grep -qx 'BENCH PASS' $@
 	diff <($(POWER_WINDOW_LINES) $(POWER)/window/window.log) <($(POWER_WINDOW_LINES) $@)
 
@@ -98,7 +97,7 @@ POWER_SCRIPTS = scripts/power_breakdown.tcl scripts/power_breakdown.py
 
 # power_session(sign-off folder, output folder)
 power_session = BLFF_DEF=$(POWER_LAYOUT)/blff.def BLFF_SIGNOFF=$(1) BLFF_POWER=$(2) \
-                taskset -c $(POWER_CPUS) openroad -no_splash -threads $(POWER_THREADS) -exit scripts/power_breakdown.tcl
+                openroad -no_splash -threads $(POWER_THREADS) -exit scripts/power_breakdown.tcl
 
 # power_tables(breakdown folder, sign-off folder)
 power_tables = python3 scripts/power_breakdown.py --breakdown $(1) --signoff $(2) \
