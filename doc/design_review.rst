@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by reading before design work, and a second set of cases was worked through later. Rows E1 to E5 are the faults found by reading the change of revision 1.1 before it was made. Each row gives the failing case as it stood in the plan, its severity, the fix now in ``plan.rst`` and ``interface.rst``, and the test or run that covers it. Bench runs are named by their plusargs in ``design.json``.
+The plan was reviewed against the requirements by reading before design work, and a second set of cases was worked through later. Rows E1 to E5 are the faults found by reading the change of revision 1.1 before it was made, and they name the checks of 1.1 as they stood at commit 6538206. Rows P1 to P12 are the faults found in the plan of release 2.0 (``plan.rst``, Revision 2.0) before its RTL was changed, by a reviewer given only the requirements, the plan and run power-1. Each row gives the failing case as it stood in the plan, its severity, the fix now in ``plan.rst`` and ``interface.rst``, and the test or run that covers it. Bench runs are named by their plusargs in ``design.json``.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +107,63 @@ The plan was reviewed against the requirements by reading before design work, an
      - high
      - The frozen check starts from a copy of the 1.0 final DEF that make keeps aside, and keeps ports, placement, base layers, pins, pin order and outline.
      - the ``frozen`` check of the 1.1 sign-off run (``runs/signoff-4.rst``)
+   * - P1
+     - Release 2.0 as first planned: lane c's port B gate opened on the control's command word for cavity c, one edge before the request reaches the lane. A lone PRELOAD then finds the gate shut at the edge where its address and data must load, and the kernel is written with the old word.
+     - high
+     - The gate opens on the lane's own request inputs, which are the control's kernel request registers and the fitter's write-back, the same condition that selects the new value (``plan.rst``, Power). The RTL was written that way.
+     - bench runs ``test=fitter``, ``test=lead`` and ``test=reset_sweep`` (PRELOADs and READ_TAPs against refits and at every offset), on the RTL and on the final netlist in sign-off's bench and gatesim checks; sign-off's equivalence of the final netlist with the RTL
+   * - P2
+     - The kernel request registers, gated on a word taken at the previous edge, keep the old fields through a core reset while 1.1's follow the cleared command word.
+     - medium
+     - No fault: their reset values are the fields of the command word's reset value (zero), so they equal 1.1's after reset. The plan says so.
+     - bench runs ``test=reset_core`` and ``test=reset_sweep`` (a READ_TAP in the first cycles after each reset) on the RTL and the final netlist
+   * - P3
+     - In capture, ``test_mode`` holds every gate open, so a stuck-at fault on a new gate's enable is not seen by any capture pattern.
+     - medium
+     - No change. The 94 gates of 1.1 work the same way, and the block's test patterns are the chip's. The plan and the README say that the enables are not tested in capture and that no capture is simulated here.
+     - none; listed as open in the README
+   * - P4
+     - The flush lets ``tl_out_valid`` fall at any time in a ``clk_tl`` cycle when ``rst_core_n`` falls, so a host edge can sample it changing.
+     - medium
+     - No change: the interface specifies this fall within one ``clk_tl`` cycle (Core reset). With its reset removed, ``tl_out_data`` no longer changes with it.
+     - ``make reset-classes`` on the final layout, which holds the registers that drive ``tl_out_valid`` and ``tl_in_ready`` to a clear within one ``clk_tl`` cycle of the pin (run reset-3)
+   * - P5
+     - In ``shift``, ``test_mode`` takes the clears from the reset pin, whose hold the constraints leave out, so the reset-path check judges only the bound there, not the macros' windows.
+     - medium
+     - No change: the tester holds both resets inactive while it shifts and captures (``integration.rst``). The macros' windows are judged in ``func`` at the slow and fast corners, and the README says that ``shift`` is judged against the bound only.
+     - ``make check-reset-paths`` (run reset-3)
+   * - P6
+     - A tree built to a slower slew is later at every register. That moves the macros' clock offset, the hold at the macro pins, the output budgets and the reset window at the macros, and the 115 ps at the typical corner rests on an assumed ratio.
+     - medium
+     - Each attempt's record gives the offset and the worst clock slew at the typical corner from the flow's clock report, and sign-off judges hold, ports and slew on the routed layout.
+     - runs power-4 and signoff-7 (checks ``clocks``, ``slack``, ``electrical``); ``make check-reset-paths``
+   * - P7
+     - The plan bounded power recovery by the repair buffers' 0.51 mW, which only removing them could save, and stated no margin.
+     - low
+     - The bound is 0.11 mW for sizing, and the margin is the flow's 0.4 ns (``plan.rst``, Power).
+     - run power-3
+   * - P8
+     - The three changes can't reach the goal even at their bounds (about 6.1 mW of 7.3 mW).
+     - low
+     - The plan says so and keeps the attempts. The best figure and its cause stand in ``signoff/pending``.
+     - runs power-2 to power-4
+   * - P9
+     - The window text took a pass as 1,861.81 ns, did not name the simulator whose run sets the times, and overstated the filled history words.
+     - low
+     - Corrected: 7.272 ns a cycle in the bench, 1,861.632 ns a pass, 199.004 passes, Verilator's run, about 200 filled words at the end; the fill-up caveat stands beside the goal.
+     - ``make power-window`` (run power-1)
+   * - P10
+     - A four-level reset tree of eight loads a buffer holds at most 4,096 clears, and leaves of their own for the macro drivers may need a fifth level.
+     - low
+     - None needed: the tree as built has 722 buffers in four levels for 3,993 clears, and its delay is judged at every macro pin.
+     - the flow's tree log; ``make check-reset-paths`` (run reset-3)
+   * - P11
+     - Power-1 counts 43 bits for a lane's port B bus and the plan gates 42, and lane 5's larger saving comes partly from cavity 5's zero residual.
+     - low
+     - ``port_b_write`` stays on the free clock, so 42 bits are gated. The savings are measured, not taken from power-1.
+     - run power-2
+   * - P12
+     - The pass schedule says that pass 0 clears history address c + 1 one edge after port A has read it; by the steady-state rule the clear comes two edges after the read.
+     - low
+     - Not changed and not worked through here. A clear of an address that port A has already read in that pass is harmless either way.
+     - bench runs ``test=reset_core`` and ``test=reset_sweep``, whose first corrections after each reset are checked against the model

@@ -77,7 +77,7 @@ Timing link
    * - ``tl_out_data``
      - 32
      - out
-     - Response word.
+     - Response word, defined only while ``tl_out_valid`` is high.
    * - ``tl_out_valid``
      - 1
      - out

@@ -131,10 +131,10 @@ Let x be how much earlier the macros' clock pins see the edge than the registers
 
 * read path slack is about 1.1 + x ns, minus the wire;
 * setup slack into the macros is about 5.4 - x ns;
-* hold at the slow corner needs x + 0.3 ns to exceed 1.43 ns (hold plus uncertainty), so x of 1.1 ns needs no hold buffers;
+* hold at the slow corner needs x + 0.3 ns to exceed 1.43 ns (hold plus uncertainty), so an x above 1.13 ns needs no hold buffers before the derates;
 * hold at the fast corner needs x + 0.15 ns to exceed 0.69 ns.
 
-Every x from 0 to 4 ns meets setup both ways. We take x = 1.0 ns as the target for the clock tree, which the macros reach by being tapped near the root of ``clk_core``. The hold repair then covers the last 0.1 ns at the slow corner instead of about 0.6 ns at every macro input that an offset of 0.5 ns would leave.
+Every x from 0 to 4 ns meets setup both ways. We take x = 1.0 ns as the target for the clock tree, which the macros reach by being tapped near the root of ``clk_core``. The hold repair then covers the last 0.13 ns at the slow corner, and more with the 5% derates on the two clock paths, instead of about 0.6 ns at every macro input that an offset of 0.5 ns would leave.
 
 Resets
 ------
@@ -311,6 +311,8 @@ Full scan with ``sg13g2_sdfrbpq_1``. Flops are swapped after the floorplan and s
 Revision 1.1
 ------------
 
+This section records the metal-only change as it was built at commit 6538206. The sources have since taken 1.1's function in, and release 2.0 is a new layout of it (Revision 2.0 below).
+
 Revision 1.1 adds status bit 3 (a correction was saturated, ``doc/interface.rst``) to the signed-off 1.0 layout as a metal-only change. Every base layer of 1.0 stays as it is: the logic is built from the spare cells of ``doc/spare_cells.rst`` and new wires, and no cell is added, removed, moved or resized. The frozen 1.0 sources stay untouched, and the RTL change is the patch ``eco/rtl.patch``.
 
 The logic follows the patched RTL. Each lane's rounding stage already holds the two range flags of each half, bit 18 (above 32767) and bit 17 (below -32768), computed from the shifted sum before rounding. These registers keep their last values while a cavity's correction is off, so the lane's saturation-stage enable qualifies them, and the flags then match exactly the corrections that leave on ``cor_out_data``. For lane c::
@@ -396,3 +398,116 @@ Rerouted nets
 ~~~~~~~~~~~~~
 
 The change connects pins on 95 nets: 33 new nets (four in each lane, two on each side and five at the control), 37 existing nets that gain or lose a load (30 lane taps, three control nets, the reset and scan enable branches, and two clock leaves), and the 25 tie nets whose loads the used inputs leave. The router may also push a few neighbours of the new wires, so the revision's goal allows at most 100 rerouted nets.
+
+Revision 2.0
+------------
+
+Release 2.0 is a new layout of 1.1's function, from its RTL, with the same outline and the same pins, so that the chip takes it in place of 1.1 (``make check-pins-kept`` holds every pin shape to 1.1's abstract). It recovers power and closes the layout debts of 1.1.
+
+Core reset distribution
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In 1.1 the core reset's tree was built as a balanced tree but then handed to repair, which strung it into chains up to 17 buffers deep. Its clears reached lane 4's kernel registers 4.57 ns after the synchronizer, and lane 4's ``B_WEN`` met its window only through the ``B_MEN`` condition (runs reset-1 and reset-2). In 2.0 the tree is designed:
+
+* it starts at the test mux behind ``u_core_reset.stage3`` and is built after the first global placement, from the places of its 3,993 clears, in groups of at most eight by median cuts;
+* the leaf buffers are ``sg13g2_buf_4``, the next level ``sg13g2_buf_8`` and every higher level ``sg13g2_buf_16``, four levels in all;
+* the registers that drive a macro pin get leaves of their own, so that a leaf next to a kernel's port pins does not wait on registers elsewhere;
+* the tree is kept as built through every repair (``flow/fanout_trees.tcl``).
+
+The window at the macros is fixed by the clocks: at the slow corner the synchronizer's output switches about 2.3 ns after the edge, the kernels are clocked 1.0 ns ahead of the registers, and a clear must reach the macro pin about 6.0 ns after the edge, which leaves the tree, the clear and the register's output about 3.7 ns. A balanced four-level tree of these buffers takes about 1.5 ns.
+
+The output word ``tl_out_data`` loses its reset. Cleared together with ``tl_out_valid`` by the flush, the word could change under a host edge that still sees ``tl_out_valid`` high (run reset-2). Without the reset it keeps its last word through a reset, which the interface leaves free, since the word is defined only while ``tl_out_valid`` is high.
+
+Every macro pin must meet its setup and hold windows without the enable condition, in both modes at the slow and fast corners (``make check-reset-paths``). ``make reset-classes`` classes every endpoint that the clear arcs make miss at ``func`` slow, as in run reset-2, and fails on an endpoint that no rule of the specification covers unless it is listed with its fix.
+
+Global routing
+~~~~~~~~~~~~~~
+
+1.1 left 18 tracks of overflow, all in gcell columns under the TopMetal1 straps or at macro corners. Each rail-to-strap stack closes about five horizontal tracks of its gcell. In 2.0 the stacks stand in a checkerboard: each rail is fed at every other strap of its net and each strap feeds every other rail of its net, except in the edge columns, whose short strap pieces keep every stack. A Metal1 rail piece of 50.4 um carries about 8 uA at the block's power, so the longer pieces add about 0.1 mV of drop, against the 24 mV that the 2% limit allows. The mouths of the two upper lane channels, 60 um by 30 um beside the kernels' inner corners, are held to 40% cell density in global placement, like the spine strips beside them.
+
+Pass-through repeaters
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each pass-through bit gets two ``sg13g2_inv_2`` repeaters in its own row, at the spine's west and east edges, one halo from the kernel columns, so that no piece of the 2,180 um path is longer than about 780 um. In the south band, where the history's halo covers the spine's edge, the repeater moves out to the nearest row. The repeaters are fixed, kept from repair, and held to their sites by the slice check.
+
+Antenna margin
+~~~~~~~~~~~~~~
+
+The chip's wires add to the block's own antenna ratio on each input. After detailed routing every net is repaired to 10% below the rules and routed again, twice, and every input's ratio in the abstract must then stay 10% below its limit (``make check-input-antenna``).
+
+Power
+~~~~~
+
+The power target of 2.0 is judged over the workload's measured passes, not over the whole workload run. The run begins with reset, kernel preloads and four warm-up passes, about 11% of it with no cavity enabled, and a gate that acts only then would lower a whole-run figure without saving anything in service. The window is set in the ``[power]`` table of ``signoff/blff.toml``:
+
+* ``from_ns`` = 93,270.033 ns. The bench opens its throughput window one offset after the fourth warm-up pass, and the next pass start (the edge at which the kernels read tap 255, ``doc/interface.rst``) follows it. In the seed 1 run of 1.1 that edge is at 93,270.033 ns, the start of pass 50. The bench's clock period is 7.272 ns, since its half periods fall on the 1 ps grid, so a pass takes 1,861.632 ns.
+* ``to_ns`` = 463,745.709 ns, where the bench closes the window in the same run, at offset 1 of pass 249. The window holds 199.004 passes. The bench prints no figure for this time (its only figure in the workload is ``cavity_ksps``, a rate), so the table gives it as a number.
+
+The window holds exactly the passes in which every cavity corrects and refits. The times come from the run that sign-off takes its activity from (Verilator); the project's simulator draws the bench's random stream differently, so its seed 1 is another case. The function, the bench and its seed are those of 1.1, so the same times hold for 2.0, and ``make power-window`` shows it. Run power-1 gives the baseline on the rebuilt 1.1 layout: 72.2 mW in the window and 61.49 mW over the whole run. The goal is 90% of the windowed figure, rounded down to 0.1 mW, so 64.9 mW or less; the whole-run figure must not rise above 61.49 mW.
+
+Half of the window's power is in the macros and in the pass-through, which we can't reduce without changing the function: every pass reads all 256 taps of every kernel once, and every pass-through bit moves a new random word at every edge in the workload and must cross the block in exactly two cycles. The sign-off power check counts no glitches, so glitch power in the lane multipliers saves nothing in the figure.
+
+The history holds the charges of the last 256 passes, and the workload's charges enter it only from the warm-up passes on. In the window the number of words that hold a charge grows by one a pass, to about 200 of the 256, and 60.9% of the history words read in the window are zero (power-1), although the calibration table itself has no zero. The lanes' multipliers and the fitter therefore work at less than their service activity in the window, and the baseline of 72.2 mW is below what a running block draws. A gate on a zero charge, skipping a kernel write whose word is unchanged, or holding a fitter product that stays zero would lower the figure mainly through this start-up state, which a running block does not have. We take none of them.
+
+We choose these changes, in this order, each as an attempt with its own record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+     - Expected saving in the window
+   * - Clock gates on register buses that hold their value through a mux (table below)
+     - RTL
+     - about 2.3 mW of the 2.98 mW that power-1 bounds for all 87 such buses
+   * - Power recovery after the clock tree's repair: cells on paths with more than the setup margin are sized down
+     - layout
+     - at most 0.5 mW: the internal and input pin power of the switching repair cells, whose output wires stay
+   * - A clock tree built to a slew of 170 ps at the slow corner (about 115 ps at the typical one, against the 150 ps that sign-off allows) instead of the libraries' aim, which gave 67 ps at the typical corner
+     - layout
+     - up to 3.7 mW, the internal power of the tree's cells, of which fewer and smaller cells can save perhaps half
+
+The gates of the first change, each a ``blff_clock_gate``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Bits
+     - Gate enable
+   * - Lane c: ``port_b_address``, ``port_b_data``, ``port_b_mask_i``, ``port_b_mask_q`` (six lanes)
+     - 42 each
+     - a request for cavity c on the lane's inputs: the control's kernel request (``kernel_valid`` and ``kernel_cavity`` = c) or the fitter's write-back (``update_valid`` and ``update_cavity`` = c)
+   * - Control: ``command``
+     - 32
+     - ``word_pop``
+   * - Control: ``kernel_write``, ``kernel_cavity``, ``kernel_tap``, ``kernel_q``, ``kernel_value``
+     - 29
+     - a word was taken into ``command`` at the previous edge
+   * - Control: ``response_data``
+     - 32
+     - ``command_done``
+   * - Fitter: ``multiply_residual``
+     - 32
+     - ``product_strobe``
+   * - Sequencer: ``first_pass``, ``running``, ``pass_base``, ``refit_cavity``, ``interval``, ``hold``
+     - 29
+     - ``start_strobe``
+   * - History: ``write_address``, ``write_charge``, ``write_delayed``
+     - 28
+     - ``first_pass``, or cycle 0
+   * - History: ``delayed_charge``
+     - 10
+     - the capture cycle of the pass's lead
+   * - Control: ``charge``
+     - 10
+     - ``product_strobe``
+
+The valid and enable registers beside them (``port_b_enable``, ``port_b_write``, ``command_valid``, ``kernel_valid``, ``response_push``) stay on the free clock, since they must fall when no request comes. The kernel request registers load the fields of ``command`` at every edge today, so their value changes only at the edge after ``command`` loads, and that is when their gate opens. Their reset values are the fields of ``command``'s reset value, which is zero, so after a core reset they also hold what 1.1 holds.
+
+In ``test_mode`` the new gates are open, as every gate of 1.1 is, so scan shift is unchanged. As for the 94 gates of 1.1, a gate's enable is then not seen in capture, so a stuck-at fault on it can't be caught by a capture pattern. The block's test patterns are the chip's, and no capture is simulated here.
+
+Each gate enables on exactly the condition that selects the new value in the mux, so every register takes the same value at the same edge as in 1.1, and the ports and registers of ``doc/interface.rst`` do not change. The goal can't be reached by these changes. Even at their bounds from power-1 they give about 2.3 + 0.1 + 3.7 = 6.1 mW of the 7.3 mW that the goal asks, and we expect 2.5 to 4 mW. The tree estimate leaves out the flops' clock pins, whose 12.8 mW rise with the clock slew. Recovery is bounded by the 0.11 mW of cells above the smallest drive and their input pins, and it may spend only the slack above the flow's setup margin of 0.4 ns (``flow/config_cts.mk``), which covers the difference between the estimate after the tree and sign-off's extraction. After the three attempts the best figure and its cause stand in ``signoff/pending`` and in the README.
+
+The new tree changes the clock latency at every register and macro. Each attempt's record gives the macros' clock offset x and the worst clock slew at the typical corner from the flow's clock report, and sign-off judges the hold at the macro pins, the port budgets and the 150 ps clock slew on the routed layout.
+

@@ -221,6 +221,7 @@ module blff (
   blff_history u_history (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
+    .test_mode         (test_mode),
     .cycle             (cycle),
     .start_strobe      (start_strobe),
     .first_pass        (first_pass),
@@ -280,6 +281,7 @@ module blff (
   blff_fitter u_fitter (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
+    .test_mode         (test_mode),
     .cycle             (cycle),
     .start_strobe      (start_strobe),
     .select_strobe     (select_strobe),

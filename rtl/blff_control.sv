@@ -60,15 +60,35 @@ module blff_control (
 
   assign word_pop = word_valid && (!command_valid || command_done);
 
+  logic command_clk;
+  logic command_loaded;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      command_valid <= 1'b0;
-      command       <= '0;
-    end else if (word_pop) begin
-      command_valid <= 1'b1;
-      command       <= word_data;
-    end else if (command_done) begin
-      command_valid <= 1'b0;
+      command_valid  <= 1'b0;
+      command_loaded <= 1'b0;
+    end else begin
+      command_loaded <= word_pop;
+      if (word_pop) begin
+        command_valid <= 1'b1;
+      end else if (command_done) begin
+        command_valid <= 1'b0;
+      end
+    end
+  end
+
+  blff_clock_gate u_command_gate (
+    .clk       (clk),
+    .enable    (word_pop),
+    .test_mode (test_mode),
+    .gated_clk (command_clk)
+  );
+
+  always_ff @(posedge command_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      command <= '0;
+    end else begin
+      command <= word_data;
     end
   end
 
@@ -154,16 +174,33 @@ module blff_control (
   end
 
   // KERNEL REQUEST
+  // The request fields follow the command word one edge later, so their
+  // clock runs only at the edge after a word is taken.
+  logic request_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      kernel_valid  <= 1'b0;
+      kernel_valid <= 1'b0;
+    end else begin
+      kernel_valid <= preload_go || read_tap_go;
+    end
+  end
+
+  blff_clock_gate u_request_gate (
+    .clk       (clk),
+    .enable    (command_loaded),
+    .test_mode (test_mode),
+    .gated_clk (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
       kernel_write  <= 1'b0;
       kernel_cavity <= '0;
       kernel_tap    <= '0;
       kernel_q      <= 1'b0;
       kernel_value  <= '0;
     end else begin
-      kernel_valid  <= preload_go || read_tap_go;
       kernel_write  <= is_preload;
       kernel_cavity <= command_cavity;
       kernel_tap    <= command_tap;
@@ -283,10 +320,19 @@ module blff_control (
   end
 
   // CHARGE OF THE NEXT PASS
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic charge_clk;
+
+  blff_clock_gate u_charge_gate (
+    .clk       (clk),
+    .enable    (product_strobe),
+    .test_mode (test_mode),
+    .gated_clk (charge_clk)
+  );
+
+  always_ff @(posedge charge_clk or negedge rst_n) begin
     if (!rst_n) begin
       charge <= '0;
-    end else if (product_strobe) begin
+    end else begin
       charge <= slot_pattern ? calibration[slot_code] : 10'd0;
     end
   end
@@ -350,23 +396,34 @@ module blff_control (
 
   assign tap_value = command[24] ? readback_word[15:0] : readback_word[31:16];
 
+  logic response_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       response_push <= 1'b0;
-      response_data <= '0;
     end else begin
       response_push <= command_done && !is_pattern;
-      if (command_done) begin
-        if (is_error) begin
-          response_data <= {4'hF, command[27:0]};
-        end else if (is_read_register) begin
-          response_data <= {4'h9, 4'h0, command[7:0], register_value};
-        end else if (is_read_tap) begin
-          response_data <= {command[31:16], tap_value};
-        end else begin
-          response_data <= command;
-        end
-      end
+    end
+  end
+
+  blff_clock_gate u_response_gate (
+    .clk       (clk),
+    .enable    (command_done),
+    .test_mode (test_mode),
+    .gated_clk (response_clk)
+  );
+
+  always_ff @(posedge response_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      response_data <= '0;
+    end else if (is_error) begin
+      response_data <= {4'hF, command[27:0]};
+    end else if (is_read_register) begin
+      response_data <= {4'h9, 4'h0, command[7:0], register_value};
+    end else if (is_read_tap) begin
+      response_data <= {command[31:16], tap_value};
+    end else begin
+      response_data <= command;
     end
   end
 

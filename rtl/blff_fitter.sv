@@ -2,6 +2,7 @@
 module blff_fitter (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
 
   // PASS TIMING
   input  logic [7:0]       cycle,
@@ -153,9 +154,25 @@ module blff_fitter (
     .product      (multiply_q)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic residual_clk;
+
+  blff_clock_gate u_residual_gate (
+    .clk       (clk),
+    .enable    (product_strobe),
+    .test_mode (test_mode),
+    .gated_clk (residual_clk)
+  );
+
+  always_ff @(posedge residual_clk or negedge rst_n) begin
     if (!rst_n) begin
       multiply_residual <= '0;
+    end else begin
+      multiply_residual <= fit_residual;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       product_valid     <= 1'b0;
       product_cavity    <= '0;
       product_i         <= '0;
@@ -163,9 +180,6 @@ module blff_fitter (
       product_tap_i     <= '0;
       product_tap_q     <= '0;
     end else begin
-      if (product_strobe) begin
-        multiply_residual <= fit_residual;
-      end
       product_valid  <= select_valid && !(preload_valid && (preload_cavity == select_cavity));
       product_cavity <= select_cavity;
       product_i      <= multiply_i;

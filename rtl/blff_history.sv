@@ -2,6 +2,7 @@
 module blff_history (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       test_mode,
 
   // SEQUENCER
   input  logic [7:0] cycle,
@@ -49,17 +50,28 @@ module blff_history (
 
   assign capture_cycle = (pass_lead == 5'd0) ? 8'd255 : 8'd0 - {3'd0, pass_lead};
 
+  logic delayed_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pass_lead      <= '0;
+      pass_lead <= '0;
+    end else if (start_strobe) begin
+      pass_lead <= lead;
+    end
+  end
+
+  blff_clock_gate u_delayed_gate (
+    .clk       (clk),
+    .enable    (cycle == capture_cycle),
+    .test_mode (test_mode),
+    .gated_clk (delayed_clk)
+  );
+
+  always_ff @(posedge delayed_clk or negedge rst_n) begin
+    if (!rst_n) begin
       delayed_charge <= '0;
     end else begin
-      if (start_strobe) begin
-        pass_lead <= lead;
-      end
-      if (cycle == capture_cycle) begin
-        delayed_charge <= (pass_lead == 5'd0) ? charge : history_charge;
-      end
+      delayed_charge <= (pass_lead == 5'd0) ? charge : history_charge;
     end
   end
 
@@ -71,26 +83,36 @@ module blff_history (
   logic [9:0]  write_charge;
   logic [9:0]  write_delayed;
 
+  logic write_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_enable  <= 1'b0;
+      write_enable <= 1'b0;
+    end else begin
+      write_enable <= first_pass || (cycle == 8'd0);
+    end
+  end
+
+  blff_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (first_pass || (cycle == 8'd0)),
+    .test_mode (test_mode),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
       write_address <= '0;
       write_charge  <= '0;
       write_delayed <= '0;
+    end else if (first_pass) begin
+      write_address <= cycle + 8'd2;
+      write_charge  <= '0;
+      write_delayed <= '0;
     end else begin
-      if (first_pass) begin
-        write_enable  <= 1'b1;
-        write_address <= cycle + 8'd2;
-        write_charge  <= '0;
-        write_delayed <= '0;
-      end else if (cycle == 8'd0) begin
-        write_enable  <= 1'b1;
-        write_address <= pass_base;
-        write_charge  <= charge;
-        write_delayed <= delayed_charge;
-      end else begin
-        write_enable  <= 1'b0;
-      end
+      write_address <= pass_base;
+      write_charge  <= charge;
+      write_delayed <= delayed_charge;
     end
   end
 

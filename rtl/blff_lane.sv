@@ -128,6 +128,9 @@ module blff_lane #(
   // A decoder request takes the port before the fitter. A preload cancels
   // the fitter's remaining writes to this kernel anyway, and a tap read is
   // only granted when no fitter write is due here.
+  logic        command_here;
+  logic        fit_here;
+  logic        request_clk;
   logic        port_b_enable;
   logic        port_b_write;
   logic [7:0]  port_b_address;
@@ -136,35 +139,50 @@ module blff_lane #(
   logic        port_b_mask_q;
   logic        readback_load;
 
+  assign command_here = command_valid && (command_cavity == 3'(CAVITY));
+  assign fit_here     = fit_valid && (fit_cavity == 3'(CAVITY));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      port_b_enable  <= 1'b0;
-      port_b_write   <= 1'b0;
+      port_b_enable <= 1'b0;
+      port_b_write  <= 1'b0;
+      readback_load <= 1'b0;
+    end else begin
+      port_b_enable <= command_here || fit_here;
+      if (command_here) begin
+        port_b_write <= command_write;
+      end else if (fit_here) begin
+        port_b_write <= 1'b1;
+      end
+
+      readback_load <= port_b_enable && !port_b_write;
+    end
+  end
+
+  // The request word holds between requests, so its clock stops then.
+  blff_clock_gate u_request_gate (
+    .clk       (clk),
+    .enable    (command_here || fit_here),
+    .test_mode (test_mode),
+    .gated_clk (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
       port_b_address <= '0;
       port_b_data    <= '0;
       port_b_mask_i  <= 1'b0;
       port_b_mask_q  <= 1'b0;
-      readback_load  <= 1'b0;
+    end else if (command_here) begin
+      port_b_address <= command_tap;
+      port_b_data    <= {command_value, command_value};
+      port_b_mask_i  <= !command_q;
+      port_b_mask_q  <= command_q;
     end else begin
-      if (command_valid && (command_cavity == 3'(CAVITY))) begin
-        port_b_enable  <= 1'b1;
-        port_b_write   <= command_write;
-        port_b_address <= command_tap;
-        port_b_data    <= {command_value, command_value};
-        port_b_mask_i  <= !command_q;
-        port_b_mask_q  <= command_q;
-      end else if (fit_valid && (fit_cavity == 3'(CAVITY))) begin
-        port_b_enable  <= 1'b1;
-        port_b_write   <= 1'b1;
-        port_b_address <= fit_address;
-        port_b_data    <= fit_data;
-        port_b_mask_i  <= 1'b1;
-        port_b_mask_q  <= 1'b1;
-      end else begin
-        port_b_enable  <= 1'b0;
-      end
-
-      readback_load <= port_b_enable && !port_b_write;
+      port_b_address <= fit_address;
+      port_b_data    <= fit_data;
+      port_b_mask_i  <= 1'b1;
+      port_b_mask_q  <= 1'b1;
     end
   end
 

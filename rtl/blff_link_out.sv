@@ -70,12 +70,10 @@ module blff_link_out (
     .gated_clk (output_clk)
   );
 
-  always_ff @(posedge output_clk or negedge tl_rst_n) begin
-    if (!tl_rst_n) begin
-      tl_out_data <= '0;
-    end else begin
-      tl_out_data <= fifo_data;
-    end
+  // The word has no reset. Cleared with tl_out_valid, it could change under
+  // a host edge that still sees tl_out_valid high.
+  always_ff @(posedge output_clk) begin
+    tl_out_data <= fifo_data;
   end
 
   always_ff @(posedge clk_tl or negedge tl_rst_n) begin

@@ -102,30 +102,42 @@ module blff_sequencer (
   // A LEAD word holds the fitter in the pass where it takes effect and in
   // the 255 passes after it, while the history still holds words delayed by
   // the old lead.
+  logic pass_clk;
+
+  blff_clock_gate u_pass_gate (
+    .clk       (clk),
+    .enable    (start_strobe),
+    .test_mode (test_mode),
+    .gated_clk (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_pass   <= 1'b1;
+      running      <= 1'b0;
+      pass_base    <= 8'd255;
+      refit_cavity <= 3'd5;
+      interval     <= '0;
+      hold         <= '0;
+    end else begin
+      first_pass   <= !running;
+      running      <= 1'b1;
+      pass_base    <= pass_base + 8'd1;
+      refit_cavity <= cavity_next;
+      interval     <= interval_next;
+      if (lead_pending) begin
+        hold <= 8'd255;
+      end else if (hold != 8'd0) begin
+        hold <= hold - 8'd1;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      first_pass       <= 1'b1;
-      running          <= 1'b0;
-      pass_base        <= 8'd255;
-      refit_cavity     <= 3'd5;
-      interval         <= '0;
       interval_pending <= 1'b0;
       lead_pending     <= 1'b0;
-      hold             <= '0;
     end else begin
-      if (start_strobe) begin
-        first_pass   <= !running;
-        running      <= 1'b1;
-        pass_base    <= pass_base + 8'd1;
-        refit_cavity <= cavity_next;
-        interval     <= interval_next;
-        if (lead_pending) begin
-          hold <= 8'd255;
-        end else if (hold != 8'd0) begin
-          hold <= hold - 8'd1;
-        end
-      end
-
       interval_pending <= interval_write || (interval_pending && !start_strobe);
       lead_pending     <= lead_write || (lead_pending && !start_strobe);
     end
