@@ -825,7 +825,7 @@ OWN_CHECKS = check-floorplan-final check-slices-final equiv-final check-scan-fin
              check-lef check-lef-fault check-handoff-netlist-fault check-reset-paths check-reset-paths-fault \
              check-flag-mutants check-flag-mutants-fault check-model check-model-fault \
              check-input-antenna check-input-antenna-fault check-pins-kept check-pins-kept-fault \
-             check-whole-run-power check-whole-run-power-fault
+             check-whole-run-power check-whole-run-power-fault reset-classes reset-classes-fault
 
 .PHONY: signoff own-checks
 own-checks: $(OWN_CHECKS)

@@ -16,6 +16,16 @@ read_sdc constraints/blff_$mode.sdc
 set_propagated_clock [all_clocks]
 set sta_preset_clear_arcs_enabled 1
 
+# PLANTED FAULT
+# The fault target slows the core reset's first net by this much.
+if {[info exists ::env(BLFF_RESET_DELAY)]} {
+  set source [get_pins {u_core_reset.stage3$_DFF_P_/Q}]
+  foreach load [get_pins -of_objects [get_nets -of_objects $source] -filter "direction==input"] {
+    set_assigned_delay -net -from $source -to $load $::env(BLFF_RESET_DELAY)
+  }
+  puts "planted: $::env(BLFF_RESET_DELAY) ns on the core reset's first net"
+}
+
 # LISTED OTHERS
 # Endpoints that no rule of the specification covers, each with the fix that
 # it waits for. Any other endpoint in that class fails the check.
@@ -183,6 +193,53 @@ proc qualifier {port} {
 # REGISTERS FREE AFTER RESET
 set free_registers {
   {u_link_*.u_fifo.g_word*} "FIFO storage, read only through a select that the synchronized write pointer qualifies, and the flush leaves the FIFO empty (Interface specification, Timing link)"
+  {u_link_out.tl_out_data*} "output word, read by the host only while tl_out_valid is high, which is low in either reset (Interface specification, Link reset)"
+  {u_link_out.u_output_clock_gate.*} "clock gate of the output word alone, which is free while tl_out_valid is low (Interface specification, Link reset)"
+}
+
+# REGISTERS OF THE LINK HANDSHAKE
+# These must fall within one clk_tl cycle of the reset pin, so an edge that
+# captures the flush's first event is harmless if the register's own clear
+# still lands within that cycle.
+proc handshake_register {cell} {
+  foreach port {tl_out_valid tl_in_ready} {
+    if {[driving_register [get_ports $port]] eq $cell} { return $port }
+  }
+  return ""
+}
+
+# REGISTERS BEHIND A CLOCK GATE
+# A gate's enable may change late at reset entry, which is harmless when every
+# register that it clocks is held cleared by the same reset at that edge.
+# Returns their count and the smallest margin of their clears before F + 3.
+proc gated_registers_in_reset {gate source} {
+  set count 0
+  set margin ""
+  set registers {}
+  set nets [get_nets -of_objects [get_pins -of_objects $gate -filter "direction==output"]]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach load [get_pins -of_objects $nets -filter "direction==input"] {
+      set cell [get_cells -of_objects $load]
+      set master [get_lib_cells -of_objects $cell]
+      if {[get_property $master is_buffer] || [get_property $master is_inverter]} {
+        lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+      } else {
+        lappend registers $cell
+      }
+    }
+    set nets $next
+  }
+  foreach register $registers {
+    set clear [clear_pin $register]
+    if {$clear eq "" || [sta::pin_sim_logic_value $clear] eq "1"} { return {0 0} }
+    lassign [reset_source $clear] own inversions
+    if {$own ni [list $source] || $inversions % 2} { return {0 0} }
+    set register_margin [capture_margin $register]
+    if {$margin eq "" || $register_margin < $margin} { set margin $register_margin }
+    incr count
+  }
+  return [list $count [expr {$margin eq "" ? 0 : $margin}]]
 }
 
 # CLASSES
@@ -253,6 +310,18 @@ foreach path $paths {
           set rule $reason
         }
       }
+      if {$class eq "others" && [string match sg13g2_slgcp_* [get_property $cell ref_name]]} {
+        lassign [gated_registers_in_reset $cell $source] gated gated_margin
+        if {$gated > 0 && $gated_margin >= 0} {
+          set class same_reset
+          set rule [format "clock gate of %d registers that the same reset holds cleared, the latest %.3f ns before edge F + 3 (Interface specification, Core reset)" $gated $gated_margin]
+        } elseif {$gated > 0} {
+          set rule [format "clock gate whose registers are cleared %.3f ns after edge F + 3" [expr {-$gated_margin}]]
+        }
+      }
+    } elseif {[string match {*_sync.stage1*} [get_full_name $cell]]} {
+      set class synchronizer
+      set rule "first stage of a synchronizer, whose input is asynchronous to its clock by design and whose crossing sign-off's crossings check holds"
     } else {
       lassign [reset_source $clear] own inversions
       if {$inversions % 2} {
@@ -265,8 +334,26 @@ foreach path $paths {
         } else {
           set rule [format "own clear %.3f ns after the edge that follows its launch" [expr {-$margin}]]
         }
+      } elseif {[string match {u_core_reset.stage3*} $own] && [string match {u_link_*.u_core_reset_sync.stage3*} $source]} {
+        set margin [capture_margin $cell]
+        if {$margin >= 0} {
+          set class sibling_reset
+          set rule [format "the link's synchronizer of rst_core_n enters within one edge of F + 2, own clear %.3f ns before its next edge (Interface specification, Core reset)" $margin]
+        } else {
+          set rule [format "own clear %.3f ns after the edge that follows its launch" [expr {-$margin}]]
+        }
       } elseif {$own ni [list $source $start_output]} {
         set rule "cleared by $own, not by $source"
+      } elseif {[asynchronous $source] && [handshake_register $cell] ne ""} {
+        set port [handshake_register $cell]
+        set path [lindex [find_timing_paths -path_delay max -from [get_ports rst_core_n] -fall_through $clear -unconstrained] 0]
+        set delay [expr {$path eq "" ? "" : [get_property $path arrival] - [get_property [lindex [get_property $path points] 0] arrival]}]
+        if {$delay ne "" && $delay <= $link_period} {
+          set class link_handshake
+          set rule [format "drives %s, own clear %.3f ns after the pin, within one clk_tl cycle (Interface specification, Core reset)" $port $delay]
+        } else {
+          set rule "drives $port, own clear not within one clk_tl cycle of the pin"
+        }
       } elseif {[asynchronous $source]} {
         set margin [event_margin $cell $own]
         if {$margin ne "" && $margin >= 0} {
@@ -308,7 +395,7 @@ close $report
 
 set summary [open [file rootname $::env(BLFF_REPORT)]_count.tsv w]
 puts $summary "class\tendpoints"
-foreach class {same_reset sibling_reset no_reset_free valid_low link_handshake macro_enable others} {
+foreach class {same_reset sibling_reset no_reset_free synchronizer valid_low link_handshake macro_enable others} {
   set number [expr {[dict exists $count $class] ? [dict get $count $class] : 0}]
   puts $summary "$class\t$number"
   puts [format "%s %s: %-15s %5d" $mode $corner $class $number]
