@@ -11,11 +11,6 @@ source $::env(BLFF_FLOW)/stage_report.tcl
 
 # REPAIR
 repair_timing_helper
-
-# POWER RECOVERY
-# Cells on paths with more slack than the repair's margin are sized down to
-# that margin, to spare the power of the repair cells whose nets switch.
-repair_timing -recover_power 100 -setup_margin $::env(SETUP_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
