@@ -6,7 +6,12 @@ include $(dir $(DESIGN_CONFIG))config.mk
 # as deep for the same skew.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 500
-export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) $(PNR_CTS_OPTIONS)
+# The tree aims at a clock slew of 170 ps at the slow corner, about 115 ps
+# at the typical one against the 150 ps that sign-off allows there. The
+# libraries' own aim gave 67 ps at the typical corner and a tree whose cells
+# drew about 3.7 mW in the workload.
+export CTS_MAX_SLEW = 0.17
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) -max_slew $(CTS_MAX_SLEW) $(PNR_CTS_OPTIONS)
 export BLFF_MACRO_CLOCK_OFFSET = 1.0
 export PRE_CTS_TCL = $(BLFF_FLOW)/cts_macro_offset.tcl
 
