@@ -423,7 +423,9 @@ Every macro pin must meet its setup and hold windows without the enable conditio
 Global routing
 ~~~~~~~~~~~~~~
 
-1.1 left 18 tracks of overflow, all in gcell columns under the TopMetal1 straps or at macro corners. Each rail-to-strap stack closes about five horizontal tracks of its gcell. In 2.0 the stacks stand in a checkerboard: each rail is fed at every other strap of its net and each strap feeds every other rail of its net, except in the edge columns, whose short strap pieces keep every stack. A Metal1 rail piece of 50.4 um carries about 8 uA at the block's power, so the longer pieces add about 0.1 mV of drop, against the 24 mV that the 2% limit allows. The mouths of the two upper lane channels, 60 um by 30 um beside the kernels' inner corners, are held to 40% cell density in global placement, like the spine strips beside them.
+1.1 left 18 tracks of overflow, all in gcell columns under the TopMetal1 straps or at macro corners. Each rail-to-strap stack closes about five horizontal tracks of its gcell. In 2.0 the stacks stand in a checkerboard: each rail is fed at every other strap of its net and each strap feeds every other rail of its net, except in the edge columns, whose short strap pieces keep every stack. A Metal1 rail piece of 50.4 um carries about 8 uA at the block's power, so the longer pieces add about 0.1 mV of drop, against the 24 mV that the 2% limit allows. The mouths of the two upper lane channels, 60 um by 30 um beside the kernels' inner corners, are held to 40% cell density in global placement, like the spine strips beside them. Where the correction outputs of cavities 0 to 2 cross lane 5's strip east of the spine, only one stack in four is kept, since that band carried most of 1.1's overflow.
+
+Repair at global route still judges both corners with the platform's nominal wire values. With per-corner values the layout tool changes its estimate model, and run route-2 found the slow corner's setup estimate 0.47 ns below the extracted figure, so repair would work against figures further from sign-off's. The setup and hold margins of the repair after the clock tree cover the difference instead.
 
 Pass-through repeaters
 ~~~~~~~~~~~~~~~~~~~~~~

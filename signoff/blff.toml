@@ -75,6 +75,12 @@ workload = "test=workload,seed=1"
 from_ns = 93270.033
 to_ns = 463745.709
 
+# Release 2.0 draws at most 90% of release 1.1's 72.203 mW over the same
+# window (run power-1), rounded down to 0.1 mW.
+[[goal]]
+figure = "power_mw"
+max = 64.9
+
 # The kit's density rules are left to the chip, which fills over and inside
 # the block; the block itself carries no fill.
 [decks]
