@@ -3,6 +3,19 @@ Integration notes
 
 ``blff`` is delivered as one hard block with its GDS, a LEF abstract, the final netlist, and Liberty views, SPEF and the SDC of each mode at the slow, typical and fast corners, all written by ``make handoff`` into ``build/handoff``. These notes give what the chip level needs to place, connect and time it. The ports and their behaviour are specified in ``interface.rst``.
 
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of release 1.1's function, made to draw less power (``doc/release_notes.rst``). For the chip:
+
+* The outline, the pin order and every signal pin shape are those of 1.1, so 2.0 takes 1.1's place as it stands. ``make check-pins-kept`` holds the abstract to 1.1's (``tests/cases/pins_1v1.tsv``).
+* The ports and registers behave as in 1.1, except that ``tl_out_data`` keeps its last word through a reset instead of reading zero. It is defined only while ``tl_out_valid`` is high, in either release.
+* The clock tree is built to a slower slew, so the clock insertion delays of the Liberty views and of the table under Clock insertion delay are new, about 1.0 ns longer for ``clk_core`` at the slow corner (a mean register arrival of 2.786 ns against 1.794 ns). A chip that balances its tree to 1.1's figures must balance it again.
+* Every input's own antenna ratio is at most 179.8 of 200 (``scan_in[4]``), so no input needs a diode on the chip's side. Two antenna diodes sit inside the block, one of them on ``scan_in[3]``.
+* The power table below is taken over the workload's measured passes, as 2.0's power goal is.
+
+Where the sections below quote a run of 1.0 or 1.1 (signoff-3, handoff-2 and earlier), the figure is that layout's. The tables included from ``doc/generated`` are those of 2.0.
+
 Placement and abutment
 ----------------------
 
@@ -75,14 +88,14 @@ The SRAMs are tapped near the root of ``clk_core`` and see the edge earlier than
 
 The block's own constraints drive each clock pin from a ``sg13g2_buf_4``. With that driver every arrival is later than in the table, by 0.112 ns (``clk_core``) and 0.119 ns (``clk_tl``) at the slow corner and by 0.033 and 0.035 ns at the fast corner. The means are then 1.906 and 1.029 ns at the slow corner and 0.838 and 0.443 ns at the fast one, which are sign-off's mean clock arrivals in run signoff-3.
 
-``make handoff`` writes the table again into ``build/handoff/blff_clock_insertion.csv`` on every layout, and ``make handoff-doc`` copies it here. The figures above come from the hand-off of run signoff-3, the release layout.
+``make handoff`` writes the table again into ``build/handoff/blff_clock_insertion.csv`` on every layout, and ``make handoff-doc`` copies it here. The figures above come from the hand-off of run signoff-7, the 2.0 layout.
 
 Power
 -----
 
 The static drop limit of 2% per rail is this block's whole share. A chip that adds its own grid drop must budget it on top.
 
-Sign-off's power check runs the testbench's sustained workload (``test=workload``, seed 1, 465.6 us) on the final netlist, with extracted parasitics, at the typical corner (1.2 V, 25 C) and with both clocks at their functional frequency. The workload keeps every cavity correcting and refitting, with a pattern word every interval, a residual every pass and a toggling probe bus.
+Sign-off's power check runs the testbench's sustained workload (``test=workload``, seed 1, 471.2 us) on the final netlist, with extracted parasitics, at the typical corner (1.2 V, 25 C) and with both clocks at their functional frequency. The workload keeps every cavity correcting and refitting, with a pattern word every interval, a residual every pass and a toggling probe bus. From release 2.0 the figure is averaged over the workload's measured passes (93.27 to 463.75 us), which leaves out reset, kernel preload and warm-up. Over the whole run the same layout draws less, 57.8 mW (``make check-whole-run-power``).
 
 .. include:: generated/power.rst
 
@@ -104,7 +117,7 @@ The supply pins are the TopMetal1 straps of the block's grid, 4 um wide and upri
 
 .. include:: generated/supply_pins.rst
 
-``make handoff`` writes both tables again into ``build/handoff`` (``blff_supply_current.csv`` and ``blff_supply_pins.csv``) on every layout, with a power and drop run of sign-off of its own in ``build/handoff-power``. The figures above come from the hand-off of run signoff-3.
+``make handoff`` writes both tables again into ``build/handoff`` (``blff_supply_current.csv`` and ``blff_supply_pins.csv``) on every layout, with a power and drop run of sign-off of its own in ``build/handoff-power``. The figures above come from the hand-off of run signoff-7.
 
 Fill
 ----

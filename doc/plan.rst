@@ -212,14 +212,14 @@ Each mode has its own SDC: ``blff_func.sdc`` at the functional periods and ``blf
 Exceptions
 ~~~~~~~~~~
 
-Sign-off counts 12 exceptions and 18,442 excepted endpoints against 33,527 timed ones (``runs/signoff.csv``). Both figures add the two modes up. The exceptions are the distinct SDC lines: eight common path exceptions, a false path and two constants of ``func``, and the constant of ``shift``. The endpoints are counted at the slow corner for each path exception in turn, as if it were absent, so an endpoint covered by a bound and by the hold false path on the same paths counts twice. Constants add no endpoints to the figure.
+Sign-off counts 12 exceptions and 18,258 excepted endpoints against 33,503 timed ones on the 2.0 layout (``runs/signoff.csv``). Both figures add the two modes up. The exceptions are the distinct SDC lines: eight common path exceptions, a false path and two constants of ``func``, and the constant of ``shift``. The endpoints are counted at the slow corner for each path exception in turn, as if it were absent, so an endpoint covered by a bound and by the hold false path on the same paths counts twice. Constants add no endpoints to the figure.
 
 * ``func`` gives 228 of them, 102 distinct endpoints: the resets into their synchronizers, the FIFO crossings and the first scan data pin of each chain.
-* ``shift`` gives 18,214, 8,803 distinct. With ``test_mode`` high each reset pin drives the reset of every register of its domain, 4,145 endpoints from ``rst_core_n`` and 152 from ``rst_tl_n``. ``scan_en`` is timed against both clocks, so its arrival at the scan enables of 4,293 ``clk_core`` flops and 317 ``clk_tl`` flops also counts as a crossing. Each scan enable keeps its setup and hold checks against its own clock.
+* ``shift`` gives 18,030, 8,775 distinct. With ``test_mode`` high each reset pin drives the reset of every register of its domain directly. ``scan_en`` is timed against both clocks, so its arrival at the scan enables of each clock's flops also counts as a crossing of the other. Each scan enable keeps its setup and hold checks against its own clock. The table below gives the count of each line.
 
 In ``func`` no register-to-register path inside ``clk_core`` or ``clk_tl`` lies under an exception. The count reads every path that an exception covers, startpoint by startpoint, and holds each one that starts at a register or an input port and ends at a register of either clock to the proof listed for its exception (``scripts/exception_proofs.tcl``). Those from ports are the reset pins into their synchronizers and ``scan_in`` into the scan data pin of each chain's first flop, whose scan enable is reached from the held ``scan_en``. Those between registers are the crossings that sign-off's crossings check holds to their schemes. ``make check-exceptions`` fails on any other covered path, on an exception without a listed reason and on an option that it can't read. ``make check-exceptions-fault`` shows it failing on a false path over the residual inputs and a multicycle path into the east I/O registers.
 
-In ``shift`` the hold false paths on the reset pins leave removal unchecked at 4,089 reset pins (4,110 endpoints lose every early check). They rest on the tester keeping both resets inactive while it shifts and captures, as the integration notes require.
+In ``shift`` the hold false paths on the reset pins leave removal unchecked at every reset pin that the pins reach. They rest on the tester keeping both resets inactive while it shifts and captures, as the integration notes require.
 
 The table is written by ``make exceptions-table`` from the count on the final database.
 
@@ -423,7 +423,7 @@ Every macro pin must meet its setup and hold windows without the enable conditio
 Global routing
 ~~~~~~~~~~~~~~
 
-1.1 left 18 tracks of overflow, all in gcell columns under the TopMetal1 straps or at macro corners. Each rail-to-strap stack closes about five horizontal tracks of its gcell. In 2.0 the stacks stand in a checkerboard: each rail is fed at every other strap of its net and each strap feeds every other rail of its net, except in the edge columns, whose short strap pieces keep every stack. A Metal1 rail piece of 50.4 um carries about 8 uA at the block's power, so the longer pieces add about 0.1 mV of drop, against the 24 mV that the 2% limit allows. The mouths of the two upper lane channels, 60 um by 30 um beside the kernels' inner corners, are held to 40% cell density in global placement, like the spine strips beside them. Where the correction outputs of cavities 0 to 2 cross lane 5's strip east of the spine, only one stack in four is kept, since that band carried most of 1.1's overflow.
+1.1 left 18 tracks of overflow, all in gcell columns under the TopMetal1 straps or at macro corners. Each rail-to-strap stack closes about five horizontal tracks of its gcell. In 2.0 the stacks stand in a checkerboard: each rail is fed at every other strap of its net and each strap feeds every other rail of its net, except in the edge columns, whose short strap pieces keep every stack. A Metal1 rail piece of 50.4 um carries about 8 uA at the block's power, so the longer pieces add about 0.1 mV of drop, against the 24 mV that the 2% limit allows. Run signoff-7 measured 3.52 mV in all, against 2.47 mV for 1.1 at a lower power figure. The mouths of the two upper lane channels, 60 um by 30 um beside the kernels' inner corners, are held to 40% cell density in global placement, like the spine strips beside them. Where the correction outputs of cavities 0 to 2 cross lane 5's strip east of the spine, only one stack in four is kept, since that band carried most of 1.1's overflow.
 
 Repair at global route still judges both corners with the platform's nominal wire values. With per-corner values the layout tool changes its estimate model, and run route-2 found the slow corner's setup estimate 0.47 ns below the extracted figure, so repair would work against figures further from sign-off's. The setup and hold margins of the repair after the clock tree cover the difference instead.
 
@@ -510,6 +510,8 @@ The valid and enable registers beside them (``port_b_enable``, ``port_b_write``,
 In ``test_mode`` the new gates are open, as every gate of 1.1 is, so scan shift is unchanged. As for the 94 gates of 1.1, a gate's enable is then not seen in capture, so a stuck-at fault on it can't be caught by a capture pattern. The block's test patterns are the chip's, and no capture is simulated here.
 
 Each gate enables on exactly the condition that selects the new value in the mux, so every register takes the same value at the same edge as in 1.1, and the ports and registers of ``doc/interface.rst`` do not change. The goal can't be reached by these changes. Even at their bounds from power-1 they give about 2.3 + 0.1 + 3.7 = 6.1 mW of the 7.3 mW that the goal asks, and we expect 2.5 to 4 mW. The tree estimate leaves out the flops' clock pins, whose 12.8 mW rise with the clock slew. Recovery is bounded by the 0.11 mW of cells above the smallest drive and their input pins, and it may spend only the slack above the flow's setup margin of 0.4 ns (``flow/config_cts.mk``), which covers the difference between the estimate after the tree and sign-off's extraction. After the three attempts the best figure and its cause stand in ``signoff/pending`` and in the README.
+
+The outcome is in runs power-2 to power-4: the gates saved 3.0 mW, power recovery nothing (it was taken back), and the slower tree 0.9 mW, so the 2.0 layout draws 68.47 mW in the window and 57.78 mW over the whole run (run signoff-7). The goal is missed by 3.6 mW and stands in ``signoff/pending``.
 
 The new tree changes the clock latency at every register and macro. Each attempt's record gives the macros' clock offset x and the worst clock slew at the typical corner from the flow's clock report, and sign-off judges the hold at the macro pins, the port budgets and the 150 ps clock slew on the routed layout.
 

@@ -2,76 +2,76 @@
 
 `blff` is the beam-loading feedforward block of an LLRF chip for one six-cavity cryomodule. It predicts the beam charge of each interval from the injector's pattern stream, convolves it with a 256-tap complex kernel for each cavity, and sends every cavity its drive correction once per 256-cycle pass, ahead of the bunches. A shared fitter adapts one kernel per pass from the field controller's residuals, and a 256-bit probe bus passes through in two cycles. It is hardened as one flat block on IHP SG13G2 at 137.5 MHz, with about 30,000 standard cells and eight SRAM macros.
 
-![routed layout, cells and macros](runs/signoff-3.png)
+![routed layout, cells and macros](runs/signoff-7.png)
 
-The picture is the release layout of run signoff-3, drawn with its cells and macros only: kernels in two columns with their lane strips between them, the lookahead in the spine, the history in the south band, and the pass-through columns at the west and east edges. Revision 1.1 changes only wires on it.
+The picture is the 2.0 layout of run signoff-7, drawn with its cells and macros only: kernels in two columns with their lane strips between them, the lookahead in the spine, the history in the south band, and the pass-through columns at the west and east edges.
 
-**Status: Release 1.1, commit 6538206, on the base of release 1.0, commit efe2c6c, both signed off again at commit d4b0d68 (run signoff-5).** Release 1.1 adds status bit 3, "a correction was saturated", as a metal-only change: the ECO of run eco-1 rewires 33 spare cells of the signed-off 1.0 layout and adds, removes, moves or resizes no cell, and the GDS differs from 1.0 on Metal1 to Metal5 and Via1 to Via4 only. Run reset-1 traced the `reset_core` failure of seed 6 in the team's simulator to the reference model, not the design, and corrected the model; it also found that sign-off never timed the core reset's paths through the registers' clears to the macro pins, and the project now times them on both layouts, where every macro window is met. The seed regression (regress-1) passes 425 of 425 runs after the fix of a race in the 1.1 saturation test. Neither layout changed, and no release has an erratum. `make signoff` in a clean checkout of commit d4b0d68 rebuilt both layouts byte for byte, passed every own check of both with its fault target, the new reset-path and netlist checks included, wrote the views of both again with the hand-off netlist that now contains the antenna diodes, and gave SIGNOFF PASS on both configurations, each followed by its release run with nothing open, in 41 minutes (run signoff-5; an earlier clean run at commit edac262, before the check's last tightening, also passed). A clean CI run (empty HOME) of commit e2abded, which adds only documents to d4b0d68, passed its 24 steps in 8 minutes. The records are `runs/reset-1.rst`, `runs/regress-1.rst`, `runs/signoff-5.rst` and, for the ECO, `runs/eco-1.rst`; the release notes are `doc/release_notes.rst`.
+**Status: release 2.0 candidate at commit 63f7da7, not signed off.** Release 2.0 is a new layout of release 1.1's function that draws less power, with the core reset's paths closed in the layout and the layout debts of 1.1 taken up. `make signoff SIGNOFF_ARGS=--record` in a clean checkout of commit 63f7da7 rebuilt it from the RTL in 48 minutes, passed every own check with its fault target, wrote the hand-off views, and ended the full sign-off run with **SIGNOFF OPEN**: 28 checks passed, and two items failed that stand in `signoff/pending`. The release run fails on the same two items, as it must with anything open, and `make signoff` exits non-zero. The two items are:
 
-**RTL freeze** is declared at commit c69e207, and release 1.1 keeps it: its RTL change is the patch `eco/rtl.patch`, which make applies to a copy. The synthesized netlist has 29,790 cells (27,824 without buffers) and 469,561 um2 of standard cells, with 4,610 flip-flops and 8 macros (723,355 um2). At 53% starting utilization and a 2:1 aspect ratio it gives a core of 2,180.64 x 1,088.64 um (10.08, 11.34 to 2,190.72, 1,099.98) and a die of 2,200.80 x 1,111.32 um, so die_area_um2 = 2,445,793, within the locked goal of 2,445,800. The outline is fixed in `flow/config.mk`. Later RTL changes need a reason from a report, a review or a failing test.
+- the power goal: 68.47 mW over the workload's measured passes against at most 64.9 mW, 90% of release 1.1's 72.203 mW over the same window. Three attempts (clock gates on the held buses, power recovery, a clock tree built to a slower slew) took the 2.0 layout from 72.34 to 68.47 mW. Of the rest, 30.4 mW are the macros' reads and writes, which every pass needs, and about 8.5 mW the pass-through's flops and wires, which carry a new random word at every edge of the workload (runs power-2 to power-4);
+- the mutants check: 25 of 30 drawn mutants caught against a bar of 26. The five survivors change no output, the check's proof left them undecided, and the locked testbench can't tell them apart (run bench-3).
+
+The signed-off releases stay 1.0 (commit efe2c6c) and 1.1 (commit 6538206, its ECO on 1.0's layout), both signed off again at commit d4b0d68 (run signoff-5), and 1.1 once more from a clean clone (run signoff-6). `doc/release_notes.rst` says how to sign off an old release again and what 2.0 changes for the chip.
+
+The sources hold 1.1's function. The synthesized netlist has 29,177 cells, with 4,612 registers and 8 macros (723,355 um2). The outline, fixed at RTL freeze, gives a core of 2,180.64 x 1,088.64 um and a die of 2,200.80 x 1,111.32 um, so die_area_um2 = 2,445,793, within the locked goal of 2,445,800. Later RTL changes need a reason from a report, a review or a failing test, as the clock gates of 2.0 had (`doc/plan.rst`, Revision 2.0; `doc/design_review.rst`, rows P1 to P12).
 
 ## Targets and results
 
-Figures come from the sign-off of both releases in the clean checkout of commit d4b0d68 (signoff-5), which equal those of signoff-4, and the runs that each row names; where 1.0 differs, its figure follows. Runs are recorded in [runs/](runs/index.rst).
+2.0's figures come from the full sign-off run in the clean checkout of commit 63f7da7 (signoff-7, `runs/signoff.csv`) and the runs that each row names. 1.1's come from signoff-5 and power-1. Runs are recorded in [runs/](runs/index.rst).
 
-| Target | Requirement | Measured | Run |
+| Target | Requirement | 2.0 | 1.1 |
 |---|---|---|---|
-| `clk_core` setup, slow corner | 137.5 MHz (7.2727 ns), 0.22 ns uncertainty, 5% OCV | WNS +0.550 ns, extracted (1.0: +0.551 ns); the new paths from the lanes +2.221 ns with the flow's parasitics | signoff-5, eco-1 |
-| hold, every mode and corner | 50 ps uncertainty | +0.085 ns `func` fast, +0.080 ns `shift` fast; the new paths +0.219 ns with the flow's parasitics | signoff-5, eco-1 |
-| `clk_tl` | 62.5 MHz, asynchronous | met; crossings listed and checked | signoff-5 |
-| scan shift | 25 MHz on both clocks | setup +19.14 ns (output check), hold +0.080 ns; all eight chains shift in simulation, chain 3 with the flag flop | signoff-5 |
-| port budgets | pass-through in 2.6 / out 2.9 ns, residuals in 2.9 ns, corrections out 3.3 ns, link 8.0 ns | met; worst output check +1.699 ns (`cor_out_data[52]`) | signoff-5 |
-| routing | Metal1 to Metal5, DRC and LVS clean | 0 router violations, 0 DRC markers with the kit's main and extra rules, LVS clean | signoff-5 |
-| static IR drop | 2% per rail | 0.206% (2.47 mV) at 61.5 mW (1.0: 61.3 mW) | signoff-5 |
-| throughput | 537 kS/s per cavity | 537.2 kS/s | signoff-5 |
-| correction latency | at most 8 cycles after the last tap read | 7 cycles, checked on every correction | bench-1 |
-| pass-through | exactly two cycles | checked every cycle | bench-1 |
-| size | about 32,000 cells | 29,790 cells after synthesis, 39,947 after routing (520 spare and tie cells among them, 33 spares in use from 1.1) | synth-1, signoff-5 |
-| outline | 2:1 rectangle at 53% starting utilization, fixed at RTL freeze | core 2,180.64 x 1,088.64 um, 53.1% at the start, 56.8% routed | place-1, signoff-3 |
-| slice placement | within 5 um of the scripted sites at sign-off | 1,714 registers at 0.00 um on the final database | signoff-5 |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | held by the floorplan check and by sign-off | signoff-5 |
-| coverage | 90% of lines and branches | 100% lines, 99.0% branches | signoff-5 |
-| mutants | 85% of 30, 70% of 20 | 86.7%, 80% on the 1.1 RTL (1.0: 90%, 80%); 11 of 11 hand mutants of the new logic caught | signoff-5 |
-| metal-only change | the 1.0 base layers, pins, pin order and outline kept; no cell added, removed, moved or resized | kept, by sign-off's frozen check from the 1.0 DEF; 0 cells changed; 96 nets rerouted against the plan's ceiling of 100 | eco-1, signoff-5 |
-| core reset at the macros | every macro pin's setup and hold window met when the core enters reset | worst hold +0.755 ns at the fast corner; setup met in every window, lane 4's `B_WEN` 0.207 ns (1.1: 0.215 ns) late for a window that applies only while `B_MEN` is high, which is low in time by 1.676 ns (1.1: 1.659 ns) | reset-1, signoff-5 |
-| hand-off timing | Liberty at the slow and fast corners | both modes at slow, typical and fast, from sign-off's parasitics; in a test top every judged port agrees with flat timing within 9 ps; `scan_in[0]` differs by 55 ps, so the scan ports are timed flat in shift mode | handoff-2, signoff-4 |
+| `clk_core` setup, slow corner | 137.5 MHz (7.2727 ns), 0.22 ns uncertainty, 5% OCV | WNS +0.542 ns (signoff-7) | +0.550 ns (signoff-5) |
+| hold, every mode and corner | 50 ps uncertainty | +0.076 ns `func` fast, +0.069 ns `shift` fast (signoff-7) | +0.085 and +0.080 ns (signoff-5) |
+| `clk_tl` | 62.5 MHz, asynchronous | met; crossings listed and checked (signoff-7) | met (signoff-5) |
+| scan shift | 25 MHz on both clocks | setup +17.33 ns, hold +0.069 ns; all eight chains shift in simulation (signoff-7) | +19.14 ns, +0.080 ns (signoff-5) |
+| port budgets | pass-through in 2.6 / out 2.9 ns, residuals in 2.9 ns, corrections out 3.3 ns, link 8.0 ns | met; worst output check +2.156 ns, `cor_out_valid[2]` (signoff-7) | met; +1.699 ns (signoff-5) |
+| power over the measured passes | at most 90% of 1.1's 72.203 mW, 64.9 mW (2.0's goal) | **68.465 mW, not met** (signoff-7; runs power-2 to power-4) | 72.203 mW (power-1) |
+| power over the whole workload run | not above 1.1's 61.49 mW | 57.78 mW (signoff-7) | 61.49 mW (signoff-5) |
+| routing | Metal1 to Metal5, DRC and LVS clean | 0 router violations, 0 DRC markers with the kit's main and extra rules, LVS clean (signoff-7) | the same (signoff-5) |
+| static IR drop | 2% per rail | 0.293% (3.52 mV) at 68.5 mW (signoff-7) | 0.206% (2.47 mV) at 61.5 mW (signoff-5) |
+| throughput | 537 kS/s per cavity | 537.2 kS/s (signoff-7) | 537.2 kS/s (signoff-5) |
+| correction latency | at most 8 cycles after the last tap read | 7 cycles, checked on every correction by the bench (signoff-7) | the same |
+| pass-through | exactly two cycles | checked every cycle by the bench (signoff-7) | the same |
+| size | about 32,000 cells | 29,177 cells after synthesis, 38,930 after routing (signoff-7) | 29,640 and 39,947 (signoff-5) |
+| area | standard cells after routing | 620,409 um2 (signoff-7) | 625,322 um2 (signoff-5) |
+| outline | 2:1 rectangle at 53% starting utilization, fixed at RTL freeze; pins of 1.1 kept in 2.0 | core 2,180.64 x 1,088.64 um, 56.6% routed; size and all 995 pin shapes equal to 1.1's (signoff-7) | the same outline, 56.8% routed |
+| slice placement | within 5 um of the scripted sites at sign-off | 2,228 cells (lane registers, pass-through flops and repeaters) at 0.00 um (signoff-7) | 1,714 registers at 0.00 um (signoff-5) |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | held by the floorplan check and by sign-off (signoff-7) | the same |
+| coverage | 90% of lines and branches | 100% lines, 99.0% branches (signoff-7) | the same (signoff-5) |
+| mutants | 85% of 30, 70% of 20 | **83.3%, not met**, and 85.0% (signoff-7; run bench-3) | 86.7%, 80% (signoff-5) |
+| core reset at the macros | every macro pin's setup and hold window met when the core enters reset | met without the enable condition in `func` at both corners: worst setup +2.306 ns, hold +0.695 ns (reset-3) | lane 4's `B_WEN` 0.215 ns late, met only through `B_MEN` (reset-1) |
+| global-route overflow | none (2.0) | 3 tracks on 3 edges, not met (groute-5) | 18 tracks (groute-4) |
+| input antenna margin | every input at least 10% below its limit (2.0) | worst `scan_in[4]` at 89.9% (signoff-7) | worst 99.6% (`res_in_data[131]`) |
+| hand-off timing | Liberty at the slow and fast corners | both modes at slow, typical and fast; every judged port within 25 ps of flat timing in a test top, the scan ports in shift mode aside (signoff-7) | within 25 ps (signoff-5) |
 
 ## What is closed and what is open
 
 Closed:
-- the specification (`doc/interface.rst`), the plan with its derivations and its exception table (`doc/plan.rst`), the review table (`doc/design_review.rst`), the integration notes (`doc/integration.rst`) and the release notes (`doc/release_notes.rst`);
-- the full RTL (`rtl/`), frozen, with the reference model and the testbench (`tb/`), and the link FIFO unit test (`tests/fifo/`);
-- constraints by mode (`constraints/`), every exception counted on the final netlist with its reason and proof (`make check-exceptions`, `runs/exceptions-1.rst`), synthesis, and the equivalence of the synthesized, placed and final netlists with the RTL;
-- the floorplan, macro and pin placement, power grid, scan swap and stitching, slice placement, clock tree, repair, global and detailed routing, filler and the GDS, with the checks that hold the layout to them;
-- 364 spare cells for metal-only fixes in 52 fixed groups, listed in `doc/spare_cells.rst` (`runs/groute-4.rst`);
-- sign-off of the routed layout in both modes with the kit's whole DRC deck, and its release run; the project's own checks on the layout (floorplan, slice, scan shift, four-state reset, LEF and model checks), each planted as a fault from `tests/faults` that sign-off's faults check sees caught;
+- the specification (`doc/interface.rst`), the plan with its derivations, the power window and the exception table (`doc/plan.rst`), the review table with the twelve findings on 2.0's plan (`doc/design_review.rst`), the integration notes (`doc/integration.rst`) and the release notes (`doc/release_notes.rst`);
+- the RTL (`rtl/`) with 1.1's function and 2.0's clock gates, the reference model and the testbench (`tb/`, equal to the locked copies), the model's unit check and the link FIFO unit test;
+- constraints by mode (`constraints/`), every exception counted on the final netlist with its reason and proof (`make check-exceptions`), synthesis, and the equivalence of the synthesized, placed and final netlists with the RTL;
+- the floorplan, macro and pin placement, power grid with its checkerboard of rail stacks, scan swap and stitching, slice placement with the pass-through repeaters at scripted sites, the designed core reset tree, the clock tree, repair, global and detailed routing with antenna repair to 10% below the rules, filler and the GDS, with the checks that hold the layout to them;
+- the power analysis of 1.1 over the measured passes (run power-1, `make power-window`, `make power-breakdown`), the three attempts on 2.0 (runs power-2 to power-4), and the whole run's power held to 1.1's 61.49 mW (`make check-whole-run-power`, 57.78 mW);
+- the core reset's paths: every macro pin meets its window without the enable condition in `func` at the slow and fast corners, and every other endpoint that the clears make miss setup falls in a class of the specification (`make check-reset-paths`, `make reset-classes`, run reset-3);
+- the outline, pin order and pin shapes of 1.1 (`make check-pins-kept`), and every input at least 10% below its antenna limit (`make check-input-antenna`);
+- 364 spare cells for metal-only fixes in 52 fixed groups, all free, listed in `doc/spare_cells.rst`;
 - the hand-off views (`make handoff`): GDS, DEF, netlist, LEF abstract with antenna data, pin table, and at the slow, typical and fast corners the SPEF from sign-off's extraction, the flat constraints and the timing models of each mode, with the clock insertion, power and supply tables;
-- the layout flow's own timing after routing, with each corner's parasitics (`runs/route-2.rst`): on the release layout every setup and hold figure within 17 ps of sign-off's but `func` setup at the slow corner, 68 ps tighter from the flow's extraction (`runs/signoff-3.rst`);
-- `make signoff`, which rebuilds everything from a clean checkout and runs all of the above for both releases;
-- the seed-6 failure of `reset_core` in the team's simulator, traced to the reference model, which read a tap whose two candidate values a refit's saturation had joined as evidence; the model corrected, the case made a directed part of `reset_core`, and a kernel write torn at reset entry planted and caught (`make check-torn-tap-fault`); the Verilator pass of the same seed was a different random stream (`runs/reset-1.rst`);
-- the core reset's paths through the registers' clears to the macro pins, timed in both modes at the slow and fast corners on both layouts against the macros' own windows (`make check-reset-paths`, `make eco-check-reset-paths`, with a fault target each; `runs/reset-1.rst`);
-- the seed regression (`make regress`): every test of the bench on 25 seeds outside the listed runs, on the 1.0 RTL and the patched 1.1 RTL, in the team's simulator; 425 of 425 pass at commit c725c98, after the fix of a race in the 1.1 saturation test that it found (`runs/regress-1.rst`);
-- the hand-off netlist with every connected instance, the antenna diodes included, held to the DEF, and the functional netlist beside it; `doc/spare_cells.rst` marks the spares that 1.1 uses;
-- revision 1.1: status bit 3 specified (`doc/interface.rst`), planned (`doc/plan.rst`, Revision 1.1) and made by the metal-only ECO of run eco-1 on the 1.0 layout; its RTL, testbench and check changes as patches in `eco/`; the patched RTL's function checks, hand mutants of the new logic, the ECO netlist's proof, the own checks of the 1.1 layout with their faults, its hand-off views, the layer comparison with 1.0 (`make eco-compare`), and its sign-off with the frozen table and goals (`signoff/blff_eco1.toml`, run signoff-4); review rows E1 to E5 (`doc/design_review.rst`).
+- `make signoff`, which rebuilds everything from a clean checkout and runs all of the above, then the sign-off command's full run and its release run;
+- releases 1.0 and 1.1, buildable and signed off again from their own commits (runs signoff-5 and signoff-6).
 
 Open or not done:
-- 18 tracks of overflow remain at global route on 18 edges, 11 of them where the correction outputs of cavities 0 to 2 cross lane 5's strip under a strap column, and the rest at two macro corners; detailed routing absorbs them with no violation (`runs/groute-4.rst`);
-- repair at global route judges the platform's nominal wire estimates, not per-corner figures (`runs/route-2.rst`);
-- the pass-through repeaters stand where repair put them, not at scripted sites;
-- seven mutant survivors, each analysed in `runs/bench-2.rst` (both mutant bars pass);
+- the power goal of 2.0 and the mutants bar, as above; both stand in `signoff/pending`, so 2.0 is not signed off;
+- 3 tracks of overflow remain at global route, all at the inner top corner of lane 4's kernel, where the kernel cuts into the gcells in which the spine's wires turn into the lane channel; three tries did not clear them, and detailed routing ends with no violation (run groute-5);
+- repair at global route judges the platform's nominal wire estimates, not each corner's, for the reason in run route-2;
+- in `shift` mode the reset-path check judges only the delay bound on the reset pin, since the tester holds both resets inactive there (review finding P5);
+- the enables of the clock gates, old and new, are not tested in capture, since `test_mode` opens every gate, and capture in test mode is not simulated (review finding P3);
+- the power figure moves by about 1 mW with the placement, and we did not find what makes the tree builder take larger buffers in one placement than in another (run power-4);
 - the block has no fill, so the kit's density rules are not run at block level; the chip fills it;
-- the shift model of `scan_in[0]` differs from flat timing by 55 ps, so the chip times the scan ports flat in shift mode (`doc/integration.rst`);
-- capture in test mode is not simulated;
+- the shift model of `scan_in[0]` differed from flat timing by 55 ps on 1.0, so the chip times the scan ports flat in shift mode (`doc/integration.rst`); the comparison was run again on 2.0 by `make check-handoff-models`, and `scan_in[0]` was not judged there;
 - no chip-level run has read the hand-off views;
-- the detailed router moved one net that the ECO did not touch (`_12701_`), so 96 nets were rerouted for 95 edited; holding the other nets fixed in an open-router session was not tried (`runs/eco-1.rst`);
-- sign-off's own draw of mutants did not land in the new logic, so eleven hand mutants (`make eco-mutants`) stand in for it;
-- the saturation test runs in one bench run ahead of the arith test of seed 2, because sign-off's bench list holds at most twelve runs, and it checks a read near the flag edge only for reporting the flag exactly once, since the specification bounds a READ_REG's execution edge only from above;
-- the core reset's paths to the macro pins meet the macros' windows only by the condition that Liberty puts on them: lane 4's `B_WEN` arrives 0.207 ns (1.0) and 0.215 ns (1.1) late at the slow corner for a window that applies only while `B_MEN` is high, and `B_MEN` is low in time with 1.676 and 1.659 ns to spare; sign-off's own timing does not see these paths, and the project's check times them (`runs/reset-1.rst`);
-- the paths from the registers' clears on to other registers and outputs are judged by no check (`runs/reset-1.rst`);
 - the reference model does not follow a two-way tap that a refit moves and that a READ_TAP or a core reset then meets while the refit's writes are due; it reports each such case as an error, and none occurs in any run;
-- the torn-tap fault is caught by three of the four seeds of its target (seed 16 tears taps that carry no charge, which the refit leaves unchanged), and by 28 of 40 seeds of `reset_core`; the directed case relies on this RTL writing a tap seven edges after reading it, which the specification allows but does not fix;
-- the seed regression runs the RTL in the team's simulator only, and the lead test binds setting words as late as offset 191 of a pass, where a dropped word would cost coverage, not a false result (`runs/regress-1.rst`);
-- the sign-off record of 1.1 was taken in a working build and then matched by the clean run.
+- the seed regression (`make regress`) was last run on 1.1's RTL (run regress-1), not on 2.0's.
 
 ## Building and testing
 
@@ -79,27 +79,22 @@ The project needs the installed sign-off command (`signoff`), OpenROAD-flow-scri
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off function checks with coverage and mutants, FIFO tests, synthesis and placement with their checks, the placed-netlist proof, the early sign-off, the layout to GDS with the checks on the routed layout and its crossings and slack, and the scan shift and reset simulations with their fault targets and the torn-tap fault; then for revision 1.1 the patched sources, their function checks and hand mutants, the ECO, its netlist proof and its floorplan, scan and reset checks |
-| `make signoff` | every stage that its inputs call for, from synthesis to the GDS of 1.0 and the ECO of 1.1, then the own checks and hand-off views of both layouts, and the whole sign-off of both configurations followed by their release runs, which plant the faults in copies of the build; from a clean checkout it rebuilds everything |
-| `make handoff` | the hand-off views in `build/handoff` |
-| `make check-handoff-models`, `make check-handoff-models-fault` | the hand-off models against flat timing of the block in a test top, and the same comparison on a model with one arc moved |
+| `make ci` | the test command: sign-off's function checks with coverage and mutants, the FIFO test, synthesis and placement with their checks, the placed-netlist proof, the early sign-off, the layout to GDS with the checks on the routed layout and its crossings and slack, the scan shift and reset simulations with their fault targets, the model's unit check with a planted fault, and the saturation flag's hand mutants |
+| `make signoff` | every stage that its inputs call for, from synthesis to the GDS, then the own checks with their fault targets and the hand-off views, the sign-off command's full run and its release run; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make handoff`, `make handoff-doc` | the hand-off views in `build/handoff`, and the copy of their tables into `doc/generated` |
 | `make synth` | synthesis, with the cell report in `build/synth/REPORT.txt` |
 | `make place`, `make cts`, `make groute`, `make route`, `make finish` | the layout stage by stage, each from the saved database of the one before; `make finish` writes `build/flow/final/blff.{def,v,gds,png}` and prints setup and hold of each mode at the slow and fast corners |
 | `make equiv-synth`, `make equiv-place`, `make equiv-final` | equivalence of the synthesized, placed and final netlists with the RTL |
-| `make check-scan`, `make check-scan-final`, `make check-reset-x` | the scan shift simulation on the placed and final netlists, and the four-state reset simulation |
+| `make check-scan`, `make check-scan-final`, `make check-reset-x`, `make check-reset-x-final` | the scan shift simulation on the placed and final netlists, and the four-state reset simulation on the RTL and the final netlist |
 | `make early` | sign-off of the constraints on the placed design |
-| `make recheck-floorplan`, `make recheck-slices`, `make recheck-scan`, `make recheck-reset-x`, `make recheck-equiv` | one own check on the routed layout's files as they stand (the reset run on the RTL alone), remaking nothing; sign-off's faults run them in copies of the build (`tests/faults/README.rst`) |
-| `make check-lef`, `make check-lef-fault` | the LEF abstract against the final database, and the same check on a copy with one pin moved |
-| `make check-exceptions`, `make check-exceptions-fault`, `make exceptions-table` | the timing exceptions counted on the final netlist and held to their proofs, the count failing on broad exceptions, and the plan's exception table |
-| `make handoff-doc` | copies the clock insertion, power and supply tables of the hand-off into `doc/generated` |
-| `make spare-table` | the table of spare cells in `doc/spare_cells.rst` and a picture of them, from the final database |
-| `make eco-src` | revision 1.1's sources: a copy of `rtl/`, `tb/`, `tests/`, `scripts/` and `design.json` in `build/eco/src` with the patches of `eco/` applied |
-| `make eco-layout` | the metal-only change of revision 1.1 on the 1.0 routed database (`flow/eco_status_flag.tcl`), with its final report, GDS and picture in `build/eco/final`, and the 1.0 DEF kept aside in `build/eco/start` |
-| `make eco-own-checks`, `make eco-handoff` | every own check of the 1.1 layout with its fault targets (`revision.mk`, `revision_checks.mk`), and its hand-off views in `build/eco/handoff` |
-| `make eco-compare` | the GDS layers, abstract lines and pin rows in which 1.1 differs from 1.0 |
-| `make check-reset-paths`, `make check-reset-paths-fault`, `make eco-check-reset-paths` | the core reset's paths through the registers' clears to the macro pins, in both modes at the slow and fast corners, against the macros' windows; the fault target adds 2 ns to the reset and must see misses; the last runs both on the 1.1 layout |
-| `make check-handoff-netlist-fault` | the check that holds the hand-off netlist to the DEF, given the functional netlist without the diodes, which must fail |
-| `make check-torn-tap-fault` | the reset test on the RTL and on a copy whose fitter write at reset entry lands in one half only, which must fail |
-| `make regress`, `make regress-fault` | outside CI and sign-off: every test of the bench on seeds 101 up (25 a test, leaving out the listed runs) on revisions 1.0 and 1.1 (`REGRESS_REVISIONS`), four jobs of two simulator threads on CPUs 0 to 7, with the results in `build/regress/table.tsv` and `summary.txt`; the fault target runs a planted rounding bug and an unknown test name, which must fail |
+| `make check-reset-paths`, `make reset-classes` | the core reset's paths to the macro pins against their windows, and every other endpoint that the clears make miss setup put in its class; each has a `-fault` target |
+| `make check-whole-run-power` | the power over the whole workload run, held to 1.1's 61.49 mW, with a `-fault` target |
+| `make check-pins-kept`, `make check-input-antenna` | the abstract's size and pin shapes against 1.1's, and every input's antenna ratio against 90% of its limit; each has a `-fault` target |
+| `make check-lef`, `make check-exceptions`, `make check-handoff-models` | the LEF abstract against the final database, the timing exceptions held to their proofs, and the hand-off models against flat timing in a test top; each has a `-fault` target |
+| `make check-model`, `make check-flag-mutants` | the reference model's unit check and the saturation flag's hand mutants, each with a `-fault` target |
+| `make recheck-floorplan`, `make recheck-slices`, `make recheck-scan`, `make recheck-reset-x`, `make recheck-equiv`, `make recheck-lef` | one own check on the routed layout's files as they stand, remaking nothing; sign-off's faults check runs them in copies of the build (`tests/faults/README.rst`) |
+| `make power-window`, `make power-breakdown` | outside CI and sign-off: the workload's window times, and the breakdown of a power run by macro, unit, clock tree level and cell and added buffer (`power.mk`) |
+| `make spare-table`, `make exceptions-table` | the spare cell table and the plan's exception table, from the final database |
+| `make regress` | outside CI and sign-off: every test of the bench on 25 more seeds each, in the team's simulator |
 
 `build/` holds every result and is never committed.
