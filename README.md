@@ -6,7 +6,7 @@
 
 The picture is the 2.0 layout of run signoff-7, drawn with its cells and macros only: kernels in two columns with their lane strips between them, the lookahead in the spine, the history in the south band, and the pass-through columns at the west and east edges.
 
-**Status: release 2.0 candidate at commit 63f7da7, not signed off.** Release 2.0 is a new layout of release 1.1's function that draws less power, with the core reset's paths closed in the layout and the layout debts of 1.1 taken up. `make signoff SIGNOFF_ARGS=--record` in a clean checkout of commit 63f7da7 rebuilt it from the RTL in 48 minutes, passed every own check with its fault target, wrote the hand-off views, and ended the full sign-off run with **SIGNOFF OPEN**: 28 checks passed, and two items failed that stand in `signoff/pending`. The release run fails on the same two items, as it must with anything open, and `make signoff` exits non-zero. The two items are:
+**Status: release 2.0 candidate at commit 63f7da7, not signed off.** Release 2.0 is a new layout of release 1.1's function that draws less power, with the core reset's paths closed in the layout and the layout debts of 1.1 taken up. `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit 63f7da7 rebuilt it from the RTL in 48 minutes, passed every own check with its fault target, wrote the hand-off views, and ended the full sign-off run with **SIGNOFF OPEN**: 28 checks passed, and two items failed that stand in `signoff/pending`. The release run fails on the same two items, as it must with anything open, and `make signoff` exits non-zero. The two items are:
 
 - the power goal: 68.47 mW over the workload's measured passes against at most 64.9 mW, 90% of release 1.1's 72.203 mW over the same window. Three attempts (clock gates on the held buses, power recovery, a clock tree built to a slower slew) took the 2.0 layout from 72.34 to 68.47 mW. Of the rest, 30.4 mW are the macros' reads and writes, which every pass needs, and about 8.5 mW the pass-through's flops and wires, which carry a new random word at every edge of the workload (runs power-2 to power-4);
 - the mutants check: 25 of 30 drawn mutants caught against a bar of 26. The five survivors change no output, the check's proof left them undecided, and the locked testbench can't tell them apart (run bench-3).
@@ -17,7 +17,7 @@ The sources hold 1.1's function. The synthesized netlist has 29,177 cells, with 
 
 ## Targets and results
 
-2.0's figures come from the full sign-off run in the clean checkout of commit 63f7da7 (signoff-7, `runs/signoff.csv`) and the runs that each row names. 1.1's come from signoff-5 and power-1. Runs are recorded in [runs/](runs/index.rst).
+2.0's figures come from the full sign-off run in the clean clone of commit 63f7da7 (signoff-7, `runs/signoff.csv`) and the runs that each row names. Later commits change only documents, the tools notes and the patch of one CI fault target, and a clean CI run of commit 07390e3 passed its 20 steps in 11 minutes on three cores. 1.1's come from signoff-5 and power-1. Runs are recorded in [runs/](runs/index.rst).
 
 | Target | Requirement | 2.0 | 1.1 |
 |---|---|---|---|
@@ -68,7 +68,7 @@ Open or not done:
 - the enables of the clock gates, old and new, are not tested in capture, since `test_mode` opens every gate, and capture in test mode is not simulated (review finding P3);
 - the power figure moves by about 1 mW with the placement, and we did not find what makes the tree builder take larger buffers in one placement than in another (run power-4);
 - the block has no fill, so the kit's density rules are not run at block level; the chip fills it;
-- the shift model of `scan_in[0]` differed from flat timing by 55 ps on 1.0, so the chip times the scan ports flat in shift mode (`doc/integration.rst`); the comparison was run again on 2.0 by `make check-handoff-models`, and `scan_in[0]` was not judged there;
+- the shift model of `scan_in[0]` differs from flat timing by 28 ps on 2.0 (55 ps on 1.0), so the chip times the scan ports flat in shift mode (`doc/integration.rst`), and the test top leaves them out of its 25 ps comparison;
 - no chip-level run has read the hand-off views;
 - the reference model does not follow a two-way tap that a refit moves and that a READ_TAP or a core reset then meets while the refit's writes are due; it reports each such case as an error, and none occurs in any run;
 - the seed regression (`make regress`) was last run on 1.1's RTL (run regress-1), not on 2.0's.
