@@ -54,11 +54,13 @@ Overflow
 
 In 1.1 most of the overflow sat in gcell columns under the TopMetal1 straps, where each rail-to-strap stack closes about five horizontal tracks, and at the corners of the lane channels. The checkerboard of stacks and the density limit in the channel mouths took the fresh layout from 21 tracks to 7, and the repeaters, which took the pass-through's buffering out of repair, to 3. Keeping one stack in four where the correction bus of cavities 0 to 2 crosses lane 5's strip cleared that strip, but others appeared elsewhere.
 
-The 2.0 layout (40b1682) ends global route with 3 tracks over on 3 gcell edges, each one track over its adjusted capacity and each with free tracks. All three lie at the inner top corner of lane 4's kernel (x 1,425.6 to 1,440.0 um, y 590.4 to 612.0 um, ``congestion_post_recover_power.rpt``), and lane 1's mirrored corner had one more before the last repair. The kernel's corner cuts into the first of those gcells, and the spine's vertical wires turn there into the lane channel, along the kernel's pin edge. Detailed routing ends with no violation. Three tries did not clear them, and none was kept:
+The 2.0 layout (40b1682) ends global route with 3 tracks over on 3 gcell edges, each one track over its adjusted capacity and each with free tracks. All three lie at the inner top corner of lane 4's kernel (x 1,425.6 to 1,440.0 um, y 590.4 to 612.0 um, ``congestion_post_recover_power.rpt``), and lane 1's mirrored corner had one more before the last repair. The kernel's corner cuts into the first of those gcells, and the spine's vertical wires turn there into the lane channel, along the kernel's pin edge. Detailed routing ends with no violation. Four tries did not clear them, and none was kept:
 
 * the middle kernels moved down by a row, so that their pin edges sit 0.5 um above a gcell line: 39 tracks, at the lookahead's and the bottom kernels' corners;
 * the east column moved east onto a gcell line, and a band 14.4 um wide beside the kernels' inner edges held to 20% density: 2 to 5 tracks, at the same corner and at the bottom kernel's outer corner;
 * the repeaters of the rows within 15 um of a kernel's top or bottom edge moved 20 um into the spine: 1 track at lane 4's corner, but 1.7 mW more power in the window (run power-4).
+
+* a cell keep-out 14.4 um around each middle kernel's inner top corner: placement stops, because lane 1's and lane 4's operand registers and some pass-through repeaters are fixed at their slice sites inside it.
 
 Zero overflow is therefore not met, and the README lists it as open.
 

@@ -62,7 +62,7 @@ Closed:
 
 Open or not done:
 - the power goal of 2.0 and the mutants bar, as above; both stand in `signoff/pending`, so 2.0 is not signed off;
-- 3 tracks of overflow remain at global route, all at the inner top corner of lane 4's kernel, where the kernel cuts into the gcells in which the spine's wires turn into the lane channel; three tries did not clear them, and detailed routing ends with no violation (run groute-5);
+- 3 tracks of overflow remain at global route, all at the inner top corner of lane 4's kernel, where the kernel cuts into the gcells in which the spine's wires turn into the lane channel; four tries did not clear them, and detailed routing ends with no violation (run groute-5);
 - repair at global route judges the platform's nominal wire estimates, not each corner's, for the reason in run route-2;
 - in `shift` mode the reset-path check judges only the delay bound on the reset pin, since the tester holds both resets inactive there (review finding P5);
 - the enables of the clock gates, old and new, are not tested in capture, since `test_mode` opens every gate, and capture in test mode is not simulated (review finding P3);
