@@ -366,3 +366,13 @@ One row per run that decided something. A clean CI run at commit 60adc4f reprodu
      - 0 markers, main and extra rules
      - 620,409 (38,930 cells)
      - ``signoff-7.rst``
+   * - regress-2
+     - 3893a8e
+     - every test of the bench on 25 more seeds on the 2.0 RTL, in the team's simulator: 225 of 225 pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``regress-2.rst``

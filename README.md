@@ -71,7 +71,7 @@ Open or not done:
 - the shift model of `scan_in[0]` differs from flat timing by 28 ps on 2.0 (55 ps on 1.0), so the chip times the scan ports flat in shift mode (`doc/integration.rst`), and the test top leaves them out of its 25 ps comparison;
 - no chip-level run has read the hand-off views;
 - the reference model does not follow a two-way tap that a refit moves and that a READ_TAP or a core reset then meets while the refit's writes are due; it reports each such case as an error, and none occurs in any run;
-- the seed regression (`make regress`) was last run on 1.1's RTL (run regress-1), not on 2.0's.
+- the seed regression (`make regress`) runs in the team's simulator only; on the 2.0 RTL 225 of 225 runs pass (run regress-2).
 
 ## Building and testing
 
