@@ -440,7 +440,7 @@ The chip's wires add to the block's own antenna ratio on each input. After detai
 Power
 ~~~~~
 
-The power target of 2.0 is judged over the workload's measured passes, not over the whole workload run. The run begins with reset, kernel preloads and four warm-up passes, about 11% of it with no cavity enabled, and a gate that acts only then would lower a whole-run figure without saving anything in service. The window is set in the ``[power]`` table of ``signoff/blff.toml``:
+The power target of 2.0 is judged over the workload's measured passes, not over the whole workload run. The run begins with reset, kernel preloads and four warm-up passes and ends with a few passes after the window, about 21% of its time in all, and a gate that acts only then would lower a whole-run figure without saving anything in service. The window is set in the ``[power]`` table of ``signoff/blff.toml``:
 
 * ``from_ns`` = 93,270.033 ns. The bench opens its throughput window one offset after the fourth warm-up pass, and the next pass start (the edge at which the kernels read tap 255, ``doc/interface.rst``) follows it. In the seed 1 run of 1.1 that edge is at 93,270.033 ns, the start of pass 50. The bench's clock period is 7.272 ns, since its half periods fall on the 1 ps grid, so a pass takes 1,861.632 ns.
 * ``to_ns`` = 463,745.709 ns, where the bench closes the window in the same run, at offset 1 of pass 249. The window holds 199.004 passes. The bench prints no figure for this time (its only figure in the workload is ``cavity_ksps``, a rate), so the table gives it as a number.
@@ -464,7 +464,7 @@ We choose these changes, in this order, each as an attempt with its own record:
      - about 2.3 mW of the 2.98 mW that power-1 bounds for all 87 such buses
    * - Power recovery after the clock tree's repair: cells on paths with more than the setup margin are sized down
      - layout
-     - at most 0.5 mW: the internal and input pin power of the switching repair cells, whose output wires stay
+     - at most 0.11 mW, power-1's bound for the cells above the smallest drive, with their input pins
    * - A clock tree built to a slew of 170 ps at the slow corner (about 115 ps at the typical one, against the 150 ps that sign-off allows) instead of the libraries' aim, which gave 67 ps at the typical corner
      - layout
      - up to 3.7 mW, the internal power of the tree's cells, of which fewer and smaller cells can save perhaps half
@@ -509,7 +509,7 @@ The valid and enable registers beside them (``port_b_enable``, ``port_b_write``,
 
 In ``test_mode`` the new gates are open, as every gate of 1.1 is, so scan shift is unchanged. As for the 94 gates of 1.1, a gate's enable is then not seen in capture, so a stuck-at fault on it can't be caught by a capture pattern. The block's test patterns are the chip's, and no capture is simulated here.
 
-Each gate enables on exactly the condition that selects the new value in the mux, so every register takes the same value at the same edge as in 1.1, and the ports and registers of ``doc/interface.rst`` do not change. The goal can't be reached by these changes. Even at their bounds from power-1 they give about 2.3 + 0.1 + 3.7 = 6.1 mW of the 7.3 mW that the goal asks, and we expect 2.5 to 4 mW. The tree estimate leaves out the flops' clock pins, whose 12.8 mW rise with the clock slew. Recovery is bounded by the 0.11 mW of cells above the smallest drive and their input pins, and it may spend only the slack above the flow's setup margin of 0.4 ns (``flow/config_cts.mk``), which covers the difference between the estimate after the tree and sign-off's extraction. After the three attempts the best figure and its cause stand in ``signoff/pending`` and in the README.
+Each gate enables on exactly the condition that selects the new value in the mux, so every register takes the same value at the same edge as in 1.1, and the ports and registers of ``doc/interface.rst`` do not change, the reset of ``tl_out_data`` aside (above). The goal can't be reached by these changes. Even at their bounds from power-1 they give about 2.3 + 0.1 + 3.7 = 6.1 mW of the 7.3 mW that the goal asks, and we expect 2.5 to 4 mW. The tree estimate leaves out the flops' clock pins, whose 12.8 mW rise with the clock slew. Recovery is bounded by the 0.11 mW of cells above the smallest drive and their input pins, and it may spend only the slack above the flow's setup margin of 0.4 ns (``flow/config_cts.mk``), which covers the difference between the estimate after the tree and sign-off's extraction. After the three attempts the best figure and its cause stand in ``signoff/pending`` and in the README.
 
 The outcome is in runs power-2 to power-4: the gates saved 3.0 mW, power recovery nothing (it was taken back), and the slower tree 0.9 mW, so the 2.0 layout draws 68.47 mW in the window and 57.78 mW over the whole run (run signoff-7). The goal is missed by 3.6 mW and stands in ``signoff/pending``.
 
