@@ -376,3 +376,13 @@ One row per run that decided something. A clean CI run at commit 60adc4f reprodu
      - n/a
      - n/a
      - ``regress-2.rst``
+   * - bench-4
+     - caba898
+     - ``test_mode`` held low beside ``scan_en`` in sign-off's comparisons: mutants 28 of 30 and 18 of 20
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``bench-4.rst``

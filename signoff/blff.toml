@@ -22,10 +22,10 @@ name = "shift"
 sdc = ["constraints/blff_shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
+reason = "scan chains are stitched after global placement and the RTL ties scan_out low; scan_en and test_mode are held low in functional operation (doc/interface.rst), so the netlists are compared with the RTL in that mode"
 
 # CLOCK-DOMAIN CROSSINGS
 # clk_core and clk_tl are unrelated. The link FIFOs pass Gray-coded pointers
