@@ -386,3 +386,13 @@ One row per run that decided something. A clean CI run at commit 60adc4f reprodu
      - n/a
      - n/a
      - ``bench-4.rst``
+   * - groute-6
+     - c678edc
+     - the nets that crowd the middle kernels' inner corners, and five tries at the overflow there, none kept
+     - n/a
+     - n/a
+     - n/a
+     - 2 to 52 tracks in the tries, against 3
+     - not routed
+     - n/a
+     - ``groute-6.rst``
