@@ -88,7 +88,7 @@ The SRAMs are tapped near the root of ``clk_core`` and see the edge earlier than
 
 The block's own constraints drive each clock pin from a ``sg13g2_buf_4``. With that driver every arrival is later than in the table, by 0.112 ns (``clk_core``) and 0.119 ns (``clk_tl``) at the slow corner and by 0.033 and 0.035 ns at the fast corner. The means are then 1.906 and 1.029 ns at the slow corner and 0.838 and 0.443 ns at the fast one, which are sign-off's mean clock arrivals in run signoff-3.
 
-``make handoff`` writes the table again into ``build/handoff/blff_clock_insertion.csv`` on every layout, and ``make handoff-doc`` copies it here. The figures above come from the hand-off of run signoff-7, the 2.0 layout.
+``make handoff`` writes the table again into ``build/handoff/blff_clock_insertion.csv`` on every layout, and ``make handoff-doc`` copies it here. The figures above come from the hand-off of run signoff-8, whose 2.0 layout equals that of run signoff-7.
 
 Power
 -----
@@ -117,7 +117,7 @@ The supply pins are the TopMetal1 straps of the block's grid, 4 um wide and upri
 
 .. include:: generated/supply_pins.rst
 
-``make handoff`` writes both tables again into ``build/handoff`` (``blff_supply_current.csv`` and ``blff_supply_pins.csv``) on every layout, with a power and drop run of sign-off of its own in ``build/handoff-power``. The figures above come from the hand-off of run signoff-7.
+``make handoff`` writes both tables again into ``build/handoff`` (``blff_supply_current.csv`` and ``blff_supply_pins.csv``) on every layout, with a power and drop run of sign-off of its own in ``build/handoff-power``. The figures above come from the hand-off of run signoff-8.
 
 Fill
 ----

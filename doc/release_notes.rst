@@ -4,10 +4,9 @@ Release notes
 Release 2.0
 -----------
 
-Release 2.0 is a new layout of release 1.1's function, at commit 63f7da7. It is not signed off: ``make signoff`` ends SIGNOFF OPEN with two rows in ``signoff/pending``, and its release run fails on them.
+Release 2.0 is a new layout of release 1.1's function, at commit c678edc. It is not signed off: ``make signoff`` ends SIGNOFF OPEN with one row in ``signoff/pending``, and its release run fails on it (run signoff-8).
 
-* The power goal, at most 64.9 mW over the workload's measured passes (90% of 1.1's 72.203 mW over the same window), is missed at 68.47 mW after three attempts (runs power-2 to power-4).
-* Sign-off's mutants check catches 25 of the 30 mutants that it draws from the 2.0 RTL, one short of its bar. The five survivors change no output, the check's proof left them undecided, and the locked bench can't tell them apart (run bench-3).
+The row is the power goal, at most 64.9 mW over the workload's measured passes (90% of 1.1's 72.203 mW over the same window), which is missed at 68.47 mW after three attempts (runs power-2 to power-4). Sign-off's mutants check passes, with 28 of 30 and 18 of 20, since its comparisons hold ``test_mode`` low beside ``scan_en`` (run bench-4). At commit 63f7da7 (run signoff-7), with the same layout, it caught 25 of 30, one short of its bar.
 
 For the chip, 2.0 takes 1.1's place as it stands: the same outline, pin order and pin shapes, the same ports and registers, with new views (``doc/integration.rst``, Release 2.0). ``tl_out_data`` keeps its last word through a reset instead of reading zero, and the interface now says that it is defined only while ``tl_out_valid`` is high. The clock insertion delays are longer, and the power tables are taken over the workload's measured passes.
 
@@ -21,7 +20,7 @@ What changed in the design and the layout:
    :header-rows: 1
 
    * - Figure
-     - 2.0 (run signoff-7)
+     - 2.0 (runs signoff-7 and signoff-8)
      - 1.1 (runs signoff-5, power-1)
    * - power over the measured passes (goal 64.9 mW)
      - 68.465 mW
