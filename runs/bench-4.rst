@@ -45,6 +45,6 @@ Results
      - 9, 10, 17, 28, 29 (all); 92, 93, 96 (control)
      - 9, 29 (all); 92, 96 (control)
 
-The command set aside mutants 17, 28 and 93 as well as mutant 10, each without a proof, by its rule for RAM pins, unused reads and scan mode. With ``test_mode`` free its analysis of these three had not finished. Runs bench-2 and bench-3 had already worked each of them through the mutated netlist and found that none changes an output. The redrawn mutants (31 to 33 over all modules and 110 in control logic, beside 30, which replaced mutant 13 in bench-3 too) are all caught by the locked bench. The remaining survivors are those of bench-3 (9 and 29) and bench-2 (92 and 96), with the analyses given there.
+The command set aside mutants 17, 28 and 93 as well as mutant 10, each without a proof, by its rule for RAM pins, unused reads and scan mode. With ``test_mode`` free it had counted these three as survivors; we did not find out which part of its analysis the held input changed. Runs bench-2 and bench-3 had already worked each of them through the mutated netlist and found that none changes an output. The redrawn mutants (31 to 33 over all modules and 110 in control logic, beside 30, which replaced mutant 13 in bench-3 too) are all caught by the locked bench. The remaining survivors are those of bench-3 (9 and 29) and bench-2 (92 and 96), with the analyses given there.
 
 With the same setting, ``equiv``, ``rtl``, ``structure``, ``crossings`` and ``gatesim`` passed on the signoff-7 layout (``--only``, 116 s). The pending row for the mutants is removed. The full sign-off run with this setting is run signoff-8.

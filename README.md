@@ -8,7 +8,7 @@ The picture is the 2.0 layout of runs signoff-7 and signoff-8, drawn with its ce
 
 **Status: release 2.0 candidate at commit c678edc, not signed off.** Release 2.0 is a new layout of release 1.1's function that draws less power, with the core reset's paths closed in the layout and the layout debts of 1.1 taken up. `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit c678edc rebuilt it from the RTL in 47 minutes, passed every own check with its fault target, wrote the hand-off views, and ended the full sign-off run with **SIGNOFF OPEN**: 29 checks passed, and one item failed that stands in `signoff/pending` (run signoff-8). The release run fails on the same item, as it must with anything open, and `make signoff` exits non-zero. The item is the power goal: 68.47 mW over the workload's measured passes against at most 64.9 mW, 90% of release 1.1's 72.203 mW over the same window. Three attempts (clock gates on the held buses, power recovery, a clock tree built to a slower slew) took the 2.0 layout from 72.34 to 68.47 mW. Of the rest, 30.4 mW are the macros' reads and writes, which every pass needs, and about 8.5 mW the pass-through's flops and wires, which carry a new random word at every edge of the workload (runs power-2 to power-4).
 
-The mutants check passes on 2.0 (28 of 30 and 18 of 20) since sign-off's comparisons hold `test_mode` low beside `scan_en`, as the interface holds both in functional operation; the check then sets aside a survivor that shows only in test mode, and three others that its analysis had not finished (run bench-4).
+The mutants check passes on 2.0 (28 of 30 and 18 of 20) since sign-off's comparisons hold `test_mode` low beside `scan_en`, as the interface holds both in functional operation; the check then sets aside, without proof, a survivor that shows only in test mode and three others that it had counted as survivors before (run bench-4).
 
 The signed-off releases stay 1.0 (commit efe2c6c) and 1.1 (commit 6538206, its ECO on 1.0's layout), both signed off again at commit d4b0d68 (run signoff-5), and 1.1 once more from a clean clone (run signoff-6). `doc/release_notes.rst` says how to sign off an old release again and what 2.0 changes for the chip.
 
@@ -63,6 +63,7 @@ Open or not done:
 - the power goal of 2.0, as above; it stands in `signoff/pending`, so 2.0 is not signed off;
 - 3 tracks of overflow remain at global route, all at the inner top corner of lane 4's kernel, where the kernel cuts into the gcells in which the spine's wires turn into the lane channel, and detailed routing ends with no violation (run groute-5). The wires there are the function's own, between the spine's units and the lanes, and synthesis pairs lanes 4 and 5 in the lane selects, so lane 5's buses wrap the corner; nine tries in all moved the overflow between macro corners but did not clear it (runs groute-5 and groute-6);
 - sign-off's equivalence and RTL comparisons hold `test_mode` low, so no proof compares test mode; the shift simulations on the placed and final netlists need every clock gate of a chain to open on `test_mode` (run bench-4);
+- four mutants survive the locked bench, two over all modules and two in control logic; each changes no output (runs bench-2 to bench-4);
 - repair at global route judges the platform's nominal wire estimates, not each corner's, for the reason in run route-2;
 - in `shift` mode the reset-path check judges only the delay bound on the reset pin, since the tester holds both resets inactive there (review finding P5);
 - the enables of the clock gates, old and new, are not tested in capture, since `test_mode` opens every gate, and capture in test mode is not simulated (review finding P3);
