@@ -126,6 +126,18 @@ GROUTE_DB = $(FLOW_RESULTS)/5_1_grt.odb
 cts: build/flow/cts.done check-slices-cts
 groute: build/flow/groute.done check-slices-groute build/flow/groute_overflow.png
 
+# The edges that overflow when every layer's adjustment is raised by
+# MARGIN_EXTRA, on a fresh route of the global-route database (run groute-7).
+MARGIN_EXTRA ?= 0.05
+groute-margin: build/flow/groute.done
+	rm -f build/flow/margin_$(MARGIN_EXTRA).rpt
+	BLFF_DB=$(FLOW_RESULTS)/5_1_grt.odb BLFF_EXTRA=$(MARGIN_EXTRA) BLFF_REPORT=build/flow/margin_$(MARGIN_EXTRA).rpt \
+	  $(PNR_EXE) -threads $(FLOW_THREADS) -exit scripts/groute_margin.tcl > build/flow/margin_$(MARGIN_EXTRA).log 2>&1 || { tail -20 build/flow/margin_$(MARGIN_EXTRA).log; exit 1; }
+	grep '^Margin:' build/flow/margin_$(MARGIN_EXTRA).log
+	test -f build/flow/margin_$(MARGIN_EXTRA).rpt || { echo "Margin: no congestion report"; exit 1; }
+	echo "Margin: $$(grep -c '^violation type' build/flow/margin_$(MARGIN_EXTRA).rpt) overflowing edges at $(MARGIN_EXTRA) over the adjustments"
+	grep -A3 '^violation type' build/flow/margin_$(MARGIN_EXTRA).rpt | grep 'bbox' || true
+
 build/flow/cts_inputs.sha: FORCE
 	$(call content_stamp,$(CTS_FILES),$(PNR_EXE) -version)
 
