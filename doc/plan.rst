@@ -425,7 +425,7 @@ Global routing
 
 1.1 left 18 tracks of overflow, all in gcell columns under the TopMetal1 straps or at macro corners. Each rail-to-strap stack closes about five horizontal tracks of its gcell. In 2.0 the stacks stand in a checkerboard: each rail is fed at every other strap of its net and each strap feeds every other rail of its net, except in the edge columns, whose short strap pieces keep every stack. A Metal1 rail piece of 50.4 um carries about 8 uA at the block's power, so the longer pieces add about 0.1 mV of drop, against the 24 mV that the 2% limit allows. Run signoff-7 measured 3.52 mV in all, against 2.47 mV for 1.1 at a lower power figure. The mouths of the two upper lane channels, 60 um by 30 um beside the kernels' inner corners, are held to 40% cell density in global placement, like the spine strips beside them. Where the correction outputs of cavities 0 to 2 cross lane 5's strip east of the spine, only one stack in four is kept, since that band carried most of 1.1's overflow.
 
-The 2.0 layout still ends global route 3 tracks over, at the inner top corner of lane 4's kernel (runs groute-5 and groute-6). About 90 of the function's wires run up each column's inner edge between the spine's units and the lanes, and synthesis builds the lane selects of the fitter and the control from gates that pair lanes 4 and 5, so lane 5's buses wrap that corner into lane 4's channel. Holding those gates in the middle of the spine cleared the corner but moved the overflow to others, so it was not kept.
+The 2.0 layout still ends global route 3 tracks over, at the inner top corner of lane 4's kernel (runs groute-5 and groute-6). About 90 of the function's wires run up each column's inner edge between the spine's units and the lanes, and synthesis builds the lane selects of the fitter and the control from gates that pair lanes 4 and 5, so lane 5's buses wrap that corner into lane 4's channel. Holding those gates in the middle of the spine cleared the corner but moved the overflow to others, so it was not kept. The rest of the die has room: routed again with every layer's adjustment raised by 0.05, the layout overflows on only 9 edges, all at the middle kernels' inner top corners, the lookahead's lower east corner and lane 5's strip (run groute-7). Moving the kernels' and the lookahead's edges onto the router's gcell lines, and building the lane selects from a kept module that pairs neighbouring lanes, left 1 to 17 tracks at other corners, so neither was kept.
 
 Repair at global route still judges both corners with the platform's nominal wire values. With per-corner values the layout tool changes its estimate model, and run route-2 found the slow corner's setup estimate 0.47 ns below the extracted figure, so repair would work against figures further from sign-off's. The setup and hold margins of the repair after the clock tree cover the difference instead.
 

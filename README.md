@@ -16,7 +16,7 @@ The sources hold 1.1's function. The synthesized netlist has 29,177 cells, with 
 
 ## Targets and results
 
-2.0's figures come from the full sign-off run in the clean clone of commit c678edc (signoff-8, `runs/signoff.csv`), whose layout equals that of signoff-7 byte for byte, and the runs that each row names. Later commits change only documents, records and an analysis script (`scripts/column_traffic.py`), and a clean CI run of commit 3e7e00e with an empty HOME passed its 20 steps in 8 minutes. 1.1's come from signoff-5 and power-1. Runs are recorded in [runs/](runs/index.rst).
+2.0's figures come from the full sign-off run in the clean clone of commit c678edc (signoff-8, `runs/signoff.csv`), whose layout equals that of signoff-7 byte for byte, and the runs that each row names. Later commits change only documents, records and two analysis tools (`scripts/column_traffic.py`, `make groute-margin`), and a clean CI run of commit 3e7e00e with an empty HOME passed its 20 steps in 8 minutes. 1.1's come from signoff-5 and power-1. Runs are recorded in [runs/](runs/index.rst).
 
 | Target | Requirement | 2.0 | 1.1 |
 |---|---|---|---|
@@ -40,7 +40,7 @@ The sources hold 1.1's function. The synthesized netlist has 29,177 cells, with 
 | coverage | 90% of lines and branches | 100% lines, 99.0% branches (signoff-8) | the same (signoff-5) |
 | mutants | 85% of 30, 70% of 20 | 93.3% and 90.0% (signoff-8; run bench-4) | 86.7%, 80% (signoff-5) |
 | core reset at the macros | every macro pin's setup and hold window met when the core enters reset | met without the enable condition in `func` at both corners: worst setup +2.306 ns, hold +0.695 ns (reset-3) | lane 4's `B_WEN` 0.215 ns late, met only through `B_MEN` (reset-1) |
-| global-route overflow | none (2.0) | 3 tracks on 3 edges, not met (groute-5, groute-6) | 18 tracks (groute-4) |
+| global-route overflow | none (2.0) | 3 tracks on 3 edges, not met (groute-5 to groute-7) | 18 tracks (groute-4) |
 | input antenna margin | every input at least 10% below its limit (2.0) | worst `scan_in[4]` at 89.9% (signoff-8) | worst 99.6% (`res_in_data[131]`) |
 | hand-off timing | Liberty at the slow and fast corners | both modes at slow, typical and fast; every judged port within 25 ps of flat timing in a test top, the scan ports in shift mode aside (signoff-8) | within 25 ps (signoff-5) |
 
@@ -61,7 +61,7 @@ Closed:
 
 Open or not done:
 - the power goal of 2.0, as above; it stands in `signoff/pending`, so 2.0 is not signed off;
-- 3 tracks of overflow remain at global route, all at the inner top corner of lane 4's kernel, where the kernel cuts into the gcells in which the spine's wires turn into the lane channel, and detailed routing ends with no violation (run groute-5). The wires there are the function's own, between the spine's units and the lanes, and synthesis pairs lanes 4 and 5 in the lane selects, so lane 5's buses wrap the corner; nine tries in all moved the overflow between macro corners but did not clear it (runs groute-5 and groute-6);
+- 3 tracks of overflow remain at global route, all at the inner top corner of lane 4's kernel, where the kernel cuts into the gcells in which the spine's wires turn into the lane channel, and detailed routing ends with no violation (run groute-5). The wires there are the function's own, between the spine's units and the lanes, and synthesis pairs lanes 4 and 5 in the lane selects, so lane 5's buses wrap the corner; nine tries in all moved the overflow between macro corners but did not clear it (runs groute-5 and groute-6). A fresh route with every layer's adjustment raised by 0.05 overflows on only 9 edges, at these corners, the lookahead's corner and lane 5's strip, and nine more tries with macro edges moved onto the router's gcell lines, or the lane selects built from kept pairs of neighbouring lanes, left 1 to 17 tracks elsewhere (run groute-7);
 - sign-off's equivalence and RTL comparisons hold `test_mode` low, so no proof compares test mode; the shift simulations on the placed and final netlists need every clock gate of a chain to open on `test_mode` (run bench-4);
 - four mutants survive the locked bench, two over all modules and two in control logic; each changes no output (runs bench-2 to bench-4);
 - repair at global route judges the platform's nominal wire estimates, not each corner's, for the reason in run route-2;
@@ -95,6 +95,7 @@ The project needs the installed sign-off command (`signoff`), OpenROAD-flow-scri
 | `make check-model`, `make check-flag-mutants` | the reference model's unit check and the saturation flag's hand mutants, each with a `-fault` target |
 | `make recheck-floorplan`, `make recheck-slices`, `make recheck-scan`, `make recheck-reset-x`, `make recheck-equiv`, `make recheck-lef` | one own check on the routed layout's files as they stand, remaking nothing; sign-off's faults check runs them in copies of the build (`tests/faults/README.rst`) |
 | `make power-window`, `make power-breakdown` | outside CI and sign-off: the workload's window times, and the breakdown of a power run by macro, unit, clock tree level and cell and added buffer (`power.mk`) |
+| `make groute-margin` | outside CI and sign-off: the global-route database routed again with every layer's adjustment raised by `MARGIN_EXTRA` (0.05), to show the edges with the least room (run groute-7) |
 | `make spare-table`, `make exceptions-table` | the spare cell table and the plan's exception table, from the final database |
 | `make regress` | outside CI and sign-off: every test of the bench on 25 more seeds each, in the team's simulator |
 
