@@ -16,7 +16,7 @@ The sources hold 1.1's function. The synthesized netlist has 29,177 cells, with 
 
 ## Targets and results
 
-2.0's figures come from the full sign-off run in the clean clone of commit c678edc (signoff-8, `runs/signoff.csv`), whose layout equals that of signoff-7 byte for byte, and the runs that each row names. Later commits change only documents, records and two analysis tools (`scripts/column_traffic.py`, `make groute-margin`), and a clean CI run of commit 3e7e00e with an empty HOME passed its 20 steps in 8 minutes. 1.1's come from signoff-5 and power-1. Runs are recorded in [runs/](runs/index.rst).
+2.0's figures come from the full sign-off run in the clean clone of commit c678edc (signoff-8, `runs/signoff.csv`), whose layout equals that of signoff-7 byte for byte, and the runs that each row names. Later commits change only documents, records and two analysis tools (`scripts/column_traffic.py`, `make groute-margin`), and a clean CI run of commit 010d864 with an empty HOME passed its 20 steps in 7 minutes. 1.1's come from signoff-5 and power-1. Runs are recorded in [runs/](runs/index.rst).
 
 | Target | Requirement | 2.0 | 1.1 |
 |---|---|---|---|
