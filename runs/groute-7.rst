@@ -26,6 +26,8 @@ Margin
 
 So every other gcell edge of the die keeps more than 5% of its tracks free. The overflow is a local shortage at the middle kernels' inner top corners, where the wires that run up the spine beside a kernel column turn into the upper lane channel (run groute-6), and not a die that is full.
 
+More rounds of the router do not help. With 100 congestion rounds in place of the flow's 30 (``GLOBAL_ROUTE_ARGS``), the global route of the signoff-7 clock-tree database took the same rounds, ended at the eleventh with the same 7 edges over, each with free tracks, and after the repairs at the same 3.
+
 Tries
 -----
 
