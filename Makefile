@@ -158,7 +158,7 @@ build/flow/groute_inputs.sha: FORCE
 	$(call content_stamp,$(ROUTE_FILES),$(PNR_EXE) -version)
 
 build/flow/groute.done: build/flow/cts.done build/flow/groute_inputs.sha
-	rm -f $(FLOW_RESULTS)/5_*
+	rm -f $(FLOW_RESULTS)/5_* $(FLOW_REPORTS)/congestion*.rpt
 	$(ORFS_LATE) DESIGN_CONFIG=$(CURDIR)/flow/config_route.mk do-grt > build/flow/groute.log 2>&1 || { tail -40 build/flow/groute.log; exit 1; }
 	head -3 $(FLOW_REPORTS)/5_grt.timing.rpt
 	$(PNR_ROUTE_SUMMARY) build/flow/groute.log | tail -2
@@ -169,7 +169,11 @@ build/flow/groute.done: build/flow/cts.done build/flow/groute_inputs.sha
 	  openroad -no_splash -exit flow/picture.tcl > build/flow/picture.log 2>&1
 	touch $@
 
-# The overflow left after the last repair, drawn over the placed cells.
+# The overflow left after the last repair, drawn over the placed cells. The
+# router writes a congestion report only for a route that ends with overflow,
+# and the stage removes old reports first, so the last report present is the
+# one to draw. With none, the picture has no markers, and the route log must
+# show the last repair's route and no overflow after it.
 LATE_FLOW_FILES += flow/overflow_picture.tcl
 build/flow/groute_overflow.png: build/flow/groute.done flow/overflow_picture.tcl
 	for report in congestion_post_recover_power congestion_post_repair_timing congestion_post_repair_design congestion; do \
@@ -178,8 +182,14 @@ build/flow/groute_overflow.png: build/flow/groute.done flow/overflow_picture.tcl
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/overflow_picture.tcl > build/flow/overflow_picture.log 2>&1 || exit 1; \
 	  grep '^Overflow picture' build/flow/overflow_picture.log; \
 	  test -s $@ && exit 0; \
+	  echo "no overflow picture drawn"; exit 1; \
 	done; \
-	echo "no congestion report to draw"; exit 1
+	awk '/end_incremental .*congestion_post_recover_power/ {last = 1; next} last && /$(PNR_OVERFLOW_MESSAGE)/ {over = 1} \
+	  END {exit !(last && !over)}' build/flow/groute.log || { echo "no congestion report, and the route log does not show a last route free of overflow"; exit 1; }; \
+	BLFF_DEF=build/flow/groute.def BLFF_MARKERS= BLFF_IMAGE=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/overflow_picture.tcl > build/flow/overflow_picture.log 2>&1 || exit 1; \
+	grep '^Overflow picture' build/flow/overflow_picture.log; \
+	test -s $@
 
 check-slices-groute: build/flow/groute.done
 	BLFF_DB=$(GROUTE_DB) $(PNR_EXE) -exit scripts/check_slices.tcl

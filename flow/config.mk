@@ -69,6 +69,13 @@ export POST_PDN_TCL = $(BLFF_FLOW)/strap_stacks.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.65
+# The placer's routability mode swells cells where the estimated routes fill
+# their gcells past this share of the adjusted capacity. At the default of 1.0
+# the middle kernels' inner top corners were left with one track or two over
+# (runs groute-5 to groute-7), while every other edge kept more than 5 % of
+# its tracks free; at 0.9 the placement leaves that margin at the corners too
+# (run groute-8).
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(BLFF_FLOW)/spine_density.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BLFF_FLOW)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(BLFF_FLOW)/release_trees.tcl

@@ -11,9 +11,13 @@ read_lef $kit/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 read_def $::env(BLFF_DEF)
 
 set block [ord::get_db_block]
-set category [odb::dbMarkerCategory_fromTR [$block getChip] Overflow $::env(BLFF_MARKERS)]
-puts "Overflow picture: [$category getMarkerCount] overflowing edges from [file tail $::env(BLFF_MARKERS)]"
-gui::select_marker_category $category
+if {$::env(BLFF_MARKERS) eq ""} {
+  puts "Overflow picture: 0 overflowing edges, the last global route wrote no congestion report"
+} else {
+  set category [odb::dbMarkerCategory_fromTR [$block getChip] Overflow $::env(BLFF_MARKERS)]
+  puts "Overflow picture: [$category getMarkerCount] overflowing edges from [file tail $::env(BLFF_MARKERS)]"
+  gui::select_marker_category $category
+}
 
 # Wires would hide the markers.
 set die [$block getDieArea]
