@@ -10,8 +10,8 @@ Release 2.0 is a new layout of release 1.1's function, made to draw less power (
 
 * The outline, the pin order and every signal pin shape are those of 1.1, so 2.0 takes 1.1's place as it stands. ``make check-pins-kept`` holds the abstract to 1.1's (``tests/cases/pins_1v1.tsv``).
 * The ports and registers behave as in 1.1, except that ``tl_out_data`` keeps its last word through a reset instead of reading zero. It is defined only while ``tl_out_valid`` is high, in either release.
-* The clock tree is built to a slower slew, so the clock insertion delays of the Liberty views and of the table under Clock insertion delay are new, about 1.0 ns longer for ``clk_core`` at the slow corner (a mean register arrival of 2.786 ns against 1.794 ns). A chip that balances its tree to 1.1's figures must balance it again.
-* Every input's own antenna ratio is at most 179.8 of 200 (``scan_in[4]``), so no input needs a diode on the chip's side. Two antenna diodes sit inside the block, one of them on ``scan_in[3]``.
+* The clock tree is built to a slower slew, so the clock insertion delays of the Liberty views and of the table under Clock insertion delay are new, about 0.6 ns longer for ``clk_core`` at the slow corner (a mean register arrival of 2.359 ns against 1.794 ns). A chip that balances its tree to 1.1's figures must balance it again.
+* Every input's own antenna ratio is at most 175.7 of 200 (``scan_in[6]``), so no input needs a diode on the chip's side. Four antenna diodes sit inside the block, three of them on the inputs ``scan_in[0]``, ``scan_in[2]`` and ``test_mode`` (run signoff-9).
 * The power table below is taken over the workload's measured passes, as 2.0's power goal is.
 
 Where the sections below quote a run of 1.0 or 1.1 (signoff-3, handoff-2 and earlier), the figure is that layout's. The tables included from ``doc/generated`` are those of 2.0.
@@ -84,18 +84,18 @@ We read each corner in a timing session of its own, with only that corner's Libe
 
 .. include:: generated/clock_insertion.rst
 
-The SRAMs are tapped near the root of ``clk_core`` and see the edge earlier than the mean register, by 1.02 ns at the slow corner, 0.65 ns at the typical and 0.44 ns at the fast one. The plan's target for this offset is 1.0 ns at the slow corner.
+The SRAMs are tapped near the root of ``clk_core`` and see the edge earlier than the mean register, by 1.05 ns at the slow corner, 0.65 ns at the typical and 0.42 ns at the fast one, between the means of the table. The plan's target for this offset is 1.0 ns at the slow corner.
 
-The block's own constraints drive each clock pin from a ``sg13g2_buf_4``. With that driver every arrival is later than in the table, by 0.112 ns (``clk_core``) and 0.119 ns (``clk_tl``) at the slow corner and by 0.033 and 0.035 ns at the fast corner. The means are then 1.906 and 1.029 ns at the slow corner and 0.838 and 0.443 ns at the fast one, which are sign-off's mean clock arrivals in run signoff-3.
+The block's own constraints drive each clock pin from a ``sg13g2_buf_4``. With that driver every arrival is later than in the table, by 0.112 ns (``clk_core``) and 0.119 ns (``clk_tl``) at the slow corner and by 0.033 and 0.035 ns at the fast corner. The means are then 1.906 and 1.029 ns at the slow corner and 0.838 and 0.443 ns at the fast one, which are sign-off's mean clock arrivals on release 1.0's layout in run signoff-3. The driver's share was not measured again on 2.0.
 
-``make handoff`` writes the table again into ``build/handoff/blff_clock_insertion.csv`` on every layout, and ``make handoff-doc`` copies it here. The figures above come from the hand-off of run signoff-8, whose 2.0 layout equals that of run signoff-7.
+``make handoff`` writes the table again into ``build/handoff/blff_clock_insertion.csv`` on every layout, and ``make handoff-doc`` copies it here. The figures above come from the hand-off of run signoff-9.
 
 Power
 -----
 
 The static drop limit of 2% per rail is this block's whole share. A chip that adds its own grid drop must budget it on top.
 
-Sign-off's power check runs the testbench's sustained workload (``test=workload``, seed 1, 471.2 us) on the final netlist, with extracted parasitics, at the typical corner (1.2 V, 25 C) and with both clocks at their functional frequency. The workload keeps every cavity correcting and refitting, with a pattern word every interval, a residual every pass and a toggling probe bus. From release 2.0 the figure is averaged over the workload's measured passes (93.27 to 463.75 us), which leaves out reset, kernel preload and warm-up. Over the whole run the same layout draws less, 57.8 mW (``make check-whole-run-power``).
+Sign-off's power check runs the testbench's sustained workload (``test=workload``, seed 1, 471.2 us) on the final netlist, with extracted parasitics, at the typical corner (1.2 V, 25 C) and with both clocks at their functional frequency. The workload keeps every cavity correcting and refitting, with a pattern word every interval, a residual every pass and a toggling probe bus. From release 2.0 the figure is averaged over the workload's measured passes (93.27 to 463.75 us), which leaves out reset, kernel preload and warm-up. Over the whole run the same layout draws less, 58.4 mW (``make check-whole-run-power``).
 
 .. include:: generated/power.rst
 
@@ -117,7 +117,7 @@ The supply pins are the TopMetal1 straps of the block's grid, 4 um wide and upri
 
 .. include:: generated/supply_pins.rst
 
-``make handoff`` writes both tables again into ``build/handoff`` (``blff_supply_current.csv`` and ``blff_supply_pins.csv``) on every layout, with a power and drop run of sign-off of its own in ``build/handoff-power``. The figures above come from the hand-off of run signoff-8.
+``make handoff`` writes both tables again into ``build/handoff`` (``blff_supply_current.csv`` and ``blff_supply_pins.csv``) on every layout, with a power and drop run of sign-off of its own in ``build/handoff-power``. The figures above come from the hand-off of run signoff-9.
 
 Fill
 ----
@@ -218,7 +218,7 @@ Hand-off views
    * - File
      - Contents
    * - ``blff.gds``, ``blff.def``, ``blff.v``
-     - the final layout with the SRAM layouts merged, its DEF, and the netlist of every instance with a signal connection, the nine antenna diodes included; only the filler cells are left out
+     - the final layout with the SRAM layouts merged, its DEF, and the netlist of every instance with a signal connection, the antenna diodes included; only the filler cells are left out
    * - ``blff_functional.v``
      - the layout flow's own netlist, which also leaves out the antenna diodes; it is the one that the equivalence proofs and the gate-level simulations read
    * - ``blff.lef``
@@ -282,7 +282,7 @@ In shift mode the chip times the scan ports (``scan_in``, ``scan_en`` and ``scan
 
 Note that the chip's SPEF must name the block's pins as nodes (``u_blff:scan_in[0]``) on every net that reaches the block, clocks included. Where a chip net has no parasitics, the timer finds the block's port nets cut off from their drivers and drops their resistance, which took up to 0.19 ns off ``cor_out_data[89]`` and about 20 ps off the clock arrival in our test.
 
-The hand-off netlist contains the antenna diodes (``sg13g2_antennanp``, nine on each release layout, listed under Antenna data), as the DEF, the SPEF and the GDS do, so a flat session finds every node of the SPEF and a chip LVS that reads the netlist finds every device. ``make handoff`` holds the netlist to the DEF: every instance that a DEF net connects must be in it and no other, and ``make check-handoff-netlist-fault`` sees the same check fail on the functional netlist, which lacks the nine diodes. Up to release 1.1 the hand-off netlist was the functional one, and in run handoff-2 the diodes' load moved the ports they sit on by 2 ps at most.
+The hand-off netlist contains the antenna diodes (``sg13g2_antennanp``, nine on each of the 1.0 and 1.1 layouts and four on 2.0's, listed under Antenna data), as the DEF, the SPEF and the GDS do, so a flat session finds every node of the SPEF and a chip LVS that reads the netlist finds every device. ``make handoff`` holds the netlist to the DEF: every instance that a DEF net connects must be in it and no other, and ``make check-handoff-netlist-fault`` sees the same check fail on the functional netlist, which lacks the diodes. Up to release 1.1 the hand-off netlist was the functional one, and in run handoff-2 the diodes' load moved the ports they sit on by 2 ps at most.
 
 The comparison of both views in a test top is recorded in ``runs/handoff-2.rst``, and its figures on the release layout in ``runs/signoff-3.rst``.
 
@@ -401,7 +401,7 @@ Every view of ``build/handoff`` is listed below with the check that covers it, t
    * - ``blff.v``
      - every instance that the DEF connects and no other (``make handoff``, with a fault target on the functional netlist)
      - reset-1
-     - equivalence and simulation read the functional netlist, which differs from it by the nine diodes only
+     - equivalence and simulation read the functional netlist, which differs from it by the antenna diodes only
    * - ``blff_functional.v``
      - equivalence with the RTL (``make equiv-final`` and sign-off's equiv check); the testbench on the netlist from four start states (gatesim); the scan shift simulation through all eight chains
      - signoff-3

@@ -423,9 +423,11 @@ Every macro pin must meet its setup and hold windows without the enable conditio
 Global routing
 ~~~~~~~~~~~~~~
 
-1.1 left 18 tracks of overflow, all in gcell columns under the TopMetal1 straps or at macro corners. Each rail-to-strap stack closes about five horizontal tracks of its gcell. In 2.0 the stacks stand in a checkerboard: each rail is fed at every other strap of its net and each strap feeds every other rail of its net, except in the edge columns, whose short strap pieces keep every stack. A Metal1 rail piece of 50.4 um carries about 8 uA at the block's power, so the longer pieces add about 0.1 mV of drop, against the 24 mV that the 2% limit allows. Run signoff-7 measured 3.52 mV in all, against 2.47 mV for 1.1 at a lower power figure. The mouths of the two upper lane channels, 60 um by 30 um beside the kernels' inner corners, are held to 40% cell density in global placement, like the spine strips beside them. Where the correction outputs of cavities 0 to 2 cross lane 5's strip east of the spine, only one stack in four is kept, since that band carried most of 1.1's overflow.
+1.1 left 18 tracks of overflow, all in gcell columns under the TopMetal1 straps or at macro corners. Each rail-to-strap stack closes about five horizontal tracks of its gcell. In 2.0 the stacks stand in a checkerboard: each rail is fed at every other strap of its net and each strap feeds every other rail of its net, except in the edge columns, whose short strap pieces keep every stack. A Metal1 rail piece of 50.4 um carries about 8 uA at the block's power, so the longer pieces add about 0.1 mV of drop, against the 24 mV that the 2% limit allows. Run signoff-7 measured 3.52 mV in all, and run signoff-9 3.72 mV on the final 2.0 layout, against 2.47 mV for 1.1 at a lower power figure. The mouths of the two upper lane channels, 60 um by 30 um beside the kernels' inner corners, are held to 40% cell density in global placement, like the spine strips beside them. Where the correction outputs of cavities 0 to 2 cross lane 5's strip east of the spine, only one stack in four is kept, since that band carried most of 1.1's overflow.
 
-The 2.0 layout still ends global route 3 tracks over, at the inner top corner of lane 4's kernel (runs groute-5 and groute-6). About 90 of the function's wires run up each column's inner edge between the spine's units and the lanes, and synthesis builds the lane selects of the fitter and the control from gates that pair lanes 4 and 5, so lane 5's buses wrap that corner into lane 4's channel. Holding those gates in the middle of the spine cleared the corner but moved the overflow to others, so it was not kept. The rest of the die has room: routed again with every layer's adjustment raised by 0.05, the layout overflows on only 9 edges, all at the middle kernels' inner top corners, the lookahead's lower east corner and lane 5's strip (run groute-7). Moving the kernels' and the lookahead's edges onto the router's gcell lines, and building the lane selects from a kept module that pairs neighbouring lanes, left 1 to 17 tracks at other corners, so neither was kept.
+The layout of runs groute-5 to groute-7 ended global route 3 tracks over, at the inner top corner of lane 4's kernel. About 90 of the function's wires run up each column's inner edge between the spine's units and the lanes, and synthesis builds the lane selects of the fitter and the control from gates that pair lanes 4 and 5, so lane 5's buses wrap that corner into lane 4's channel. Routed again with every layer's adjustment raised by 0.05, that layout overflowed on only 9 edges, all at the middle kernels' inner top corners, the lookahead's lower east corner and lane 5's strip (run groute-7): the die had room, but the placement filled a few gcells at the corners to their last track. Holding the lane-pair gates in the middle of the spine, moving the macro edges onto the router's gcell lines, and building the lane selects from kept pairs of neighbouring lanes each moved the overflow to other corners, so none was kept.
+
+The placer's routability mode swells cells in gcells whose estimated routes pass a share of the adjusted capacity, and 2.0 sets that share to 0.9 in place of 1.0 (``GLOBAL_PLACEMENT_ARGS`` in ``flow/config.mk``), so that placement leaves a tenth of each gcell's room free where it can. The 2.0 layout then ends global route with no overflow, and detailed routing with no violation (runs groute-8 and signoff-9). The margin is thin: a fresh route of the same placement without timing leaves one edge over at lane 4's corner, 16 edges overflow with the adjustments raised by 0.05, and over eight seeds of the placer the setting gave 0 to 17 tracks against 1 to 13 at the default, so it is the flow's own draw, not the setting, that ends at zero (run groute-8). A later change of netlist or floorplan may bring a track or two back; the overflow is then to be judged over several draws, as groute-8 does.
 
 Repair at global route still judges both corners with the platform's nominal wire values. With per-corner values the layout tool changes its estimate model, and run route-2 found the slow corner's setup estimate 0.47 ns below the extracted figure, so repair would work against figures further from sign-off's. The setup and hold margins of the repair after the clock tree cover the difference instead.
 
@@ -513,7 +515,7 @@ In ``test_mode`` the new gates are open, as every gate of 1.1 is, so scan shift 
 
 Each gate enables on exactly the condition that selects the new value in the mux, so every register takes the same value at the same edge as in 1.1, and the ports and registers of ``doc/interface.rst`` do not change, the reset of ``tl_out_data`` aside (above). The goal can't be reached by these changes. Even at their bounds from power-1 they give about 2.3 + 0.1 + 3.7 = 6.1 mW of the 7.3 mW that the goal asks, and we expect 2.5 to 4 mW. The tree estimate leaves out the flops' clock pins, whose 12.8 mW rise with the clock slew. Recovery is bounded by the 0.11 mW of cells above the smallest drive and their input pins, and it may spend only the slack above the flow's setup margin of 0.4 ns (``flow/config_cts.mk``), which covers the difference between the estimate after the tree and sign-off's extraction. After the three attempts the best figure and its cause stand in ``signoff/pending`` and in the README.
 
-The outcome is in runs power-2 to power-4: the gates saved 3.0 mW, power recovery nothing (it was taken back), and the slower tree 0.9 mW, so the 2.0 layout draws 68.47 mW in the window and 57.78 mW over the whole run (run signoff-7). The goal is missed by 3.6 mW and stands in ``signoff/pending``.
+The outcome is in runs power-2 to power-4: the gates saved 3.0 mW, power recovery nothing (it was taken back), and the slower tree 0.9 mW, so the 2.0 layout drew 68.47 mW in the window and 57.78 mW over the whole run (run signoff-7). The placement that ended global route without overflow (Global routing, above) gave a clock tree of 69 more cells, and the final 2.0 layout draws 69.12 mW in the window and 58.42 mW over the whole run (run signoff-9). The goal is missed by 4.2 mW and stands in ``signoff/pending``.
 
 The new tree changes the clock latency at every register and macro. Each attempt's record gives the macros' clock offset x and the worst clock slew at the typical corner from the flow's clock report, and sign-off judges the hold at the macro pins, the port budgets and the 150 ps clock slew on the routed layout.
 

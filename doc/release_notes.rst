@@ -4,44 +4,44 @@ Release notes
 Release 2.0
 -----------
 
-Release 2.0 is a new layout of release 1.1's function, at commit c678edc. It is not signed off: ``make signoff`` ends SIGNOFF OPEN with one row in ``signoff/pending``, and its release run fails on it (run signoff-8).
+Release 2.0 is a new layout of release 1.1's function, at commit 9a20b13. It is not signed off: ``make signoff`` ends SIGNOFF OPEN with one row in ``signoff/pending``, and its release run fails on it (run signoff-9).
 
-The row is the power goal, at most 64.9 mW over the workload's measured passes (90% of 1.1's 72.203 mW over the same window), which is missed at 68.47 mW after three attempts (runs power-2 to power-4). Sign-off's mutants check passes, with 28 of 30 and 18 of 20, since its comparisons hold ``test_mode`` low beside ``scan_en`` (run bench-4). At commit 63f7da7 (run signoff-7), with the same layout, it caught 25 of 30, one short of its bar.
+The row is the power goal, at most 64.9 mW over the workload's measured passes (90% of 1.1's 72.203 mW over the same window), which is missed at 69.12 mW: three attempts took the layout to 68.47 mW (runs power-2 to power-4), and the placement that closed global routing without overflow added 0.65 mW, most of it in the clock tree (runs groute-8 and signoff-9). Sign-off's mutants check passes, with 28 of 30 and 18 of 20, since its comparisons hold ``test_mode`` low beside ``scan_en`` (run bench-4). At commit 63f7da7 (run signoff-7), with the same layout, it caught 25 of 30, one short of its bar.
 
 For the chip, 2.0 takes 1.1's place as it stands: the same outline, pin order and pin shapes, the same ports and registers, with new views (``doc/integration.rst``, Release 2.0). ``tl_out_data`` keeps its last word through a reset instead of reading zero, and the interface now says that it is defined only while ``tl_out_valid`` is high. The clock insertion delays are longer, and the power tables are taken over the workload's measured passes.
 
 What changed in the design and the layout:
 
 * Fourteen clock gates on the register buses that held their value through a mux (run power-2), and a clock tree built to a slew of 170 ps at the slow corner (run power-4). Power recovery after the clock tree was tried and taken back (run power-3).
-* The core reset tree is built by script and kept out of repair, and every path from the reset through a register's clear to a macro pin meets the macro's window without the enable condition, with 2.3 ns to spare at the slow corner. Every other endpoint that the clears make miss setup falls in a class of the specification (run reset-3).
-* The pass-through repeaters stand at scripted sites, every input's antenna ratio is at least 10% below its limit, and global-route overflow fell from 18 tracks to 3 (run groute-5). The 364 spare cells are all free (``doc/spare_cells.rst``).
+* The core reset tree is built by script and kept out of repair, and every path from the reset through a register's clear to a macro pin meets the macro's window without the enable condition, with 2.1 ns to spare at the slow corner. Every other endpoint that the clears make miss setup falls in a class of the specification (run reset-3).
+* The pass-through repeaters stand at scripted sites, every input's antenna ratio is at least 10% below its limit, and global-route overflow fell from 18 tracks to 3 (run groute-5) and then to none, with placement aimed at 90% of the routing capacity (run groute-8). The 364 spare cells are all free (``doc/spare_cells.rst``).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - 2.0 (runs signoff-7 and signoff-8)
+     - 2.0 (run signoff-9)
      - 1.1 (runs signoff-5, power-1)
    * - power over the measured passes (goal 64.9 mW)
-     - 68.465 mW
+     - 69.120 mW
      - 72.203 mW
    * - power over the whole workload run
-     - 57.783 mW
+     - 58.419 mW
      - 61.490 mW
    * - setup WNS, ``func`` slow
-     - +0.542 ns
+     - +0.629 ns
      - +0.550 ns
    * - hold WNS, ``func`` fast and ``shift`` fast
-     - +0.076 and +0.069 ns
+     - +0.088 and +0.088 ns
      - +0.085 and +0.080 ns
    * - cells after routing, standard-cell area
-     - 38,930, 620,409 um2
+     - 38,951, 621,107 um2
      - 39,947, 625,322 um2
    * - static IR drop
-     - 0.293%
+     - 0.310%
      - 0.206%
    * - ``clk_core`` insertion delay at the slow corner, mean over the registers (``doc/generated/clock_insertion.rst``)
-     - 2.786 ns
+     - 2.359 ns
      - 1.794 ns
 
 Sources after release 1.1
