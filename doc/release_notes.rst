@@ -4,7 +4,7 @@ Release notes
 Release 2.0
 -----------
 
-Release 2.0 is a new layout of release 1.1's function, at commit 9a20b13. It is not signed off: ``make signoff`` ends SIGNOFF OPEN with one row in ``signoff/pending``, and its release run fails on it (run signoff-9).
+Release 2.0 is a new layout of release 1.1's function, at commit ca1e1f6. It is not signed off: ``make signoff`` ends SIGNOFF OPEN with one row in ``signoff/pending``, and its release run fails on it (run signoff-9).
 
 The row is the power goal, at most 64.9 mW over the workload's measured passes (90% of 1.1's 72.203 mW over the same window), which is missed at 69.12 mW: three attempts took the layout to 68.47 mW (runs power-2 to power-4), and the placement that closed global routing without overflow added 0.65 mW, most of it in the clock tree (runs groute-8 and signoff-9). Sign-off's mutants check passes, with 28 of 30 and 18 of 20, since its comparisons hold ``test_mode`` low beside ``scan_en`` (run bench-4). At commit 63f7da7 (run signoff-7), with the same layout, it caught 25 of 30, one short of its bar.
 

@@ -120,9 +120,20 @@ Other lines of the full run::
    PASS  drc          3 of 3 items passed, 994 s
    PASS  faults       10 of 10 items passed, 42 s
 
-The hand-off tables in ``doc/generated`` were copied from this run's hand-off, and the spare table, made again from the working build of the same layout, is unchanged.
+The spare table, made again from the working build of the same layout, is unchanged.
+
+Second run, at the commit that records the first
+-------------------------------------------------
+
+Commit ca1e1f6 adds this record's first version, the new ``runs/signoff.csv``, the pending row's new text and the documents to 9a20b13, and changes no file that the layout reads. ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of it, with the same lock folder beside it, took 30 minutes and ended as before::
+
+   SIGNOFF OPEN blff (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, record
+   SIGNOFF FAIL blff (not signed off): 30 passed; failed: goals; not applicable: frozen, rebuilt, levels
+   make signoff: own checks and sign-off at commit ca1e1f6, status 1
+
+Its final DEF equals that of the first run byte for byte, it rewrote ``runs/signoff.csv`` equal to the committed file (the clone stayed clean), the release run's record check passed 16 of 16 items, and the open row now reads 69.12 mW. Every own check gave the figures above. The hand-off tables in ``doc/generated`` were copied from this run; they differ from the first run's only in the commit that they name. A clean CI run of ca1e1f6 (``.ci/run`` with an empty HOME) passed its 20 steps in 310 seconds, while this run went on beside it.
 
 Not done
 --------
 
-The breakdown's other tables (units, buses, added buffers) were made but not compared with power-1's here. The row's text in ``signoff/pending`` at 9a20b13 named signoff-8's figure; the run's verdict does not depend on it.
+The breakdown's other tables (units, buses, added buffers) were made but not compared with power-1's here. The row's text in ``signoff/pending`` at 9a20b13 named signoff-8's figure; the verdict of either run does not depend on it.

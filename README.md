@@ -6,7 +6,7 @@
 
 The picture is the 2.0 layout of run signoff-9, drawn with its cells and macros only: kernels in two columns with their lane strips between them, the lookahead in the spine, the history in the south band, and the pass-through columns at the west and east edges.
 
-**Status: release 2.0 candidate at commit 9a20b13, not signed off.** Release 2.0 is a new layout of release 1.1's function that draws less power, with the core reset's paths closed in the layout and the layout debts of 1.1 taken up. `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit 9a20b13 rebuilt it from the RTL in 33 minutes, passed every own check with its fault target, wrote the hand-off views, and ended the full sign-off run with **SIGNOFF OPEN**: 29 checks passed, and one item failed that stands in `signoff/pending` (run signoff-9). The release run fails on the same item, as it must with anything open, and `make signoff` exits non-zero. The item is the power goal: 69.12 mW over the workload's measured passes against at most 64.9 mW, 90% of release 1.1's 72.203 mW over the same window. Three attempts (clock gates on the held buses, power recovery, a clock tree built to a slower slew) took the 2.0 layout from 72.34 to 68.47 mW (runs power-2 to power-4). The placement that closed the global route without overflow (run groute-8) then drew 69.12 mW, 0.55 mW of the rise in a clock tree that the tree builder built with 69 more cells on the new placement. Of the total, 30.4 mW are the macros' reads and writes, which every pass needs, and about 8.5 mW the pass-through's flops and wires, which carry a new random word at every edge of the workload.
+**Status: release 2.0 candidate at commit ca1e1f6, not signed off.** Release 2.0 is a new layout of release 1.1's function that draws less power, with the core reset's paths closed in the layout and the layout debts of 1.1 taken up. `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit ca1e1f6 rebuilt it from the RTL in 30 minutes, passed every own check with its fault target, wrote the hand-off views, and ended the full sign-off run with **SIGNOFF OPEN**: 29 checks passed, and one item failed that stands in `signoff/pending` (run signoff-9). The release run fails on the same item, as it must with anything open, and `make signoff` exits non-zero. The item is the power goal: 69.12 mW over the workload's measured passes against at most 64.9 mW, 90% of release 1.1's 72.203 mW over the same window. Three attempts (clock gates on the held buses, power recovery, a clock tree built to a slower slew) took the 2.0 layout from 72.34 to 68.47 mW (runs power-2 to power-4). The placement that closed the global route without overflow (run groute-8) then drew 69.12 mW, 0.55 mW of the rise in a clock tree that the tree builder built with 69 more cells on the new placement. Of the total, 30.4 mW are the macros' reads and writes, which every pass needs, and about 8.5 mW the pass-through's flops and wires, which carry a new random word at every edge of the workload.
 
 The mutants check passes on 2.0 (28 of 30 and 18 of 20) since sign-off's comparisons hold `test_mode` low beside `scan_en`, as the interface holds both in functional operation; the check then sets aside, without proof, a survivor that shows only in test mode and three others that it had counted as survivors before (run bench-4).
 
@@ -16,7 +16,7 @@ The sources hold 1.1's function. The synthesized netlist has 29,177 cells, with 
 
 ## Targets and results
 
-2.0's figures come from the full sign-off run in the clean clone of commit 9a20b13 (signoff-9, `runs/signoff.csv` as that run wrote it), and the runs that each row names. Later commits change only records, documents, `runs/signoff.csv` and the text of the pending row. 1.1's come from signoff-5 and power-1. Runs are recorded in [runs/](runs/index.rst).
+2.0's figures come from the full sign-off run in the clean clone of commit ca1e1f6 (signoff-9, `runs/signoff.csv`), which equals that of commit 9a20b13 byte for byte in its layout and in every figure, and the runs that each row names. Later commits change only records and documents, and a clean CI run of commit ca1e1f6 with an empty HOME passed its 20 steps in 5 minutes. 1.1's come from signoff-5 and power-1. Runs are recorded in [runs/](runs/index.rst).
 
 | Target | Requirement | 2.0 | 1.1 |
 |---|---|---|---|
