@@ -3,7 +3,25 @@ SHELL = /bin/bash
 .PHONY: FORCE
 
 RTL_FILES = $(sort $(wildcard rtl/*.sv))
-CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
+
+# SPEED GRADES
+# One layout serves two speed grades of clk_core: blff, release 2.0 at
+# 137.5 MHz, and blff_150 at 150 MHz. Each grade sets its period in one file,
+# constraints/GRADE_period.sdc, which every timing session reads before the
+# functional constraints (BLFF_PERIOD_SDC); all other constraints are shared,
+# and signoff/GRADE.toml judges the grade. The layout is built at the blff
+# grade, so its stages read only that grade's period. GRADE picks the grade
+# of the checks and views that depend on the period, each in folders of its
+# own: make GRADE=blff_150 check-reset-paths, for example.
+GRADES = blff blff_150
+GRADE = blff
+$(if $(filter $(GRADE),$(GRADES)),,$(error GRADE=$(GRADE) is none of $(GRADES)))
+GRADE_SUFFIX = $(patsubst blff%,%,$(GRADE))
+PERIOD_SDC = constraints/$(GRADE)_period.sdc
+export BLFF_PERIOD_SDC = $(PERIOD_SDC)
+OTHER_PERIOD_SDC = $(patsubst %,constraints/%_period.sdc,$(filter-out blff,$(GRADES)))
+CONSTRAINTS = $(filter-out $(OTHER_PERIOD_SDC),$(sort $(wildcard constraints/*.sdc)))
+GRADE_CONSTRAINTS = $(sort $(CONSTRAINTS) $(PERIOD_SDC))
 
 # content_stamp(files, command): rewrites the stamp $@ only when the files'
 # contents or the command's output change, so that later stages go by
@@ -77,7 +95,7 @@ check-floorplan-fault: build/flow/place.done
 	$(call catch,clock_spare,check_floorplan,pin CLK is not tied)
 
 early: build/flow/place.done
-	signoff run signoff/blff.toml --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 # ==== EQUIVALENCE AFTER PLACEMENT ====
 # The placed netlist, after scan stitching and repair, is proved against the
@@ -277,6 +295,29 @@ spare-table: build/flow/finish.done scripts/spare_table.tcl scripts/spare_pictur
 	  openroad -no_splash -gui -exit scripts/spare_picture.tcl > build/flow/spare_picture.log 2>&1
 	grep '^Spare picture' build/flow/spare_picture.log
 
+# ==== DESIGN DESCRIPTION OF THE 150 MHZ GRADE ====
+# design_150.json is design.json with clk_core at the grade's period, written
+# by scripts/grade_design.py from constraints/blff_150_period.sdc and
+# committed. The check remakes it in memory and compares, and holds
+# design.json's own period to constraints/blff_period.sdc. The fault target
+# gives it a copy with another period and must see it fail.
+GRADE_DESIGN_INPUTS = design.json constraints/blff_period.sdc constraints/blff_150_period.sdc
+GRADE_DESIGN_FAULT = build/grade_design_fault
+
+.PHONY: grade-design check-grade-design check-grade-design-fault
+grade-design:
+	python3 scripts/grade_design.py write $(GRADE_DESIGN_INPUTS) design_150.json
+
+check-grade-design:
+	python3 scripts/grade_design.py check $(GRADE_DESIGN_INPUTS) design_150.json
+
+check-grade-design-fault:
+	rm -rf $(GRADE_DESIGN_FAULT) && mkdir -p $(GRADE_DESIGN_FAULT)
+	sed 's/"period_ns": 6.6667/"period_ns": 6.6666/' design_150.json > $(GRADE_DESIGN_FAULT)/design_150.json
+	! cmp -s design_150.json $(GRADE_DESIGN_FAULT)/design_150.json
+	! python3 scripts/grade_design.py check $(GRADE_DESIGN_INPUTS) $(GRADE_DESIGN_FAULT)/design_150.json > $(GRADE_DESIGN_FAULT)/check.log
+	grep 'is not design.json at clk_core 6.6667 ns' $(GRADE_DESIGN_FAULT)/check.log
+
 # ==== CHECKS ON THE ROUTED LAYOUT ====
 # The floorplan and slice checks read the final database, the equivalence
 # proof and the scan shift simulation its netlist.
@@ -286,7 +327,8 @@ FINAL_NETLIST = $(FINAL_DIR)/blff.v
 # The exception count and the hand-off views take the layout and the
 # configuration from these, so that another layout can set its own.
 LAYOUT_DONE = build/flow/finish.done
-SIGNOFF_CONFIG = signoff/blff.toml
+LAYOUT_CONFIG = signoff/blff.toml
+SIGNOFF_CONFIG = signoff/$(GRADE).toml
 
 .PHONY: check-floorplan-final check-slices-final equiv-final
 check-floorplan-final: build/flow/finish.done
@@ -523,19 +565,28 @@ recheck-equiv:
 # chip replaces with its own drivers. The abstract then gets each signal
 # pin's gate or diffusion area from the final database, and the pin table
 # lists every signal pin with its edge, layer and centre.
+#
+# The layout's views (GDS, DEF, netlists, abstract, pins and parasitics) are
+# those of both grades and lie in build/handoff. The timing views (the flat
+# constraints and the models) and the tables depend on the period, so each
+# grade writes its own: the blff grade beside the layout's views, and
+# another grade into build/handoff_NAME, which links the parasitics of
+# build/handoff.
 HANDOFF = build/handoff
+HANDOFF_VIEWS = build/handoff$(GRADE_SUFFIX)
 HANDOFF_EXTRACTION = build/handoff-extraction
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-HANDOFF_FILES = flow/handoff_views.tcl flow/handoff_constraints.tcl flow/handoff_model.tcl \
-                flow/handoff_antenna.tcl flow/handoff_pins.tcl flow/handoff_netlist.tcl scripts/check_netlist_cells.py
-LATE_FLOW_FILES += $(HANDOFF_FILES)
+HANDOFF_FILES = flow/handoff_views.tcl flow/handoff_antenna.tcl flow/handoff_pins.tcl flow/handoff_netlist.tcl \
+                scripts/check_netlist_cells.py
+HANDOFF_TIMING_FILES = flow/handoff_constraints.tcl flow/handoff_model.tcl
+LATE_FLOW_FILES += $(HANDOFF_FILES) $(HANDOFF_TIMING_FILES)
 HANDOFF_JOBS = 3
 HANDOFF_SESSIONS = 6
 
 .PHONY: handoff
-handoff: $(HANDOFF)/done
+handoff: $(HANDOFF)/done $(HANDOFF_VIEWS)/views.done
 
-$(HANDOFF)/done: $(LAYOUT_DONE) $(HANDOFF_FILES) $(CONSTRAINTS)
+$(HANDOFF)/done: $(LAYOUT_DONE) $(HANDOFF_FILES) $(LAYOUT_CONFIG)
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/logs
 	cp $(FINAL_DIR)/blff.gds $(FINAL_DIR)/blff.def $(HANDOFF)/
 	cp $(FINAL_DIR)/blff.v $(HANDOFF)/blff_functional.v
@@ -549,42 +600,53 @@ $(HANDOFF)/done: $(LAYOUT_DONE) $(HANDOFF_FILES) $(CONSTRAINTS)
 	BLFF_DB=$(FINAL_DB) BLFF_PINS=$(HANDOFF)/blff_pins.csv $(PNR_EXE) -exit flow/handoff_pins.tcl > $(HANDOFF)/logs/pins.log 2>&1 || \
 	  { tail -5 $(HANDOFF)/logs/pins.log; exit 1; }
 	grep '^Pins' $(HANDOFF)/logs/pins.log
-	signoff run $(SIGNOFF_CONFIG) --only parasitics -j $(HANDOFF_JOBS) --out $(HANDOFF_EXTRACTION) > $(HANDOFF)/logs/extraction.log 2>&1 || \
+	signoff run $(LAYOUT_CONFIG) --only parasitics -j $(HANDOFF_JOBS) --out $(HANDOFF_EXTRACTION) > $(HANDOFF)/logs/extraction.log 2>&1 || \
 	  { tail -20 $(HANDOFF)/logs/extraction.log; exit 1; }
 	for corner in $(HANDOFF_CORNERS); do \
 	  cp $(HANDOFF_EXTRACTION)/parasitics/$$corner.spef $(HANDOFF)/blff_$$corner.spef || exit 1; \
 	done
+	ls -l $(HANDOFF)
+	touch $@
+
+# The timing views of the grade, at its period.
+$(HANDOFF_VIEWS)/views.done: $(HANDOFF)/done $(HANDOFF_TIMING_FILES) $(GRADE_CONSTRAINTS)
+	rm -rf $(HANDOFF_VIEWS)/blff_func_*.sdc $(HANDOFF_VIEWS)/blff_shift_*.sdc $(HANDOFF_VIEWS)/blff_*.lib $(HANDOFF_VIEWS)/logs/*_*_*
+	mkdir -p $(HANDOFF_VIEWS)/logs
+	test $(HANDOFF_VIEWS) = $(HANDOFF) || for corner in $(HANDOFF_CORNERS); do \
+	  ln -sfn ../handoff/blff_$$corner.spef $(HANDOFF_VIEWS)/blff_$$corner.spef || exit 1; \
+	done
+	grep -h '^set core_period' $(PERIOD_SDC)
 	pids=""; \
 	for mode in func shift; do \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    while [ $$(jobs -rp | wc -l) -ge $(HANDOFF_SESSIONS) ]; do sleep 1; done; \
-	    BLFF_DB=$(FINAL_DB) BLFF_HANDOFF=$(HANDOFF) BLFF_MODE=$$mode BLFF_CORNER=$$corner $(PNR_EXE) -exit flow/handoff_constraints.tcl \
-	      > $(HANDOFF)/logs/constraints_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	    BLFF_DB=$(FINAL_DB) BLFF_HANDOFF=$(HANDOFF_VIEWS) BLFF_MODE=$$mode BLFF_CORNER=$$corner $(PNR_EXE) -exit flow/handoff_constraints.tcl \
+	      > $(HANDOFF_VIEWS)/logs/constraints_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
 	  done; \
 	done; \
 	for pid in $$pids; do wait $$pid || exit 1; done
 	for mode in func shift; do \
 	  for corner in $(HANDOFF_CORNERS); do \
-	    grep -q -- '-reference_pin' $(HANDOFF)/blff_$${mode}_$$corner.sdc || \
+	    grep -q -- '-reference_pin' $(HANDOFF_VIEWS)/blff_$${mode}_$$corner.sdc || \
 	      { echo "blff_$${mode}_$$corner.sdc has no port delay from the clock tree"; exit 1; }; \
-	    grep -E '^worst slack' $(HANDOFF)/logs/constraints_$${mode}_$$corner.log | sed "s/^/$$mode $$corner: /"; \
+	    grep -E '^worst slack' $(HANDOFF_VIEWS)/logs/constraints_$${mode}_$$corner.log | sed "s/^/$$mode $$corner: /"; \
 	  done; \
 	done
 	pids=""; \
 	for mode in func shift; do \
 	  for corner in $(HANDOFF_CORNERS); do \
-	    grep -v -e '^set_driving_cell' $(HANDOFF)/blff_$${mode}_$$corner.sdc > $(HANDOFF)/logs/model_$${mode}_$$corner.sdc; \
+	    grep -v -e '^set_driving_cell' $(HANDOFF_VIEWS)/blff_$${mode}_$$corner.sdc > $(HANDOFF_VIEWS)/logs/model_$${mode}_$$corner.sdc; \
 	    while [ $$(jobs -rp | wc -l) -ge $(HANDOFF_SESSIONS) ]; do sleep 1; done; \
-	    BLFF_DB=$(FINAL_DB) BLFF_HANDOFF=$(HANDOFF) BLFF_MODE=$$mode BLFF_CORNER=$$corner $(PNR_EXE) -exit flow/handoff_model.tcl \
-	      > $(HANDOFF)/logs/model_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	    BLFF_DB=$(FINAL_DB) BLFF_HANDOFF=$(HANDOFF_VIEWS) BLFF_MODE=$$mode BLFF_CORNER=$$corner $(PNR_EXE) -exit flow/handoff_model.tcl \
+	      > $(HANDOFF_VIEWS)/logs/model_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
 	  done; \
 	done; \
 	for pid in $$pids; do wait $$pid || exit 1; done
 	for corner in $(HANDOFF_CORNERS); do \
-	  test -s $(HANDOFF)/blff_$$corner.lib || { echo "no functional timing model at $$corner"; exit 1; }; \
-	  test -s $(HANDOFF)/blff_shift_$$corner.lib || { echo "no shift timing model at $$corner"; exit 1; }; \
+	  test -s $(HANDOFF_VIEWS)/blff_$$corner.lib || { echo "no functional timing model at $$corner"; exit 1; }; \
+	  test -s $(HANDOFF_VIEWS)/blff_shift_$$corner.lib || { echo "no shift timing model at $$corner"; exit 1; }; \
 	done
-	ls -l $(HANDOFF)
+	ls -l $(HANDOFF_VIEWS)
 	touch $@
 
 # ==== HAND-OFF NETLIST CHECK ====
@@ -598,9 +660,10 @@ check-handoff-netlist-fault: $(HANDOFF)/done
 # ==== CORE RESET PATHS ====
 # The core reset's paths through the registers' clears to the macro pins, in
 # each mode at the slow and fast corners, with sign-off's parasitics. The
-# fault target slows the reset's first net by 2 ns and must see a miss.
-RESET_PATHS = build/reset_paths
-RESET_PATHS_FILES = scripts/check_reset_paths.tcl $(CONSTRAINTS)
+# fault target slows the reset's first net by 2 ns and must see a miss. Each
+# grade is checked at its own period (GRADE).
+RESET_PATHS = build/reset_paths$(GRADE_SUFFIX)
+RESET_PATHS_FILES = scripts/check_reset_paths.tcl $(GRADE_CONSTRAINTS)
 
 # reset_paths(mode, corner, folder, extra environment)
 define reset_paths
@@ -622,6 +685,7 @@ $(RESET_PATHS)/PASS: $(HANDOFF)/done $(RESET_PATHS_FILES)
 	  done; \
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h '^set core_period' $(PERIOD_SDC); \
 	grep -h -e ': worst' -e 'endpoints' -e 'enables low' $(RESET_PATHS)/*_*.log; \
 	test $$status = 0 || { grep -h -e '^Error' -e ': miss' $(RESET_PATHS)/*_*.log; exit 1; }
 	touch $@
@@ -632,6 +696,55 @@ $(RESET_PATHS)/fault/CAUGHT: $(HANDOFF)/done $(RESET_PATHS_FILES)
 	grep -h -e ': worst' -e 'endpoints' $(@D)/func_slow.log
 	grep -q 'core reset paths miss a macro window' $(@D)/func_slow.log
 	touch $@
+
+# ==== SETUP MARGIN BY ENDPOINT CLASS ====
+# The endpoints of the final layout near zero setup slack at the grade's
+# period, at the slow corner with sign-off's parasitics, each with its slack
+# at 137.5 MHz, put in classes by register name (make GRADE=blff_150
+# setup-margin). A later change of the layout must keep the slack that each
+# class needs at 137.5 MHz.
+SETUP_MARGIN = build/setup_margin$(GRADE_SUFFIX)
+SETUP_MARGIN_NEAR_NS = 0.05
+SETUP_MARGIN_LIST_NS = 0.3
+SETUP_MARGIN_BASE_NS = 1.0
+
+# setup_margin(period file, limit, table)
+define setup_margin
+BLFF_PERIOD_SDC=$(1) BLFF_CORNER=slow_1p08V_125C BLFF_LIMIT=$(2) BLFF_DB=$(FINAL_DB) \
+  BLFF_SPEF=$(HANDOFF)/blff_slow_1p08V_125C.spef BLFF_REPORT=$(3) \
+  $(PNR_EXE) -threads 1 -exit scripts/setup_margin.tcl > $(3:.tsv=.log) 2>&1
+endef
+
+.PHONY: setup-margin
+setup-margin: $(SETUP_MARGIN)/classes.tsv
+
+$(SETUP_MARGIN)/classes.tsv: $(HANDOFF)/done scripts/setup_margin.tcl scripts/setup_margin.py $(GRADE_CONSTRAINTS)
+	rm -rf $(@D) && mkdir -p $(@D)
+	( $(call setup_margin,$(PERIOD_SDC),$(SETUP_MARGIN_LIST_NS),$(@D)/$(GRADE).tsv) ) & grade=$$!; \
+	( $(call setup_margin,constraints/blff_period.sdc,$(SETUP_MARGIN_BASE_NS),$(@D)/blff.tsv) ) & base=$$!; \
+	wait $$grade && wait $$base || { tail -n 5 $(@D)/*.log; exit 1; }
+	grep -h '^Setup margin' $(@D)/$(GRADE).log $(@D)/blff.log
+	python3 scripts/setup_margin.py $(@D)/$(GRADE).tsv $(@D)/blff.tsv $(SETUP_MARGIN_NEAR_NS) > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	column -t -s '	' $@
+
+# ==== CLEARS OF THE VALID OUTPUTS ====
+# The core reset's clear of each valid output at its port, at the grade's
+# period at the slow corner with sign-off's parasitics, with the port's
+# driver and transition (make GRADE=blff_150 valid-clears). make reset-classes
+# judges these ports with every other endpoint; this is their table.
+VALID_CLEARS = build/valid_clears$(GRADE_SUFFIX)
+
+.PHONY: valid-clears
+valid-clears: $(VALID_CLEARS)/clears.tsv
+
+$(VALID_CLEARS)/clears.tsv: $(HANDOFF)/done scripts/valid_clears.tcl $(GRADE_CONSTRAINTS)
+	rm -rf $(@D) && mkdir -p $(@D)
+	BLFF_DB=$(FINAL_DB) BLFF_SPEF=$(HANDOFF)/blff_slow_1p08V_125C.spef BLFF_REPORT=$@.new \
+	  $(PNR_EXE) -threads 1 -exit scripts/valid_clears.tcl > $(@D)/clears.log 2>&1 || { tail -n 5 $(@D)/clears.log; exit 1; }
+	grep '^Valid clears' $(@D)/clears.log
+	mv $@.new $@
+	column -t -s '	' $@
 
 # ==== LEF CHECK ====
 # The abstract is held to the final database: outline, every pin's name,
@@ -694,7 +807,7 @@ recheck-lef:
 # only when the comparison fails on it.
 include tools/handoff_top.mk
 
-HANDOFF_TOP = build/handoff_top
+HANDOFF_TOP = build/handoff_top$(GRADE_SUFFIX)
 HANDOFF_TOP_CASE = tests/cases/handoff_top
 HANDOFF_TOP_FILES = $(sort $(wildcard $(HANDOFF_TOP_CASE)/*))
 HANDOFF_TOP_CORNERS = slow_1p08V_125C fast_1p32V_m40C
@@ -705,9 +818,9 @@ HANDOFF_TOP_FLAT_SCAN = shift
 check-handoff-models: $(HANDOFF_TOP)/PASS
 check-handoff-models-fault: $(HANDOFF_TOP)/fault/CAUGHT
 
-$(HANDOFF_TOP)/handoff_top.v: $(HANDOFF)/done $(HANDOFF_TOP_CASE)/handoff_top.sv tools/handoff_top.mk
+$(HANDOFF_TOP)/handoff_top.v: $(HANDOFF_VIEWS)/views.done $(HANDOFF_TOP_CASE)/handoff_top.sv tools/handoff_top.mk
 	mkdir -p $(@D)
-	$(call elaborate_top,$(HANDOFF_TOP_CASE)/handoff_top.sv,handoff_top,$(HANDOFF)/blff_slow_1p08V_125C.lib)
+	$(call elaborate_top,$(HANDOFF_TOP_CASE)/handoff_top.sv,handoff_top,$(HANDOFF_VIEWS)/blff_slow_1p08V_125C.lib)
 
 # port_slack(view, mode, corner, model, folder)
 define port_slack
@@ -717,12 +830,13 @@ BLFF_VIEW=$(1) BLFF_MODE=$(2) BLFF_CORNER=$(3) BLFF_MODEL=$(4) BLFF_NETLIST=$(HA
   $(PNR_EXE) -exit $(HANDOFF_TOP_CASE)/port_slack.tcl > $(5)/$(1)_$(2)_$(3).log 2>&1 || { tail -20 $(5)/$(1)_$(2)_$(3).log; exit 1; }
 endef
 
-$(HANDOFF_TOP)/PASS: $(HANDOFF_TOP)/handoff_top.v $(HANDOFF_TOP_FILES)
+$(HANDOFF_TOP)/PASS: $(HANDOFF_TOP)/handoff_top.v $(HANDOFF_TOP_FILES) $(PERIOD_SDC)
 	rm -rf $(HANDOFF_TOP)/slack && mkdir -p $(HANDOFF_TOP)/slack
+	grep -h '^set core_period' $(PERIOD_SDC)
 	for mode in func shift; do \
 	  for corner in $(HANDOFF_TOP_CORNERS); do \
-	    model=$(HANDOFF)/blff_$$corner.lib; \
-	    test $$mode = func || model=$(HANDOFF)/blff_$${mode}_$$corner.lib; \
+	    model=$(HANDOFF_VIEWS)/blff_$$corner.lib; \
+	    test $$mode = func || model=$(HANDOFF_VIEWS)/blff_$${mode}_$$corner.lib; \
 	    for view in model flat; do \
 	      $(call port_slack,$${view},$${mode},$${corner},$${model},$(HANDOFF_TOP)/slack); \
 	    done; \
@@ -743,8 +857,8 @@ $(HANDOFF_TOP)/fault/CAUGHT: $(HANDOFF_TOP)/PASS
 	              $$0 = substr($$0, RSTART + RLENGTH) } \
 	            $$0 = text $$0 } \
 	     edit && /\);/ { edit = 0; if (++tables == 2) { pin = 0; setup = 0 } } \
-	     { print }' $(HANDOFF)/blff_slow_1p08V_125C.lib > $(HANDOFF_TOP)/fault/blff_slow_1p08V_125C.lib
-	! cmp -s $(HANDOFF)/blff_slow_1p08V_125C.lib $(HANDOFF_TOP)/fault/blff_slow_1p08V_125C.lib
+	     { print }' $(HANDOFF_VIEWS)/blff_slow_1p08V_125C.lib > $(HANDOFF_TOP)/fault/blff_slow_1p08V_125C.lib
+	! cmp -s $(HANDOFF_VIEWS)/blff_slow_1p08V_125C.lib $(HANDOFF_TOP)/fault/blff_slow_1p08V_125C.lib
 	cp $(HANDOFF_TOP)/slack/flat_func_slow_1p08V_125C.tsv $(HANDOFF_TOP)/fault/
 	$(call port_slack,model,func,slow_1p08V_125C,$(HANDOFF_TOP)/fault/blff_slow_1p08V_125C.lib,$(HANDOFF_TOP)/fault)
 	! tclsh $(HANDOFF_TOP_CASE)/compare.tcl $(HANDOFF_TOP)/fault $(HANDOFF_TOP_LIMIT) "$(HANDOFF_TOP_FLAT_SCAN)" func,slow_1p08V_125C \
@@ -757,64 +871,79 @@ $(HANDOFF_TOP)/fault/CAUGHT: $(HANDOFF_TOP)/PASS
 # TopMetal1 supply pins, and the power and the current of each supply on the
 # workload run, from sign-off's power and ir checks. Each corner's insertion
 # delay is read in a session of its own with the model's constraints. make
-# handoff-doc copies the tables into doc/generated for the integration notes.
-HANDOFF_POWER = build/handoff-power
+# handoff-doc copies the tables into doc/generated for the integration notes,
+# and those of another grade into doc/generated/NAME. Each grade's power and
+# supply current are its own configuration's, at its period and over its
+# workload window.
+HANDOFF_POWER = build/handoff-power$(GRADE_SUFFIX)
+HANDOFF_DOC = doc/generated$(patsubst _%,/%,$(GRADE_SUFFIX))
 TABLE_FILES = scripts/clock_insertion.tcl scripts/supply_pins.tcl scripts/supply_current.tcl scripts/handoff_tables.tcl
 
 .PHONY: handoff-doc
-handoff: $(HANDOFF)/tables.done
+handoff: $(HANDOFF_VIEWS)/tables.done
 
-$(HANDOFF)/power.done: $(HANDOFF)/done
-	signoff run $(SIGNOFF_CONFIG) --only power,ir -j $(HANDOFF_JOBS) --out $(HANDOFF_POWER) > $(HANDOFF)/logs/power.log 2>&1 || \
-	  { tail -20 $(HANDOFF)/logs/power.log; exit 1; }
+$(HANDOFF_VIEWS)/power.done: $(HANDOFF)/done $(SIGNOFF_CONFIG)
+	mkdir -p $(HANDOFF_VIEWS)/logs
+	signoff run $(SIGNOFF_CONFIG) --only power,ir -j $(HANDOFF_JOBS) --out $(HANDOFF_POWER) > $(HANDOFF_VIEWS)/logs/power.log 2>&1 || \
+	  { tail -20 $(HANDOFF_VIEWS)/logs/power.log; exit 1; }
 	touch $@
 
-$(HANDOFF)/tables.done: $(HANDOFF)/power.done $(TABLE_FILES)
-	rm -rf $(HANDOFF)/doc $(HANDOFF)/blff_clock_insertion.csv $(HANDOFF)/blff_supply_*.csv
+$(HANDOFF_VIEWS)/tables.done: $(HANDOFF_VIEWS)/views.done $(HANDOFF_VIEWS)/power.done $(TABLE_FILES)
+	rm -rf $(HANDOFF_VIEWS)/doc $(HANDOFF_VIEWS)/blff_clock_insertion.csv $(HANDOFF_VIEWS)/blff_supply_*.csv
 	for corner in $(HANDOFF_CORNERS); do \
-	  grep -v -e '^set_driving_cell' -e '^set_timing_derate' $(HANDOFF)/blff_func_$$corner.sdc > $(HANDOFF)/logs/insertion_func_$$corner.sdc; \
+	  grep -v -e '^set_driving_cell' -e '^set_timing_derate' $(HANDOFF_VIEWS)/blff_func_$$corner.sdc > $(HANDOFF_VIEWS)/logs/insertion_func_$$corner.sdc; \
 	  BLFF_DB=$(FINAL_DB) BLFF_CORNER=$$corner BLFF_SPEF=$(HANDOFF)/blff_$$corner.spef \
-	    BLFF_SDC=$(HANDOFF)/logs/insertion_func_$$corner.sdc BLFF_TABLE=$(HANDOFF)/logs/clock_insertion_$$corner.csv \
-	    $(PNR_EXE) -exit scripts/clock_insertion.tcl > $(HANDOFF)/logs/clock_insertion_$$corner.log 2>&1 || \
-	    { tail -5 $(HANDOFF)/logs/clock_insertion_$$corner.log; exit 1; }; \
-	  grep '^Insertion' $(HANDOFF)/logs/clock_insertion_$$corner.log; \
+	    BLFF_SDC=$(HANDOFF_VIEWS)/logs/insertion_func_$$corner.sdc BLFF_TABLE=$(HANDOFF_VIEWS)/logs/clock_insertion_$$corner.csv \
+	    $(PNR_EXE) -exit scripts/clock_insertion.tcl > $(HANDOFF_VIEWS)/logs/clock_insertion_$$corner.log 2>&1 || \
+	    { tail -5 $(HANDOFF_VIEWS)/logs/clock_insertion_$$corner.log; exit 1; }; \
+	  grep '^Insertion' $(HANDOFF_VIEWS)/logs/clock_insertion_$$corner.log; \
 	done
 	{ echo clock,corner,sinks,pins,min_ns,mean_ns,max_ns; \
-	  for corner in $(HANDOFF_CORNERS); do cat $(HANDOFF)/logs/clock_insertion_$$corner.csv; done; } > $(HANDOFF)/blff_clock_insertion.csv
-	BLFF_DB=$(FINAL_DB) BLFF_TABLE=$(HANDOFF)/blff_supply_pins.csv $(PNR_EXE) -exit scripts/supply_pins.tcl \
-	  > $(HANDOFF)/logs/supply_pins.log 2>&1 || { tail -5 $(HANDOFF)/logs/supply_pins.log; exit 1; }
-	grep '^Supply pins' $(HANDOFF)/logs/supply_pins.log
-	tclsh scripts/supply_current.tcl $(HANDOFF_POWER) $(HANDOFF)/blff_supply_pins.csv $(HANDOFF)/blff_supply_current.csv
-	tclsh scripts/handoff_tables.tcl $(HANDOFF) $(HANDOFF_POWER) "$$(git describe --always --dirty)"
+	  for corner in $(HANDOFF_CORNERS); do cat $(HANDOFF_VIEWS)/logs/clock_insertion_$$corner.csv; done; } > $(HANDOFF_VIEWS)/blff_clock_insertion.csv
+	BLFF_DB=$(FINAL_DB) BLFF_TABLE=$(HANDOFF_VIEWS)/blff_supply_pins.csv $(PNR_EXE) -exit scripts/supply_pins.tcl \
+	  > $(HANDOFF_VIEWS)/logs/supply_pins.log 2>&1 || { tail -5 $(HANDOFF_VIEWS)/logs/supply_pins.log; exit 1; }
+	grep '^Supply pins' $(HANDOFF_VIEWS)/logs/supply_pins.log
+	tclsh scripts/supply_current.tcl $(HANDOFF_POWER) $(HANDOFF_VIEWS)/blff_supply_pins.csv $(HANDOFF_VIEWS)/blff_supply_current.csv
+	tclsh scripts/handoff_tables.tcl $(HANDOFF_VIEWS) $(HANDOFF_POWER) "$$(git describe --always --dirty)" $(GRADE)
 	touch $@
 
-handoff-doc: $(HANDOFF)/tables.done
-	mkdir -p doc/generated
-	cp $(HANDOFF)/doc/*.rst doc/generated/
+handoff-doc: $(HANDOFF_VIEWS)/tables.done
+	mkdir -p $(HANDOFF_DOC)
+	cp $(HANDOFF_VIEWS)/doc/*.rst $(HANDOFF_DOC)/
 
 # ==== POWER OVER THE WHOLE RUN ====
 # The power goal of signoff/blff.toml is judged over the workload's measured
 # passes. Over the whole run, reset and warm-up included, the power must not
 # rise above release 1.1's 61.49 mW (runs/signoff-5). The same configuration
 # without the window gives that figure, from a power run of its own. The
-# fault target raises the figure of a copy of the report.
-WHOLE_RUN = build/whole-run-power
+# fault target raises the figure of a copy of the report. The limit belongs
+# to the 137.5 MHz grade: the 150 MHz grade does the same work 9.09% faster,
+# so make GRADE=blff_150 whole-run-power only records its figure.
+WHOLE_RUN = build/whole-run-power$(GRADE_SUFFIX)
 WHOLE_RUN_LIMIT_MW = 61.49
 
-.PHONY: check-whole-run-power check-whole-run-power-fault
+.PHONY: whole-run-power check-whole-run-power check-whole-run-power-fault
+whole-run-power: $(WHOLE_RUN)/signoff.done
 check-whole-run-power: $(WHOLE_RUN)/PASS
 check-whole-run-power-fault: $(WHOLE_RUN)/fault/CAUGHT
 
-$(WHOLE_RUN)/blff_whole_run.toml: signoff/blff.toml
+$(WHOLE_RUN)/$(GRADE)_whole_run.toml: $(SIGNOFF_CONFIG)
 	mkdir -p $(@D)
 	sed -e '/^from_ns = /d' -e '/^to_ns = /d' $< > $@
 	grep -q '^workload = ' $@
 	! grep -q -e '^from_ns' -e '^to_ns' $@
 
-$(WHOLE_RUN)/PASS: $(HANDOFF)/done $(WHOLE_RUN)/blff_whole_run.toml scripts/figure_limit.py
+$(WHOLE_RUN)/signoff.done: $(HANDOFF)/done $(WHOLE_RUN)/$(GRADE)_whole_run.toml
 	rm -f $@
-	signoff run $(WHOLE_RUN)/blff_whole_run.toml --only power -j $(HANDOFF_JOBS) --out $(WHOLE_RUN)/signoff \
+	signoff run $(WHOLE_RUN)/$(GRADE)_whole_run.toml --only power -j $(HANDOFF_JOBS) --out $(WHOLE_RUN)/signoff \
 	  > $(WHOLE_RUN)/signoff.log 2>&1 || { tail -5 $(WHOLE_RUN)/signoff.log; exit 1; }
+	python3 -c 'import json, sys; print("$(GRADE): power over the whole run %.2f mW" % json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+	  $(WHOLE_RUN)/signoff/report.json
+	touch $@
+
+$(WHOLE_RUN)/PASS: $(WHOLE_RUN)/signoff.done scripts/figure_limit.py
+	rm -f $@
+	test $(GRADE) = blff || { echo "the whole-run power limit belongs to the blff grade, not $(GRADE)"; exit 1; }
 	python3 scripts/figure_limit.py $(WHOLE_RUN)/signoff/report.json power_mw $(WHOLE_RUN_LIMIT_MW)
 	touch $@
 
@@ -836,35 +965,62 @@ $(WHOLE_RUN)/fault/CAUGHT: $(WHOLE_RUN)/PASS
 # runs the sign-off command on every check and both modes. Its faults check
 # plants each fault in a copy of the build and sees the own check fail. It
 # goes on after a failing check and fails at the end if any did.
-# SIGNOFF_ARGS="--record" renews runs/signoff.csv. The release run follows,
-# since it compares its figures with that record; for a block of this size it
-# leaves out the kit's extra DRC rules, which the first run holds.
-SIGNOFF_OUT = build/signoff/blff
+#
+# The layout is built once and judged as both speed grades: OWN_CHECKS on the
+# blff grade, then GRADE_CHECKS, the checks whose verdict depends on the
+# period, with the timing views and tables of each further grade, and then a
+# full and a release run of each grade's configuration. The checks of the
+# shared layout (floorplan, slices, scan, four-state reset, equivalence,
+# abstract, pins kept, input antenna, spares) are not repeated for another
+# grade. The last lines give each configuration's verdict, and the target
+# fails unless both end SIGNOFF PASS.
+#
+# SIGNOFF_ARGS="--record" renews runs/signoff.csv, each configuration's rows
+# under its name. The release run follows, since it compares its figures
+# with that record; for a block of this size it leaves out the kit's extra
+# DRC rules, which the first run holds.
+SIGNOFF_OUT = build/signoff
 SIGNOFF_ARGS =
 SIGNOFF_THREADS = 12
+GRADE_CHECKS = check-reset-paths check-reset-paths-fault reset-classes reset-classes-fault \
+               check-handoff-models check-handoff-models-fault power-window whole-run-power valid-clears
 OWN_CHECKS = check-floorplan-final check-slices-final equiv-final check-scan-final check-reset-x check-reset-x-final \
-             check-exceptions check-exceptions-fault check-handoff-models check-handoff-models-fault \
-             check-lef check-lef-fault check-handoff-netlist-fault check-reset-paths check-reset-paths-fault \
+             check-exceptions check-exceptions-fault check-lef check-lef-fault check-handoff-netlist-fault \
              check-flag-mutants check-flag-mutants-fault check-model check-model-fault \
              check-input-antenna check-input-antenna-fault check-pins-kept check-pins-kept-fault \
-             check-whole-run-power check-whole-run-power-fault reset-classes reset-classes-fault
+             check-whole-run-power check-whole-run-power-fault check-grade-design check-grade-design-fault \
+             $(GRADE_CHECKS)
 
-.PHONY: signoff own-checks
+.PHONY: signoff own-checks grade-checks
 own-checks: $(OWN_CHECKS)
+grade-checks: $(GRADE_CHECKS)
 
-# run_signoff(options, suffix): one run into its own folder and log.
+# run_signoff(configuration name, options, suffix): one run into its own
+# folder and log.
 define run_signoff
-mkdir -p $(dir $(SIGNOFF_OUT)); \
-signoff run signoff/blff.toml -j $(SIGNOFF_THREADS) $(1) --out $(SIGNOFF_OUT)$(2) > $(SIGNOFF_OUT)$(2).log 2>&1 || status=1; \
-cat $(SIGNOFF_OUT)$(2).log
+mkdir -p $(SIGNOFF_OUT); \
+signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(2) --out $(SIGNOFF_OUT)/$(1)$(3) > $(SIGNOFF_OUT)/$(1)$(3).log 2>&1 || status=1; \
+cat $(SIGNOFF_OUT)/$(1)$(3).log
 endef
 
 signoff: build/flow/finish.done build/flow/final_timing.done $(FINAL_DIR)/blff_floorplan.png
 	status=0; \
-	$(MAKE) --no-print-directory -k own-checks handoff || status=1; \
-	$(call run_signoff,$(SIGNOFF_ARGS),); \
-	$(call run_signoff,--release,-release); \
+	$(MAKE) --no-print-directory -k GRADE=blff own-checks handoff || status=1; \
+	for grade in $(filter-out blff,$(GRADES)); do \
+	  $(MAKE) --no-print-directory -k GRADE=$$grade grade-checks setup-margin handoff || status=1; \
+	done; \
+	for grade in $(GRADES); do \
+	  $(call run_signoff,$$grade,$(SIGNOFF_ARGS),); \
+	  $(call run_signoff,$$grade,--release,-release); \
+	done; \
 	echo "make signoff: own checks and sign-off at commit $$(git describe --always --dirty 2>/dev/null || echo unknown), status $$status"; \
+	for grade in $(GRADES); do \
+	  for run in "" -release; do \
+	    verdict=$$(grep -h '^SIGNOFF ' $(SIGNOFF_OUT)/$$grade$$run.log | tail -1); \
+	    echo "make signoff: signoff/$$grade.toml$${run:+ (release run)}: $${verdict:-no verdict}"; \
+	    case "$$verdict" in "SIGNOFF PASS "*) ;; *) status=1;; esac; \
+	  done; \
+	done; \
 	exit $$status
 
 # ==== CONTINUOUS INTEGRATION ====

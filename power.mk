@@ -2,15 +2,17 @@
 # from a sign-off output folder of the power check. It runs outside CI and
 # make signoff. The defaults are this build's final layout and the power run
 # of make handoff; a layout rebuilt in another clone is named by overriding
-# POWER_LAYOUT, POWER_SYNTH and POWER_SIGNOFF.
-POWER = build/power
+# POWER_LAYOUT, POWER_SYNTH and POWER_SIGNOFF. Each speed grade has its own
+# folder, period and window (GRADE).
+POWER = build/power$(GRADE_SUFFIX)
 POWER_LAYOUT = $(FINAL_DIR)
 POWER_SYNTH = build/synth/blff.v
 POWER_SIGNOFF = $(HANDOFF_POWER)
 POWER_THREADS = 4
 POWER_SEED = 1
-POWER_FROM_NS = 93270.033
-POWER_TO_NS = 463745.709
+POWER_PERIOD_NS = $(shell sed -n 's/^set core_period \([0-9.]*\)$$/\1/p' $(PERIOD_SDC))
+POWER_FROM_NS = $(shell sed -n 's/^from_ns = \([0-9.]*\)$$/\1/p' $(SIGNOFF_CONFIG))
+POWER_TO_NS = $(shell sed -n 's/^to_ns = \([0-9.]*\)$$/\1/p' $(SIGNOFF_CONFIG))
 
 SRAM_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
               RM_IHPSG13_1P_256x32_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -18,7 +20,7 @@ SRAM_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, 
 STDCELL_TYP = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 POWER_PROBE_FILES = scripts/power_probe.sv scripts/power_clock_gate.sv
 POWER_BENCH_FILES = tb/blff_model.sv tb/blff_tb.sv scripts/power_probe.sv
-POWER_PLUSARGS = +test=workload +seed=$(POWER_SEED) +period_ns=7.2727
+POWER_PLUSARGS = +test=workload +seed=$(POWER_SEED) +period_ns=$(POWER_PERIOD_NS)
 
 .PHONY: power-window power-probe power-breakdown power-breakdown-fault
 
@@ -28,7 +30,9 @@ POWER_PLUSARGS = +test=workload +seed=$(POWER_SEED) +period_ns=7.2727
 # so its seed 1 is another case with another window. Both runs are printed,
 # and the window is judged on the Verilator run. from_ns is the first pass
 # start after the bench opens its window, and to_ns the edge at which it
-# closes it, since the bench prints no figure there.
+# closes it, since the bench prints no figure there. The bench runs at the
+# grade's period, from its period file, and the window is judged against the
+# from_ns and to_ns of the grade's configuration.
 POWER_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
                   -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -j $(POWER_THREADS) -O1 \
                   --top-module blff_tb -o bench --x-initial unique --x-assign unique
@@ -36,7 +40,7 @@ POWER_WINDOW_LINES = grep -E '^POWER (window|pass|next)'
 
 power-window: $(POWER)/window/PASS
 
-$(POWER)/window/sim.log: $(RTL_FILES) $(POWER_BENCH_FILES) tools/simulate.sh
+$(POWER)/window/sim.log: $(RTL_FILES) $(POWER_BENCH_FILES) tools/simulate.sh $(PERIOD_SDC)
 	mkdir -p $(@D)
 	tools/simulate.sh blff_tb $(POWER_SEED) --threads $(POWER_THREADS) \
 	  $(RTL_FILES) $(POWER_BENCH_FILES) -f tb/kit.f $(POWER_PLUSARGS) > $@ 2>&1
@@ -47,11 +51,14 @@ $(POWER)/window/obj/bench: $(RTL_FILES) $(POWER_BENCH_FILES) scripts/power_clock
 	$(POWER_VERILATOR) --Mdir $(@D) $(SRAM_MODELS) scripts/power_clock_gate.sv $(RTL_FILES) \
 	  $(POWER_BENCH_FILES) > $(POWER)/window/build.log 2>&1 || { tail -20 $(POWER)/window/build.log; exit 1; }
 
-$(POWER)/window/window.log: $(POWER)/window/obj/bench
+$(POWER)/window/window.log: $(POWER)/window/obj/bench $(PERIOD_SDC)
 	$< +verilator+seed+$(POWER_SEED) $(POWER_PLUSARGS) > $@ 2>&1
 	grep -qx 'BENCH PASS' $@
 
-$(POWER)/window/PASS: $(POWER)/window/sim.log $(POWER)/window/window.log
+$(POWER)/window/PASS: $(POWER)/window/sim.log $(POWER)/window/window.log $(SIGNOFF_CONFIG) $(PERIOD_SDC)
+	@test -n "$(POWER_PERIOD_NS)" || { echo "$(PERIOD_SDC) sets no period"; exit 1; }
+	@test -n "$(POWER_FROM_NS)" -a -n "$(POWER_TO_NS)" || { echo "$(SIGNOFF_CONFIG) gives no power window"; exit 1; }
+	@echo "$(GRADE): bench at $(POWER_PERIOD_NS) ns, window $(POWER_FROM_NS) to $(POWER_TO_NS) ns"
 	@echo "simulator:"; $(POWER_WINDOW_LINES) $(POWER)/window/sim.log
 	@echo "Verilator:"; $(POWER_WINDOW_LINES) $(POWER)/window/window.log
 	grep -q '^POWER next pass start edge [0-9]* at $(POWER_FROM_NS) ns$$' $(POWER)/window/window.log || \

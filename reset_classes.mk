@@ -5,9 +5,10 @@
 # RESET_OTHERS with the fix that it waits for, or the check fails. The fault
 # target slows the core reset's first net by 6 ns, which makes the clears of
 # its own registers land after edge F + 3, and runs with an empty list.
-RESET_CLASSES = build/reset_classes
+# Each grade is checked at its own period (GRADE).
+RESET_CLASSES = build/reset_classes$(GRADE_SUFFIX)
 RESET_OTHERS = tests/cases/reset_others.tsv
-RESET_CLASSES_FILES = scripts/reset_endpoint_classes.tcl $(RESET_OTHERS) $(CONSTRAINTS)
+RESET_CLASSES_FILES = scripts/reset_endpoint_classes.tcl $(RESET_OTHERS) $(GRADE_CONSTRAINTS)
 
 # reset_classes(folder, list of others, extra variables)
 define reset_classes
@@ -23,6 +24,7 @@ reset-classes-fault: $(RESET_CLASSES)/fault/CAUGHT
 $(RESET_CLASSES)/PASS: $(HANDOFF)/done $(RESET_CLASSES_FILES)
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(call reset_classes,$(@D),$(RESET_OTHERS),) || { grep -e '^Error' -e '^unlisted' $(@D)/func_slow.log; exit 1; }
+	grep -h '^set core_period' $(PERIOD_SDC)
 	grep 'func slow' $(@D)/func_slow.log
 	touch $@
 

@@ -1,4 +1,6 @@
-set core_period 7.2727
+# The layout is built at the 137.5 MHz grade's period, which is set in one
+# place for that grade.
+source constraints/blff_period.sdc
 set link_period 16.0
 source constraints/blff_common.sdc
 source /opt/signoff/sdc.tcl

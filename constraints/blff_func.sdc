@@ -1,4 +1,9 @@
-set core_period 7.2727
+# The clk_core period is the speed grade's, from its period file read just
+# before this one: constraints/blff_period.sdc (137.5 MHz) or
+# constraints/blff_150_period.sdc (150 MHz).
+if {![info exists core_period]} {
+  error "blff_func.sdc: read a grade's period file first (constraints/blff_period.sdc or constraints/blff_150_period.sdc)"
+}
 set link_period 16.0
 source constraints/blff_common.sdc
 

@@ -19,6 +19,7 @@ read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram_corner.l
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$sram_corner.lib
 read_spef $out/blff_$corner.spef
 set ::clock_tree_built 1
+read_sdc $::env(BLFF_PERIOD_SDC)
 read_sdc constraints/blff_$mode.sdc
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp $out/blff_${mode}_$corner.sdc

@@ -16,6 +16,7 @@ read_db $::env(BLFF_DB)
 read_spef $::env(BLFF_SPEF)
 
 set ::clock_tree_built 1
+read_sdc $::env(BLFF_PERIOD_SDC)
 read_sdc constraints/blff_$mode.sdc
 set_propagated_clock [all_clocks]
 

@@ -27,6 +27,8 @@ step() {
 
 # SIGN-OFF ON THE SOURCES
 step signoff_function signoff run signoff/blff.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci
+step signoff_function_150 signoff run signoff/blff_150.toml --only lock,design,bench -j 8 --out build/signoff-ci-150
+step grade_design make check-grade-design check-grade-design-fault
 step fifo bash tests/fifo/run.sh all
 
 # SYNTHESIS AND LAYOUT THROUGH PLACEMENT
@@ -35,6 +37,7 @@ step floorplan_fault make check-floorplan-fault
 step slices_fault make check-slices-fault
 step equiv_place make equiv-place
 step early make early
+step early_150 make GRADE=blff_150 early
 
 # CLOCK TREE, ROUTING AND GDS
 step finish make finish

@@ -82,6 +82,7 @@ foreach command $other_commands {
   interp alias {} $command {} record $command 0
 }
 
+source $::env(BLFF_PERIOD_SDC)
 source $sdc
 
 foreach command [concat $path_commands $other_commands] {

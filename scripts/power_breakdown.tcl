@@ -56,6 +56,7 @@ if {[catch {read_spef $spef_file} message]} {
 # whose output carries a clock, up to the registers and macros. It is walked
 # and not taken from the clocked pins alone, because the macros' combinational
 # read arcs carry the clock on into the read data.
+read_sdc $::env(BLFF_PERIOD_SDC)
 read_sdc constraints/blff_func.sdc
 set_propagated_clock [all_clocks]
 set registers [all_registers -cells]

@@ -11,6 +11,7 @@ if {![file readable $::env(BLFF_SPEF)]} { error "no parasitics at $::env(BLFF_SP
 read_spef $::env(BLFF_SPEF)
 
 set ::clock_tree_built 1
+read_sdc $::env(BLFF_PERIOD_SDC)
 read_sdc constraints/blff_func.sdc
 set_propagated_clock [all_clocks]
 set sta_preset_clear_arcs_enabled 1

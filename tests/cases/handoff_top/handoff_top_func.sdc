@@ -1,8 +1,9 @@
 # CLOCKS
 # Both clocks come straight from the top's ports and stay propagated, so
 # each run sees the same arrival at the block's clock pins and times the
-# block's own tree from its netlist or from its model.
-create_clock -name clk_core -period 7.2727 [get_ports clk_core]
+# block's own tree from its netlist or from its model. The clk_core period is
+# the speed grade's, from its period file, read before this one.
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_tl -period 16.0 [get_ports clk_tl]
 set_propagated_clock [all_clocks]
 

@@ -102,6 +102,7 @@ if {$view eq "flat"} {
   read_spef $spef
 }
 
+read_sdc $::env(BLFF_PERIOD_SDC)
 read_sdc $::env(BLFF_TOP_SDC)
 
 # PORT SLACK
