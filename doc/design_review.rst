@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by reading before design work, and a second set of cases was worked through later. Rows E1 to E5 are the faults found by reading the change of revision 1.1 before it was made, and they name the checks of 1.1 as they stood at commit 6538206. Rows P1 to P12 are the faults found in the plan of release 2.0 (``plan.rst``, Revision 2.0) before its RTL was changed, by a reviewer given only the requirements, the plan and run power-1. Each row gives the failing case as it stood in the plan, its severity, the fix now in ``plan.rst`` and ``interface.rst``, and the test or run that covers it. Bench runs are named by their plusargs in ``design.json``.
+The plan was reviewed against the requirements by reading before design work, and a second set of cases was worked through later. Rows E1 to E5 are the faults found by reading the change of revision 1.1 before it was made, and they name the checks of 1.1 as they stood at commit 6538206. Rows P1 to P12 are the faults found in the plan of release 2.0 (``plan.rst``, Revision 2.0) before its RTL was changed, by a reviewer given only the requirements, the plan and run power-1. Rows G1 to G5 are the findings on the request for the 150 MHz grade of release 2.1, worked through before its configuration was written. Each row gives the failing case as it stood in the plan, its severity, the fix now in ``plan.rst`` and ``interface.rst``, and the test or run that covers it. Bench runs are named by their plusargs in ``design.json``.
 
 .. list-table::
    :header-rows: 1
@@ -167,3 +167,28 @@ The plan was reviewed against the requirements by reading before design work, an
      - low
      - Not changed and not worked through here. A clear of an address that port A has already read in that pass is harmless either way.
      - bench runs ``test=reset_core`` and ``test=reset_sweep``, whose first corrections after each reset are checked against the model
+   * - G1
+     - The 2.0 layout may already meet 150 MHz, and a new layout would risk the zero overflow and the power of 2.0 for nothing.
+     - high
+     - The grade judges the 2.0 layout first, with a configuration of its own, and a layout is changed only where a check fails. One check failed: the core reset's clear of ``cor_out_valid[2]`` was 0.261 ns late at edge F + 3. Only that was fixed, by an ECO on 2.0's routed database (``plan.rst``, Revision 2.1).
+     - runs grade-1 (2.0 judged at 150 MHz) and eco-2; ``make signoff`` with both configurations (run signoff-10)
+   * - G2
+     - The correction leaves at one fixed edge, S(p) + 262, so no pipeline stage can be added on that path to gain time at 150 MHz.
+     - high
+     - No RTL change. The endpoints near zero setup slack at 150 MHz are listed by class with the slack each needs at 137.5 MHz, and the fix touches only three port drivers.
+     - the locked bench at 150 MHz, which checks every correction's edge and its seven-cycle latency (``bench`` of ``signoff/blff_150.toml``, run signoff-10, and the CI step ``signoff_function_150``); ``make GRADE=blff_150 setup-margin`` (runs grade-1 and signoff-10)
+   * - G3
+     - The whole-run power limit of 61.49 mW fails at 150 MHz by construction, since the same work is done 9.09% faster.
+     - medium
+     - The limit and the power goal belong to ``signoff/blff.toml``. ``signoff/blff_150.toml`` takes its own window and has no power goal, and the grade's power in the window and over the whole run is recorded (``make GRADE=blff_150 whole-run-power``).
+     - runs grade-1 (62.63 mW over the whole run on 2.0) and signoff-10
+   * - G4
+     - Zero overflow over several seeds is not what 2.0 holds: only the flow's own draw ends at zero. A rebuilt layout would be a new draw.
+     - high
+     - A rebuilt layout is held to zero at the flow's draw, with its spread over eight seeds recorded. The layout built at 150 MHz ended its draw 6 tracks over (1 to 6 over eight seeds), so it was not kept. The ECO keeps 2.0's placement and global route, and the eight draws of this flow were run again.
+     - run eco-2 (``tools/placement_draws.sh``)
+   * - G5
+     - The chip takes each layout's own abstract, netlist and timing views. The grade can share 2.0's GDS, LEF and netlist only while it is the same layout.
+     - medium
+     - Release 2.1 is one layout for both grades: 2.0's with the ECO. Both grades take its GDS, LEF and netlist from ``build/handoff``, and each takes its own Liberty, SDC and tables (``build/handoff`` and ``build/handoff_150``). The release and integration notes say so.
+     - ``make handoff`` at both grades, ``make check-pins-kept`` and ``make check-handoff-models`` at both grades (run signoff-10)

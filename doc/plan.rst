@@ -519,3 +519,63 @@ The outcome is in runs power-2 to power-4: the gates saved 3.0 mW, power recover
 
 The new tree changes the clock latency at every register and macro. Each attempt's record gives the macros' clock offset x and the worst clock slew at the typical corner from the flow's clock report, and sign-off judges the hold at the macro pins, the port budgets and the 150 ps clock slew on the routed layout.
 
+
+Revision 2.1
+------------
+
+Revision 2.1 adds a 150 MHz speed grade of the 2.0 layout for a second machine whose core clock runs at 6.6667 ns. The chip takes it in 2.0's place, so the outline, pins, floorplan, slice sites, reset tree and spare groups stay, and every other requirement is unchanged. ``signoff/blff_150.toml`` judges the layout with the grade's locked limits, and ``signoff/blff.toml`` keeps judging it at 137.5 MHz.
+
+Margin
+~~~~~~
+
+The period falls by 7.2727 - 6.6667 = 0.606 ns. The setup uncertainty is a fixed 0.22 ns, the derates act on delays, and the port budgets are given in ns, so every setup check inside ``clk_core`` and every port check loses exactly 0.606 ns. Hold does not depend on the period. The crossings and the reset pins are bounded by one ``clk_core`` period and lose the same 0.606 ns. On the 2.0 layout (run signoff-9) the worst setup slack of +0.629 ns becomes +0.023 ns. One endpoint lies within 50 ps of zero at 150 MHz, lane 5's rounding register, and 55 within 300 ps, in the lanes' rounding, multipliers and accumulators, the fitter's multiplier and the control's response word (``make GRADE=blff_150 setup-margin``, run grade-1).
+
+The throughput rises with the clock to 586 kS/s per cavity, since the pass stays 256 cycles long. The workload's power window moves with the period and is derived as in Power above, from the seed 1 run at 6.6667 ns (``make GRADE=blff_150 power-window``): ``from_ns`` = 92,337.096 ns, the start of pass 54, and ``to_ns`` = 431,939.799 ns. The whole run's limit of 61.49 mW belongs to the 137.5 MHz grade. The same work done 9.09% faster draws more (62.63 mW on the 2.0 layout, run grade-1), so the grade's power is recorded but not bounded.
+
+Each grade sets its period in one file (``constraints/blff_period.sdc``, ``constraints/blff_150_period.sdc``), read before the functional constraints. All other constraints are shared.
+
+Core reset at the correction outputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 150 MHz the 2.0 layout fails one check. With the clear arcs timed, ``cor_out_valid[2]`` is still high 0.261 ns into the chip's sampling window at edge F + 3, where the interface requires it low (Core reset), so ``make GRADE=blff_150 reset-classes`` finds it in no class. At 137.5 MHz the same path meets with 0.345 ns. The path at ``func`` slow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Delay (ns)
+   * - clock to ``u_core_reset.stage3``, 0.30 ns later than the register that the port budget counts from
+     - 2.577
+   * - synchronizer, test mux and four tree levels
+     - 1.735
+   * - clear to Q of ``u_east_io.cor_out_valid[2]``
+     - 0.421
+   * - ``sg13g2_buf_1`` port driver and 800 um of wire (0.199 pF, 1.27 ns transition at the port)
+     - 0.995
+   * - required at the port, with the 3.3 ns output budget
+     - 5.467 against an arrival of 5.728
+
+Every valid output shares this window. From the synchronizer's clock pin to the port there are 2.89 ns at 150 MHz, and the tree and the clear take 1.8 to 2.5 ns of it, so the port driver and its wire have 0.5 to 1.1 ns. The six ``cor_out_valid`` registers sit with the other east I/O registers of their cavity, and those of cavities 0 to 2 stand beside the spine, next to the lanes that feed them, 820 to 1,030 um from their pins. The placer put their port drivers, a ``buf_1`` or ``buf_2``, beside the registers, so each drives its whole wire across lane 5's strip. The functional paths from these registers meet the budget with 1.3 ns to spare at 150 MHz, so repair had no reason to touch them. The drivers of cavities 3 to 5 and of ``pt_out_valid`` stand within 210 um of their pins, and their clears meet with 0.20 to 0.57 ns.
+
+The tree is as designed. The cause is the drivers of the three long wires.
+
+Attempts
+~~~~~~~~
+
+1. The first plan built a new layout at 150 MHz (``constraints/blff_flow.sdc`` reading the grade's period) with a 0.5 ns transition bound on every output and repair aiming a fifth inside it. Its own draw ended global route with 6 tracks over, at lane 4's inner top corner and in lane 5's strip, and over eight seeds of the placer it gave 1 to 6 tracks, zero in none (run eco-2). Its review also found that the flow's estimate puts these port transitions 1.4 to 2 times below the extracted ones, so a bound met in the flow could still fail at sign-off, and that the data outputs need no bound, since their clears are judged through their valid.
+2. The layout built at 150 MHz with nothing else changed ended its own draw 2 tracks over (run eco-2). A layout needs zero at the flow's draw, so neither build was taken on past global route.
+3. The layout that we keep is 2.0's through detailed routing and fill, with one ECO stage after them (``flow/eco_port_drivers.tcl``). Every valid output whose port driver stands more than 300 um from its pin gets an ``sg13g2_buf_8`` in its driver's place. At the slow corner a ``buf_1`` takes about 5 ns/pF and the wire about 0.25 fF/um, so the 0.5 ns that the narrowest valid output leaves for its driver and wire hold about 400 um. The drivers of ``cor_out_valid[0]`` to ``[2]`` stand 820 to 1,030 um from their pins and the others within 210 um. The filler is taken out, the larger cells are legalized where they stand, the filler is put back, and global and detailed route lay the touched nets again. The stage fails if any other cell moves, if global route overflows, or if the router leaves a violation or an antenna. A ``buf_8`` on the present wire gives the clear of ``cor_out_valid[2]`` about +0.4 ns at 150 MHz with sign-off's parasitics. The choice does not rest on the flow's estimate.
+
+The ECO changes nothing before detailed routing, so the placement, the clock and reset trees, the global route without overflow at the flow's draw and the spread over eight draws are those of 2.0. The layout that it gives is release 2.1, for both grades.
+
+This departs from building the layout at the faster grade's period. Its constraints keep 137.5 MHz, because both builds at 150 MHz missed zero overflow at the flow's draw. The cost is that placement and repair never aim at 150 MHz: the grade's setup margin is the 23 ps that 2.0 happens to leave at the slow corner, and a later change of this layout must keep the slack that ``make GRADE=blff_150 setup-margin`` lists for each class. Both configurations judge the result. The RTL stays, so the correction still leaves at edge S(p) + 262 with no stage added on its path, and each lane's accumulate loop stays in one cycle. The outline, pins, macros, slice sites, reset tree, scan chains and spare groups are those of 2.0, instance for instance.
+
+The ECO is judged by:
+
+* ``make reset-classes`` at both grades with an empty list of others, and ``make check-reset-paths`` at both grades;
+* the clear of every valid output positive at 150 MHz, before and after (``make GRADE=blff_150 valid-clears``);
+* setup and hold of both modes in both grades at sign-off, with the setup-margin classes before and after;
+* cells, area, power in the window and over the whole run in both grades, and the whole run at 137.5 MHz at or below 61.49 mW;
+* ``signoff/blff_150.toml`` ending SIGNOFF PASS and ``signoff/blff.toml`` SIGNOFF OPEN on the power goal alone, in a clean ``make signoff`` (run signoff-10).
+
+If the ECO misses, the next attempt moves the six ``cor_out_valid`` registers to the east edge beside their pins by the slice script, which puts the long wire on the full-cycle path into them.
