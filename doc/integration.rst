@@ -3,6 +3,17 @@ Integration notes
 
 ``blff`` is delivered as one hard block with its GDS, a LEF abstract, the final netlist, and Liberty views, SPEF and the SDC of each mode at the slow, typical and fast corners, all written by ``make handoff`` into ``build/handoff``. These notes give what the chip level needs to place, connect and time it. The ports and their behaviour are specified in ``interface.rst``.
 
+Release 2.1
+-----------
+
+Release 2.1 is the 2.0 layout with an ECO of three port drivers, delivered for two speed grades of ``clk_core``, 137.5 MHz and 150 MHz, at commit a40adc5 (``doc/release_notes.rst``). For the chip:
+
+* Both grades take the same GDS, DEF, LEF abstract, hand-off netlist and SPEF, from ``build/handoff``. The outline, pin order and pin shapes are those of 1.1 and 2.0.
+* Each grade takes its own timing views. The 137.5 MHz grade takes the Liberty models and flat SDC of each mode and corner from ``build/handoff``, and the 150 MHz grade those of ``build/handoff_150``, written the same way at 6.6667 ns. The library and file names are the same in both folders, so a chip loads one grade's folder, never both.
+* The drivers of ``cor_out_valid[0]`` to ``[2]`` are now ``sg13g2_buf_8``. Their ports leave the block with transitions of 0.13 to 0.24 ns at the slow corner instead of 0.69 to 1.27 ns, their output hold at the fast corner falls to +0.094 ns at worst, and their ``ANTENNADIFFAREA`` in the abstract is the larger cell's (see Antenna data).
+* At 150 MHz the block's own setup margin is +0.023 ns at the slow corner. The port budgets and every other requirement of this page are the same for both grades.
+* The clock insertion delays are those of 2.0 in both grades, since the clock tree did not change. The 150 MHz grade's power and supply tables are given under 150 MHz grade below.
+
 Release 2.0
 -----------
 
@@ -14,7 +25,7 @@ Release 2.0 is a new layout of release 1.1's function, made to draw less power (
 * Every input's own antenna ratio is at most 175.7 of 200 (``scan_in[6]``), so no input needs a diode on the chip's side. Four antenna diodes sit inside the block, three of them on the inputs ``scan_in[0]``, ``scan_in[2]`` and ``test_mode`` (run signoff-9).
 * The power table below is taken over the workload's measured passes, as 2.0's power goal is.
 
-Where the sections below quote a run of 1.0 or 1.1 (signoff-3, handoff-2 and earlier), the figure is that layout's. The tables included from ``doc/generated`` are those of 2.0.
+Where the sections below quote a run of 1.0 or 1.1 (signoff-3, handoff-2 and earlier), the figure is that layout's. The tables included from ``doc/generated`` are those of 2.1 at 137.5 MHz, and those of ``doc/generated/blff_150`` 2.1's at 150 MHz.
 
 Placement and abutment
 ----------------------
@@ -33,7 +44,7 @@ Clocks and resets
    * - Port
      - Requirement
    * - ``clk_core``
-     - 137.5 MHz, 25 MHz in shift
+     - 137.5 MHz, or 150 MHz in the 150 MHz grade; 25 MHz in shift
    * - ``clk_tl``
      - 62.5 MHz, asynchronous to ``clk_core``, 25 MHz in shift
    * - ``rst_core_n``, ``rst_tl_n``
@@ -118,6 +129,15 @@ The supply pins are the TopMetal1 straps of the block's grid, 4 um wide and upri
 .. include:: generated/supply_pins.rst
 
 ``make handoff`` writes both tables again into ``build/handoff`` (``blff_supply_current.csv`` and ``blff_supply_pins.csv``) on every layout, with a power and drop run of sign-off of its own in ``build/handoff-power``. The figures above come from the hand-off of run signoff-9.
+
+150 MHz grade
+-------------
+
+The 150 MHz grade runs the same workload with ``clk_core`` at 6.6667 ns, so its power is taken over that run's measured passes (92.34 to 431.94 us). Over the whole run it draws 62.6 mW (``make GRADE=blff_150 whole-run-power``). Its clock insertion delays equal those of the table above, and its power and supply current are:
+
+.. include:: generated/blff_150/power.rst
+
+.. include:: generated/blff_150/supply_current.rst
 
 Fill
 ----
@@ -351,7 +371,7 @@ Antenna data
 The abstract gives every signal pin its antenna areas, written from the final database, and we place no extra antenna diode at the block's inputs. The chip's router keeps its own wires on the block's pins within the kit's antenna rules by these areas (in the technology LEF a cumulative ratio of 200 for metal over gate area, which rises once enough diffusion is on the net).
 
 * Each input gets ``ANTENNAGATEAREA``, the sum of the gate areas in the kit's LEFs of every cell and SRAM input pin on the port's net, which ends at the first driver. In run handoff-lef-1, 494 inputs reach the input of one ``sg13g2_buf_1`` (0.1807 um2), ``test_mode`` 0.6968 um2, ``clk_core`` 1.9344 um2, and ``clk_tl`` and ``scan_en`` 3.8688 um2.
-* Each output gets ``ANTENNADIFFAREA``, the diffusion of its driver's output pin, 0.7068 to 0.7086 um2 on all 497 outputs.
+* Each output gets ``ANTENNADIFFAREA``, the diffusion of its driver's output pin, 0.7068 to 0.7086 um2 on 494 outputs and 2.8272 um2 on ``cor_out_valid[0]`` to ``[2]``, whose drivers are ``sg13g2_buf_8`` from release 2.1.
 * On the release layout (run signoff-3), nine inputs also carry ``ANTENNADIFFAREA`` from an antenna diode (``sg13g2_antennanp``, 2.0154 um2) that the router's antenna repair put on their nets inside the block: ``res_in_data[76]``, ``res_in_data[129]``, ``res_in_data[144]``, ``scan_in[0]``, ``scan_in[2]``, ``scan_in[3]``, ``scan_in[4]``, ``scan_in[6]`` and ``tl_in_data[4]``. The diodes differ from layout to layout, and the abstract gives those of its own layout.
 
 The abstract writer already gives both areas, with partial metal, cut and side areas and the block's own maximum antenna ratios for each pin. It names the highest layer of the port's net for the gate and diffusion areas, which is where the last gate joins the pin but not always the first. ``flow/handoff_antenna.tcl`` runs after the writer in ``make handoff``. It computes both areas from the database, fails if any value of the writer differs by more than 0.0005 um2, and adds what is missing:

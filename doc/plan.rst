@@ -579,3 +579,5 @@ The ECO is judged by:
 * ``signoff/blff_150.toml`` ending SIGNOFF PASS and ``signoff/blff.toml`` SIGNOFF OPEN on the power goal alone, in a clean ``make signoff`` (run signoff-10).
 
 If the ECO misses, the next attempt moves the six ``cor_out_valid`` registers to the east edge beside their pins by the slice script, which puts the long wire on the full-cycle path into them.
+
+The ECO met every point above (runs eco-2 and signoff-10). The clear of every valid output meets at 150 MHz with +0.189 ns at worst, ``signoff/blff_150.toml`` ends SIGNOFF PASS with its release run, and ``signoff/blff.toml`` ends SIGNOFF OPEN on the power goal alone at 69.12 mW, 0.001 mW above 2.0.

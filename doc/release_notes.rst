@@ -1,6 +1,59 @@
 Release notes
 =============
 
+Release 2.1
+-----------
+
+Release 2.1 is the 2.0 layout with an ECO of three port drivers, judged as two speed grades of ``clk_core``: 137.5 MHz (``signoff/blff.toml``) and 150 MHz (``signoff/blff_150.toml``), at commit a40adc5. The function, the RTL, the outline, the pins and every cell but three are those of 2.0. The 150 MHz grade is signed off: ``make signoff`` ends SIGNOFF PASS on ``signoff/blff_150.toml`` with its release run. The 137.5 MHz grade is not: it ends SIGNOFF OPEN on 2.0's power goal alone, now 69.12 mW against 64.9 mW, and its release run fails on it (run signoff-10).
+
+Run grade-1 judged the 2.0 layout at 150 MHz. It met timing with +0.023 ns of setup slack and every check but one: the core reset's clear of ``cor_out_valid[2]`` reached the pin 0.261 ns after edge F + 3 began, where the interface needs the valid low, because a ``buf_1`` beside its register drove 824 um of wire to the pin. Two layouts built at 150 MHz did not end global route without overflow at the flow's own draw, so 2.1 keeps 2.0's placement and routes and gives the three valid outputs whose drivers stand 820 to 1,030 um from their pins an ``sg13g2_buf_8`` (run eco-2). Those clears now meet at 150 MHz with +0.410 ns at worst, and every valid output's with +0.189 ns.
+
+For the chip:
+
+* Both grades take 2.1's GDS, LEF, DEF and netlist from ``build/handoff``. The 137.5 MHz grade takes the Liberty, SDC and tables of ``build/handoff``, and the 150 MHz grade those of ``build/handoff_150``, which links the same parasitics. ``doc/integration.rst`` (Release 2.1) gives what differs from 2.0.
+* The outline, pin order and pin shapes are those of 1.1 and 2.0, so 2.1 takes 2.0's place as it stands.
+* A chip at 150 MHz has the block's setup margin of +0.023 ns at the slow corner, at lane 5's rounding register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 2.1 at 137.5 MHz
+     - 2.1 at 150 MHz
+     - 2.0 at 137.5 MHz
+   * - setup WNS, ``func`` slow
+     - +0.629 ns
+     - +0.023 ns
+     - +0.629 ns
+   * - hold WNS, ``func`` fast and ``shift`` fast
+     - +0.088 and +0.088 ns
+     - the same
+     - the same
+   * - worst valid output clear at F + 3
+     - +0.795 ns
+     - +0.189 ns
+     - +0.345 ns
+   * - power over the measured passes
+     - 69.121 mW (goal 64.9)
+     - 75.238 mW
+     - 69.120 mW
+   * - power over the whole workload run
+     - 58.420 mW (limit 61.49)
+     - 62.634 mW
+     - 58.419 mW
+   * - static IR drop
+     - 0.310%
+     - 0.342%
+     - 0.310%
+   * - throughput per cavity
+     - 537.2 kS/s
+     - 586 kS/s
+     - 537.2 kS/s
+   * - standard-cell area after routing
+     - 621,154 um2
+     - the same layout
+     - 621,107 um2
+
 Release 2.0
 -----------
 

@@ -10,7 +10,9 @@ What the change does to each check
 
 The hold applies wherever sign-off compares or simulates in functional mode:
 
-* ``equiv`` and ``rtl`` now compare the netlists with the RTL only with both controls low (``note: compared only with scan_en = 0, test_mode = 0``). Before, ``test_mode`` was free in both comparisons. Test mode is now compared by no proof. Shift through every chain is still simulated on the placed and final netlists (``make check-scan``, ``make check-scan-final``), and it needs every clock gate of a chain's flops to open on ``test_mode``, so a lost ``SCE`` connection there fails it. Capture with ``test_mode`` high is simulated nowhere, as before.
+* ``equiv`` and ``rtl`` now compare the netlists with the RTL only with both controls low (``note: compared only with scan_en = 0, test_mode = 0``). Before, ``test_mode`` was free in both comparisons. Sign-off's proofs now cover functional mode only.
+* The project's own proofs still cover test mode. ``make equiv-place`` and ``make equiv-final`` hold only ``scan_en`` at 0 (``tools/equiv.mk``), and their logs on the 2.0 layout state the one assumption ``inputs held at constants: scan_en=0`` (CI run of dca0128, and run signoff-10). They prove the placed and final netlists equal to the RTL over all 3,123 compare points, 489 outputs among them, for both values of ``test_mode``, so the clock gates' test enables, the reset bypass muxes and every other use of ``test_mode`` in capture are compared. Only ``scan_out``, which the RTL ties low, is taken off both sides. ``make equiv-synth`` holds no input, but its netlist has no scan chains yet.
+* Shift (``scan_en`` high) is compared by no proof. Shift through every chain is simulated on the placed and final netlists (``make check-scan``, ``make check-scan-final``), and it needs every clock gate of a chain's flops to open on ``test_mode``, so a lost ``SCE`` connection there fails it. Capture with ``test_mode`` high is simulated nowhere, as before, but the two proofs above compare its logic with the RTL.
 * ``gatesim`` holds the inputs as the bench already drives them, since the bench keeps ``test_mode`` low in every run.
 * ``mutants`` may now set aside a mutant that shows only in test mode.
 
