@@ -6,7 +6,7 @@ Integration notes
 Release 2.1
 -----------
 
-Release 2.1 is the 2.0 layout with an ECO of three port drivers, delivered for two speed grades of ``clk_core``, 137.5 MHz and 150 MHz, at commit a40adc5 (``doc/release_notes.rst``). For the chip:
+Release 2.1 is the 2.0 layout with an ECO of three port drivers, delivered for two speed grades of ``clk_core``, 137.5 MHz and 150 MHz, at commit 0ce8f9b (``doc/release_notes.rst``). For the chip:
 
 * Both grades take the same GDS, DEF, LEF abstract, hand-off netlist and SPEF, from ``build/handoff``. The outline, pin order and pin shapes are those of 1.1 and 2.0.
 * Each grade takes its own timing views. The 137.5 MHz grade takes the Liberty models and flat SDC of each mode and corner from ``build/handoff``, and the 150 MHz grade those of ``build/handoff_150``, written the same way at 6.6667 ns. The library and file names are the same in both folders, so a chip loads one grade's folder, never both.
@@ -99,7 +99,7 @@ The SRAMs are tapped near the root of ``clk_core`` and see the edge earlier than
 
 The block's own constraints drive each clock pin from a ``sg13g2_buf_4``. With that driver every arrival is later than in the table, by 0.112 ns (``clk_core``) and 0.119 ns (``clk_tl``) at the slow corner and by 0.033 and 0.035 ns at the fast corner. The means are then 1.906 and 1.029 ns at the slow corner and 0.838 and 0.443 ns at the fast one, which are sign-off's mean clock arrivals on release 1.0's layout in run signoff-3. The driver's share was not measured again on 2.0.
 
-``make handoff`` writes the table again into ``build/handoff/blff_clock_insertion.csv`` on every layout, and ``make handoff-doc`` copies it here. The figures above come from the hand-off of run signoff-9.
+``make handoff`` writes the table again into ``build/handoff/blff_clock_insertion.csv`` on every layout, and ``make handoff-doc`` copies it here. The figures above come from the hand-off of run signoff-10, and the clock tree is the same in both grades.
 
 Power
 -----
@@ -128,7 +128,7 @@ The supply pins are the TopMetal1 straps of the block's grid, 4 um wide and upri
 
 .. include:: generated/supply_pins.rst
 
-``make handoff`` writes both tables again into ``build/handoff`` (``blff_supply_current.csv`` and ``blff_supply_pins.csv``) on every layout, with a power and drop run of sign-off of its own in ``build/handoff-power``. The figures above come from the hand-off of run signoff-9.
+``make handoff`` writes both tables again into ``build/handoff`` (``blff_supply_current.csv`` and ``blff_supply_pins.csv``) on every layout, with a power and drop run of sign-off of its own in ``build/handoff-power``. The figures above come from the hand-off of run signoff-10 at 137.5 MHz. With ``GRADE=blff_150`` the same tables of the 150 MHz grade go into ``build/handoff_150``, from a run of its own in ``build/handoff-power_150``.
 
 150 MHz grade
 -------------
@@ -253,6 +253,8 @@ Hand-off views
      - timing models of the functional mode, each written in a session with only its corner's Liberty and parasitics loaded, from that corner's functional constraints without driving cells and with no source latency; they include the block's clock tree delay
    * - ``blff_shift_slow_1p08V_125C.lib``, ``blff_shift_typ_1p20V_25C.lib``, ``blff_shift_fast_1p32V_m40C.lib``
      - timing models of shift mode, written in the same way from the shift constraints
+   * - ``build/handoff_150/``
+     - the same constraints, timing models and tables for the 150 MHz grade, written at 6.6667 ns, beside links to the parasitics of ``build/handoff``
 
 The constraints and models are written with the layout platform's standard-cell Liberty, which sign-off reads too. Synthesis and the equivalence proofs read the kit's own copy, a later revision with the same cells and functions and slightly different pin capacitances. Path exceptions with ``-through`` or ``-to`` are left out of the models, which can make them tighter than the block. How the chip applies its derates to the models is given under Timing at the chip.
 

@@ -4,7 +4,7 @@ Release notes
 Release 2.1
 -----------
 
-Release 2.1 is the 2.0 layout with an ECO of three port drivers, judged as two speed grades of ``clk_core``: 137.5 MHz (``signoff/blff.toml``) and 150 MHz (``signoff/blff_150.toml``), at commit a40adc5. The function, the RTL, the outline, the pins and every cell but three are those of 2.0. The 150 MHz grade is signed off: ``make signoff`` ends SIGNOFF PASS on ``signoff/blff_150.toml`` with its release run. The 137.5 MHz grade is not: it ends SIGNOFF OPEN on 2.0's power goal alone, now 69.12 mW against 64.9 mW, and its release run fails on it (run signoff-10).
+Release 2.1 is the 2.0 layout with an ECO of three port drivers, judged as two speed grades of ``clk_core``: 137.5 MHz (``signoff/blff.toml``) and 150 MHz (``signoff/blff_150.toml``), at commit 0ce8f9b (its layout and code are those of a40adc5). The function, the RTL, the outline, the pins and every cell but three are those of 2.0. The 150 MHz grade is signed off: ``make signoff`` ends SIGNOFF PASS on ``signoff/blff_150.toml`` with its release run. The 137.5 MHz grade is not: it ends SIGNOFF OPEN on 2.0's power goal alone, now 69.12 mW against 64.9 mW, and its release run fails on it (run signoff-10).
 
 Run grade-1 judged the 2.0 layout at 150 MHz. It met timing with +0.023 ns of setup slack and every check but one: the core reset's clear of ``cor_out_valid[2]`` reached the pin 0.261 ns after edge F + 3 began, where the interface needs the valid low, because a ``buf_1`` beside its register drove 824 um of wire to the pin. Two layouts built at 150 MHz did not end global route without overflow at the flow's own draw, so 2.1 keeps 2.0's placement and routes and gives the three valid outputs whose drivers stand 820 to 1,030 um from their pins an ``sg13g2_buf_8`` (run eco-2). Those clears now meet at 150 MHz with +0.410 ns at worst, and every valid output's with +0.189 ns.
 

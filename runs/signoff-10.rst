@@ -98,6 +98,19 @@ Every own check passed and every fault target saw its check fail, with the figur
 
 The hand-off tables in ``doc/generated`` and ``doc/generated/blff_150`` were copied from this run. The exception and spare tables were made again from its final database.
 
+Second run, at the commit that records the first
+-------------------------------------------------
+
+Commit 0ce8f9b adds this record's first version, ``runs/signoff.csv``, the pending row's new text, the hand-off and exception tables and the documents to a40adc5, and changes no file that the layout reads. ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of it, with the same lock folder beside it, took 78 minutes and ended as before::
+
+   make signoff: own checks and sign-off at commit 0ce8f9b, status 1
+   make signoff: signoff/blff.toml: SIGNOFF OPEN blff (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, record
+   make signoff: signoff/blff.toml (release run): SIGNOFF FAIL blff (not signed off): 30 passed; failed: goals; not applicable: frozen, rebuilt, levels
+   make signoff: signoff/blff_150.toml: SIGNOFF PASS blff_150: 30 passed; not applicable: frozen, rebuilt, levels, record
+   make signoff: signoff/blff_150.toml (release run): SIGNOFF PASS blff_150: 31 passed; not applicable: frozen, rebuilt, levels
+
+Its final DEF equals that of the first run byte for byte (sha256 ``05747b93c8ef7852...``), it rewrote ``runs/signoff.csv`` equal to the committed file (the clone stayed clean), and the open row now names this run. A clean CI run of 0ce8f9b passed its 23 steps in 8 minutes beside it.
+
 Not done
 --------
 

@@ -6,7 +6,7 @@
 
 The picture is the 2.1 layout of run signoff-10, drawn with its cells and macros only: kernels in two columns with their lane strips between them, the lookahead in the spine, the history in the south band, and the pass-through columns at the west and east edges.
 
-**Status: release 2.1 candidate at commit a40adc5. `signoff/blff_150.toml` is signed off; `signoff/blff.toml` is not.** Release 2.1 is the 2.0 layout with an ECO of three port drivers, judged at both grades. `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit a40adc5 rebuilt it from the RTL in 72 minutes, passed every own check of both grades with its fault target, wrote the hand-off views of both grades, and ran the sign-off command's full and release runs on both configurations (run signoff-10):
+**Status: release 2.1 candidate at commit 0ce8f9b. `signoff/blff_150.toml` is signed off; `signoff/blff.toml` is not.** Release 2.1 is the 2.0 layout with an ECO of three port drivers, judged at both grades. `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit a40adc5 rebuilt it from the RTL in 72 minutes, passed every own check of both grades with its fault target, wrote the hand-off views of both grades, and ran the sign-off command's full and release runs on both configurations (run signoff-10). The same target in a clean clone of commit 0ce8f9b, which adds only records and documents, built the same layout byte for byte in 78 minutes, rewrote `runs/signoff.csv` unchanged and gave the same verdicts:
 
 | Configuration | Full run | Release run |
 |---|---|---|
@@ -25,7 +25,7 @@ The sources hold 1.1's function with 2.0's clock gates. The synthesized netlist 
 
 ## Targets and results
 
-The figures of 2.1 come from the full sign-off runs of both configurations in the clean clone of commit a40adc5 (signoff-10, `runs/signoff.csv`), and the runs that each row names. Those of 2.0 come from signoff-9 and, at 150 MHz, from run grade-1. Later commits change only records and documents. A clean CI run of commit a40adc5 with an empty HOME passed its 23 steps in 7 minutes, beside the sign-off run. Runs are recorded in [runs/](runs/index.rst).
+The figures of 2.1 come from the full sign-off runs of both configurations in the clean clone of commit a40adc5 (signoff-10, `runs/signoff.csv`), and the runs that each row names. Those of 2.0 come from signoff-9 and, at 150 MHz, from run grade-1. Later commits change only records and documents. Clean CI runs with an empty HOME passed their 23 steps in 7 minutes at commit a40adc5 and in 8 minutes at commit 0ce8f9b, each beside a sign-off run. Runs are recorded in [runs/](runs/index.rst).
 
 | Target | Requirement | 2.1 at 137.5 MHz | 2.1 at 150 MHz | 2.0 |
 |---|---|---|---|---|
