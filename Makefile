@@ -1072,3 +1072,7 @@ include reset_classes.mk
 
 # ==== POWER BREAKDOWN ====
 include power.mk
+
+# WIRE ESTIMATE
+# The fitted wire values and their check against extraction (runs/estimate-1.rst).
+include tools/estimate.mk
