@@ -1,5 +1,8 @@
 # UNCONSTRAINED ENDPOINTS
-# The flow stops on any endpoint that no constraint reaches.
+# The flow stops on any endpoint that no constraint reaches. Detailed
+# placement sources the platform's setRC.tcl by name, so the fitted wire
+# values are read again before the estimate.
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 set report $::env(REPORTS_DIR)/3_constraints.rpt
 check_setup -verbose > $report

@@ -29,6 +29,11 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 export DONT_USE_CELLS += sg13g2_dfrbp_1 sg13g2_dfrbpq_2 sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 \
                          sg13g2_sdfrbpq_2 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
 
+# WIRE ESTIMATE
+# Per-layer wire values fitted to sign-off's extraction of release 2.1 replace
+# the platform's setRC.tcl in every stage that loads the design.
+export LAYER_PARASITICS_FILE = $(BLFF_FLOW)/wire_rc.tcl
+
 # FLOORPLAN
 # The outline is frozen with the RTL: it is the one that 53 % starting
 # utilization and a 2:1 core gave the synthesized netlist (standard cells
