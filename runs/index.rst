@@ -466,3 +466,13 @@ One row per run that decided something. A clean CI run at commit 60adc4f reprodu
      - 0 markers, main and extra rules
      - 621,154 (38,951 cells)
      - ``signoff-10.rst``
+   * - estimate-1
+     - ed4a788
+     - wire estimates of the 2.1 layout with fitted wire values, no layout built
+     - +0.606 estimated at global route, against +0.763 with the platform's values and +0.629 extracted
+     - 0
+     - not run
+     - not run
+     - not run
+     - 621,154 (release 2.1)
+     - ``estimate-1.rst``
