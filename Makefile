@@ -9,17 +9,19 @@ RTL_FILES = $(sort $(wildcard rtl/*.sv))
 # 137.5 MHz, and blff_150 at 150 MHz. Each grade sets its period in one file,
 # constraints/GRADE_period.sdc, which every timing session reads before the
 # functional constraints (BLFF_PERIOD_SDC); all other constraints are shared,
-# and signoff/GRADE.toml judges the grade. The layout is built at the blff
-# grade, so its stages read only that grade's period. GRADE picks the grade
+# and signoff/GRADE.toml judges the grade. The layout is built at the faster
+# grade (LAYOUT_GRADE), so its stages read only that grade's period, and both
+# grades judge the one result. GRADE picks the grade
 # of the checks and views that depend on the period, each in folders of its
 # own: make GRADE=blff_150 check-reset-paths, for example.
 GRADES = blff blff_150
 GRADE = blff
+LAYOUT_GRADE = blff_150
 $(if $(filter $(GRADE),$(GRADES)),,$(error GRADE=$(GRADE) is none of $(GRADES)))
 GRADE_SUFFIX = $(patsubst blff%,%,$(GRADE))
 PERIOD_SDC = constraints/$(GRADE)_period.sdc
 export BLFF_PERIOD_SDC = $(PERIOD_SDC)
-OTHER_PERIOD_SDC = $(patsubst %,constraints/%_period.sdc,$(filter-out blff,$(GRADES)))
+OTHER_PERIOD_SDC = $(patsubst %,constraints/%_period.sdc,$(filter-out $(LAYOUT_GRADE),$(GRADES)))
 CONSTRAINTS = $(filter-out $(OTHER_PERIOD_SDC),$(sort $(wildcard constraints/*.sdc)))
 GRADE_CONSTRAINTS = $(sort $(CONSTRAINTS) $(PERIOD_SDC))
 

@@ -14,6 +14,10 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
+# An output's wire to the chip starts at the block's edge, so its transition
+# is bounded there at every corner.
+set_max_transition 0.5 [all_outputs]
+
 # RESETS
 # Both resets are asynchronous to their clocks. A bound of one period of their
 # own clock keeps the reset tree timed, and the release is retimed by the

@@ -1,6 +1,6 @@
-# The layout is built at the 137.5 MHz grade's period, which is set in one
-# place for that grade.
-source constraints/blff_period.sdc
+# The layout is built at the 150 MHz grade's period, which is set in one
+# place for that grade, and serves the 137.5 MHz grade as well.
+source constraints/blff_150_period.sdc
 set link_period 16.0
 source constraints/blff_common.sdc
 source /opt/signoff/sdc.tcl
