@@ -373,6 +373,28 @@ check-floorplan-final: build/flow/finish.done
 check-slices-final: build/flow/finish.done
 	BLFF_DB=$(FINAL_DB) $(PNR_EXE) -exit scripts/check_slices.tcl
 
+# OUTPUT REGISTERS AT THEIR PINS
+# The register behind every functional output stands within
+# OUTPUT_REGISTER_LIMIT um of its pin on the final database; the fault target
+# moves the register of cor_out_valid[0] 120 um away in a copy.
+OUTPUT_REGISTER_LIMIT = 100
+OUTPUT_REGISTERS = build/output_registers
+.PHONY: check-output-registers check-output-registers-fault
+check-output-registers: build/flow/finish.done scripts/check_output_registers.tcl
+	@mkdir -p $(OUTPUT_REGISTERS)
+	BLFF_DB=$(FINAL_DB) BLFF_LIMIT=$(OUTPUT_REGISTER_LIMIT) BLFF_TABLE=$(OUTPUT_REGISTERS)/distances.tsv \
+	  $(PNR_EXE) -exit scripts/check_output_registers.tcl > $(OUTPUT_REGISTERS)/check.log 2>&1; status=$$?; \
+	  grep '^Output registers' $(OUTPUT_REGISTERS)/check.log; exit $$status
+
+check-output-registers-fault: build/flow/finish.done scripts/check_output_registers.tcl tests/faults/move_output_register.tcl
+	@mkdir -p $(OUTPUT_REGISTERS)/fault
+	BLFF_DB=$(FINAL_DB) BLFF_FAULT_DB=$(OUTPUT_REGISTERS)/fault/moved.odb $(PNR_EXE) -exit tests/faults/move_output_register.tcl \
+	  > $(OUTPUT_REGISTERS)/fault/plant.log 2>&1 || { cat $(OUTPUT_REGISTERS)/fault/plant.log; exit 1; }
+	grep '^fault:' $(OUTPUT_REGISTERS)/fault/plant.log
+	! BLFF_DB=$(OUTPUT_REGISTERS)/fault/moved.odb BLFF_LIMIT=$(OUTPUT_REGISTER_LIMIT) \
+	  $(PNR_EXE) -exit scripts/check_output_registers.tcl > $(OUTPUT_REGISTERS)/fault/check.log 2>&1
+	grep 'stands .* um from cor_out_valid\[0\]' $(OUTPUT_REGISTERS)/fault/check.log
+
 equiv-final: build/equiv_final/PASS
 
 build/flow/final_no_scan_out.v: build/flow/finish.done
@@ -1020,7 +1042,7 @@ SIGNOFF_ARGS =
 SIGNOFF_THREADS = 12
 GRADE_CHECKS = check-reset-paths check-reset-paths-fault reset-classes reset-classes-fault \
                check-handoff-models check-handoff-models-fault power-window whole-run-power valid-clears
-OWN_CHECKS = check-floorplan-final check-slices-final equiv-final check-scan-final check-reset-x check-reset-x-final \
+OWN_CHECKS = check-floorplan-final check-slices-final check-output-registers check-output-registers-fault equiv-final check-scan-final check-reset-x check-reset-x-final \
              check-exceptions check-exceptions-fault check-lef check-lef-fault check-handoff-netlist-fault \
              check-flag-mutants check-flag-mutants-fault check-model check-model-fault \
              check-input-antenna check-input-antenna-fault check-pins-kept check-pins-kept-fault \

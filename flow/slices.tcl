@@ -11,3 +11,4 @@ foreach site $sites {
 puts "Slices: [llength $sites] registers fixed at their sites"
 
 source $::env(BLFF_FLOW)/passthru_repeaters.tcl
+source $::env(BLFF_FLOW)/output_sites.tcl

@@ -16,7 +16,7 @@ read_db $::env(BLFF_DB)
 set ::clock_tree_built 1
 read_sdc constraints/blff_flow.sdc
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+source flow/wire_rc.tcl
 estimate_parasitics -placement
 
 proc mean {values} {
