@@ -13,6 +13,7 @@ export CTS_BUF_DISTANCE = 500
 export CTS_MAX_SLEW = 0.17
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) -max_slew $(CTS_MAX_SLEW) $(PNR_CTS_OPTIONS)
 export BLFF_MACRO_CLOCK_OFFSET = 1.0
+export BLFF_OUTPUT_CLOCK_LAG = 0.2
 export PRE_CTS_TCL = $(BLFF_FLOW)/cts_macro_offset.tcl
 
 # REPAIR AFTER THE TREE

@@ -17,3 +17,16 @@ foreach cell [get_cells -hierarchical *u_macro] {
 }
 set_clock_latency [expr {-$::env(BLFF_MACRO_CLOCK_OFFSET)}] $sram_clocks
 puts "Clock: [llength $sram_clocks] SRAM clock pins asked to lead by $::env(BLFF_MACRO_CLOCK_OFFSET) ns"
+
+# OUTPUT REGISTER CLOCK LAG
+# A register beside its pin reaches the port with little more than its
+# clock-to-output time, which misses the hold budget at the fast corner. The
+# output registers ask for their edge BLFF_OUTPUT_CLOCK_LAG later than the
+# others, so that the delay comes from the tree and no hold buffer has to
+# find room in the crowded strip at the pins.
+source $::env(BLFF_FLOW)/output_registers.tcl
+set output_clocks [lmap entry [output_registers] {
+  get_pins -of_objects [get_cells [[lindex $entry 1] getName]] -filter "name == CLK"
+}]
+set_clock_latency $::env(BLFF_OUTPUT_CLOCK_LAG) $output_clocks
+puts "Clock: [llength $output_clocks] output register clock pins asked to lag by $::env(BLFF_OUTPUT_CLOCK_LAG) ns"

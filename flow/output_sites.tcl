@@ -1,15 +1,9 @@
 # OUTPUT REGISTERS AT THEIR PINS
-# The register behind each correction and link output is fixed at the free
-# site nearest its pin, so that the chip sees a clock-to-output time set
-# inside the block, and the core reset's clear of a valid output ends at the
-# pin. The pass-through outputs have their sites already (slice_sites.tcl).
-# Registers go in the order of their pins along the edge, from the top down,
-# each to the site with the least distance along x plus y from its pin within
-# the band that output_band gives. Rows that a macro cuts inside the band are
-# left alone: the strip beside lane 5's kernel carries the edge's vertical
-# wires. The correction pins nearest that kernel choose first, and no east
-# register stands above the one before it, so that the wires to the pins
-# keep the pins' order and cross no row.
+# The register behind each correction and link output is fixed beside its
+# pin, within output_band of it, so that the chip sees a clock-to-output time
+# set inside the block, and the core reset's clear of a valid output ends at
+# the pin. The pass-through outputs have their sites already
+# (slice_sites.tcl).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -22,42 +16,13 @@ namespace eval output_sites {
   variable occupied {}
 }
 
-proc output_sites::register {net} {
-  for {set depth 0} {$depth < 16} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_s?dfrbpq?_} $master]} {
-      return $inst
-    }
-    if {![regexp {^sg13g2_(buf|inv)} $master]} {
-      return ""
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
-        set net [$iterm getNet]
-      }
-    }
-  }
-  return ""
-}
 
 # REGISTERS BY PIN
+source $::env(BLFF_FLOW)/output_registers.tcl
 set outputs {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "OUTPUT" || ![regexp {^(cor_out_|tl_out_)} [$bterm getName]]} continue
-  set register [output_sites::register [$bterm getNet]]
-  if {$register eq ""} {
-    error "Output sites: [$bterm getName] is not driven by a register"
-  }
+foreach entry [output_registers] {
+  lassign $entry bterm register
+  if {![regexp {^(cor_out_|tl_out_)} [$bterm getName]]} continue
   set pin [$bterm getBBox]
   set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
