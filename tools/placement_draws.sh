@@ -8,7 +8,10 @@
 # hold at global route. The options replace the flow's GLOBAL_PLACEMENT_ARGS
 # for these runs: pass "" for the placer's defaults, or the flow's own value
 # to judge it. Each draw empties build/flow first, so run it in a scratch
-# checkout, never in one whose build is wanted. Used by run groute-8.
+# checkout, never in one whose build is wanted. Each draw's folder keeps its
+# placed DEF, route guides, overflow picture and congestion report, for the
+# passage analysis (scripts/passage_demand.py). Used by runs groute-8 and
+# groute-9.
 set -u
 if [ $# -lt 3 ]; then
   echo "usage: tools/placement_draws.sh LABEL \"PLACEMENT OPTIONS\" SEED..." >&2
@@ -46,7 +49,8 @@ for seed in "$@"; do
   fi
   timing=$(grep -h '^5_grt: ' build/flow/groute.log | sed 's/^5_grt: //' | paste -sd'|')
   mkdir -p build/draws/$label-$seed
-  cp build/flow/groute_overflow.png build/draws/$label-$seed/ 2>/dev/null
+  cp build/flow/groute_overflow.png build/flow/groute.def build/flow/results/ihp-sg13g2/blff/base/route.guide \
+    build/draws/$label-$seed/ 2>/dev/null
   [ -f "$report" ] && cp "$report" build/draws/$label-$seed/
   printf '%s seed %s: %s tracks on %s edges | %s\n' "$label" "$seed" "$tracks" "$edges" "$timing" | tee -a "$out"
 done
