@@ -247,41 +247,7 @@ $(FINAL_DIR)/blff_floorplan.png: build/flow/finish.done flow/floorplan_picture.t
 check-slices-route: build/flow/route.done
 	BLFF_DB=$(ROUTE_DB) $(PNR_EXE) -exit scripts/check_slices.tcl
 
-# ECO OF THE VALID OUTPUTS' DRIVERS
-# The routed and filled database takes the strong driver on every valid
-# output whose driver stands more than ECO_DISTANCE um from its pin
-# (flow/eco_port_drivers.tcl), and the finish stage starts from the result.
-# At the slow corner a buf_1 takes about 5 ns/pF, and the wire about
-# 0.25 fF/um, so the 0.5 ns that the narrowest valid output leaves for its
-# driver and wire at 150 MHz hold about 400 um (plan.rst, Revision 2.1). The
-# route stage's own database (5_3_fillcell.odb) stays as it was routed, and
-# the route-stage reports describe it.
-ECO_DIR = build/flow/eco
-ECO_DRIVER = sg13g2_buf_8
-ECO_DISTANCE = 300
-ECO_DISPLACEMENT = 20 4
-ECO_FILES = flow/eco_port_drivers.tcl flow/groute_layers.tcl flow/config_finish.mk
-LATE_FLOW_FILES += flow/eco_port_drivers.tcl
-
-build/flow/eco_inputs.sha: FORCE
-	$(call content_stamp,$(ECO_FILES),$(PNR_EXE) -version; echo $(ECO_DRIVER) $(ECO_DISTANCE) $(ECO_DISPLACEMENT))
-
-build/flow/eco.done: build/flow/route.done build/flow/eco_inputs.sha
-	rm -rf $(ECO_DIR) $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/6_* build/flow/finish.done && mkdir -p $(ECO_DIR)
-	BLFF_DB=$(FLOW_RESULTS)/5_3_fillcell.odb BLFF_ECO_DB=$(FLOW_RESULTS)/5_4_eco.odb BLFF_ECO_DIR=$(ECO_DIR) \
-	  BLFF_THREADS=$(FLOW_THREADS) BLFF_ECO_DRIVER=$(ECO_DRIVER) BLFF_ECO_DISTANCE=$(ECO_DISTANCE) \
-	  BLFF_ECO_DISPLACEMENT="$(ECO_DISPLACEMENT)" FILL_CELLS="$$(sed -n 's/^export FILL_CELLS = //p' flow/config_finish.mk)" \
-	  $(PNR_EXE) -exit flow/eco_port_drivers.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
-	grep '^ECO:' $(ECO_DIR)/eco.log
-	if ! grep -q '^ECO: no driver to change' $(ECO_DIR)/eco.log; then \
-	  ! grep '$(PNR_OVERFLOW_MESSAGE)' $(ECO_DIR)/eco.log || { echo "ECO: global route overflows"; exit 1; }; \
-	  test -f $(ECO_DIR)/droute_drc.rpt -a ! -s $(ECO_DIR)/droute_drc.rpt || { echo "ECO: the router left violations"; exit 1; }; \
-	  test -f $(ECO_DIR)/antennas.log -a ! -s $(ECO_DIR)/antennas.log || { echo "ECO: antenna violations"; exit 1; }; \
-	fi
-	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
-	touch $@
-
-build/flow/finish.done: build/flow/eco.done
+build/flow/finish.done: build/flow/route.done
 	rm -rf $(FINAL_DIR) $(FLOW_RESULTS)/6_*
 	$(ORFS_LATE) DESIGN_CONFIG=$(CURDIR)/flow/config_finish.mk do-finish do-gds \
 	  > build/flow/finish.log 2>&1 || { tail -40 build/flow/finish.log; exit 1; }
