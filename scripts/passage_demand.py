@@ -17,7 +17,7 @@ PASS_CELLS = re.compile(r"sg13g2_(buf|inv|dlygate|dlyb)")
 REGISTER_CELLS = re.compile(r"sg13g2_(s?df|dl[hl]|sdf)")
 GENERIC_NET = re.compile(r"^(_\d+_|net\d+|rebuffer\d+|split\d+|fanout\d+|clone\d+|wire\d+|max_cap\d+|"
                          r"max_length\d+|hold\d+|input\d+|output\d+|place\d+|load_slew\d+|clknet_.*|"
-                         r"delaynet_.*|repair.*|\S*ANTENNA\S*)$")
+                         r"delaynet_.*|repair.*|\S*ANTENNA\S*|\S*_\d+_net|reset_tree_\S*|passthru_repeater_\S*)$")
 
 
 def fail(message):
@@ -376,7 +376,7 @@ def read_guides(path, grid):
         fail(f"no guides on {', '.join(SIGNAL_LAYERS)} in {path}")
     if off_grid > 0.01 * (on_grid + off_grid):
         fail(f"{off_grid} of {on_grid + off_grid} guide corners in {path} miss the {GCELL} um gcell grid")
-    return guides
+    return guides, on_grid, off_grid
 
 
 # GCELL GRID
@@ -675,7 +675,8 @@ def analyse(draw, args, layers, adjustments, cells):
     if not macros:
         fail(f"no SRAM macro of the given LEFs is placed in {draw['def']}")
     capacity = capacities(design, layers, adjustments, grid, macros)
-    guides = read_guides(draw["guide"], grid)
+    guides, on_grid, off_grid = read_guides(draw["guide"], grid)
+    draw["grid_note"] = f"{on_grid} of {on_grid + off_grid} inner guide corners on the {GCELL} um grid"
     demand, crossing = demands(guides, layers, grid, design)
     report = read_report(draw["report"], grid, design["units"]) if draw["report"] else []
     return {"design": design, "grid": grid, "capacity": capacity, "demand": demand, "crossing": crossing,
@@ -798,7 +799,7 @@ def main():
             for member in members:
                 cuts[member[2] if vertical else member[1]].append(member)
             best = None
-            for cut, edges in cuts.items():
+            for cut, edges in sorted(cuts.items()):
                 per_layer = {name: (sum(int(result["demand"][name][m[1], m[2]]) for m in edges),
                                     sum(int(result["capacity"][name]["capacity"][m[1], m[2]]) for m in edges),
                                     sum(int(result["capacity"][name]["tracks"][m[1], m[2]]) for m in edges),
@@ -812,14 +813,16 @@ def main():
             router = {(e["column"], e["row"]): e for e in result["report"] if e["vertical"] == vertical}
             router_over = sum(router[(m[1], m[2])]["overflow"] for m in members if (m[1], m[2]) in router)
             nets = set()
-            for member in members:
+            for member in edges:
                 for layer, net in result["crossing"].get(member, []):
                     nets.add(net)
             tracer = result.setdefault("tracer", Tracer(result["design"], cells))
             counts = collections.Counter(tracer.source(net) for net in nets)
             context = surroundings(result, box)
-            rows.append({"context": context, "passage": number, "draw": label, "direction": "V" if vertical else "H", "box": box,
-                         "edges": len(members), "edges_over": sum(1 for m in members if (m[1], m[2]) in router),
+            first_cut = edge_box(result["grid"], *edges[0], units)
+            cut_at = (first_cut[1] + first_cut[3]) / 2 if vertical else (first_cut[0] + first_cut[2]) / 2
+            rows.append({"passage": number, "draw": label, "direction": "V" if vertical else "H", "box": box,
+                         "cut_at": cut_at, "context": context, "edges": len(members), "edges_over": sum(1 for m in members if (m[1], m[2]) in router),
                          "router_over": router_over, "cut_edges": len(edges), "shortage": shortage,
                          "per_layer": per_layer, "draws": labels, "groups": counts.most_common(args.groups),
                          "nets": len(nets)})
@@ -827,7 +830,7 @@ def main():
     # OUTPUT
     all_layers = list(SIGNAL_LAYERS)
     header = ["passage", "draw", "direction", "x1_um", "y1_um", "x2_um", "y2_um", "edges", "edges_over_here",
-              "router_overflow", "cut_edges", "shortage"]
+              "router_overflow", "cut_at_um", "cut_edges", "shortage"]
     for name in all_layers:
         header += [f"{name}_demand", f"{name}_capacity", f"{name}_tracks", f"{name}_lost_power",
                    f"{name}_lost_macro", f"{name}_lost_pin"]
@@ -835,7 +838,8 @@ def main():
     lines = ["\t".join(header)]
     for row in rows:
         fields = [row["passage"], row["draw"], row["direction"], *(f"{value:.1f}" for value in row["box"]),
-                  row["edges"], row["edges_over"], row["router_over"], row["cut_edges"], row["shortage"]]
+                  row["edges"], row["edges_over"], row["router_over"], f"{row['cut_at']:.1f}", row["cut_edges"],
+                  row["shortage"]]
         for name in all_layers:
             value = row["per_layer"].get(name)
             fields += list(value[:3]) + [value[3]["power"], value[3]["macro"], value[3]["pin"]] if value else [""] * 6
@@ -848,7 +852,10 @@ def main():
     with open(args.out + "_edges.tsv", "w") as handle:
         handle.write("\n".join(edge_lines) + "\n")
 
-    text = ["Agreement with the router's reports", ""] + summary + ["", "Passages (tightest cut of each, in each "
+    directions = ", ".join(f"{name} {layers[name]['direction'].lower()}" for name in SIGNAL_LAYERS)
+    grids = [f"{draw['label']}: {draw['grid_note']}" for draw in draws]
+    text = [f"Directions from the technology LEF: {directions}", ""] + grids + ["", "Agreement with the router's reports",
+                                                                            ""] + summary + ["", "Passages (tightest cut of each, in each "
             "draw where it overflows)", ""]
     text.append(f"{'#':>3} {'draw':<12} {'dir':<3} {'box (um)':<32} {'edges':>7} {'short':>5}  "
                 + "  ".join(f"{name:>17}" for name in all_layers) + "  groups")
