@@ -432,8 +432,12 @@ def capacities(design, layers, adjustments, grid, macros):
             start, stop = (y1, y2) if vertical else (x1, x2)
             first = int(np.searchsorted(positions, low - reach, side="right"))
             last = int(np.searchsorted(positions, high + reach, side="left"))
-            kind = "power" if index < len(design["power"]) else "macro" if index < len(design["power"]) + len(macros) \
-                else "pin"
+            if index < len(design["power"]):
+                kind = "power"
+            elif index < len(design["power"]) + len(macros):
+                kind = "macro"
+            else:
+                kind = "pin"
             if kind == "macro":
                 # A macro closes an edge only where it crosses the line
                 # between the edge's two gcells, as the router counts it:
@@ -628,7 +632,8 @@ def surroundings(result, box):
     for layer, mx1, my1, mx2, my2, name in result["macros"]:
         if layer != "Metal3":
             continue
-        if mx1 / units < x2 + GCELL and mx2 / units > x1 - GCELL and my1 / units < y2 + GCELL and my2 / units > y1 - GCELL:
+        if (mx1 / units < x2 + GCELL and mx2 / units > x1 - GCELL
+                and my1 / units < y2 + GCELL and my2 / units > y1 - GCELL):
             near.append(f"{unescape(name).split('.u_macro')[0]} ({mx1 / units:.1f},{my1 / units:.1f})-"
                         f"({mx2 / units:.1f},{my2 / units:.1f})")
     ports = sum(1 for port in design["ports"].values() for shape in port["shapes"][:1]
@@ -741,7 +746,7 @@ def main():
         if not draw["report"]:
             summary.append(f"{draw['label']}: no congestion report, taken as a draw without overflow")
             continue
-        matches = {"capacity": 0, "usage": 0, "style": 0}
+        matches = {"capacity": 0, "usage": 0, "style": 0, "overflow": 0}
         capacity_error = usage_error = 0
         for edge in result["report"]:
             names = direction_layers(layers, edge["vertical"])
@@ -749,6 +754,9 @@ def main():
             capacity = sum(int(result["capacity"][name]["capacity"][key]) for name in names)
             style = sum(int(result["capacity"][name]["router_style"][key]) for name in names)
             demand = sum(int(result["demand"][name][key]) for name in names)
+            layer_over = sum(max(0, int(result["demand"][name][key]) - int(result["capacity"][name]["capacity"][key]))
+                             for name in names)
+            matches["overflow"] += layer_over == edge["overflow"]
             matches["capacity"] += capacity == edge["capacity"]
             matches["style"] += style == edge["capacity"]
             matches["usage"] += demand == edge["usage"]
@@ -775,7 +783,9 @@ def main():
         summary.append(f"{draw['label']}: {count} overflowing edges in the router's report; capacity equal on "
                        f"{matches['capacity']} (mean miss {capacity_error / count:.2f} tracks), with the "
                        f"adjustment before the blockages on {matches['style']}; demand equal to the router's usage "
-                       f"on {matches['usage']} (mean miss {usage_error / count:.2f}); {unreported} other edges over capacity "
+                       f"on {matches['usage']} (mean miss {usage_error / count:.2f}); overflow summed over the layers "
+                       "equal to "
+                       f"the router's congestion on {matches['overflow']}; {unreported} other edges over capacity "
                        "by this count")
 
     # PASSAGE TABLE
@@ -795,8 +805,12 @@ def main():
         box = (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
         for label in labels:
             result = results[label]
+            # Only the edges that are over in this draw count, so that free
+            # tracks elsewhere on the cut do not hide a shortage.
+            router = {(e["column"], e["row"]): e for e in result["report"] if e["vertical"] == vertical}
+            over = [m for m in members if (m[1], m[2]) in router]
             cuts = collections.defaultdict(list)
-            for member in members:
+            for member in over:
                 cuts[member[2] if vertical else member[1]].append(member)
             best = None
             for cut, edges in sorted(cuts.items()):
@@ -807,10 +821,12 @@ def main():
                                      for kind, table in result["capacity"][name]["lost"].items()})
                              for name in names}
                 shortage = sum(value[0] - value[1] for value in per_layer.values())
-                if best is None or shortage > best[0]:
-                    best = (shortage, cut, edges, per_layer)
-            shortage, cut, edges, per_layer = best
-            router = {(e["column"], e["row"]): e for e in result["report"] if e["vertical"] == vertical}
+                overflow = sum(max(0, int(result["demand"][name][m[1], m[2]])
+                                   - int(result["capacity"][name]["capacity"][m[1], m[2]]))
+                               for name in names for m in edges)
+                if best is None or (overflow, shortage) > best[0]:
+                    best = ((overflow, shortage), cut, edges, per_layer)
+            (overflow, shortage), cut, edges, per_layer = best
             router_over = sum(router[(m[1], m[2])]["overflow"] for m in members if (m[1], m[2]) in router)
             nets = set()
             for member in edges:
@@ -822,15 +838,16 @@ def main():
             first_cut = edge_box(result["grid"], *edges[0], units)
             cut_at = (first_cut[1] + first_cut[3]) / 2 if vertical else (first_cut[0] + first_cut[2]) / 2
             rows.append({"passage": number, "draw": label, "direction": "V" if vertical else "H", "box": box,
-                         "cut_at": cut_at, "context": context, "edges": len(members), "edges_over": sum(1 for m in members if (m[1], m[2]) in router),
+                         "cut_at": cut_at, "context": context, "edges": len(members), "edges_over": len(over),
                          "router_over": router_over, "cut_edges": len(edges), "shortage": shortage,
+                         "overflow": overflow,
                          "per_layer": per_layer, "draws": labels, "groups": counts.most_common(args.groups),
                          "nets": len(nets)})
 
     # OUTPUT
     all_layers = list(SIGNAL_LAYERS)
     header = ["passage", "draw", "direction", "x1_um", "y1_um", "x2_um", "y2_um", "edges", "edges_over_here",
-              "router_overflow", "cut_at_um", "cut_edges", "shortage"]
+              "router_overflow", "cut_at_um", "cut_edges", "shortage", "layer_overflow"]
     for name in all_layers:
         header += [f"{name}_demand", f"{name}_capacity", f"{name}_tracks", f"{name}_lost_power",
                    f"{name}_lost_macro", f"{name}_lost_pin"]
@@ -839,7 +856,7 @@ def main():
     for row in rows:
         fields = [row["passage"], row["draw"], row["direction"], *(f"{value:.1f}" for value in row["box"]),
                   row["edges"], row["edges_over"], row["router_over"], f"{row['cut_at']:.1f}", row["cut_edges"],
-                  row["shortage"]]
+                  row["shortage"], row["overflow"]]
         for name in all_layers:
             value = row["per_layer"].get(name)
             fields += list(value[:3]) + [value[3]["power"], value[3]["macro"], value[3]["pin"]] if value else [""] * 6
@@ -854,12 +871,12 @@ def main():
 
     directions = ", ".join(f"{name} {layers[name]['direction'].lower()}" for name in SIGNAL_LAYERS)
     grids = [f"{draw['label']}: {draw['grid_note']}" for draw in draws]
-    text = [f"Directions from the technology LEF: {directions}", ""] + grids + ["", "Agreement with the router's reports",
-                                                                            ""] + summary + ["", "Passages (tightest cut of each, in each "
-            "draw where it overflows)", ""]
-    text.append(f"{'#':>3} {'draw':<12} {'dir':<3} {'box (um)':<32} {'edges':>7} {'short':>5}  "
+    text = [f"Directions from the technology LEF: {directions}", ""] + grids
+    text += ["", "Agreement with the router's reports", ""] + summary
+    text += ["", "Passages (tightest cut of each, in each draw where it overflows)", ""]
+    text.append(f"{'#':>3} {'draw':<12} {'dir':<3} {'box (um)':<32} {'edges':>7} {'over/short':>10}  "
                 + "  ".join(f"{name:>17}" for name in all_layers) + "  groups")
-    text.append(f"{'':>3} {'':<12} {'':<3} {'':<32} {'':>7} {'':>5}  "
+    text.append(f"{'':>3} {'':<12} {'':<3} {'':<32} {'':>7} {'':>10}  "
                 + "  ".join(f"{'dem/cap (lost)':>17}" for _ in all_layers))
     for row in rows:
         cells_text = []
@@ -873,8 +890,19 @@ def main():
         box = "({:.1f},{:.1f})-({:.1f},{:.1f})".format(*row["box"])
         edges = f"{row['edges_over']}/{row['edges']}"
         text.append(f"{row['passage']:>3} {row['draw']:<12} {row['direction']:<3} {box:<32} {edges:>7} "
-                    f"{row['shortage']:>5}  " + "  ".join(cells_text) + "  "
+                    f"{row['overflow']:>4}/{row['shortage']:<4}  " + "  ".join(cells_text) + "  "
                     + "; ".join(f"{group} ({count})" for group, count in row["groups"][:3]))
+    text += ["", f"Passages by overflow summed over the {len(draws)} draws", "",
+             f"{'#':>3} {'dir':<3} {'box (um)':<32} {'draws':>5} {'sum':>5} {'worst':>5}  overflow/shortage by draw"]
+    totals = collections.defaultdict(list)
+    for row in rows:
+        totals[row["passage"]].append(row)
+    for number, group in sorted(totals.items(), key=lambda item: -sum(row["overflow"] for row in item[1])):
+        box = "({:.1f},{:.1f})-({:.1f},{:.1f})".format(*group[0]["box"])
+        overflows = [row["overflow"] for row in group]
+        text.append(f"{number:>3} {group[0]['direction']:<3} {box:<32} {len(group):>5} {sum(overflows):>5} "
+                    f"{max(overflows):>5}  " + " ".join(f"{row['draw']}:{row['overflow']}/{row['shortage']}"
+                                                        for row in group))
     with open(args.out + ".txt", "w") as handle:
         handle.write("\n".join(text) + "\n")
     print("\n".join(summary))
