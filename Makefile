@@ -158,6 +158,20 @@ groute-margin: build/flow/groute.done
 	echo "Margin: $$(grep -c '^violation type' build/flow/margin_$(MARGIN_EXTRA).rpt) overflowing edges at $(MARGIN_EXTRA) over the adjustments"
 	grep -A3 '^violation type' build/flow/margin_$(MARGIN_EXTRA).rpt | grep 'bbox' || true
 
+# PASSAGES
+# Per-layer demand and capacity of every overflowing gcell edge, over the
+# draws that tools/placement_draws.sh kept under build/draws/DRAWS-SEED.
+DRAWS ?= flow
+.PHONY: passages check-passage-fault
+passages:
+	@mkdir -p build/passages
+	python3 scripts/passage_demand.py --layers flow/routing_layers.tcl --out build/passages/$(DRAWS) \
+	  $(wildcard build/draws/$(DRAWS)-*/) > build/passages/$(DRAWS).log 2>&1 || { tail -5 build/passages/$(DRAWS).log; exit 1; }
+	sed -n '/^Passages by overflow/,$$p' build/passages/$(DRAWS).txt
+
+check-passage-fault:
+	bash tests/passage/run.sh
+
 build/flow/cts_inputs.sha: FORCE
 	$(call content_stamp,$(CTS_FILES),$(PNR_EXE) -version)
 

@@ -38,11 +38,13 @@ step slices_fault make check-slices-fault
 step equiv_place make equiv-place
 step early make early
 step early_150 make GRADE=blff_150 early
+step passage_fault make check-passage-fault
 
 # CLOCK TREE, ROUTING AND GDS
 step finish make finish
 step floorplan_final make check-floorplan-final
 step slices_final make check-slices-final
+step output_registers make check-output-registers check-output-registers-fault
 step equiv_final make equiv-final
 step scan_shift_final make check-scan-final
 step signoff_layout signoff run signoff/blff.toml --only crossings,slack -j 8 --out build/signoff-ci-layout
