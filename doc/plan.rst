@@ -581,3 +581,190 @@ The ECO is judged by:
 If the ECO misses, the next attempt moves the six ``cor_out_valid`` registers to the east edge beside their pins by the slice script, which puts the long wire on the full-cycle path into them.
 
 The ECO met every point above (runs eco-2 and signoff-10). The clear of every valid output meets at 150 MHz with +0.189 ns at worst, ``signoff/blff_150.toml`` ends SIGNOFF PASS with its release run, and ``signoff/blff.toml`` ends SIGNOFF OPEN on the power goal alone at 69.12 mW, 0.001 mW above 2.0.
+
+Revision 3.0
+------------
+
+Release 3.0 is one new layout of the frozen RTL, built for 150 MHz, that serves both grades. Release 2.1 signs off at 150 MHz on a layout built for 137.5 MHz, with 23 ps of setup margin, a global route that ends without overflow only at the flow's own draw of the placer (1 to 17 tracks at the other seven), and correction outputs whose registers stand 800 to 1,030 um from their pins with transitions up to 1.27 ns (run signoff-10). The chip takes 3.0 in the same place: outline, die, pin order and all 995 pin shapes stay those of 1.1 (``make check-pins-kept``). The locked limits of both grades, the bench and the model stay as they are. 3.0 replaces 2.1 at a grade only if that grade's verdict is no worse than 2.1's.
+
+The work goes in this order, since each step changes the demand that the next one measures: the wire estimate, then the period and the outputs, then the floorplan at the passages that the build of the first two steps overflows.
+
+Wire estimate
+~~~~~~~~~~~~~
+
+Placement, repair and global route price wires with per-layer values (``set_layer_rc``) and, before global route, one value for signal wires and one for clock wires (``set_wire_rc``). From this revision on these come from ``flow/wire_rc.tcl``, fitted to sign-off's own extraction of release 2.1, and not from the platform's ``setRC.tcl``. The platform's values were fitted on other designs with the cuts lumped into the wires. On 2.1 they give 0.78 times the extracted capacitance on nets over 300 um, mostly because Metal5, which carries 39% of our signal wire, is given 0.086 fF/um where the extraction has 0.146 fF/um. Their cuts have 2 ohms where the technology LEF and sign-off have 20.
+
+We derive the set as follows (``make wire-rc``, ``scripts/fit_wire_rc.py``):
+
+* For every signal net of the final DEF we sum the routed length on each of Metal1 to Metal5 and count the cuts on Via1 to Via4. Sign-off's typical SPEF gives each net's total capacitance and the sum of its resistors.
+* The capacitance is fitted to the lengths, and the resistance to the lengths and the cuts, by least squares weighted by 1/length. Each micron then counts alike, and the set keeps the extracted total.
+* The fit is made on the typical extraction. The set has no corners, so the slow corner sees 1/1.12 of sign-off's wire capacitance and the fast corner 1/0.88 of it. A set taken from the slow corner would make hold repair at the fast corner see 1.27 times sign-off's capacitance, and per-corner values make the router's global-route estimate change its model (run route-2).
+* Metal1 carries no routed wire in this block, so it keeps the platform's resistance and its placeholder capacitance of 1e-10 pF/um.
+* ``set_wire_rc -signal`` is the mean of the layer values weighted by the routed length of the signal nets on each layer. The clock nets have 0.8 times the signal nets' capacitance per micron, so ``-clock`` is weighted in the same way from a fit of the 1,188 clock nets alone.
+
+The values fitted on 38,013 signal nets (3.02 m of wire) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - R (kOhm/um)
+     - C (pF/um)
+     - Share of signal wire
+   * - Metal2
+     - 4.44e-4
+     - 1.41e-4
+     - 0.13
+   * - Metal3
+     - 4.43e-4
+     - 1.74e-4
+     - 0.30
+   * - Metal4
+     - 4.34e-4
+     - 1.70e-4
+     - 0.17
+   * - Metal5
+     - 4.40e-4
+     - 1.46e-4
+     - 0.39
+   * - ``set_wire_rc -signal``
+     - 4.40e-4
+     - 1.58e-4
+     - 
+   * - ``set_wire_rc -clock``
+     - 4.36e-4
+     - 1.26e-4
+     - 
+
+Each cut fits to 20.0 to 20.1 ohms, the LEF's value. The resistance fits every net within 0.4%. The capacitance has an rms error of 21% per net from the neighbours of each wire, and its total in each length bin lies within 0.93 to 1.02 of the extraction.
+
+The set is judged as in run route-2: the global-route estimate of the 2.1 database must move toward the extracted figure (``make estimate-check``). At the slow corner it reads +0.606 ns where the platform's values read +0.763 ns and sign-off's extraction +0.629 ns. At 150 MHz the figures are +0.000, +0.157 and +0.023 ns. The estimate therefore turns from 134 ps optimistic to 23 ps pessimistic. It still reads the long correction outputs' transitions 13 to 31% below the extracted ones, from the missing slow-corner scale and from global routes shorter than the routed wires.
+
+The placement estimate moves the other way, from +0.636 to +0.780 ns against +0.629 ns, because it prices the shorter Steiner length and no cuts beyond one per pin. The repair after the clock tree works on that estimate, so a layout built with the set must be judged at the clock tree as well as at global route (run estimate-1).
+
+The flow reads the set through ``LAYER_PARASITICS_FILE`` in every stage that loads the design. Detailed placement sources the platform's file by name, so the check after it reads the set again. A change of ``flow/wire_rc.tcl`` reruns the whole layout. The set is fitted again (``make wire-rc``) when the layer usage of a new layout departs from 2.1's.
+
+Period and output transition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout's own constraints (``constraints/blff_flow.sdc``) read the 150 MHz grade's period file, so synthesis, placement, repair and the clock tree aim at 6.6667 ns, and both configurations judge the one result. The 137.5 MHz grade's figures are then those of the same paths with 0.606 ns more. The shared constraints (``constraints/blff_common.sdc``) put a maximum transition of 0.5 ns on every output, so that repair and sign-off's electrical check judge it at every corner.
+
+Registers at the output pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each functional output (``cor_out_*``, ``pt_out_*``, ``tl_out_*``, 488 ports) must leave from a register within 100 um of its pin, measured in a straight line between the pin's and the register's centres (``make check-output-registers``). The 257 pass-through registers already stand at their slice sites, one to a row at the east edge. ``flow/output_sites.tcl`` fixes the other 231 before global placement, and global placement then places the logic around them. No stage is added: the correction still leaves at edge S(p) + 262.
+
+* The 198 correction pins lie on the east edge between y = 159.2 and 331.8 um, right under lane 5's kernel, whose halo starts at 320.4 um. A scan register is 16.8 um wide and each row's edge site holds its pass-through register, so four correction registers fit in a row within 100 um of the pin. Some rows hold lane 5's last slice registers too, so the 198 registers take 52 rows, down to y = 121 um.
+* The registers fill the full rows under the kernel from the top down, each row from the edge inwards, in the order of their pins, so that their wires to the pins keep the pins' order. The strip beside the kernel is left to the edge's vertical wires. The farthest register stands 92.7 um from its pin (121.7 um along x plus y).
+* The 33 link registers stand in the top rows under their pins on the north edge.
+* Only the input ports get a port buffer. An output buffer that placement puts outside the crowded strip takes its wire out of the strip and back.
+
+A register beside its pin reaches the port in its clock-to-output time alone, 0.12 to 0.17 ns at the fast corner. The port's hold budget counts from the mean register arrival with 0.05 ns of uncertainty, and the flow repairs to 0.1 ns beyond that, so hold repair put a delay cell on all 488 outputs. The crowded strip had no room for them, so they stood up to a few hundred um away, and every output wire left the strip and came back. The first build gave 16 to 505 tracks of overflow over eight draws, most of it in the strip beside the east kernels (run groute-9). The output registers are therefore clocked 0.2 ns after the others (``BLFF_OUTPUT_CLOCK_LAG``, which the tree builder takes as skew, as it does the SRAM offset). The ports' setup budget is 6.667 - 3.3 - 0.22 = 3.15 ns from the mean arrival, so the lag costs nothing there, and the full-cycle paths into these registers gain 0.2 ns. No output then takes a delay cell.
+
+2.1's ECO of the valid outputs' drivers finds no driver far from its pin on this layout, so it leaves the flow. Release 2.1 is rebuilt from its own commit.
+
+Passages after the first two steps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the estimate, the period and the outputs in, the layout was built to global route over eight draws of the placer (``tools/placement_draws.sh``, run groute-9). Every draw ends 1 or 2 tracks over, the flow's own draw (seed 1) 1 track:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - Tracks over
+     - 1
+     - 1
+     - 2
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+
+``scripts/passage_demand.py`` derives from each draw's route guides, per layer, the demand and the capacity of every edge that overflows. It counts as the router does: blocked tracks come off first and the layer adjustment after them, a macro closes an edge only where it crosses the line between the edge's gcells, and a clock net with the wider rule takes three tracks. Its usage and its capacity each equal the router's on 7 of the 9 reported edges, and miss by one track on the others. Grouped into passages at their tightest cut:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Passage
+     - Where (um)
+     - Draws
+     - Metal3 demand/capacity (lost)
+     - Metal5 demand/capacity (lost)
+     - Main nets
+   * - 1
+     - lane 1's channel floor above its kernel, 756 to 770, 605 to 612
+     - 2
+     - 10/9 (0)
+     - 15/15 (0)
+     - the control's kernel select, lane 1's rounding
+   * - 2
+     - lane 4's inner top corner, 1,433 to 1,447, 598 to 605
+     - 1, 5
+     - 2 to 3/3 (11 to the kernel)
+     - 14/14 (0)
+     - lane 4's kernel write data
+   * - 3 to 6
+     - lane 4's channel floor, 1,642 to 1,706, 605 to 626
+     - 3, 6, 7, 8
+     - 9 to 10/8 to 9 (0 to 1)
+     - 11 to 15/11 to 15 (0 to 3 to the grid)
+     - lane 4's readback and write data, the fit residual, reset and scan enable
+   * - 7
+     - lane 4's channel, 1,771 to 1,786, 713 to 720
+     - 3
+     - 9/8 (0)
+     - 11/11 (3 to the grid)
+     - lane 4's rounding
+   * - 8
+     - beside lane 1's inner top corner, upright, 763 to 770, 590 to 605
+     - 4
+     - Metal2 4/4, Metal4 11/11
+     -
+     - the control's kernel select
+
+Every passage is horizontal but the last, Metal5 is full in each, and Metal3 is one track short. Seven of the eight lie on the floors of the two upper lane channels, within 25 um of the middle kernels' top edges. Those edges stand at 601.91 um, 4.31 um above the gcell line at 597.60 um, so the gcells along each floor lose their lower 4.31 um to the kernel over its whole width: 11 of the 17 Metal3 tracks at the corner edge of passage 2, and the same share of every horizontal edge in that gcell row. The buses that run along a floor to the kernel's pins and from the lane to the spine are then squeezed into the rows above.
+
+Floorplan change
+~~~~~~~~~~~~~~~~
+
+The kept pins fix the kernels' heights within a few um: the correction pins end at 331.8 um, 3.8 um above lane 5's kernel, and the residual pins start at 609.0 um, 7.1 um above lane 4's (run groute-7). The change therefore stays within one gcell.
+
+1. The middle and bottom kernels of both columns move 4.31 um lower, so that the middle kernels' top edges lie on the gcell line at 597.60 um. The gcell row along each floor then keeps all its tracks: about 6 more on Metal3 and 9 more on Metal5 at each edge of the row, against a shortage of one track at passages 1 to 6. The lookahead stays at 718.20 um, where it stands now. The cost is in lane 5's strip: the kernel's halo comes 4.31 um lower, over the top row of correction registers, whose four sites move into the rows below (the farthest register about 96 um from its pin), and the top six correction pins face the kernel's lower east corner.
+2. If passages remain on the floors, the grid's rail stacks along the middle kernels' top edges are thinned as the strap-stack script already thins them near the kernel corners, which frees about 5 tracks of Metal3 and Metal5 in each gcell that loses a stack, and covers passages 6 and 7, where the grid takes 3 Metal5 tracks.
+3. If passage 2 remains at lane 4's inner corner, the east column moves 2.40 um east, so that its inner edge lies on the gcell line at 1,440.00 um.
+
+Each change is judged at global route over the same eight draws and kept only if it lowers the overflow over the draws. The groute-9 build stays the reference.
+
+Goals
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Goal
+     - Figure
+     - Judged by
+   * - setup at 150 MHz, slow corner
+     - at least +0.100 ns with sign-off's extraction, and at least 0 with the flow's own
+     - ``[[goal]]`` on ``setup_slack_ns`` in ``signoff/blff_150.toml``; the flow's final report
+   * - global-route overflow
+     - none at the flow's own draw, and at most 2 tracks at each of eight draws
+     - ``tools/placement_draws.sh``, run record
+   * - outputs
+     - transition at most 0.5 ns at every corner; each functional output's register within 100 um of its pin
+     - sign-off's electrical check; ``make check-output-registers``
+   * - power
+     - recorded at both grades against 2.1, with the cause of every change above 1 mW by unit; the whole run at 137.5 MHz at most 61.49 mW
+     - sign-off; ``make power-breakdown``; ``make check-whole-run-power``
+
+Every other figure of 2.1 holds at both grades. A goal that three well-founded attempts miss stands in ``signoff/pending`` with its best figure and cause, and the release goes on from the best layout.
