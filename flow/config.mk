@@ -73,11 +73,6 @@ export PDN_TCL = $(BLFF_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(BLFF_FLOW)/strap_stacks.tcl
 
 # PLACEMENT
-# Only the inputs take a port buffer. Every functional output leaves from a
-# register fixed beside its pin (output_sites.tcl), and a buffer that
-# placement put outside that crowded strip would take each wire out of the
-# strip and back.
-export BUFFER_PORTS_ARGS = -inputs
 export PLACE_DENSITY = 0.65
 # The placer's routability mode swells cells where the estimated routes fill
 # their gcells past this share of the adjusted capacity. At the default of 1.0

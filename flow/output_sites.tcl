@@ -1,13 +1,17 @@
 # OUTPUT REGISTERS AT THEIR PINS
-# The register behind each correction and link output is fixed beside its
-# pin, within output_band of it, so that the chip sees a clock-to-output time
-# set inside the block, and the core reset's clear of a valid output ends at
-# the pin. The pass-through outputs have their sites already
-# (slice_sites.tcl).
+# The register behind each functional output stands within 100 um of its pin,
+# so that the chip sees a clock-to-output time set inside the block, and the
+# core reset's clear of a valid output ends at the pin. Every output also
+# needs a port buffer. Each register and its buffer are fixed side by side
+# before global placement, the buffer on the pin's side, and global placement
+# then places the logic around them. The pass-through registers keep their
+# slice sites, and their buffers stand right beside them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set output_band [expr {round(100 * $dbu)}]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_1]
+set buffer_width [$buffer_master getWidth]
 
 # The flow sources this file inside a procedure, so the shared lists live in a
 # namespace.
@@ -16,26 +20,39 @@ namespace eval output_sites {
   variable occupied {}
 }
 
-
-# REGISTERS BY PIN
+# PORT BUFFERS
+# The port keeps its net and the buffer's output; the register and any other
+# load move to a new net. The port nets stay out of the port buffering of
+# global placement.
 source $::env(BLFF_FLOW)/output_registers.tcl
 set outputs {}
 foreach entry [output_registers] {
   lassign $entry bterm register
-  if {![regexp {^(cor_out_|tl_out_)} [$bterm getName]]} continue
+  set port_net [$bterm getNet]
+  set buffer [odb::dbInst_create $block $buffer_master "output_buffer_[regsub -all {[\[\]]} [$bterm getName] _]"]
+  set inner_net [odb::dbNet_create $block "[$buffer getName]_in"]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner_net
+  }
+  [$buffer findITerm A] connect $inner_net
+  [$buffer findITerm X] connect $port_net
+  $buffer setDoNotTouch 1
+  $port_net setDoNotTouch 1
+
   set pin [$bterm getBBox]
   set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  if {$pin_x >= [$core xMax]} {
+  if {[$register isPlaced]} {
+    set side slice
+  } elseif {$pin_x >= [$core xMax]} {
     set side east
-    set order $pin_y
   } elseif {$pin_y >= [$core yMax]} {
     set side north
-    set order $pin_x
   } else {
     error "Output sites: [$bterm getName] is on neither the east nor the north edge"
   }
-  lappend outputs [list $side $order $register $pin_x $pin_y]
+  lappend outputs [list $side $register $buffer $pin_x $pin_y]
 }
 
 # FREE SITES
@@ -50,103 +67,141 @@ foreach inst [$block getInsts] {
   dict lappend output_sites::occupied [$box yMin] [list [$box xMin] [$box xMax]]
 }
 
-# The free site with the least distance from the pin, inside the band:
-# {cost x y orientation} or an empty list.
+proc output_sites::fix {inst x y orientation} {
+  variable occupied
+  $inst setOrient $orientation
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  dict lappend occupied $y [list $x [expr {$x + [[$inst getMaster] getWidth]}]]
+}
+
+# The sites of a given width in the row's free spans between x_low and x_high,
+# packed from the high end: a list of {x y orientation}.
+proc output_sites::packed {entry width x_low x_high} {
+  variable occupied
+  lassign $entry row x0 y0 x1 y1
+  set pitch [$row getSpacing]
+  set spans [lsort -integer -decreasing -index 0 [expr {[dict exists $occupied $y0] ? [dict get $occupied $y0] : {}}]]
+  set right [expr {min($x1, $x_high)}]
+  set sites {}
+  foreach span [concat $spans [list [list $x_low $x_low]]] {
+    lassign $span busy_from busy_to
+    set left [expr {max($busy_to, $x_low, $x0)}]
+    set x [expr {$x0 + ($right - $width - $x0) / $pitch * $pitch}]
+    while {$x >= $left} {
+      lappend sites [list $x $y0 [$row getOrient]]
+      set x [expr {$x - $width}]
+    }
+    set right [expr {min($right, $busy_from)}]
+  }
+  return $sites
+}
+
+# PASS-THROUGH BUFFERS
+foreach output [lsearch -all -inline -index 0 $outputs slice] {
+  lassign $output side register buffer
+  set box [$register getBBox]
+  output_sites::fix $buffer [expr {[$box xMin] - $buffer_width}] [$box yMin] [$register getOrient]
+}
+
+# EAST PAIRS
+# The full rows within the band of the correction pins are packed with
+# register and buffer pairs from the edge inwards. The rows beside lane 5's
+# kernel are left to the vertical wires of the edge column, which overflowed
+# when they held pairs. The pins take sites from the top down, each the highest free site
+# within the distance, so that the wires keep the pins' order as far as the
+# sites allow. The distance starts at 80 um and grows by 1 um until every
+# register has a site.
+set east [lsort -index 4 -integer -decreasing [lsearch -all -inline -index 0 $outputs east]]
+set register_width [[[lindex $east 0 1] getMaster] getWidth]
+set pair_width [expr {$register_width + $buffer_width}]
+set pin_low [lindex $east end 4]
+set pin_high [lindex $east 0 4]
+set slots {}
+foreach entry $output_sites::rows {
+  lassign $entry row x0 y0 x1 y1
+  if {$y0 < $pin_low - $output_band || $y1 > $pin_high + $output_band || $x1 < [$core xMax]} continue
+  if {$x0 > [$core xMax] - $output_band} continue
+  foreach site [output_sites::packed $entry $pair_width [expr {[$core xMax] - $output_band}] [$core xMax]] {
+    lassign $site x y orientation
+    lappend slots [list $x $y $orientation [expr {$x + $register_width / 2}] [expr {($y0 + $y1) / 2}]]
+  }
+}
+set slots [lsort -integer -decreasing -index 1 $slots]
+
+set chosen ""
+for {set limit 80} {$limit <= 100 && $chosen eq ""} {incr limit} {
+  set reach [expr {$limit * $dbu}]
+  set free [lrepeat [llength $slots] 1]
+  set chosen {}
+  foreach output $east {
+    lassign $output side register buffer pin_x pin_y
+    set best -1
+    for {set index 0} {$index < [llength $slots]} {incr index} {
+      if {![lindex $free $index]} continue
+      lassign [lindex $slots $index] x y orientation centre_x centre_y
+      if {hypot($pin_x - $centre_x, $pin_y - $centre_y) > $reach} continue
+      if {$best < 0 || $centre_x > [lindex $slots $best 3] && $y == [lindex $slots $best 1]} {
+        set best $index
+      }
+      if {$y < [lindex $slots $best 1]} break
+    }
+    if {$best < 0} {
+      set chosen ""
+      break
+    }
+    lset free $best 0
+    lappend chosen [list $output [lindex $slots $best]]
+  }
+}
+if {$chosen eq ""} {
+  error "Output sites: no set of sites holds every correction register within 100 um of its pin"
+}
+foreach pair $chosen {
+  lassign $pair output slot
+  lassign $output side register buffer
+  lassign $slot x y orientation
+  output_sites::fix $register $x $y $orientation
+  output_sites::fix $buffer [expr {$x + $register_width}] $y $orientation
+}
+puts "Output sites: [llength $chosen] correction registers and their buffers within [expr {$limit - 1}] um of their pins"
+
+# NORTH PAIRS
+# The link registers take the free pair site nearest their pin.
 proc output_sites::nearest {pin_x pin_y width band_x0 band_y0 band_x1 band_y1} {
   variable rows
-  variable occupied
   set best ""
   foreach entry $rows {
     lassign $entry row x0 y0 x1 y1
     if {$y0 < $band_y0 || $y1 > $band_y1 || $x1 <= $band_x0 || $x0 >= $band_x1} continue
-    if {$x0 > $band_x0 || $x1 < $band_x1} continue
-    set distance_y [expr {abs(($y0 + $y1) / 2 - $pin_y)}]
-    if {$best ne "" && $distance_y >= [lindex $best 0]} continue
-    set pitch [$row getSpacing]
-    set spans [lsort -integer -index 0 [expr {[dict exists $occupied $y0] ? [dict get $occupied $y0] : {}}]]
-    set start [expr {max($x0, $band_x0)}]
-    set stop [expr {min($x1, $band_x1)}]
-    foreach span [concat $spans [list [list $stop $stop]]] {
-      lassign $span busy_from busy_to
-      set free_from [expr {$x0 + int(ceil(($start - $x0) / double($pitch))) * $pitch}]
-      set free_to [expr {$x0 + (min($busy_from, $stop) - $x0) / $pitch * $pitch}]
-      if {$free_to - $free_from >= $width} {
-        set x [expr {$x0 + round(($pin_x - $width / 2 - $x0) / double($pitch)) * $pitch}]
-        set x [expr {max($free_from, min($x, $free_to - $width))}]
-        set cost [expr {$distance_y + abs($x + $width / 2 - $pin_x)}]
-        if {$best eq "" || $cost < [lindex $best 0]} {
-          set best [list $cost $x $y0 [$row getOrient]]
-        }
+    foreach site [packed $entry $width $band_x0 $band_x1] {
+      lassign $site x
+      set cost [expr {hypot($x + $width / 2 - $pin_x, ($y0 + $y1) / 2 - $pin_y)}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost {*}$site]
       }
-      set start [expr {max($start, $busy_to)}]
     }
   }
   return $best
 }
 
-# PLACEMENT
-# The east registers fill the full rows below lane 5's kernel from the top
-# down, each row from the edge inwards, in the order of their pins, so that
-# the wires to the pins keep that order and cross no row. Rows that a macro
-# cuts inside the band are left alone: the strip beside the kernel carries
-# the edge's vertical wires. The link registers each take the free site
-# nearest their pin.
-proc output_sites::fix {register x y orientation} {
-  variable occupied
-  $register setOrient $orientation
-  $register setLocation $x $y
-  $register setPlacementStatus FIRM
-  dict lappend occupied $y [list $x [expr {$x + [[$register getMaster] getWidth]}]]
-}
-
-set east [lsort -index 1 -integer -decreasing [lsearch -all -inline -index 0 $outputs east]]
-set north [lsearch -all -inline -index 0 $outputs north]
-set band_x0 [expr {[$core xMax] - $output_band}]
-set top_pin [lindex $east 0 4]
-set full_rows [lsort -integer -decreasing -index 2 [lmap entry $output_sites::rows {
-  lassign $entry row x0 y0 x1 y1
-  if {$x0 > $band_x0 || $x1 < [$core xMax] || $y1 > $top_pin + $output_band} continue
-  set entry
-}]]
-set next 0
-foreach entry $full_rows {
-  if {$next >= [llength $east]} break
-  lassign $entry row x0 y0 x1 y1
-  set pitch [$row getSpacing]
-  set width [[[lindex $east $next 2] getMaster] getWidth]
-  set spans [lsort -integer -decreasing -index 0 [expr {[dict exists $output_sites::occupied $y0] ? [dict get $output_sites::occupied $y0] : {}}]]
-  set right [$core xMax]
-  foreach span [concat $spans [list [list $band_x0 $band_x0]]] {
-    lassign $span busy_from busy_to
-    set left [expr {max($busy_to, $band_x0)}]
-    set x [expr {$x0 + ($right - $width - $x0) / $pitch * $pitch}]
-    while {$x >= $left && $next < [llength $east]} {
-      output_sites::fix [lindex $east $next 2] $x $y0 [$row getOrient]
-      incr next
-      set x [expr {$x - $width}]
-    }
-    set right [expr {min($right, $busy_from)}]
-  }
-}
-if {$next < [llength $east]} {
-  error "Output sites: the rows below lane 5's kernel hold only $next of [llength $east] east registers"
-}
-
-foreach output $north {
-  lassign $output side order register pin_x pin_y
+foreach output [lsort -index 3 -integer [lsearch -all -inline -index 0 $outputs north]] {
+  lassign $output side register buffer pin_x pin_y
   set band [list [expr {$pin_x - $output_band}] [expr {[$core yMax] - $output_band}] [expr {$pin_x + $output_band}] [$core yMax]]
-  set site [output_sites::nearest $pin_x $pin_y [[$register getMaster] getWidth] {*}$band]
+  set site [output_sites::nearest $pin_x $pin_y $pair_width {*}$band]
   if {$site eq ""} {
     error "Output sites: no free site for [$register getName] within the band of its pin"
   }
-  output_sites::fix $register {*}[lrange $site 1 3]
+  lassign $site cost x y orientation
+  output_sites::fix $register $x $y $orientation
+  output_sites::fix $buffer [expr {$x + $register_width}] $y $orientation
 }
 
 set worst 0
 foreach output $outputs {
-  lassign $output side order register pin_x pin_y
+  lassign $output side register buffer pin_x pin_y
   set box [$register getBBox]
   set worst [expr {max($worst, hypot(([$box xMin] + [$box xMax]) / 2 - $pin_x, ([$box yMin] + [$box yMax]) / 2 - $pin_y))}]
 }
-puts [format "Output sites: %d registers fixed beside their pins, the farthest %.1f um away" \
+puts [format "Output sites: %d registers and their port buffers fixed, the farthest register %.1f um from its pin" \
   [llength $outputs] [expr {$worst / double($dbu)}]]

@@ -23,6 +23,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement and the RTL ties scan_out low; scan_en and test_mode are held low in functional operation (doc/interface.rst), so the netlists are compared with the RTL in that mode"
 
+# OUTPUT REGISTERS
+# The register behind each functional output stands beside its pin and is
+# clocked 0.2 ns after the others (flow/config_cts.mk), so that its port meets
+# the hold budget with no delay cell in the crowded edge strip.
+[[timing.offset]]
+name = ["u_east_io.g_cavity*.correction_data*", "u_east_io.cor_out_valid*", "u_passthru.stage2_*", "u_link_out.tl_out_data*", "u_link_out.tl_out_valid*"]
+reason = "output registers beside their pins, clocked 0.2 ns late so that each port meets its hold budget without a delay cell (doc/plan.rst, Revision 3.0)"
+
 # CLOCK-DOMAIN CROSSINGS
 # clk_core and clk_tl are unrelated. The link FIFOs pass Gray-coded pointers
 # through two-flop synchronizers, and their words are read only below the
