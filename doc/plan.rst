@@ -636,7 +636,7 @@ The values fitted on 38,013 signal nets (3.02 m of wire) are:
      - 1.26e-4
      - 
 
-Each cut fits to 20.0 to 20.1 ohms, the LEF's value. The resistance fits every net within 0.4%. The capacitance has an rms error of 21% per net from the neighbours of each wire, and its total in each length bin lies within 0.93 to 1.02 of the extraction.
+Each cut fits to 20.0 to 20.1 ohms, the LEF's value. The resistance of 80% of the nets fits within 0.4%. The capacitance has an rms error of 21% per net from the neighbours of each wire, and its total in each length bin lies within 0.93 to 1.02 of the extraction.
 
 The set is judged as in run route-2: the global-route estimate of the 2.1 database must move toward the extracted figure (``make estimate-check``). At the slow corner it reads +0.606 ns where the platform's values read +0.763 ns and sign-off's extraction +0.629 ns. At 150 MHz the figures are +0.000, +0.157 and +0.023 ns. The estimate therefore turns from 134 ps optimistic to 23 ps pessimistic. It still reads the long correction outputs' transitions 13 to 31% below the extracted ones, from the missing slow-corner scale and from global routes shorter than the routed wires.
 
@@ -647,26 +647,26 @@ The flow reads the set through ``LAYER_PARASITICS_FILE`` in every stage that loa
 Period and output transition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The layout's own constraints (``constraints/blff_flow.sdc``) read the 150 MHz grade's period file, so synthesis, placement, repair and the clock tree aim at 6.6667 ns, and both configurations judge the one result. The 137.5 MHz grade's figures are then those of the same paths with 0.606 ns more. The shared constraints (``constraints/blff_common.sdc``) put a maximum transition of 0.5 ns on every output, so that repair and sign-off's electrical check judge it at every corner.
+The layout's own constraints (``constraints/blff_flow.sdc``) read the 150 MHz grade's period file, so synthesis, placement, repair and the clock tree aim at 6.6667 ns, and both configurations judge the one result. At 137.5 MHz every ``clk_core`` setup check, port budget and period-bounded path has 0.606 ns more. The shared constraints (``constraints/blff_common.sdc``) put a maximum transition of 0.5 ns on every output, so that repair and sign-off's electrical check judge it at every corner and in both modes, ``scan_out`` and ``tl_in_ready`` included.
 
-Registers at the output pins
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Registers and buffers at the output pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each functional output (``cor_out_*``, ``pt_out_*``, ``tl_out_*``, 488 ports) must leave from a register within 100 um of its pin, measured in a straight line between the pin's and the register's centres (``make check-output-registers``). The 257 pass-through registers already stand at their slice sites, one to a row at the east edge. ``flow/output_sites.tcl`` fixes the other 231 before global placement, and global placement then places the logic around them. No stage is added: the correction still leaves at edge S(p) + 262.
+Each functional output (``cor_out_*``, ``pt_out_*``, ``tl_out_*``, 488 ports) must leave from a register within 100 um of its pin, measured in a straight line between the pin's and the register's centres (``make check-output-registers``, which traces each port back through buffers). Sign-off also wants a buffer at every port. ``flow/output_sites.tcl`` gives each of the 488 outputs a ``sg13g2_buf_1`` and fixes register and buffer side by side before global placement, the buffer on the pin's side, so that each output wire runs once from the register to the pin. The port nets are kept from the placer's own port buffering and from repair, and ``buffer_ports`` buffers the inputs and the nine other outputs. No stage is added: the correction still leaves at edge S(p) + 262.
 
-* The 198 correction pins lie on the east edge between y = 159.2 and 331.8 um, right under lane 5's kernel, whose halo starts at 320.4 um. A scan register is 16.8 um wide and each row's edge site holds its pass-through register, so four correction registers fit in a row within 100 um of the pin. Some rows hold lane 5's last slice registers too, so the 198 registers take 52 rows, down to y = 121 um.
-* The registers fill the full rows under the kernel from the top down, each row from the edge inwards, in the order of their pins, so that their wires to the pins keep the pins' order. The strip beside the kernel is left to the edge's vertical wires. The farthest register stands 92.7 um from its pin (121.7 um along x plus y).
-* The 33 link registers stand in the top rows under their pins on the north edge.
-* Only the input ports get a port buffer. An output buffer that placement puts outside the crowded strip takes its wire out of the strip and back.
+* The 257 pass-through registers keep their slice sites, one to a row at the east edge, and each buffer stands right beside its register.
+* The 198 correction pins lie on the east edge between y = 159.2 and 331.8 um, right under lane 5's kernel, whose halo starts at 320.4 um. A register and buffer pair is 18.72 um wide, so four pairs fit in a row beside the pass-through register within 100 um of the pin; the fourth register's centre stands 94.9 um from the edge pins. The pairs fill the full rows under the kernel. Each pin, from the top down, takes the highest free site within a distance that grows from 80 um until every register has one. With the sites of this floorplan (lane 5's last slice registers take part of some rows) that distance is 95 um, which is also the least that any assignment reaches when the rows are empty (a bipartite matching of pins and sites, searched over the distance).
+* The rows beside the kernel are left to the edge column's vertical wires. Pairs placed there as well brought the distance to 92 um and overflowed the edge column by 21 to 23 tracks in two draws.
+* The 33 link registers and their buffers stand in the top rows under their pins on the north edge.
 
-A register beside its pin reaches the port in its clock-to-output time alone, 0.12 to 0.17 ns at the fast corner. The port's hold budget counts from the mean register arrival with 0.05 ns of uncertainty, and the flow repairs to 0.1 ns beyond that, so hold repair put a delay cell on all 488 outputs. The crowded strip had no room for them, so they stood up to a few hundred um away, and every output wire left the strip and came back. The first build gave 16 to 505 tracks of overflow over eight draws, most of it in the strip beside the east kernels (run groute-9). The output registers are therefore clocked 0.2 ns after the others (``BLFF_OUTPUT_CLOCK_LAG``, which the tree builder takes as skew, as it does the SRAM offset). The ports' setup budget is 6.667 - 3.3 - 0.22 = 3.15 ns from the mean arrival, so the lag costs nothing there, and the full-cycle paths into these registers gain 0.2 ns. No output then takes a delay cell.
+A register beside its pin reaches the port in its clock-to-output time, 0.12 to 0.17 ns at the fast corner, where the port's hold budget with the flow's 0.1 ns margin asks for 0.15 ns. Without a lag, hold repair put a delay cell on all 488 outputs and the strip had no room for them: they stood far away, and the first build gave 16 to 505 tracks of overflow over eight draws (run groute-9). The output registers are therefore clocked 0.2 ns after the others (``BLFF_OUTPUT_CLOCK_LAG``, which the tree builder takes as skew, as it does the SRAM offset), and sign-off lists them under ``[[timing.offset]]``. The lag takes 0.2 ns of the 3.15 ns that the 3.3 ns output budget leaves each port at 150 MHz, it gives the full-cycle paths into these registers 0.2 ns more, and it takes 0.2 ns of hold from the paths into them, which repair closes on their data and scan inputs. The chip sees each functional output 0.2 ns later than its other registers would give, and the hand-off views and insertion tables carry that.
 
 2.1's ECO of the valid outputs' drivers finds no driver far from its pin on this layout, so it leaves the flow. Release 2.1 is rebuilt from its own commit.
 
-Passages after the first two steps
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Passages of the built-for-150 MHz layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With the estimate, the period and the outputs in, the layout was built to global route over eight draws of the placer (``tools/placement_draws.sh``, run groute-9). Every draw ends 1 or 2 tracks over, the flow's own draw (seed 1) 1 track:
+With the estimate, the period and the outputs in, the layout was built to global route over eight draws of the placer (``tools/placement_draws.sh``, run groute-9). ``scripts/passage_demand.py`` (``make passages``) derives from each draw's route guides, per layer, the demand and capacity of every edge that overflows. It counts as the router does: blocked tracks come off first and the layer adjustment after them, a macro closes an edge only where it crosses the line between the edge's gcells, and a clock net with the wider rule takes three tracks. Where it and the router's report disagree, it is by one track on an edge.
 
 .. list-table::
    :header-rows: 1
@@ -682,15 +682,15 @@ With the estimate, the period and the outputs in, the layout was built to global
      - 8
    * - Tracks over
      - 1
-     - 1
+     - 7
+     - 21
      - 2
-     - 1
-     - 1
+     - 15
      - 1
      - 1
      - 1
 
-``scripts/passage_demand.py`` derives from each draw's route guides, per layer, the demand and the capacity of every edge that overflows. It counts as the router does: blocked tracks come off first and the layer adjustment after them, a macro closes an edge only where it crosses the line between the edge's gcells, and a clock net with the wider rule takes three tracks. Its usage and its capacity each equal the router's on 7 of the 9 reported edges, and miss by one track on the others. Grouped into passages at their tightest cut:
+The passages fall in two groups:
 
 .. list-table::
    :header-rows: 1
@@ -698,55 +698,32 @@ With the estimate, the period and the outputs in, the layout was built to global
    * - Passage
      - Where (um)
      - Draws
-     - Metal3 demand/capacity (lost)
-     - Metal5 demand/capacity (lost)
-     - Main nets
-   * - 1
-     - lane 1's channel floor above its kernel, 756 to 770, 605 to 612
-     - 2
-     - 10/9 (0)
-     - 15/15 (0)
-     - the control's kernel select, lane 1's rounding
-   * - 2
-     - lane 4's inner top corner, 1,433 to 1,447, 598 to 605
-     - 1, 5
-     - 2 to 3/3 (11 to the kernel)
-     - 14/14 (0)
-     - lane 4's kernel write data
-   * - 3 to 6
-     - lane 4's channel floor, 1,642 to 1,706, 605 to 626
-     - 3, 6, 7, 8
-     - 9 to 10/8 to 9 (0 to 1)
-     - 11 to 15/11 to 15 (0 to 3 to the grid)
-     - lane 4's readback and write data, the fit residual, reset and scan enable
-   * - 7
-     - lane 4's channel, 1,771 to 1,786, 713 to 720
-     - 3
-     - 9/8 (0)
-     - 11/11 (3 to the grid)
-     - lane 4's rounding
-   * - 8
-     - beside lane 1's inner top corner, upright, 763 to 770, 590 to 605
-     - 4
-     - Metal2 4/4, Metal4 11/11
-     -
-     - the control's kernel select
+     - Demand/capacity at the tightest cut
+     - Nets
+   * - east edge column at lane 5's lower east corner, upright
+     - 2,138 to 2,201, 302 to 338
+     - 3 (12 tracks), 4 (1), 5 (7)
+     - Metal2 47/36, Metal4 91/90 in draw 3; 5 tracks of each lost to the grid's stacks
+     - the transport buses of cavities 3, 4 and 5 on their way down the column to the correction registers
+   * - lane 4's channel, across
+     - 1,562 to 1,778, 605 to 720
+     - 1 to 2 tracks in draws 2, 3, 4, 6, 7, 8
+     - Metal3 one or two over, Metal5 full; 0 to 3 Metal5 tracks lost to the grid in each
+     - lane 4's readback, operand taps and write data, and the fitter's window select
 
-Every passage is horizontal but the last, Metal5 is full in each, and Metal3 is one track short. Seven of the eight lie on the floors of the two upper lane channels, within 25 um of the middle kernels' top edges. Those edges stand at 601.91 um, 4.31 um above the gcell line at 597.60 um, so the gcells along each floor lose their lower 4.31 um to the kernel over its whole width: 11 of the 17 Metal3 tracks at the corner edge of passage 2, and the same share of every horizontal edge in that gcell row. The buses that run along a floor to the kernel's pins and from the lane to the spine are then squeezed into the rows above.
+The first group is the larger. Lane 3's saturated results, which feed cavity 3's transport registers, stand in the east end of the upper channel (about x = 2,000 to 2,060 um, y = 720 to 775 um in draw 3), so the bus of cavity 3 crosses the middle and bottom kernels down the east edge column, the only way past them there, and enters the block of correction registers from above. Where placement puts cavity 3's transport registers in the upper channel, the whole bus comes down the column: 12 tracks short at its foot in draw 3. The column is 40.3 um wide, and the kernels' outer edge stands 2.0 um past the gcell line at 2,138.4 um, so the gcell column that it cuts loses its tracks along the kernels' whole height.
 
 Floorplan change
 ~~~~~~~~~~~~~~~~
 
-The kept pins fix the kernels' heights within a few um: the correction pins end at 331.8 um, 3.8 um above lane 5's kernel, and the residual pins start at 609.0 um, 7.1 um above lane 4's (run groute-7). The change therefore stays within one gcell.
+The kept pins fix the kernels' heights within a few um (run groute-7), so the change is in x. The east edge column widens from 40.3 to 57.0 um: the east kernels move 16.8 um west, so that their outer edge stands 0.37 um short of the gcell line at 2,124.0 um and closes no gcell beyond it. The column's foot gains two whole gcell columns and the one that the kernel edge cut before, about 36 upright tracks after adjustment against a shortage of 12. The spine narrows by the same 16.8 um, 2.5% of its width; its passages did not overflow in any draw. The correction pins, the pass-through sites at the edge and the output pairs stay where they are, since the pairs use only full rows under lane 5's kernel.
 
-1. The middle and bottom kernels of both columns move 4.31 um lower, so that the middle kernels' top edges lie on the gcell line at 597.60 um. The gcell row along each floor then keeps all its tracks: about 6 more on Metal3 and 9 more on Metal5 at each edge of the row, against a shortage of one track at passages 1 to 6. The lookahead stays at 718.20 um, where it stands now. The cost is in lane 5's strip: the kernel's halo comes 4.31 um lower, over the top row of correction registers, whose four sites move into the rows below (the farthest register about 96 um from its pin), and the top six correction pins face the kernel's lower east corner.
-2. If passages remain on the floors, the grid's rail stacks along the middle kernels' top edges are thinned as the strap-stack script already thins them near the kernel corners, which frees about 5 tracks of Metal3 and Metal5 in each gcell that loses a stack, and covers passages 6 and 7, where the grid takes 3 Metal5 tracks.
-3. If passage 2 remains at lane 4's inner corner, the east column moves 2.40 um east, so that its inner edge lies on the gcell line at 1,440.00 um.
+If lane 4's channel still overflows, the second change thins the grid's rail stacks in the upper lane channels to one in four, as over the correction band, which gives back about half of the 2 to 3 Metal5 tracks that the grid takes at those passages. Static IR drop was 0.31% on 2.1 against the limit of 2%, and is judged again at sign-off.
 
-Each change is judged at global route over the same eight draws and kept only if it lowers the overflow over the draws. The groute-9 build stays the reference.
+A change is kept only if the flow's draw (seed 1) ends without overflow and no draw exceeds 2 tracks. Otherwise the changes are ranked by seed 1, then the worst draw, then the sum over the draws, and the passages are derived again from the best build before the next change. A goal that three well-founded attempts miss stands in ``signoff/pending`` with its best figure and cause, and the release goes on from the best layout. Run groute-8 moved macro edges onto gcell lines in y and x on the 2.0 layout and lowered the mean overflow over eight draws from 7.1 to 3.9 tracks without reaching zero at any draw; this change acts on a passage that the outputs at their pins created, whose shortage is measured.
 
-Goals
-~~~~~
+Goals and judging
+~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -755,16 +732,20 @@ Goals
      - Figure
      - Judged by
    * - setup at 150 MHz, slow corner
-     - at least +0.100 ns with sign-off's extraction, and at least 0 with the flow's own
+     - at least +0.100 ns with sign-off's extraction, at least 0 with the flow's own
      - ``[[goal]]`` on ``setup_slack_ns`` in ``signoff/blff_150.toml``; the flow's final report
    * - global-route overflow
-     - none at the flow's own draw, and at most 2 tracks at each of eight draws
-     - ``tools/placement_draws.sh``, run record
+     - none at the flow's draw, at most 2 tracks at each of eight draws
+     - ``tools/placement_draws.sh``, ``make passages``
    * - outputs
      - transition at most 0.5 ns at every corner; each functional output's register within 100 um of its pin
      - sign-off's electrical check; ``make check-output-registers``
    * - power
-     - recorded at both grades against 2.1, with the cause of every change above 1 mW by unit; the whole run at 137.5 MHz at most 61.49 mW
+     - recorded at both grades against 2.1 (69.12 and 75.24 mW in the windows), with the cause of every change above 1 mW by unit; the whole run at 137.5 MHz at most 61.49 mW; 2.0's goal of 64.9 mW stays and its pending row gives 3.0's figure
      - sign-off; ``make power-breakdown``; ``make check-whole-run-power``
-
-Every other figure of 2.1 holds at both grades. A goal that three well-founded attempts miss stands in ``signoff/pending`` with its best figure and cause, and the release goes on from the best layout.
+   * - figures of 2.1 that hold
+     - slices within 5 um; hold with 50 ps in every mode and corner; the reset tree's macro windows; every valid output low at F + 3; the reset endpoint classes; inputs 10% below their antenna limit; static IR drop; DRC and LVS; scan shift through all eight chains; hand-off models within 25 ps; pins kept; 364 free spares; equivalence of the new netlist with the RTL
+     - sign-off at both grades, and ``make signoff``'s own checks with their fault targets
+   * - margin of the global route
+     - recorded before and after (no goal)
+     - ``make groute-margin``
