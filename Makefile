@@ -914,7 +914,7 @@ $(HANDOFF_TOP)/fault/CAUGHT: $(HANDOFF_TOP)/PASS
 # supply current are its own configuration's, at its period and over its
 # workload window.
 HANDOFF_POWER = build/handoff-power$(GRADE_SUFFIX)
-HANDOFF_DOC = doc/generated$(patsubst _%,/%,$(GRADE_SUFFIX))
+HANDOFF_DOC = doc/generated$(if $(GRADE_SUFFIX),/$(GRADE))
 TABLE_FILES = scripts/clock_insertion.tcl scripts/supply_pins.tcl scripts/supply_current.tcl scripts/handoff_tables.tcl
 
 .PHONY: handoff-doc
