@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by reading before design work, and a second set of cases was worked through later. Rows E1 to E5 are the faults found by reading the change of revision 1.1 before it was made, and they name the checks of 1.1 as they stood at commit 6538206. Rows P1 to P12 are the faults found in the plan of release 2.0 (``plan.rst``, Revision 2.0) before its RTL was changed, by a reviewer given only the requirements, the plan and run power-1. Rows G1 to G5 are the findings on the request for the 150 MHz grade of release 2.1, worked through before its configuration was written. Each row gives the failing case as it stood in the plan, its severity, the fix now in ``plan.rst`` and ``interface.rst``, and the test or run that covers it. Bench runs are named by their plusargs in ``design.json``.
+The plan was reviewed against the requirements by reading before design work, and a second set of cases was worked through later. Rows E1 to E5 are the faults found by reading the change of revision 1.1 before it was made, and they name the checks of 1.1 as they stood at commit 6538206. Rows P1 to P12 are the faults found in the plan of release 2.0 (``plan.rst``, Revision 2.0) before its RTL was changed, by a reviewer given only the requirements, the plan and run power-1. Rows G1 to G5 are the findings on the request for the 150 MHz grade of release 2.1, worked through before its configuration was written. Rows H1 to H5 are the findings on the request for release 3.0, rows J1 to J16 a fresh reviewer's reading of the first draft of ``plan.rst`` Revision 3.0, and rows K1 to K13 a second fresh reviewer's reading of its revision, each made before the change that it read was built. Each row gives the failing case as it stood in the plan, its severity, the fix now in ``plan.rst`` and ``interface.rst``, and the test or run that covers it. Bench runs are named by their plusargs in ``design.json``.
 
 .. list-table::
    :header-rows: 1
@@ -192,3 +192,173 @@ The plan was reviewed against the requirements by reading before design work, an
      - medium
      - Release 2.1 is one layout for both grades: 2.0's with the ECO. Both grades take its GDS, LEF and netlist from ``build/handoff``, and each takes its own Liberty, SDC and tables (``build/handoff`` and ``build/handoff_150``). The release and integration notes say so.
      - ``make handoff`` at both grades, ``make check-pins-kept`` and ``make check-handoff-models`` at both grades (run signoff-10)
+   * - H1
+     - A power goal at 150 MHz within 1.5 mW of 2.1 is smaller than the placement's own spread of about 1 mW and the cost of repairing for the faster clock, so it could leave the 150 MHz grade unsigned where 2.1 passes.
+     - high
+     - No power goal at 150 MHz. Power is recorded at both grades against 2.1 with its cause by unit, and the whole run at 137.5 MHz is held to 61.49 mW.
+     - ``make power-breakdown`` at both grades and ``make check-whole-run-power`` (run signoff-11)
+   * - H2
+     - The kept residual and correction pin spans fix the east kernels' heights, so zero overflow at every draw may have no floorplan cure.
+     - high
+     - The shortage is derived per passage and layer before any change (``make passages``), changes stay within the kept pins and outline, and the goal over the draws is a bound. Three attempts missed it, and it stands in ``signoff/pending``.
+     - runs groute-9 and groute-10
+   * - H3
+     - A traffic count taken on an older layout does not measure the passages that overflow once the period, the estimate and the output registers change.
+     - medium
+     - The estimate, the period and the outputs went in first, and the passages were derived from eight draws of that build.
+     - runs estimate-1, groute-9 and groute-10
+   * - H4
+     - A buffer at each pin with the register left 800 um away passes a distance and transition check while the valid's clear fails again.
+     - high
+     - The register itself stands beside its pin, with its port buffer next to it, and the 0.5 ns bound on every output is in the shared constraints, where repair and sign-off's electrical check judge it.
+     - ``make check-output-registers`` with its fault target; sign-off's electrical check; ``make valid-clears`` at both grades (run signoff-11)
+   * - H5
+     - A wire estimate taken at the slow corner would make hold repair see 1.27 times sign-off's wire capacitance at the fast corner.
+     - medium
+     - One set without corners, fitted to sign-off's typical extraction.
+     - run estimate-1
+   * - J1
+     - The kernel move of the first draft adds capacity only in the gcell row that the kernel cuts, not at the passages above it.
+     - high
+     - Dropped; the passages were derived again after the output buffers went in.
+     - runs groute-9, groute-10 and signoff-11
+   * - J2
+     - The kernel move would put the operand rows of lanes 1 and 4 into the gcell row of the short passages.
+     - high
+     - Dropped with the move.
+     - runs groute-9, groute-10 and signoff-11
+   * - J3
+     - Run groute-8 had tried macro edges on gcell lines over eight draws without reaching zero.
+     - high
+     - Cited in the plan, and the attempts are judged by a rule written before them.
+     - runs groute-9, groute-10 and signoff-11
+   * - J4
+     - The passage script does not reproduce the router's count at the flow's draw.
+     - high
+     - Open: the script matches the router's usage on most edges and misses its capacity by up to 5 tracks at lane 4's inner top corner, the flow's draw's passage, which no attempt covered.
+     - runs groute-9, groute-10 and signoff-11
+   * - J5
+     - The east column's shift east has no derived shortage.
+     - medium
+     - Dropped.
+     - runs groute-9, groute-10 and signoff-11
+   * - J6
+     - The stack thinning of the draft is not tied to the passages and not checked for IR drop.
+     - medium
+     - Tied to the east column's foot, where the grid took 5 upright tracks a layer (attempt C), and not kept.
+     - runs groute-9, groute-10 and signoff-11
+   * - J7
+     - Lane 5's strip and the edge column are under-costed; the site script could place a register past 100 um.
+     - medium
+     - The site search grows its distance only to 100 um and fails beyond; the final distance is 95.0 um.
+     - runs groute-9, groute-10 and signoff-11
+   * - J8
+     - The lag may fail sign-off's clocks check.
+     - high
+     - The output registers are listed under ``[[timing.offset]]``; the clocks check passes at both grades.
+     - runs groute-9, groute-10 and signoff-11
+   * - J9
+     - The lag moves delay cells onto the lagged registers' data and scan inputs.
+     - high
+     - Stated in the plan; the cells were not counted per draw (run groute-9, not done).
+     - runs groute-9, groute-10 and signoff-11
+   * - J10
+     - The lag changes what the chip sees.
+     - medium
+     - Stated in the plan and in the integration notes; hand-off models and insertion tables are regenerated.
+     - runs groute-9, groute-10 and signoff-11
+   * - J11
+     - The fitted set makes the placement estimate more optimistic where setup is closed after the tree.
+     - medium
+     - The 0.4 ns repair margin stays; sign-off's setup at 150 MHz is +0.58 ns.
+     - runs groute-9, groute-10 and signoff-11
+   * - J12
+     - The 0.5 ns output bound has no repair margin.
+     - medium
+     - Not tightened: every output is driven by a buffer beside its register, within 100 um of the pin.
+     - runs groute-9, groute-10 and signoff-11
+   * - J13
+     - Records were missing and builds mixed.
+     - medium
+     - Runs groute-9 and groute-10 give each build with its commit and the netlist hash.
+     - runs groute-9, groute-10 and signoff-11
+   * - J14
+     - The rule for keeping a change was undefined.
+     - medium
+     - Written before the attempts: seed 1 at zero and no draw over 2, else ranked by seed 1, worst draw, sum.
+     - runs groute-9, groute-10 and signoff-11
+   * - J15
+     - Goals and kept figures were not listed with their checks.
+     - low
+     - Judging table added to the plan.
+     - runs groute-9, groute-10 and signoff-11
+   * - J16
+     - Several small figures were wrong (the resistance fit, the lag's cost, a stale comment).
+     - low
+     - Corrected.
+     - runs groute-9, groute-10 and signoff-11
+   * - K1
+     - The east column widening adds no capacity at the short cut, which lies under lane 5's kernel.
+     - high
+     - Built anyway as attempt A; it did not help, as predicted (run groute-10).
+     - runs groute-10 and signoff-11
+   * - K2
+     - The flow's draw overflows at a passage that no planned change covers, and the script misses the router's capacity there by 5 tracks.
+     - high
+     - Open, listed in ``signoff/pending``.
+     - runs groute-10 and signoff-11
+   * - K3
+     - The widening narrows the inner corner and the lookahead's east passage.
+     - high
+     - Attempt A put both kernel edges on gcell lines and centred the lookahead in the spine.
+     - runs groute-10 and signoff-11
+   * - K4
+     - The keep rule ranks by one draw's noise.
+     - high
+     - Kept as written before the attempts; attempt C, better over the draws but worse at seed 1, is named as the first change to take up again.
+     - runs groute-10 and signoff-11
+   * - K5
+     - The passage figures in the plan mixed cut shortages with the router's overflow.
+     - medium
+     - The records give the router's tracks per draw.
+     - runs groute-10 and signoff-11
+   * - K6
+     - Thinning stacks in the upper lane channels cannot cover Metal3 shortages there.
+     - medium
+     - Not built; attempt C thinned them at the east column's foot instead.
+     - runs groute-10 and signoff-11
+   * - K7
+     - The output pairs' sites move with a widened column.
+     - medium
+     - Attempt A reran the site assignment (95.0 um).
+     - runs groute-10 and signoff-11
+   * - K8
+     - Run groute-7 try 4 overflowed the same box before the outputs moved.
+     - medium
+     - Cited in run groute-10.
+     - runs groute-10 and signoff-11
+   * - K9
+     - The lag's hold cells are not counted.
+     - medium
+     - Open (run groute-9, not done).
+     - runs groute-10 and signoff-11
+   * - K10
+     - Records and the work tree were not ready.
+     - medium
+     - Records written; each attempt built from a stated change.
+     - runs groute-10 and signoff-11
+   * - K11
+     - Side effects of the move on pins, pass-through, spares.
+     - low
+     - Pins are kept (``make check-pins-kept``), and the spare and slice checks pass on the kept layout, which has no move.
+     - runs groute-10 and signoff-11
+   * - K12
+     - First-review findings left open.
+     - medium
+     - Answered in rows J4, J9 and J11 above.
+     - runs groute-10 and signoff-11
+   * - K13
+     - The pass-through buffer stands west of its register, not on the pin's side.
+     - low
+     - The plan says so.
+     - runs groute-10 and signoff-11

@@ -3,6 +3,19 @@ Integration notes
 
 ``blff`` is delivered as one hard block with its GDS, a LEF abstract, the final netlist, and Liberty views, SPEF and the SDC of each mode at the slow, typical and fast corners, all written by ``make handoff`` into ``build/handoff``. These notes give what the chip level needs to place, connect and time it. The ports and their behaviour are specified in ``interface.rst``.
 
+Release 3.0
+-----------
+
+Release 3.0 is a new layout of the frozen RTL, built for 150 MHz and delivered for both speed grades of ``clk_core``, with the layout and code of commit 23a79d4 (``doc/release_notes.rst``). For the chip:
+
+* The outline, pin order and all 995 pin shapes are those of 1.1, 2.0 and 2.1 (``make check-pins-kept``), so 3.0 takes 2.1's place as it stands. The GDS, DEF, LEF abstract, hand-off netlist and SPEF are new, in ``build/handoff``.
+* Each grade takes its own timing views, as in 2.1: the 137.5 MHz grade from ``build/handoff`` and the 150 MHz grade from ``build/handoff_150``. Each model was written in a session of its own, with only its corner loaded.
+* Every functional output (``cor_out_*``, ``pt_out_*``, ``tl_out_*``) leaves from its own register within 95 um of its pin, through an ``sg13g2_buf_1`` beside it. Every output meets the 0.5 ns transition bound at every corner.
+* These 488 registers are clocked 0.2 ns after the block's other registers, so their clock-to-output times in the Liberty views are about 0.2 ns longer than a register beside its pin would give, and the port budgets, which count from the mean register arrival, still hold with margin at both grades.
+* The clock insertion delay of ``clk_core`` is shorter: a mean register arrival of 2.020 ns at the slow corner against 2.399 ns in 2.1 (1.272 ns typical, 0.855 ns fast). A chip that balances its tree to 2.1's figures must balance it again from the tables below.
+* The block's setup margin at 150 MHz is +0.411 ns at the slow corner, against 2.1's +0.023 ns.
+* Release 2.1 is rebuilt, views included, from commit 0ce8f9b with ``make signoff``.
+
 Release 2.1
 -----------
 
@@ -25,7 +38,7 @@ Release 2.0 is a new layout of release 1.1's function, made to draw less power (
 * Every input's own antenna ratio is at most 175.7 of 200 (``scan_in[6]``), so no input needs a diode on the chip's side. Four antenna diodes sit inside the block, three of them on the inputs ``scan_in[0]``, ``scan_in[2]`` and ``test_mode`` (run signoff-9).
 * The power table below is taken over the workload's measured passes, as 2.0's power goal is.
 
-Where the sections below quote a run of 1.0 or 1.1 (signoff-3, handoff-2 and earlier), the figure is that layout's. The tables included from ``doc/generated`` are those of 2.1 at 137.5 MHz, and those of ``doc/generated/blff_150`` 2.1's at 150 MHz.
+Where the sections below quote a run of 1.0 or 1.1 (signoff-3, handoff-2 and earlier), the figure is that layout's. The tables included from ``doc/generated`` are those of 3.0 at 137.5 MHz, and those of ``doc/generated/blff_150`` 3.0's at 150 MHz.
 
 Placement and abutment
 ----------------------
@@ -95,11 +108,11 @@ We read each corner in a timing session of its own, with only that corner's Libe
 
 .. include:: generated/clock_insertion.rst
 
-The SRAMs are tapped near the root of ``clk_core`` and see the edge earlier than the mean register, by 1.05 ns at the slow corner, 0.65 ns at the typical and 0.42 ns at the fast one, between the means of the table. The plan's target for this offset is 1.0 ns at the slow corner.
+The SRAMs are tapped near the root of ``clk_core`` and see the edge earlier than the mean register, by about 1.03 ns at the slow corner and 0.66 ns at the typical one in the flow's report after the clock tree (run signoff-11); the table gives each corner's means. The plan's target for this offset is 1.0 ns at the slow corner.
 
 The block's own constraints drive each clock pin from a ``sg13g2_buf_4``. With that driver every arrival is later than in the table, by 0.112 ns (``clk_core``) and 0.119 ns (``clk_tl``) at the slow corner and by 0.033 and 0.035 ns at the fast corner. The means are then 1.906 and 1.029 ns at the slow corner and 0.838 and 0.443 ns at the fast one, which are sign-off's mean clock arrivals on release 1.0's layout in run signoff-3. The driver's share was not measured again on 2.0.
 
-``make handoff`` writes the table again into ``build/handoff/blff_clock_insertion.csv`` on every layout, and ``make handoff-doc`` copies it here. The figures above come from the hand-off of run signoff-10, and the clock tree is the same in both grades.
+``make handoff`` writes the table again into ``build/handoff/blff_clock_insertion.csv`` on every layout, and ``make handoff-doc`` copies it here. The figures above come from the hand-off of run signoff-11, and the clock tree is the same in both grades. The 488 output registers are clocked about 0.2 ns after the others, and the table's means include them.
 
 Power
 -----
@@ -128,7 +141,7 @@ The supply pins are the TopMetal1 straps of the block's grid, 4 um wide and upri
 
 .. include:: generated/supply_pins.rst
 
-``make handoff`` writes both tables again into ``build/handoff`` (``blff_supply_current.csv`` and ``blff_supply_pins.csv``) on every layout, with a power and drop run of sign-off of its own in ``build/handoff-power``. The figures above come from the hand-off of run signoff-10 at 137.5 MHz. With ``GRADE=blff_150`` the same tables of the 150 MHz grade go into ``build/handoff_150``, from a run of its own in ``build/handoff-power_150``.
+``make handoff`` writes both tables again into ``build/handoff`` (``blff_supply_current.csv`` and ``blff_supply_pins.csv``) on every layout, with a power and drop run of sign-off of its own in ``build/handoff-power``. The figures above come from the hand-off of run signoff-11 at 137.5 MHz. With ``GRADE=blff_150`` the same tables of the 150 MHz grade go into ``build/handoff_150``, from a run of its own in ``build/handoff-power_150``.
 
 150 MHz grade
 -------------
@@ -373,7 +386,7 @@ Antenna data
 The abstract gives every signal pin its antenna areas, written from the final database, and we place no extra antenna diode at the block's inputs. The chip's router keeps its own wires on the block's pins within the kit's antenna rules by these areas (in the technology LEF a cumulative ratio of 200 for metal over gate area, which rises once enough diffusion is on the net).
 
 * Each input gets ``ANTENNAGATEAREA``, the sum of the gate areas in the kit's LEFs of every cell and SRAM input pin on the port's net, which ends at the first driver. In run handoff-lef-1, 494 inputs reach the input of one ``sg13g2_buf_1`` (0.1807 um2), ``test_mode`` 0.6968 um2, ``clk_core`` 1.9344 um2, and ``clk_tl`` and ``scan_en`` 3.8688 um2.
-* Each output gets ``ANTENNADIFFAREA``, the diffusion of its driver's output pin, 0.7068 to 0.7086 um2 on 494 outputs and 2.8272 um2 on ``cor_out_valid[0]`` to ``[2]``, whose drivers are ``sg13g2_buf_8`` from release 2.1.
+* Each output gets ``ANTENNADIFFAREA``, the diffusion of its driver's output pin, 0.7068 to 0.7086 um2 on all 497 outputs in release 3.0, whose drivers are ``sg13g2_buf_1`` (run signoff-11).
 * On the release layout (run signoff-3), nine inputs also carry ``ANTENNADIFFAREA`` from an antenna diode (``sg13g2_antennanp``, 2.0154 um2) that the router's antenna repair put on their nets inside the block: ``res_in_data[76]``, ``res_in_data[129]``, ``res_in_data[144]``, ``scan_in[0]``, ``scan_in[2]``, ``scan_in[3]``, ``scan_in[4]``, ``scan_in[6]`` and ``tl_in_data[4]``. The diodes differ from layout to layout, and the abstract gives those of its own layout.
 
 The abstract writer already gives both areas, with partial metal, cut and side areas and the block's own maximum antenna ratios for each pin. It names the highest layer of the port's net for the gate and diffusion areas, which is where the last gate joins the pin but not always the first. ``flow/handoff_antenna.tcl`` runs after the writer in ``make handoff``. It computes both areas from the database, fails if any value of the writer differs by more than 0.0005 um2, and adds what is missing:

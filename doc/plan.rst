@@ -654,7 +654,7 @@ Registers and buffers at the output pins
 
 Each functional output (``cor_out_*``, ``pt_out_*``, ``tl_out_*``, 488 ports) must leave from a register within 100 um of its pin, measured in a straight line between the pin's and the register's centres (``make check-output-registers``, which traces each port back through buffers). Sign-off also wants a buffer at every port. ``flow/output_sites.tcl`` gives each of the 488 outputs a ``sg13g2_buf_1`` and fixes register and buffer side by side before global placement, the buffer on the pin's side, so that each output wire runs once from the register to the pin. The port nets are kept from the placer's own port buffering and from repair, and ``buffer_ports`` buffers the inputs and the nine other outputs. No stage is added: the correction still leaves at edge S(p) + 262.
 
-* The 257 pass-through registers keep their slice sites, one to a row at the east edge, and each buffer stands right beside its register.
+* The 257 pass-through registers keep their slice sites, one to a row at the east edge, so each of their buffers stands on the register's west side.
 * The 198 correction pins lie on the east edge between y = 159.2 and 331.8 um, right under lane 5's kernel, whose halo starts at 320.4 um. A register and buffer pair is 18.72 um wide, so four pairs fit in a row beside the pass-through register within 100 um of the pin; the fourth register's centre stands 94.9 um from the edge pins. The pairs fill the full rows under the kernel. Each pin, from the top down, takes the highest free site within a distance that grows from 80 um until every register has one. With the sites of this floorplan (lane 5's last slice registers take part of some rows) that distance is 95 um, which is also the least that any assignment reaches when the rows are empty (a bipartite matching of pins and sites, searched over the distance).
 * The rows beside the kernel are left to the edge column's vertical wires. Pairs placed there as well brought the distance to 92 um and overflowed the edge column by 21 to 23 tracks in two draws.
 * The 33 link registers and their buffers stand in the top rows under their pins on the north edge.
@@ -666,7 +666,7 @@ A register beside its pin reaches the port in its clock-to-output time, 0.12 to 
 Passages of the built-for-150 MHz layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With the estimate, the period and the outputs in, the layout was built to global route over eight draws of the placer (``tools/placement_draws.sh``, run groute-9). ``scripts/passage_demand.py`` (``make passages``) derives from each draw's route guides, per layer, the demand and capacity of every edge that overflows. It counts as the router does: blocked tracks come off first and the layer adjustment after them, a macro closes an edge only where it crosses the line between the edge's gcells, and a clock net with the wider rule takes three tracks. Where it and the router's report disagree, it is by one track on an edge.
+With the estimate, the period and the outputs in, the layout was built to global route over eight draws of the placer (``tools/placement_draws.sh``, run groute-9). ``scripts/passage_demand.py`` (``make passages``) derives from each draw's route guides, per layer, the demand and capacity of every edge that overflows. It counts as the router does: blocked tracks come off first and the layer adjustment after them, a macro closes an edge only where it crosses the line between the edge's gcells, and a clock net with the wider rule takes three tracks. It agrees with the router's usage on most reported edges; its capacity misses by up to 5 tracks at lane 4's inner top corner, where the kernel's top edge cuts the gcell, and that is the only passage of the flow's own draw (1 track over).
 
 .. list-table::
    :header-rows: 1
@@ -702,16 +702,16 @@ The passages fall in two groups:
      - Nets
    * - east edge column at lane 5's lower east corner, upright
      - 2,138 to 2,201, 302 to 338
-     - 3 (12 tracks), 4 (1), 5 (7)
-     - Metal2 47/36, Metal4 91/90 in draw 3; 5 tracks of each lost to the grid's stacks
+     - 3, 4 and 5 (19, 1 and 15 tracks over by the router's count)
+     - Metal2 47/36, Metal4 91/90 at the tightest cut in draw 3, under the kernel's halo; 5 tracks of each lost to the grid's stacks
      - the transport buses of cavities 3, 4 and 5 on their way down the column to the correction registers
    * - lane 4's channel, across
      - 1,562 to 1,778, 605 to 720
-     - 1 to 2 tracks in draws 2, 3, 4, 6, 7, 8
-     - Metal3 one or two over, Metal5 full; 0 to 3 Metal5 tracks lost to the grid in each
+     - 1 to 3 tracks at a passage in draws 2, 3, 4, 6, 7, 8 (7 in all in draw 2)
+     - Metal3 one to two over, Metal5 full or over; 0 to 3 Metal5 tracks lost to the grid in each
      - lane 4's readback, operand taps and write data, and the fitter's window select
 
-The first group is the larger. Lane 3's saturated results, which feed cavity 3's transport registers, stand in the east end of the upper channel (about x = 2,000 to 2,060 um, y = 720 to 775 um in draw 3), so the bus of cavity 3 crosses the middle and bottom kernels down the east edge column, the only way past them there, and enters the block of correction registers from above. Where placement puts cavity 3's transport registers in the upper channel, the whole bus comes down the column: 12 tracks short at its foot in draw 3. The column is 40.3 um wide, and the kernels' outer edge stands 2.0 um past the gcell line at 2,138.4 um, so the gcell column that it cuts loses its tracks along the kernels' whole height.
+The flow's draw overflows only at lane 4's inner top corner. The first group is the larger. Lane 3's saturated results, which feed cavity 3's transport registers, stand in the east end of the upper channel (about x = 2,000 to 2,060 um, y = 720 to 775 um in draw 3), so the bus of cavity 3 crosses the middle and bottom kernels down the east edge column, the only way past them there, and enters the block of correction registers from above. Where placement puts cavity 3's transport registers in the upper channel, the whole bus comes down the column: 12 tracks short at its foot in draw 3. The column is 40.3 um wide, and the kernels' outer edge stands 2.0 um past the gcell line at 2,138.4 um, so the gcell column that it cuts loses its tracks along the kernels' whole height.
 
 Floorplan change
 ~~~~~~~~~~~~~~~~
@@ -749,3 +749,14 @@ Goals and judging
    * - margin of the global route
      - recorded before and after (no goal)
      - ``make groute-margin``
+
+Outcome
+~~~~~~~
+
+A fresh reviewer read the first draft of this revision and a second one read its revision before each was built (``design_review.rst``, rows J1 to J16 and K1 to K13). The second reading found that the widening of the east column adds no capacity at the cut under lane 5's kernel that is short, and that no change covered the flow's draw's passage at lane 4's inner corner. The three attempts were judged over the same eight draws (run groute-10):
+
+* A, the east column widened with both kernel edges on gcell lines and the lookahead centred in the spine: 2, 9, 5, 2, 7, 2, 4, 35 tracks.
+* B, the transport registers of cavities 3 and 4 in a region west of the correction registers: 67 to 466 tracks, stopped after seven draws.
+* C, the rail stacks under the east kernels in the edge column thinned as those east of the spine: 3, 12, 1, 2, 5, 1, 4, 3 tracks. It cured the column's foot, and lane 4's channel remains.
+
+None met the goal, and by the rule above the layout stays the groute-9 build (1, 7, 21, 2, 15, 1, 1, 1 tracks), whose flow's draw ends 1 track over at lane 4's inner top corner. The goal stands in ``signoff/pending`` with these figures. Attempt C is the first change to take up again, with a cure for the lane channels' Metal3, since it lowered the sum over the draws from 49 to 31 tracks and the worst draw from 21 to 12.

@@ -1,6 +1,81 @@
 Release notes
 =============
 
+Release 3.0
+-----------
+
+Release 3.0 is a new layout of the frozen RTL, built for 150 MHz and judged as both speed grades of ``clk_core``, with the layout and code of commit 23a79d4. The chip takes it in 2.1's place: the outline, die, pin order and all 995 pin shapes are those of 1.1. It replaces 2.1 at both grades, since neither grade's verdict is worse: SIGNOFF PASS at 150 MHz with its release run, where 2.1 also passed, and SIGNOFF OPEN at 137.5 MHz on 2.0's power goal alone, as 2.1, at 67.97 mW against 2.1's 69.12 mW (run signoff-11).
+
+What changed, in the order of the work (``doc/plan.rst``, Revision 3.0):
+
+* Placement, repair and global route estimate wires with one set of per-layer values fitted to sign-off's typical extraction of 2.1 (run estimate-1).
+* The layout's own constraints take the 150 MHz period, and every output's transition is bounded at 0.5 ns.
+* Every functional output leaves from its own register within 95 um of its pin, through a port buffer beside it, and these 488 registers are clocked 0.2 ns late (runs groute-9 and signoff-11). 2.1's driver ECO left the flow.
+* Three floorplan attempts at the global route's overflow missed the goal (run groute-10); the layout keeps the build before them, 1 track over at the flow's draw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 3.0 at 137.5 MHz
+     - 3.0 at 150 MHz
+     - 2.1 at 137.5 MHz
+     - 2.1 at 150 MHz
+   * - setup WNS, slow corner
+     - +1.017 ns
+     - +0.411 ns
+     - +0.629 ns
+     - +0.023 ns
+   * - hold WNS, every mode and corner
+     - +0.090 ns
+     - +0.090 ns
+     - +0.088 ns
+     - +0.088 ns
+   * - worst valid output clear at F + 3
+     - +0.925 ns
+     - +0.319 ns
+     - +0.795 ns
+     - +0.189 ns
+   * - farthest output register from its pin
+     - 95.0 um
+     - the same layout
+     - 1,292 um
+     - the same layout
+   * - power over the measured passes
+     - 67.972 mW (goal 64.9)
+     - 74.01 mW
+     - 69.121 mW
+     - 75.238 mW
+   * - power over the whole workload run
+     - 57.31 mW (limit 61.49)
+     - 61.44 mW
+     - 58.42 mW
+     - 62.63 mW
+   * - static IR drop
+     - 0.317%
+     - 0.347% (4.17 mV)
+     - 0.310%
+     - 0.342%
+   * - cells and standard-cell area after routing
+     - 38,501, 619,734 um2
+     - the same layout
+     - 38,951, 621,154 um2
+     - the same layout
+   * - routed wire length
+     - 3.193 m
+     - the same layout
+     - 3.170 m
+     - the same layout
+   * - global-route overflow, flow's draw and eight draws
+     - 1 track; 1 to 21
+     - the same layout
+     - none; 0 to 17
+     - the same layout
+
+For the chip, ``doc/integration.rst`` (Release 3.0) gives what differs from 2.1: new GDS, LEF, netlist and timing views of both grades, outputs 0.2 ns later against the mean clock arrival, and a shorter clock insertion delay.
+
+To build and sign off release 2.1 again, check out commit 0ce8f9b with the lock folder beside it and run ``make signoff SIGNOFF_ARGS=--record``; its layout, views and verdicts are those of run signoff-10.
+
 Release 2.1
 -----------
 
