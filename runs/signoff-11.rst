@@ -18,7 +18,7 @@ The routed layout, cells and macros only. The correction registers and their buf
 The layout
 ----------
 
-The flow's global route ends 1 track over, at lane 4's inner top corner, as the groute-9 draw of the same seed did (the same netlist, sha256 ``403714e1b25b0f8b...``). Detailed routing ends with no violation, and the final DEF's sha256 is ``778de56ab0ad50d9...``. The flow's own final report, on its extraction of each corner at the layout's 150 MHz constraints, reads setup +0.338 ns at the slow corner and hold +0.091 ns at the fast one.
+The flow's global route ends 1 track over, at lane 4's inner top corner, as the groute-9 draw of the same seed did (the same netlist, sha256 ``403714e1b25b0f8b...``). ``make groute-margin`` on this layout's global-route database gives 1 edge over with the adjustments as they are and 8 with every adjustment raised by 0.05, against 1 and 16 on 2.1's. Detailed routing ends with no violation, and the final DEF's sha256 is ``778de56ab0ad50d9...``. The flow's own final report, on its extraction of each corner at the layout's 150 MHz constraints, reads setup +0.338 ns at the slow corner and hold +0.091 ns at the fast one.
 
 Lines of the 150 MHz grade's full run::
 

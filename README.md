@@ -6,7 +6,7 @@
 
 The picture is the 3.0 layout of run signoff-11, drawn with its cells and macros only: kernels in two columns with their lane strips between them, the lookahead in the spine, the history in the south band, the pass-through columns at the west and east edges, and the correction registers in a block under the lowest east kernel, beside their pins.
 
-**Status: release 3.0 candidate: the layout and code of commit 23a79d4; later commits add records, documents and the text of the pending rows. `signoff/blff_150.toml` is signed off; `signoff/blff.toml` is not signed off.** Release 3.0 is a new layout of the frozen RTL built for 150 MHz, with the outline, die, pin order and all 995 pin shapes of 1.1. `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit 23a79d4 rebuilt it from the RTL, passed every own check of both grades with its fault target, wrote the hand-off views of both grades, and ran the sign-off command's full and release runs on both configurations (run signoff-11):
+**Status: release 3.0 candidate: the layout and code of commit 23a79d4; later commits add records, documents, the text of the pending rows, and the path to which the 150 MHz grade's hand-off tables are copied (cee6b5b). `signoff/blff_150.toml` is signed off; `signoff/blff.toml` is not signed off.** Release 3.0 is a new layout of the frozen RTL built for 150 MHz, with the outline, die, pin order and all 995 pin shapes of 1.1. `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit 23a79d4 rebuilt it from the RTL, passed every own check of both grades with its fault target, wrote the hand-off views of both grades, and ran the sign-off command's full and release runs on both configurations (run signoff-11):
 
 | Configuration | Full run | Release run |
 |---|---|---|
@@ -29,7 +29,7 @@ The outline, fixed at RTL freeze, gives a core of 2,180.64 x 1,088.64 um and a d
 
 ## Targets and results
 
-The figures of 3.0 come from the full sign-off runs of both configurations in the clean clone of commit 23a79d4 (signoff-11, `runs/signoff.csv`), and the runs that each row names; those of 2.1 from signoff-10. Later commits change only records and documents. Runs are recorded in [runs/](runs/index.rst).
+The figures of 3.0 come from the full sign-off runs of both configurations in the clean clone of commit 23a79d4 (signoff-11, `runs/signoff.csv`), and the runs that each row names; those of 2.1 from signoff-10. Later commits change only records, documents, the pending rows' text and the hand-off tables' copy path. A clean CI run of commit c02373d with an empty HOME passed its 25 steps in 8 minutes. Runs are recorded in [runs/](runs/index.rst).
 
 | Target | Requirement | 3.0 at 137.5 MHz | 3.0 at 150 MHz | 2.1 at 137.5 and 150 MHz |
 |---|---|---|---|---|
@@ -49,7 +49,7 @@ The figures of 3.0 come from the full sign-off runs of both configurations in th
 | area | standard cells after routing | 619,734 um2; wire 3.193 m | the same layout | 621,154 um2; wire 3.170 m |
 | outline | 2:1 rectangle at 53% starting utilization, fixed at RTL freeze; pins of 1.1 kept | core 2,180.64 x 1,088.64 um, 56.6% routed; size and all 995 pin shapes equal to 1.1's | the same layout | the same |
 | routing | Metal1 to Metal5, DRC and LVS clean | 0 router violations, 0 DRC markers with the kit's main and extra rules, LVS clean | the same layout | the same |
-| global-route overflow | none at the flow's draw, at most 2 tracks at each of eight draws | **1 track at the flow's draw, not met**; 1 to 21 tracks over the eight draws (runs groute-9, groute-10) | the same layout | none at the flow's draw; 1 to 17 at the other seven |
+| global-route overflow | none at the flow's draw, at most 2 tracks at each of eight draws | **1 track at the flow's draw, not met**; 1 to 21 tracks over the eight draws (runs groute-9, groute-10); a fresh route leaves 1 edge over, and 8 with every adjustment raised by 0.05 (2.1: 1 and 16) | the same layout | none at the flow's draw; 1 to 17 at the other seven |
 | slice placement | within 5 um of the scripted sites | 2,228 cells at 0.00 um | the same layout | the same |
 | coverage | 90% of lines and branches | 100% lines, 99.0% branches | the same RTL | the same |
 | mutants | 85% of 30, 70% of 20 | 93.3% and 90.0% | the same RTL | the same |
