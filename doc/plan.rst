@@ -753,7 +753,7 @@ Goals and judging
 Outcome
 ~~~~~~~
 
-A fresh reviewer read the first draft of this revision and a second one read its revision before each was built (``design_review.rst``, rows J1 to J16 and K1 to K13). The second reading found that the widening of the east column adds no capacity at the cut under lane 5's kernel that is short, and that no change covered the flow's draw's passage at lane 4's inner corner. The three attempts were judged over the same eight draws (run groute-10):
+A fresh reviewer read the first draft of this revision and a second one read its revision before each was built (``design_review.rst``, rows J1 to J16 and K1 to K13). The second reading found that the widening of the east column adds no capacity at the cut under lane 5's kernel that is short, and that no change covered the flow's draw's passage at lane 4's inner corner. After that reading, attempt A took its advice (both kernel edges on gcell lines at x = 1,418.40 um and the lookahead centred in the spine) in place of the 57.0 um column above, and attempts B and C replaced the stack thinning in the upper lane channels, which the reading showed could not cover their Metal3 shortage: B moved the cause of the column's overflow, the transport registers, and C the grid's loss at the column's foot. The same passage had overflowed in run groute-7's fourth try, before the outputs moved. The three attempts were judged over the same eight draws (run groute-10):
 
 * A, the east column widened with both kernel edges on gcell lines and the lookahead centred in the spine: 2, 9, 5, 2, 7, 2, 4, 35 tracks.
 * B, the transport registers of cavities 3 and 4 in a region west of the correction registers: 67 to 466 tracks, stopped after seven draws.
