@@ -15,6 +15,8 @@ The first two lines are the 137.5 MHz grade's full and release runs, the next tw
 
 The routed layout, cells and macros only. The correction registers and their buffers form the block under the lowest east kernel, beside their pins.
 
+The same target in a clean clone of commit c02373d, which adds the records, the pending rows' text and the hand-off tables' copy path, built the same layout byte for byte (final DEF sha256 ``778de56ab0ad50d9...``) in 73 minutes, gave the same four verdicts, and rewrote ``runs/signoff.csv`` equal to the committed file (the clone stayed clean).
+
 The layout
 ----------
 

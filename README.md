@@ -6,7 +6,7 @@
 
 The picture is the 3.0 layout of run signoff-11, drawn with its cells and macros only: kernels in two columns with their lane strips between them, the lookahead in the spine, the history in the south band, the pass-through columns at the west and east edges, and the correction registers in a block under the lowest east kernel, beside their pins.
 
-**Status: release 3.0 candidate: the layout and code of commit 23a79d4; later commits add records, documents, the text of the pending rows, and the path to which the 150 MHz grade's hand-off tables are copied (cee6b5b). `signoff/blff_150.toml` is signed off; `signoff/blff.toml` is not signed off.** Release 3.0 is a new layout of the frozen RTL built for 150 MHz, with the outline, die, pin order and all 995 pin shapes of 1.1. `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit 23a79d4 rebuilt it from the RTL, passed every own check of both grades with its fault target, wrote the hand-off views of both grades, and ran the sign-off command's full and release runs on both configurations (run signoff-11):
+**Status: release 3.0 candidate: the layout and code of commit 23a79d4; later commits add records, documents, the text of the pending rows, and the path to which the 150 MHz grade's hand-off tables are copied (cee6b5b). `signoff/blff_150.toml` is signed off; `signoff/blff.toml` is not signed off.** Release 3.0 is a new layout of the frozen RTL built for 150 MHz, with the outline, die, pin order and all 995 pin shapes of 1.1. `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit 23a79d4 rebuilt it from the RTL, passed every own check of both grades with its fault target, wrote the hand-off views of both grades, and ran the sign-off command's full and release runs on both configurations (run signoff-11). The same target in a clean clone of commit c02373d, which adds the records, built the same layout byte for byte in 73 minutes with the same verdicts and `runs/signoff.csv` unchanged:
 
 | Configuration | Full run | Release run |
 |---|---|---|
