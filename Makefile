@@ -1080,3 +1080,6 @@ include power.mk
 # WIRE ESTIMATE
 # The fitted wire values and their check against extraction (runs/estimate-1.rst).
 include tools/estimate.mk
+
+# ==== REVISION 3.1 ====
+include revision.mk
