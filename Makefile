@@ -762,9 +762,26 @@ $(SETUP_MARGIN)/classes.tsv: $(HANDOFF)/done scripts/setup_margin.tcl scripts/se
 	( $(call setup_margin,constraints/blff_period.sdc,$(SETUP_MARGIN_BASE_NS),$(@D)/blff.tsv) ) & base=$$!; \
 	wait $$grade && wait $$base || { tail -n 5 $(@D)/*.log; exit 1; }
 	grep -h '^Setup margin' $(@D)/$(GRADE).log $(@D)/blff.log
-	python3 scripts/setup_margin.py $(@D)/$(GRADE).tsv $(@D)/blff.tsv $(SETUP_MARGIN_NEAR_NS) > $@.new || { cat $@.new; exit 1; }
+	python3 scripts/setup_margin.py $(@D)/$(GRADE).tsv $(@D)/$(GRADE).log $(@D)/blff.tsv $(SETUP_MARGIN_NEAR_NS) > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
 	column -t -s '	' $@
+
+# An empty list stands only with a summary line that counts no endpoint
+# under the limit. The fault target gives the script an empty list whose
+# log has no summary, and one whose summary counts three endpoints.
+.PHONY: setup-margin-fault
+setup-margin-fault: $(SETUP_MARGIN)/fault/CAUGHT
+
+$(SETUP_MARGIN)/fault/CAUGHT: $(SETUP_MARGIN)/classes.tsv scripts/setup_margin.py
+	rm -rf $(@D) && mkdir -p $(@D)
+	head -1 $(SETUP_MARGIN)/$(GRADE).tsv > $(@D)/empty.tsv
+	grep -v '^Setup margin' $(SETUP_MARGIN)/$(GRADE).log > $(@D)/no_summary.log
+	sed -E 's/: [0-9]+ endpoints under/: 3 endpoints under/' $(SETUP_MARGIN)/$(GRADE).log > $(@D)/three.log
+	! python3 scripts/setup_margin.py $(@D)/empty.tsv $(@D)/no_summary.log $(SETUP_MARGIN)/blff.tsv $(SETUP_MARGIN_NEAR_NS) > $(@D)/no_summary.out
+	grep 'SETUP MARGIN FAIL: .* 0 summary lines' $(@D)/no_summary.out
+	! python3 scripts/setup_margin.py $(@D)/empty.tsv $(@D)/three.log $(SETUP_MARGIN)/blff.tsv $(SETUP_MARGIN_NEAR_NS) > $(@D)/three.out
+	grep 'SETUP MARGIN FAIL: .* counts 3 endpoints' $(@D)/three.out
+	touch $@
 
 # ==== CLEARS OF THE VALID OUTPUTS ====
 # The core reset's clear of each valid output at its port, at the grade's
@@ -1041,24 +1058,41 @@ signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(2) --out $(SIGNOFF_OUT)/$(
 cat $(SIGNOFF_OUT)/$(1)$(3).log
 endef
 
+# own_targets(label, make arguments, targets): each target in a make of its
+# own, so that the last lines can name every one that failed.
+define own_targets
+for target in $(3); do \
+  $(MAKE) --no-print-directory $(2) $$target || failed="$$failed $(1):$$target"; \
+done
+endef
+
+SIGNOFF_CONFIGS = $(GRADES) $(ECO_CONFIGS)
+
 signoff: build/flow/finish.done build/flow/final_timing.done $(FINAL_DIR)/blff_floorplan.png
-	status=0; \
-	$(MAKE) --no-print-directory -k GRADE=blff own-checks handoff || status=1; \
+	status=0; failed=""; \
+	$(call own_targets,blff,GRADE=blff,$(OWN_CHECKS) handoff); \
 	for grade in $(filter-out blff,$(GRADES)); do \
-	  $(MAKE) --no-print-directory -k GRADE=$$grade grade-checks setup-margin handoff || status=1; \
+	  $(call own_targets,$$grade,GRADE=$$grade,$(GRADE_CHECKS) setup-margin setup-margin-fault handoff); \
 	done; \
-	for grade in $(GRADES); do \
-	  $(call run_signoff,$$grade,$(SIGNOFF_ARGS),); \
-	  $(call run_signoff,$$grade,--release,-release); \
+	$(ECO_SIGNOFF_TARGETS) \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  $(call run_signoff,$$config,$(SIGNOFF_ARGS),); \
+	  $(call run_signoff,$$config,--release,-release); \
 	done; \
-	echo "make signoff: own checks and sign-off at commit $$(git describe --always --dirty 2>/dev/null || echo unknown), status $$status"; \
-	for grade in $(GRADES); do \
+	echo "make signoff: own checks and sign-off at commit $$(git describe --always --dirty 2>/dev/null || echo unknown)"; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  missed=$$(printf '%s\n' $$failed | sed -n "s/^$$config://p" | tr '\n' ' '); \
+	  if [ -n "$$missed" ]; then status=1; echo "make signoff: own targets of $$config FAILED: $$missed"; \
+	  else echo "make signoff: own targets of $$config: every one passed"; fi; \
+	done; \
+	for config in $(SIGNOFF_CONFIGS); do \
 	  for run in "" -release; do \
-	    verdict=$$(grep -h '^SIGNOFF ' $(SIGNOFF_OUT)/$$grade$$run.log | tail -1); \
-	    echo "make signoff: signoff/$$grade.toml$${run:+ (release run)}: $${verdict:-no verdict}"; \
+	    verdict=$$(grep -h '^SIGNOFF ' $(SIGNOFF_OUT)/$$config$$run.log | tail -1); \
+	    echo "make signoff: signoff/$$config.toml$${run:+ (release run)}: $${verdict:-no verdict}"; \
 	    case "$$verdict" in "SIGNOFF PASS "*) ;; *) status=1;; esac; \
 	  done; \
 	done; \
+	echo "make signoff: status $$status"; \
 	exit $$status
 
 # ==== CONTINUOUS INTEGRATION ====

@@ -26,18 +26,37 @@ def read(name):
     return rows
 
 
+def summary(name, listed):
+    try:
+        with open(name) as file:
+            lines = [line for line in file if line.startswith("Setup margin: period ")]
+    except OSError as error:
+        fail(f"{name}: {error.strerror}")
+    if len(lines) != 1:
+        fail(f"{name} holds {len(lines)} summary lines, not 1")
+    match = re.match(r"Setup margin: period \S+ ns, \S+: (\d+) endpoints under (\S+) ns, worst ([-+][0-9.]+) ns$",
+                     lines[0].strip())
+    if not match:
+        fail(f"{name}: summary line not understood: {lines[0].strip()}")
+    count, limit, worst = int(match.group(1)), float(match.group(2)), float(match.group(3))
+    if count != listed:
+        fail(f"{name} counts {count} endpoints under {limit} ns, the table lists {listed}")
+    if count == 0 and worst < limit:
+        fail(f"{name} lists no endpoint under {limit} ns, but its worst slack is {worst:+.4f} ns")
+    return limit, worst
+
+
 def endpoint_class(name):
     name = re.sub(r"\$_[A-Z0-9_]+_", "", name)
     return re.sub(r"\[[0-9]+\]", "[*]", name)
 
 
 def main():
-    if len(sys.argv) != 4:
-        print("usage: setup_margin.py GRADE_TSV BASE_TSV NEAR_NS")
+    if len(sys.argv) != 5:
+        print("usage: setup_margin.py GRADE_TSV GRADE_LOG BASE_TSV NEAR_NS")
         sys.exit(2)
-    grade, base, near = read(sys.argv[1]), read(sys.argv[2]), float(sys.argv[3])
-    if not grade:
-        fail(f"{sys.argv[1]} lists no endpoint")
+    grade, base, near = read(sys.argv[1]), read(sys.argv[3]), float(sys.argv[4])
+    limit, worst = summary(sys.argv[2], len(grade))
     classes = defaultdict(list)
     for endpoint, (slack, _, clock) in grade.items():
         if endpoint not in base:
@@ -49,9 +68,11 @@ def main():
         needed = max(row[1] - row[0] for row in rows)
         print(f"{name}\t{len(rows)}\t{sum(row[0] < near for row in rows)}\t{clocks}\t"
               f"{min(row[0] for row in rows):.4f}\t{min(row[1] for row in rows):.4f}\t{needed:.4f}")
+    if not grade:
+        print(f"none\t0\t0\tnone\t{worst:.4f}\tnone\tnone")
     inside = sum(slack < near for slack, _, _ in grade.values())
     print(f"Setup margin: {inside} endpoints within {near} ns of zero setup slack at the grade's period, "
-          f"{len(grade)} listed, in {len(classes)} classes")
+          f"{len(grade)} listed under {limit} ns, in {len(classes)} classes, worst {worst:+.4f} ns")
 
 
 main()
