@@ -44,3 +44,38 @@ printf '%s\n' \
   esac; \
   if [ $$status -ne $(3) ]; then echo "eqcheck exited with $$status, expected $(3)"; exit 1; fi
 endef
+
+# prove_netlists(netlist, reference netlist, folder, status) proves one layout
+# netlist against another with scan_en and test_mode both held low, that is
+# in functional operation, and passes only when eqcheck exits with the given
+# status. Both netlists keep their scan outputs, which test_mode holds low.
+define prove_netlists
+rm -rf $(3) && mkdir -p $(3)/in
+cp $(2) $(3)/in/reference.v
+cp $(1) $(3)/in/netlist.v
+printf '%s\n' \
+  "input_paths:" \
+  "  - ['in/reference.v']" \
+  "  - ['in/netlist.v']" \
+  "verilog_design1_top: 'blff'" \
+  "verilog_design2_top: 'blff'" \
+  "liberty_files: [$$(printf "'%s', " $(PLACED_LIBS) | sed 's/, $$//')]" \
+  "mode: replace" \
+  "golden_x: free" \
+  "coarse_cells: true" \
+  "clock: ['clk_core', 'clk_tl']" \
+  "control_rule: off" \
+  "constants: {scan_en: 0, test_mode: 0}" \
+  "threads: $(EQ_THREADS)" \
+  "budget_wall_s: 900" \
+  "report_json: 'report.json'" \
+  > $(3)/job.yaml
+@cd $(3) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+  grep -h "Verdict" eqcheck.log; \
+  case $$status in \
+    0) echo "equivalence: the netlist equals the reference netlist" ;; \
+    1) echo "equivalence: the netlist differs from the reference netlist" ;; \
+    *) echo "equivalence: no answer, eqcheck exited with $$status" ;; \
+  esac; \
+  if [ $$status -ne $(4) ]; then echo "eqcheck exited with $$status, expected $(4)"; exit 1; fi
+endef
