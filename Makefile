@@ -341,7 +341,9 @@ FINAL_DB = $(FLOW_RESULTS)/6_final.odb
 FINAL_NETLIST = $(FINAL_DIR)/blff.v
 
 # The exception count and the hand-off views take the layout and the
-# configuration from these, so that another layout can set its own.
+# configuration from these, so that another layout can set its own, and
+# write into folders under LAYOUT_OUT.
+LAYOUT_OUT = build
 LAYOUT_DONE = build/flow/finish.done
 LAYOUT_CONFIG = signoff/blff.toml
 SIGNOFF_CONFIG = signoff/$(GRADE).toml
@@ -358,7 +360,7 @@ check-slices-final: build/flow/finish.done
 # OUTPUT_REGISTER_LIMIT um of its pin on the final database; the fault target
 # moves the register of cor_out_valid[0] 120 um away in a copy.
 OUTPUT_REGISTER_LIMIT = 100
-OUTPUT_REGISTERS = build/output_registers
+OUTPUT_REGISTERS = $(LAYOUT_OUT)/output_registers
 .PHONY: check-output-registers check-output-registers-fault
 check-output-registers: build/flow/finish.done scripts/check_output_registers.tcl
 	@mkdir -p $(OUTPUT_REGISTERS)
@@ -392,7 +394,7 @@ build/equiv_final/PASS: build/flow/final_no_scan_out.v $(RTL_FILES) tools/equiv.
 # each with a reason but no proof, and an exception that can't be read.
 EXCEPTION_FILES = scripts/count_exceptions.tcl scripts/exception_proofs.tcl $(CONSTRAINTS)
 EXCEPTION_MODES = func shift
-EXCEPTIONS = build/exceptions
+EXCEPTIONS = $(LAYOUT_OUT)/exceptions
 
 .PHONY: check-exceptions check-exceptions-fault exceptions-table
 check-exceptions: $(EXCEPTIONS)/PASS
@@ -610,9 +612,9 @@ recheck-equiv:
 # grade writes its own: the blff grade beside the layout's views, and
 # another grade into build/handoff_NAME, which links the parasitics of
 # build/handoff.
-HANDOFF = build/handoff
-HANDOFF_VIEWS = build/handoff$(GRADE_SUFFIX)
-HANDOFF_EXTRACTION = build/handoff-extraction
+HANDOFF = $(LAYOUT_OUT)/handoff
+HANDOFF_VIEWS = $(LAYOUT_OUT)/handoff$(GRADE_SUFFIX)
+HANDOFF_EXTRACTION = $(LAYOUT_OUT)/handoff-extraction
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_FILES = flow/handoff_views.tcl flow/handoff_antenna.tcl flow/handoff_pins.tcl flow/handoff_netlist.tcl \
                 scripts/check_netlist_cells.py
@@ -700,7 +702,7 @@ check-handoff-netlist-fault: $(HANDOFF)/done
 # each mode at the slow and fast corners, with sign-off's parasitics. The
 # fault target slows the reset's first net by 2 ns and must see a miss. Each
 # grade is checked at its own period (GRADE).
-RESET_PATHS = build/reset_paths$(GRADE_SUFFIX)
+RESET_PATHS = $(LAYOUT_OUT)/reset_paths$(GRADE_SUFFIX)
 RESET_PATHS_FILES = scripts/check_reset_paths.tcl $(GRADE_CONSTRAINTS)
 
 # reset_paths(mode, corner, folder, extra environment)
@@ -741,7 +743,7 @@ $(RESET_PATHS)/fault/CAUGHT: $(HANDOFF)/done $(RESET_PATHS_FILES)
 # at 137.5 MHz, put in classes by register name (make GRADE=blff_150
 # setup-margin). A later change of the layout must keep the slack that each
 # class needs at 137.5 MHz.
-SETUP_MARGIN = build/setup_margin$(GRADE_SUFFIX)
+SETUP_MARGIN = $(LAYOUT_OUT)/setup_margin$(GRADE_SUFFIX)
 SETUP_MARGIN_NEAR_NS = 0.05
 SETUP_MARGIN_LIST_NS = 0.3
 SETUP_MARGIN_BASE_NS = 1.0
@@ -788,7 +790,7 @@ $(SETUP_MARGIN)/fault/CAUGHT: $(SETUP_MARGIN)/classes.tsv scripts/setup_margin.p
 # period at the slow corner with sign-off's parasitics, with the port's
 # driver and transition (make GRADE=blff_150 valid-clears). make reset-classes
 # judges these ports with every other endpoint; this is their table.
-VALID_CLEARS = build/valid_clears$(GRADE_SUFFIX)
+VALID_CLEARS = $(LAYOUT_OUT)/valid_clears$(GRADE_SUFFIX)
 
 .PHONY: valid-clears
 valid-clears: $(VALID_CLEARS)/clears.tsv
@@ -805,7 +807,7 @@ $(VALID_CLEARS)/clears.tsv: $(HANDOFF)/done scripts/valid_clears.tcl $(GRADE_CON
 # The abstract is held to the final database: outline, every pin's name,
 # direction, use and shapes, the antenna data and the blockages. The fault
 # target moves one pin in a copy and must see the check fail.
-LEF_FAULT = build/lef_fault
+LEF_FAULT = $(LAYOUT_OUT)/lef_fault
 
 .PHONY: check-lef check-lef-fault recheck-lef
 check-lef: $(HANDOFF)/done
@@ -862,7 +864,7 @@ recheck-lef:
 # only when the comparison fails on it.
 include tools/handoff_top.mk
 
-HANDOFF_TOP = build/handoff_top$(GRADE_SUFFIX)
+HANDOFF_TOP = $(LAYOUT_OUT)/handoff_top$(GRADE_SUFFIX)
 HANDOFF_TOP_CASE = tests/cases/handoff_top
 HANDOFF_TOP_FILES = $(sort $(wildcard $(HANDOFF_TOP_CASE)/*))
 HANDOFF_TOP_CORNERS = slow_1p08V_125C fast_1p32V_m40C
@@ -930,7 +932,7 @@ $(HANDOFF_TOP)/fault/CAUGHT: $(HANDOFF_TOP)/PASS
 # and those of another grade into doc/generated/NAME. Each grade's power and
 # supply current are its own configuration's, at its period and over its
 # workload window.
-HANDOFF_POWER = build/handoff-power$(GRADE_SUFFIX)
+HANDOFF_POWER = $(LAYOUT_OUT)/handoff-power$(GRADE_SUFFIX)
 HANDOFF_DOC = doc/generated$(if $(GRADE_SUFFIX),/$(GRADE))
 TABLE_FILES = scripts/clock_insertion.tcl scripts/supply_pins.tcl scripts/supply_current.tcl scripts/handoff_tables.tcl
 
@@ -974,7 +976,7 @@ handoff-doc: $(HANDOFF_VIEWS)/tables.done
 # fault target raises the figure of a copy of the report. The limit belongs
 # to the 137.5 MHz grade: the 150 MHz grade does the same work 9.09% faster,
 # so make GRADE=blff_150 whole-run-power only records its figure.
-WHOLE_RUN = build/whole-run-power$(GRADE_SUFFIX)
+WHOLE_RUN = $(LAYOUT_OUT)/whole-run-power$(GRADE_SUFFIX)
 WHOLE_RUN_LIMIT_MW = 61.49
 
 .PHONY: whole-run-power check-whole-run-power check-whole-run-power-fault
@@ -1036,7 +1038,10 @@ $(WHOLE_RUN)/fault/CAUGHT: $(WHOLE_RUN)/PASS
 # DRC rules, which the first run holds.
 SIGNOFF_OUT = build/signoff
 SIGNOFF_ARGS =
-SIGNOFF_THREADS = 12
+# Two runs go side by side on seven threads each. The record holds each
+# configuration's rows under its name.
+SIGNOFF_SIDE_BY_SIDE = 2
+SIGNOFF_THREADS = 7
 GRADE_CHECKS = check-reset-paths check-reset-paths-fault reset-classes reset-classes-fault \
                check-handoff-models check-handoff-models-fault power-window whole-run-power valid-clears
 OWN_CHECKS = check-floorplan-final check-slices-final check-output-registers check-output-registers-fault equiv-final check-scan-final check-reset-x check-reset-x-final \
@@ -1053,9 +1058,7 @@ grade-checks: $(GRADE_CHECKS)
 # run_signoff(configuration name, options, suffix): one run into its own
 # folder and log.
 define run_signoff
-mkdir -p $(SIGNOFF_OUT); \
-signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(2) --out $(SIGNOFF_OUT)/$(1)$(3) > $(SIGNOFF_OUT)/$(1)$(3).log 2>&1 || status=1; \
-cat $(SIGNOFF_OUT)/$(1)$(3).log
+signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(2) --out $(SIGNOFF_OUT)/$(1)$(3) > $(SIGNOFF_OUT)/$(1)$(3).log 2>&1
 endef
 
 # own_targets(label, make arguments, targets): each target in a make of its
@@ -1075,10 +1078,20 @@ signoff: build/flow/finish.done build/flow/final_timing.done $(FINAL_DIR)/blff_f
 	  $(call own_targets,$$grade,GRADE=$$grade,$(GRADE_CHECKS) setup-margin setup-margin-fault handoff); \
 	done; \
 	$(ECO_SIGNOFF_TARGETS) \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  $(call run_signoff,$$config,$(SIGNOFF_ARGS),); \
-	  $(call run_signoff,$$config,--release,-release); \
+	mkdir -p $(SIGNOFF_OUT); \
+	for run in full release; do \
+	  set -- $(SIGNOFF_CONFIGS); \
+	  while [ $$# -gt 0 ]; do \
+	    pids=""; \
+	    for config in $$(printf '%s\n' "$$@" | head -n $(SIGNOFF_SIDE_BY_SIDE)); do \
+	      if [ $$run = full ]; then $(call run_signoff,$$config,$(SIGNOFF_ARGS),) & \
+	      else $(call run_signoff,$$config,--release,-release) & fi; \
+	      pids="$$pids $$!"; shift; \
+	    done; \
+	    for pid in $$pids; do wait $$pid; done; \
+	  done; \
 	done; \
+	for config in $(SIGNOFF_CONFIGS); do cat $(SIGNOFF_OUT)/$$config.log $(SIGNOFF_OUT)/$$config-release.log; done; \
 	echo "make signoff: own checks and sign-off at commit $$(git describe --always --dirty 2>/dev/null || echo unknown)"; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  missed=$$(printf '%s\n' $$failed | sed -n "s/^$$config://p" | tr '\n' ' '); \

@@ -4,7 +4,7 @@
 # of make handoff; a layout rebuilt in another clone is named by overriding
 # POWER_LAYOUT, POWER_SYNTH and POWER_SIGNOFF. Each speed grade has its own
 # folder, period and window (GRADE).
-POWER = build/power$(GRADE_SUFFIX)
+POWER = $(LAYOUT_OUT)/power$(GRADE_SUFFIX)
 POWER_LAYOUT = $(FINAL_DIR)
 POWER_SYNTH = build/synth/blff.v
 POWER_SIGNOFF = $(HANDOFF_POWER)

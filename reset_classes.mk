@@ -6,7 +6,7 @@
 # target slows the core reset's first net by 6 ns, which makes the clears of
 # its own registers land after edge F + 3, and runs with an empty list.
 # Each grade is checked at its own period (GRADE).
-RESET_CLASSES = build/reset_classes$(GRADE_SUFFIX)
+RESET_CLASSES = $(LAYOUT_OUT)/reset_classes$(GRADE_SUFFIX)
 RESET_OTHERS = tests/cases/reset_others.tsv
 RESET_CLASSES_FILES = scripts/reset_endpoint_classes.tcl $(RESET_OTHERS) $(GRADE_CONSTRAINTS)
 

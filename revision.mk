@@ -32,3 +32,295 @@ include tools/eco.mk
 
 .PHONY: eco-synth
 eco-synth: $(ECO)/synth/blff.v
+
+# ECO LAYOUT
+# The 3.0 DEF is kept aside as the start of sign-off's frozen check. The ECO
+# script edits a copy of the 3.0 final database and writes it as the filled
+# database of a flow of its own, whose final report and GDS merge then run as
+# for 3.0. The chains are not touched, so their list is 3.0's.
+ECO_FLOW = $(CURDIR)/$(ECO)/flow
+ECO_RESULTS = $(ECO_FLOW)/results/ihp-sg13g2/blff/base
+ECO_REPORTS = $(ECO_FLOW)/reports/ihp-sg13g2/blff/base
+ECO_LAYOUT = $(ECO)/layout
+ECO_FINAL = $(ECO)/final
+ECO_DB = $(ECO_RESULTS)/6_final.odb
+ECO_NETLIST = $(ECO_FINAL)/blff.v
+ECO_CHAIN_LIST = $(ECO_RESULTS)/scan_chains.txt
+ECO_FILES = flow/eco_test_enables.tcl flow/groute_layers.tcl $(FINISH_FILES)
+LATE_FLOW_FILES += flow/eco_test_enables.tcl
+ECO_THREADS = $(FLOW_THREADS)
+ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(ECO_FLOW) \
+           NUM_CORES=$(ECO_THREADS) OPENROAD_EXE=$(PNR_EXE) $(PNR_LATE_VARS)
+
+.PHONY: eco-layout
+eco-layout: $(ECO)/layout.done $(ECO_FINAL)/blff.png
+
+$(ECO)/start/blff.def: build/flow/finish.done
+	mkdir -p $(@D)
+	cp $(FINAL_DIR)/blff.def $@
+
+$(ECO)/layout_inputs.sha: FORCE
+	$(call content_stamp,$(ECO_FILES),$(PNR_EXE) -version)
+
+$(ECO)/layout.done: build/flow/finish.done $(ECO)/layout_inputs.sha $(ECO)/start/blff.def
+	rm -rf $(ECO_LAYOUT) $(ECO_FLOW) $(ECO_FINAL) && mkdir -p $(ECO_LAYOUT) $(ECO_RESULTS) $(ECO_FINAL)
+	BLFF_DB=$(FINAL_DB) BLFF_THREADS=$(ECO_THREADS) BLFF_ECO_DIR=$(ECO_LAYOUT) BLFF_ECO_DB=$(ECO_RESULTS)/6_1_fill.odb \
+	  $(PNR_EXE) -exit flow/eco_test_enables.tcl > $(ECO_LAYOUT)/eco.log 2>&1 || { tail -20 $(ECO_LAYOUT)/eco.log; exit 1; }
+	grep '^ECO:' $(ECO_LAYOUT)/eco.log
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/scan_chains.txt $(ECO_RESULTS)/
+	$(ORFS_ECO) DESIGN_CONFIG=$(CURDIR)/flow/config_finish.mk do-6_report do-gds \
+	  > $(ECO_LAYOUT)/finish.log 2>&1 || { tail -40 $(ECO_LAYOUT)/finish.log; exit 1; }
+	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL)/blff.def
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/blff.gds
+	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL)/blff.v
+	head -3 $(ECO_REPORTS)/6_final.timing.rpt
+	touch $@
+
+$(ECO_FINAL)/blff.png: $(ECO)/layout.done
+	BLFF_DEF=$(ECO_FINAL)/blff.def BLFF_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(ECO_LAYOUT)/picture.log 2>&1
+	test -s $@
+
+# THE 3.0 CHECKS AND VIEWS ON THE ECO LAYOUT
+# The rules of 3.0 run again on the ECO layout, with its configurations, the
+# patched RTL and folders under build/eco31.
+ECO_VIEWS = $(MAKE) --no-print-directory LAYOUT_OUT=$(ECO) LAYOUT_DONE=$(ECO)/layout.done \
+            FINAL_DB=$(ECO_DB) FINAL_DIR=$(ECO_FINAL) FINAL_NETLIST=$(ECO_NETLIST) SCAN_CHAIN_LIST=$(ECO_CHAIN_LIST) \
+            LAYOUT_CONFIG=signoff/blff_eco31.toml 'SIGNOFF_CONFIG=signoff/$$(GRADE)_eco31.toml' \
+            'RTL_FILES=$(ECO_RTL)' POWER_SYNTH=$(ECO)/synth/blff.v \
+            'HANDOFF_DOC=doc/generated/eco31$$(if $$(GRADE_SUFFIX),/$$(GRADE))'
+
+# eco-GRADE-TARGET runs a 3.0 target of that grade on the ECO layout, for
+# example make eco-blff_150-handoff.
+eco-blff-%: $(ECO)/layout.done $(ECO)/synth/blff.v
+	$(ECO_VIEWS) GRADE=blff $*
+
+eco-blff_150-%: $(ECO)/layout.done $(ECO)/synth/blff.v
+	$(ECO_VIEWS) GRADE=blff_150 $*
+
+# CHECKS OF 3.0 THAT RUN AGAIN
+# The layout's own checks and views, less those of the RTL and the bench,
+# which the patch leaves alone with scan_en low, and less the floorplan check,
+# which revision 3.1 adapts (eco-check-floorplan).
+ECO_LAYOUT_CHECKS = check-slices-final check-output-registers check-output-registers-fault \
+                    check-exceptions check-exceptions-fault check-lef check-lef-fault check-handoff-netlist-fault \
+                    check-input-antenna check-input-antenna-fault check-pins-kept check-pins-kept-fault \
+                    check-whole-run-power check-whole-run-power-fault
+
+# FUNCTIONAL OPERATION UNCHANGED
+# The ECO layout's netlist against 3.0's, with scan_en and test_mode both
+# low: the change may touch test mode only. The fault target turns the first
+# two-input NAND of a copy into a NOR and must see the proof fail.
+.PHONY: eco-equiv-base eco-equiv-base-fault
+eco-equiv-base: $(ECO)/equiv_base/PASS
+eco-equiv-base-fault: $(ECO)/equiv_base/fault/CAUGHT
+
+$(ECO)/equiv_base/PASS: $(ECO)/layout.done tools/equiv.mk
+	$(call prove_netlists,$(ECO_NETLIST),$(FINAL_NETLIST),$(realpath build)/eco31/equiv_base/proof,0)
+	touch $@
+
+$(ECO)/equiv_base/fault/CAUGHT: $(ECO)/layout.done tools/equiv.mk tests/faults/nand_to_nor.sh
+	rm -rf $(@D) && mkdir -p $(@D)
+	bash tests/faults/nand_to_nor.sh $(ECO_NETLIST) $(@D)/nor.v
+	$(call prove_netlists,$(@D)/nor.v,$(FINAL_NETLIST),$(realpath build)/eco31/equiv_base/fault/proof,1)
+	rm $(@D)/nor.v
+	touch $@
+
+# THE NETLIST AGAINST THE PATCHED RTL
+# As for 3.0, with scan_en low and test_mode free.
+.PHONY: eco-equiv
+eco-equiv: $(ECO)/equiv/PASS
+
+$(ECO)/final_no_scan_out.v: $(ECO)/layout.done
+	sed -e '/^ *scan_out,$$/d' -e 's/^ output \[7:0\] scan_out;/ wire [7:0] scan_out;/' $(ECO_NETLIST) > $@
+
+$(ECO)/equiv/PASS: $(ECO)/final_no_scan_out.v $(ECO_SRC)/done tools/equiv.mk
+	$(call prove_equal,$<,$(realpath build)/eco31/equiv/netlist,0,$(ECO_RTL))
+	touch $@
+
+.PHONY: eco-recheck-equiv
+eco-recheck-equiv: EQ_THREADS = 4
+eco-recheck-equiv:
+	@mkdir -p $(ECO)/equiv
+	sed -e '/^ *scan_out,$$/d' -e 's/^ output \[7:0\] scan_out;/ wire [7:0] scan_out;/' $(ECO_NETLIST) > $(ECO)/equiv/recheck.v
+	$(call prove_equal,$(ECO)/equiv/recheck.v,$(realpath build)/eco31/equiv/recheck,0,$(ECO_RTL))
+
+# SHIFT
+# The shift test on the ECO layout's netlist, asserting that no memory enable
+# is high while scan_en is. The fault target undoes one port's gating in a
+# copy and must see the assertion fail.
+ECO_CHECKS = $(ECO)/checks
+SCAN_ENABLE_FILES = $(SCAN_FILES) tests/faults/ungate_memory_enable.sh
+
+.PHONY: eco-check-scan eco-check-scan-fault
+eco-check-scan: $(ECO_CHECKS)/scan/PASS
+eco-check-scan-fault: $(ECO_CHECKS)/scan_fault/CAUGHT
+
+$(ECO_CHECKS)/scan/PASS: $(ECO)/layout.done $(SCAN_ENABLE_FILES)
+	BLFF_MEMORY_ENABLES=1 bash tests/scan/run.sh $(ECO_NETLIST) $(ECO_CHAIN_LIST) $(@D)
+	touch $@
+
+$(ECO_CHECKS)/scan_fault/CAUGHT: $(ECO)/layout.done $(SCAN_ENABLE_FILES)
+	rm -rf $(@D) && mkdir -p $(@D)
+	bash tests/faults/ungate_memory_enable.sh $(ECO_NETLIST) $(@D)/ungated.v
+	! BLFF_MEMORY_ENABLES=1 bash tests/scan/run.sh $(@D)/ungated.v $(ECO_CHAIN_LIST) $(@D)
+	grep -q "memory enable" $(@D)/shift.log
+	rm $(@D)/ungated.v
+	touch $@
+
+# CAPTURE
+# One capture edge of each clock after loading the chains, on the ECO
+# layout's netlist, against the patched RTL. The fault target puts one clock
+# gate's test enable back on test_mode in a copy and must see it fail.
+CAPTURE_FILES = $(sort $(wildcard tests/capture/*)) tests/faults/gate_on_test_mode.sh tools/simulate.sh
+
+.PHONY: eco-check-capture eco-check-capture-fault
+eco-check-capture: $(ECO_CHECKS)/capture/PASS
+eco-check-capture-fault: $(ECO_CHECKS)/capture_fault/CAUGHT
+
+$(ECO_CHECKS)/capture/PASS: $(ECO)/layout.done $(ECO_SRC)/done $(CAPTURE_FILES)
+	bash tests/capture/run.sh $(ECO_NETLIST) $(ECO_CHAIN_LIST) $(ECO_SRC)/rtl $(@D)
+	touch $@
+
+$(ECO_CHECKS)/capture_fault/CAUGHT: $(ECO)/layout.done $(ECO_SRC)/done $(CAPTURE_FILES)
+	rm -rf $(@D) && mkdir -p $(@D)
+	bash tests/faults/gate_on_test_mode.sh $(ECO_NETLIST) $(@D)/gate_on_test_mode.v
+	! bash tests/capture/run.sh $(@D)/gate_on_test_mode.v $(ECO_CHAIN_LIST) $(ECO_SRC)/rtl $(@D) > $(@D)/run.log 2>&1
+	grep -q "^capture: 0 passed, 1 failed" $(@D)/run.log
+	rm $(@D)/gate_on_test_mode.v
+	touch $@
+
+# FOUR-STATE RESET
+# The reset test on the ECO layout's netlist.
+.PHONY: eco-check-reset-x
+eco-check-reset-x: $(ECO_CHECKS)/reset_x/PASS
+
+$(ECO_CHECKS)/reset_x/PASS: $(ECO)/layout.done $(RESET_X_FILES)
+	bash tests/reset_x/run.sh $(@D) --netlist $(ECO_NETLIST)
+	touch $@
+
+# TIMING OF 3.1
+# Setup and hold of each mode at the slow and fast corners at the layout's
+# grade, as for 3.0, and the worst paths through the new connections at each
+# grade.
+.PHONY: eco-timing
+eco-timing: $(ECO)/timing.done
+
+$(ECO)/timing.done: $(ECO)/layout.done flow/mode_timing.tcl scripts/eco_paths.tcl
+	rm -rf $(ECO)/timing && mkdir -p $(ECO)/timing
+	pids=""; \
+	for mode in $(TIMING_MODES); do \
+	  for corner in $(TIMING_CORNERS); do \
+	    BLFF_DB=$(ECO_DB) BLFF_SPEF=$(ECO_RESULTS)/6_final_$$corner.spef BLFF_MODE=$$mode BLFF_CORNER=$$corner \
+	      BLFF_REPORT=$(ECO)/timing/$${mode}_$$corner.rpt $(PNR_EXE) -threads 1 -exit flow/mode_timing.tcl \
+	      > $(ECO)/timing/$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	    for grade in $(GRADES); do \
+	      BLFF_PERIOD_SDC=constraints/$${grade}_period.sdc BLFF_DB=$(ECO_DB) BLFF_SPEF=$(ECO_RESULTS)/6_final_$$corner.spef \
+	        BLFF_MODE=$$mode BLFF_CORNER=$$corner BLFF_CHANGES=$(ECO_LAYOUT)/eco_changes.tsv \
+	        $(PNR_EXE) -threads 1 -exit scripts/eco_paths.tcl > $(ECO)/timing/paths_$${grade}_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	    done; \
+	  done; \
+	done; \
+	for pid in $$pids; do wait $$pid || exit 1; done
+	for mode in $(TIMING_MODES); do \
+	  for corner in $(TIMING_CORNERS); do \
+	    grep -E "^$$mode $$corner: " $(ECO)/timing/$${mode}_$$corner.log || { echo "no timing of $$mode at $$corner"; exit 1; }; \
+	    for grade in $(GRADES); do \
+	      grep -E "^$$mode $$corner: " $(ECO)/timing/paths_$${grade}_$${mode}_$$corner.log | sed "s/^/$$grade /" | grep . || \
+	        { echo "no timing of the new paths of $$mode at $$corner, $$grade"; exit 1; }; \
+	    done; \
+	  done; \
+	done
+	touch $@
+
+# COMPARISON WITH 3.0
+# The GDS layers whose shapes differ, and the differences of the abstract and
+# the pin table, for the release notes.
+.PHONY: eco-compare
+eco-compare: $(ECO)/compare/done
+
+$(ECO)/compare/done: $(ECO)/layout.done build/handoff/done scripts/compare_gds_layers.py
+	$(ECO_VIEWS) GRADE=blff $(ECO)/handoff/done
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/compare_gds_layers.py $(FINAL_DIR)/blff.gds $(ECO_FINAL)/blff.gds $(@D)/gds_layers.csv
+	for view in blff.lef blff_pins.csv; do \
+	  diff build/handoff/$$view $(ECO)/handoff/$$view > $(@D)/$$view.diff; \
+	  test $$? -le 1 || exit 1; \
+	  echo "$$view: $$(grep -c '^[<>]' $(@D)/$$view.diff) lines differ from 3.0"; \
+	done
+	touch $@
+
+# FLOORPLAN
+# The revision's copy of the floorplan check, which accepts the spare cells
+# that the ECO connected as its connection table lists them, on the ECO
+# database. Its faults are those of 3.0, planted in copies.
+ECO_SCRIPTS = $(ECO_SRC)/scripts
+ECO_CONNECTIONS = $(ECO_LAYOUT)/eco_connections.tsv
+ECO_FLOORPLAN = BLFF_ECO_CONNECTIONS=$(ECO_CONNECTIONS) $(PNR_EXE) -exit $(ECO_SCRIPTS)/check_floorplan.tcl
+
+.PHONY: eco-check-floorplan eco-check-floorplan-fault
+eco-check-floorplan: $(ECO)/layout.done $(ECO_SRC)/done
+	BLFF_DB=$(ECO_DB) $(ECO_FLOORPLAN)
+
+# eco_catch(fault, message) plants tests/faults/FAULT.tcl in a copy of the ECO
+# database and passes only when the floorplan check fails on it with the
+# message.
+define eco_catch
+@mkdir -p $(ECO_CHECKS)/faults
+BLFF_DB=$(ECO_DB) BLFF_FAULT_DB=$(ECO_CHECKS)/faults/$(1).odb $(PNR_EXE) -exit tests/faults/$(1).tcl \
+  > $(ECO_CHECKS)/faults/$(1)_plant.log 2>&1 || { cat $(ECO_CHECKS)/faults/$(1)_plant.log; exit 1; }
+grep '^fault:' $(ECO_CHECKS)/faults/$(1)_plant.log
+! BLFF_DB=$(ECO_CHECKS)/faults/$(1).odb $(ECO_FLOORPLAN) > $(ECO_CHECKS)/faults/$(1).log 2>&1
+grep "$(2)" $(ECO_CHECKS)/faults/$(1).log
+rm -f $(ECO_CHECKS)/faults/$(1).odb
+endef
+
+eco-check-floorplan-fault: $(ECO)/layout.done $(ECO_SRC)/done
+	$(call eco_catch,turn_macro,is R180)
+	$(call eco_catch,swap_pins,bit order: res_in_data)
+	$(call eco_catch,invert_test_mode,chain 4 does not reach scan_out)
+	$(call eco_catch,clock_spare,pin CLK is not tied)
+
+# CHECKS ON THE FILES AS THEY STAND
+# As recheck-NAME for 3.0: one check on the ECO layout's files, remaking
+# nothing, for sign-off's faults. eco-recheck-NAME runs 3.0's recheck-NAME
+# on them.
+.PHONY: eco-recheck-floorplan eco-recheck-scan-enables eco-recheck-capture
+
+eco-plant-%: FORCE
+	@test -n "$(FAULT_DB)" || { echo "eco-plant-$*: FAULT_DB must name the database to damage"; exit 1; }
+	BLFF_DB=$(FAULT_DB) BLFF_FAULT_DB=$(FAULT_DB) $(PNR_EXE) -exit tests/faults/$*.tcl
+
+eco-recheck-floorplan:
+	BLFF_DB=$(ECO_DB) $(ECO_FLOORPLAN)
+
+eco-recheck-scan-enables:
+	BLFF_MEMORY_ENABLES=1 bash tests/scan/run.sh $(ECO_NETLIST) $(ECO_CHAIN_LIST) $(ECO_CHECKS)/scan_recheck
+
+eco-recheck-capture:
+	bash tests/capture/run.sh $(ECO_NETLIST) $(ECO_CHAIN_LIST) $(ECO_SRC)/rtl $(ECO_CHECKS)/capture_recheck
+
+eco-recheck-%: FORCE
+	$(ECO_VIEWS) GRADE=blff recheck-$*
+
+# ==== OWN CHECKS OF 3.1 IN MAKE SIGNOFF ====
+# make signoff applies the ECO to the rebuilt 3.0 layout, runs the checks
+# above and 3.0's on the ECO layout at both grades, writes the hand-off views
+# of 3.1 at both grades, and then runs sign-off on both ECO configurations.
+ECO_CONFIGS = blff_eco31 blff_150_eco31
+ECO_OWN_CHECKS = eco-layout eco-synth eco-check-floorplan eco-check-floorplan-fault \
+                 eco-equiv eco-equiv-base eco-equiv-base-fault \
+                 eco-check-scan eco-check-scan-fault eco-check-capture eco-check-capture-fault eco-check-reset-x \
+                 eco-timing eco-compare $(addprefix eco-blff-,$(ECO_LAYOUT_CHECKS) $(GRADE_CHECKS) handoff)
+ECO_150_CHECKS = $(addprefix eco-blff_150-,$(GRADE_CHECKS) setup-margin setup-margin-fault handoff)
+ECO_SIGNOFF_TARGETS = $(call own_targets,blff_eco31,,$(ECO_OWN_CHECKS)); $(call own_targets,blff_150_eco31,,$(ECO_150_CHECKS));
+
+.PHONY: eco-own-checks
+eco-own-checks:
+	failed=""; \
+	$(ECO_SIGNOFF_TARGETS) \
+	test -z "$$failed" || { echo "eco-own-checks FAILED:$$failed"; exit 1; }
+
+# SPARE TABLE WITH 3.1
+spare-table: $(ECO)/layout.done
+spare-table: SPARE_USE = 3.1 $(ECO_CONNECTIONS)
