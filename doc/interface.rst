@@ -356,3 +356,50 @@ Wherever two requests can meet on one address or resource, the outcome is fixed 
      - The response is dropped and status bit 0 is set. The decoder does not stall.
    * - Response FIFO empty
      - ``tl_out_valid`` is low.
+
+Test mode
+---------
+
+The block has eight scan chains of 4,612 flip-flops in all. Chain 0 holds the 317 flip-flops of the ``clk_tl`` domain and shifts on ``clk_tl``. Chains 1 to 7 hold 613 or 614 flip-flops each and shift on ``clk_core``. ``test_mode`` selects test mode and ``scan_en`` selects shift or capture within it. Both are held low in functional operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``test_mode``
+     - ``scan_en``
+     - Operation
+   * - 0
+     - 0
+     - Functional. ``scan_in`` is ignored and ``scan_out`` is low.
+   * - 1
+     - 1
+     - Shift. Each chain moves one bit per rising edge of its clock, from ``scan_in[i]`` to ``scan_out[i]``.
+   * - 1
+     - 0
+     - Capture. Every flip-flop takes its functional next state at a rising edge of its clock.
+   * - 0
+     - 1
+     - Not used.
+
+While ``test_mode`` is high both reset pins act directly on the registers, without their synchronizers, and the tester must hold both high (inactive) through shift and capture. The pins may be used to reset the block between patterns.
+
+Shift
+~~~~~
+
+From revision 3.1, ``scan_en`` opens every clock gate of both clocks, and holds the memory enable of every SRAM port low (the lookahead's port and both ports of the seven two-port macros). In shift the macros therefore neither read nor write, whatever the chains hold, and their read data stays as it was at the last read before shifting began. In revision 3.0 ``test_mode`` opened the clock gates and the macros were accessed at every shift clock.
+
+The shift constraints time both clocks at 25 MHz (40 ns). Inputs are driven and outputs sampled 8 ns from the rising edge of the port's clock (``scan_in[0]`` and ``scan_out[0]`` on ``clk_tl``, the other chains on ``clk_core``). After a rising edge of its clock, ``scan_out[i]`` shows the last flip-flop of chain i.
+
+Capture
+~~~~~~~
+
+The tester lowers ``scan_en`` with ``test_mode`` high and gives one rising edge of ``clk_core`` and then one rising edge of ``clk_tl``. The two clocks are asynchronous in the design, so a joint edge would race at the crossings between them (the link FIFOs' words and Gray pointers and the synchronizer stages). Capture therefore follows these rules:
+
+* ``scan_en`` falls at least one shift period before the first capture edge, with both clocks low.
+* The ``clk_core`` capture edge comes first. The ``clk_tl`` capture edge follows it by at least one shift period (40 ns).
+* ``scan_en`` rises at least one shift period after the ``clk_tl`` capture edge, with both clocks low, and unloading starts at the next rising edge.
+* ``test_mode`` changes only with both clocks stopped. The block needs a core reset and a link reset after test mode to return to functional operation.
+
+At the ``clk_core`` edge every register of the core domain takes its functional next state from the loaded values and the input ports. A register behind a clock gate does so only if the gate's functional enable is high, and otherwise keeps its loaded value. The ``clk_tl`` edge then does the same for the link domain, from values that include what the core domain captured.
+
+The macros' memory enables follow the loaded registers in capture, so the ``clk_core`` capture edge can read or write a macro. The registers that load SRAM read data at that edge (the kernel, history and lookahead read registers) take the macro's output as it stood before the edge, which is the data of its last read before shifting began, or unknown after power-up. A test pattern must treat those registers as unknown.
