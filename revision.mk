@@ -216,7 +216,7 @@ $(ECO)/timing.done: $(ECO)/layout.done flow/mode_timing.tcl scripts/eco_paths.tc
 	      > $(ECO)/timing/$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
 	    for grade in $(GRADES); do \
 	      BLFF_PERIOD_SDC=constraints/$${grade}_period.sdc BLFF_DB=$(ECO_DB) BLFF_SPEF=$(ECO_RESULTS)/6_final_$$corner.spef \
-	        BLFF_MODE=$$mode BLFF_CORNER=$$corner BLFF_CHANGES=$(ECO_LAYOUT)/eco_changes.tsv \
+	        BLFF_MODE=$$mode BLFF_CORNER=$$corner BLFF_NETS=$(ECO_LAYOUT)/eco_nets.txt \
 	        $(PNR_EXE) -threads 1 -exit scripts/eco_paths.tcl > $(ECO)/timing/paths_$${grade}_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
 	    done; \
 	  done; \

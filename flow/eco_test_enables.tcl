@@ -261,69 +261,131 @@ global_route -start_incremental
 # MEMORY ENABLES
 # MEN = enable and not scan_en, from a spare mux: A0 takes the old enable, A1
 # stays on its group's tie-low net and S takes a true scan_en branch. The
-# read enable of a two-port macro keeps the old net.
+# read enable of a two-port macro keeps the old net. Where a buffer drives
+# the enable pin alone, the mux goes before the buffer, which keeps driving
+# the pin. The mux is the free one that adds the least wire between the
+# enable's driver and the gated pin, among those within 500 um of that pin.
+# A one-drive mux gave a macro's pin a 0.70 ns transition through 393 um of
+# wire at the slow corner, against the pin's limit of 0.60 ns, and 0.59 ns
+# through 345 um, so a mux more than 200 um from its pin drives it through
+# its group's spare buffer.
 set spares {}
 foreach inst [$block getInsts] {
   if {[regexp {^spare_(.+_[0-9]+)_([a-z0-9]+)$} [$inst getName] -> group kind]} {
     dict set spares $group $kind $inst
   }
 }
-set used {}
-set macro_table [open $folder/eco_memory_enables.tsv w]
-puts $macro_table "macro\tpin\tenable\tdriver\tspare\tpin_um\tdriver_um\tscan_en_net\tscan_en_um\tpassage"
+set ports {}
 foreach inst [$block getInsts] {
   if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
   foreach pin {A_MEN B_MEN} {
     set men [$inst findITerm $pin]
     if {$men eq "NULL"} continue
-    set enable [$men getNet]
-    set driver [$enable getFirstOutput]
-    if {$driver eq "NULL"} {
-      error "ECO: [$inst getName]/$pin has no driver"
+    set sink $men
+    while {1} {
+      set enable [$sink getNet]
+      set driver [$enable getFirstOutput]
+      if {$driver eq "NULL"} {
+        error "ECO: [$inst getName]/$pin has no driver"
+      }
+      set stage [$driver getInst]
+      if {![string match sg13g2_buf_* [[$stage getMaster] getName]] || [loads $enable] != 1} break
+      set sink [$stage findITerm A]
     }
-    set pin_place [pin_point $men]
+    set pin_place [pin_point $sink]
     set driver_place [pin_point $driver]
-    set best ""
+    set direct [distance $pin_place $driver_place]
+    set costs {}
     foreach group [dict keys $spares] {
-      if {![dict exists $spares $group mux2] || [dict exists $used "$group mux2"]} continue
-      set mux [dict get $spares $group mux2]
-      set place [pin_point [$mux findITerm X]]
+      if {![dict exists $spares $group mux2]} continue
+      set place [pin_point [[dict get $spares $group mux2] findITerm X]]
       set passage [expr {[crosses $place $pin_place] || [crosses $place $driver_place]}]
-      set cost [expr {[distance $place $pin_place] + ($passage ? 1e12 : 0)}]
-      if {$best eq "" || $cost < $best_cost} {
-        set best $group
-        set best_cost $cost
-        set best_passage $passage
+      set added [expr {[distance $place $pin_place] + [distance $place $driver_place] - $direct}]
+      set reach [expr {[distance $place $pin_place] > 500 * $::dbu}]
+      dict set costs $group [list [expr {$added + ($passage ? 1e12 : 0) + ($reach ? 1e13 : 0)}] $added $passage]
+    }
+    lappend ports [list $inst $pin $sink $enable $driver $pin_place $driver_place $costs]
+  }
+}
+
+# Each port in turn takes its best free mux, the port that would lose most
+# by waiting first.
+set used {}
+set choice {}
+while {[dict size $choice] < [llength $ports]} {
+  set pick ""
+  for {set index 0} {$index < [llength $ports]} {incr index} {
+    if {[dict exists $choice $index]} continue
+    set costs [lindex $ports $index end]
+    set first ""
+    set second ""
+    foreach group [lsort [dict keys $costs]] {
+      if {[dict exists $used $group]} continue
+      set cost [lindex [dict get $costs $group] 0]
+      if {$first eq "" || $cost < $first_cost} {
+        set second $first
+        set second_cost [expr {$first eq "" ? 0 : $first_cost}]
+        set first $group
+        set first_cost $cost
+      } elseif {$second eq "" || $cost < $second_cost} {
+        set second $group
+        set second_cost $cost
       }
     }
-    if {$best eq ""} {
-      error "ECO: no free spare mux for [$inst getName]/$pin"
+    if {$first eq ""} {
+      error "ECO: no free spare mux for [[lindex $ports $index 0] getName]/[lindex $ports $index 1]"
     }
-    dict set used "$best mux2" 1
-    set mux [dict get $spares $best mux2]
-    set tie [[$mux findITerm A1] getNet]
-    if {$tie eq "NULL" || [$tie getFirstOutput] eq "NULL" ||
-        [[[[$tie getFirstOutput] getInst] getMaster] getName] ne "sg13g2_tielo"} {
-      error "ECO: [$mux getName]/A1 is not on a tie-low net"
+    set regret [expr {$second eq "" ? 1e15 : $second_cost - $first_cost}]
+    if {$pick eq "" || $regret > $pick_regret} {
+      set pick $index
+      set pick_group $first
+      set pick_regret $regret
     }
-    set tie_cell [[$tie getFirstOutput] getInst]
-    lassign [branch [pin_point [$mux findITerm S]] 1] select select_far
-    set name "eco_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]_[string tolower $pin]"
-    set gated [odb::dbNet_create $block $name]
-    $gated setSigType SIGNAL
-    connect [$mux findITerm A0] $enable
-    connect [$mux findITerm S] $select
-    connect [$mux findITerm X] $gated
-    connect $men $gated
-    dict set touched [$tie getName] $tie
-    lappend connections [list [$tie_cell getName] [[$tie_cell getMaster] getName] L_LO [$tie getName]]
-    lappend connections [list [$mux getName] sg13g2_mux2_1 A1 [$tie getName]]
-    set line [list [$inst getName] $pin [$enable getName] [[$driver getInst] getName] [$mux getName] \
-      [um [distance [pin_point [$mux findITerm X]] $pin_place]] [um [distance [pin_point [$mux findITerm A0]] $driver_place]] \
-      [$select getName] [um $select_far] $best_passage]
-    puts $macro_table [join $line \t]
-    puts "ECO: [$inst getName]/$pin from [$mux getName], [lindex $line 5] um from the pin, [lindex $line 6] um from [lindex $line 3], S on [$select getName] at [um $select_far] um"
   }
+  dict set choice $pick $pick_group
+  dict set used $pick_group 1
+}
+
+set macro_table [open $folder/eco_memory_enables.tsv w]
+puts $macro_table "macro\tpin\tgated_pin\tenable\tdriver\tspare\tgated_pin_um\tdriver_um\tadded_um\tscan_en_net\tscan_en_um\tpassage\tbuffer"
+for {set index 0} {$index < [llength $ports]} {incr index} {
+  lassign [lindex $ports $index] inst pin sink enable driver pin_place driver_place costs
+  set best [dict get $choice $index]
+  lassign [dict get $costs $best] best_cost best_added best_passage
+  set mux [dict get $spares $best mux2]
+  set tie [[$mux findITerm A1] getNet]
+  if {$tie eq "NULL" || [$tie getFirstOutput] eq "NULL" ||
+      [[[[$tie getFirstOutput] getInst] getMaster] getName] ne "sg13g2_tielo"} {
+    error "ECO: [$mux getName]/A1 is not on a tie-low net"
+  }
+  set tie_cell [[$tie getFirstOutput] getInst]
+  lassign [branch [pin_point [$mux findITerm S]] 1] select select_far
+  set name "eco_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]_[string tolower $pin]"
+  set gated [odb::dbNet_create $block $name]
+  $gated setSigType SIGNAL
+  connect [$mux findITerm A0] $enable
+  connect [$mux findITerm S] $select
+  set far [expr {[distance [pin_point [$mux findITerm X]] $pin_place] > 200 * $::dbu}]
+  if {$far} {
+    set buffer [dict get $spares $best buf]
+    set muxed [odb::dbNet_create $block "${name}_mux"]
+    $muxed setSigType SIGNAL
+    connect [$mux findITerm X] $muxed
+    connect [$buffer findITerm A] $muxed
+    connect [$buffer findITerm X] $gated
+  } else {
+    connect [$mux findITerm X] $gated
+  }
+  connect $sink $gated
+  dict set touched [$tie getName] $tie
+  lappend connections [list [$tie_cell getName] [[$tie_cell getMaster] getName] L_LO [$tie getName]]
+  lappend connections [list [$mux getName] sg13g2_mux2_1 A1 [$tie getName]]
+  set gated_pin "[[$sink getInst] getName]/[[$sink getMTerm] getName]"
+  set line [list [$inst getName] $pin $gated_pin [$enable getName] [[$driver getInst] getName] [$mux getName] \
+    [um [distance [pin_point [$mux findITerm X]] $pin_place]] [um [distance [pin_point [$mux findITerm A0]] $driver_place]] \
+    [um $best_added] [$select getName] [um $select_far] $best_passage [expr {$far ? [$buffer getName] : "-"}]]
+  puts $macro_table [join $line \t]
+  puts "ECO: [$inst getName]/$pin from [$mux getName] at $gated_pin, [lindex $line 6] um from it, [lindex $line 7] um from [lindex $line 4], [lindex $line 8] um added, S on [$select getName] at [um $select_far] um[expr {$far ? ", through [$buffer getName]" : ""}]"
 }
 close $macro_table
 

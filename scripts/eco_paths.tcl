@@ -65,6 +65,10 @@ set gate_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_nam
 set selects {}
 foreach pin $enables {
   set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  while {[string match sg13g2_buf_* [get_property [get_cells -of_objects $driver] ref_name]]} {
+    set input [get_pins [get_full_name [get_cells -of_objects $driver]]/A]
+    set driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+  }
   set select [get_pins -quiet [get_full_name [get_cells -of_objects $driver]]/S]
   if {$select ne "" && [string match spare_* [get_full_name $select]]} {
     lappend selects $select
