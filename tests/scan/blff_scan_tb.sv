@@ -159,8 +159,137 @@ module blff_scan_tb;
     if (failed > 0) begin
       $error("scan shift failed on %0d chains", failed);
     end
+`ifdef MEMORY_ENABLE_CHECK
+    if (report_memory_enables() > 0) begin
+      $error("a memory enable was not low while scan_en was high");
+    end
+`endif
     $finish;
   end
+
+`ifdef MEMORY_ENABLE_CHECK
+  // MEMORY ENABLES
+  // Every macro port's memory enable must be low while scan_en is high. It is
+  // sampled at both edges of the port's own clock and on each of its changes.
+  localparam int ENABLES = 15;
+
+  wire [ENABLES-1:0] memory_enable;
+  wire [ENABLES-1:0] memory_clock;
+
+  assign memory_enable[0] = dut.\u_lookahead.u_ram.u_macro .A_MEN;
+  assign memory_enable[1] = dut.\u_history.u_ram.u_macro .A_MEN;
+  assign memory_enable[2] = dut.\u_history.u_ram.u_macro .B_MEN;
+  assign memory_enable[3] = dut.\g_lane[0].u_lane.u_kernel.u_macro .A_MEN;
+  assign memory_enable[4] = dut.\g_lane[0].u_lane.u_kernel.u_macro .B_MEN;
+  assign memory_enable[5] = dut.\g_lane[1].u_lane.u_kernel.u_macro .A_MEN;
+  assign memory_enable[6] = dut.\g_lane[1].u_lane.u_kernel.u_macro .B_MEN;
+  assign memory_enable[7] = dut.\g_lane[2].u_lane.u_kernel.u_macro .A_MEN;
+  assign memory_enable[8] = dut.\g_lane[2].u_lane.u_kernel.u_macro .B_MEN;
+  assign memory_enable[9] = dut.\g_lane[3].u_lane.u_kernel.u_macro .A_MEN;
+  assign memory_enable[10] = dut.\g_lane[3].u_lane.u_kernel.u_macro .B_MEN;
+  assign memory_enable[11] = dut.\g_lane[4].u_lane.u_kernel.u_macro .A_MEN;
+  assign memory_enable[12] = dut.\g_lane[4].u_lane.u_kernel.u_macro .B_MEN;
+  assign memory_enable[13] = dut.\g_lane[5].u_lane.u_kernel.u_macro .A_MEN;
+  assign memory_enable[14] = dut.\g_lane[5].u_lane.u_kernel.u_macro .B_MEN;
+
+  assign memory_clock[0] = dut.\u_lookahead.u_ram.u_macro .A_CLK;
+  assign memory_clock[1] = dut.\u_history.u_ram.u_macro .A_CLK;
+  assign memory_clock[2] = dut.\u_history.u_ram.u_macro .B_CLK;
+  assign memory_clock[3] = dut.\g_lane[0].u_lane.u_kernel.u_macro .A_CLK;
+  assign memory_clock[4] = dut.\g_lane[0].u_lane.u_kernel.u_macro .B_CLK;
+  assign memory_clock[5] = dut.\g_lane[1].u_lane.u_kernel.u_macro .A_CLK;
+  assign memory_clock[6] = dut.\g_lane[1].u_lane.u_kernel.u_macro .B_CLK;
+  assign memory_clock[7] = dut.\g_lane[2].u_lane.u_kernel.u_macro .A_CLK;
+  assign memory_clock[8] = dut.\g_lane[2].u_lane.u_kernel.u_macro .B_CLK;
+  assign memory_clock[9] = dut.\g_lane[3].u_lane.u_kernel.u_macro .A_CLK;
+  assign memory_clock[10] = dut.\g_lane[3].u_lane.u_kernel.u_macro .B_CLK;
+  assign memory_clock[11] = dut.\g_lane[4].u_lane.u_kernel.u_macro .A_CLK;
+  assign memory_clock[12] = dut.\g_lane[4].u_lane.u_kernel.u_macro .B_CLK;
+  assign memory_clock[13] = dut.\g_lane[5].u_lane.u_kernel.u_macro .A_CLK;
+  assign memory_clock[14] = dut.\g_lane[5].u_lane.u_kernel.u_macro .B_CLK;
+
+  string enable_names [ENABLES] = '{
+    "u_lookahead.u_ram.u_macro A_MEN",
+    "u_history.u_ram.u_macro A_MEN",
+    "u_history.u_ram.u_macro B_MEN",
+    "g_lane[0].u_lane.u_kernel.u_macro A_MEN",
+    "g_lane[0].u_lane.u_kernel.u_macro B_MEN",
+    "g_lane[1].u_lane.u_kernel.u_macro A_MEN",
+    "g_lane[1].u_lane.u_kernel.u_macro B_MEN",
+    "g_lane[2].u_lane.u_kernel.u_macro A_MEN",
+    "g_lane[2].u_lane.u_kernel.u_macro B_MEN",
+    "g_lane[3].u_lane.u_kernel.u_macro A_MEN",
+    "g_lane[3].u_lane.u_kernel.u_macro B_MEN",
+    "g_lane[4].u_lane.u_kernel.u_macro A_MEN",
+    "g_lane[4].u_lane.u_kernel.u_macro B_MEN",
+    "g_lane[5].u_lane.u_kernel.u_macro A_MEN",
+    "g_lane[5].u_lane.u_kernel.u_macro B_MEN"
+  };
+
+  int  enable_cycles [ENABLES];   // rising edges with scan_en high
+  int  enable_highs  [ENABLES];   // cycles in which the enable was not low
+  int  enable_events [ENABLES];   // edges and changes that saw it not low
+  int  enable_ones   [ENABLES];   // of those, the ones that saw it high
+  bit  enable_open   [ENABLES];   // not low since the last rising edge
+  real enable_first  [ENABLES];
+
+  initial begin
+    for (int pin = 0; pin < ENABLES; pin++) begin
+      enable_cycles[pin] = 0;
+      enable_highs[pin] = 0;
+      enable_events[pin] = 0;
+      enable_ones[pin] = 0;
+      enable_open[pin] = 1'b0;
+      enable_first[pin] = -1.0;
+    end
+  end
+
+  function automatic void note_enable(int pin);
+    if (scan_en === 1'b1 && memory_enable[pin] !== 1'b0) begin
+      enable_open[pin] = 1'b1;
+      enable_events[pin]++;
+      if (memory_enable[pin] === 1'b1) enable_ones[pin]++;
+      if (enable_first[pin] < 0.0) enable_first[pin] = $realtime;
+    end
+  endfunction
+
+  function automatic void close_cycle(int pin);
+    if (enable_open[pin]) enable_highs[pin]++;
+    enable_open[pin] = 1'b0;
+  endfunction
+
+  for (genvar pin = 0; pin < ENABLES; pin++) begin : g_enable
+    always @(posedge memory_clock[pin]) begin
+      if (scan_en === 1'b1) begin
+        close_cycle(pin);
+        enable_cycles[pin]++;
+      end
+      note_enable(pin);
+    end
+
+    always @(negedge memory_clock[pin]) note_enable(pin);
+
+    always @(memory_enable[pin]) note_enable(pin);
+  end
+
+  function automatic int report_memory_enables();
+    int failed;
+    failed = 0;
+    for (int pin = 0; pin < ENABLES; pin++) begin
+      close_cycle(pin);
+      if (enable_cycles[pin] > 0 && enable_events[pin] == 0) begin
+        $display("enable %s: %0d cycles checked, PASS", enable_names[pin], enable_cycles[pin]);
+      end else begin
+        failed++;
+        $display("enable %s: %0d cycles checked, FAIL: not low in %0d cycles, at %0d edges and changes (%0d high, %0d unknown), first at %0.1f ns",
+                 enable_names[pin], enable_cycles[pin], enable_highs[pin], enable_events[pin],
+                 enable_ones[pin], enable_events[pin] - enable_ones[pin], enable_first[pin]);
+      end
+    end
+    $display("memory enables: %0d passed, %0d failed", ENABLES - failed, failed);
+    return failed;
+  endfunction
+`endif
 
   // WATCHDOG
   initial begin

@@ -1,13 +1,20 @@
 #!/usr/bin/env bash
-# Usage: tests/scan/run.sh NETLIST CHAIN_LIST BUILD_DIR
+# Usage: tests/scan/run.sh NETLIST CHAIN_LIST BUILD_DIR [--memory-enables]
 # CHAIN_LIST holds one line per chain, its number and its length, as the
-# stitch writes it.
+# stitch writes it. --memory-enables also checks that no macro's memory
+# enable is high while scan_en is, as revision 3.1 requires.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 netlist=$1
 chain_list=$2
 build=$3
+enable_check=()
+case ${4-} in
+  "") ;;
+  --memory-enables) enable_check=(+define+MEMORY_ENABLE_CHECK) ;;
+  *) echo "scan: unknown option $4"; exit 1 ;;
+esac
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$build"
 
@@ -43,7 +50,7 @@ log=$build/shift.log
 start=$SECONDS
 "$root/tools/simulate.sh" blff_scan_tb 1 --netlist --threads 2 \
   "$root/tests/scan/blff_scan_tb.sv" "$netlist" \
-  +define+FUNCTIONAL \
+  +define+FUNCTIONAL "${enable_check[@]}" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
@@ -53,9 +60,13 @@ start=$SECONDS
   "${lengths[@]}" +seed=1 > "$log" 2>&1
 status=$?
 
-grep -E "^chain [0-7]:" "$log"
+grep -E "^(chain [0-7]|enable .*_MEN):" "$log"
 echo "simulated $flops flip-flops in $((SECONDS - start)) s, exit $status"
-if [ $status -ne 0 ] || ! grep -q "^chains: 8 passed, 0 failed" "$log"; then
+enables_passed=true
+if [ ${#enable_check[@]} -gt 0 ] && ! grep -q "^memory enables: 15 passed, 0 failed" "$log"; then
+  enables_passed=false
+fi
+if [ $status -ne 0 ] || ! grep -q "^chains: 8 passed, 0 failed" "$log" || ! $enables_passed; then
   grep -iE "error|fatal" "$log" | head -8
   echo "scan: 0 passed, 1 failed (see $log)"
   exit 1
