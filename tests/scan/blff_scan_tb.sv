@@ -89,6 +89,8 @@ module blff_scan_tb;
     int longest;
     int passed;
     int failed;
+    string dump_file;
+    realtime dump_start;
 
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
@@ -112,6 +114,15 @@ module blff_scan_tb;
     for (int edge_count = 0; edge_count <= cycles; edge_count++) begin
       if (edge_count > 0) begin
         @(negedge clk_core);
+
+        // ACTIVITY DUMP
+        // +vcd=FILE dumps the block's nets for the power estimate of shift,
+        // from the edge after which every flop holds a shifted bit.
+        if (edge_count == longest && $value$plusargs("vcd=%s", dump_file)) begin
+          $dumpfile(dump_file);
+          $dumpvars(1, dut);
+          dump_start = $realtime;
+        end
         for (int chain = 0; chain < CHAINS; chain++) begin
           int index;
           logic expected;
@@ -139,6 +150,11 @@ module blff_scan_tb;
       tl_in_data = $urandom;
       tl_in_valid = $urandom;
       tl_out_ready = $urandom;
+    end
+
+    if (dump_file != "") begin
+      $dumpflush;
+      $display("dump: %0d cycles from %0.1f ns to %0.1f ns", cycles - longest, dump_start, $realtime);
     end
 
     // REPORT

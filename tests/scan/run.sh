@@ -1,20 +1,34 @@
 #!/usr/bin/env bash
-# Usage: tests/scan/run.sh NETLIST CHAIN_LIST BUILD_DIR [--memory-enables]
+# Usage: tests/scan/run.sh NETLIST CHAIN_LIST BUILD_DIR [--memory-enables] [--vcd FILE]
 # CHAIN_LIST holds one line per chain, its number and its length, as the
 # stitch writes it. --memory-enables also checks that no macro's memory
-# enable is high while scan_en is, as revision 3.1 requires.
+# enable is high while scan_en is, as revision 3.1 requires. --vcd dumps the
+# block's nets once every flop holds a shifted bit.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 netlist=$1
 chain_list=$2
 build=$3
+shift 3
 enable_check=()
-case ${4-} in
-  "") ;;
-  --memory-enables) enable_check=(+define+MEMORY_ENABLE_CHECK) ;;
-  *) echo "scan: unknown option $4"; exit 1 ;;
-esac
+dump=()
+while [ $# -gt 0 ]; do
+  case $1 in
+    --memory-enables)
+      enable_check=(+define+MEMORY_ENABLE_CHECK)
+      shift
+      ;;
+    --vcd)
+      dump=(+vcd="$(realpath -m "$2")")
+      shift 2
+      ;;
+    *)
+      echo "scan: unknown option $1"
+      exit 1
+      ;;
+  esac
+done
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$build"
 
@@ -57,14 +71,18 @@ start=$SECONDS
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   -v "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
   -v "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
-  "${lengths[@]}" +seed=1 > "$log" 2>&1
+  "${lengths[@]}" +seed=1 "${dump[@]}" > "$log" 2>&1
 status=$?
 
-grep -E "^(chain [0-7]|enable .*_MEN):" "$log"
+grep -E "^(chain [0-7]|enable .*_MEN|dump):" "$log"
 echo "simulated $flops flip-flops in $((SECONDS - start)) s, exit $status"
 enables_passed=true
 if [ ${#enable_check[@]} -gt 0 ] && ! grep -q "^memory enables: 15 passed, 0 failed" "$log"; then
   enables_passed=false
+fi
+if [ ${#dump[@]} -gt 0 ] && ! grep -q "^dump: [1-9]" "$log"; then
+  echo "scan: no dump written"
+  exit 1
 fi
 if [ $status -ne 0 ] || ! grep -q "^chains: 8 passed, 0 failed" "$log" || ! $enables_passed; then
   grep -iE "error|fatal" "$log" | head -8
