@@ -64,3 +64,45 @@ $(ECO_SCAN)/fault/CAUGHT: $(ECO_SCAN)/PASS $(LAYOUT_DONE) $(SCAN_FILES) $(UNGATE
 	! bash tests/scan/run.sh $(@D)/ungated.v $(ECO_SCAN_CHAIN_LIST) $(@D)/ungated --memory-enables
 	grep "^memory enables: 14 passed, 1 failed" $(@D)/ungated/shift.log
 	touch $@
+
+# ==== POWER IN SHIFT ====
+# An estimate with no goal: the shift simulation dumps its activity on a
+# routed netlist, and the timer reads it into that layout's database with the
+# typical Liberty and parasitics. Release 3.0 and revision 3.1 are estimated
+# alike, and the fault target feeds the script a dump whose nets are all
+# renamed and one in another time unit.
+SHIFT_POWER = build/shift-power
+SHIFT_POWER_FILES = $(SCAN_FILES) scripts/shift_power.tcl
+ECO_FINAL_DB = $(ECO)/final/blff.odb
+ECO_FINAL_SPEF = $(ECO)/final/blff.spef
+
+# shift_power(database, parasitics, dump, folder)
+shift_power = BLFF_DB=$(1) BLFF_SPEF=$(2) BLFF_VCD=$(3) BLFF_POWER=$(4) \
+              $(PNR_EXE) -threads $(POWER_THREADS) -exit scripts/shift_power.tcl
+
+.PHONY: shift-power shift-power-fault
+shift-power: $(SHIFT_POWER)/release30/report.txt $(SHIFT_POWER)/revision31/report.txt
+	head -5 $(SHIFT_POWER)/release30/report.txt $(SHIFT_POWER)/revision31/report.txt
+
+$(SHIFT_POWER)/release30/report.txt: $(LAYOUT_DONE) $(SHIFT_POWER_FILES)
+	rm -rf $(@D) && mkdir -p $(@D)
+	bash tests/scan/run.sh $(FINAL_NETLIST) $(SCAN_CHAIN_LIST) $(@D) --vcd $(@D)/shift.vcd
+	$(call shift_power,$(FINAL_DB),$(FLOW_RESULTS)/6_final.spef,$(@D)/shift.vcd,$(@D)) > $(@D)/power.log 2>&1 || \
+	  { grep -v '^\[INFO' $(@D)/power.log | tail -5; exit 1; }
+
+$(SHIFT_POWER)/revision31/report.txt: $(ECO_FINAL_NETLIST) $(ECO_FINAL_DB) $(ECO_FINAL_SPEF) $(SHIFT_POWER_FILES)
+	rm -rf $(@D) && mkdir -p $(@D)
+	bash tests/scan/run.sh $(ECO_FINAL_NETLIST) $(ECO_SCAN_CHAIN_LIST) $(@D) --memory-enables --vcd $(@D)/shift.vcd
+	$(call shift_power,$(ECO_FINAL_DB),$(ECO_FINAL_SPEF),$(@D)/shift.vcd,$(@D)) > $(@D)/power.log 2>&1 || \
+	  { grep -v '^\[INFO' $(@D)/power.log | tail -5; exit 1; }
+
+shift-power-fault: $(SHIFT_POWER)/release30/report.txt
+	rm -rf $(SHIFT_POWER)/fault && mkdir -p $(SHIFT_POWER)/fault
+	sed 's/^\($$var wire [0-9]* [^ ]* \)/\1renamed_/' $(SHIFT_POWER)/release30/shift.vcd > $(SHIFT_POWER)/fault/renamed.vcd
+	! $(call shift_power,$(FINAL_DB),$(FLOW_RESULTS)/6_final.spef,$(SHIFT_POWER)/fault/renamed.vcd,$(SHIFT_POWER)/fault/renamed) \
+	  > $(SHIFT_POWER)/fault/renamed.log 2>&1
+	grep 'SHIFT POWER FAIL: the dump annotates [0-9]* of' $(SHIFT_POWER)/fault/renamed.log
+	sed '0,/^\$$timescale 1 ps/s//$$timescale 10 ps/' $(SHIFT_POWER)/release30/shift.vcd > $(SHIFT_POWER)/fault/unit.vcd
+	! $(call shift_power,$(FINAL_DB),$(FLOW_RESULTS)/6_final.spef,$(SHIFT_POWER)/fault/unit.vcd,$(SHIFT_POWER)/fault/unit) \
+	  > $(SHIFT_POWER)/fault/unit.log 2>&1
+	grep 'SHIFT POWER FAIL: clk_core in the dump' $(SHIFT_POWER)/fault/unit.log
