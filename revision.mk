@@ -145,29 +145,6 @@ eco-recheck-equiv:
 	sed -e '/^ *scan_out,$$/d' -e 's/^ output \[7:0\] scan_out;/ wire [7:0] scan_out;/' $(ECO_NETLIST) > $(ECO)/equiv/recheck.v
 	$(call prove_equal,$(ECO)/equiv/recheck.v,$(realpath build)/eco31/equiv/recheck,0,$(ECO_RTL))
 
-# SHIFT
-# The shift test on the ECO layout's netlist, asserting that no memory enable
-# is high while scan_en is. The fault target undoes one port's gating in a
-# copy and must see the assertion fail.
-ECO_CHECKS = $(ECO)/checks
-SCAN_ENABLE_FILES = $(SCAN_FILES) tests/faults/ungate_memory_enable.sh
-
-.PHONY: eco-check-scan eco-check-scan-fault
-eco-check-scan: $(ECO_CHECKS)/scan/PASS
-eco-check-scan-fault: $(ECO_CHECKS)/scan_fault/CAUGHT
-
-$(ECO_CHECKS)/scan/PASS: $(ECO)/layout.done $(SCAN_ENABLE_FILES)
-	BLFF_MEMORY_ENABLES=1 bash tests/scan/run.sh $(ECO_NETLIST) $(ECO_CHAIN_LIST) $(@D)
-	touch $@
-
-$(ECO_CHECKS)/scan_fault/CAUGHT: $(ECO)/layout.done $(SCAN_ENABLE_FILES)
-	rm -rf $(@D) && mkdir -p $(@D)
-	bash tests/faults/ungate_memory_enable.sh $(ECO_NETLIST) $(@D)/ungated.v
-	! BLFF_MEMORY_ENABLES=1 bash tests/scan/run.sh $(@D)/ungated.v $(ECO_CHAIN_LIST) $(@D)
-	grep -q "memory enable" $(@D)/shift.log
-	rm $(@D)/ungated.v
-	touch $@
-
 # CAPTURE
 # One capture edge of each clock after loading the chains, on the ECO
 # layout's netlist, against the patched RTL. The fault target puts one clock
@@ -295,7 +272,7 @@ eco-recheck-floorplan:
 	BLFF_DB=$(ECO_DB) $(ECO_FLOORPLAN)
 
 eco-recheck-scan-enables:
-	BLFF_MEMORY_ENABLES=1 bash tests/scan/run.sh $(ECO_NETLIST) $(ECO_CHAIN_LIST) $(ECO_CHECKS)/scan_recheck
+	bash tests/scan/run.sh $(ECO_NETLIST) $(ECO_CHAIN_LIST) $(ECO_CHECKS)/scan_recheck --memory-enables
 
 eco-recheck-capture:
 	bash tests/capture/run.sh $(ECO_NETLIST) $(ECO_CHAIN_LIST) $(ECO_SRC)/rtl $(ECO_CHECKS)/capture_recheck
@@ -310,7 +287,7 @@ eco-recheck-%: FORCE
 ECO_CONFIGS = blff_eco31 blff_150_eco31
 ECO_OWN_CHECKS = eco-layout eco-synth eco-check-floorplan eco-check-floorplan-fault \
                  eco-equiv eco-equiv-base eco-equiv-base-fault \
-                 eco-check-scan eco-check-scan-fault eco-check-capture eco-check-capture-fault eco-check-reset-x \
+                 check-scan-eco check-scan-eco-fault eco-check-capture eco-check-capture-fault eco-check-reset-x \
                  eco-timing eco-compare $(addprefix eco-blff-,$(ECO_LAYOUT_CHECKS) $(GRADE_CHECKS) handoff)
 ECO_150_CHECKS = $(addprefix eco-blff_150-,$(GRADE_CHECKS) setup-margin setup-margin-fault handoff)
 ECO_SIGNOFF_TARGETS = $(call own_targets,blff_eco31,,$(ECO_OWN_CHECKS)); $(call own_targets,blff_150_eco31,,$(ECO_150_CHECKS));
@@ -324,3 +301,76 @@ eco-own-checks:
 # SPARE TABLE WITH 3.1
 spare-table: $(ECO)/layout.done
 spare-table: SPARE_USE = 3.1 $(ECO_CONNECTIONS)
+# ==== SHIFT WITH THE MEMORY ENABLES ====
+# The shift simulation of the revision's routed netlist also holds every
+# macro memory enable low while scan_en is high. The fault target requires
+# that check to fail on release 3.0's netlist, whose enables are not gated,
+# and on a copy of the revision's netlist with one enable's gating undone.
+# The chains are those of 3.0, which a metal-only change keeps.
+ECO_FINAL_NETLIST = $(ECO_NETLIST)
+ECO_SCAN_CHAIN_LIST = $(ECO_CHAIN_LIST)
+ECO_SCAN = $(ECO)/scan
+UNGATE_FAULT = tests/faults/ungate_memory_enable.py
+
+.PHONY: check-scan-eco check-scan-eco-fault
+check-scan-eco: $(ECO_SCAN)/PASS
+check-scan-eco-fault: $(ECO_SCAN)/fault/CAUGHT
+
+$(ECO_SCAN)/PASS: $(ECO)/layout.done $(SCAN_FILES)
+	bash tests/scan/run.sh $(ECO_FINAL_NETLIST) $(ECO_SCAN_CHAIN_LIST) $(ECO_SCAN)/final --memory-enables
+	touch $@
+
+$(ECO_SCAN)/fault/CAUGHT: $(ECO_SCAN)/PASS $(LAYOUT_DONE) $(SCAN_FILES) $(UNGATE_FAULT)
+	rm -rf $(@D) && mkdir -p $(@D)
+	! bash tests/scan/run.sh $(FINAL_NETLIST) $(SCAN_CHAIN_LIST) $(@D)/release30 --memory-enables
+	grep -q "^chains: 8 passed, 0 failed" $(@D)/release30/shift.log
+	grep "^memory enables: 0 passed, 15 failed" $(@D)/release30/shift.log
+	! python3 $(UNGATE_FAULT) $(FINAL_NETLIST) $(@D)/release30.v > $(@D)/release30.log
+	grep "no memory enable of .* is gated by scan_en" $(@D)/release30.log
+	python3 $(UNGATE_FAULT) $(ECO_FINAL_NETLIST) $(@D)/ungated.v > $(@D)/ungate.log
+	tail -1 $(@D)/ungate.log
+	! bash tests/scan/run.sh $(@D)/ungated.v $(ECO_SCAN_CHAIN_LIST) $(@D)/ungated --memory-enables
+	grep "^memory enables: 14 passed, 1 failed" $(@D)/ungated/shift.log
+	touch $@
+
+# ==== POWER IN SHIFT ====
+# An estimate with no goal: the shift simulation dumps its activity on a
+# routed netlist, and the timer reads it into that layout's database with the
+# typical Liberty and parasitics. Release 3.0 and revision 3.1 are estimated
+# alike, and the fault target feeds the script a dump whose nets are all
+# renamed and one in another time unit.
+SHIFT_POWER = build/shift-power
+SHIFT_POWER_FILES = $(SCAN_FILES) scripts/shift_power.tcl
+ECO_FINAL_DB = $(ECO_DB)
+ECO_FINAL_SPEF = $(ECO_RESULTS)/6_final.spef
+
+# shift_power(database, parasitics, dump, folder)
+shift_power = BLFF_DB=$(1) BLFF_SPEF=$(2) BLFF_VCD=$(3) BLFF_POWER=$(4) \
+              $(PNR_EXE) -threads $(POWER_THREADS) -exit scripts/shift_power.tcl
+
+.PHONY: shift-power shift-power-fault
+shift-power: $(SHIFT_POWER)/release30/report.txt $(SHIFT_POWER)/revision31/report.txt
+	head -5 $(SHIFT_POWER)/release30/report.txt $(SHIFT_POWER)/revision31/report.txt
+
+$(SHIFT_POWER)/release30/report.txt: $(LAYOUT_DONE) $(SHIFT_POWER_FILES)
+	rm -rf $(@D) && mkdir -p $(@D)
+	bash tests/scan/run.sh $(FINAL_NETLIST) $(SCAN_CHAIN_LIST) $(@D) --vcd $(@D)/shift.vcd
+	$(call shift_power,$(FINAL_DB),$(FLOW_RESULTS)/6_final.spef,$(@D)/shift.vcd,$(@D)) > $(@D)/power.log 2>&1 || \
+	  { grep -v '^\[INFO' $(@D)/power.log | tail -5; exit 1; }
+
+$(SHIFT_POWER)/revision31/report.txt: $(ECO)/layout.done $(SHIFT_POWER_FILES)
+	rm -rf $(@D) && mkdir -p $(@D)
+	bash tests/scan/run.sh $(ECO_FINAL_NETLIST) $(ECO_SCAN_CHAIN_LIST) $(@D) --memory-enables --vcd $(@D)/shift.vcd
+	$(call shift_power,$(ECO_FINAL_DB),$(ECO_FINAL_SPEF),$(@D)/shift.vcd,$(@D)) > $(@D)/power.log 2>&1 || \
+	  { grep -v '^\[INFO' $(@D)/power.log | tail -5; exit 1; }
+
+shift-power-fault: $(SHIFT_POWER)/release30/report.txt
+	rm -rf $(SHIFT_POWER)/fault && mkdir -p $(SHIFT_POWER)/fault
+	sed 's/^\($$var wire [0-9]* [^ ]* \)/\1renamed_/' $(SHIFT_POWER)/release30/shift.vcd > $(SHIFT_POWER)/fault/renamed.vcd
+	! $(call shift_power,$(FINAL_DB),$(FLOW_RESULTS)/6_final.spef,$(SHIFT_POWER)/fault/renamed.vcd,$(SHIFT_POWER)/fault/renamed) \
+	  > $(SHIFT_POWER)/fault/renamed.log 2>&1
+	grep 'SHIFT POWER FAIL: the dump annotates [0-9]* of' $(SHIFT_POWER)/fault/renamed.log
+	sed '0,/^\$$timescale 1 ps/s//$$timescale 10 ps/' $(SHIFT_POWER)/release30/shift.vcd > $(SHIFT_POWER)/fault/unit.vcd
+	! $(call shift_power,$(FINAL_DB),$(FLOW_RESULTS)/6_final.spef,$(SHIFT_POWER)/fault/unit.vcd,$(SHIFT_POWER)/fault/unit) \
+	  > $(SHIFT_POWER)/fault/unit.log 2>&1
+	grep 'SHIFT POWER FAIL: clk_core in the dump' $(SHIFT_POWER)/fault/unit.log

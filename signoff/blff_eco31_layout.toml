@@ -153,9 +153,9 @@ needs = ["build/eco31/final/blff.v", "build/eco31/flow/results/ihp-sg13g2/blff/b
 
 [[fault]]
 name = "ungated_memory_enable"
-build = "bash tests/faults/ungate_memory_enable.sh build/eco31/final/blff.v build/eco31/final/blff.v"
+build = "python3 tests/faults/ungate_memory_enable.py build/eco31/final/blff.v build/eco31/final/blff.v"
 command = "make eco-recheck-scan-enables"
-says = "memory enable"
+says = "memory enables: 14 passed, 1 failed"
 needs = ["build/eco31/final/blff.v", "build/eco31/flow/results/ihp-sg13g2/blff/base/scan_chains.txt"]
 
 [[fault]]
