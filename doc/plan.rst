@@ -760,3 +760,233 @@ A fresh reviewer read the first draft of this revision and a second one read its
 * C, the rail stacks under the east kernels in the edge column thinned as those east of the spine: 3, 12, 1, 2, 5, 1, 4, 3 tracks. It cured the column's foot, and lane 4's channel remains.
 
 None met the goal, and by the rule above the layout stays the groute-9 build (1, 7, 21, 2, 15, 1, 1, 1 tracks), whose flow's draw ends 1 track over at lane 4's inner top corner. The goal stands in ``signoff/pending`` with these figures. Attempt C is the first change to take up again, with a cure for the lane channels' Metal3, since it lowered the sum over the draws from 49 to 31 tracks and the worst draw from 21 to 12.
+
+Revision 3.1
+------------
+
+Revision 3.1 corrects two faults of test mode in release 3.0 as a metal-only change of its routed database, in the way that 1.1 was made from 1.0. In 3.0 every clock gate takes its test enable from ``test_mode``, so in capture every gate is open and no pattern can see a fault in a gate's enable logic. The macros' memory enables stay live during shift, so every shift cycle accesses all eight SRAMs at whatever address the chains hold. In 3.1 every clock gate takes its test enable from ``scan_en``, and every memory enable is low while ``scan_en`` is high. With ``scan_en`` low nothing changes. The frozen 3.0 sources stay as they are, so make still rebuilds 3.0, and the RTL change is the patch ``eco/rtl.patch``. The locked limits, the bench and the model stay as they are. ``doc/interface.rst`` (Test mode) gives what the tester sees.
+
+The ECO stage (``flow/eco_test_enables.tcl``) reconnects pins and connects spare cells of ``doc/spare_cells.rst`` only, chosen by query on the 3.0 database. No cell of 3.0 is added, removed, moved or resized, and only the nets whose pins change are routed again. The stage fails on global-route overflow, router violations or antenna violations. The figures below are from the stage as committed, on the 3.0 database of this build, with the flow's extraction of each corner (``make eco-timing``).
+
+Clock gates
+~~~~~~~~~~~
+
+The RTL has 108 instances of ``blff_clock_gate`` (``sg13g2_slgcp_1``), and the 3.0 netlist has the same 108 cells: 99 on ``clk_core`` and 9 on ``clk_tl`` (the eight word gates of the link-out FIFO and the link output gate). ``test_mode``'s tree in 3.0 has 30 nets, seven cells deep, with inverter pairs that repair left. Besides the 108 SCE pins it reaches 13 pins, which keep it:
+
+* the S pins of the five bypass muxes of the reset synchronizers (``_25883_``, ``_49510_``, ``_25182_``, ``_49521_``, ``_25163_``), which take each reset straight from its pin in test mode;
+* the B pins of ``scan_out_gate_0`` to ``scan_out_gate_7``, which hold ``scan_out`` low in functional operation.
+
+``scan_en``'s tree has 1,457 nets, eleven cells deep, with 1,020 leaf nets, of which 25 are at Liberty's fanout limit of 8. The stage moves each SCE pin off ``test_mode`` in one of two ways, tracing the polarity of every net through buffers and inverters:
+
+* where a buffer or inverter of ``test_mode``'s tree drives gates alone, its input moves to the nearest ``scan_en`` net of the same polarity with room for one load. The cell keeps its place and drives the same gates. Eight such inputs carry 46 gates.
+* every other SCE pin, on a net shared with the muxes or scan-out gates, moves to the nearest ``scan_en`` net of true polarity with room. There are 62 such pins.
+
+The 70 moves land 1.5 to 58.6 um from their new net, on 62 ``scan_en`` nets, none of which passes 8 loads. The worst transition on a touched ``scan_en`` net is 0.228 ns at the slow corner, so no spare buffer is needed. Two moves lie inside the lane 5 east-column passage that run groute-9 lists, where every ``scan_en`` branch does, with 6 and 12 um of new wire.
+
+Memory enables
+~~~~~~~~~~~~~~
+
+Each of the 15 memory enables (A_MEN of the lookahead, A_MEN and B_MEN of the seven two-port macros) becomes ``enable and not scan_en`` through a spare ``sg13g2_mux2_1``: A0 takes the old enable, A1 stays on its group's tie-low cell, and S takes the nearest true ``scan_en`` net with room. On a two-port macro A_REN shares the read enable's net, and only A_MEN moves.
+
+The first build put each mux nearest its pin. It met every functional path but two others: the core reset's clear reached lane 4's B_MEN with 0.733 ns of setup at 150 MHz, because the pin's driver is a buffer 52 um from the pin and the nearest mux stood 273 um away, and a later choice drove lane 2's A_MEN through 393 um of wire from the mux's one drive, a 0.70 ns transition against the pin's 0.60 ns limit. The stage now chooses as follows:
+
+* where a buffer drives the enable pin alone, the mux goes before the buffer, which keeps driving the pin;
+* each port takes the free mux that adds the least wire between the enable's driver and the gated pin, within 500 um of that pin, the port that would lose most by waiting choosing first;
+* a mux more than 200 um from its pin drives it through its group's spare ``sg13g2_buf_2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Gated pin
+     - Spare mux (buffer)
+     - Mux to pin (um)
+     - Mux to driver (um)
+   * - lane 0 A
+     - A_MEN
+     - ``lane_0_1_37`` (buffer)
+     - 277.7
+     - 144.6
+   * - lane 0 B
+     - B_MEN
+     - ``lane_0_1_36``
+     - 113.7
+     - 57.9
+   * - lane 1 A
+     - A_MEN
+     - ``lane_0_1_27`` (buffer)
+     - 277.0
+     - 212.7
+   * - lane 1 B
+     - B_MEN
+     - ``lane_0_1_26``
+     - 113.0
+     - 165.4
+   * - lane 2 A
+     - A_MEN
+     - ``spine_13`` (buffer)
+     - 393.4
+     - 145.1
+   * - lane 2 B
+     - B_MEN
+     - ``lane_2_02``
+     - 184.7
+     - 369.2
+   * - lane 3 A
+     - A_MEN
+     - ``lane_3_4_43``
+     - 109.8
+     - 217.7
+   * - lane 3 B
+     - ``rebuffer7000`` input
+     - ``spine_41`` (buffer)
+     - 465.4
+     - 285.6
+   * - lane 4 A
+     - A_MEN
+     - ``lane_3_4_31``
+     - 109.1
+     - 79.3
+   * - lane 4 B
+     - ``rebuffer3446`` input
+     - ``lane_3_4_30`` (buffer)
+     - 220.2
+     - 87.2
+   * - lane 5 A
+     - A_MEN
+     - ``lane_5_09``
+     - 180.7
+     - 298.5
+   * - lane 5 B
+     - B_MEN
+     - ``lane_5_08`` (buffer)
+     - 344.7
+     - 135.6
+   * - history A
+     - A_MEN
+     - ``spine_06``
+     - 104.3
+     - 73.5
+   * - history B
+     - B_MEN
+     - ``spine_05``
+     - 99.9
+     - 105.8
+   * - lookahead
+     - ``rebuffer3799`` input
+     - ``spine_28``
+     - 151.8
+     - 72.8
+
+Lane 4's B port crosses the lane 4 channel passage of run groute-9, as its old enable already did, and no free mux avoids it. The memory enables use 15 muxes, 6 buffers and the 15 tie cells of their groups. With the 70 moves the stage makes 142 pin changes and routes 152 nets again: 70 old and new nets of the moves, 30 new nets of the muxes and buffers, the 15 enable nets, 15 ``scan_en`` nets of the selects and the tie nets. The router may move a few untouched neighbours too.
+
+Timing of the enables
+~~~~~~~~~~~~~~~~~~~~~
+
+Setup and hold at the 15 pins at 150 MHz in func mode, with the flow's extraction (3.0 from its own, 3.1 from the ECO's), in ns. The core reset's window is the setup of its clear into the pin, from ``u_core_reset.stage3`` through the enable registers' clear arcs, which the reset classes otherwise judge by class.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Setup, slow, 3.0 / 3.1
+     - Hold, fast, 3.0 / 3.1
+     - Core reset window, slow, 3.0 / 3.1
+   * - lane 0 A
+     - +3.720 / +3.316
+     - +0.534 / +0.673
+     - +2.158 / +1.734
+   * - lane 0 B
+     - +4.366 / +4.010
+     - +0.345 / +0.447
+     - +2.819 / +2.471
+   * - lane 1 A
+     - +4.015 / +3.467
+     - +0.483 / +0.662
+     - +2.389 / +1.842
+   * - lane 1 B
+     - +4.063 / +3.816
+     - +0.462 / +0.534
+     - +2.502 / +2.258
+   * - lane 2 A
+     - +3.784 / +3.159
+     - +0.504 / +0.702
+     - +2.202 / +1.588
+   * - lane 2 B
+     - +4.338 / +3.844
+     - +0.330 / +0.487
+     - +2.434 / +1.941
+   * - lane 3 A
+     - +3.693 / +3.292
+     - +0.531 / +0.658
+     - +1.891 / +1.499
+   * - lane 3 B
+     - +3.823 / +3.335
+     - +0.480 / +0.647
+     - +2.007 / +1.519
+   * - lane 4 A
+     - +3.836 / +3.308
+     - +0.482 / +0.655
+     - +2.035 / +1.516
+   * - lane 4 B
+     - +3.996 / +3.712
+     - +0.427 / +0.529
+     - +1.680 / +1.397
+   * - lane 5 A
+     - +3.687 / +3.117
+     - +0.519 / +0.702
+     - +1.722 / +1.167
+   * - lane 5 B
+     - +4.143 / +3.557
+     - +0.367 / +0.562
+     - +2.041 / +1.448
+   * - history A
+     - +4.508 / +4.178
+     - +0.261 / +0.353
+     - +2.948 / +2.620
+   * - history B
+     - +4.438 / +4.148
+     - +0.288 / +0.364
+     - +2.873 / +2.590
+   * - lookahead
+     - +3.844 / +3.638
+     - +0.508 / +0.580
+     - +2.204 / +2.000
+
+Every path keeps more than 1 ns of setup, the least being the core reset's clear of lane 5's A port at +1.167 ns, and hold improves at every pin. At 137.5 MHz each setup figure is 0.606 ns larger. No enable pin's transition passes 0.36 ns at the slow corner.
+
+Shift
+~~~~~
+
+In shift mode ``scan_en`` is a port path with 8 ns of input delay in the 40 ns period. The new paths to the 108 SCE pins have +28.25 ns of setup and +0.92 / +0.36 ns of hold at the slow and fast corners, and those through the 15 mux selects +28.03 ns and +1.25 ns at the slow corner. In func mode ``scan_en`` is held low, so these paths have no timing there.
+
+A memory enable on a ``scan_en`` path puts its macro among the registers that sign-off's clocks check holds near the mean clock arrival of a port's registers: within the larger of 3% of the period and 500 ps when macros are among them, so 1.2 ns at 40 ns. The macros are clocked early by design (``flow/cts_macro_offset.tcl``). Their clock pins arrive, against the mean of the registers in shift mode:
+
+* at the slow corner, 0.956 to 0.997 ns early (mean 2.027 ns);
+* at the typical corner, with the nominal extraction, 0.594 to 0.631 ns early;
+* at the fast corner, 0.388 to 0.421 ns early.
+
+Every macro is inside the allowance at every corner, so neither ECO configuration lists a macro under ``[[timing.offset]]``. The slow corner leaves 0.20 ns.
+
+Checks of the revision
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - What
+     - How
+   * - metal-only
+     - sign-off's frozen check against the 3.0 DEF, with the base layers, placement, clock tree, ports, pins, pin order and outline kept and no cell added, removed, moved or resized; the floorplan check of the revision accepts only the spares that the ECO's connection table lists (``make eco-check-floorplan``)
+   * - function
+     - sign-off's comparisons of each ECO configuration with the patched RTL; ``make eco-equiv-base`` proves the ECO netlist equal to 3.0's with ``scan_en`` and ``test_mode`` low; ``make eco-equiv`` proves it equal to the patched RTL with ``scan_en`` low
+   * - shift
+     - the shift simulation through every chain asserts that no memory enable is high in a cycle with ``scan_en`` high (``make check-scan-eco``); its fault target undoes one port's gating in a copy
+   * - capture
+     - ``make eco-check-capture`` loads the chains, captures one edge of each clock in turn and compares every unloaded bit with the patched RTL run from the same register values; random and directed patterns give every gate its enable high and low; its fault target puts one gate's test enable back on ``test_mode``
+   * - timing
+     - sign-off at both grades in both modes; ``make eco-timing``
+   * - the rest of 3.0
+     - 3.0's own checks and hand-off views on the ECO layout at both grades (``make eco-own-checks``)
+   * - shift power
+     - ``make shift-power``, an estimate with no goal
