@@ -178,36 +178,53 @@ $(ECO_CHECKS)/reset_x/PASS: $(ECO)/layout.done $(RESET_X_FILES)
 
 # TIMING OF 3.1
 # Setup and hold of each mode at the slow and fast corners at the layout's
-# grade, as for 3.0, and the worst paths through the new connections at each
-# grade.
+# grade, as for 3.0, and at each grade the paths through the new connections
+# on the ECO layout and the same enable nets on 3.0's, at the slow, typical
+# and fast corners. The flow has no typical extraction, so the typical corner
+# takes the nominal one.
+ECO_PATH_CORNERS = slow typ fast
+
 .PHONY: eco-timing
 eco-timing: $(ECO)/timing.done
 
 $(ECO)/timing.done: $(ECO)/layout.done flow/mode_timing.tcl scripts/eco_paths.tcl
 	rm -rf $(ECO)/timing && mkdir -p $(ECO)/timing
+	awk -F'\t' 'NR > 1 {print $$4}' $(ECO_LAYOUT)/eco_memory_enables.tsv > $(ECO)/timing/enable_nets.txt
+	test $$(wc -l < $(ECO)/timing/enable_nets.txt) -eq 15
 	pids=""; \
 	for mode in $(TIMING_MODES); do \
 	  for corner in $(TIMING_CORNERS); do \
 	    BLFF_DB=$(ECO_DB) BLFF_SPEF=$(ECO_RESULTS)/6_final_$$corner.spef BLFF_MODE=$$mode BLFF_CORNER=$$corner \
 	      BLFF_REPORT=$(ECO)/timing/$${mode}_$$corner.rpt $(PNR_EXE) -threads 1 -exit flow/mode_timing.tcl \
 	      > $(ECO)/timing/$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	  done; \
+	  for corner in $(ECO_PATH_CORNERS); do \
 	    for grade in $(GRADES); do \
-	      BLFF_PERIOD_SDC=constraints/$${grade}_period.sdc BLFF_DB=$(ECO_DB) BLFF_SPEF=$(ECO_RESULTS)/6_final_$$corner.spef \
-	        BLFF_MODE=$$mode BLFF_CORNER=$$corner BLFF_NETS=$(ECO_LAYOUT)/eco_nets.txt \
-	        $(PNR_EXE) -threads 1 -exit scripts/eco_paths.tcl > $(ECO)/timing/paths_$${grade}_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	      for layout in eco31 release30; do \
+	        while [ $$(jobs -rp | wc -l) -ge $(ECO_THREADS) ]; do sleep 1; done; \
+	        if [ $$layout = eco31 ]; then db=$(ECO_DB); results=$(ECO_RESULTS); else db=$(FINAL_DB); results=$(FLOW_RESULTS); fi; \
+	        spef=$$results/6_final_$$corner.spef; test $$corner != typ || spef=$$results/6_final.spef; \
+	        BLFF_PERIOD_SDC=constraints/$${grade}_period.sdc BLFF_DB=$$db BLFF_SPEF=$$spef \
+	          BLFF_MODE=$$mode BLFF_CORNER=$$corner BLFF_NETS=$(ECO_LAYOUT)/eco_nets.txt BLFF_ENABLE_NETS=$(ECO)/timing/enable_nets.txt \
+	          $(PNR_EXE) -threads 1 -exit scripts/eco_paths.tcl > $(ECO)/timing/paths_$${layout}_$${grade}_$${mode}_$$corner.log 2>&1 & \
+	        pids="$$pids $$!"; \
+	      done; \
 	    done; \
 	  done; \
 	done; \
 	for pid in $$pids; do wait $$pid || exit 1; done
 	for mode in $(TIMING_MODES); do \
 	  for corner in $(TIMING_CORNERS); do \
-	    grep -E "^$$mode $$corner: " $(ECO)/timing/$${mode}_$$corner.log || { echo "no timing of $$mode at $$corner"; exit 1; }; \
+	    grep -E "^$$mode $$corner: setup" $(ECO)/timing/$${mode}_$$corner.log || { echo "no timing of $$mode at $$corner"; exit 1; }; \
+	  done; \
+	  for corner in $(ECO_PATH_CORNERS); do \
 	    for grade in $(GRADES); do \
-	      grep -E "^$$mode $$corner: " $(ECO)/timing/paths_$${grade}_$${mode}_$$corner.log | sed "s/^/$$grade /" | grep . || \
+	      grep -qE "^$$mode $$corner: enable" $(ECO)/timing/paths_eco31_$${grade}_$${mode}_$$corner.log || \
 	        { echo "no timing of the new paths of $$mode at $$corner, $$grade"; exit 1; }; \
 	    done; \
 	  done; \
 	done
+	grep -hE "scan_en (to|through)|test_mode to" $(ECO)/timing/paths_eco31_blff_shift_*.log
 	touch $@
 
 # COMPARISON WITH 3.0

@@ -120,6 +120,26 @@ if {[info exists ::env(BLFF_NETS)]} {
 puts "$head slew, capacitance and fanout violations follow"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# OTHER LOADS OF THE ENABLE NETS
+# The muxes lengthen the old enable nets, which also drive read enables,
+# registers and scan hops. BLFF_ENABLE_NETS lists those nets by name, so
+# that 3.0 and 3.1 are timed alike.
+if {[info exists ::env(BLFF_ENABLE_NETS)]} {
+  set list [open $::env(BLFF_ENABLE_NETS)]
+  foreach name [split [string trim [read $list]] \n] {
+    set net [get_nets -quiet [string map {\\ {}} $name]]
+    if {$net eq ""} {
+      error "ECO paths: no enable net $name"
+    }
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      if {[string match spare_* [get_full_name $pin]]} continue
+      puts [format "%s load %s of %s: setup %s, hold %s, slew %.3f ns" $head [get_full_name $pin] $name \
+        [worst max -to $pin] [worst min -to $pin] [get_property $pin slew_max]]
+    }
+  }
+  close $list
+}
+
 # CORE RESET
 # The core reset clears the enable registers, and its clear reaches the
 # enables through their muxes. The clear arcs are timed only here, since they
@@ -128,6 +148,6 @@ if {$mode eq "func"} {
   set sta_preset_clear_arcs_enabled 1
   set release [get_cells {u_core_reset.stage3$_DFF_P_}]
   foreach pin $enables {
-    puts "$head core reset clear to [get_full_name $pin]: setup [worst max -from $release -to $pin]"
+    puts "$head core reset clear to [get_full_name $pin]: setup [worst max -from $release -to $pin], hold [worst min -from $release -to $pin]"
   }
 }
