@@ -27,6 +27,10 @@ done
 rtl_files=("$rtl"/*.sv)
 [ -s "${rtl_files[0]}" ] || stop "no RTL in $rtl"
 grep -q "test_enable" "$rtl/blff_clock_gate.sv" || stop "$rtl is not the patched RTL"
+for file in "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
+  "$kit"/sg13g2_sram/verilog/RM_IHPSG13_{1P_256x32_c2_bm_bist,1P_core_behavioral_bm_bist,2P_256x32_c2_bm_bist,2P_core_behavioral_bm_bist_ideal}.v; do
+  [ -s "$file" ] || stop "no cell model at $file"
+done
 for tool in yosys python3 timeout; do
   command -v $tool > /dev/null || stop "$tool is not installed"
 done
