@@ -46,6 +46,7 @@ ECO_FINAL = $(ECO)/final
 ECO_DB = $(ECO_RESULTS)/6_final.odb
 ECO_NETLIST = $(ECO_FINAL)/blff.v
 ECO_CHAIN_LIST = $(ECO_RESULTS)/scan_chains.txt
+ECO_CHECKS = $(ECO)/checks
 ECO_FILES = flow/eco_test_enables.tcl flow/groute_layers.tcl $(FINISH_FILES)
 LATE_FLOW_FILES += flow/eco_test_enables.tcl
 ECO_THREADS = $(FLOW_THREADS)
@@ -162,7 +163,7 @@ $(ECO_CHECKS)/capture/PASS: $(ECO)/layout.done $(ECO_SRC)/done $(CAPTURE_FILES)
 $(ECO_CHECKS)/capture_fault/CAUGHT: $(ECO)/layout.done $(ECO_SRC)/done $(CAPTURE_FILES)
 	rm -rf $(@D) && mkdir -p $(@D)
 	bash tests/faults/gate_on_test_mode.sh $(ECO_NETLIST) $(@D)/gate_on_test_mode.v
-	! bash tests/capture/run.sh $(@D)/gate_on_test_mode.v $(ECO_CHAIN_LIST) $(ECO_SRC)/rtl $(@D) > $(@D)/run.log 2>&1
+	! bash tests/capture/run.sh $(@D)/gate_on_test_mode.v $(ECO_CHAIN_LIST) $(ECO_SRC)/rtl $(@D)/run > $(@D)/run.log 2>&1
 	grep -q "^capture: 0 passed, 1 failed" $(@D)/run.log
 	rm $(@D)/gate_on_test_mode.v
 	touch $@
