@@ -379,7 +379,7 @@ The block has eight scan chains of 4,612 flip-flops in all. Chain 0 holds the 31
      - Capture. Every flip-flop takes its functional next state at a rising edge of its clock.
    * - 0
      - 1
-     - Not used.
+     - Not used. Every flip-flop takes its scan input, every clock gate is open and every memory enable is low.
 
 While ``test_mode`` is high both reset pins act directly on the registers, without their synchronizers, and the tester must hold both high (inactive) through shift and capture. The pins may be used to reset the block between patterns.
 
@@ -388,18 +388,20 @@ Shift
 
 From revision 3.1, ``scan_en`` opens every clock gate of both clocks, and holds the memory enable of every SRAM port low (the lookahead's port and both ports of the seven two-port macros). In shift the macros therefore neither read nor write, whatever the chains hold, and their read data stays as it was at the last read before shifting began. In revision 3.0 ``test_mode`` opened the clock gates and the macros were accessed at every shift clock.
 
-The shift constraints time both clocks at 25 MHz (40 ns). Inputs are driven and outputs sampled 8 ns from the rising edge of the port's clock (``scan_in[0]`` and ``scan_out[0]`` on ``clk_tl``, the other chains on ``clk_core``). After a rising edge of its clock, ``scan_out[i]`` shows the last flip-flop of chain i.
+The shift constraints time both clocks at 25 MHz (40 ns), rising together. Inputs, ``scan_en`` included, are driven and outputs sampled 8 ns from the rising edge of the port's clock (``scan_in[0]`` and ``scan_out[0]`` on ``clk_tl``, the other chains and ``scan_en`` on both). After a rising edge of its clock, ``scan_out[i]`` shows the last flip-flop of chain i.
 
 Capture
 ~~~~~~~
 
 The tester lowers ``scan_en`` with ``test_mode`` high and gives one rising edge of ``clk_core`` and then one rising edge of ``clk_tl``. The two clocks are asynchronous in the design, so a joint edge would race at the crossings between them (the link FIFOs' words and Gray pointers and the synchronizer stages). Capture therefore follows these rules:
 
-* ``scan_en`` falls at least one shift period before the first capture edge, with both clocks low.
-* The ``clk_core`` capture edge comes first. The ``clk_tl`` capture edge follows it by at least one shift period (40 ns).
-* ``scan_en`` rises at least one shift period after the ``clk_tl`` capture edge, with both clocks low, and unloading starts at the next rising edge.
+* ``scan_en`` falls after the last shift edge while both clocks are low, and the ``clk_core`` capture edge comes one shift period after the last shift edge.
+* The ``clk_tl`` capture edge follows the ``clk_core`` capture edge by at least one shift period (40 ns).
+* ``scan_en`` rises while both clocks are low, at least one shift period after the ``clk_tl`` capture edge, and unloading starts with the next rising edges of both clocks.
+
+The shift constraints time ``scan_en`` as an input that changes up to 8 ns after a rising edge, and leave it more than 28 ns of setup at every clock gate and memory enable, so a change at the falling edge, 20 ns after the rising edge, is also met.
 * ``test_mode`` changes only with both clocks stopped. The block needs a core reset and a link reset after test mode to return to functional operation.
 
 At the ``clk_core`` edge every register of the core domain takes its functional next state from the loaded values and the input ports. A register behind a clock gate does so only if the gate's functional enable is high, and otherwise keeps its loaded value. The ``clk_tl`` edge then does the same for the link domain, from values that include what the core domain captured.
 
-The macros' memory enables follow the loaded registers in capture, so the ``clk_core`` capture edge can read or write a macro. The registers that load SRAM read data at that edge (the kernel, history and lookahead read registers) take the macro's output as it stood before the edge, which is the data of its last read before shifting began, or unknown after power-up. A test pattern must treat those registers as unknown.
+The macros' memory enables follow the loaded registers in capture, so the ``clk_core`` capture edge can read or write a macro at the address that the chains hold. The registers that load SRAM read data at that edge (the kernel, history and lookahead read registers) take the macro's output as it stood before the edge. That is the data of the macro's last read before shifting began, which in a run of patterns is the read made at an earlier pattern's capture edge, or unknown after power-up. A test pattern must treat those registers as unknown unless it knows that read.

@@ -771,7 +771,7 @@ The ECO stage (``flow/eco_test_enables.tcl``) reconnects pins and connects spare
 Clock gates
 ~~~~~~~~~~~
 
-The RTL has 108 instances of ``blff_clock_gate`` (``sg13g2_slgcp_1``), and the 3.0 netlist has the same 108 cells: 99 on ``clk_core`` and 9 on ``clk_tl`` (the eight word gates of the link-out FIFO and the link output gate). ``test_mode``'s tree in 3.0 has 30 nets, seven cells deep, with inverter pairs that repair left. Besides the 108 SCE pins it reaches 13 pins, which keep it:
+The RTL has 108 instances of ``blff_clock_gate`` (``sg13g2_slgcp_1``), and the 3.0 netlist has the same 108 cells: 99 on ``clk_core`` and 9 on ``clk_tl`` (the eight word gates of the link-in FIFO and the link-out output gate). ``test_mode``'s tree in 3.0 has 30 nets, seven cells deep, with inverter pairs that repair left. Besides the 108 SCE pins it reaches 13 pins, which keep it:
 
 * the S pins of the five bypass muxes of the reset synchronizers (``_25883_``, ``_49510_``, ``_25182_``, ``_49521_``, ``_25163_``), which take each reset straight from its pin in test mode;
 * the B pins of ``scan_out_gate_0`` to ``scan_out_gate_7``, which hold ``scan_out`` low in functional operation.

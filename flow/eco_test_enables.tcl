@@ -275,6 +275,16 @@ foreach inst [$block getInsts] {
     dict set spares $group $kind $inst
   }
 }
+# tied(pin) tells whether a pin is held by a tie cell, as a free spare's
+# inputs are.
+proc tied {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    return 0
+  }
+  return [string match sg13g2_tie* [[[[$net getFirstOutput] getInst] getMaster] getName]]
+}
+
 set ports {}
 foreach inst [$block getInsts] {
   if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
@@ -353,6 +363,11 @@ for {set index 0} {$index < [llength $ports]} {incr index} {
   set best [dict get $choice $index]
   lassign [dict get $costs $best] best_cost best_added best_passage
   set mux [dict get $spares $best mux2]
+  foreach input {A0 S} {
+    if {![tied [$mux findITerm $input]]} {
+      error "ECO: [$mux getName]/$input is not tied, so the mux is not free"
+    }
+  }
   set tie [[$mux findITerm A1] getNet]
   if {$tie eq "NULL" || [$tie getFirstOutput] eq "NULL" ||
       [[[[$tie getFirstOutput] getInst] getMaster] getName] ne "sg13g2_tielo"} {
@@ -368,6 +383,9 @@ for {set index 0} {$index < [llength $ports]} {incr index} {
   set far [expr {[distance [pin_point [$mux findITerm X]] $pin_place] > 200 * $::dbu}]
   if {$far} {
     set buffer [dict get $spares $best buf]
+    if {![tied [$buffer findITerm A]]} {
+      error "ECO: [$buffer getName]/A is not tied, so the buffer is not free"
+    }
     set muxed [odb::dbNet_create $block "${name}_mux"]
     $muxed setSigType SIGNAL
     connect [$mux findITerm X] $muxed
