@@ -47,6 +47,13 @@ ECO_DB = $(ECO_RESULTS)/6_final.odb
 ECO_NETLIST = $(ECO_FINAL)/blff.v
 ECO_CHAIN_LIST = $(ECO_RESULTS)/scan_chains.txt
 ECO_CHECKS = $(ECO)/checks
+
+# Release 3.0's files by their own names, since the rules of 3.0 that run
+# again on the ECO layout override the usual ones.
+RELEASE30_DB = $(FLOW_RESULTS)/6_final.odb
+RELEASE30_FINAL = build/flow/final
+RELEASE30_NETLIST = $(RELEASE30_FINAL)/blff.v
+RELEASE30_CHAIN_LIST = $(FLOW_RESULTS)/scan_chains.txt
 ECO_FILES = flow/eco_test_enables.tcl flow/groute_layers.tcl $(FINISH_FILES)
 LATE_FLOW_FILES += flow/eco_test_enables.tcl
 ECO_THREADS = $(FLOW_THREADS)
@@ -58,14 +65,14 @@ eco-layout: $(ECO)/layout.done $(ECO_FINAL)/blff.png
 
 $(ECO)/start/blff.def: build/flow/finish.done
 	mkdir -p $(@D)
-	cp $(FINAL_DIR)/blff.def $@
+	cp $(RELEASE30_FINAL)/blff.def $@
 
 $(ECO)/layout_inputs.sha: FORCE
 	$(call content_stamp,$(ECO_FILES),$(PNR_EXE) -version)
 
 $(ECO)/layout.done: build/flow/finish.done $(ECO)/layout_inputs.sha $(ECO)/start/blff.def
 	rm -rf $(ECO_LAYOUT) $(ECO_FLOW) $(ECO_FINAL) && mkdir -p $(ECO_LAYOUT) $(ECO_RESULTS) $(ECO_FINAL)
-	BLFF_DB=$(FINAL_DB) BLFF_THREADS=$(ECO_THREADS) BLFF_ECO_DIR=$(ECO_LAYOUT) BLFF_ECO_DB=$(ECO_RESULTS)/6_1_fill.odb \
+	BLFF_DB=$(RELEASE30_DB) BLFF_THREADS=$(ECO_THREADS) BLFF_ECO_DIR=$(ECO_LAYOUT) BLFF_ECO_DB=$(ECO_RESULTS)/6_1_fill.odb \
 	  $(PNR_EXE) -exit flow/eco_test_enables.tcl > $(ECO_LAYOUT)/eco.log 2>&1 || { tail -20 $(ECO_LAYOUT)/eco.log; exit 1; }
 	grep '^ECO:' $(ECO_LAYOUT)/eco.log
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/scan_chains.txt $(ECO_RESULTS)/
@@ -83,13 +90,17 @@ $(ECO_FINAL)/blff.png: $(ECO)/layout.done
 	test -s $@
 
 # THE 3.0 CHECKS AND VIEWS ON THE ECO LAYOUT
-# The rules of 3.0 run again on the ECO layout, with its configurations, the
-# patched RTL and folders under build/eco31.
-ECO_VIEWS = $(MAKE) --no-print-directory LAYOUT_OUT=$(ECO) LAYOUT_DONE=$(ECO)/layout.done \
+# The rules of 3.0 run again on the ECO layout, with its configurations and
+# folders under build/eco31. The layouts are made before, and never inside
+# this make, whose overrides would send 3.0's final stage to the ECO's
+# folders. The RTL stays 3.0's: the rules that read it (the workload's
+# window) run with scan_en low, where the patch changes nothing, and the
+# netlist proof of 3.1 is eco-equiv.
+ECO_VIEWS = $(MAKE) --no-print-directory -o build/flow/finish.done \
+            LAYOUT_OUT=$(ECO) LAYOUT_DONE=$(ECO)/layout.done \
             FINAL_DB=$(ECO_DB) FINAL_DIR=$(ECO_FINAL) FINAL_NETLIST=$(ECO_NETLIST) SCAN_CHAIN_LIST=$(ECO_CHAIN_LIST) \
             LAYOUT_CONFIG=signoff/blff_eco31.toml 'SIGNOFF_CONFIG=signoff/$$(GRADE)_eco31.toml' \
-            'RTL_FILES=$(ECO_RTL)' POWER_SYNTH=$(ECO)/synth/blff.v \
-            'HANDOFF_DOC=doc/generated/eco31$$(if $$(GRADE_SUFFIX),/$$(GRADE))'
+            POWER_SYNTH=$(ECO)/synth/blff.v 'HANDOFF_DOC=doc/generated/eco31$$(if $$(GRADE_SUFFIX),/$$(GRADE))'
 
 # eco-GRADE-TARGET runs a 3.0 target of that grade on the ECO layout, for
 # example make eco-blff_150-handoff.
@@ -117,13 +128,13 @@ eco-equiv-base: $(ECO)/equiv_base/PASS
 eco-equiv-base-fault: $(ECO)/equiv_base/fault/CAUGHT
 
 $(ECO)/equiv_base/PASS: $(ECO)/layout.done tools/equiv.mk
-	$(call prove_netlists,$(ECO_NETLIST),$(FINAL_NETLIST),$(realpath build)/eco31/equiv_base/proof,0)
+	$(call prove_netlists,$(ECO_NETLIST),$(RELEASE30_NETLIST),$(realpath build)/eco31/equiv_base/proof,0)
 	touch $@
 
 $(ECO)/equiv_base/fault/CAUGHT: $(ECO)/layout.done tools/equiv.mk tests/faults/nand_to_nor.sh
 	rm -rf $(@D) && mkdir -p $(@D)
 	bash tests/faults/nand_to_nor.sh $(ECO_NETLIST) $(@D)/nor.v
-	$(call prove_netlists,$(@D)/nor.v,$(FINAL_NETLIST),$(realpath build)/eco31/equiv_base/fault/proof,1)
+	$(call prove_netlists,$(@D)/nor.v,$(RELEASE30_NETLIST),$(realpath build)/eco31/equiv_base/fault/proof,1)
 	rm $(@D)/nor.v
 	touch $@
 
@@ -203,7 +214,7 @@ $(ECO)/timing.done: $(ECO)/layout.done flow/mode_timing.tcl scripts/eco_paths.tc
 	    for grade in $(GRADES); do \
 	      for layout in eco31 release30; do \
 	        while [ $$(jobs -rp | wc -l) -ge $(ECO_THREADS) ]; do sleep 1; done; \
-	        if [ $$layout = eco31 ]; then db=$(ECO_DB); results=$(ECO_RESULTS); else db=$(FINAL_DB); results=$(FLOW_RESULTS); fi; \
+	        if [ $$layout = eco31 ]; then db=$(ECO_DB); results=$(ECO_RESULTS); else db=$(RELEASE30_DB); results=$(FLOW_RESULTS); fi; \
 	        spef=$$results/6_final_$$corner.spef; test $$corner != typ || spef=$$results/6_final.spef; \
 	        BLFF_PERIOD_SDC=constraints/$${grade}_period.sdc BLFF_DB=$$db BLFF_SPEF=$$spef \
 	          BLFF_MODE=$$mode BLFF_CORNER=$$corner BLFF_NETS=$(ECO_LAYOUT)/eco_nets.txt BLFF_ENABLE_NETS=$(ECO)/timing/enable_nets.txt \
@@ -237,7 +248,7 @@ eco-compare: $(ECO)/compare/done
 $(ECO)/compare/done: $(ECO)/layout.done build/handoff/done scripts/compare_gds_layers.py
 	$(ECO_VIEWS) GRADE=blff $(ECO)/handoff/done
 	rm -rf $(@D) && mkdir -p $(@D)
-	$(PYTHON_EXE) scripts/compare_gds_layers.py $(FINAL_DIR)/blff.gds $(ECO_FINAL)/blff.gds $(@D)/gds_layers.csv
+	$(PYTHON_EXE) scripts/compare_gds_layers.py $(RELEASE30_FINAL)/blff.gds $(ECO_FINAL)/blff.gds $(@D)/gds_layers.csv
 	for view in blff.lef blff_pins.csv; do \
 	  diff build/handoff/$$view $(ECO)/handoff/$$view > $(@D)/$$view.diff; \
 	  test $$? -le 1 || exit 1; \
@@ -340,10 +351,10 @@ $(ECO_SCAN)/PASS: $(ECO)/layout.done $(SCAN_FILES)
 
 $(ECO_SCAN)/fault/CAUGHT: $(ECO_SCAN)/PASS $(LAYOUT_DONE) $(SCAN_FILES) $(UNGATE_FAULT)
 	rm -rf $(@D) && mkdir -p $(@D)
-	! bash tests/scan/run.sh $(FINAL_NETLIST) $(SCAN_CHAIN_LIST) $(@D)/release30 --memory-enables
+	! bash tests/scan/run.sh $(RELEASE30_NETLIST) $(RELEASE30_CHAIN_LIST) $(@D)/release30 --memory-enables
 	grep -q "^chains: 8 passed, 0 failed" $(@D)/release30/shift.log
 	grep "^memory enables: 0 passed, 15 failed" $(@D)/release30/shift.log
-	! python3 $(UNGATE_FAULT) $(FINAL_NETLIST) $(@D)/release30.v > $(@D)/release30.log
+	! python3 $(UNGATE_FAULT) $(RELEASE30_NETLIST) $(@D)/release30.v > $(@D)/release30.log
 	grep "no memory enable of .* is gated by scan_en" $(@D)/release30.log
 	python3 $(UNGATE_FAULT) $(ECO_FINAL_NETLIST) $(@D)/ungated.v > $(@D)/ungate.log
 	tail -1 $(@D)/ungate.log
@@ -372,8 +383,8 @@ shift-power: $(SHIFT_POWER)/release30/report.txt $(SHIFT_POWER)/revision31/repor
 
 $(SHIFT_POWER)/release30/report.txt: $(LAYOUT_DONE) $(SHIFT_POWER_FILES)
 	rm -rf $(@D) && mkdir -p $(@D)
-	bash tests/scan/run.sh $(FINAL_NETLIST) $(SCAN_CHAIN_LIST) $(@D) --vcd $(@D)/shift.vcd
-	$(call shift_power,$(FINAL_DB),$(FLOW_RESULTS)/6_final.spef,$(@D)/shift.vcd,$(@D)) > $(@D)/power.log 2>&1 || \
+	bash tests/scan/run.sh $(RELEASE30_NETLIST) $(RELEASE30_CHAIN_LIST) $(@D) --vcd $(@D)/shift.vcd
+	$(call shift_power,$(RELEASE30_DB),$(FLOW_RESULTS)/6_final.spef,$(@D)/shift.vcd,$(@D)) > $(@D)/power.log 2>&1 || \
 	  { grep -v '^\[INFO' $(@D)/power.log | tail -5; exit 1; }
 
 $(SHIFT_POWER)/revision31/report.txt: $(ECO)/layout.done $(SHIFT_POWER_FILES)
@@ -385,10 +396,10 @@ $(SHIFT_POWER)/revision31/report.txt: $(ECO)/layout.done $(SHIFT_POWER_FILES)
 shift-power-fault: $(SHIFT_POWER)/release30/report.txt
 	rm -rf $(SHIFT_POWER)/fault && mkdir -p $(SHIFT_POWER)/fault
 	sed 's/^\($$var wire [0-9]* [^ ]* \)/\1renamed_/' $(SHIFT_POWER)/release30/shift.vcd > $(SHIFT_POWER)/fault/renamed.vcd
-	! $(call shift_power,$(FINAL_DB),$(FLOW_RESULTS)/6_final.spef,$(SHIFT_POWER)/fault/renamed.vcd,$(SHIFT_POWER)/fault/renamed) \
+	! $(call shift_power,$(RELEASE30_DB),$(FLOW_RESULTS)/6_final.spef,$(SHIFT_POWER)/fault/renamed.vcd,$(SHIFT_POWER)/fault/renamed) \
 	  > $(SHIFT_POWER)/fault/renamed.log 2>&1
 	grep 'SHIFT POWER FAIL: the dump annotates [0-9]* of' $(SHIFT_POWER)/fault/renamed.log
 	sed '0,/^\$$timescale 1 ps/s//$$timescale 10 ps/' $(SHIFT_POWER)/release30/shift.vcd > $(SHIFT_POWER)/fault/unit.vcd
-	! $(call shift_power,$(FINAL_DB),$(FLOW_RESULTS)/6_final.spef,$(SHIFT_POWER)/fault/unit.vcd,$(SHIFT_POWER)/fault/unit) \
+	! $(call shift_power,$(RELEASE30_DB),$(FLOW_RESULTS)/6_final.spef,$(SHIFT_POWER)/fault/unit.vcd,$(SHIFT_POWER)/fault/unit) \
 	  > $(SHIFT_POWER)/fault/unit.log 2>&1
 	grep 'SHIFT POWER FAIL: clk_core in the dump' $(SHIFT_POWER)/fault/unit.log
