@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by reading before design work, and a second set of cases was worked through later. Rows E1 to E5 are the faults found by reading the change of revision 1.1 before it was made, and they name the checks of 1.1 as they stood at commit 6538206. Rows P1 to P12 are the faults found in the plan of release 2.0 (``plan.rst``, Revision 2.0) before its RTL was changed, by a reviewer given only the requirements, the plan and run power-1. Rows G1 to G5 are the findings on the request for the 150 MHz grade of release 2.1, worked through before its configuration was written. Rows H1 to H5 are the findings on the request for release 3.0, rows J1 to J16 a fresh reviewer's reading of the first draft of ``plan.rst`` Revision 3.0, and rows K1 to K13 a second fresh reviewer's reading of its revision, each made before the change that it read was built. Each row gives the failing case as it stood in the plan, its severity, the fix now in ``plan.rst`` and ``interface.rst``, and the test or run that covers it. Bench runs are named by their plusargs in ``design.json``.
+The plan was reviewed against the requirements by reading before design work, and a second set of cases was worked through later. Rows E1 to E5 are the faults found by reading the change of revision 1.1 before it was made, and they name the checks of 1.1 as they stood at commit 6538206. Rows P1 to P12 are the faults found in the plan of release 2.0 (``plan.rst``, Revision 2.0) before its RTL was changed, by a reviewer given only the requirements, the plan and run power-1. Rows G1 to G5 are the findings on the request for the 150 MHz grade of release 2.1, worked through before its configuration was written. Rows H1 to H5 are the findings on the request for release 3.0, rows J1 to J16 a fresh reviewer's reading of the first draft of ``plan.rst`` Revision 3.0, and rows K1 to K13 a second fresh reviewer's reading of its revision, each made before the change that it read was built. Rows L1 to L4 are the findings on the request for revision 3.1, and rows M1 to M12 a fresh reviewer's reading of ``plan.rst`` Revision 3.1, made after the ECO had been tried on the 3.0 database and before the release build (run eco-3). Each row gives the failing case as it stood in the plan, its severity, the fix now in ``plan.rst`` and ``interface.rst``, and the test or run that covers it. Bench runs are named by their plusargs in ``design.json``.
 
 .. list-table::
    :header-rows: 1
@@ -120,8 +120,8 @@ The plan was reviewed against the requirements by reading before design work, an
    * - P3
      - In capture, ``test_mode`` holds every gate open, so a stuck-at fault on a new gate's enable is not seen by any capture pattern.
      - medium
-     - No change. The 94 gates of 1.1 work the same way, and the block's test patterns are the chip's. The plan and the README say that the enables are not tested in capture and that no capture is simulated here.
-     - none; listed as open in the README
+     - Fixed in revision 3.1: every one of the 108 gates takes its test enable from ``scan_en``, so in capture a gate passes an edge only when its functional enable is high (``plan.rst``, Revision 3.1).
+     - ``make eco-check-capture`` and its fault target, which puts one gate's test enable back on ``test_mode`` (runs eco-3 and signoff-12)
    * - P4
      - The flush lets ``tl_out_valid`` fall at any time in a ``clk_tl`` cycle when ``rst_core_n`` falls, so a host edge can sample it changing.
      - medium
@@ -362,3 +362,83 @@ The plan was reviewed against the requirements by reading before design work, an
      - low
      - The plan says so.
      - runs groute-10 and signoff-11
+   * - L1
+     - A rule that every gate sees its enable high and low cannot be met by 64 random loads: a calibration entry's gate is enabled 1 time in 512, so about 20 gates never are.
+     - high
+     - Directed patterns, found by a solver on each gate's enable in the patched RTL, are added to the 64 random ones. Random loads left 23 gates unseen one way, and 23 directed patterns cover them.
+     - ``make eco-check-capture`` (runs eco-3 and signoff-12)
+   * - L2
+     - A capture reference that takes one joint next state fails a correct netlist at the crossings, since the order of two asynchronous edges decides what the FIFO words, Gray pointers and synchronizer stages hold.
+     - high
+     - One ``clk_core`` edge, then one ``clk_tl`` edge 40 ns later, in the netlist run and in the reference alike. ``interface.rst`` fixes the order for the tester.
+     - ``make eco-check-capture`` (runs eco-3 and signoff-12)
+   * - L3
+     - ``scan_en`` to a memory enable is a port path that ends at a macro in ``shift`` mode, and the macros are clocked about 1 ns early, so sign-off's clocks check may judge their arrival against its allowance.
+     - medium
+     - Derived per macro and corner before the release build: 0.956 to 0.997 ns early at the slow corner against 1.2 ns allowed at 40 ns, so no macro is listed.
+     - ``make eco-timing``; sign-off's clocks check (runs eco-3 and signoff-12)
+   * - L4
+     - A fallback with added cells breaks the kept base layers and cannot give a release.
+     - high
+     - No fallback was needed. Every path into the 15 enables keeps more than 1 ns of setup with spare cells alone, the least being +1.167 ns on the core reset's clear of lane 5's A port.
+     - sign-off's frozen check; ``make eco-timing`` (runs eco-3 and signoff-12)
+   * - M1
+     - The capture check and its fault script were not on the main line, so the own checks would fail and the plan's capture claims had nothing behind them.
+     - high
+     - Merged and run on the ECO netlist: 87 patterns, 401,244 bits, no mismatch, every gate seen both ways. The fault target fails as it must.
+     - runs eco-3 and signoff-12
+   * - M2
+     - No proof holds ``scan_en`` high, so a select on an inverted branch would pass every equivalence check.
+     - medium
+     - The plan says so. The shift test (every enable low in every shift cycle) and the capture test (every gate closed when its enable is low) run with ``scan_en`` high and would fail on either fault, as their fault targets show.
+     - ``make check-scan-eco``, ``make eco-check-capture`` and their fault targets
+   * - M3
+     - The typical-corner figures had no source, since ``eco-timing`` ran only the slow and fast corners.
+     - medium
+     - ``make eco-timing`` runs the new paths at the typical corner on the nominal extraction.
+     - run eco-3
+   * - M4
+     - The other loads of the lengthened enable nets (A_REN pins, registers, scan hops) were not reported, and the plan's 0.36 ns transition held only for the enable pins.
+     - medium
+     - ``make eco-timing`` times every load of the 15 nets on 3.0 and 3.1. The plan gives the least setup, hold and worst transition of those loads.
+     - run eco-3
+   * - M5
+     - Hold through the mux selects was quoted at the slow corner only.
+     - low
+     - The plan gives it at every corner (+0.40 ns at the fast one).
+     - run eco-3
+   * - M6
+     - The worst transition of a touched ``scan_en`` net was given for the gates' nets only.
+     - low
+     - The plan gives it over all 75 touched ``scan_en`` nets (0.292 ns).
+     - run eco-3
+   * - M7
+     - The removal of the core reset's clear at the enables was not given.
+     - low
+     - Given at the fast corner, 3.0 and 3.1.
+     - run eco-3
+   * - M8
+     - The plan named the link-out FIFO's word gates as the ``clk_tl`` gates.
+     - low
+     - Corrected: the link-in FIFO's eight word gates and the link-out output gate.
+     - none needed
+   * - M9
+     - ``interface.rst`` told the tester to change ``scan_en`` with both clocks low, while the shift constraints time it up to 8 ns after a rising edge.
+     - low
+     - The interface gives both: the constraints' timing, and the margin that lets a change at the falling edge pass. The constraints stay as they are, since they are an input of 3.0's layout.
+     - sign-off's shift mode
+   * - M10
+     - The interface's capture text left out that a capture edge can write a macro at the chains' address, that read data in a run of patterns comes from an earlier capture, and what the unused mode does.
+     - low
+     - Added to ``interface.rst``, Test mode.
+     - none needed
+   * - M11
+     - Sign-off's clocks check in func mode might count the macros on a ``scan_en`` path although func holds it low.
+     - medium
+     - Checked: sign-off's timing group on the 150 MHz ECO configuration passes its clocks check, with only the 488 listed output registers left out of the mean.
+     - sign-off's clocks check (runs eco-3 and signoff-12)
+   * - M12
+     - ``spare_cells.rst`` listed every spare as free, and the ECO did not check that a mux was still free before taking it.
+     - low
+     - The table marks the 36 cells that 3.1 connects, and the stage fails if a chosen mux or buffer has an input that is not tied.
+     - ``make spare-table``; the ECO stage

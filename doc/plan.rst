@@ -781,7 +781,7 @@ The RTL has 108 instances of ``blff_clock_gate`` (``sg13g2_slgcp_1``), and the 3
 * where a buffer or inverter of ``test_mode``'s tree drives gates alone, its input moves to the nearest ``scan_en`` net of the same polarity with room for one load. The cell keeps its place and drives the same gates. Eight such inputs carry 46 gates.
 * every other SCE pin, on a net shared with the muxes or scan-out gates, moves to the nearest ``scan_en`` net of true polarity with room. There are 62 such pins.
 
-The 70 moves land 1.5 to 58.6 um from their new net, on 62 ``scan_en`` nets, none of which passes 8 loads. The worst transition on a touched ``scan_en`` net is 0.228 ns at the slow corner, so no spare buffer is needed. Two moves lie inside the lane 5 east-column passage that run groute-9 lists, where every ``scan_en`` branch does, with 6 and 12 um of new wire.
+The 70 moves land 1.5 to 58.6 um from their new net, on 62 ``scan_en`` nets, none of which passes 8 loads. Together with the 15 nets that take a mux's select, the worst transition on a touched ``scan_en`` net is 0.292 ns at the slow corner (``net10746``, the history's B select), so the gates need no spare buffer. Two moves lie inside the lane 5 east-column passage that run groute-9 lists, where every ``scan_en`` branch does, with 6 and 12 um of new wire.
 
 Memory enables
 ~~~~~~~~~~~~~~
@@ -953,12 +953,14 @@ Setup and hold at the 15 pins at 150 MHz in func mode, with the flow's extractio
      - +0.508 / +0.580
      - +2.204 / +2.000
 
-Every path keeps more than 1 ns of setup, the least being the core reset's clear of lane 5's A port at +1.167 ns, and hold improves at every pin. At 137.5 MHz each setup figure is 0.606 ns larger. No enable pin's transition passes 0.36 ns at the slow corner.
+Every path keeps more than 1 ns of setup, the least being the core reset's clear of lane 5's A port at +1.167 ns, and hold improves at every pin. The removal of the core reset's clear at the fast corner, least +0.843 ns in 3.0, is least +0.951 ns. At 137.5 MHz each setup figure is 0.606 ns larger. No enable pin's transition passes 0.36 ns at the slow corner.
+
+The muxes lengthen the old enable nets, which also drive the two-port macros' A_REN pins, the history's B_WEN, the lanes' ``operand_enable`` registers, a few gates and six scan hops. On those 25 other loads the least setup at the slow corner goes from +4.018 to +3.831 ns (lane 5's A_REN), the least hold at the fast corner from +0.150 to +0.142 ns (the scan hop into lane 4's ``port_b_data[31]``), and the worst transition from 0.500 to 0.485 ns (lane 2's A_REN, against the pin's 0.60 ns).
 
 Shift
 ~~~~~
 
-In shift mode ``scan_en`` is a port path with 8 ns of input delay in the 40 ns period. The new paths to the 108 SCE pins have +28.25 ns of setup and +0.92 / +0.36 ns of hold at the slow and fast corners, and those through the 15 mux selects +28.03 ns and +1.25 ns at the slow corner. In func mode ``scan_en`` is held low, so these paths have no timing there.
+In shift mode ``scan_en`` is a port path with 8 ns of input delay in the 40 ns period. The new paths to the 108 SCE pins have +28.25 ns of setup, and +0.92, +0.57 and +0.36 ns of hold at the slow, typical and fast corners. Those through the 15 mux selects have +28.03 ns of setup, and +1.25, +0.71 and +0.40 ns of hold. In func mode ``scan_en`` is held low, so these paths have no timing there. No proof covers ``scan_en`` high: sign-off's comparisons and both own proofs hold it low, so the polarity of every new test enable and select rests on the shift and capture simulations, which run with it high.
 
 A memory enable on a ``scan_en`` path puts its macro among the registers that sign-off's clocks check holds near the mean clock arrival of a port's registers: within the larger of 3% of the period and 500 ps when macros are among them, so 1.2 ns at 40 ns. The macros are clocked early by design (``flow/cts_macro_offset.tcl``). Their clock pins arrive, against the mean of the registers in shift mode:
 
