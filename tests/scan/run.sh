@@ -74,7 +74,7 @@ start=$SECONDS
   "${lengths[@]}" +seed=1 "${dump[@]}" > "$log" 2>&1
 status=$?
 
-grep -E "^(chain [0-7]|enable .*_MEN|dump):" "$log"
+grep -E "^(chain [0-7]|enable .*_MEN|memory enables|dump):" "$log"
 echo "simulated $flops flip-flops in $((SECONDS - start)) s, exit $status"
 enables_passed=true
 if [ ${#enable_check[@]} -gt 0 ] && ! grep -q "^memory enables: 15 passed, 0 failed" "$log"; then
