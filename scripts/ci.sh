@@ -49,6 +49,13 @@ step equiv_final make equiv-final
 step scan_shift_final make check-scan-final
 step signoff_layout signoff run signoff/blff.toml --only crossings,slack -j 8 --out build/signoff-ci-layout
 
+# REVISION 3.1 ON THE ROUTED LAYOUT
+step eco_layout make eco-layout
+step eco_floorplan make eco-check-floorplan eco-check-floorplan-fault
+step eco_equiv_base make eco-equiv-base
+step scan_shift_eco make check-scan-eco check-scan-eco-fault
+step capture make eco-check-capture eco-check-capture-fault
+
 # THE PROJECT'S OWN SIMULATIONS
 step scan_shift make check-scan
 step scan_shift_fault make check-scan-fault
