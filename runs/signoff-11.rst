@@ -53,6 +53,8 @@ The own checks, each with its fault target::
 
 The equivalence of the final netlist with the RTL was proved (scan_en held low), the exception check passed in both modes, and the reset endpoint classes left no endpoint unlisted at either grade.
 
+Note, added later: not every own check passed in this run. ``make GRADE=blff_150 setup-margin`` failed after its summary line above, because its script took an empty list of endpoints under 0.3 ns for a missing report (``SETUP MARGIN FAIL: build/setup_margin_150/blff_150.tsv lists no endpoint``). That failure set the status of ``make signoff`` as the power goal's verdict did, and hid behind it. The statement above that the target ran every own check with its fault target, and the README's that every own check passed, were wrong. The script now accepts an empty list when its summary line counts no endpoint under the limit and fails otherwise (``make setup-margin-fault``), and ``make signoff`` names every own target that failed, by grade, beside the verdicts (run signoff-12).
+
 Against 2.1
 -----------
 
