@@ -1029,8 +1029,12 @@ $(WHOLE_RUN)/fault/CAUGHT: $(WHOLE_RUN)/PASS
 # full and a release run of each grade's configuration. The checks of the
 # shared layout (floorplan, slices, scan, four-state reset, equivalence,
 # abstract, pins kept, input antenna, spares) are not repeated for another
-# grade. The last lines give each configuration's verdict, and the target
-# fails unless both end SIGNOFF PASS.
+# grade. Revision 3.1 then applies its ECO to the layout and runs its own
+# checks and 3.0's again on the ECO layout at both grades, with its hand-off
+# views (revision.mk). The sign-off command's runs follow, two side by side,
+# on all four configurations. The last lines name every own target that
+# failed, by grade, and give each configuration's verdict, and the target
+# fails unless every own target passed and every run ends SIGNOFF PASS.
 #
 # SIGNOFF_ARGS="--record" renews runs/signoff.csv, each configuration's rows
 # under its name. The release run follows, since it compares its figures
