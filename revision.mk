@@ -89,6 +89,14 @@ $(ECO_FINAL)/blff.png: $(ECO)/layout.done
 	  openroad -no_splash -exit flow/picture.tcl > $(ECO_LAYOUT)/picture.log 2>&1
 	test -s $@
 
+# The spare cells that the ECO connected, its memory enables' nets and the
+# clock gates, for the run record (runs/eco-3.png).
+.PHONY: eco-picture
+eco-picture: $(ECO)/layout.done scripts/eco_picture.tcl
+	BLFF_DEF=$(ECO_FINAL)/blff.def BLFF_CONNECTIONS=$(ECO_CONNECTIONS) BLFF_IMAGE=$(ECO_FINAL)/blff_eco.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -gui -exit scripts/eco_picture.tcl > $(ECO_LAYOUT)/eco_picture.log 2>&1 || { tail -5 $(ECO_LAYOUT)/eco_picture.log; exit 1; }
+	grep '^ECO picture' $(ECO_LAYOUT)/eco_picture.log
+
 # THE 3.0 CHECKS AND VIEWS ON THE ECO LAYOUT
 # The rules of 3.0 run again on the ECO layout, with its configurations and
 # folders under build/eco31. The layouts are made before, and never inside
