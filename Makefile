@@ -961,7 +961,7 @@ $(HANDOFF_VIEWS)/tables.done: $(HANDOFF_VIEWS)/views.done $(HANDOFF_VIEWS)/power
 	  > $(HANDOFF_VIEWS)/logs/supply_pins.log 2>&1 || { tail -5 $(HANDOFF_VIEWS)/logs/supply_pins.log; exit 1; }
 	grep '^Supply pins' $(HANDOFF_VIEWS)/logs/supply_pins.log
 	tclsh scripts/supply_current.tcl $(HANDOFF_POWER) $(HANDOFF_VIEWS)/blff_supply_pins.csv $(HANDOFF_VIEWS)/blff_supply_current.csv
-	tclsh scripts/handoff_tables.tcl $(HANDOFF_VIEWS) $(HANDOFF_POWER) "$$(git describe --always --dirty)" $(GRADE)
+	tclsh scripts/handoff_tables.tcl $(HANDOFF_VIEWS) $(HANDOFF_POWER) "$$(git describe --always --dirty)" $(GRADE) $(SIGNOFF_CONFIG)
 	touch $@
 
 handoff-doc: $(HANDOFF_VIEWS)/tables.done
