@@ -565,6 +565,31 @@ build/flag_mutants/fault/CAUGHT: $(FLAG_MUTANT_FILES)
 	grep -q "^mutant comment_only: SURVIVED" $(@D)/run.log
 	touch $@
 
+# MUTANTS OF THE CORE RESET
+# Sign-off's draw of mutants on revision 3.1's RTL left one alive against the
+# bench: lane 4's result_valid left out of the core reset, which shows only
+# when the reset falls in the one cycle of a pass in which it is high. Each
+# mutant of tests/reset_x/mutants.txt leaves a register out of the reset in
+# a copy of the RTL, and the four-state reset test must fail on every one.
+# The fault target lists a mutant that changes only a comment.
+.PHONY: check-reset-mutants check-reset-mutants-fault
+check-reset-mutants: build/reset_mutants/PASS
+check-reset-mutants-fault: build/reset_mutants/fault/CAUGHT
+
+RESET_MUTANT_FILES = $(RTL_FILES) $(RESET_X_FILES) tests/reset_x/mutants.sh tests/reset_x/mutants.txt
+
+build/reset_mutants/PASS: $(RESET_MUTANT_FILES)
+	rm -rf $(@D) && mkdir -p $(@D)
+	bash tests/reset_x/mutants.sh $(@D)
+	touch $@
+
+build/reset_mutants/fault/CAUGHT: $(RESET_MUTANT_FILES)
+	rm -rf $(@D) && mkdir -p $(@D)
+	echo "comment_only|blff_lane.sv|s/  \/\/ READBACK/  \/\/ READ-BACK/" > $(@D)/mutants.txt
+	! bash tests/reset_x/mutants.sh $(@D) $(@D)/mutants.txt > $(@D)/run.log 2>&1
+	grep -q "^mutant comment_only: SURVIVED" $(@D)/run.log
+	touch $@
+
 .PHONY: recheck-floorplan recheck-slices recheck-scan recheck-reset-x recheck-reset-x-final recheck-equiv
 
 # plant-NAME writes the fault tests/faults/NAME.tcl into the database FAULT_DB
@@ -1050,7 +1075,7 @@ GRADE_CHECKS = check-reset-paths check-reset-paths-fault reset-classes reset-cla
                check-handoff-models check-handoff-models-fault power-window whole-run-power valid-clears
 OWN_CHECKS = check-floorplan-final check-slices-final check-output-registers check-output-registers-fault equiv-final check-scan-final check-reset-x check-reset-x-final \
              check-exceptions check-exceptions-fault check-lef check-lef-fault check-handoff-netlist-fault \
-             check-flag-mutants check-flag-mutants-fault check-model check-model-fault \
+             check-flag-mutants check-flag-mutants-fault check-reset-mutants check-reset-mutants-fault check-model check-model-fault \
              check-input-antenna check-input-antenna-fault check-pins-kept check-pins-kept-fault \
              check-whole-run-power check-whole-run-power-fault check-grade-design check-grade-design-fault \
              $(GRADE_CHECKS)

@@ -67,6 +67,9 @@ step model make check-model check-model-fault
 # MUTANTS OF THE SATURATION FLAG
 step flag_mutants make check-flag-mutants check-flag-mutants-fault
 
+# MUTANTS OF THE CORE RESET
+step reset_mutants make check-reset-mutants check-reset-mutants-fault
+
 for name in "${failures[@]}"; do
   echo "failed: $name"
 done
