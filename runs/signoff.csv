@@ -27,3 +27,31 @@ blff_150,setup_slack_ns,0.411423
 blff_150,synth_cells,29276
 blff_150,timed_endpoints,33503
 blff_150,wire_length_um,3.19299e+06
+blff_150_eco31,bench_cavity_ksps,586
+blff_150_eco31,cell_area_um2,619734
+blff_150_eco31,core_area_um2,2.37393e+06
+blff_150_eco31,die_area_um2,2.44579e+06
+blff_150_eco31,excepted_endpoints,18504
+blff_150_eco31,exceptions,12
+blff_150_eco31,hold_slack_ns,0.089939
+blff_150_eco31,max_delays_ns,62.6667
+blff_150_eco31,period_ns,6.6667
+blff_150_eco31,power_mw,74.0258
+blff_150_eco31,setup_slack_ns,0.414877
+blff_150_eco31,synth_cells,29036
+blff_150_eco31,timed_endpoints,33611
+blff_150_eco31,wire_length_um,3.19487e+06
+blff_eco31,bench_cavity_ksps,537.2
+blff_eco31,cell_area_um2,619734
+blff_eco31,core_area_um2,2.37393e+06
+blff_eco31,die_area_um2,2.44579e+06
+blff_eco31,excepted_endpoints,18504
+blff_eco31,exceptions,12
+blff_eco31,hold_slack_ns,0.089939
+blff_eco31,max_delays_ns,63.2727
+blff_eco31,period_ns,7.2727
+blff_eco31,power_mw,67.9898
+blff_eco31,setup_slack_ns,1.02088
+blff_eco31,synth_cells,29036
+blff_eco31,timed_endpoints,33611
+blff_eco31,wire_length_um,3.19487e+06
