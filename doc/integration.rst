@@ -3,6 +3,20 @@ Integration notes
 
 ``blff`` is delivered as one hard block with its GDS, a LEF abstract, the final netlist, and Liberty views, SPEF and the SDC of each mode at the slow, typical and fast corners, all written by ``make handoff`` into ``build/handoff``. These notes give what the chip level needs to place, connect and time it. The ports and their behaviour are specified in ``interface.rst``.
 
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0's layout with a metal-only change of test mode, at commit c0d0eea (``doc/release_notes.rst``). For the chip:
+
+* The outline, pins, LEF abstract and pin table are those of 3.0, byte for byte, so 3.1 takes 3.0's place as it stands. The GDS differs on Metal1 to Metal5 and Via1 to Via4 only.
+* The views to take are new: the GDS, DEF, hand-off netlist and SPEF in ``build/eco31/handoff``, and the timing views of the 137.5 MHz grade there and of the 150 MHz grade in ``build/eco31/handoff_150``. The tables of both grades are in ``doc/generated/eco31``.
+* Functional timing is 3.0's within a few ps. The setup margin at 150 MHz is +0.415 ns at the slow corner.
+* Test mode changes (``interface.rst``, Test mode). ``scan_en`` now opens every clock gate, in place of ``test_mode``: in capture a gate passes its edge only if its functional enable is high, so the chip's test patterns must be generated with the gates' enables, as ATPG does for gated clocks. ``test_mode`` keeps the reset synchronizers' bypass and the ``scan_out`` gating.
+* Every SRAM memory enable is low while ``scan_en`` is high, so shifting does not access the macros. In capture they follow the loaded registers and may be read or written at the chains' address. The registers that take SRAM read data at the capture edge see the data of the macro's last read before shifting, and patterns must treat them as unknown unless they know that read.
+* The capture order that the tester keeps: ``scan_en`` low, one ``clk_core`` edge, one ``clk_tl`` edge at least one shift period later, ``scan_en`` high, as ``interface.rst`` gives it.
+* ``scan_en``'s tree drives 85 more pins: 62 gates' test enables, the inputs of 8 cells that drove the other 46 gates from ``test_mode``, and the selects of the 15 enable muxes. In the shift timing views it is still an input with 8 ns of input delay, met with over 28 ns of setup.
+* Release 3.0 is rebuilt, views included, from commit 23a79d4 with ``make signoff``.
+
 Release 3.0
 -----------
 
@@ -38,7 +52,7 @@ Release 2.0 is a new layout of release 1.1's function, made to draw less power (
 * Every input's own antenna ratio is at most 175.7 of 200 (``scan_in[6]``), so no input needs a diode on the chip's side. Four antenna diodes sit inside the block, three of them on the inputs ``scan_in[0]``, ``scan_in[2]`` and ``test_mode`` (run signoff-9).
 * The power table below is taken over the workload's measured passes, as 2.0's power goal is.
 
-Where the sections below quote a run of 1.0 or 1.1 (signoff-3, handoff-2 and earlier), the figure is that layout's. The tables included from ``doc/generated`` are those of 3.0 at 137.5 MHz, and those of ``doc/generated/blff_150`` 3.0's at 150 MHz.
+Where the sections below quote a run of 1.0 or 1.1 (signoff-3, handoff-2 and earlier), the figure is that layout's. The tables included below from ``doc/generated/eco31`` are those of 3.1 at 137.5 MHz, and those of ``doc/generated/eco31/blff_150`` 3.1's at 150 MHz, from the hand-off of run signoff-12. ``doc/generated`` and ``doc/generated/blff_150`` keep 3.0's.
 
 Placement and abutment
 ----------------------
@@ -106,22 +120,22 @@ The chip balances its clock tree against the delay from each clock pin of the bl
 
 We read each corner in a timing session of its own, with only that corner's Liberty and sign-off's extracted parasitics loaded, because two corners in one session mix their latencies. The constraints are those that the timing models are written from. They have no driving cell, no on-chip variation derate and no source latency, so the clock pin sees an ideal edge, and the chip adds its own driver, slew and derates as it does to the models.
 
-.. include:: generated/clock_insertion.rst
+.. include:: generated/eco31/clock_insertion.rst
 
 The SRAMs are tapped near the root of ``clk_core`` and see the edge earlier than the mean register, by about 1.03 ns at the slow corner and 0.66 ns at the typical one in the flow's report after the clock tree (run signoff-11); the table gives each corner's means. The plan's target for this offset is 1.0 ns at the slow corner.
 
 The block's own constraints drive each clock pin from a ``sg13g2_buf_4``. With that driver every arrival is later than in the table, by 0.112 ns (``clk_core``) and 0.119 ns (``clk_tl``) at the slow corner and by 0.033 and 0.035 ns at the fast corner. The means are then 1.906 and 1.029 ns at the slow corner and 0.838 and 0.443 ns at the fast one, which are sign-off's mean clock arrivals on release 1.0's layout in run signoff-3. The driver's share was not measured again on 2.0.
 
-``make handoff`` writes the table again into ``build/handoff/blff_clock_insertion.csv`` on every layout, and ``make handoff-doc`` copies it here. The figures above come from the hand-off of run signoff-11, and the clock tree is the same in both grades. The 488 output registers are clocked about 0.2 ns after the others, and the table's means include them.
+``make handoff`` writes the table again into ``build/handoff/blff_clock_insertion.csv`` on every layout, and ``make handoff-doc`` copies it here (for 3.1, ``make eco-blff-handoff-doc``). The figures above come from 3.1's hand-off in run signoff-12, and the clock tree is the same in both grades and in 3.0. The 488 output registers are clocked about 0.2 ns after the others, and the table's means include them.
 
 Power
 -----
 
 The static drop limit of 2% per rail is this block's whole share. A chip that adds its own grid drop must budget it on top.
 
-Sign-off's power check runs the testbench's sustained workload (``test=workload``, seed 1, 471.2 us) on the final netlist, with extracted parasitics, at the typical corner (1.2 V, 25 C) and with both clocks at their functional frequency. The workload keeps every cavity correcting and refitting, with a pattern word every interval, a residual every pass and a toggling probe bus. From release 2.0 the figure is averaged over the workload's measured passes (93.27 to 463.75 us), which leaves out reset, kernel preload and warm-up. Over the whole run the same layout draws less, 58.4 mW (``make check-whole-run-power``).
+Sign-off's power check runs the testbench's sustained workload (``test=workload``, seed 1, 471.2 us) on the final netlist, with extracted parasitics, at the typical corner (1.2 V, 25 C) and with both clocks at their functional frequency. The workload keeps every cavity correcting and refitting, with a pattern word every interval, a residual every pass and a toggling probe bus. From release 2.0 the figure is averaged over the workload's measured passes (93.27 to 463.75 us), which leaves out reset, kernel preload and warm-up. Over the whole run the same layout draws less, 57.3 mW (``make check-whole-run-power``).
 
-.. include:: generated/power.rst
+.. include:: generated/eco31/power.rst
 
 Internal, switching and leakage power add up to the total, and so do the SRAM, clock, register and logic rows. The activity comes from a simulation without cell delays, so glitch power is left out. Only the typical corner was run, and no figure exists for the slow or fast corner.
 
@@ -130,7 +144,7 @@ Supplies
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V. ``VDD`` feeds the standard cells and both supplies of every SRAM (``VDD!`` and ``VDDARRAY!``), which are joined to it inside the block, so the chip has no separate array supply to route. The SRAMs' Liberty gives one power figure for each macro, so the split between periphery and array is not known.
 
-.. include:: generated/supply_current.rst
+.. include:: generated/eco31/supply_current.rst
 
 The current of each net is the workload power divided by the supply. The current per stripe is the sum over the vias from Metal5 into each TopMetal1 pin stripe in sign-off's static drop analysis, which feeds each net over the full length of all its pin stripes. The stripes carry the whole current within 1%, or the table is not written. The drop is the worst static drop inside the block at that current.
 
@@ -139,18 +153,18 @@ Supply pins
 
 The supply pins are the TopMetal1 straps of the block's grid, 4 um wide and upright, across the whole core. ``VDD`` and ``VSS`` alternate at 25.2 um. One more ``VDD`` stripe at x = 19.7 um stands off the pitch, in two pieces (y from 316.89 to 612.99 um and from 951.93 to 1100.20 um). The chip joins every stripe from its TopMetal2 grid, since the drop above assumes each stripe fed along its whole length.
 
-.. include:: generated/supply_pins.rst
+.. include:: generated/eco31/supply_pins.rst
 
-``make handoff`` writes both tables again into ``build/handoff`` (``blff_supply_current.csv`` and ``blff_supply_pins.csv``) on every layout, with a power and drop run of sign-off of its own in ``build/handoff-power``. The figures above come from the hand-off of run signoff-11 at 137.5 MHz. With ``GRADE=blff_150`` the same tables of the 150 MHz grade go into ``build/handoff_150``, from a run of its own in ``build/handoff-power_150``.
+``make handoff`` writes both tables again into ``build/handoff`` (``blff_supply_current.csv`` and ``blff_supply_pins.csv``) on every layout, with a power and drop run of sign-off of its own in ``build/handoff-power``. The figures above come from 3.1's hand-off in run signoff-12 at 137.5 MHz. With ``GRADE=blff_150`` the same tables of the 150 MHz grade go into ``build/handoff_150``, from a run of its own in ``build/handoff-power_150``.
 
 150 MHz grade
 -------------
 
-The 150 MHz grade runs the same workload with ``clk_core`` at 6.6667 ns, so its power is taken over that run's measured passes (92.34 to 431.94 us). Over the whole run it draws 62.6 mW (``make GRADE=blff_150 whole-run-power``). Its clock insertion delays equal those of the table above, and its power and supply current are:
+The 150 MHz grade runs the same workload with ``clk_core`` at 6.6667 ns, so its power is taken over that run's measured passes (92.34 to 431.94 us). Over the whole run it draws 61.5 mW (``make GRADE=blff_150 whole-run-power``). Its clock insertion delays equal those of the table above, and its power and supply current are:
 
-.. include:: generated/blff_150/power.rst
+.. include:: generated/eco31/blff_150/power.rst
 
-.. include:: generated/blff_150/supply_current.rst
+.. include:: generated/eco31/blff_150/supply_current.rst
 
 Fill
 ----

@@ -992,3 +992,8 @@ Checks of the revision
      - 3.0's own checks and hand-off views on the ECO layout at both grades (``make eco-own-checks``)
    * - shift power
      - ``make shift-power``, an estimate with no goal
+
+Outcome
+~~~~~~~
+
+The stage as committed is the one that this section derives, and ``make signoff`` in a clean clone of commit c0d0eea built it byte for byte and signed off both of its configurations beside 3.0's (run signoff-12). The 150 MHz configuration ends SIGNOFF PASS with its release run, the setup goal met at +0.415 ns, and the 137.5 MHz one SIGNOFF OPEN on 2.0's power goal alone, at 67.99 mW, so 3.1 replaces 3.0 at both grades. The frozen check kept every base layer, the placement and the clock tree, the clocks check passed with the macros on ``scan_en``'s paths, and the shift and capture tests passed with their fault targets failing (run eco-3). No fallback with added cells was needed.

@@ -1,6 +1,17 @@
 Release notes
 =============
 
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0's layout with a metal-only change of test mode, at commit c0d0eea (``doc/plan.rst``, Revision 3.1). Every one of the 108 clock gates takes its test enable from ``scan_en`` instead of ``test_mode``, so that a capture pattern sees the gates' enable logic, and the memory enables of the eight SRAMs are held low while ``scan_en`` is high, so that shifting neither reads nor writes them. With ``scan_en`` low nothing changes. The ECO connects 15 spare muxes and 6 spare buffers with 15 tie cells and moves 70 pins on the routed 3.0 database, and no cell is added, removed, moved or resized (run eco-3). The frozen 3.0 sources stay as they are, the RTL change is the patch ``eco/rtl.patch``, and ``make`` at this commit still builds 3.0.
+
+It replaces 3.0 at both grades, since neither grade's verdict is worse (run signoff-12): SIGNOFF PASS at 150 MHz with its release run and the setup goal (+0.415 ns, 3.0: +0.411 ns), and SIGNOFF OPEN at 137.5 MHz on 2.0's power goal alone, at 67.99 mW (3.0: 67.97 mW). In shift, the macros' share of the power falls from 4.04 to 0.55 mW of an estimated 18.61 and 15.12 mW at 25 MHz.
+
+For the chip, ``doc/integration.rst`` (Release 3.1) gives what differs from 3.0: the same outline, pins, LEF abstract and pin table, a new GDS, netlist and SPEF, new timing views of both grades, and a test mode whose capture the chip's test must now load with functional enables in mind.
+
+To build and sign off release 3.0 again, check out commit 23a79d4 with the lock folder beside it and run ``make signoff SIGNOFF_ARGS=--record``; its layout, views and verdicts are those of run signoff-11. At commit c0d0eea, ``make signoff`` builds the same 3.0 layout byte for byte and signs off its two configurations beside 3.1's.
+
 Release 3.0
 -----------
 
