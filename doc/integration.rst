@@ -77,9 +77,9 @@ Clocks and resets
    * - ``rst_core_n``, ``rst_tl_n``
      - active low, asynchronous, at least 128 ns long with both clocks running. Held inactive in shift mode, because removal from these pins is not checked there.
    * - ``test_mode``
-     - low in functional operation, high for scan; it bypasses the reset synchronizers and opens every clock gate
+     - low in functional operation, high for scan; it bypasses the reset synchronizers and lets ``scan_out`` show the chains
    * - ``scan_en``
-     - low in functional operation
+     - low in functional operation, high to shift; it opens every clock gate and holds every SRAM memory enable low
 
 Port budgets
 ------------
@@ -218,15 +218,15 @@ Test mode
 
 The tester takes the block through scan as follows.
 
-1. Set ``test_mode`` high and keep it high for the whole test. It opens every clock gate, takes each reset straight from its pin past the synchronizers, and lets each ``scan_out`` show its chain's last flop.
+1. Set ``test_mode`` high and keep it high for the whole test. It takes each reset straight from its pin past the synchronizers and lets each ``scan_out`` show its chain's last flop.
 2. Hold ``rst_core_n`` and ``rst_tl_n`` high throughout shift and capture. In test mode a low reset clears the flops at once.
-3. Set ``scan_en`` high and shift, with both clocks at 25 MHz or slower. Chain 0 (317 flops) shifts on ``clk_tl`` and chains 1 to 7 (613 or 614 flops) on ``clk_core``, so a full load takes 614 cycles of both clocks. The shift constraints allow the tester up to 8.0 ns after a rising edge to change an input, and expect it to sample outputs no earlier than 8.0 ns before the next one.
-4. Set ``scan_en`` low, apply the primary inputs and pulse the clocks to capture. Then set ``scan_en`` high again and shift the result out while the next pattern goes in. The two clocks are unrelated in the constraints, so no hold check is made between them, and a capture should pulse one clock at a time or mask the flops that receive a word or pointer across the link FIFOs.
+3. Set ``scan_en`` high and shift, with both clocks at 25 MHz or slower. ``scan_en`` opens every clock gate and holds every SRAM memory enable low, so shifting does not access the macros. Chain 0 (317 flops) shifts on ``clk_tl`` and chains 1 to 7 (613 or 614 flops) on ``clk_core``, so a full load takes 614 cycles of both clocks. The shift constraints allow the tester up to 8.0 ns after a rising edge to change an input, and expect it to sample outputs no earlier than 8.0 ns before the next one.
+4. Set ``scan_en`` low while both clocks are low and apply the primary inputs. Capture with one ``clk_core`` edge one shift period after the last shift edge, then one ``clk_tl`` edge at least one shift period later. Set ``scan_en`` high again while both clocks are low, at least one shift period after the ``clk_tl`` edge, and shift the result out while the next pattern goes in. The two clocks are unrelated in the constraints and no hold check is made between them, so this order is what keeps the crossings between them (the link FIFOs' words, Gray pointers and synchronizer stages) from racing. A clock gate passes the capture edge only if its functional enable is high, so the patterns must be generated with the gates' enables.
 5. To leave test mode, set ``scan_en`` and ``test_mode`` low and run the power-up sequence from step 2 with the clocks at their functional frequencies. The 128 ns are eight ``clk_tl`` cycles at 62.5 MHz, so with slower clocks the reset must last eight cycles of the slower clock instead. Then load the kernels again.
 
-Note that nothing holds the SRAMs during scan. Their enables and addresses come from scan flops, so shift and capture can write any kernel, lookahead or history word. The reset synchronizer flops are in the chains too, so the moment ``test_mode`` falls they may hold either level, and the reset in step 5 is what brings the core to a known state.
+Note that in capture the SRAM enables and addresses follow the loaded flops, so the ``clk_core`` capture edge can write any kernel, lookahead or history word. The registers that take SRAM read data at that edge see the data of the macro's last read before shifting, and a pattern must treat them as unknown unless it knows that read. In release 3.0 ``test_mode`` opened every clock gate and the macros were accessed at every shift clock, so shifting could also write any SRAM word. The reset synchronizer flops are in the chains too, so the moment ``test_mode`` falls they may hold either level, and the reset in step 5 is what brings the core to a known state.
 
-Each step is checked against the RTL as follows. ``test_mode`` drives the scan enable of every clock gate cell (``blff_clock_gate``) and the bypass of both reset synchronizers. The gate on each ``scan_out`` and the chains themselves are added in the layout and checked on the final database by the floorplan check. ``scan_en`` has no load in the RTL, and the SRAM wrappers (``blff_sram_sp``, ``blff_sram_tp``) take their enables straight from the core logic.
+Each step is checked against the RTL of revision 3.1 (``eco/rtl.patch``) as follows. ``scan_en`` drives the test enable of every clock gate cell (``blff_clock_gate``), and the SRAM wrappers (``blff_sram_sp``, ``blff_sram_tp``) hold the memory enable of every port low while it is high. ``test_mode`` drives the bypass of both reset synchronizers. The gate on each ``scan_out`` and the chains themselves are added in the layout and checked on the final database by the floorplan check.
 
 .. list-table::
    :header-rows: 1
@@ -235,11 +235,11 @@ Each step is checked against the RTL as follows. ``test_mode`` drives the scan e
      - Simulated by
      - Not simulated
    * - 1 to 3
-     - the scan shift simulation on the placed and final netlists (``make check-scan``, ``make check-scan-final``), with ``test_mode`` and ``scan_en`` high and both resets high from the start, and both clocks at 25 MHz in phase for 1,244 cycles, comparing every bit through all eight chains
+     - the scan shift simulation on the placed and final netlists (``make check-scan``, ``make check-scan-final``), with ``test_mode`` and ``scan_en`` high and both resets high from the start, and both clocks at 25 MHz in phase for 1,244 cycles, comparing every bit through all eight chains; on revision 3.1's ECO netlist the same simulation also asserts that no memory enable is high while ``scan_en`` is high (``make check-scan-eco``, run eco-3)
      - entering test mode from functional operation; the simulation has no cell delays, and the shift timing is covered by sign-off in shift mode instead (signoff-3: worst setup or output check +19.136 ns at the slow corner, hold +0.080 ns at the fast corner)
    * - 4
-     - none
-     - capture; no pattern set exists for it, and its paths are timed only by sign-off in shift mode, where ``scan_en`` is left free
+     - revision 3.1's capture check on the ECO netlist (``make eco-check-capture``, run eco-3), 87 patterns of 64 random and 23 directed loads, each captured by one ``clk_core`` edge and one ``clk_tl`` edge 40 ns later, with every unloaded bit compared with the patched RTL and every clock gate seen with its enable high and low
+     - one seed of random loads; the simulation has no cell delays, and the capture paths are timed only by sign-off in shift mode, where ``scan_en`` is left free; no capture pattern set exists for 3.0
    * - 5
      - none
      - leaving test mode and the reset that follows it; the reset alone is covered as in the power-up table

@@ -87,7 +87,7 @@ Timing link
      - in
      - The host takes the response at a ``clk_tl`` edge where valid and ready are both high.
 
-Both streams are ordinary valid/ready streams. Each passes through an eight-word asynchronous FIFO. Words are executed in order by one decoder in the core domain. A word is executed within 8 ``clk_core`` cycles after it is accepted when the FIFO held no older word and the word does not wait for an SRAM port (see Ports shared between requests).
+Both streams are ordinary valid/ready streams. Each passes through an eight-word asynchronous FIFO. The decoder holds one more input word and ``tl_out_data`` one more response, so the block holds up to nine words in each direction. Words are executed in order by one decoder in the core domain, with one exception. The word after a PRELOAD, unless it is another PRELOAD or a READ_TAP, can be executed one edge before the PRELOAD's write reaches the kernel. A word is executed within 8 ``clk_core`` cycles after it is accepted when the FIFO held no older word and the word does not wait for an SRAM port (see Ports shared between requests).
 
 Every word is a packet of its own, typed by bits [31:28]. The decoder holds no framing state, so a reset of either domain can lose only words in flight.
 
@@ -196,7 +196,7 @@ Every register below is in the core domain and returns to its reset value on a c
      - enables
      - 14
      - 0
-     - [13:8] fit enables, [5:0] correction enables.
+     - [13:8] fit enables, [5:0] correction enables. Bits 7:6 read as zero.
    * - 0x1B
      - interval
      - 8
@@ -208,7 +208,7 @@ Every register below is in the core domain and returns to its reset value on a c
      - 0
      - Sticky flags: [0] a response was dropped, [1] a late PATTERN word was dropped, [2] a word was not executed, [3] a correction was saturated (from revision 1.1). A READ_REG of this address returns the flags and clears them.
 
-Any other address reads as zero.
+Any other address reads as zero. A READ_REG of a setting (0x00 to 0x1A) returns the value last written, also before that value takes effect (see Settings in a pass).
 
 Passes
 ------
@@ -235,7 +235,7 @@ For each cavity c whose correction is enabled in pass p (p of 1 or more), the pa
 
 where h[k] is tap k of cavity c as read in pass p (Q1.15, signed 16-bit). Each product is exact (26 bits) and each sum is exact (34 bits). Each sum is then divided by 2 to the power of the cavity's shift and rounded to the nearest integer, with ties to the even integer, and saturated to -32768 to 32767.
 
-The result leaves on ``cor_out_data[32c+31:32c]`` with I in bits [32c+31:32c+16] and Q in [32c+15:32c]. ``cor_out_valid[c]`` is high for the single cycle that begins at edge S(p) + 262, which is seven cycles after the last kernel read. The data holds its value until the cavity's next correction. It is zero after a core reset.
+The result leaves on ``cor_out_data[32c+31:32c]`` with I in bits [32c+31:32c+16] and Q in [32c+15:32c]. ``cor_out_valid[c]`` is high for the single cycle that begins at edge S(p) + 262, which is seven cycles after the last kernel read. The data holds its value until the cavity's next correction. It is zero from edge F + 2 of a core reset until the cavity's next correction.
 
 No correction is sent for pass 0, whose history is being cleared, or for a cavity whose correction enable is low in that pass.
 
@@ -292,7 +292,7 @@ A residual captured at the same edge as the start of a pass counts for the next 
 Settings in a pass
 ~~~~~~~~~~~~~~~~~~
 
-A setting takes effect at the first pass start after its word is executed, and holds for the whole of that pass, including the cycles that its last taps spend in the pipelines after the pass has ended. So the shift and correction enable of a correction, and the cavity, residual, step and fit enable of a refit, are those of the pass in which its taps were read. A word executed within 8 cycles of a pass start may take effect at that start or at the next, so a test must keep its setting words clear of that window to know which.
+A setting takes effect at the first pass start after its word is executed, and holds for the whole of that pass, including the cycles that its last taps spend in the pipelines after the pass has ended. So the shift and correction enable of a correction, and the cavity, residual, step and fit enable of a refit, are those of the pass in which its taps were read. A word executed in the 8 cycles before a pass start may take effect at that start or at the next, so a test must keep its setting words clear of that window to know which. The calibration table is the one exception. The charge read at a pass start is looked up in the table three edges after that start, so a CAL word executed at the start edge or at either of the two edges after it already applies to that charge.
 
 Lookahead and history
 ~~~~~~~~~~~~~~~~~~~~~
@@ -353,7 +353,7 @@ Wherever two requests can meet on one address or resource, the outcome is fixed 
    * - Input FIFO empty
      - The decoder is idle. Passes go on with the settings in force.
    * - Response FIFO full
-     - The response is dropped and status bit 0 is set. The decoder does not stall.
+     - The response is dropped and status bit 0 is set. The decoder does not stall. The decoder sees a place freed three ``clk_core`` edges after the host takes a response, so a response can be dropped while seven earlier responses wait for the host, and never while fewer wait.
    * - Response FIFO empty
      - ``tl_out_valid`` is low.
 

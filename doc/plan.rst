@@ -94,7 +94,7 @@ Clocking
      - 0.05 ns
      - scan
 
-The clocks are asynchronous. Only the FIFOs cross between them: Gray pointers through two-stage synchronizers, and FIFO words read in the other domain through a mux that the synchronized pointer qualifies. Each crossing is bounded by a maximum delay of one ``clk_core`` period with latency ignored, and its hold check is removed. The resets are bounded the same way.
+The clocks are asynchronous. Only the FIFOs cross between them: Gray pointers through two-stage synchronizers, and FIFO words read in the other domain through a mux that the synchronized pointer qualifies. Each crossing is bounded by a maximum delay of one ``clk_core`` period with latency ignored, and its hold check is removed. The resets are bounded in the same way, ``rst_core_n`` by one ``clk_core`` period and ``rst_tl_n`` by one ``clk_tl`` period.
 
 SRAM timing
 ~~~~~~~~~~~
