@@ -1,4 +1,4 @@
-# REVISION 3.1 SYNTHESIS
+# REVISION SYNTHESIS
 # The patched RTL is synthesized with the same script as the frozen one. Its
 # netlist is the reference that sign-off compares the ECO layout with.
 ECO_RTL = $(sort $(wildcard $(ECO_SRC)/rtl/*.sv))

@@ -45,10 +45,13 @@ printf '%s\n' \
   if [ $$status -ne $(3) ]; then echo "eqcheck exited with $$status, expected $(3)"; exit 1; fi
 endef
 
-# prove_netlists(netlist, reference netlist, folder, status) proves one layout
-# netlist against another with scan_en and test_mode both held low, that is
-# in functional operation, and passes only when eqcheck exits with the given
-# status. Both netlists keep their scan outputs, which test_mode holds low.
+# prove_netlists(netlist, reference netlist, folder, status[, constants])
+# proves one layout netlist against another with scan_en and test_mode both
+# held low, that is in functional operation, and any further inputs held as
+# the constants give them (", rst_core_n: 1" for example), and passes only
+# when eqcheck exits with the given status, or with any status but 0 where
+# the status is given as x. Both netlists keep their scan outputs, which
+# test_mode holds low.
 define prove_netlists
 rm -rf $(3) && mkdir -p $(3)/in
 cp $(2) $(3)/in/reference.v
@@ -65,7 +68,7 @@ printf '%s\n' \
   "coarse_cells: true" \
   "clock: ['clk_core', 'clk_tl']" \
   "control_rule: off" \
-  "constants: {scan_en: 0, test_mode: 0}" \
+  "constants: {scan_en: 0, test_mode: 0$(5)}" \
   "threads: $(EQ_THREADS)" \
   "budget_wall_s: 900" \
   "report_json: 'report.json'" \
@@ -77,5 +80,7 @@ printf '%s\n' \
     1) echo "equivalence: the netlist differs from the reference netlist" ;; \
     *) echo "equivalence: no answer, eqcheck exited with $$status" ;; \
   esac; \
-  if [ $$status -ne $(4) ]; then echo "eqcheck exited with $$status, expected $(4)"; exit 1; fi
+  if [ "$(4)" = x ]; then \
+    if [ $$status -eq 0 ]; then echo "eqcheck exited with 0, expected a difference or no answer"; exit 1; fi; \
+  elif [ $$status -ne $(4) ]; then echo "eqcheck exited with $$status, expected $(4)"; exit 1; fi
 endef
