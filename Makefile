@@ -1054,9 +1054,9 @@ $(WHOLE_RUN)/fault/CAUGHT: $(WHOLE_RUN)/PASS
 # full and a release run of each grade's configuration. The checks of the
 # shared layout (floorplan, slices, scan, four-state reset, equivalence,
 # abstract, pins kept, input antenna, spares) are not repeated for another
-# grade. Revision 3.1 then applies its ECO to the layout and runs its own
-# checks and 3.0's again on the ECO layout at both grades, with its hand-off
-# views (revision.mk). The sign-off command's runs follow, two side by side,
+# grade. The ECO stage of revisions 3.1 and 3.2 then changes the layout, and
+# the revision's own checks and 3.0's run again on the ECO layout at both
+# grades, with its hand-off views (revision.mk). The sign-off command's runs follow, two side by side,
 # on all four configurations. The last lines name every own target that
 # failed, by grade, and give each configuration's verdict, and the target
 # fails unless every own target passed and every run ends SIGNOFF PASS.
@@ -1157,5 +1157,5 @@ include power.mk
 # The fitted wire values and their check against extraction (runs/estimate-1.rst).
 include tools/estimate.mk
 
-# ==== REVISION 3.1 ====
+# ==== REVISIONS 3.1 AND 3.2 ====
 include revision.mk

@@ -1,14 +1,16 @@
-# ==== REVISION 3.1 ====
-# Revision 3.1 moves every clock gate's test enable to scan_en and holds the
-# macros' memory enables low while the chains shift, by a metal-only change
-# of the 3.0 layout. The frozen sources stay as they are, so make still
-# builds 3.0: the patches in eco/ are applied to a copy in build/eco31/src,
+# ==== REVISION 3.2 ====
+# Revision 3.1 moved every clock gate's test enable to scan_en and held the
+# macros' memory enables low while the chains shift. Revision 3.2 keeps that
+# and lets either reset reach the link side only at a clk_tl edge. Both are
+# metal-only changes of the 3.0 layout, made one after the other in one ECO
+# stage. The frozen sources stay as they are, so make still builds 3.0: the
+# patches in eco/ are applied in name order to a copy in build/eco32/src,
 # whose design description names the copied files.
-ECO = build/eco31
+ECO = build/eco32
 ECO_SRC = $(ECO)/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_COPIED = rtl tb tests scripts design.json design_150.json
-ECO_SOURCES = $(ECO_PATCHES) design.json design_150.json $(RTL_FILES) $(sort $(wildcard tb/* tests/*/* scripts/*))
+ECO_COPIED = rtl tb tests scripts tools design.json design_150.json
+ECO_SOURCES = $(ECO_PATCHES) design.json design_150.json $(RTL_FILES) $(sort $(wildcard tb/* tests/*/* scripts/* tools/*))
 
 .PHONY: eco-src
 eco-src: $(ECO_SRC)/done
@@ -54,8 +56,8 @@ RELEASE30_DB = $(FLOW_RESULTS)/6_final.odb
 RELEASE30_FINAL = build/flow/final
 RELEASE30_NETLIST = $(RELEASE30_FINAL)/blff.v
 RELEASE30_CHAIN_LIST = $(FLOW_RESULTS)/scan_chains.txt
-ECO_FILES = flow/eco_test_enables.tcl flow/groute_layers.tcl $(FINISH_FILES)
-LATE_FLOW_FILES += flow/eco_test_enables.tcl
+ECO_FILES = flow/eco_test_enables.tcl flow/eco_link_reset.tcl flow/groute_layers.tcl $(FINISH_FILES)
+LATE_FLOW_FILES += flow/eco_test_enables.tcl flow/eco_link_reset.tcl
 ECO_THREADS = $(FLOW_THREADS)
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(ECO_FLOW) \
            NUM_CORES=$(ECO_THREADS) OPENROAD_EXE=$(PNR_EXE) $(PNR_LATE_VARS)
@@ -72,9 +74,17 @@ $(ECO)/layout_inputs.sha: FORCE
 
 $(ECO)/layout.done: build/flow/finish.done $(ECO)/layout_inputs.sha $(ECO)/start/blff.def
 	rm -rf $(ECO_LAYOUT) $(ECO_FLOW) $(ECO_FINAL) && mkdir -p $(ECO_LAYOUT) $(ECO_RESULTS) $(ECO_FINAL)
-	BLFF_DB=$(RELEASE30_DB) BLFF_THREADS=$(ECO_THREADS) BLFF_ECO_DIR=$(ECO_LAYOUT) BLFF_ECO_DB=$(ECO_RESULTS)/6_1_fill.odb \
-	  $(PNR_EXE) -exit flow/eco_test_enables.tcl > $(ECO_LAYOUT)/eco.log 2>&1 || { tail -20 $(ECO_LAYOUT)/eco.log; exit 1; }
-	grep '^ECO:' $(ECO_LAYOUT)/eco.log
+	BLFF_DB=$(RELEASE30_DB) BLFF_THREADS=$(ECO_THREADS) BLFF_ECO_DIR=$(ECO_LAYOUT)/revision31 BLFF_ECO_DB=$(ECO_LAYOUT)/revision31.odb \
+	  $(PNR_EXE) -exit flow/eco_test_enables.tcl > $(ECO_LAYOUT)/revision31.log 2>&1 || { tail -20 $(ECO_LAYOUT)/revision31.log; exit 1; }
+	grep '^ECO:' $(ECO_LAYOUT)/revision31.log
+	BLFF_DB=$(ECO_LAYOUT)/revision31.odb BLFF_THREADS=$(ECO_THREADS) BLFF_ECO_DIR=$(ECO_LAYOUT)/revision32 BLFF_ECO_DB=$(ECO_RESULTS)/6_1_fill.odb \
+	  $(PNR_EXE) -exit flow/eco_link_reset.tcl > $(ECO_LAYOUT)/revision32.log 2>&1 || { tail -20 $(ECO_LAYOUT)/revision32.log; exit 1; }
+	grep '^ECO:' $(ECO_LAYOUT)/revision32.log
+	rm $(ECO_LAYOUT)/revision31.odb
+	for table in eco_changes.tsv eco_connections.tsv; do \
+	  { head -1 $(ECO_LAYOUT)/revision31/$$table; tail -n +2 -q $(ECO_LAYOUT)/revision31/$$table $(ECO_LAYOUT)/revision32/$$table; } > $(ECO_LAYOUT)/$$table; \
+	done
+	sort -u $(ECO_LAYOUT)/revision31/eco_nets.txt $(ECO_LAYOUT)/revision32/eco_nets.txt > $(ECO_LAYOUT)/eco_nets.txt
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/scan_chains.txt $(ECO_RESULTS)/
 	$(ORFS_ECO) DESIGN_CONFIG=$(CURDIR)/flow/config_finish.mk do-6_report do-gds \
 	  > $(ECO_LAYOUT)/finish.log 2>&1 || { tail -40 $(ECO_LAYOUT)/finish.log; exit 1; }
@@ -89,26 +99,31 @@ $(ECO_FINAL)/blff.png: $(ECO)/layout.done
 	  openroad -no_splash -exit flow/picture.tcl > $(ECO_LAYOUT)/picture.log 2>&1
 	test -s $@
 
-# The spare cells that the ECO connected, its memory enables' nets and the
-# clock gates, for the run record (runs/eco-3.png).
+# The spare cells that the ECO connected, its new nets and the clock gates
+# (runs/eco-3.png), and revision 3.2's spares, new nets and the link side's
+# synchronizer flops (runs/eco-4.png), for the run records.
 .PHONY: eco-picture
 eco-picture: $(ECO)/layout.done scripts/eco_picture.tcl
 	BLFF_DEF=$(ECO_FINAL)/blff.def BLFF_CONNECTIONS=$(ECO_CONNECTIONS) BLFF_IMAGE=$(ECO_FINAL)/blff_eco.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -gui -exit scripts/eco_picture.tcl > $(ECO_LAYOUT)/eco_picture.log 2>&1 || { tail -5 $(ECO_LAYOUT)/eco_picture.log; exit 1; }
 	grep '^ECO picture' $(ECO_LAYOUT)/eco_picture.log
+	BLFF_DEF=$(ECO_FINAL)/blff.def BLFF_CONNECTIONS=$(ECO_LAYOUT)/revision32/eco_connections.tsv BLFF_IMAGE=$(ECO_FINAL)/blff_link_reset.png \
+	  BLFF_MARKS='u_link_*.u_tl_reset_sync.stage?$$_DFF_PN0_' BLFF_MARK_COUNT=4 BLFF_NETS='eco_rst_tl_n* eco_u_link_*' QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -gui -exit scripts/eco_picture.tcl > $(ECO_LAYOUT)/link_reset_picture.log 2>&1 || { tail -5 $(ECO_LAYOUT)/link_reset_picture.log; exit 1; }
+	grep '^ECO picture' $(ECO_LAYOUT)/link_reset_picture.log
 
 # THE 3.0 CHECKS AND VIEWS ON THE ECO LAYOUT
 # The rules of 3.0 run again on the ECO layout, with its configurations and
-# folders under build/eco31. The layouts are made before, and never inside
+# folders under build/eco32. The layouts are made before, and never inside
 # this make, whose overrides would send 3.0's final stage to the ECO's
 # folders. The RTL stays 3.0's: the rules that read it (the workload's
-# window) run with scan_en low, where the patch changes nothing, and the
-# netlist proof of 3.1 is eco-equiv.
+# window) run with scan_en low and no reset after power-up, where the patches
+# change nothing, and the netlist proof of the revision is eco-equiv.
 ECO_VIEWS = $(MAKE) --no-print-directory -o build/flow/finish.done \
             LAYOUT_OUT=$(ECO) LAYOUT_DONE=$(ECO)/layout.done \
             FINAL_DB=$(ECO_DB) FINAL_DIR=$(ECO_FINAL) FINAL_NETLIST=$(ECO_NETLIST) SCAN_CHAIN_LIST=$(ECO_CHAIN_LIST) \
-            LAYOUT_CONFIG=signoff/blff_eco31.toml 'SIGNOFF_CONFIG=signoff/$$(GRADE)_eco31.toml' \
-            POWER_SYNTH=$(ECO)/synth/blff.v 'HANDOFF_DOC=doc/generated/eco31$$(if $$(GRADE_SUFFIX),/$$(GRADE))'
+            LAYOUT_CONFIG=signoff/blff_eco32.toml 'SIGNOFF_CONFIG=signoff/$$(GRADE)_eco32.toml' \
+            POWER_SYNTH=$(ECO)/synth/blff.v 'HANDOFF_DOC=doc/generated/eco32$$(if $$(GRADE_SUFFIX),/$$(GRADE))'
 
 # eco-GRADE-TARGET runs a 3.0 target of that grade on the ECO layout, for
 # example make eco-blff_150-handoff.
@@ -120,29 +135,37 @@ eco-blff_150-%: $(ECO)/layout.done $(ECO)/synth/blff.v
 
 # CHECKS OF 3.0 THAT RUN AGAIN
 # The layout's own checks and views, less those of the RTL and the bench,
-# which the patch leaves alone with scan_en low, and less the floorplan check,
-# which revision 3.1 adapts (eco-check-floorplan).
+# which sign-off's function checks run on the patched RTL, and less the
+# floorplan check, which the revision adapts (eco-check-floorplan).
 ECO_LAYOUT_CHECKS = check-slices-final check-output-registers check-output-registers-fault \
                     check-exceptions check-exceptions-fault check-lef check-lef-fault check-handoff-netlist-fault \
                     check-input-antenna check-input-antenna-fault check-pins-kept check-pins-kept-fault \
                     check-whole-run-power check-whole-run-power-fault
 
 # FUNCTIONAL OPERATION UNCHANGED
-# The ECO layout's netlist against 3.0's, with scan_en and test_mode both
-# low: the change may touch test mode only. The fault target turns the first
-# two-input NAND of a copy into a NOR and must see the proof fail.
+# The ECO layout's netlist against 3.0's, with scan_en and test_mode both low
+# and both reset pins high: out of reset, the change may touch test mode
+# only. The reset pins are held because the link side's synchronizer flops
+# now sample the joined reset, where 3.0's sampled a constant, and the proof
+# pairs their data pins even while the flops are cleared; eco-equiv proves
+# the resets against the patched RTL. The fault target turns the first
+# two-input NAND of a copy into a NOR and must see the proof fail. With the
+# resets held, the proof finds that NOR only under a pairing of registers
+# that their names do not give, and ends with no answer, which fails it as a
+# difference does.
 .PHONY: eco-equiv-base eco-equiv-base-fault
+BASE_CONSTANTS = , rst_core_n: 1, rst_tl_n: 1
 eco-equiv-base: $(ECO)/equiv_base/PASS
 eco-equiv-base-fault: $(ECO)/equiv_base/fault/CAUGHT
 
 $(ECO)/equiv_base/PASS: $(ECO)/layout.done tools/equiv.mk
-	$(call prove_netlists,$(ECO_NETLIST),$(RELEASE30_NETLIST),$(realpath build)/eco31/equiv_base/proof,0)
+	$(call prove_netlists,$(ECO_NETLIST),$(RELEASE30_NETLIST),$(realpath build)/eco32/equiv_base/proof,0,$(BASE_CONSTANTS))
 	touch $@
 
 $(ECO)/equiv_base/fault/CAUGHT: $(ECO)/layout.done tools/equiv.mk tests/faults/nand_to_nor.sh
 	rm -rf $(@D) && mkdir -p $(@D)
 	bash tests/faults/nand_to_nor.sh $(ECO_NETLIST) $(@D)/nor.v
-	$(call prove_netlists,$(@D)/nor.v,$(RELEASE30_NETLIST),$(realpath build)/eco31/equiv_base/fault/proof,1)
+	$(call prove_netlists,$(@D)/nor.v,$(RELEASE30_NETLIST),$(realpath build)/eco32/equiv_base/fault/proof,x,$(BASE_CONSTANTS))
 	rm $(@D)/nor.v
 	touch $@
 
@@ -155,7 +178,7 @@ $(ECO)/final_no_scan_out.v: $(ECO)/layout.done
 	sed -e '/^ *scan_out,$$/d' -e 's/^ output \[7:0\] scan_out;/ wire [7:0] scan_out;/' $(ECO_NETLIST) > $@
 
 $(ECO)/equiv/PASS: $(ECO)/final_no_scan_out.v $(ECO_SRC)/done tools/equiv.mk
-	$(call prove_equal,$<,$(realpath build)/eco31/equiv/netlist,0,$(ECO_RTL))
+	$(call prove_equal,$<,$(realpath build)/eco32/equiv/netlist,0,$(ECO_RTL))
 	touch $@
 
 .PHONY: eco-recheck-equiv
@@ -163,7 +186,7 @@ eco-recheck-equiv: EQ_THREADS = 4
 eco-recheck-equiv:
 	@mkdir -p $(ECO)/equiv
 	sed -e '/^ *scan_out,$$/d' -e 's/^ output \[7:0\] scan_out;/ wire [7:0] scan_out;/' $(ECO_NETLIST) > $(ECO)/equiv/recheck.v
-	$(call prove_equal,$(ECO)/equiv/recheck.v,$(realpath build)/eco31/equiv/recheck,0,$(ECO_RTL))
+	$(call prove_equal,$(ECO)/equiv/recheck.v,$(realpath build)/eco32/equiv/recheck,0,$(ECO_RTL))
 
 # CAPTURE
 # One capture edge of each clock after loading the chains, on the ECO
@@ -187,6 +210,46 @@ $(ECO_CHECKS)/capture_fault/CAUGHT: $(ECO)/layout.done $(ECO_SRC)/done $(CAPTURE
 	rm $(@D)/gate_on_test_mode.v
 	touch $@
 
+# LINK SIDE'S RESET
+# The link blocks' reset test drops rst_core_n across the whole clk_tl period
+# with rst_tl_n high, on the patched RTL, and the link FIFO test runs in the
+# patched copy of the sources, which the patches bring to the mended blocks.
+# The fault target runs both on revision 3.1's RTL, before the mend, and
+# must see both fail on the outputs changing between clk_tl edges.
+LINK_RESET_FILES = tests/fifo/blff_link_reset_tb.sv tests/fifo/link_reset.sh tools/simulate.sh
+REVISION31 = $(ECO)/src31
+
+.PHONY: check-link-reset check-link-reset-fault eco-check-fifo
+check-link-reset: $(ECO_CHECKS)/link_reset/PASS
+check-link-reset-fault: $(ECO_CHECKS)/link_reset_fault/CAUGHT
+eco-check-fifo: $(ECO_CHECKS)/fifo/PASS
+
+$(ECO_CHECKS)/link_reset/PASS: $(ECO_SRC)/done $(LINK_RESET_FILES)
+	bash tests/fifo/link_reset.sh $(ECO_SRC)/rtl $(@D)
+	touch $@
+
+$(ECO_CHECKS)/fifo/PASS: $(ECO_SRC)/done
+	mkdir -p $(@D)
+	bash $(ECO_SRC)/tests/fifo/run.sh all
+	touch $@
+
+$(REVISION31)/done: $(ECO_SRC)/done
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp -r $(ECO_COPIED) $(@D)/
+	patch -s -d $(@D) -p1 < eco/rtl.patch
+	patch -s -d $(@D) -p1 < eco/tests_link_reset.patch
+	touch $@
+
+$(ECO_CHECKS)/link_reset_fault/CAUGHT: $(REVISION31)/done $(LINK_RESET_FILES)
+	rm -rf $(@D) && mkdir -p $(@D)
+	! bash tests/fifo/link_reset.sh $(REVISION31)/rtl $(@D)/link_reset > $(@D)/link_reset.log 2>&1
+	grep -m 1 "changed .* after a clk_tl edge" $(@D)/link_reset/link_reset_seed1.log
+	grep "^link reset: 0 passed, 2 failed" $(@D)/link_reset.log
+	! bash $(REVISION31)/tests/fifo/run.sh four-state > $(@D)/fifo.log 2>&1
+	grep -m 1 "changed between the fall of rst_core_n and the next clk_tl edge" $(REVISION31)/build/fifo/four_state_seed1.log
+	grep "^fifo: 0 passed, 8 failed" $(@D)/fifo.log
+	touch $@
+
 # FOUR-STATE RESET
 # The reset test on the ECO layout's netlist.
 .PHONY: eco-check-reset-x
@@ -196,20 +259,22 @@ $(ECO_CHECKS)/reset_x/PASS: $(ECO)/layout.done $(RESET_X_FILES)
 	bash tests/reset_x/run.sh $(@D) --netlist $(ECO_NETLIST)
 	touch $@
 
-# TIMING OF 3.1
+# TIMING OF THE REVISION
 # Setup and hold of each mode at the slow and fast corners at the layout's
 # grade, as for 3.0, and at each grade the paths through the new connections
 # on the ECO layout and the same enable nets on 3.0's, at the slow, typical
 # and fast corners. The flow has no typical extraction, so the typical corner
-# takes the nominal one.
+# takes the nominal one. Last, the link side's reset at tl_in_ready and
+# tl_out_valid, through the clear arcs, against their budget after the
+# clk_tl edge that samples it.
 ECO_PATH_CORNERS = slow typ fast
 
 .PHONY: eco-timing
 eco-timing: $(ECO)/timing.done
 
-$(ECO)/timing.done: $(ECO)/layout.done flow/mode_timing.tcl scripts/eco_paths.tcl
+$(ECO)/timing.done: $(ECO)/layout.done flow/mode_timing.tcl scripts/eco_paths.tcl scripts/link_clears.tcl
 	rm -rf $(ECO)/timing && mkdir -p $(ECO)/timing
-	awk -F'\t' 'NR > 1 {print $$4}' $(ECO_LAYOUT)/eco_memory_enables.tsv > $(ECO)/timing/enable_nets.txt
+	awk -F'\t' 'NR > 1 {print $$4}' $(ECO_LAYOUT)/revision31/eco_memory_enables.tsv > $(ECO)/timing/enable_nets.txt
 	test $$(wc -l < $(ECO)/timing/enable_nets.txt) -eq 15
 	pids=""; \
 	for mode in $(TIMING_MODES); do \
@@ -220,9 +285,9 @@ $(ECO)/timing.done: $(ECO)/layout.done flow/mode_timing.tcl scripts/eco_paths.tc
 	  done; \
 	  for corner in $(ECO_PATH_CORNERS); do \
 	    for grade in $(GRADES); do \
-	      for layout in eco31 release30; do \
+	      for layout in eco32 release30; do \
 	        while [ $$(jobs -rp | wc -l) -ge $(ECO_THREADS) ]; do sleep 1; done; \
-	        if [ $$layout = eco31 ]; then db=$(ECO_DB); results=$(ECO_RESULTS); else db=$(RELEASE30_DB); results=$(FLOW_RESULTS); fi; \
+	        if [ $$layout = eco32 ]; then db=$(ECO_DB); results=$(ECO_RESULTS); else db=$(RELEASE30_DB); results=$(FLOW_RESULTS); fi; \
 	        spef=$$results/6_final_$$corner.spef; test $$corner != typ || spef=$$results/6_final.spef; \
 	        BLFF_PERIOD_SDC=constraints/$${grade}_period.sdc BLFF_DB=$$db BLFF_SPEF=$$spef \
 	          BLFF_MODE=$$mode BLFF_CORNER=$$corner BLFF_NETS=$(ECO_LAYOUT)/eco_nets.txt BLFF_ENABLE_NETS=$(ECO)/timing/enable_nets.txt \
@@ -239,12 +304,18 @@ $(ECO)/timing.done: $(ECO)/layout.done flow/mode_timing.tcl scripts/eco_paths.tc
 	  done; \
 	  for corner in $(ECO_PATH_CORNERS); do \
 	    for grade in $(GRADES); do \
-	      grep -qE "^$$mode $$corner: enable" $(ECO)/timing/paths_eco31_$${grade}_$${mode}_$$corner.log || \
+	      grep -qE "^$$mode $$corner: enable" $(ECO)/timing/paths_eco32_$${grade}_$${mode}_$$corner.log || \
 	        { echo "no timing of the new paths of $$mode at $$corner, $$grade"; exit 1; }; \
 	    done; \
 	  done; \
 	done
-	grep -hE "scan_en (to|through)|test_mode to" $(ECO)/timing/paths_eco31_blff_shift_*.log
+	grep -hE "scan_en (to|through)|test_mode to" $(ECO)/timing/paths_eco32_blff_shift_*.log
+	for corner in $(TIMING_CORNERS); do \
+	  BLFF_CORNER=$$corner BLFF_DB=$(ECO_DB) BLFF_SPEF=$(ECO_RESULTS)/6_final_$$corner.spef \
+	    $(PNR_EXE) -threads 1 -exit scripts/link_clears.tcl > $(ECO)/timing/link_clears_$$corner.log 2>&1 || \
+	    { grep 'Link clears' $(ECO)/timing/link_clears_$$corner.log; exit 1; }; \
+	  grep 'Link clears: .* corner' $(ECO)/timing/link_clears_$$corner.log; \
+	done
 	touch $@
 
 # COMPARISON WITH 3.0
@@ -299,7 +370,7 @@ eco-check-floorplan-fault: $(ECO)/layout.done $(ECO_SRC)/done
 # As recheck-NAME for 3.0: one check on the ECO layout's files, remaking
 # nothing, for sign-off's faults. eco-recheck-NAME runs 3.0's recheck-NAME
 # on them.
-.PHONY: eco-recheck-floorplan eco-recheck-scan-enables eco-recheck-capture
+.PHONY: eco-recheck-floorplan eco-recheck-scan-enables eco-recheck-capture eco-recheck-link-reset
 
 eco-plant-%: FORCE
 	@test -n "$(FAULT_DB)" || { echo "eco-plant-$*: FAULT_DB must name the database to damage"; exit 1; }
@@ -314,20 +385,25 @@ eco-recheck-scan-enables:
 eco-recheck-capture:
 	bash tests/capture/run.sh $(ECO_NETLIST) $(ECO_CHAIN_LIST) $(ECO_SRC)/rtl $(ECO_CHECKS)/capture_recheck
 
+eco-recheck-link-reset:
+	bash tests/fifo/link_reset.sh $(ECO_SRC)/rtl $(ECO_CHECKS)/link_reset_recheck
+
 eco-recheck-%: FORCE
 	$(ECO_VIEWS) GRADE=blff recheck-$*
 
-# ==== OWN CHECKS OF 3.1 IN MAKE SIGNOFF ====
+# ==== OWN CHECKS OF THE REVISION IN MAKE SIGNOFF ====
 # make signoff applies the ECO to the rebuilt 3.0 layout, runs the checks
 # above and 3.0's on the ECO layout at both grades, writes the hand-off views
-# of 3.1 at both grades, and then runs sign-off on both ECO configurations.
-ECO_CONFIGS = blff_eco31 blff_150_eco31
+# of revision 3.2 at both grades, and then runs sign-off on both ECO
+# configurations.
+ECO_CONFIGS = blff_eco32 blff_150_eco32
 ECO_OWN_CHECKS = eco-layout eco-synth eco-check-floorplan eco-check-floorplan-fault \
                  eco-equiv eco-equiv-base eco-equiv-base-fault \
                  check-scan-eco check-scan-eco-fault eco-check-capture eco-check-capture-fault eco-check-reset-x \
+                 check-link-reset check-link-reset-fault eco-check-fifo \
                  eco-timing eco-compare $(addprefix eco-blff-,$(ECO_LAYOUT_CHECKS) $(GRADE_CHECKS) handoff)
 ECO_150_CHECKS = $(addprefix eco-blff_150-,$(GRADE_CHECKS) setup-margin setup-margin-fault handoff)
-ECO_SIGNOFF_TARGETS = $(call own_targets,blff_eco31,,$(ECO_OWN_CHECKS)); $(call own_targets,blff_150_eco31,,$(ECO_150_CHECKS));
+ECO_SIGNOFF_TARGETS = $(call own_targets,blff_eco32,,$(ECO_OWN_CHECKS)); $(call own_targets,blff_150_eco32,,$(ECO_150_CHECKS));
 
 .PHONY: eco-own-checks
 eco-own-checks:
@@ -335,9 +411,9 @@ eco-own-checks:
 	$(ECO_SIGNOFF_TARGETS) \
 	test -z "$$failed" || { echo "eco-own-checks FAILED:$$failed"; exit 1; }
 
-# SPARE TABLE WITH 3.1
+# SPARE TABLE WITH 3.1 AND 3.2
 spare-table: $(ECO)/layout.done
-spare-table: SPARE_USE = 3.1 $(ECO_CONNECTIONS)
+spare-table: SPARE_USE = 3.1 $(ECO_LAYOUT)/revision31/eco_connections.tsv 3.2 $(ECO_LAYOUT)/revision32/eco_connections.tsv
 # ==== SHIFT WITH THE MEMORY ENABLES ====
 # The shift simulation of the revision's routed netlist also holds every
 # macro memory enable low while scan_en is high. The fault target requires
@@ -373,7 +449,7 @@ $(ECO_SCAN)/fault/CAUGHT: $(ECO_SCAN)/PASS $(LAYOUT_DONE) $(SCAN_FILES) $(UNGATE
 # ==== POWER IN SHIFT ====
 # An estimate with no goal: the shift simulation dumps its activity on a
 # routed netlist, and the timer reads it into that layout's database with the
-# typical Liberty and parasitics. Release 3.0 and revision 3.1 are estimated
+# typical Liberty and parasitics. Release 3.0 and revision 3.2 are estimated
 # alike, and the fault target feeds the script a dump whose nets are all
 # renamed and one in another time unit.
 SHIFT_POWER = build/shift-power
@@ -386,8 +462,8 @@ shift_power = BLFF_DB=$(1) BLFF_SPEF=$(2) BLFF_VCD=$(3) BLFF_POWER=$(4) \
               $(PNR_EXE) -threads $(POWER_THREADS) -exit scripts/shift_power.tcl
 
 .PHONY: shift-power shift-power-fault
-shift-power: $(SHIFT_POWER)/release30/report.txt $(SHIFT_POWER)/revision31/report.txt
-	head -5 $(SHIFT_POWER)/release30/report.txt $(SHIFT_POWER)/revision31/report.txt
+shift-power: $(SHIFT_POWER)/release30/report.txt $(SHIFT_POWER)/revision32/report.txt
+	head -5 $(SHIFT_POWER)/release30/report.txt $(SHIFT_POWER)/revision32/report.txt
 
 $(SHIFT_POWER)/release30/report.txt: $(LAYOUT_DONE) $(SHIFT_POWER_FILES)
 	rm -rf $(@D) && mkdir -p $(@D)
@@ -395,7 +471,7 @@ $(SHIFT_POWER)/release30/report.txt: $(LAYOUT_DONE) $(SHIFT_POWER_FILES)
 	$(call shift_power,$(RELEASE30_DB),$(FLOW_RESULTS)/6_final.spef,$(@D)/shift.vcd,$(@D)) > $(@D)/power.log 2>&1 || \
 	  { grep -v '^\[INFO' $(@D)/power.log | tail -5; exit 1; }
 
-$(SHIFT_POWER)/revision31/report.txt: $(ECO)/layout.done $(SHIFT_POWER_FILES)
+$(SHIFT_POWER)/revision32/report.txt: $(ECO)/layout.done $(SHIFT_POWER_FILES)
 	rm -rf $(@D) && mkdir -p $(@D)
 	bash tests/scan/run.sh $(ECO_FINAL_NETLIST) $(ECO_SCAN_CHAIN_LIST) $(@D) --memory-enables --vcd $(@D)/shift.vcd
 	$(call shift_power,$(ECO_FINAL_DB),$(ECO_FINAL_SPEF),$(@D)/shift.vcd,$(@D)) > $(@D)/power.log 2>&1 || \

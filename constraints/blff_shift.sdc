@@ -3,8 +3,10 @@ set link_period 40.0
 source constraints/blff_common.sdc
 
 # TEST CONTROLS
-# Shift mode opens every clock gate and takes the resets straight from their
-# pins. scan_en stays free so that shift and capture are both timed.
+# Shift mode holds test_mode high, which takes the resets straight from their
+# pins and lets scan_out show the chains. scan_en stays free so that shift and
+# capture are both timed. It opens the clock gates from revision 3.1 on; in
+# release 3.0 test_mode opens them.
 set_case_analysis 1 [get_ports test_mode]
 
 source /opt/signoff/sdc.tcl

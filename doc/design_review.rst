@@ -125,8 +125,8 @@ The plan was reviewed against the requirements by reading before design work, an
    * - P4
      - The flush lets ``tl_out_valid`` fall at any time in a ``clk_tl`` cycle when ``rst_core_n`` falls, so a host edge can sample it changing.
      - medium
-     - No change: the interface specifies this fall within one ``clk_tl`` cycle (Core reset). With its reset removed, ``tl_out_data`` no longer changes with it.
-     - ``make reset-classes`` on the final layout, which holds the registers that drive ``tl_out_valid`` and ``tl_in_ready`` to a clear within one ``clk_tl`` cycle of the pin (run reset-3)
+     - Fixed in revision 3.2: the link side's synchronizer samples the core reset on ``clk_tl``, so ``tl_in_ready`` and ``tl_out_valid`` hold until the first ``clk_tl`` edge at which ``rst_core_n`` is low and fall just after it (``plan.rst``, Revision 3.2; interface, Core reset). With its reset removed, ``tl_out_data`` does not change with them.
+     - ``make check-link-reset``, which drops the pin across the whole ``clk_tl`` period, with its fault target on 3.1's RTL; the link FIFO test on the patched RTL (``make eco-check-fifo``); the link clears of ``make eco-timing`` (runs eco-4 and signoff-13)
    * - P5
      - In ``shift``, ``test_mode`` takes the clears from the reset pin, whose hold the constraints leave out, so the reset-path check judges only the bound there, not the macros' windows.
      - medium

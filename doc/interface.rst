@@ -41,7 +41,7 @@ Core reset
 ``rst_core_n`` is sampled by a synchronizer, so the core enters reset on a clock edge. This keeps every SRAM access whole: an asynchronous clear of the address and enable registers could break the macros' 0.9 to 1.4 ns hold.
 
 * The core logic is in reset from edge F + 2 until edge R + 2. ``cor_out_valid`` and ``pt_out_valid`` are low from edge F + 2 until the first valid output after release.
-* The core reset also flushes both link FIFOs. That side of the flush acts as soon as ``rst_core_n`` falls, so ``tl_in_ready`` and ``tl_out_valid`` fall within one ``clk_tl`` cycle.
+* The core reset also flushes both link FIFOs. The link side samples ``rst_core_n`` on ``clk_tl``, so ``tl_in_ready`` and ``tl_out_valid`` keep their levels until the first rising edge of ``clk_tl`` at which the pin is low, and fall just after that edge. A word or response taken at that edge may be lost with the flush. In release 3.0 and revision 3.1 both fall as soon as ``rst_core_n`` falls, at any point of a ``clk_tl`` cycle.
 * A core reset returns every register of the core to its reset value (see Registers). The kernels keep their contents. The lookahead and the history are cleared by the first pass after the release (see Passes).
 * The residual and pass-through inputs are sampled from edge R + 3. A ``res_in_valid`` at edge R + 3 is captured.
 
@@ -50,7 +50,7 @@ Link reset
 
 ``rst_tl_n`` is asserted asynchronously and released after two ``clk_tl`` edges. It flushes both FIFOs on both sides. Words in flight in either direction may be lost: a word that reaches the decoder within three ``clk_core`` edges after the pin falls is still executed, and every later one is flushed. Responses of words executed while the link side is in reset, or within three ``clk_core`` edges after it leaves reset, are dropped without setting status bit 0. The core is not reset. Passes, corrections, the fitter and every setting go on unchanged.
 
-``tl_in_ready`` is low and ``tl_out_valid`` is low while either reset is asserted, and for up to three ``clk_tl`` cycles after the later release. A word may be offered in the first cycle after release. It is accepted at the first ``clk_tl`` edge at which ``tl_in_ready`` is high.
+``tl_in_ready`` is low and ``tl_out_valid`` is low while either reset is asserted (for a core reset, from just after the first ``clk_tl`` edge that samples it), and for up to three ``clk_tl`` cycles after the later release. A word may be offered in the first cycle after release. It is accepted at the first ``clk_tl`` edge at which ``tl_in_ready`` is high.
 
 Timing link
 -----------

@@ -997,3 +997,70 @@ Outcome
 ~~~~~~~
 
 The stage as committed is the one that this section derives, and ``make signoff`` in a clean clone of commit c0d0eea built it byte for byte and signed off both of its configurations beside 3.0's (run signoff-12). The 150 MHz configuration ends SIGNOFF PASS with its release run, the setup goal met at +0.415 ns, and the 137.5 MHz one SIGNOFF OPEN on 2.0's power goal alone, at 67.99 mW, so 3.1 replaces 3.0 at both grades. The frozen check kept every base layer, the placement and the clock tree, the clocks check passed with the macros on ``scan_en``'s paths, and the shift and capture tests passed with their fault targets failing (run eco-3). No fallback with added cells was needed.
+
+Revision 3.2
+------------
+
+Revision 3.2 mends the way a core reset reaches the link side, as a second metal-only change of the 3.0 database that follows 3.1's in the same ECO stage. Every ``tl_`` port is timed by ``clk_tl``, and the host samples ``tl_in_ready`` and ``tl_out_valid`` at its rising edges. In 3.0 and 3.1 each link block ANDs ``rst_core_n`` into the reset of its ``clk_tl`` side, whose synchronizer asserts asynchronously. ``tl_in_ready`` is combinational from that reset and ``tl_out_valid`` is cleared by it, so a core reset alone drops both at any point of the host's cycle, and a host flop can sample them while they change. No timing check saw it: the constraints bound ``rst_core_n`` only as far as its synchronizers, and the clear arcs are left out of timing. The link reset is the timing link's own reset and keeps its asynchronous assertion.
+
+In 3.2 the link side's synchronizer (``blff_reset_sync``) is cleared at once by ``rst_tl_n`` alone and samples the AND of both pins at each ``clk_tl`` edge. Stage 2 samples that AND directly, ANDed with stage 1, so a core reset reaches ``tl_in_ready`` and ``tl_out_valid`` just after the first ``clk_tl`` edge at which the pin is low. The release still passes both stages, two edges after the later pin rises, as before. In test mode the synchronizer's bypass still gives the AND of both pins. The RTL change is the patch ``eco/rtl_link_reset.patch``, applied after ``eco/rtl.patch``.
+
+Stage 2 is the one flop that samples the asynchronous AND and drives the link side's clears. If it goes metastable at that edge, its output has most of a ``clk_tl`` period to settle before the host samples the ports 8 ns before the next edge, and if it settles high the reset reaches the outputs one edge later. Stage 1 also samples the AND, but the AND gate before stage 2 masks it while the pin is low, and on release stage 2 samples stage 1 only.
+
+The change moves no other rule of the resets. Both FIFOs are still flushed by either pin. The core side still enters reset through its own three-flop sampler, and a word or response taken at the edge that samples the core reset may be lost with the flush, as any word in flight may. Each reset is at least 128 ns long, eight ``clk_tl`` cycles, so a core reset always spans edges that sample it.
+
+Netlist change
+~~~~~~~~~~~~~~
+
+Both link sides' stages take their clears from ``_00615_``, the output of the AND ``_25162_`` of both pins, which stands beside the reset pins at the south edge and sends the net 700 um north (through ``rebuffer2969`` to the link-out side). ``rst_tl_n`` alone reaches only that AND. The stage (``flow/eco_link_reset.tcl``) therefore makes, for each side:
+
+* stage 1's D, on a tie-high, moves to the joined net (``_00615_`` for link-in, ``net2969`` for link-out), which is ``rst_core_n`` while ``rst_tl_n`` is high and does not matter while it is low;
+* stage 2's D moves from stage 1 to a spare ``sg13g2_mux2_1`` whose S takes stage 1, A1 the joined net and A0 its group's tie-low, which is the AND of both;
+* both stages' RESET_B move to a new branch of ``rst_tl_n``.
+
+The branch starts at the input buffer's net ``net2745`` with the spare ``sg13g2_buf_2`` nearest the AND (``spine_04``, 197 um from the input buffer), which drives 704 um north to the spare buffer nearest the link-in synchronizer (``spine_38``). That buffer drives the four clears, 84 to 92 um away at link-in and 436 to 455 um at link-out. The input buffer is a one-drive cell, so two spare buffers repeat the 1.2 mm branch. A branch on the input buffer alone was not tried. Each mux is the free one nearest its stage 2, 84.6 um (``spine_38``) and 125.8 um (``spine_40``) away. The stage uses 2 buffers, 2 muxes and their 2 tie cells, makes 18 pin changes and routes 15 nets again, with no overflow, router violation or antenna violation.
+
+Timing
+~~~~~~
+
+With the flow's slow extraction, the new branch has transitions of 0.34 ns at the second buffer and 0.32 ns at the clears, and the joined net, which now also drives the muxes' A1 and stage 1's D, goes from 0.94 to 1.08 ns at link-in and from 0.67 to 0.71 ns at link-out, against 2.5 ns. The joined net's new paths into stage 1 and stage 2 are bounded, with the rest of ``rst_core_n``'s, by one ``clk_core`` period, and keep 3.9 ns of it at 137.5 MHz. The clears from ``rst_tl_n`` keep 14.6 ns of their ``clk_tl`` bound.
+
+A reset now reaches both ports from stage 2 at a ``clk_tl`` edge, ``tl_in_ready`` through its gate and ``tl_out_valid`` through its register's clear, and both must arrive inside the ports' budget of 8.0 ns after that edge and not before the host's hold. ``make eco-timing`` times these paths with the clear arcs turned on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Setup slack, slow (ns)
+     - Hold slack, slow (ns)
+     - Setup slack, fast (ns)
+     - Hold slack, fast (ns)
+   * - ``tl_in_ready``
+     - +4.785
+     - +1.488
+     - +6.424
+     - +0.556
+   * - ``tl_out_valid``
+     - +5.921
+     - +1.278
+     - +6.874
+     - +0.475
+
+In the project's own timing of the slow and fast corners, the worst setup and hold of func mode are 3.1's at both grades, and shift mode keeps its hold. Its worst setup, from ``rst_core_n`` to ``tl_in_ready`` through the bypass, goes from +18.477 to +18.364 ns at the slow corner.
+
+Checks of the change
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - What
+     - How
+   * - behaviour at the ports
+     - the link blocks' reset test drops ``rst_core_n`` at steps across the whole ``clk_tl`` period in mid-traffic and requires both outputs to hold until the next edge and fall just after it (``make check-link-reset``); its fault target runs it on 3.1's RTL and must see it fail; the link FIFO test, brought to the mended blocks by ``eco/tests_link_reset.patch``, runs on the patched RTL (``make eco-check-fifo``); the locked bench checks both outputs low at every ``clk_tl`` edge from 16 ns after the pin falls
+   * - function
+     - ``make eco-equiv`` proves the ECO netlist equal to the patched RTL with ``scan_en`` low and both resets free; ``make eco-equiv-base`` proves it equal to 3.0's with ``scan_en`` and ``test_mode`` low and both reset pins high, since the proof pairs the synchronizers' data pins also while they are cleared
+   * - timing
+     - sign-off at both grades in both modes; the link clears above (``make eco-timing``)
+   * - metal-only and the rest
+     - as for 3.1: the frozen check against the 3.0 DEF, the floorplan check with the connection table of both revisions, the shift, capture and four-state reset tests on the ECO netlist, and 3.0's own checks on the ECO layout

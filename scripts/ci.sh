@@ -49,12 +49,13 @@ step equiv_final make equiv-final
 step scan_shift_final make check-scan-final
 step signoff_layout signoff run signoff/blff.toml --only crossings,slack -j 8 --out build/signoff-ci-layout
 
-# REVISION 3.1 ON THE ROUTED LAYOUT
+# REVISIONS 3.1 AND 3.2 ON THE ROUTED LAYOUT
 step eco_layout make eco-layout
 step eco_floorplan make eco-check-floorplan eco-check-floorplan-fault
 step eco_equiv_base make eco-equiv-base
 step scan_shift_eco make check-scan-eco check-scan-eco-fault
 step capture make eco-check-capture eco-check-capture-fault
+step link_reset make check-link-reset check-link-reset-fault eco-check-fifo
 
 # THE PROJECT'S OWN SIMULATIONS
 step scan_shift make check-scan

@@ -1,8 +1,10 @@
 # ECO PICTURE
-# The ECO layout with the spare cells that revision 3.1 connected, the nets
-# of its memory enables and the 108 clock gates highlighted, and the other
-# wires hidden. Highlights are drawn only by the graphical build, so this
-# runs with -gui on an offscreen display.
+# The ECO layout with the spare cells of a connection table, the registers
+# that the revision rewires and its new nets highlighted, and the other wires
+# hidden: by default revision 3.1's spares, the 108 clock gates and the eco_
+# nets. BLFF_MARKS, BLFF_MARK_COUNT and BLFF_NETS pick other registers and
+# nets. Highlights are drawn only by the graphical build, so this runs with
+# -gui on an offscreen display.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 read_lef $platform/lef/sg13g2_tech.lef
@@ -20,17 +22,22 @@ set cells 0
 foreach name $names {
   incr cells [select -type Inst -name $name -highlight 0]
 }
+set marks [expr {[info exists ::env(BLFF_MARKS)] ? $::env(BLFF_MARKS) : ""}]
+set wanted [expr {[info exists ::env(BLFF_MARK_COUNT)] ? $::env(BLFF_MARK_COUNT) : 108}]
 set gates 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+  if {$marks eq "" ? [[$inst getMaster] getName] eq "sg13g2_slgcp_1" : [string match $marks [$inst getName]]} {
     incr gates [select -type Inst -name [$inst getName] -highlight 1]
   }
 }
-set nets [select -type Net -name eco_* -highlight 2]
-if {$cells != [llength $names] || $gates != 108 || $nets < 15} {
-  error "ECO picture: $cells of [llength $names] spare cells, $gates clock gates, $nets nets found"
+set nets 0
+foreach pattern [expr {[info exists ::env(BLFF_NETS)] ? $::env(BLFF_NETS) : "eco_*"}] {
+  incr nets [select -type Net -name $pattern -highlight 2]
 }
-puts "ECO picture: $cells spare cells, $gates clock gates, $nets nets highlighted"
+if {$cells != [llength $names] || $gates != $wanted || $nets < 4} {
+  error "ECO picture: $cells of [llength $names] spare cells, $gates of $wanted registers, $nets nets found"
+}
+puts "ECO picture: $cells spare cells, $gates registers, $nets nets highlighted"
 
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]

@@ -2,11 +2,12 @@
 exception {set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]} \
   modes func \
   reason {rst_core_n is asynchronous to both clocks. One clk_core period bounds its paths, which end at reset synchronizers only.} \
-  proof {The pin is sampled by the three-flop core sampler and the link side's two-flop synchronizers, which sign-off's crossings check holds to the listed reset scheme (run signoff-2). The testbench asserts each reset alone and together in mid-traffic (runs test=reset_core, test=reset_link, test=reset_sweep).} \
+  proof {The pin is sampled by the three-flop core sampler and the link side's two-flop synchronizers, which it clears in release 3.0 and reaches at their data pins from revision 3.2 on. Sign-off's crossings check holds them to the listed reset scheme (run signoff-2). The testbench asserts each reset alone and together in mid-traffic (runs test=reset_core, test=reset_link, test=reset_sweep).} \
   paths {
     {rst_core_n u_core_reset.stage1*/D}
     {rst_core_n u_link_*.u_core_reset_sync.stage1*/D}
     {rst_core_n u_link_*.u_tl_reset_sync.stage?*/RESET_B}
+    {rst_core_n u_link_*.u_tl_reset_sync.stage?*/D}
   }
 
 exception {set_false_path -hold -from [get_ports rst_core_n]} \
@@ -17,15 +18,17 @@ exception {set_false_path -hold -from [get_ports rst_core_n]} \
     {rst_core_n u_core_reset.stage1*/D}
     {rst_core_n u_link_*.u_core_reset_sync.stage1*/D}
     {rst_core_n u_link_*.u_tl_reset_sync.stage?*/RESET_B}
+    {rst_core_n u_link_*.u_tl_reset_sync.stage?*/D}
   }
 
 exception {set_max_delay $link_period -ignore_clock_latency -from [get_ports rst_tl_n]} \
   modes func \
   reason {rst_tl_n is asynchronous to both clocks. One clk_tl period bounds its paths, which end at reset synchronizers only.} \
-  proof {The pin is asserted asynchronously into the link side's two-flop synchronizers and sampled by the core side's synchronizers, which sign-off's crossings check holds to the listed reset scheme (run signoff-2). The testbench covers it in runs test=reset_link and test=reset_sweep.} \
+  proof {The pin is asserted asynchronously into the link side's two-flop synchronizers, which from revision 3.2 on also sample it at their data pins, and sampled by the core side's synchronizers, which sign-off's crossings check holds to the listed reset scheme (run signoff-2). The testbench covers it in runs test=reset_link and test=reset_sweep.} \
   paths {
     {rst_tl_n u_link_*.u_core_reset_sync.stage1*/D}
     {rst_tl_n u_link_*.u_tl_reset_sync.stage?*/RESET_B}
+    {rst_tl_n u_link_*.u_tl_reset_sync.stage?*/D}
   }
 
 exception {set_false_path -hold -from [get_ports rst_tl_n]} \
@@ -35,6 +38,7 @@ exception {set_false_path -hold -from [get_ports rst_tl_n]} \
   paths {
     {rst_tl_n u_link_*.u_core_reset_sync.stage1*/D}
     {rst_tl_n u_link_*.u_tl_reset_sync.stage?*/RESET_B}
+    {rst_tl_n u_link_*.u_tl_reset_sync.stage?*/D}
   }
 
 exception {set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]} \
@@ -133,7 +137,7 @@ exception {set_case_analysis 0 [get_ports test_mode]} \
 
 exception {set_case_analysis 1 [get_ports test_mode]} \
   modes shift \
-  reason {Shift mode opens every clock gate and takes the resets straight from their pins.} \
+  reason {Shift mode holds test_mode high, which takes the resets straight from their pins and lets scan_out show the chains. The clock gates open on scan_en, which the mode leaves free, from revision 3.1 on. In release 3.0 test_mode opens them.} \
   proof {The mode is defined by test_mode high (integration notes, Clocks and resets).} \
   pins test_mode
 

@@ -52,7 +52,7 @@ reason = "the link side's synchronized reset, a level, tells the core side of th
 scheme = "qualified"
 from = ["u_link_in.u_fifo.g_word[*].word", "u_link_out.u_fifo.g_word[*].word"]
 to = ["u_control.command", "u_link_out.tl_out_data"]
-reason = "FIFO words are written a clock before the write pointer moves and read only below the synchronized write pointer"
+reason = "the read side selects a FIFO word only after the write pointer that covers it has passed both synchronizer stages, and the word's path is bounded to one clk_core period"
 
 [[crossing]]
 scheme = "reset"

@@ -1,16 +1,16 @@
-# THE ECO LAYOUT OF REVISION 3.1, BOTH SPEED GRADES
-# signoff/blff_eco31.toml (clk_core at 137.5 MHz) and
-# signoff/blff_150_eco31.toml (clk_core at 150 MHz) judge the layout of
-# revision 3.1, a metal-only change of the 3.0 layout (doc/plan.rst, Revision
-# 3.1). This file holds what they share, as signoff/blff_layout.toml does for
-# 3.0, with the frozen start, the revision's targets and the faults planted
-# in the ECO layout's files.
+# THE ECO LAYOUT OF REVISION 3.2, BOTH SPEED GRADES
+# signoff/blff_eco32.toml (clk_core at 137.5 MHz) and
+# signoff/blff_150_eco32.toml (clk_core at 150 MHz) judge the layout of
+# revision 3.2, a metal-only change of the 3.0 layout that holds revision
+# 3.1's (doc/plan.rst, Revisions 3.1 and 3.2). This file holds what they
+# share, as signoff/blff_layout.toml does for 3.0, with the frozen start, the
+# revision's targets and the faults planted in the ECO layout's files.
 patience = 3
 
 [files]
-synth = "build/eco31/synth/blff.v"
-def = "build/eco31/final/blff.def"
-gds = "build/eco31/final/blff.gds"
+synth = "build/eco32/synth/blff.v"
+def = "build/eco32/final/blff.def"
+gds = "build/eco32/final/blff.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -53,7 +53,7 @@ reason = "the link side's synchronized reset, a level, tells the core side of th
 scheme = "qualified"
 from = ["u_link_in.u_fifo.g_word[*].word", "u_link_out.u_fifo.g_word[*].word"]
 to = ["u_control.command", "u_link_out.tl_out_data"]
-reason = "FIFO words are written a clock before the write pointer moves and read only below the synchronized write pointer"
+reason = "the read side selects a FIFO word only after the write pointer that covers it has passed both synchronizer stages, and the word's path is bounded to one clk_core period"
 
 [[crossing]]
 scheme = "reset"
@@ -62,7 +62,7 @@ from = ["rst_core_n", "rst_tl_n"]
 to = ["u_core_reset.stage1", "u_link_in.u_core_reset_sync.stage1", "u_link_out.u_core_reset_sync.stage1",
       "u_link_in.u_tl_reset_sync.stage1", "u_link_in.u_tl_reset_sync.stage2",
       "u_link_out.u_tl_reset_sync.stage1", "u_link_out.u_tl_reset_sync.stage2"]
-reason = "each reset pin reaches only reset synchronizers: an asynchronously asserted two-flop synchronizer on clk_tl, and a three-flop sampler on clk_core, as the specification asks for the core reset"
+reason = "each reset pin reaches only reset synchronizers: on clk_tl a two-flop synchronizer that the link reset clears at once and that samples the AND of both pins, so that a core reset reaches the link side's outputs at a clk_tl edge, and on clk_core a three-flop sampler, as the specification asks for the core reset"
 
 [[crossing]]
 scheme = "other"
@@ -76,12 +76,13 @@ reason = "in shift mode test_mode takes every reset straight from its pin, so th
 extra_rules = true
 
 # FROZEN LAYOUT
-# Revision 3.1 changes metal and vias only. Its start is a copy of the 3.0
-# final DEF, kept aside by make. The netlist and the logic can't be kept,
-# since the change connects spare cells into new function and moves the
-# clock gates' test enables to scan_en.
+# Revisions 3.1 and 3.2 change metal and vias only. The start is a copy of
+# the 3.0 final DEF, kept aside by make. The netlist and the logic can't be
+# kept, since the changes connect spare cells into new function, move the
+# clock gates' test enables to scan_en and rewire the link side's reset
+# synchronizers.
 [frozen]
-start = "build/eco31/start/blff.def"
+start = "build/eco32/start/blff.def"
 keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
 reason = "a metal-only change on the 3.0 layout: no cell added, removed, moved or resized, the clock tree as it was, and ports, pins, their order and the outline as they were"
 
@@ -107,81 +108,90 @@ max = 0
 # Each fault is planted in sign-off's copy of the build, in the ECO layout's
 # files, and its command runs the own check on them without remaking
 # anything (tests/faults/README.rst). The RTL's faults stay with 3.0's
-# configurations, since the patch leaves functional operation alone.
+# configurations, since 3.1's patch leaves functional operation alone, but
+# for the link side's reset, which 3.2's patch changes and its own fault
+# plants in the patched RTL.
 
 [[fault]]
 name = "moved_register"
-build = "make FAULT_DB=build/eco31/flow/results/ihp-sg13g2/blff/base/6_final.odb plant-move_register"
+build = "make FAULT_DB=build/eco32/flow/results/ihp-sg13g2/blff/base/6_final.odb plant-move_register"
 command = "make eco-recheck-slices"
 says = "um from its site"
-needs = ["build/eco31/flow/results/ihp-sg13g2/blff/base/6_final.odb"]
+needs = ["build/eco32/flow/results/ihp-sg13g2/blff/base/6_final.odb"]
 
 [[fault]]
 name = "turned_macro"
-build = "make FAULT_DB=build/eco31/flow/results/ihp-sg13g2/blff/base/6_final.odb eco-plant-turn_macro"
+build = "make FAULT_DB=build/eco32/flow/results/ihp-sg13g2/blff/base/6_final.odb eco-plant-turn_macro"
 command = "make eco-recheck-floorplan"
 says = "is R180, not"
-needs = ["build/eco31/flow/results/ihp-sg13g2/blff/base/6_final.odb"]
+needs = ["build/eco32/flow/results/ihp-sg13g2/blff/base/6_final.odb"]
 
 [[fault]]
 name = "swapped_pins"
-build = "make FAULT_DB=build/eco31/flow/results/ihp-sg13g2/blff/base/6_final.odb eco-plant-swap_pins"
+build = "make FAULT_DB=build/eco32/flow/results/ihp-sg13g2/blff/base/6_final.odb eco-plant-swap_pins"
 command = "make eco-recheck-floorplan"
 says = "bit order: res_in_data"
-needs = ["build/eco31/flow/results/ihp-sg13g2/blff/base/6_final.odb"]
+needs = ["build/eco32/flow/results/ihp-sg13g2/blff/base/6_final.odb"]
 
 [[fault]]
 name = "inverted_test_mode"
-build = "make FAULT_DB=build/eco31/flow/results/ihp-sg13g2/blff/base/6_final.odb eco-plant-invert_test_mode"
+build = "make FAULT_DB=build/eco32/flow/results/ihp-sg13g2/blff/base/6_final.odb eco-plant-invert_test_mode"
 command = "make eco-recheck-floorplan"
 says = "chain 4 does not reach scan_out"
-needs = ["build/eco31/flow/results/ihp-sg13g2/blff/base/6_final.odb"]
+needs = ["build/eco32/flow/results/ihp-sg13g2/blff/base/6_final.odb"]
 
 [[fault]]
 name = "clocked_spare"
-build = "make FAULT_DB=build/eco31/flow/results/ihp-sg13g2/blff/base/6_final.odb eco-plant-clock_spare"
+build = "make FAULT_DB=build/eco32/flow/results/ihp-sg13g2/blff/base/6_final.odb eco-plant-clock_spare"
 command = "make eco-recheck-floorplan"
 says = "pin CLK is not tied"
-needs = ["build/eco31/flow/results/ihp-sg13g2/blff/base/6_final.odb"]
+needs = ["build/eco32/flow/results/ihp-sg13g2/blff/base/6_final.odb"]
 
 [[fault]]
 name = "swapped_scan_data"
-build = "bash tests/faults/swap_scan_data.sh build/eco31/final/blff.v build/eco31/final/blff.v"
+build = "bash tests/faults/swap_scan_data.sh build/eco32/final/blff.v build/eco32/final/blff.v"
 command = "make eco-recheck-scan"
 says = "bits compared, FAIL"
-needs = ["build/eco31/final/blff.v", "build/eco31/flow/results/ihp-sg13g2/blff/base/scan_chains.txt"]
+needs = ["build/eco32/final/blff.v", "build/eco32/flow/results/ihp-sg13g2/blff/base/scan_chains.txt"]
 
 [[fault]]
 name = "ungated_memory_enable"
-build = "python3 tests/faults/ungate_memory_enable.py build/eco31/final/blff.v build/eco31/final/blff.v"
+build = "python3 tests/faults/ungate_memory_enable.py build/eco32/final/blff.v build/eco32/final/blff.v"
 command = "make eco-recheck-scan-enables"
 says = "memory enables: 14 passed, 1 failed"
-needs = ["build/eco31/final/blff.v", "build/eco31/flow/results/ihp-sg13g2/blff/base/scan_chains.txt"]
+needs = ["build/eco32/final/blff.v", "build/eco32/flow/results/ihp-sg13g2/blff/base/scan_chains.txt"]
 
 [[fault]]
 name = "gate_on_test_mode"
-build = "bash tests/faults/gate_on_test_mode.sh build/eco31/final/blff.v build/eco31/final/blff.v"
+build = "bash tests/faults/gate_on_test_mode.sh build/eco32/final/blff.v build/eco32/final/blff.v"
 command = "make eco-recheck-capture"
 says = "capture: 0 passed, 1 failed"
-needs = ["build/eco31/final/blff.v", "build/eco31/flow/results/ihp-sg13g2/blff/base/scan_chains.txt"]
+needs = ["build/eco32/final/blff.v", "build/eco32/flow/results/ihp-sg13g2/blff/base/scan_chains.txt"]
 
 [[fault]]
 name = "unreset_status_flag"
-build = "bash tests/faults/status_flag_reset.sh build/eco31/final/blff.v build/eco31/final/blff.v"
+build = "bash tests/faults/status_flag_reset.sh build/eco32/final/blff.v build/eco32/final/blff.v"
 command = "make eco-recheck-reset-x-final"
 says = "unknown status"
-needs = ["build/eco31/final/blff.v"]
+needs = ["build/eco32/final/blff.v"]
+
+[[fault]]
+name = "asynchronous_link_reset"
+build = "bash tests/faults/async_link_reset.sh build/eco32/src/rtl/blff_reset_sync.sv build/eco32/src/rtl/blff_reset_sync.sv"
+command = "make eco-recheck-link-reset"
+says = "link reset: 0 passed, 2 failed"
+needs = ["build/eco32/src/rtl/blff_reset_sync.sv"]
 
 [[fault]]
 name = "nand_to_nor"
-build = "bash tests/faults/nand_to_nor.sh build/eco31/final/blff.v build/eco31/final/blff.v"
+build = "bash tests/faults/nand_to_nor.sh build/eco32/final/blff.v build/eco32/final/blff.v"
 command = "make eco-recheck-equiv"
 says = "the netlist differs from the RTL"
-needs = ["build/eco31/final/blff.v"]
+needs = ["build/eco32/final/blff.v"]
 
 [[fault]]
 name = "lef_moved_pin"
-build = "tclsh tests/faults/lef_moved_pin.tcl build/eco31/handoff/blff.lef build/eco31/handoff/blff.lef"
+build = "tclsh tests/faults/lef_moved_pin.tcl build/eco32/handoff/blff.lef build/eco32/handoff/blff.lef"
 command = "make eco-recheck-lef"
 says = "cor_out_data[3] has Metal3"
-needs = ["build/eco31/flow/results/ihp-sg13g2/blff/base/6_final.odb"]
+needs = ["build/eco32/flow/results/ihp-sg13g2/blff/base/6_final.odb"]

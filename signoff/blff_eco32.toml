@@ -1,9 +1,9 @@
-# REVISION 3.1 AT 137.5 MHZ
-# As signoff/blff.toml, on the ECO layout of revision 3.1
-# (signoff/blff_eco31_layout.toml) and the patched RTL, with every goal of
+# REVISION 3.2 AT 137.5 MHZ
+# As signoff/blff.toml, on the ECO layout of revision 3.2
+# (signoff/blff_eco32_layout.toml) and the patched RTL, with every goal of
 # that grade.
-include = ["signoff/blff.limits.toml", "signoff/blff_eco31_layout.toml"]
-design = "build/eco31/design.json"
+include = ["signoff/blff.limits.toml", "signoff/blff_eco32_layout.toml"]
+design = "build/eco32/design.json"
 
 # The functional constraints take the grade's clk_core period from its file.
 [[mode]]
