@@ -266,7 +266,9 @@ $(ECO_CHECKS)/reset_x/PASS: $(ECO)/layout.done $(RESET_X_FILES)
 # and fast corners. The flow has no typical extraction, so the typical corner
 # takes the nominal one. Last, the link side's reset at tl_in_ready and
 # tl_out_valid, through the clear arcs, against their budget after the
-# clk_tl edge that samples it.
+# clk_tl edge that samples it, the window before an edge in which a fall of
+# rst_core_n is taken one edge later, and both reset pins' bounds into the
+# link side's synchronizers.
 ECO_PATH_CORNERS = slow typ fast
 
 .PHONY: eco-timing
@@ -310,11 +312,13 @@ $(ECO)/timing.done: $(ECO)/layout.done flow/mode_timing.tcl scripts/eco_paths.tc
 	  done; \
 	done
 	grep -hE "scan_en (to|through)|test_mode to" $(ECO)/timing/paths_eco32_blff_shift_*.log
-	for corner in $(TIMING_CORNERS); do \
-	  BLFF_CORNER=$$corner BLFF_DB=$(ECO_DB) BLFF_SPEF=$(ECO_RESULTS)/6_final_$$corner.spef \
-	    $(PNR_EXE) -threads 1 -exit scripts/link_clears.tcl > $(ECO)/timing/link_clears_$$corner.log 2>&1 || \
-	    { grep 'Link clears' $(ECO)/timing/link_clears_$$corner.log; exit 1; }; \
-	  grep 'Link clears: .* corner' $(ECO)/timing/link_clears_$$corner.log; \
+	for grade in $(GRADES); do \
+	  for corner in $(TIMING_CORNERS); do \
+	    log=$(ECO)/timing/link_clears_$${grade}_$$corner.log; \
+	    BLFF_PERIOD_SDC=constraints/$${grade}_period.sdc BLFF_CORNER=$$corner BLFF_DB=$(ECO_DB) BLFF_SPEF=$(ECO_RESULTS)/6_final_$$corner.spef \
+	      $(PNR_EXE) -threads 1 -exit scripts/link_clears.tcl > $$log 2>&1 || { grep 'Link clears' $$log; exit 1; }; \
+	    echo "$$grade: $$(grep 'Link clears: .* corner' $$log)"; \
+	  done; \
 	done
 	touch $@
 

@@ -81,6 +81,7 @@ exception {set_max_delay $core_period -ignore_clock_latency -from [get_clocks cl
     {u_link_out.u_fifo.write_gray* u_link_out.u_fifo.u_write_gray_sync.stage1*/D}
     {u_link_out.u_fifo.g_word*.word* u_link_out.tl_out_data*/D}
     {rst_core_n u_link_*.u_tl_reset_sync.stage?*/RESET_B}
+    {rst_core_n u_link_*.u_tl_reset_sync.stage?*/D}
   }
 
 exception {set_false_path -hold -from [get_clocks clk_tl] -to [get_clocks clk_core]} \
@@ -104,6 +105,7 @@ exception {set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_
     {u_link_out.u_fifo.write_gray* u_link_out.u_fifo.u_write_gray_sync.stage1*/D}
     {u_link_out.u_fifo.g_word*.word* u_link_out.tl_out_data*/D}
     {rst_core_n u_link_*.u_tl_reset_sync.stage?*/RESET_B}
+    {rst_core_n u_link_*.u_tl_reset_sync.stage?*/D}
   }
 
 exception {set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_tl] -to [get_clocks clk_core]} \

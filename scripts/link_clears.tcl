@@ -41,7 +41,43 @@ foreach port {tl_in_ready tl_out_valid} {
     }
   }
 }
-puts [format "Link clears: %s corner, worst setup %+.3f ns, worst hold %+.3f ns" $corner $worst_max $worst_min]
+
+# SAMPLING WINDOW
+# A fall of rst_core_n is taken at a clk_tl edge only if it reaches stage 2's
+# D a setup time before the clock reaches the flop. A fall less than this
+# window before the edge at the clock port is taken one edge later.
+set window ""
+foreach side {u_link_in u_link_out} {
+  set flop [get_cells "$side.u_tl_reset_sync.stage2*"]
+  set path [lindex [find_timing_paths -path_delay max -fall_from [get_ports rst_core_n] -to [get_pins -of_objects $flop -filter "name==D"]] 0]
+  if {$path eq ""} {
+    error "Link clears: no path from rst_core_n to $side's stage 2"
+  }
+  set points [get_property $path points]
+  set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+  set setup [expr {$core_period - [get_property $path required]}]
+  set latency [get_property [get_pins -of_objects $flop -filter "name==CLK"] arrival_min_rise]
+  set side_window [expr {$delay + $setup - $latency}]
+  puts [format "Link clears: %s %s rst_core_n falls to stage 2 in %.3f ns, setup %.3f ns, clock at %.3f ns, window %.3f ns" \
+    $corner $side $delay $setup $latency $side_window]
+  if {$window eq "" || $side_window > $window} {
+    set window $side_window
+  }
+}
+
+# BOUNDS OF THE RESET PINS
+# Both pins' paths into the synchronizers against their maximum delays.
+set stages_d [get_pins {u_link_in.u_tl_reset_sync.stage?*/D u_link_out.u_tl_reset_sync.stage?*/D}]
+set stages_clear [get_pins {u_link_in.u_tl_reset_sync.stage?*/RESET_B u_link_out.u_tl_reset_sync.stage?*/RESET_B}]
+foreach {port pins} [list rst_core_n $stages_d rst_tl_n $stages_clear] {
+  set path [lindex [find_timing_paths -path_delay max -from [get_ports $port] -to $pins] 0]
+  if {$path eq ""} {
+    error "Link clears: no path from $port to the synchronizers"
+  }
+  puts [format "Link clears: %s %s to the synchronizers, slack %+.3f ns at %s" $corner $port [get_property $path slack] \
+    [get_full_name [get_property $path endpoint]]]
+}
+puts [format "Link clears: %s corner, worst setup %+.3f ns, worst hold %+.3f ns, sampling window %.3f ns" $corner $worst_max $worst_min $window]
 if {$worst_max < 0 || $worst_min < 0} {
   error "Link clears: a reset at the link outputs misses its budget"
 }
