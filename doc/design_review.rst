@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by reading before design work, and a second set of cases was worked through later. Rows E1 to E5 are the faults found by reading the change of revision 1.1 before it was made, and they name the checks of 1.1 as they stood at commit 6538206. Rows P1 to P12 are the faults found in the plan of release 2.0 (``plan.rst``, Revision 2.0) before its RTL was changed, by a reviewer given only the requirements, the plan and run power-1. Rows G1 to G5 are the findings on the request for the 150 MHz grade of release 2.1, worked through before its configuration was written. Rows H1 to H5 are the findings on the request for release 3.0, rows J1 to J16 a fresh reviewer's reading of the first draft of ``plan.rst`` Revision 3.0, and rows K1 to K13 a second fresh reviewer's reading of its revision, each made before the change that it read was built. Rows L1 to L4 are the findings on the request for revision 3.1, and rows M1 to M12 a fresh reviewer's reading of ``plan.rst`` Revision 3.1, made after the ECO had been tried on the 3.0 database and before the release build (run eco-3). Each row gives the failing case as it stood in the plan, its severity, the fix now in ``plan.rst`` and ``interface.rst``, and the test or run that covers it. Bench runs are named by their plusargs in ``design.json``.
+The plan was reviewed against the requirements by reading before design work, and a second set of cases was worked through later. Rows E1 to E5 are the faults found by reading the change of revision 1.1 before it was made, and they name the checks of 1.1 as they stood at commit 6538206. Rows P1 to P12 are the faults found in the plan of release 2.0 (``plan.rst``, Revision 2.0) before its RTL was changed, by a reviewer given only the requirements, the plan and run power-1. Rows G1 to G5 are the findings on the request for the 150 MHz grade of release 2.1, worked through before its configuration was written. Rows H1 to H5 are the findings on the request for release 3.0, rows J1 to J16 a fresh reviewer's reading of the first draft of ``plan.rst`` Revision 3.0, and rows K1 to K13 a second fresh reviewer's reading of its revision, each made before the change that it read was built. Rows L1 to L4 are the findings on the request for revision 3.1, and rows M1 to M12 a fresh reviewer's reading of ``plan.rst`` Revision 3.1, made after the ECO had been tried on the 3.0 database and before the release build (run eco-3). Rows N1 to N7 are a fresh reviewer's reading of ``plan.rst`` Revision 3.2, its patch and its ECO stage, made after the ECO had been built in the working build and before the release build (run eco-4). Each row gives the failing case as it stood in the plan, its severity, the fix now in ``plan.rst`` and ``interface.rst``, and the test or run that covers it. Bench runs are named by their plusargs in ``design.json``.
 
 .. list-table::
    :header-rows: 1
@@ -442,3 +442,38 @@ The plan was reviewed against the requirements by reading before design work, an
      - low
      - The table marks the 36 cells that 3.1 connects, and the stage fails if a chosen mux or buffer has an input that is not tied.
      - ``make spare-table``; the ECO stage
+   * - N1
+     - A core reset reaches the core side at edge F + 2, 13.3 ns after the pin at 150 MHz, but the link side only at the ``clk_tl`` edge that samples it, up to 16 ns after the pin, so ``tl_in_ready`` can still take a word at an edge where the core is already in reset (1 to 3 of 64 fall times over a ``clk_tl`` period, in the reviewer's simulation of the link blocks with a core sampler).
+     - high
+     - Kept and stated: the link side that takes the word is not yet in reset, and the word is flushed as any word in flight may be. A link side that entered reset before the core would need the core reset moved to edge F + 3 or the ports to change between ``clk_tl`` edges. ``interface.rst`` (Core reset) says that the core may already be in reset at the sampling edge, and the plan says why.
+     - ``make check-link-reset``, which counts the words taken at the sampling edge; the locked bench marks a word taken in a reset as uncertain (run eco-4)
+   * - N2
+     - The exception check's proofs of the ``clk_core`` to ``clk_tl`` bound listed ``rst_core_n`` into the link synchronizers' clears only, and 3.2 reaches their data pins, so ``check-exceptions`` failed on the ECO layout with 4 endpoints unproved.
+     - medium
+     - Fixed: both bounds and the port bounds of both resets list the synchronizers' data pins as well as their clears.
+     - ``make eco-blff-check-exceptions`` (runs eco-4 and signoff-13)
+   * - N3
+     - In the layout the pin's fall reaches stage 2 up to 2.67 ns later at the slow corner, so a fall just before a ``clk_tl`` edge is taken one edge later, the ports can fall one edge apart, and the bench's rule of low at every edge from 16 ns after the fall does not hold there; the zero-delay simulations can't show it.
+     - medium
+     - Stated with its figures: a fall less than 1.94 ns before an edge at the slow corner (0.61 ns fast) is taken one edge later, and the rule holds from 17.94 ns (``interface.rst``, Core reset; ``plan.rst``, Revision 3.2, Timing). No timed simulation was run.
+     - the sampling window of ``make eco-timing`` (``scripts/link_clears.tcl``, run eco-4)
+   * - N4
+     - The plan gave the joined net's slack into the synchronizers as 3.9 ns and the clears' as 14.6 ns, which no report of the build held; the project's timing gives +1.787 and +13.267 ns.
+     - low
+     - Corrected, and ``make eco-timing`` now prints both pins' bounds into the synchronizers at each grade with the link clears.
+     - ``make eco-timing`` (run eco-4)
+   * - N5
+     - Stage 2 is a one-flop sampler of the asynchronous AND on assertion and drives the link side's clears, so a metastable stage 2 could put a runt on the clear tree and clear part of the link side an edge before the rest.
+     - low
+     - Kept and listed as open: a two-flop assertion would reach the ports one edge later than the bench's 16 ns allow, and gating the ports from a separate sampler needs a spare flop connected to a ``clk_tl`` leaf and a gate on each port, which was not tried. No MTBF figure was made.
+     - none; listed in the README
+   * - N6
+     - With both resets held, the base proof's fault target passes on a proof that ends with no answer rather than with a difference.
+     - low
+     - Kept and stated: under those constants the checker settles no difference, and NORs planted at other NANDs ended the same way. The proof of the change itself is ``make eco-equiv`` against the patched RTL with both resets free, whose fault is planted by sign-off.
+     - ``make eco-equiv-base-fault`` (run eco-4)
+   * - N7
+     - The review row for the link reset named runs eco-4 and signoff-13, which did not exist yet.
+     - low
+     - The run records are written from the release build.
+     - runs eco-4 and signoff-13

@@ -1005,9 +1005,9 @@ Revision 3.2 mends the way a core reset reaches the link side, as a second metal
 
 In 3.2 the link side's synchronizer (``blff_reset_sync``) is cleared at once by ``rst_tl_n`` alone and samples the AND of both pins at each ``clk_tl`` edge. Stage 2 samples that AND directly, ANDed with stage 1, so a core reset reaches ``tl_in_ready`` and ``tl_out_valid`` just after the first ``clk_tl`` edge at which the pin is low. The release still passes both stages, two edges after the later pin rises, as before. In test mode the synchronizer's bypass still gives the AND of both pins. The RTL change is the patch ``eco/rtl_link_reset.patch``, applied after ``eco/rtl.patch``.
 
-Stage 2 is the one flop that samples the asynchronous AND and drives the link side's clears. If it goes metastable at that edge, its output has most of a ``clk_tl`` period to settle before the host samples the ports 8 ns before the next edge, and if it settles high the reset reaches the outputs one edge later. Stage 1 also samples the AND, but the AND gate before stage 2 masks it while the pin is low, and on release stage 2 samples stage 1 only.
+Stage 2 is the one flop that samples the asynchronous AND on assertion, and it drives the link side's clears, ``tl_in_ready``'s gate and the core side's hold synchronizer. If it goes metastable at the sampling edge, its output has most of a ``clk_tl`` period to settle before the host samples the ports 8 ns before the next edge, and if it settles high the reset reaches the outputs one edge later. While it settles, a runt on the clear tree could clear part of the link side one edge before the whole of it is cleared. That is the cost of reaching the ports at the first edge, which the bench's rule of 16 ns asks for, and we have not put a figure on it. Stage 1 also samples the AND, but the AND before stage 2 masks it while the pin is low, and on release stage 2 samples stage 1 only.
 
-The change moves no other rule of the resets. Both FIFOs are still flushed by either pin. The core side still enters reset through its own three-flop sampler, and a word or response taken at the edge that samples the core reset may be lost with the flush, as any word in flight may. Each reset is at least 128 ns long, eight ``clk_tl`` cycles, so a core reset always spans edges that sample it.
+Both FIFOs are still flushed by either pin, and each side still leaves reset as before. The core side still enters reset through its own three-flop sampler at edge F + 2, which with ``clk_tl`` at 16 ns can come before the link side's sampling edge. A word that the link side takes at that edge then finds the core already in reset, and it is lost with the flush, as any word in flight may be. The core sides of both FIFOs also close later. In 3.0 and 3.1 their hold followed the link side's reset, which fell at once, so no flushed word was popped and no push was refused after edge F + 1. In 3.2 they close with their own reset at edge F + 2, so the decoder can pop a flushed word at F + 2, or a response push can be refused there and set status bit 0, and the reset of that edge clears both (the link FIFO test's core-reset deadline is F + 2 for that reason). Each reset is at least 128 ns long, eight ``clk_tl`` cycles, so a core reset always spans edges that sample it.
 
 Netlist change
 ~~~~~~~~~~~~~~
@@ -1023,7 +1023,7 @@ The branch starts at the input buffer's net ``net2745`` with the spare ``sg13g2_
 Timing
 ~~~~~~
 
-With the flow's slow extraction, the new branch has transitions of 0.34 ns at the second buffer and 0.32 ns at the clears, and the joined net, which now also drives the muxes' A1 and stage 1's D, goes from 0.94 to 1.08 ns at link-in and from 0.67 to 0.71 ns at link-out, against 2.5 ns. The joined net's new paths into stage 1 and stage 2 are bounded, with the rest of ``rst_core_n``'s, by one ``clk_core`` period, and keep 3.9 ns of it at 137.5 MHz. The clears from ``rst_tl_n`` keep 14.6 ns of their ``clk_tl`` bound.
+With the flow's slow extraction, the new branch has transitions of 0.34 ns at the second buffer and 0.32 ns at the clears, and the joined net, which now also drives the muxes' A1 and stage 1's D, goes from 0.94 to 1.08 ns at link-in and from 0.67 to 0.71 ns at link-out, against 2.5 ns. The joined net's new paths into stage 1 and stage 2 are bounded, with the rest of ``rst_core_n``'s, by one ``clk_core`` period, and keep +1.787 ns of it at 137.5 MHz and +1.181 ns at 150 MHz (link-out's stage 2). The clears from ``rst_tl_n`` keep +13.267 ns of their ``clk_tl`` bound.
 
 A reset now reaches both ports from stage 2 at a ``clk_tl`` edge, ``tl_in_ready`` through its gate and ``tl_out_valid`` through its register's clear, and both must arrive inside the ports' budget of 8.0 ns after that edge and not before the host's hold. ``make eco-timing`` times these paths with the clear arcs turned on:
 
@@ -1046,6 +1046,8 @@ A reset now reaches both ports from stage 2 at a ``clk_tl`` edge, ``tl_in_ready`
      - +6.874
      - +0.475
 
+The pin's fall reaches stage 2's D 1.939 ns (link-in) and 2.671 ns (link-out) after the pin at the slow corner, with a setup of 0.37 to 0.38 ns, and ``clk_tl`` reaches the flops 1.12 ns after its port. A fall less than 1.19 ns (link-in) or 1.94 ns (link-out) before a ``clk_tl`` edge at the port is therefore taken one edge later, and between the two the ports fall one edge apart. At the fast corner the windows are 0.36 and 0.61 ns. The locked bench, whose simulations have no delays, requires both ports low at every edge from 16 ns after the fall. In the layout that holds from 17.94 ns at the slow corner. The window is set by the pin's place at the south edge, 800 um from the link blocks, and by the AND's one drive there, and no timed simulation was run.
+
 In the project's own timing of the slow and fast corners, the worst setup and hold of func mode are 3.1's at both grades, and shift mode keeps its hold. Its worst setup, from ``rst_core_n`` to ``tl_in_ready`` through the bypass, goes from +18.477 to +18.364 ns at the slow corner.
 
 Checks of the change
@@ -1059,7 +1061,7 @@ Checks of the change
    * - behaviour at the ports
      - the link blocks' reset test drops ``rst_core_n`` at steps across the whole ``clk_tl`` period in mid-traffic and requires both outputs to hold until the next edge and fall just after it (``make check-link-reset``); its fault target runs it on 3.1's RTL and must see it fail; the link FIFO test, brought to the mended blocks by ``eco/tests_link_reset.patch``, runs on the patched RTL (``make eco-check-fifo``); the locked bench checks both outputs low at every ``clk_tl`` edge from 16 ns after the pin falls
    * - function
-     - ``make eco-equiv`` proves the ECO netlist equal to the patched RTL with ``scan_en`` low and both resets free; ``make eco-equiv-base`` proves it equal to 3.0's with ``scan_en`` and ``test_mode`` low and both reset pins high, since the proof pairs the synchronizers' data pins also while they are cleared
+     - ``make eco-equiv`` proves the ECO netlist equal to the patched RTL with ``scan_en`` low and both resets free; ``make eco-equiv-base`` proves it equal to 3.0's with ``scan_en`` and ``test_mode`` low and both reset pins high, since the proof pairs the synchronizers' data pins also while they are cleared. With both resets held the proof settles no difference: its fault target's planted NOR, and NORs tried at other NANDs, end with no answer, which fails the proof but shows no counterexample
    * - timing
      - sign-off at both grades in both modes; the link clears above (``make eco-timing``)
    * - metal-only and the rest
