@@ -250,6 +250,30 @@ $(ECO_CHECKS)/link_reset_fault/CAUGHT: $(REVISION31)/done $(LINK_RESET_FILES)
 	grep "^fifo: 0 passed, 8 failed" $(@D)/fifo.log
 	touch $@
 
+# TEST-MODE MUTANTS
+# The mutants that sign-off's draw on the patched RTL left alive in test-mode
+# logic, each in a copy of the patched RTL that the capture test then takes
+# as its reference. The fault target's one mutant changes a comment only, so
+# the capture test passes and the check must fail.
+CAPTURE_MUTANT_FILES = $(CAPTURE_FILES) tests/capture/mutants.sh tests/capture/mutants.txt
+
+.PHONY: eco-check-capture-mutants eco-check-capture-mutants-fault
+eco-check-capture-mutants: $(ECO_CHECKS)/capture_mutants/PASS
+eco-check-capture-mutants-fault: $(ECO_CHECKS)/capture_mutants_fault/CAUGHT
+
+$(ECO_CHECKS)/capture_mutants/PASS: $(ECO)/layout.done $(ECO_SRC)/done $(CAPTURE_MUTANT_FILES)
+	rm -rf $(@D) && mkdir -p $(@D)
+	bash tests/capture/mutants.sh $(ECO_NETLIST) $(ECO_CHAIN_LIST) $(ECO_SRC)/rtl $(@D)
+	touch $@
+
+$(ECO_CHECKS)/capture_mutants_fault/CAUGHT: $(ECO)/layout.done $(ECO_SRC)/done $(CAPTURE_MUTANT_FILES)
+	rm -rf $(@D) && mkdir -p $(@D)
+	echo "comment_only|blff_reset_sync.sv|s/  \/\/ asserted at once/  \/\/ asserted at once here/" > $(@D)/mutants.txt
+	! bash tests/capture/mutants.sh $(ECO_NETLIST) $(ECO_CHAIN_LIST) $(ECO_SRC)/rtl $(@D)/run $(@D)/mutants.txt > $(@D)/run.log 2>&1
+	grep "^mutant comment_only: SURVIVED" $(@D)/run.log
+	grep "^capture mutants: 0 caught, 1 survived" $(@D)/run.log
+	touch $@
+
 # FOUR-STATE RESET
 # The reset test on the ECO layout's netlist.
 .PHONY: eco-check-reset-x
@@ -404,7 +428,7 @@ ECO_CONFIGS = blff_eco32 blff_150_eco32
 ECO_OWN_CHECKS = eco-layout eco-synth eco-check-floorplan eco-check-floorplan-fault \
                  eco-equiv eco-equiv-base eco-equiv-base-fault \
                  check-scan-eco check-scan-eco-fault eco-check-capture eco-check-capture-fault eco-check-reset-x \
-                 check-link-reset check-link-reset-fault eco-check-fifo \
+                 check-link-reset check-link-reset-fault eco-check-fifo eco-check-capture-mutants eco-check-capture-mutants-fault \
                  eco-timing eco-compare $(addprefix eco-blff-,$(ECO_LAYOUT_CHECKS) $(GRADE_CHECKS) handoff)
 ECO_150_CHECKS = $(addprefix eco-blff_150-,$(GRADE_CHECKS) setup-margin setup-margin-fault handoff)
 ECO_SIGNOFF_TARGETS = $(call own_targets,blff_eco32,,$(ECO_OWN_CHECKS)); $(call own_targets,blff_150_eco32,,$(ECO_150_CHECKS));

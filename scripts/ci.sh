@@ -54,7 +54,7 @@ step eco_layout make eco-layout
 step eco_floorplan make eco-check-floorplan eco-check-floorplan-fault
 step eco_equiv_base make eco-equiv-base
 step scan_shift_eco make check-scan-eco check-scan-eco-fault
-step capture make eco-check-capture eco-check-capture-fault
+step capture make eco-check-capture eco-check-capture-fault eco-check-capture-mutants eco-check-capture-mutants-fault
 step link_reset make check-link-reset check-link-reset-fault eco-check-fifo
 
 # THE PROJECT'S OWN SIMULATIONS
