@@ -1064,5 +1064,7 @@ Checks of the change
      - ``make eco-equiv`` proves the ECO netlist equal to the patched RTL with ``scan_en`` low and both resets free; ``make eco-equiv-base`` proves it equal to 3.0's with ``scan_en`` and ``test_mode`` low and both reset pins high, since the proof pairs the synchronizers' data pins also while they are cleared. With both resets held the proof settles no difference: its fault target's planted NOR, and NORs tried at other NANDs, end with no answer, which fails the proof but shows no counterexample
    * - timing
      - sign-off at both grades in both modes; the link clears above (``make eco-timing``)
+   * - mutants
+     - sign-off's draw on the patched RTL; the one that holds the synchronizer's test-mode bypass in reset survives the bench, which holds ``test_mode`` low, and the capture test catches it with the mutated RTL as its reference (``make eco-check-capture-mutants``)
    * - metal-only and the rest
      - as for 3.1: the frozen check against the 3.0 DEF, the floorplan check with the connection table of both revisions, the shift, capture and four-state reset tests on the ECO netlist, and 3.0's own checks on the ECO layout
