@@ -3,13 +3,24 @@ Integration notes
 
 ``blff`` is delivered as one hard block with its GDS, a LEF abstract, the final netlist, and Liberty views, SPEF and the SDC of each mode at the slow, typical and fast corners, all written by ``make handoff`` into ``build/handoff``. These notes give what the chip level needs to place, connect and time it. The ports and their behaviour are specified in ``interface.rst``.
 
+Release 3.2
+-----------
+
+Release 3.2 is release 3.1 with a second metal-only change, of the link side's reset, at commit 1e291bf (``doc/release_notes.rst``). For the chip:
+
+* The outline, pins, LEF abstract and pin table are those of 3.0 and 3.1, so 3.2 takes 3.1's place as it stands. The GDS differs from 3.1's on Metal1 to Metal5 and Via1 to Via4 only.
+* The views to take are new: the GDS, DEF, hand-off netlist and SPEF in ``build/eco32/handoff``, and the timing views of the 137.5 MHz grade there and of the 150 MHz grade in ``build/eco32/handoff_150``. The tables of both grades are in ``doc/generated/eco32``.
+* A core reset alone reaches ``tl_in_ready`` and ``tl_out_valid`` just after the ``clk_tl`` edge that samples ``rst_core_n`` low, and they change only just after rising edges of ``clk_tl`` (``interface.rst``, Core reset). The host's flops that sample them no longer see them change inside their window. The sampling edge is the first after the pin falls, or the next one for a fall less than 1.94 ns before it at the slow corner, so the host sees both ports low at the second ``clk_tl`` edge after the fall, or at the third after such a late fall. A word or response taken at the sampling edge may be lost with the flush.
+* ``rst_tl_n`` still clears the link side at once. ``rst_core_n``'s new paths into the link side's synchronizers are bounded, with its others, by one ``clk_core`` period, and keep +1.181 ns of it at 150 MHz.
+* Functional timing and test mode are those of 3.1 (below). Release 3.1 is rebuilt, views included, from commit c0d0eea with ``make signoff``.
+
 Release 3.1
 -----------
 
 Release 3.1 is release 3.0's layout with a metal-only change of test mode, at commit c0d0eea (``doc/release_notes.rst``). For the chip:
 
 * The outline, pins, LEF abstract and pin table are those of 3.0, byte for byte, so 3.1 takes 3.0's place as it stands. The GDS differs on Metal1 to Metal5 and Via1 to Via4 only.
-* The views to take are new: the GDS, DEF, hand-off netlist and SPEF in ``build/eco31/handoff``, and the timing views of the 137.5 MHz grade there and of the 150 MHz grade in ``build/eco31/handoff_150``. The tables of both grades are in ``doc/generated/eco31``.
+* The views to take are new: the GDS, DEF, hand-off netlist and SPEF in ``build/eco31/handoff``, and the timing views of the 137.5 MHz grade there and of the 150 MHz grade in ``build/eco31/handoff_150``. The tables of both grades were in ``doc/generated/eco31`` at that commit.
 * Functional timing is 3.0's within a few ps. The setup margin at 150 MHz is +0.415 ns at the slow corner.
 * Test mode changes (``interface.rst``, Test mode). ``scan_en`` now opens every clock gate, in place of ``test_mode``: in capture a gate passes its edge only if its functional enable is high, so the chip's test patterns must be generated with the gates' enables, as ATPG does for gated clocks. ``test_mode`` keeps the reset synchronizers' bypass and the ``scan_out`` gating.
 * Every SRAM memory enable is low while ``scan_en`` is high, so shifting does not access the macros. In capture they follow the loaded registers and may be read or written at the chains' address. The registers that take SRAM read data at the capture edge see the data of the macro's last read before shifting, and patterns must treat them as unknown unless they know that read.
@@ -52,7 +63,7 @@ Release 2.0 is a new layout of release 1.1's function, made to draw less power (
 * Every input's own antenna ratio is at most 175.7 of 200 (``scan_in[6]``), so no input needs a diode on the chip's side. Four antenna diodes sit inside the block, three of them on the inputs ``scan_in[0]``, ``scan_in[2]`` and ``test_mode`` (run signoff-9).
 * The power table below is taken over the workload's measured passes, as 2.0's power goal is.
 
-Where the sections below quote a run of 1.0 or 1.1 (signoff-3, handoff-2 and earlier), the figure is that layout's. The tables included below from ``doc/generated/eco31`` are those of 3.1 at 137.5 MHz, and those of ``doc/generated/eco31/blff_150`` 3.1's at 150 MHz, from the hand-off of run signoff-12. ``doc/generated`` and ``doc/generated/blff_150`` keep 3.0's.
+Where the sections below quote a run of 1.0 or 1.1 (signoff-3, handoff-2 and earlier), the figure is that layout's. The tables included below from ``doc/generated/eco32`` are those of 3.2 at 137.5 MHz, and those of ``doc/generated/eco32/blff_150`` 3.2's at 150 MHz, from the hand-off of run signoff-13. ``doc/generated`` and ``doc/generated/blff_150`` keep 3.0's.
 
 Placement and abutment
 ----------------------
@@ -120,13 +131,13 @@ The chip balances its clock tree against the delay from each clock pin of the bl
 
 We read each corner in a timing session of its own, with only that corner's Liberty and sign-off's extracted parasitics loaded, because two corners in one session mix their latencies. The constraints are those that the timing models are written from. They have no driving cell, no on-chip variation derate and no source latency, so the clock pin sees an ideal edge, and the chip adds its own driver, slew and derates as it does to the models.
 
-.. include:: generated/eco31/clock_insertion.rst
+.. include:: generated/eco32/clock_insertion.rst
 
 The SRAMs are tapped near the root of ``clk_core`` and see the edge earlier than the mean register, by about 1.03 ns at the slow corner and 0.66 ns at the typical one in the flow's report after the clock tree (run signoff-11); the table gives each corner's means. The plan's target for this offset is 1.0 ns at the slow corner.
 
 The block's own constraints drive each clock pin from a ``sg13g2_buf_4``. With that driver every arrival is later than in the table, by 0.112 ns (``clk_core``) and 0.119 ns (``clk_tl``) at the slow corner and by 0.033 and 0.035 ns at the fast corner. The means are then 1.906 and 1.029 ns at the slow corner and 0.838 and 0.443 ns at the fast one, which are sign-off's mean clock arrivals on release 1.0's layout in run signoff-3. The driver's share was not measured again on 2.0.
 
-``make handoff`` writes the table again into ``build/handoff/blff_clock_insertion.csv`` on every layout, and ``make handoff-doc`` copies it here (for 3.1, ``make eco-blff-handoff-doc``). The figures above come from 3.1's hand-off in run signoff-12, and the clock tree is the same in both grades and in 3.0. The 488 output registers are clocked about 0.2 ns after the others, and the table's means include them.
+``make handoff`` writes the table again into ``build/handoff/blff_clock_insertion.csv`` on every layout, and ``make handoff-doc`` copies it here (for the revision, ``make eco-blff-handoff-doc``). The figures above come from 3.2's hand-off in run signoff-13, and the clock tree is the same in both grades and in 3.0. The 488 output registers are clocked about 0.2 ns after the others, and the table's means include them.
 
 Power
 -----
@@ -135,7 +146,7 @@ The static drop limit of 2% per rail is this block's whole share. A chip that ad
 
 Sign-off's power check runs the testbench's sustained workload (``test=workload``, seed 1, 471.2 us) on the final netlist, with extracted parasitics, at the typical corner (1.2 V, 25 C) and with both clocks at their functional frequency. The workload keeps every cavity correcting and refitting, with a pattern word every interval, a residual every pass and a toggling probe bus. From release 2.0 the figure is averaged over the workload's measured passes (93.27 to 463.75 us), which leaves out reset, kernel preload and warm-up. Over the whole run the same layout draws less, 57.3 mW (``make check-whole-run-power``).
 
-.. include:: generated/eco31/power.rst
+.. include:: generated/eco32/power.rst
 
 Internal, switching and leakage power add up to the total, and so do the SRAM, clock, register and logic rows. The activity comes from a simulation without cell delays, so glitch power is left out. Only the typical corner was run, and no figure exists for the slow or fast corner.
 
@@ -144,7 +155,7 @@ Supplies
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V. ``VDD`` feeds the standard cells and both supplies of every SRAM (``VDD!`` and ``VDDARRAY!``), which are joined to it inside the block, so the chip has no separate array supply to route. The SRAMs' Liberty gives one power figure for each macro, so the split between periphery and array is not known.
 
-.. include:: generated/eco31/supply_current.rst
+.. include:: generated/eco32/supply_current.rst
 
 The current of each net is the workload power divided by the supply. The current per stripe is the sum over the vias from Metal5 into each TopMetal1 pin stripe in sign-off's static drop analysis, which feeds each net over the full length of all its pin stripes. The stripes carry the whole current within 1%, or the table is not written. The drop is the worst static drop inside the block at that current.
 
@@ -153,18 +164,18 @@ Supply pins
 
 The supply pins are the TopMetal1 straps of the block's grid, 4 um wide and upright, across the whole core. ``VDD`` and ``VSS`` alternate at 25.2 um. One more ``VDD`` stripe at x = 19.7 um stands off the pitch, in two pieces (y from 316.89 to 612.99 um and from 951.93 to 1100.20 um). The chip joins every stripe from its TopMetal2 grid, since the drop above assumes each stripe fed along its whole length.
 
-.. include:: generated/eco31/supply_pins.rst
+.. include:: generated/eco32/supply_pins.rst
 
-``make handoff`` writes both tables again into ``build/handoff`` (``blff_supply_current.csv`` and ``blff_supply_pins.csv``) on every layout, with a power and drop run of sign-off of its own in ``build/handoff-power``. The figures above come from 3.1's hand-off in run signoff-12 at 137.5 MHz. With ``GRADE=blff_150`` the same tables of the 150 MHz grade go into ``build/handoff_150``, from a run of its own in ``build/handoff-power_150``.
+``make handoff`` writes both tables again into ``build/handoff`` (``blff_supply_current.csv`` and ``blff_supply_pins.csv``) on every layout, with a power and drop run of sign-off of its own in ``build/handoff-power``. The figures above come from 3.2's hand-off in run signoff-13 at 137.5 MHz. With ``GRADE=blff_150`` the same tables of the 150 MHz grade go into ``build/handoff_150``, from a run of its own in ``build/handoff-power_150``.
 
 150 MHz grade
 -------------
 
 The 150 MHz grade runs the same workload with ``clk_core`` at 6.6667 ns, so its power is taken over that run's measured passes (92.34 to 431.94 us). Over the whole run it draws 61.5 mW (``make GRADE=blff_150 whole-run-power``). Its clock insertion delays equal those of the table above, and its power and supply current are:
 
-.. include:: generated/eco31/blff_150/power.rst
+.. include:: generated/eco32/blff_150/power.rst
 
-.. include:: generated/eco31/blff_150/supply_current.rst
+.. include:: generated/eco32/blff_150/supply_current.rst
 
 Fill
 ----
@@ -192,7 +203,7 @@ The chip brings the block up as follows.
 
 Each reset can later be asserted alone, for at least 128 ns with both clocks running. A core reset returns every setting to its reset value and flushes both link FIFOs but keeps the kernels, so the host writes the settings again. A link reset leaves the core running, and words in flight in either direction can be lost, so the host reads back or sends again what it cannot confirm. The interface specification gives the exact edges of both.
 
-Each step is checked against the RTL as follows. ``rst_core_n`` is sampled by three flops without reset (``blff_core_reset_sync``), so the core enters and leaves reset on a clock edge. ``rst_tl_n`` is asserted asynchronously and released by two flops (``blff_reset_sync``). Each FIFO side is reset by the AND of both pins through its own domain's synchronizer (``blff_link_in`` and ``blff_link_out``), which is why either reset flushes both FIFOs and why both clocks must run. The kernels sit in SRAMs with no reset, and the enables are core registers with a reset value of 0.
+Each step is checked against the RTL as follows. ``rst_core_n`` is sampled by three flops without reset (``blff_core_reset_sync``), so the core enters and leaves reset on a clock edge. ``rst_tl_n`` is asserted asynchronously and released by two flops (``blff_reset_sync``). Each FIFO side is reset by the AND of both pins through its own domain's synchronizer (``blff_link_in`` and ``blff_link_out``), which is why either reset flushes both FIFOs and why both clocks must run. From release 3.2 the link side's synchronizer is cleared at once by ``rst_tl_n`` alone and samples the AND on ``clk_tl`` (``eco/rtl_link_reset.patch``). The kernels sit in SRAMs with no reset, and the enables are core registers with a reset value of 0.
 
 .. list-table::
    :header-rows: 1

@@ -1068,3 +1068,8 @@ Checks of the change
      - sign-off's draw on the patched RTL; the one that holds the synchronizer's test-mode bypass in reset survives the bench, which holds ``test_mode`` low, and the capture test catches it with the mutated RTL as its reference (``make eco-check-capture-mutants``)
    * - metal-only and the rest
      - as for 3.1: the frozen check against the 3.0 DEF, the floorplan check with the connection table of both revisions, the shift, capture and four-state reset tests on the ECO netlist, and 3.0's own checks on the ECO layout
+
+Outcome
+~~~~~~~
+
+The stage as committed is the one that this section derives. ``make signoff`` in a clean clone of commit 1e291bf built it byte for byte as the working build had, and every own check of both layouts at both grades passed. Its sign-off runs were cut short to fit the session, and 3.2's two configurations were run by hand in the same build (run signoff-13). The 150 MHz configuration ends SIGNOFF PASS with its release run, the setup goal met at +0.415 ns, and the 137.5 MHz one SIGNOFF OPEN on 2.0's power goal alone, at 67.99 mW, so 3.2 replaces 3.1 at both grades. The frozen check kept every base layer, the placement and the clock tree, the bench passed on the patched RTL and its netlists, and the faults check saw the asynchronous link reset fail the link blocks' reset test. Timing, power and every other figure of sign-off are 3.1's within a few ps and 0.002 mW, since the change touches four flops' inputs. No fallback with added cells was needed.

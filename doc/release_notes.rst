@@ -1,6 +1,17 @@
 Release notes
 =============
 
+Release 3.2
+-----------
+
+Release 3.2 is release 3.0's layout with two metal-only changes made in one ECO stage, at commit 1e291bf (``doc/plan.rst``, Revisions 3.1 and 3.2): 3.1's change of test mode, and a change of the link side's reset. A core reset alone no longer drops ``tl_in_ready`` and ``tl_out_valid`` at any point of a ``clk_tl`` cycle. The link side's synchronizer now samples the reset pins on ``clk_tl``, so both ports fall just after the ``clk_tl`` edge that samples ``rst_core_n`` low, and change only just after rising edges. The link reset still clears the link side at once. The ECO connects 2 spare buffers and 2 spare muxes with their 2 tie cells and moves 8 pins of the link side's four synchronizer flops, on top of 3.1's change, and no cell is added, removed, moved or resized (run eco-4). The RTL change is the patch ``eco/rtl_link_reset.patch``, after ``eco/rtl.patch``, and ``make`` at this commit still builds 3.0.
+
+It replaces 3.1 at both grades, since neither grade's verdict is worse (run signoff-13): SIGNOFF PASS at 150 MHz with its release run and the setup goal (+0.415 ns, as 3.1), and SIGNOFF OPEN at 137.5 MHz on 2.0's power goal alone, at 67.99 mW (3.1: 67.99 mW). In the layout a fall of ``rst_core_n`` less than 1.94 ns before a ``clk_tl`` edge at the slow corner is taken one edge later, so both link ports are low at every edge from 17.94 ns after the fall rather than from 16 ns (``doc/plan.rst``, Revision 3.2).
+
+For the chip, ``doc/integration.rst`` (Release 3.2) gives what differs from 3.1: the same outline, pins, LEF abstract and pin table, a new GDS, netlist and SPEF, new timing views of both grades, and the link ports' behaviour under a core reset.
+
+To build and sign off revision 3.1 again, check out commit c0d0eea with the lock folder beside it and run ``make signoff SIGNOFF_ARGS=--record``; its layouts, views and verdicts are those of run signoff-12. At commit 1e291bf, ``make signoff`` builds the same 3.0 layout byte for byte and signs off its two configurations beside 3.2's.
+
 Release 3.1
 -----------
 

@@ -41,6 +41,20 @@ blff_150_eco31,setup_slack_ns,0.414877
 blff_150_eco31,synth_cells,29036
 blff_150_eco31,timed_endpoints,33611
 blff_150_eco31,wire_length_um,3.19487e+06
+blff_150_eco32,bench_cavity_ksps,586
+blff_150_eco32,cell_area_um2,619734
+blff_150_eco32,core_area_um2,2.37393e+06
+blff_150_eco32,die_area_um2,2.44579e+06
+blff_150_eco32,excepted_endpoints,18520
+blff_150_eco32,exceptions,12
+blff_150_eco32,hold_slack_ns,0.089937
+blff_150_eco32,max_delays_ns,62.6667
+blff_150_eco32,period_ns,6.6667
+blff_150_eco32,power_mw,74.0282
+blff_150_eco32,setup_slack_ns,0.414881
+blff_150_eco32,synth_cells,29107
+blff_150_eco32,timed_endpoints,33615
+blff_150_eco32,wire_length_um,3.19653e+06
 blff_eco31,bench_cavity_ksps,537.2
 blff_eco31,cell_area_um2,619734
 blff_eco31,core_area_um2,2.37393e+06
@@ -55,3 +69,17 @@ blff_eco31,setup_slack_ns,1.02088
 blff_eco31,synth_cells,29036
 blff_eco31,timed_endpoints,33611
 blff_eco31,wire_length_um,3.19487e+06
+blff_eco32,bench_cavity_ksps,537.2
+blff_eco32,cell_area_um2,619734
+blff_eco32,core_area_um2,2.37393e+06
+blff_eco32,die_area_um2,2.44579e+06
+blff_eco32,excepted_endpoints,18520
+blff_eco32,exceptions,12
+blff_eco32,hold_slack_ns,0.089937
+blff_eco32,max_delays_ns,63.2727
+blff_eco32,period_ns,7.2727
+blff_eco32,power_mw,67.992
+blff_eco32,setup_slack_ns,1.02088
+blff_eco32,synth_cells,29107
+blff_eco32,timed_endpoints,33615
+blff_eco32,wire_length_um,3.19653e+06
