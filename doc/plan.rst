@@ -1072,4 +1072,4 @@ Checks of the change
 Outcome
 ~~~~~~~
 
-The stage as committed is the one that this section derives. ``make signoff`` in a clean clone of commit 1e291bf built it byte for byte as the working build had, and every own check of both layouts at both grades passed. Its sign-off runs were cut short to fit the session, and 3.2's two configurations were run by hand in the same build (run signoff-13). The 150 MHz configuration ends SIGNOFF PASS with its release run, the setup goal met at +0.415 ns, and the 137.5 MHz one SIGNOFF OPEN on 2.0's power goal alone, at 67.99 mW, so 3.2 replaces 3.1 at both grades. The frozen check kept every base layer, the placement and the clock tree, the bench passed on the patched RTL and its netlists, and the faults check saw the asynchronous link reset fail the link blocks' reset test. Timing, power and every other figure of sign-off are 3.1's within a few ps and 0.002 mW, since the change touches four flops' inputs. No fallback with added cells was needed.
+The stage as committed is the one that this section derives. ``make signoff`` in a clean clone of commit 1e291bf built it byte for byte as the working build had, and every own check of both layouts at both grades passed. Its sign-off runs were cut short to save time, and 3.2's two configurations were run by hand in the same build (run signoff-13). The 150 MHz configuration ends SIGNOFF PASS with its release run, the setup goal met at +0.415 ns, and the 137.5 MHz one SIGNOFF OPEN on 2.0's power goal alone, at 67.99 mW, so 3.2 replaces 3.1 at both grades. The frozen check kept every base layer, the placement and the clock tree, the bench passed on the patched RTL and its netlists, and the faults check saw the asynchronous link reset fail the link blocks' reset test. Timing, power and every other figure of sign-off are 3.1's within a few ps and 0.002 mW, since the change touches four flops' inputs. No fallback with added cells was needed.

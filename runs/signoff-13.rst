@@ -1,7 +1,7 @@
 signoff-13: revision 3.2, the link side's reset at a clk_tl edge
 =================================================================
 
-Run signoff-13 is ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit 1e291bf, with an empty build folder and the lock folder beside it. The target built release 3.0 from the RTL, ran its own checks at both grades with their fault targets and wrote its hand-off views, applied the ECO of revisions 3.1 and 3.2 and ran the revision's own checks and 3.0's again on the ECO layout at both grades with its hand-off views. Every own target passed, in 59 minutes. The target then started the sign-off command's full runs of 3.0's two configurations, and these were stopped after 16 minutes, since all eight runs would not have ended inside the session. The full runs of 3.2's two configurations, with ``--record``, and then their release runs were run in the same build, two side by side on seven threads each, with the commands that the target runs::
+Run signoff-13 is ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit 1e291bf, with an empty build folder and the lock folder beside it. The target built release 3.0 from the RTL, ran its own checks at both grades with their fault targets and wrote its hand-off views, applied the ECO of revisions 3.1 and 3.2 and ran the revision's own checks and 3.0's again on the ECO layout at both grades with its hand-off views. Every own target passed, in 59 minutes. The target then started the sign-off command's full runs of 3.0's two configurations, and these were stopped after 16 minutes, since all eight runs would have taken over an hour more. The full runs of 3.2's two configurations, with ``--record``, and then their release runs were run in the same build, two side by side on seven threads each, with the commands that the target runs::
 
    signoff run signoff/blff_eco32.toml -j 7 --record --out build/signoff/blff_eco32
    signoff run signoff/blff_150_eco32.toml -j 7 --record --out build/signoff/blff_150_eco32

@@ -16,7 +16,7 @@ Revision 3.2 adds a second change to the same layout: the spare buffers and muxe
 - 3.1's change of test mode: every one of the 108 clock gates takes its test enable from `scan_en` instead of `test_mode`, so that capture patterns see the gates' enable logic, and the 15 memory enables of the eight SRAMs are held low while `scan_en` is high, so that shifting never reads or writes them (`eco/rtl.patch`, `flow/eco_test_enables.tcl`, run eco-3);
 - 3.2's change of the link side's reset: a core reset alone used to drop `tl_in_ready` and `tl_out_valid` at any point of a `clk_tl` cycle, where the host may be sampling them. The link side's synchronizer now samples the reset pins on `clk_tl`, so both ports fall just after the `clk_tl` edge that samples `rst_core_n` low and change only just after rising edges. `rst_tl_n` still clears the link side at once (`eco/rtl_link_reset.patch`, `flow/eco_link_reset.tcl`, run eco-4).
 
-The frozen sources still build 3.0. The two stages reconnect pins and connect 42 spare and tie cells, with no cell added, removed, moved or resized. `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit 1e291bf rebuilt 3.0 from the RTL, applied the ECO, ran the own checks of both layouts at both grades with their fault targets, every one of which passed, and wrote the hand-off views of both. To fit the session its sign-off runs were cut short: the runs of 3.0's two configurations were stopped, and the full and release runs of 3.2's two were run in the same build with the target's own commands (run signoff-13). 3.0's configurations were last run at commit c0d0eea (run signoff-12), on the same 3.0 layout, byte for byte; at this commit they differ only in the reason text of one crossing waiver.
+The frozen sources still build 3.0. The two stages reconnect pins and connect 42 spare and tie cells, with no cell added, removed, moved or resized. `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit 1e291bf rebuilt 3.0 from the RTL, applied the ECO, ran the own checks of both layouts at both grades with their fault targets, every one of which passed, and wrote the hand-off views of both. To save time its sign-off runs were cut short: the runs of 3.0's two configurations were stopped, and the full and release runs of 3.2's two were run in the same build with the target's own commands (run signoff-13). 3.0's configurations were last run at commit c0d0eea (run signoff-12), on the same 3.0 layout, byte for byte; at this commit they differ only in the reason text of one crossing waiver.
 
 | Configuration | Full run | Release run |
 |---|---|---|
