@@ -10,7 +10,7 @@ Release 3.2 is release 3.1 with a second metal-only change, of the link side's r
 
 * The outline, pins, LEF abstract and pin table are those of 3.0 and 3.1, so 3.2 takes 3.1's place as it stands. The GDS differs from 3.1's on Metal1 to Metal5 and Via1 to Via4 only.
 * The views to take are new: the GDS, DEF, hand-off netlist and SPEF in ``build/eco32/handoff``, and the timing views of the 137.5 MHz grade there and of the 150 MHz grade in ``build/eco32/handoff_150``. The tables of both grades are in ``doc/generated/eco32``.
-* A core reset alone reaches ``tl_in_ready`` and ``tl_out_valid`` just after the ``clk_tl`` edge that samples ``rst_core_n`` low, and they change only just after rising edges of ``clk_tl`` (``interface.rst``, Core reset). The host's flops that sample them no longer see them change inside their window. The sampling edge is the first after the pin falls, or the next one for a fall less than 1.94 ns before it at the slow corner, so the host sees both ports low at the second ``clk_tl`` edge after the fall, or at the third after such a late fall. A word or response taken at the sampling edge may be lost with the flush.
+* A core reset alone reaches ``tl_in_ready`` and ``tl_out_valid`` just after the ``clk_tl`` edge that samples ``rst_core_n`` low, and they change only just after rising edges of ``clk_tl`` (``interface.rst``, Core reset). The host's flops that sample them no longer see them change inside their window. The sampling edge is the first after the pin falls, or the next one for a fall less than 1.94 ns before it at the slow corner, so the host sees both ports low at the second ``clk_tl`` edge after the fall, or at the third after such a late fall. A word taken at the sampling edge may be lost with the flush. A response taken there is delivered.
 * ``rst_tl_n`` still clears the link side at once. ``rst_core_n``'s new paths into the link side's synchronizers are bounded, with its others, by one ``clk_core`` period, and keep +1.181 ns of it at 150 MHz.
 * Functional timing and test mode are those of 3.1 (below). Release 3.1 is rebuilt, views included, from commit c0d0eea with ``make signoff``.
 

@@ -29,7 +29,7 @@ The target itself was stopped, so it gave no exit status at this commit; with 3.
 
 The change meets the rule that the ports change only just after `clk_tl` edges, but two points of it stay open (`doc/design_review.rst`, rows N1, N3 and N5):
 - in the layout, a fall of `rst_core_n` less than 1.94 ns before a `clk_tl` edge (slow corner, 0.61 ns fast) is taken one edge later, so the bench's rule that both ports are low at every `clk_tl` edge from 16 ns after the fall holds from 17.94 ns; the bench's simulations have no delays and pass, and no timed simulation was run;
-- the word or response taken at the sampling edge may be lost with the flush, and the core can already be in reset at that edge; stage 2 of the synchronizer is the one flop that samples the pins on assertion and it drives the link side's clears, so a metastable sample could put a runt on the clear tree, for which no MTBF figure was made.
+- a word taken at the sampling edge may be lost with the flush, and the core can already be in reset at that edge (a response taken there is delivered); stage 2 of the synchronizer is the one flop that samples the pins on assertion and it drives the link side's clears, so a metastable sample could put a runt on the clear tree, for which no MTBF figure was made.
 
 Run signoff-11, the clean `make signoff` of 3.0, reported that every own check of both grades passed. One had not: `make GRADE=blff_150 setup-margin` failed on an empty list of endpoints that its script took for a missing report, and the power goal's verdict set the target's status as well. The script is mended (`make setup-margin-fault`), and `make signoff` now names every own target that failed, by grade, beside the verdicts.
 
