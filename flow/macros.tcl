@@ -2,9 +2,9 @@
 # The six kernels stand in two columns of three, lanes 0 to 2 on the west and
 # 3 to 5 on the east, each with its pin edge towards its lane. The top kernel
 # faces down and the middle one up, so their two lanes share the channel
-# between them; the middle and bottom kernels stand back to back with no
-# channel, and the bottom one faces down onto its own lane. The history lies
-# in the south band under the spine, facing up into it, and the lookahead
+# between them; the middle and bottom kernels stand back to back, one row
+# height apart, and the bottom one faces down onto its own lane. The history
+# lies in the south band under the spine, facing up into it, and the lookahead
 # faces up in the spine, towards the link logic on the north edge. An edge
 # column on each side keeps the pass-through flip-flops clear of the kernels.
 set block [ord::get_db_block]
@@ -63,6 +63,15 @@ set kernel_height [expr {[[[lindex $kernels 0] getMaster] getHeight] / double($d
 set history_height [expr {[[$history getMaster] getHeight] / double($dbu)}]
 set column_bottom [expr {$core_bottom + $history_height + $halo_y}]
 set strip [expr {($core_top - $column_bottom - 3 * $kernel_height) / 3.0}]
+# The kit's SRAM draws its NWell up to its top edge and its Metal2 to within
+# 0.03 um of it, so two of them meeting top edge to top edge break the NWell
+# notch and Metal2 spacing rules (NW.b, M2.b). The bottom kernel of each
+# column therefore stands one row height below the middle one, which keeps
+# their NWells further apart than NWells on different nets may be (NW.b1,
+# 1.80 um). The gap comes out of the lane strip under the bottom kernel; the
+# middle kernels and the upper lane channels stay where they were (run
+# floorplan-1).
+set kernel_gap $row_height
 puts [format "Macros: lane strips %.2f um high, spine %.2f um wide" $strip \
   [expr {$core_right - $core_left - 2 * ($edge_column + $kernel_width + 2 * $halo_x)}]]
 
@@ -73,7 +82,7 @@ set columns [list [snap_x [expr {$core_left + $edge_column + $halo_x}]] \
 foreach x $columns first {0 3} {
   place [lindex $kernels $first] $x $top_y R0
   place [lindex $kernels [expr {$first + 1}]] $x $back_y MX
-  place [lindex $kernels [expr {$first + 2}]] $x [expr {$back_y - $kernel_height}] R0
+  place [lindex $kernels [expr {$first + 2}]] $x [expr {$back_y - $kernel_height - $kernel_gap}] R0
 }
 
 # SPINE AND SOUTH BAND

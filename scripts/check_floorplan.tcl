@@ -121,9 +121,13 @@ if {[lsort -integer [dict keys $kernels]] ne {0 1 2 3 4 5} || $history eq "" || 
       fault "[$inst getName] stands in the wrong column"
     }
   }
+  # The back-to-back kernels stand one row height apart (flow/macros.tcl):
+  # the kit's SRAM draws NWell and Metal2 at its top edge.
+  set row_height [[[ord::get_db] findMaster sg13g2_sdfrbpq_1] getHeight]
   foreach {upper lower} {1 2 4 5} {
-    if {[[[dict get $kernels $upper] getBBox] yMin] != [[[dict get $kernels $lower] getBBox] yMax]} {
-      fault "kernels $upper and $lower do not stand back to back"
+    set gap [expr {[[[dict get $kernels $upper] getBBox] yMin] - [[[dict get $kernels $lower] getBBox] yMax]}]
+    if {$gap != $row_height} {
+      fault "kernels $upper and $lower stand [um $gap] um apart, not one row height ([um $row_height] um)"
     }
   }
   foreach {inst orientation} [list $history MX $lookahead MX] {
