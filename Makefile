@@ -377,6 +377,55 @@ check-output-registers-fault: build/flow/finish.done scripts/check_output_regist
 	  $(PNR_EXE) -exit scripts/check_output_registers.tcl > $(OUTPUT_REGISTERS)/fault/check.log 2>&1
 	grep 'stands .* um from cor_out_valid\[0\]' $(OUTPUT_REGISTERS)/fault/check.log
 
+# DRC AROUND THE MACROS
+# Sign-off's DRC takes the kit's SRAM macros as black boxes, so it never sees
+# a macro's own shapes beside another macro's or beside the block's cells and
+# wires. This check cuts a window round each macro, its outline grown by
+# MACRO_DRC_MARGIN um, out of the final GDS (the macro and every cell and
+# wire that touches the window or 10 um of context round it, each whole:
+# scripts/macro_windows.py), runs the kit's main and extra rule decks on it,
+# and fails on every marker in the window that the kit's macro does not have
+# alone (scripts/macro_markers.py). The decks' runs on the kit's macros
+# alone, each in R0 and in MX 100 um apart (scripts/sram_pair.py), are made
+# once, under MACRO_DRC_KIT. Each window's decks run on one thread,
+# MACRO_DRC_THREADS runs at a time. The fault target stands two kernel SRAMs
+# back to back with no gap, as releases 3.0 to 3.2 did, and must see NWell
+# notch and Metal2 spacing markers where they meet.
+MACRO_DRC = $(LAYOUT_OUT)/macro_drc
+MACRO_DRC_KIT = build/macro_drc_kit
+MACRO_DRC_MARGIN = 12
+MACRO_DRC_THREADS = 8
+KIT_DRC = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+KIT_SRAM_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds
+SRAM_MASTERS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+# six kernels, the history and the lookahead
+SRAM_INSTANCES = kernel0 kernel1 kernel2 kernel3 kernel4 kernel5 history lookahead
+MACRO_DRC_FILES = scripts/macro_drc.sh scripts/macro_windows.py scripts/macro_markers.py scripts/sram_pair.py
+MACRO_DRC_KIT_REPORTS = $(foreach master,$(SRAM_MASTERS),$(MACRO_DRC_KIT)/$(master).main.lyrdb $(MACRO_DRC_KIT)/$(master).extra.lyrdb)
+KIT_DECKS = $(KIT_DRC)/ihp-sg13g2.drc $(KIT_DRC)/rule_decks/sg13g2_maximal.drc
+
+$(MACRO_DRC_KIT)/%.main.lyrdb $(MACRO_DRC_KIT)/%.extra.lyrdb: $(KIT_SRAM_GDS)/%.gds $(KIT_DECKS) scripts/macro_drc.sh scripts/sram_pair.py
+	bash scripts/macro_drc.sh --kit $< $(MACRO_DRC_KIT) $(MACRO_DRC_THREADS)
+
+.PHONY: check-macro-drc check-macro-drc-fault
+check-macro-drc: $(MACRO_DRC)/PASS
+check-macro-drc-fault: build/macro_drc_fault/CAUGHT
+
+$(MACRO_DRC)/PASS: $(LAYOUT_DONE) $(MACRO_DRC_FILES) $(MACRO_DRC_KIT_REPORTS) $(KIT_DECKS)
+	bash scripts/macro_drc.sh $(FINAL_DIR)/blff.gds $(MACRO_DRC)/run $(MACRO_DRC_KIT) $(MACRO_DRC_MARGIN) $(MACRO_DRC_THREADS)
+	grep -q '^Macro windows: $(words $(SRAM_INSTANCES)) windows' $(MACRO_DRC)/run/windows.log \
+	  || { echo "the block should have $(words $(SRAM_INSTANCES)) SRAM macros"; exit 1; }
+	touch $@
+
+KERNEL_MASTER = RM_IHPSG13_2P_256x32_c2_bm_bist
+build/macro_drc_fault/CAUGHT: $(MACRO_DRC_FILES) $(MACRO_DRC_KIT)/$(KERNEL_MASTER).main.lyrdb $(KIT_DECKS)
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/sram_pair.py $(KIT_SRAM_GDS)/$(KERNEL_MASTER).gds $(@D)/abutted.gds 0
+	! bash scripts/macro_drc.sh $(@D)/abutted.gds $(@D)/run $(MACRO_DRC_KIT) $(MACRO_DRC_MARGIN) $(MACRO_DRC_THREADS)
+	grep -E '^  FAULT +NW\.b ' $(@D)/run/verdict.log
+	grep -E '^  FAULT +M2\.b ' $(@D)/run/verdict.log
+	touch $@
+
 equiv-final: build/equiv_final/PASS
 
 build/flow/final_no_scan_out.v: build/flow/finish.done
@@ -1055,9 +1104,9 @@ $(WHOLE_RUN)/fault/CAUGHT: $(WHOLE_RUN)/PASS
 # shared layout (floorplan, slices, scan, four-state reset, equivalence,
 # abstract, pins kept, input antenna, spares) are not repeated for another
 # grade. The ECO stage of revisions 3.1 and 3.2 then changes the layout, and
-# the revision's own checks and 3.0's run again on the ECO layout at both
-# grades, with its hand-off views (revision.mk). The sign-off command's runs follow, two side by side,
-# on all four configurations. The last lines name every own target that
+# the revision's own checks and the base layout's run again on the ECO layout
+# at both grades, with its hand-off views (revision.mk). The sign-off
+# command's runs follow, all four configurations side by side. The last lines name every own target that
 # failed, by grade, and give each configuration's verdict, and the target
 # fails unless every own target passed and every run ends SIGNOFF PASS.
 #
@@ -1067,13 +1116,15 @@ $(WHOLE_RUN)/fault/CAUGHT: $(WHOLE_RUN)/PASS
 # DRC rules, which the first run holds.
 SIGNOFF_OUT = build/signoff
 SIGNOFF_ARGS =
-# Two runs go side by side on seven threads each. The record holds each
-# configuration's rows under its name.
-SIGNOFF_SIDE_BY_SIDE = 2
-SIGNOFF_THREADS = 7
+# Four runs go side by side on three threads each, since most of a run's time
+# is the kit's DRC rules on one core. The record holds each configuration's
+# rows under its name.
+SIGNOFF_SIDE_BY_SIDE = 4
+SIGNOFF_THREADS = 3
 GRADE_CHECKS = check-reset-paths check-reset-paths-fault reset-classes reset-classes-fault \
                check-handoff-models check-handoff-models-fault power-window whole-run-power valid-clears
-OWN_CHECKS = check-floorplan-final check-slices-final check-output-registers check-output-registers-fault equiv-final check-scan-final check-reset-x check-reset-x-final \
+OWN_CHECKS = check-floorplan-final check-slices-final check-output-registers check-output-registers-fault check-macro-drc check-macro-drc-fault \
+             equiv-final check-scan-final check-reset-x check-reset-x-final \
              check-exceptions check-exceptions-fault check-lef check-lef-fault check-handoff-netlist-fault \
              check-flag-mutants check-flag-mutants-fault check-reset-mutants check-reset-mutants-fault check-model check-model-fault \
              check-input-antenna check-input-antenna-fault check-pins-kept check-pins-kept-fault \

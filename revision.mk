@@ -137,7 +137,7 @@ eco-blff_150-%: $(ECO)/layout.done $(ECO)/synth/blff.v
 # The layout's own checks and views, less those of the RTL and the bench,
 # which sign-off's function checks run on the patched RTL, and less the
 # floorplan check, which the revision adapts (eco-check-floorplan).
-ECO_LAYOUT_CHECKS = check-slices-final check-output-registers check-output-registers-fault \
+ECO_LAYOUT_CHECKS = check-slices-final check-output-registers check-output-registers-fault check-macro-drc \
                     check-exceptions check-exceptions-fault check-lef check-lef-fault check-handoff-netlist-fault \
                     check-input-antenna check-input-antenna-fault check-pins-kept check-pins-kept-fault \
                     check-whole-run-power check-whole-run-power-fault

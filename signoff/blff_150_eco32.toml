@@ -1,7 +1,7 @@
-# REVISION 3.2 AT 150 MHZ
-# As signoff/blff_150.toml, on the ECO layout of revision 3.2
-# (signoff/blff_eco32_layout.toml) and the patched RTL, with every goal of
-# that grade.
+# REVISION 3.3 AT 150 MHZ
+# As signoff/blff_150.toml, on the ECO layout, which holds the changes of
+# revisions 3.1 and 3.2 (signoff/blff_eco32_layout.toml), and the patched
+# RTL, with every goal of that grade.
 include = ["signoff/blff_150.limits.toml", "signoff/blff_eco32_layout.toml"]
 design = "build/eco32/design_150.json"
 
@@ -25,7 +25,7 @@ workload = "test=workload,seed=1"
 from_ns = 92337.096
 to_ns = 431939.799
 
-# Release 3.0 is built for this grade and keeps 0.1 ns of setup margin at the
+# The layout is built for this grade and keeps 0.1 ns of setup margin at the
 # slow corner.
 [[goal]]
 figure = "setup_slack_ns"

@@ -1,7 +1,7 @@
-# REVISION 3.2 AT 137.5 MHZ
-# As signoff/blff.toml, on the ECO layout of revision 3.2
-# (signoff/blff_eco32_layout.toml) and the patched RTL, with every goal of
-# that grade.
+# REVISION 3.3 AT 137.5 MHZ
+# As signoff/blff.toml, on the ECO layout, which holds the changes of
+# revisions 3.1 and 3.2 (signoff/blff_eco32_layout.toml), and the patched
+# RTL, with every goal of that grade.
 include = ["signoff/blff.limits.toml", "signoff/blff_eco32_layout.toml"]
 design = "build/eco32/design.json"
 

@@ -1,10 +1,11 @@
-# THE ECO LAYOUT OF REVISION 3.2, BOTH SPEED GRADES
+# THE ECO LAYOUT, BOTH SPEED GRADES
 # signoff/blff_eco32.toml (clk_core at 137.5 MHz) and
-# signoff/blff_150_eco32.toml (clk_core at 150 MHz) judge the layout of
-# revision 3.2, a metal-only change of the 3.0 layout that holds revision
-# 3.1's (doc/plan.rst, Revisions 3.1 and 3.2). This file holds what they
-# share, as signoff/blff_layout.toml does for 3.0, with the frozen start, the
-# revision's targets and the faults planted in the ECO layout's files.
+# signoff/blff_150_eco32.toml (clk_core at 150 MHz) judge the ECO layout of
+# revision 3.3: the changes of revisions 3.1 and 3.2, made metal-only on the
+# base layout that the frozen sources build (doc/plan.rst, Revisions 3.1 to
+# 3.3). This file holds what they share, as signoff/blff_layout.toml does for
+# the base layout, with the frozen start, the revision's targets and the
+# faults planted in the ECO layout's files.
 patience = 3
 
 [files]
@@ -72,19 +73,23 @@ reason = "in shift mode test_mode takes every reset straight from its pin, so th
 
 # The kit's density rules are left to the chip, which fills over and inside
 # the block; the block itself carries no fill.
+# The kit's SRAM macros are black boxes to sign-off's DRC, which checks the
+# block's own shapes against their pins and obstructions only; make
+# check-macro-drc runs the kit's main and extra rules on a window round each
+# macro and stands in for the rest (signoff/pending).
 [decks]
 extra_rules = true
 
 # FROZEN LAYOUT
 # Revisions 3.1 and 3.2 change metal and vias only. The start is a copy of
-# the 3.0 final DEF, kept aside by make. The netlist and the logic can't be
+# the base layout's final DEF, kept aside by make. The netlist and the logic can't be
 # kept, since the changes connect spare cells into new function, move the
 # clock gates' test enables to scan_en and rewire the link side's reset
 # synchronizers.
 [frozen]
 start = "build/eco32/start/blff.def"
 keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-reason = "a metal-only change on the 3.0 layout: no cell added, removed, moved or resized, the clock tree as it was, and ports, pins, their order and the outline as they were"
+reason = "a metal-only change on the base layout: no cell added, removed, moved or resized, the clock tree as it was, and ports, pins, their order and the outline as they were"
 
 # REVISION TARGETS
 # No cell may change.
@@ -107,8 +112,8 @@ max = 0
 # PLANTED FAULTS
 # Each fault is planted in sign-off's copy of the build, in the ECO layout's
 # files, and its command runs the own check on them without remaking
-# anything (tests/faults/README.rst). The RTL's faults stay with 3.0's
-# configurations, since 3.1's patch leaves functional operation alone, but
+# anything (tests/faults/README.rst). The RTL's faults stay with the base
+# layout's configurations, since 3.1's patch leaves functional operation alone, but
 # for the link side's reset, which 3.2's patch changes and its own fault
 # plants in the patched RTL.
 

@@ -71,6 +71,10 @@ reason = "in shift mode test_mode takes every reset straight from its pin, so th
 
 # The kit's density rules are left to the chip, which fills over and inside
 # the block; the block itself carries no fill.
+# The kit's SRAM macros are black boxes to sign-off's DRC, which checks the
+# block's own shapes against their pins and obstructions only; make
+# check-macro-drc runs the kit's main and extra rules on a window round each
+# macro and stands in for the rest (signoff/pending).
 [decks]
 extra_rules = true
 
