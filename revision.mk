@@ -1,11 +1,13 @@
-# ==== REVISION 3.2 ====
+# ==== THE ECO LAYOUT: REVISIONS 3.1 AND 3.2 ====
 # Revision 3.1 moved every clock gate's test enable to scan_en and held the
 # macros' memory enables low while the chains shift. Revision 3.2 keeps that
 # and lets either reset reach the link side only at a clk_tl edge. Both are
-# metal-only changes of the 3.0 layout, made one after the other in one ECO
-# stage. The frozen sources stay as they are, so make still builds 3.0: the
-# patches in eco/ are applied in name order to a copy in build/eco32/src,
-# whose design description names the copied files.
+# metal-only changes of the base layout, the one that the frozen sources
+# build (release 3.0's RTL; from revision 3.3 with the bottom kernels one row
+# lower), made one after the other in one ECO stage. The sources stay as they
+# are, so make still builds the base layout: the patches in eco/ are applied
+# in name order to a copy in build/eco32/src, whose design description names
+# the copied files.
 ECO = build/eco32
 ECO_SRC = $(ECO)/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
@@ -36,10 +38,11 @@ include tools/eco.mk
 eco-synth: $(ECO)/synth/blff.v
 
 # ECO LAYOUT
-# The 3.0 DEF is kept aside as the start of sign-off's frozen check. The ECO
-# script edits a copy of the 3.0 final database and writes it as the filled
-# database of a flow of its own, whose final report and GDS merge then run as
-# for 3.0. The chains are not touched, so their list is 3.0's.
+# The base layout's DEF is kept aside as the start of sign-off's frozen
+# check. The ECO script edits a copy of the base layout's final database and
+# writes it as the filled database of a flow of its own, whose final report
+# and GDS merge then run as for the base layout. The chains are not touched,
+# so their list is the base layout's.
 ECO_FLOW = $(CURDIR)/$(ECO)/flow
 ECO_RESULTS = $(ECO_FLOW)/results/ihp-sg13g2/blff/base
 ECO_REPORTS = $(ECO_FLOW)/reports/ihp-sg13g2/blff/base
@@ -50,8 +53,9 @@ ECO_NETLIST = $(ECO_FINAL)/blff.v
 ECO_CHAIN_LIST = $(ECO_RESULTS)/scan_chains.txt
 ECO_CHECKS = $(ECO)/checks
 
-# Release 3.0's files by their own names, since the rules of 3.0 that run
-# again on the ECO layout override the usual ones.
+# The base layout's files by their own names (RELEASE30_, after the release
+# whose flow builds it), since the base layout's rules that run again on the
+# ECO layout override the usual ones.
 RELEASE30_DB = $(FLOW_RESULTS)/6_final.odb
 RELEASE30_FINAL = build/flow/final
 RELEASE30_NETLIST = $(RELEASE30_FINAL)/blff.v
@@ -112,28 +116,29 @@ eco-picture: $(ECO)/layout.done scripts/eco_picture.tcl
 	  openroad -no_splash -gui -exit scripts/eco_picture.tcl > $(ECO_LAYOUT)/link_reset_picture.log 2>&1 || { tail -5 $(ECO_LAYOUT)/link_reset_picture.log; exit 1; }
 	grep '^ECO picture' $(ECO_LAYOUT)/link_reset_picture.log
 
-# THE 3.0 CHECKS AND VIEWS ON THE ECO LAYOUT
-# The rules of 3.0 run again on the ECO layout, with its configurations and
-# folders under build/eco32. The layouts are made before, and never inside
-# this make, whose overrides would send 3.0's final stage to the ECO's
-# folders. The RTL stays 3.0's: the rules that read it (the workload's
-# window) run with scan_en low and no reset after power-up, where the patches
-# change nothing, and the netlist proof of the revision is eco-equiv.
+# THE BASE LAYOUT'S CHECKS AND VIEWS ON THE ECO LAYOUT
+# The base layout's rules run again on the ECO layout, with its
+# configurations and folders under build/eco32. The layouts are made before,
+# and never inside this make, whose overrides would send the base layout's
+# final stage to the ECO's folders. The RTL stays the frozen 3.0 RTL: the
+# rules that read it (the workload's window) run with scan_en low and no
+# reset after power-up, where the patches change nothing, and the netlist
+# proof of the revision is eco-equiv.
 ECO_VIEWS = $(MAKE) --no-print-directory -o build/flow/finish.done \
             LAYOUT_OUT=$(ECO) LAYOUT_DONE=$(ECO)/layout.done \
             FINAL_DB=$(ECO_DB) FINAL_DIR=$(ECO_FINAL) FINAL_NETLIST=$(ECO_NETLIST) SCAN_CHAIN_LIST=$(ECO_CHAIN_LIST) \
             LAYOUT_CONFIG=signoff/blff_eco32.toml 'SIGNOFF_CONFIG=signoff/$$(GRADE)_eco32.toml' \
             POWER_SYNTH=$(ECO)/synth/blff.v 'HANDOFF_DOC=doc/generated/eco32$$(if $$(GRADE_SUFFIX),/$$(GRADE))'
 
-# eco-GRADE-TARGET runs a 3.0 target of that grade on the ECO layout, for
-# example make eco-blff_150-handoff.
+# eco-GRADE-TARGET runs a base layout's target of that grade on the ECO
+# layout, for example make eco-blff_150-handoff.
 eco-blff-%: $(ECO)/layout.done $(ECO)/synth/blff.v
 	$(ECO_VIEWS) GRADE=blff $*
 
 eco-blff_150-%: $(ECO)/layout.done $(ECO)/synth/blff.v
 	$(ECO_VIEWS) GRADE=blff_150 $*
 
-# CHECKS OF 3.0 THAT RUN AGAIN
+# CHECKS OF THE BASE LAYOUT THAT RUN AGAIN
 # The layout's own checks and views, less those of the RTL and the bench,
 # which sign-off's function checks run on the patched RTL, and less the
 # floorplan check, which the revision adapts (eco-check-floorplan).
@@ -143,16 +148,16 @@ ECO_LAYOUT_CHECKS = check-slices-final check-output-registers check-output-regis
                     check-whole-run-power check-whole-run-power-fault
 
 # FUNCTIONAL OPERATION UNCHANGED
-# The ECO layout's netlist against 3.0's, with scan_en and test_mode both low
-# and both reset pins high: out of reset, the change may touch test mode
-# only. The reset pins are held because the link side's synchronizer flops
-# now sample the joined reset, where 3.0's sampled a constant, and the proof
-# pairs their data pins even while the flops are cleared; eco-equiv proves
-# the resets against the patched RTL. The fault target turns the first
-# two-input NAND of a copy into a NOR and must see the proof fail. With the
-# resets held, the proof finds that NOR only under a pairing of registers
-# that their names do not give, and ends with no answer, which fails it as a
-# difference does.
+# The ECO layout's netlist against the base layout's, with scan_en and
+# test_mode both low and both reset pins high: out of reset, the change may
+# touch test mode only. The reset pins are held because the link side's
+# synchronizer flops now sample the joined reset, where the base layout's
+# sampled a constant, and the proof pairs their data pins even while the flops
+# are cleared; eco-equiv proves the resets against the patched RTL. The fault
+# target turns the first two-input NAND of a copy into a NOR and must see the
+# proof fail. With the resets held, the proof finds that NOR only under a
+# pairing of registers that their names do not give, and ends with no answer,
+# which fails it as a difference does.
 .PHONY: eco-equiv-base eco-equiv-base-fault
 BASE_CONSTANTS = , rst_core_n: 1, rst_tl_n: 1
 eco-equiv-base: $(ECO)/equiv_base/PASS
@@ -170,7 +175,7 @@ $(ECO)/equiv_base/fault/CAUGHT: $(ECO)/layout.done tools/equiv.mk tests/faults/n
 	touch $@
 
 # THE NETLIST AGAINST THE PATCHED RTL
-# As for 3.0, with scan_en low and test_mode free.
+# As for the base layout, with scan_en low and test_mode free.
 .PHONY: eco-equiv
 eco-equiv: $(ECO)/equiv/PASS
 
@@ -285,14 +290,14 @@ $(ECO_CHECKS)/reset_x/PASS: $(ECO)/layout.done $(RESET_X_FILES)
 
 # TIMING OF THE REVISION
 # Setup and hold of each mode at the slow and fast corners at the layout's
-# grade, as for 3.0, and at each grade the paths through the new connections
-# on the ECO layout and the same enable nets on 3.0's, at the slow, typical
-# and fast corners. The flow has no typical extraction, so the typical corner
-# takes the nominal one. Last, the link side's reset at tl_in_ready and
-# tl_out_valid, through the clear arcs, against their budget after the
-# clk_tl edge that samples it, the window before an edge in which a fall of
-# rst_core_n is taken one edge later, and both reset pins' bounds into the
-# link side's synchronizers.
+# grade, as for the base layout, and at each grade the paths through the new
+# connections on the ECO layout and the same enable nets on the base layout's,
+# at the slow, typical and fast corners. The flow has no typical extraction,
+# so the typical corner takes the nominal one. Last, the link side's reset at
+# tl_in_ready and tl_out_valid, through the clear arcs, against their budget
+# after the clk_tl edge that samples it, the window before an edge in which a
+# fall of rst_core_n is taken one edge later, and both reset pins' bounds into
+# the link side's synchronizers.
 ECO_PATH_CORNERS = slow typ fast
 
 .PHONY: eco-timing
@@ -346,7 +351,7 @@ $(ECO)/timing.done: $(ECO)/layout.done flow/mode_timing.tcl scripts/eco_paths.tc
 	done
 	touch $@
 
-# COMPARISON WITH 3.0
+# COMPARISON WITH THE BASE LAYOUT
 # The GDS layers whose shapes differ, and the differences of the abstract and
 # the pin table, for the release notes.
 .PHONY: eco-compare
@@ -359,14 +364,14 @@ $(ECO)/compare/done: $(ECO)/layout.done build/handoff/done scripts/compare_gds_l
 	for view in blff.lef blff_pins.csv; do \
 	  diff build/handoff/$$view $(ECO)/handoff/$$view > $(@D)/$$view.diff; \
 	  test $$? -le 1 || exit 1; \
-	  echo "$$view: $$(grep -c '^[<>]' $(@D)/$$view.diff) lines differ from 3.0"; \
+	  echo "$$view: $$(grep -c '^[<>]' $(@D)/$$view.diff) lines differ from the base layout's"; \
 	done
 	touch $@
 
 # FLOORPLAN
 # The revision's copy of the floorplan check, which accepts the spare cells
 # that the ECO connected as its connection table lists them, on the ECO
-# database. Its faults are those of 3.0, planted in copies.
+# database. Its faults are those of the base layout, planted in copies.
 ECO_SCRIPTS = $(ECO_SRC)/scripts
 ECO_CONNECTIONS = $(ECO_LAYOUT)/eco_connections.tsv
 ECO_FLOORPLAN = BLFF_ECO_CONNECTIONS=$(ECO_CONNECTIONS) $(PNR_EXE) -exit $(ECO_SCRIPTS)/check_floorplan.tcl
@@ -395,9 +400,9 @@ eco-check-floorplan-fault: $(ECO)/layout.done $(ECO_SRC)/done
 	$(call eco_catch,clock_spare,pin CLK is not tied)
 
 # CHECKS ON THE FILES AS THEY STAND
-# As recheck-NAME for 3.0: one check on the ECO layout's files, remaking
-# nothing, for sign-off's faults. eco-recheck-NAME runs 3.0's recheck-NAME
-# on them.
+# As recheck-NAME for the base layout: one check on the ECO layout's files,
+# remaking nothing, for sign-off's faults. eco-recheck-NAME runs the base
+# layout's recheck-NAME on them.
 .PHONY: eco-recheck-floorplan eco-recheck-scan-enables eco-recheck-capture eco-recheck-link-reset
 
 eco-plant-%: FORCE
@@ -420,9 +425,9 @@ eco-recheck-%: FORCE
 	$(ECO_VIEWS) GRADE=blff recheck-$*
 
 # ==== OWN CHECKS OF THE REVISION IN MAKE SIGNOFF ====
-# make signoff applies the ECO to the rebuilt 3.0 layout, runs the checks
-# above and 3.0's on the ECO layout at both grades, writes the hand-off views
-# of revision 3.2 at both grades, and then runs sign-off on both ECO
+# make signoff applies the ECO to the rebuilt base layout, runs the checks
+# above and the base layout's on the ECO layout at both grades, writes the
+# hand-off views of the ECO layout at both grades, and then runs sign-off on both ECO
 # configurations.
 ECO_CONFIGS = blff_eco32 blff_150_eco32
 ECO_OWN_CHECKS = eco-layout eco-synth eco-check-floorplan eco-check-floorplan-fault \
@@ -445,9 +450,10 @@ spare-table: SPARE_USE = 3.1 $(ECO_LAYOUT)/revision31/eco_connections.tsv 3.2 $(
 # ==== SHIFT WITH THE MEMORY ENABLES ====
 # The shift simulation of the revision's routed netlist also holds every
 # macro memory enable low while scan_en is high. The fault target requires
-# that check to fail on release 3.0's netlist, whose enables are not gated,
-# and on a copy of the revision's netlist with one enable's gating undone.
-# The chains are those of 3.0, which a metal-only change keeps.
+# that check to fail on the base layout's netlist, whose enables are not
+# gated, and on a copy of the revision's netlist with one enable's gating
+# undone. The chains are those of the base layout, which a metal-only change
+# keeps.
 ECO_FINAL_NETLIST = $(ECO_NETLIST)
 ECO_SCAN_CHAIN_LIST = $(ECO_CHAIN_LIST)
 ECO_SCAN = $(ECO)/scan
@@ -477,8 +483,8 @@ $(ECO_SCAN)/fault/CAUGHT: $(ECO_SCAN)/PASS $(LAYOUT_DONE) $(SCAN_FILES) $(UNGATE
 # ==== POWER IN SHIFT ====
 # An estimate with no goal: the shift simulation dumps its activity on a
 # routed netlist, and the timer reads it into that layout's database with the
-# typical Liberty and parasitics. Release 3.0 and revision 3.2 are estimated
-# alike, and the fault target feeds the script a dump whose nets are all
+# typical Liberty and parasitics. The base layout and the ECO layout are
+# estimated alike, and the fault target feeds the script a dump whose nets are all
 # renamed and one in another time unit.
 SHIFT_POWER = build/shift-power
 SHIFT_POWER_FILES = $(SCAN_FILES) scripts/shift_power.tcl

@@ -475,7 +475,7 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy $wire
   }
 }
-# The database keeps the overflow markers of the 3.0 route, which are
+# The database keeps the overflow markers of the base layout's route, which are
 # dropped so that only this route's own count.
 set markers [$block findMarkerCategory "Global route"]
 if {$markers ne "NULL"} {

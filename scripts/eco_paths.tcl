@@ -123,7 +123,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # OTHER LOADS OF THE ENABLE NETS
 # The muxes lengthen the old enable nets, which also drive read enables,
 # registers and scan hops. BLFF_ENABLE_NETS lists those nets by name, so
-# that 3.0 and 3.1 are timed alike.
+# that the base layout and the ECO layout are timed alike.
 if {[info exists ::env(BLFF_ENABLE_NETS)]} {
   set list [open $::env(BLFF_ENABLE_NETS)]
   foreach name [split [string trim [read $list]] \n] {
