@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by reading before design work, and a second set of cases was worked through later. Rows E1 to E5 are the faults found by reading the change of revision 1.1 before it was made, and they name the checks of 1.1 as they stood at commit 6538206. Rows P1 to P12 are the faults found in the plan of release 2.0 (``plan.rst``, Revision 2.0) before its RTL was changed, by a reviewer given only the requirements, the plan and run power-1. Rows G1 to G5 are the findings on the request for the 150 MHz grade of release 2.1, worked through before its configuration was written. Rows H1 to H5 are the findings on the request for release 3.0, rows J1 to J16 a fresh reviewer's reading of the first draft of ``plan.rst`` Revision 3.0, and rows K1 to K13 a second fresh reviewer's reading of its revision, each made before the change that it read was built. Rows L1 to L4 are the findings on the request for revision 3.1, and rows M1 to M12 a fresh reviewer's reading of ``plan.rst`` Revision 3.1, made after the ECO had been tried on the 3.0 database and before the release build (run eco-3). Rows N1 to N7 are a fresh reviewer's reading of ``plan.rst`` Revision 3.2, its patch and its ECO stage, made after the ECO had been built in the working build and before the release build (run eco-4). Each row gives the failing case as it stood in the plan, its severity, the fix now in ``plan.rst`` and ``interface.rst``, and the test or run that covers it. Bench runs are named by their plusargs in ``design.json``.
+The plan was reviewed against the requirements by reading before design work, and a second set of cases was worked through later. Rows E1 to E5 are the faults found by reading the change of revision 1.1 before it was made, and they name the checks of 1.1 as they stood at commit 6538206. Rows P1 to P12 are the faults found in the plan of release 2.0 (``plan.rst``, Revision 2.0) before its RTL was changed, by a reviewer given only the requirements, the plan and run power-1. Rows G1 to G5 are the findings on the request for the 150 MHz grade of release 2.1, worked through before its configuration was written. Rows H1 to H5 are the findings on the request for release 3.0, rows J1 to J16 a fresh reviewer's reading of the first draft of ``plan.rst`` Revision 3.0, and rows K1 to K13 a second fresh reviewer's reading of its revision, each made before the change that it read was built. Rows L1 to L4 are the findings on the request for revision 3.1, and rows M1 to M12 a fresh reviewer's reading of ``plan.rst`` Revision 3.1, made after the ECO had been tried on the 3.0 database and before the release build (run eco-3). Rows N1 to N7 are a fresh reviewer's reading of ``plan.rst`` Revision 3.2, its patch and its ECO stage, made after the ECO had been built in the working build and before the release build (run eco-4). Rows O1 to O3 are the findings on the request for revision 3.3, rows O4 to O11 a fresh reviewer's reading of ``plan.rst`` Revision 3.3, its floorplan change and its macro DRC, made after placement B had been built in the working build and before the release build (run floorplan-1), and row O12 a finding of the release build (run signoff-14). Each row gives the failing case as it stood in the plan, its severity, the fix now in ``plan.rst`` and ``interface.rst``, and the test or run that covers it. Bench runs are named by their plusargs in ``design.json``.
 
 .. list-table::
    :header-rows: 1
@@ -380,7 +380,7 @@ The plan was reviewed against the requirements by reading before design work, an
    * - L4
      - A fallback with added cells breaks the kept base layers and cannot give a release.
      - high
-     - No fallback was needed. Every path into the 15 enables keeps more than 1 ns of setup with spare cells alone, the least being +1.167 ns on the core reset's clear of lane 5's A port.
+     - No fallback was needed on 3.0's layout: every path into the 15 enables kept more than 1 ns of setup with spare cells alone, the least being +1.167 ns on the core reset's clear of lane 5's A port. On 3.3's layout that path keeps +0.709 ns at 150 MHz, a listed miss (row O12).
      - sign-off's frozen check; ``make eco-timing`` (runs eco-3 and signoff-12)
    * - M1
      - The capture check and its fault script were not on the main line, so the own checks would fail and the plan's capture claims had nothing behind them.
@@ -477,3 +477,63 @@ The plan was reviewed against the requirements by reading before design work, an
      - low
      - The run records are written from the release build.
      - runs eco-4 and signoff-13
+   * - O1
+     - The middle and bottom kernels of each column stood back to back, and the kit's SRAM draws its NWell up to its top edge and its Metal2 0.03 um inside it, so the GDS of releases 3.0 to 3.2 broke NW.b and M2.b along the line where they met (y = 464.94 um), in both columns. Every release from 1.0 on placed them so; the GDS of 3.0 and 3.2 was checked.
+     - high
+     - The bottom kernels stand one row height (3.78 um) lower (``plan.rst``, Revision 3.3), and the floorplan check requires the gap; it fails on 3.0's database with both pairs 0.0 um apart.
+     - ``make check-macro-drc`` on both layouts, and ``make check-floorplan-final`` (runs floorplan-1 and signoff-14)
+   * - O2
+     - Sign-off's DRC takes the kit's macros as black boxes and checks the block's shapes only against their pins and obstructions, so it passed the layouts of O1.
+     - high
+     - ``make check-macro-drc`` runs the kit's main and extra rules on a window round every macro, and stands in; the item is a ``tool:`` row in ``signoff/pending``.
+     - ``make check-macro-drc-fault``, and the check on the GDS of 3.0 and 3.2, which fails on NW.b and M2.b (run floorplan-1)
+   * - O3
+     - The lookahead's macro has 8 metal1_pin shapes 1 nm off the 5 nm grid of its own, and the kit's extra rules mark a Metal2 endcap (M2.c1) in the kernels' row decoder whenever the macro stands in both R0 and MX in one layout, though neither orientation alone gives it.
+     - low
+     - Kept: the block does not change the kit's GDS. The check's reference runs the kit's macro in R0 and in MX 100 um apart, and lists the markers that it gives as the kit's own.
+     - ``make check-macro-drc``, which lists them (run signoff-14)
+   * - O4
+     - The pending row claimed a result of the macro DRC on 3.3 before any 3.3 GDS had been checked.
+     - high
+     - The row's figures are those of the release build's check.
+     - run signoff-14
+   * - O5
+     - The fault target required its markers in the windows' top cell, where the kit's decks in deep mode put some of them in the macro's own cells.
+     - medium
+     - The target looks for NW.b and M2.b in any cell; the check counts a marker in any cell but the kit's own as a fault.
+     - ``make check-macro-drc-fault`` (run floorplan-1)
+   * - O6
+     - The fault target tests only a gap of 0 with bare macros; nothing shows the check passing on a clean layout or judging a marker at a window's edge.
+     - medium
+     - Kept as one fault: the check passes on both 3.3 layouts, and the windows' context keeps every shape that reaches a judged window whole. Further bad inputs were not written.
+     - ``make check-macro-drc`` (run signoff-14)
+   * - O7
+     - Placement B lowers lane 5's kernel and its halo into the correction pins' band, which ``pins.tcl`` keeps: 10 of the 198 pins face the kernel, against 5 in 3.0, and 18 the kernel or its halo, against 14.
+     - medium
+     - Stated in the plan. The pins stay those of 1.1; their wires come down the east edge column.
+     - the global route of the release build, ``make check-output-registers`` and sign-off's routing check (run signoff-14)
+   * - O8
+     - The choice of B over A rests on the flow's draw alone, where A is better on the worst draw and the sum, and the plan said that B keeps the spare grid's rows, which move with the bottom kernels.
+     - medium
+     - The plan states both; B is kept by the rule of Revision 3.0, and the release build must end global route as B's seed 1 did.
+     - run floorplan-1; the release build's global route (run signoff-14)
+   * - O9
+     - The plan's floorplan text still stood the kernels back to back with no gap, gave the spare grid's old pitch and lane 5's old halo, and did not describe the windows' context.
+     - low
+     - Corrected in ``plan.rst`` (Floorplan; Revision 3.0, Registers and buffers at the output pins; Revision 3.3, Macro DRC).
+     - none needed
+   * - O10
+     - The floorplan check's rule for the gap has no fault target.
+     - low
+     - Kept: the rule was run once on 3.0's database, where it fails, rather than given a planted fault.
+     - run floorplan-1
+   * - O11
+     - The macro DRC failed only when a layout had no macro, and its kit reports did not depend on the kit's decks.
+     - low
+     - The check now requires eight windows on a layout, and the kit reports and the check depend on both decks.
+     - ``make check-macro-drc``
+   * - O12
+     - On 3.3's ECO layout the core reset's clear into lane 5's A_MEN keeps +0.709 ns of setup at 150 MHz, where row L4 asks 1 ns of each path into the 15 enables; 3.2 kept +1.152 ns. The base layout's window there is +1.442 ns (3.0: +1.689 ns), and 3.1's mux, 184.5 um from the pin with 302.4 um of wire added, takes 0.73 ns of it.
+     - medium
+     - Listed as a miss. Every macro pin's window is met, so the reset-path check passes at both grades; no other spare or route was tried.
+     - ``make eco-blff_150-check-reset-paths``, which ``make signoff`` runs (run signoff-14)

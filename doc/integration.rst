@@ -3,6 +3,18 @@ Integration notes
 
 ``blff`` is delivered as one hard block with its GDS, a LEF abstract, the final netlist, and Liberty views, SPEF and the SDC of each mode at the slow, typical and fast corners, all written by ``make handoff`` into ``build/handoff``. These notes give what the chip level needs to place, connect and time it. The ports and their behaviour are specified in ``interface.rst``.
 
+Release 3.3
+-----------
+
+Release 3.3 is a new layout of release 3.2's function, at commit b709138 (``doc/release_notes.rst``). For the chip:
+
+* The GDS of releases 3.0 to 3.2 breaks the kit's NW.b and M2.b rules where the middle and bottom kernels meet, and every earlier release placed the kernels the same way. Take 3.3's views in their place; none of the earlier GDS should reach a tape-out.
+* The outline, die, pins and pin order are those of 1.1 to 3.2 (``make check-pins-kept``), and the LEF abstract and pin table equal the base layout's; the abstract blocks every layer that the block uses over the whole die, as before, so 3.3 takes 3.2's place as it stands. The GDS, DEF, netlist and SPEF are new, since every cell may stand elsewhere.
+* The views to take are new: the GDS, DEF, hand-off netlist and SPEF in ``build/eco32/handoff``, and the timing views of the 137.5 MHz grade there and of the 150 MHz grade in ``build/eco32/handoff_150``. The tables of both grades are in ``doc/generated/eco32``.
+* The block's own DRC round its macros (``make check-macro-drc``) finds no marker of the block. The kit's macros carry markers of their own that the chip's DRC will see: 8 metal1_pin shapes of the lookahead's macro 1 nm off the 5 nm grid (main rules), and a Metal2 endcap (M2.c1) in each kernel's row decoder that the kit's extra rules mark whenever the macro stands in both R0 and MX in one layout, as it does in this block.
+* The timing views of both grades are new. At 150 MHz the block keeps +0.583 ns of setup at the slow corner (3.2: +0.415 ns), and hold +0.088 ns at the fast corner. The block's clock insertion delays and the power and supply tables are in ``doc/generated/eco32`` for both grades.
+* The ports' behaviour, test mode and the link side's reset are those of 3.2 (below), with the layout's own figures: a fall of ``rst_core_n`` less than 1.76 ns before a ``clk_tl`` edge at the slow corner (0.52 ns fast) is taken one edge later, and ``rst_core_n``'s paths into the link side's synchronizers are bounded by one ``clk_core`` period as before.
+
 Release 3.2
 -----------
 
@@ -63,7 +75,7 @@ Release 2.0 is a new layout of release 1.1's function, made to draw less power (
 * Every input's own antenna ratio is at most 175.7 of 200 (``scan_in[6]``), so no input needs a diode on the chip's side. Four antenna diodes sit inside the block, three of them on the inputs ``scan_in[0]``, ``scan_in[2]`` and ``test_mode`` (run signoff-9).
 * The power table below is taken over the workload's measured passes, as 2.0's power goal is.
 
-Where the sections below quote a run of 1.0 or 1.1 (signoff-3, handoff-2 and earlier), the figure is that layout's. The tables included below from ``doc/generated/eco32`` are those of 3.2 at 137.5 MHz, and those of ``doc/generated/eco32/blff_150`` 3.2's at 150 MHz, from the hand-off of run signoff-13. ``doc/generated`` and ``doc/generated/blff_150`` keep 3.0's.
+Where the sections below quote a run of an earlier release (signoff-3, handoff-2 and earlier, or signoff-11 for 3.0), the figure is that layout's. The tables included below from ``doc/generated/eco32`` are those of 3.3 at 137.5 MHz, and those of ``doc/generated/eco32/blff_150`` 3.3's at 150 MHz, from the hand-off of run signoff-14. ``doc/generated`` and ``doc/generated/blff_150`` keep the base layout's, from the same run.
 
 Placement and abutment
 ----------------------
@@ -133,18 +145,18 @@ We read each corner in a timing session of its own, with only that corner's Libe
 
 .. include:: generated/eco32/clock_insertion.rst
 
-The SRAMs are tapped near the root of ``clk_core`` and see the edge earlier than the mean register, by about 1.03 ns at the slow corner and 0.66 ns at the typical one in the flow's report after the clock tree (run signoff-11); the table gives each corner's means. The plan's target for this offset is 1.0 ns at the slow corner.
+The SRAMs are tapped near the root of ``clk_core`` and see the edge earlier than the mean register, by about 1.02 ns at the slow corner and 0.66 ns at the typical one in the flow's report after the clock tree (run signoff-14); the table gives each corner's means. The plan's target for this offset is 1.0 ns at the slow corner.
 
 The block's own constraints drive each clock pin from a ``sg13g2_buf_4``. With that driver every arrival is later than in the table, by 0.112 ns (``clk_core``) and 0.119 ns (``clk_tl``) at the slow corner and by 0.033 and 0.035 ns at the fast corner. The means are then 1.906 and 1.029 ns at the slow corner and 0.838 and 0.443 ns at the fast one, which are sign-off's mean clock arrivals on release 1.0's layout in run signoff-3. The driver's share was not measured again on 2.0.
 
-``make handoff`` writes the table again into ``build/handoff/blff_clock_insertion.csv`` on every layout, and ``make handoff-doc`` copies it here (for the revision, ``make eco-blff-handoff-doc``). The figures above come from 3.2's hand-off in run signoff-13, and the clock tree is the same in both grades and in 3.0. The 488 output registers are clocked about 0.2 ns after the others, and the table's means include them.
+``make handoff`` writes the table again into ``build/handoff/blff_clock_insertion.csv`` on every layout, and ``make handoff-doc`` copies it here (for the revision, ``make eco-blff-handoff-doc``). The figures above come from 3.3's hand-off in run signoff-14, and the clock tree is the same in both grades and in the base layout. The 488 output registers are clocked about 0.2 ns after the others, and the table's means include them.
 
 Power
 -----
 
 The static drop limit of 2% per rail is this block's whole share. A chip that adds its own grid drop must budget it on top.
 
-Sign-off's power check runs the testbench's sustained workload (``test=workload``, seed 1, 471.2 us) on the final netlist, with extracted parasitics, at the typical corner (1.2 V, 25 C) and with both clocks at their functional frequency. The workload keeps every cavity correcting and refitting, with a pattern word every interval, a residual every pass and a toggling probe bus. From release 2.0 the figure is averaged over the workload's measured passes (93.27 to 463.75 us), which leaves out reset, kernel preload and warm-up. Over the whole run the same layout draws less, 57.3 mW (``make check-whole-run-power``).
+Sign-off's power check runs the testbench's sustained workload (``test=workload``, seed 1, 471.2 us) on the final netlist, with extracted parasitics, at the typical corner (1.2 V, 25 C) and with both clocks at their functional frequency. The workload keeps every cavity correcting and refitting, with a pattern word every interval, a residual every pass and a toggling probe bus. From release 2.0 the figure is averaged over the workload's measured passes (93.27 to 463.75 us), which leaves out reset, kernel preload and warm-up. Over the whole run the same layout draws less, 57.9 mW (``make check-whole-run-power``).
 
 .. include:: generated/eco32/power.rst
 
@@ -162,16 +174,16 @@ The current of each net is the workload power divided by the supply. The current
 Supply pins
 ~~~~~~~~~~~
 
-The supply pins are the TopMetal1 straps of the block's grid, 4 um wide and upright, across the whole core. ``VDD`` and ``VSS`` alternate at 25.2 um. One more ``VDD`` stripe at x = 19.7 um stands off the pitch, in two pieces (y from 316.89 to 612.99 um and from 951.93 to 1100.20 um). The chip joins every stripe from its TopMetal2 grid, since the drop above assumes each stripe fed along its whole length.
+The supply pins are the TopMetal1 straps of the block's grid, 4 um wide and upright, across the whole core. ``VDD`` and ``VSS`` alternate at 25.2 um. One more ``VDD`` stripe at x = 19.7 um stands off the pitch, in two pieces (y from 309.33 to 612.99 um and from 951.93 to 1100.20 um). The chip joins every stripe from its TopMetal2 grid, since the drop above assumes each stripe fed along its whole length.
 
 .. include:: generated/eco32/supply_pins.rst
 
-``make handoff`` writes both tables again into ``build/handoff`` (``blff_supply_current.csv`` and ``blff_supply_pins.csv``) on every layout, with a power and drop run of sign-off of its own in ``build/handoff-power``. The figures above come from 3.2's hand-off in run signoff-13 at 137.5 MHz. With ``GRADE=blff_150`` the same tables of the 150 MHz grade go into ``build/handoff_150``, from a run of its own in ``build/handoff-power_150``.
+``make handoff`` writes both tables again into ``build/handoff`` (``blff_supply_current.csv`` and ``blff_supply_pins.csv``) on every layout, with a power and drop run of sign-off of its own in ``build/handoff-power``. The figures above come from 3.3's hand-off in run signoff-14 at 137.5 MHz. With ``GRADE=blff_150`` the same tables of the 150 MHz grade go into ``build/handoff_150``, from a run of its own in ``build/handoff-power_150``.
 
 150 MHz grade
 -------------
 
-The 150 MHz grade runs the same workload with ``clk_core`` at 6.6667 ns, so its power is taken over that run's measured passes (92.34 to 431.94 us). Over the whole run it draws 61.5 mW (``make GRADE=blff_150 whole-run-power``). Its clock insertion delays equal those of the table above, and its power and supply current are:
+The 150 MHz grade runs the same workload with ``clk_core`` at 6.6667 ns, so its power is taken over that run's measured passes (92.34 to 431.94 us). Over the whole run it draws 62.1 mW (``make GRADE=blff_150 whole-run-power``). Its clock insertion delays equal those of the table above, and its power and supply current are:
 
 .. include:: generated/eco32/blff_150/power.rst
 

@@ -281,15 +281,15 @@ which the outline script rounds to the site and row grid: a core of 2,180.64 x 1
  +----+--------------------------------------------------------------------+
             south: clocks, resets, scan
 
-* The kernels stand in two columns of three, 703 um wide, each kernel's pin edge facing its lane. K1 and K2 stand back to back.
-* A lane strip is 177.73 um high. It holds about 124,900 um2 of rows for about 58,900 um2 of lane cells with scan, which is 47% and leaves room for repair and the clock tree, so the lanes stay in their strips.
+* The kernels stand in two columns of three, 703 um wide, each kernel's pin edge facing its lane. K1 and K2 stand back to back, one row height (3.78 um) apart (Revision 3.3).
+* A lane strip is 177.73 um high, and from Revision 3.3 the strip under the bottom kernels 168.32 um. It holds about 124,900 um2 of rows for about 58,900 um2 of lane cells with scan, which is 47% and leaves room for repair and the clock tree, so the lanes stay in their strips.
 * Halos are 10.08 um at the kernels' blind edges and 7.56 um (two rows) at their pin edges. The spine is 654.02 um wide, and the history reaches 24 um under each column.
 * The spine between the columns holds the link side, the control, the lookahead, the sequencer, the fitter and the relays. The history lies in the south band under the spine.
 * At the height of the middle kernels the columns block Metal2 to Metal4 across their whole width, so the spine is the only way for vertical wires between the upper and lower halves. The lookahead therefore stands level with the upper lane channels, not in the middle of the spine, and a 100 um strip of the spine beside each middle and bottom kernel pair is held to 40% cell density in global placement and released before legalization, which would otherwise empty it (runs groute-1 and groute-2).
 * The residual pins sit in the rows of the upper east lane channel and the correction pins in the lower east lane strip, where their wires reach the east I/O registers without crossing the kernels or the fitter's write buses (run groute-1).
 * Pass-through bit i enters on the west edge and leaves on the east edge at the same height. Stage 1 is a column of flops by the west pins and stage 2 a column by the east pins, in bit order. Over a macro a pass-through wire can only use Metal5, so the Metal5 grid stripes over the macros leave tracks for it.
 * Each lane's operand, product, accumulator and rounding registers have scripted bit-sliced sites in bit order, the operand registers under the kernel's ``A_DOUT`` pins. The sites are placed after the scan swap and fixed, and a script measures each register's distance from its site (at most 5 um at sign-off).
-* Spare cells for metal-only fixes stand in 52 groups on a regular grid through the edge columns, the lane strips and the spine. Its 12 columns run from the middle of the west edge column to the middle of the east one, 194.58 um apart, and its rows are 175.75 um apart, so that each lower lane strip has a row through its middle and each upper lane channel two rows, a quarter of its height in from either side. A grid point in a macro or its halo gets no group, and neither does one in the passages beside the lookahead, from the floor of the upper lane channels up to the lookahead's top, where the spine's wires turn into the channels (run groute-4). Each group holds a scan flop, a mux, a buffer, an inverter, a two-input NAND and NOR, and an AND-OR or an OR-AND cell in a checkerboard, with three tie cells that hold every input low. That is 364 spare cells, about 1% of the routed cell count. The groups are placed and fixed after the slice sites and before the power grid, so that global placement works around them.
+* Spare cells for metal-only fixes stand in 52 groups on a regular grid through the edge columns, the lane strips and the spine. Its 12 columns run from the middle of the west edge column to the middle of the east one, 194.58 um apart, and its rows are 175.75 um apart (176.29 um from Revision 3.3, whose bottom kernels stand lower), so that each lower lane strip has a row through its middle and each upper lane channel two rows, a quarter of its height in from either side. A grid point in a macro or its halo gets no group, and neither does one in the passages beside the lookahead, from the floor of the upper lane channels up to the lookahead's top, where the spine's wires turn into the channels (run groute-4). Each group holds a scan flop, a mux, a buffer, an inverter, a two-input NAND and NOR, and an AND-OR or an OR-AND cell in a checkerboard, with three tie cells that hold every input low. That is 364 spare cells, about 1% of the routed cell count. The groups are placed and fixed after the slice sites and before the power grid, so that global placement works around them.
 
 Power grid
 ----------
@@ -655,7 +655,7 @@ Registers and buffers at the output pins
 Each functional output (``cor_out_*``, ``pt_out_*``, ``tl_out_*``, 488 ports) must leave from a register within 100 um of its pin, measured in a straight line between the pin's and the register's centres (``make check-output-registers``, which traces each port back through buffers). Sign-off also wants a buffer at every port. ``flow/output_sites.tcl`` gives each of the 488 outputs a ``sg13g2_buf_1`` and fixes register and buffer side by side before global placement, the buffer on the pin's side, so that each output wire runs once from the register to the pin. The port nets are kept from the placer's own port buffering and from repair, and ``buffer_ports`` buffers the inputs and the nine other outputs. No stage is added: the correction still leaves at edge S(p) + 262.
 
 * The 257 pass-through registers keep their slice sites, one to a row at the east edge, so each of their buffers stands on the register's west side.
-* The 198 correction pins lie on the east edge between y = 159.2 and 331.8 um, right under lane 5's kernel, whose halo starts at 320.4 um. A register and buffer pair is 18.72 um wide, so four pairs fit in a row beside the pass-through register within 100 um of the pin; the fourth register's centre stands 94.9 um from the edge pins. The pairs fill the full rows under the kernel. Each pin, from the top down, takes the highest free site within a distance that grows from 80 um until every register has one. With the sites of this floorplan (lane 5's last slice registers take part of some rows) that distance is 95 um, which is also the least that any assignment reaches when the rows are empty (a bipartite matching of pins and sites, searched over the distance).
+* The 198 correction pins lie on the east edge between y = 159.2 and 331.8 um, right under lane 5's kernel, whose halo started at 320.4 um (316.6 um from Revision 3.3). A register and buffer pair is 18.72 um wide, so four pairs fit in a row beside the pass-through register within 100 um of the pin; the fourth register's centre stands 94.9 um from the edge pins. The pairs fill the full rows under the kernel. Each pin, from the top down, takes the highest free site within a distance that grows from 80 um until every register has one. With the sites of this floorplan (lane 5's last slice registers take part of some rows) that distance is 95 um, which is also the least that any assignment reaches when the rows are empty (a bipartite matching of pins and sites, searched over the distance).
 * The rows beside the kernel are left to the edge column's vertical wires. Pairs placed there as well brought the distance to 92 um and overflowed the edge column by 21 to 23 tracks in two draws.
 * The 33 link registers and their buffers stand in the top rows under their pins on the north edge.
 
@@ -1073,3 +1073,65 @@ Outcome
 ~~~~~~~
 
 The stage as committed is the one that this section derives. ``make signoff`` in a clean clone of commit 1e291bf built it byte for byte as the working build had, and every own check of both layouts at both grades passed. Its sign-off runs were cut short to save time, and 3.2's two configurations were run by hand in the same build (run signoff-13). The 150 MHz configuration ends SIGNOFF PASS with its release run, the setup goal met at +0.415 ns, and the 137.5 MHz one SIGNOFF OPEN on 2.0's power goal alone, at 67.99 mW, so 3.2 replaces 3.1 at both grades. The frozen check kept every base layer, the placement and the clock tree, the bench passed on the patched RTL and its netlists, and the faults check saw the asynchronous link reset fail the link blocks' reset test. Timing, power and every other figure of sign-off are 3.1's within a few ps and 0.002 mW, since the change touches four flops' inputs. No fallback with added cells was needed.
+
+Revision 3.3
+------------
+
+Revision 3.3 moves the bottom kernel of each column one row height down, away from the middle kernel, and lays the frozen netlist out again; the ECO stage of revisions 3.1 and 3.2 then runs on the new database as it stands. The function, the RTL, the patches, the constraints, the outline and the pins do not change.
+
+Cause
+~~~~~
+
+The kit's SRAM draws its NWell up to the top edge of its outline and its Metal2 to within 0.03 um of it; Metal4 also reaches that edge. The middle kernel of each column stands in MX and the bottom one in R0, so up to release 3.2 the two stood back to back with their top edges on one line, at y = 464.94 um. The GDS of 3.0 and of 3.2 breaks two of the kit's main rules along that line, in both columns: NW.b (NWell notch, at 8 places) and M2.b (Metal2 spacing, 2,069 markers in one run of the main rules over all the windows), as the macro DRC below finds on both (run floorplan-1). The sign-off command's DRC takes the kit's macros as black boxes, whose pins and obstructions it checks against the block's own metal, so it never saw the macros' shapes against each other.
+
+Change
+~~~~~~
+
+The bottom kernels stand one row height, 3.78 um, below the middle ones (``flow/macros.tcl``), at y = 324.19 um. The two NWells are then 3.78 um apart, more than the 1.80 um that NWells on different nets need (NW.b1), and the Metal2 and Metal4 shapes at least 3.78 um. The gap holds no row, since the halos of 7.56 um on both sides cut the rows there, and the floorplan check requires the gap (``scripts/check_floorplan.tcl``).
+
+The gap can come from the upper lane channels or from the lane strip under the bottom kernels. Both were built to global route over the eight draws of the placer that Revision 3.0 uses, in a scratch checkout (run floorplan-1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement of the gap
+     - Tracks over, seeds 1 to 8
+     - Sum
+   * - A: the middle kernels one row up, the upper lane channels 3.78 um lower
+     - 6, 5, 2, 1, 2, 1, 1, 2
+     - 20
+   * - B: the bottom kernels one row down, the lower lane strips 3.78 um lower
+     - 2, 12, 8, 1, 1, 5, 1, 2
+     - 32
+   * - release 3.0, back to back (run groute-9)
+     - 1, 7, 21, 2, 15, 1, 1, 1
+     - 49
+
+Both overflow where 3.0 did: in lane 4's channel above its kernel and at the east column's foot beside lane 5's kernel. By the rule of Revision 3.0, which ranks layouts by the flow's draw first, then the worst draw, then the sum, B is kept: its flow's draw ends 2 tracks over against A's 6. The choice rests on that one draw, since A is better on the worst draw (6 against 12 tracks) and on the sum (20 against 32); the flow's draw is the layout that is built and signed off, and the release build ends global route as B's seed 1 did. The global-route goal stays open, and its pending row gives B's figures. B keeps the middle kernels and the upper lane channels with the residual pins where they were.
+
+B lowers lane 5's kernel and its halo by 3.78 um into the band of the correction pins, which ``flow/pins.tcl`` still takes from the strip formula and does not move: 10 of the 198 pins now face the kernel itself, against 5 in 3.0, and 18 the kernel or its halo, against 14. Their wires come down the east edge column, the passage that overflowed at its foot in 3.0's draws. The correction registers keep the full rows under the kernel, one row fewer than before.
+
+The rest of the flow, the spare groups, the slice sites, the grid and the ECO stage, place themselves from the macros, so they follow the move with no change of their own. The spare grid's rows move with the bottom kernels (pitch 176.29 um against 175.75 um), and it still holds 52 groups of 364 spare cells. The layout is built again from the floorplan on, so every cell of 3.3 may stand elsewhere than in 3.0, and the ECO stage's choice of spares, its wire lengths and its timing are derived again on the new database.
+
+Macro DRC
+~~~~~~~~~
+
+``make check-macro-drc`` stands in for the part of DRC that sign-off leaves out. ``scripts/macro_windows.py`` cuts a window round each macro of the final GDS, its outline grown by 12 um, with 10 um of context round that: the macro with its hierarchy and every cell and top-level shape that touches the context, each whole, so that no cut edge makes a marker. The kit's main and extra rule decks run on every window, one thread each and eight at a time, and ``scripts/macro_markers.py`` fails on every marker that touches a judged window and that the kit's macro does not have alone, run through the same decks. A merged polygon can lose a piece that lies wholly outside the context, so a marker in the context alone is counted apart and not judged; a polygon that reaches from the window past the context is at least 10 um long, which no area or width rule can fault. The check requires eight windows and runs on both layouts. Its fault target stands two kernel SRAMs back to back as 3.0 did and must see NW.b and M2.b where they meet. The floorplan check's rule for the gap fails on 3.0's database with both pairs 0.0 um apart (run floorplan-1).
+
+The kit's single-port macro, the lookahead, has 8 markers of its own under the main rules: metal1_pin shapes of its cell ``RM_IHPSG13_1P_BLDRV`` 1 nm off the 5 nm grid. The check lists them as the kit's and does not count them. The block does not change the kit's GDS, and the chip's own DRC will see them.
+
+Outcome
+~~~~~~~
+
+The change as committed is the one that this section derives. ``make signoff`` in a clean clone of commit b709138 built both layouts byte for byte as the working build of run floorplan-1 had, ran every own check of both layouts at both grades with its fault target, and ran the sign-off command's full and release runs of all four configurations (run signoff-14). Both 150 MHz configurations end SIGNOFF PASS with their release runs, the setup goal met at +0.583 ns on the ECO layout, and both 137.5 MHz ones SIGNOFF OPEN on 2.0's power goal alone, at 68.63 and 68.62 mW, so 3.3 replaces 3.2 at both grades. The macro DRC finds no marker of the block on either layout, where it finds NW.b and M2.b on 3.0's GDS.
+
+What moved with the layout, at 150 MHz unless given otherwise:
+
+* setup +0.583 ns with sign-off's extraction (3.2: +0.415 ns), hold +0.088 ns (3.2: +0.090 ns);
+* power over the measured passes 68.63 mW at 137.5 MHz (3.2: 67.99 mW); the base layout draws 0.29 mW more than 3.0's in the clock tree and 0.35 mW more in logic and wires, with the flops and the macros as before, which was not broken down further; over the whole run 57.92 mW, under 1.1's 61.49 mW;
+* static IR drop 0.377% (3.2: 0.348%), at lane 5's operand registers under the lowered kernel;
+* the link reset's sampling window 1.76 ns at the slow corner (3.2: 1.94 ns), so the bench's rule holds in the layout from 17.76 ns;
+* the core reset's clear into lane 5's A_MEN +0.709 ns (3.2: +1.152 ns), which meets its window but not the 1 ns that Revision 3.1's derivation asked of each enable path (``design_review.rst``, rows L4 and O12);
+* global route 2 tracks over at the flow's draw, as placement B's seed 1.
+
+The ECO stage used the same kinds and counts of spares and kept every cell of the base layout (sign-off's frozen check, 149 nets rerouted). Its passages, taken from 3.0's overflow (run groute-9), still cover most of the overflow of 3.3's draws; the edges at lane 4's and lane 1's inner top corners and one under lane 5 lie outside them.

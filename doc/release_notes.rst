@@ -1,6 +1,91 @@
 Release notes
 =============
 
+Release 3.3
+-----------
+
+Release 3.3 is a new layout of the frozen RTL with the ECO of revisions 3.1 and 3.2 applied to it, at commit b709138 (``doc/plan.rst``, Revision 3.3). Up to release 3.2 the middle and bottom kernels of each column stood back to back, and the kit's SRAM draws NWell and Metal2 at its top edge, so the GDS of releases 3.0, 3.1 and 3.2 breaks the kit's rules NW.b and M2.b along the line where they meet. Sign-off's DRC takes the macros as black boxes and passed them. 3.3 stands the bottom kernels one row height, 3.78 um, lower, and a new own check, ``make check-macro-drc``, runs the kit's main and extra rules round every macro (run floorplan-1). The function, the RTL and its patches, the constraints, the outline and the pins are those of 3.2; the cells stand where the new floorplan put them, and the ECO connects the same kinds and counts of spare cells as before.
+
+Releases 3.0, 3.1 and 3.2 must not be taped out: their GDS breaks NW.b and M2.b between the kernels in both columns. Every earlier release, from 1.0 on, placed the kernels the same way, with the same macro placement script, so the same holds for them, though only the GDS of 3.0 and 3.2 was checked (run floorplan-1). 3.3 replaces them at both grades. It ends SIGNOFF PASS at 150 MHz with its release run and the setup goal (+0.583 ns; 3.2: +0.415 ns), and SIGNOFF OPEN at 137.5 MHz on 2.0's power goal alone, at 68.63 mW (3.2: 67.99 mW), and its base layout's configurations end the same (run signoff-14). At 150 MHz the core reset's clear into lane 5's memory enable keeps +0.709 ns, every window met but below the 1 ns that revision 3.1's derivation asked (``doc/design_review.rst``, row O12), and the link reset's window, in which a fall of ``rst_core_n`` is taken one edge later, is 1.76 ns at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 3.3 at 137.5 MHz
+     - 3.3 at 150 MHz
+     - 3.2 at 137.5 MHz
+     - 3.2 at 150 MHz
+   * - DRC round the macros (``make check-macro-drc``)
+     - no marker of the block
+     - the same layout
+     - NW.b and M2.b between the kernels (3.0's GDS, run floorplan-1)
+     - the same layout
+   * - setup WNS, slow corner
+     - +1.189 ns
+     - +0.583 ns
+     - +1.021 ns
+     - +0.415 ns
+   * - hold WNS, every mode and corner
+     - +0.088 ns
+     - +0.088 ns
+     - +0.090 ns
+     - +0.090 ns
+   * - core reset at the macros, worst setup (lane 5's A_MEN)
+     - +1.315 ns
+     - +0.709 ns (below the 1 ns of review row L4)
+     - +1.758 ns
+     - +1.152 ns
+   * - worst valid output clear at F + 3
+     - +0.928 ns
+     - +0.322 ns
+     - +0.927 ns
+     - +0.321 ns
+   * - link reset's sampling window, slow and fast corners
+     - 1.76 and 0.52 ns
+     - the same layout
+     - 1.94 and 0.61 ns
+     - the same layout
+   * - power over the measured passes
+     - 68.63 mW (goal 64.9)
+     - 74.71 mW
+     - 67.99 mW
+     - 74.03 mW
+   * - power over the whole workload run
+     - 57.92 mW (limit 61.49)
+     - 62.10 mW
+     - 57.33 mW
+     - 61.46 mW
+   * - power in shift at 25 MHz, an estimate
+     - 15.29 mW
+     - the same mode
+     - not estimated (3.1: 15.12 mW)
+     - the same mode
+   * - static IR drop
+     - 0.348%
+     - 0.377% (4.52 mV)
+     - 0.317%
+     - 0.348%
+   * - cells and standard-cell area after routing
+     - 38,450, 621,960 um2
+     - the same layout
+     - 38,501, 619,734 um2
+     - the same layout
+   * - routed wire length
+     - 3.192 m
+     - the same layout
+     - 3.197 m
+     - the same layout
+   * - global-route overflow, flow's draw and eight draws
+     - 2 tracks; 1 to 12
+     - the same layout
+     - 1 track; 1 to 21
+     - the same layout
+
+For the chip, ``doc/integration.rst`` (Release 3.3) gives what differs from 3.2.
+
+To build and sign off release 3.2 again, check out commit 1e291bf with the lock folder beside it and run ``make signoff SIGNOFF_ARGS=--record``; its layouts, views and verdicts are those of run signoff-13, and its GDS breaks NW.b and M2.b as above.
+
 Release 3.2
 -----------
 
