@@ -478,7 +478,7 @@ The plan was reviewed against the requirements by reading before design work, an
      - The run records are written from the release build.
      - runs eco-4 and signoff-13
    * - O1
-     - The middle and bottom kernels of each column stood back to back, and the kit's SRAM draws its NWell up to its top edge and its Metal2 0.03 um inside it, so the GDS of releases 3.0 to 3.2 broke NW.b and M2.b along the line where they met (y = 464.94 um), in both columns. Every release from 1.0 on placed them so; the GDS of 3.0 and 3.2 was checked.
+     - The middle and bottom kernels of each column stood back to back, and the kit's SRAM draws its NWell up to its top edge and its Metal2 0.03 um inside it, so the GDS of releases 3.0 and 3.2 broke NW.b and M2.b along the line where they met (y = 464.94 um), in both columns. Every release from 1.0 on placed them so; only the GDS of 3.0 and 3.2 was checked.
      - high
      - The bottom kernels stand one row height (3.78 um) lower (``plan.rst``, Revision 3.3), and the floorplan check requires the gap; it fails on 3.0's database with both pairs 0.0 um apart.
      - ``make check-macro-drc`` on both layouts, and ``make check-floorplan-final`` (runs floorplan-1 and signoff-14)

@@ -8,7 +8,7 @@ Release 3.3
 
 Release 3.3 is a new layout of release 3.2's function, at commit b709138 (``doc/release_notes.rst``). For the chip:
 
-* The GDS of releases 3.0 to 3.2 breaks the kit's NW.b and M2.b rules where the middle and bottom kernels meet, and every earlier release placed the kernels the same way. Take 3.3's views in their place; none of the earlier GDS should reach a tape-out.
+* The GDS of releases 3.0 and 3.2 breaks the kit's NW.b and M2.b rules where the middle and bottom kernels meet, and 3.1 and every earlier release placed the kernels the same way. Take 3.3's views in their place; none of the earlier GDS should reach a tape-out.
 * The outline, die, pins and pin order are those of 1.1 to 3.2 (``make check-pins-kept``), and the LEF abstract and pin table equal the base layout's; the abstract blocks every layer that the block uses over the whole die, as before, so 3.3 takes 3.2's place as it stands. The GDS, DEF, netlist and SPEF are new, since every cell may stand elsewhere.
 * The views to take are new: the GDS, DEF, hand-off netlist and SPEF in ``build/eco32/handoff``, and the timing views of the 137.5 MHz grade there and of the 150 MHz grade in ``build/eco32/handoff_150``. The tables of both grades are in ``doc/generated/eco32``.
 * The block's own DRC round its macros (``make check-macro-drc``) finds no marker of the block. The kit's macros carry markers of their own that the chip's DRC will see: 8 metal1_pin shapes of the lookahead's macro 1 nm off the 5 nm grid (main rules), and a Metal2 endcap (M2.c1) in each kernel's row decoder that the kit's extra rules mark whenever the macro stands in both R0 and MX in one layout, as it does in this block.

@@ -1109,7 +1109,7 @@ The gap can come from the upper lane channels or from the lane strip under the b
 
 Both overflow where 3.0 did: in lane 4's channel above its kernel and at the east column's foot beside lane 5's kernel. By the rule of Revision 3.0, which ranks layouts by the flow's draw first, then the worst draw, then the sum, B is kept: its flow's draw ends 2 tracks over against A's 6. The choice rests on that one draw, since A is better on the worst draw (6 against 12 tracks) and on the sum (20 against 32); the flow's draw is the layout that is built and signed off, and the release build ends global route as B's seed 1 did. The global-route goal stays open, and its pending row gives B's figures. B keeps the middle kernels and the upper lane channels with the residual pins where they were.
 
-B lowers lane 5's kernel and its halo by 3.78 um into the band of the correction pins, which ``flow/pins.tcl`` still takes from the strip formula and does not move: 10 of the 198 pins now face the kernel itself, against 5 in 3.0, and 18 the kernel or its halo, against 14. Their wires come down the east edge column, the passage that overflowed at its foot in 3.0's draws. The correction registers keep the full rows under the kernel, one row fewer than before.
+B lowers lane 5's kernel and its halo by 3.78 um into the band of the correction pins, which ``flow/pins.tcl`` still takes from the strip formula and does not move: 10 of the 198 pins now face the kernel itself, against 5 in 3.0, and 18 the kernel or its halo, against 14. Their wires come down the east edge column, the passage that overflowed at its foot in 3.0's draws. The full rows under the kernel, which the correction registers fill, are one fewer, and the farthest of those registers still stands 95.0 um from its pin (run signoff-14).
 
 The rest of the flow, the spare groups, the slice sites, the grid and the ECO stage, place themselves from the macros, so they follow the move with no change of their own. The spare grid's rows move with the bottom kernels (pitch 176.29 um against 175.75 um), and it still holds 52 groups of 364 spare cells. The layout is built again from the floorplan on, so every cell of 3.3 may stand elsewhere than in 3.0, and the ECO stage's choice of spares, its wire lengths and its timing are derived again on the new database.
 
@@ -1118,7 +1118,7 @@ Macro DRC
 
 ``make check-macro-drc`` stands in for the part of DRC that sign-off leaves out. ``scripts/macro_windows.py`` cuts a window round each macro of the final GDS, its outline grown by 12 um, with 10 um of context round that: the macro with its hierarchy and every cell and top-level shape that touches the context, each whole, so that no cut edge makes a marker. The kit's main and extra rule decks run on every window, one thread each and eight at a time, and ``scripts/macro_markers.py`` fails on every marker that touches a judged window and that the kit's macro does not have alone, run through the same decks. A merged polygon can lose a piece that lies wholly outside the context, so a marker in the context alone is counted apart and not judged; a polygon that reaches from the window past the context is at least 10 um long, which no area or width rule can fault. The check requires eight windows and runs on both layouts. Its fault target stands two kernel SRAMs back to back as 3.0 did and must see NW.b and M2.b where they meet. The floorplan check's rule for the gap fails on 3.0's database with both pairs 0.0 um apart (run floorplan-1).
 
-The kit's single-port macro, the lookahead, has 8 markers of its own under the main rules: metal1_pin shapes of its cell ``RM_IHPSG13_1P_BLDRV`` 1 nm off the 5 nm grid. The check lists them as the kit's and does not count them. The block does not change the kit's GDS, and the chip's own DRC will see them.
+The kit's single-port macro, the lookahead, has 8 markers of its own under the main rules: metal1_pin shapes of its cell ``RM_IHPSG13_1P_BLDRV`` 1 nm off the 5 nm grid. Under the extra rules the kernel macro gives 4 Metal2 endcap markers (M2.c1) in its cell ``RM_IHPSG13_2P_ROWDEC6`` whenever it stands in both R0 and MX in one layout, though it gives none in either orientation alone or in R0 twice; the check's reference therefore runs each macro in R0 and in MX, 100 um apart (``scripts/sram_pair.py``). The check lists these markers as the kit's and does not count them. The block does not change the kit's GDS, and the chip's own DRC will see them.
 
 Outcome
 ~~~~~~~

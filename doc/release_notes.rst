@@ -4,9 +4,9 @@ Release notes
 Release 3.3
 -----------
 
-Release 3.3 is a new layout of the frozen RTL with the ECO of revisions 3.1 and 3.2 applied to it, at commit b709138 (``doc/plan.rst``, Revision 3.3). Up to release 3.2 the middle and bottom kernels of each column stood back to back, and the kit's SRAM draws NWell and Metal2 at its top edge, so the GDS of releases 3.0, 3.1 and 3.2 breaks the kit's rules NW.b and M2.b along the line where they meet. Sign-off's DRC takes the macros as black boxes and passed them. 3.3 stands the bottom kernels one row height, 3.78 um, lower, and a new own check, ``make check-macro-drc``, runs the kit's main and extra rules round every macro (run floorplan-1). The function, the RTL and its patches, the constraints, the outline and the pins are those of 3.2; the cells stand where the new floorplan put them, and the ECO connects the same kinds and counts of spare cells as before.
+Release 3.3 is a new layout of the frozen RTL with the ECO of revisions 3.1 and 3.2 applied to it, at commit b709138 (``doc/plan.rst``, Revision 3.3). Up to release 3.2 the middle and bottom kernels of each column stood back to back, and the kit's SRAM draws NWell and Metal2 at its top edge, so the GDS of releases 3.0 and 3.2 breaks the kit's rules NW.b and M2.b along the line where they meet, and 3.1, whose macros stand as 3.0's, was not checked. Sign-off's DRC takes the macros as black boxes and passed them. 3.3 stands the bottom kernels one row height, 3.78 um, lower, and a new own check, ``make check-macro-drc``, runs the kit's main and extra rules round every macro (run floorplan-1). The function, the RTL and its patches, the constraints, the outline and the pins are those of 3.2; the cells stand where the new floorplan put them, and the ECO connects the same kinds and counts of spare cells as before.
 
-Releases 3.0, 3.1 and 3.2 must not be taped out: their GDS breaks NW.b and M2.b between the kernels in both columns. Every earlier release, from 1.0 on, placed the kernels the same way, with the same macro placement script, so the same holds for them, though only the GDS of 3.0 and 3.2 was checked (run floorplan-1). 3.3 replaces them at both grades. It ends SIGNOFF PASS at 150 MHz with its release run and the setup goal (+0.583 ns; 3.2: +0.415 ns), and SIGNOFF OPEN at 137.5 MHz on 2.0's power goal alone, at 68.63 mW (3.2: 67.99 mW), and its base layout's configurations end the same (run signoff-14). At 150 MHz the core reset's clear into lane 5's memory enable keeps +0.709 ns, every window met but below the 1 ns that revision 3.1's derivation asked (``doc/design_review.rst``, row O12), and the link reset's window, in which a fall of ``rst_core_n`` is taken one edge later, is 1.76 ns at the slow corner.
+Releases 3.0, 3.1 and 3.2 must not be taped out: the GDS of 3.0 and 3.2 breaks NW.b and M2.b between the kernels in both columns, and 3.1 stands its macros as they do. Every earlier release, from 1.0 on, placed the kernels the same way, with the same macro placement script, so the same is to be expected of them, though only the GDS of 3.0 and 3.2 was checked (run floorplan-1). 3.3 replaces them at both grades. It ends SIGNOFF PASS at 150 MHz with its release run and the setup goal (+0.583 ns; 3.2: +0.415 ns), and SIGNOFF OPEN at 137.5 MHz on 2.0's power goal alone, at 68.63 mW (3.2: 67.99 mW), and its base layout's configurations end the same (run signoff-14). At 150 MHz the core reset's clear into lane 5's memory enable keeps +0.709 ns, every window met but below the 1 ns that revision 3.1's derivation asked (``doc/design_review.rst``, row O12), and the link reset's window, in which a fall of ``rst_core_n`` is taken one edge later, is 1.76 ns at the slow corner.
 
 .. list-table::
    :header-rows: 1
