@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. A clean CI run at commit 60adc4f reproduced synth-1 and place-1 exactly (29,790 cells, WNS +0.606 ns), and passed in 5 minutes. A second clean CI run at commit 0be0d14, after the floorplan changes of groute-1, placed the design at WNS +0.613 ns and passed its eleven steps in 6 minutes. ``make signoff`` in clean checkouts of commits a79cf25 and 043219f rebuilt route-1 exactly and signed it off (signoff-1). A clean CI run at commit 32c5d83, which now takes the layout to GDS and signs off its crossings and slack, passed its seventeen steps in 8 minutes. ``make signoff`` in clean checkouts of commits 7109816 and 84a8d15 built the layout of groute-3 and signed it off (signoff-2). Clean CI runs at commits df50b34 and 5023b4e passed their seventeen steps in 8 and 7 minutes. Run groute-4 added 364 spare cells and left 18 tracks of overflow at global route; ``make signoff`` in a clean clone of commit 617d55b rebuilt it exactly and signed it off. ``make signoff SIGNOFF_ARGS=--record`` in a clean checkout of commit 7c6d0dd rebuilt the groute-4 layout exactly and signed it off with the kit's extra DRC rules, the planted faults and the release bars (signoff-3); the same target in a clean checkout of commit efe2c6c, the release, built it again exactly and passed, and a clean CI run of that commit passed its seventeen steps in 9 minutes. Run eco-1 made revision 1.1 as a metal-only change of the signoff-3 layout, and ``make signoff`` in a clean checkout of commit 6538206 signed off both 1.0 and 1.1 (signoff-4). Run reset-1 traced the seed-6 failure to the reference model and timed the core reset's paths to the macros, and regress-1 ran every test on 25 more seeds. ``make signoff`` in clean checkouts of commits edac262 and d4b0d68 signed off both releases again with the new checks (signoff-5), and a clean CI run of commit e2abded passed its 24 steps in 8 minutes. Run reset-2 put every endpoint that the core reset's clear arcs make miss setup in a class of the specification and listed the rest for 2.0. Run power-1 measured release 1.1 over the workload's measured passes, at 72.2 mW against 61.49 mW over the whole run, and broke that figure down for 2.0's power work. Run signoff-6 signed off release 1.1 again from a clean clone. Runs groute-5, power-2 to power-4, bench-3 and reset-3 built and checked the 2.0 layout: three attempts took its power in the window from 72.34 to 68.47 mW against the goal of 64.9 mW. ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit 63f7da7 rebuilt that layout exactly and ended SIGNOFF OPEN on the power goal and the mutants bar (signoff-7), and a clean CI run of commit 07390e3 passed its 20 steps in 11 minutes on three cores. Run bench-4 held ``test_mode`` low in sign-off's comparisons, which let the mutants check set aside its test-mode survivor, and the same target in a clean clone of commit c678edc rebuilt the layout exactly and ended SIGNOFF OPEN on the power goal alone (signoff-8), and a clean CI run of commit 3e7e00e passed its 20 steps in 8 minutes. Run groute-6 traced the overflow at the middle kernels' corners to the function's own wires and tried five fixes, none kept. Run groute-7 measured the global route's margin (9 edges with less than 5% of their tracks to spare) and tried nine more fixes, none kept, and a clean CI run of commit 010d864 passed its 20 steps in 7 minutes. Run groute-8 judged the placement's routability aim and the gcell-edge floorplan over eight seeds of the placer each, and kept the aim of 90% of the routing capacity, under which the flow's own draw ends global route without overflow; ``make signoff SIGNOFF_ARGS=--record`` in clean clones of commits 9a20b13 and ca1e1f6 built that layout, the same byte for byte, and ended SIGNOFF OPEN on the power goal alone, at 69.12 mW (signoff-9), and a clean CI run of commit ca1e1f6 passed its 20 steps in 5 minutes. Run grade-1 judged the 2.0 layout at 150 MHz, where one check failed: the core reset's clear of ``cor_out_valid[2]`` was 0.261 ns late. Run eco-2 judged two layouts built at 150 MHz over eight seeds each (none ends global route without overflow at the flow's draw) and kept an ECO of the three far valid outputs' drivers on the 2.0 layout, which is release 2.1; ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit a40adc5 judged it as both grades (signoff-10): SIGNOFF PASS on ``signoff/blff_150.toml`` with its release run, and SIGNOFF OPEN on ``signoff/blff.toml`` with the power goal alone, in 72 minutes; a clean CI run of that commit passed its 23 steps in 7 minutes, and the same target in a clean clone of commit 0ce8f9b, which adds the records, built the same layout byte for byte with the same verdicts and ``runs/signoff.csv`` unchanged, and its clean CI run passed in 8 minutes. Run estimate-1 fitted the layout's wire estimate to sign-off's extraction of 2.1. Run groute-9 built the layout at 150 MHz with its output registers at their pins, and run groute-10 judged three floorplan attempts at its global-route overflow over eight draws, none kept. ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit 23a79d4 built release 3.0 and judged it as both grades (signoff-11): SIGNOFF PASS on ``signoff/blff_150.toml`` with its release run, and SIGNOFF OPEN on ``signoff/blff.toml`` with the power goal alone, in 77 minutes. Run eco-3 made revision 3.1 as a metal-only change of the 3.0 layout, with the clock gates' test enables on ``scan_en`` and the macros' memory enables held low in shift, and ``make signoff SIGNOFF_ARGS=--record`` in clean clones of commits 0d72525 and c0d0eea built 3.0 and 3.1 and judged both as both grades (signoff-12): SIGNOFF PASS on both 150 MHz configurations with their release runs, and SIGNOFF OPEN on both 137.5 MHz configurations with the power goal alone. A clean CI run of commit 0d72525 passed its 30 steps in 9 minutes, and one of commit c0d0eea its 31 steps in 9 minutes. Run eco-4 made revision 3.2 on top of 3.1's change, with the link side's synchronizer sampling the reset pins on ``clk_tl``, and ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit 1e291bf rebuilt 3.0 and 3.2 byte for byte and passed every own check; its sign-off runs were cut short to save time, and the full and release runs of 3.2's two configurations ran in the same build (signoff-13): SIGNOFF PASS on ``signoff/blff_150_eco32.toml`` with its release run, and SIGNOFF OPEN on ``signoff/blff_eco32.toml`` with the power goal alone. A clean CI run of commit f40b34c, whose code is 1e291bf's, passed its 32 steps in 24 minutes beside two sign-off runs. Run floorplan-1 found that every layout up to 3.2 stood the middle and bottom kernels back to back, where the kit's SRAM draws NWell and Metal2 at its edge: the kit's main rules, run round 3.0's macros, which sign-off's DRC takes as black boxes, mark NW.b and M2.b where they meet. It moved the bottom kernels one row lower, chose that placement of the gap over the other by the flow's draw, and added the macro DRC. ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit b709138 built revision 3.3 and judged both layouts as both grades (signoff-14): SIGNOFF PASS on both 150 MHz configurations with their release runs, and SIGNOFF OPEN on both 137.5 MHz configurations with the power goal alone (3.3: 68.63 mW), with every own check passed, in 157 minutes. The DRC column gives sign-off's own markers, with the macros as black boxes; from signoff-14 on it also gives the macro DRC. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and the locked uncertainty, and before the clock tree it uses ideal clocks. Area is standard-cell area, macros aside.
+One row per run that decided something. A clean CI run at commit 60adc4f reproduced synth-1 and place-1 exactly (29,790 cells, WNS +0.606 ns), and passed in 5 minutes. A second clean CI run at commit 0be0d14, after the floorplan changes of groute-1, placed the design at WNS +0.613 ns and passed its eleven steps in 6 minutes. ``make signoff`` in clean checkouts of commits a79cf25 and 043219f rebuilt route-1 exactly and signed it off (signoff-1). A clean CI run at commit 32c5d83, which now takes the layout to GDS and signs off its crossings and slack, passed its seventeen steps in 8 minutes. ``make signoff`` in clean checkouts of commits 7109816 and 84a8d15 built the layout of groute-3 and signed it off (signoff-2). Clean CI runs at commits df50b34 and 5023b4e passed their seventeen steps in 8 and 7 minutes. Run groute-4 added 364 spare cells and left 18 tracks of overflow at global route; ``make signoff`` in a clean clone of commit 617d55b rebuilt it exactly and signed it off. ``make signoff SIGNOFF_ARGS=--record`` in a clean checkout of commit 7c6d0dd rebuilt the groute-4 layout exactly and signed it off with the kit's extra DRC rules, the planted faults and the release bars (signoff-3); the same target in a clean checkout of commit efe2c6c, the release, built it again exactly and passed, and a clean CI run of that commit passed its seventeen steps in 9 minutes. Run eco-1 made revision 1.1 as a metal-only change of the signoff-3 layout, and ``make signoff`` in a clean checkout of commit 6538206 signed off both 1.0 and 1.1 (signoff-4). Run reset-1 traced the seed-6 failure to the reference model and timed the core reset's paths to the macros, and regress-1 ran every test on 25 more seeds. ``make signoff`` in clean checkouts of commits edac262 and d4b0d68 signed off both releases again with the new checks (signoff-5), and a clean CI run of commit e2abded passed its 24 steps in 8 minutes. Run reset-2 put every endpoint that the core reset's clear arcs make miss setup in a class of the specification and listed the rest for 2.0. Run power-1 measured release 1.1 over the workload's measured passes, at 72.2 mW against 61.49 mW over the whole run, and broke that figure down for 2.0's power work. Run signoff-6 signed off release 1.1 again from a clean clone. Runs groute-5, power-2 to power-4, bench-3 and reset-3 built and checked the 2.0 layout: three attempts took its power in the window from 72.34 to 68.47 mW against the goal of 64.9 mW. ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit 63f7da7 rebuilt that layout exactly and ended SIGNOFF OPEN on the power goal and the mutants bar (signoff-7), and a clean CI run of commit 07390e3 passed its 20 steps in 11 minutes on three cores. Run bench-4 held ``test_mode`` low in sign-off's comparisons, which let the mutants check set aside its test-mode survivor, and the same target in a clean clone of commit c678edc rebuilt the layout exactly and ended SIGNOFF OPEN on the power goal alone (signoff-8), and a clean CI run of commit 3e7e00e passed its 20 steps in 8 minutes. Run groute-6 traced the overflow at the middle kernels' corners to the function's own wires and tried five fixes, none kept. Run groute-7 measured the global route's margin (9 edges with less than 5% of their tracks to spare) and tried nine more fixes, none kept, and a clean CI run of commit 010d864 passed its 20 steps in 7 minutes. Run groute-8 judged the placement's routability aim and the gcell-edge floorplan over eight seeds of the placer each, and kept the aim of 90% of the routing capacity, under which the flow's own draw ends global route without overflow; ``make signoff SIGNOFF_ARGS=--record`` in clean clones of commits 9a20b13 and ca1e1f6 built that layout, the same byte for byte, and ended SIGNOFF OPEN on the power goal alone, at 69.12 mW (signoff-9), and a clean CI run of commit ca1e1f6 passed its 20 steps in 5 minutes. Run grade-1 judged the 2.0 layout at 150 MHz, where one check failed: the core reset's clear of ``cor_out_valid[2]`` was 0.261 ns late. Run eco-2 judged two layouts built at 150 MHz over eight seeds each (none ends global route without overflow at the flow's draw) and kept an ECO of the three far valid outputs' drivers on the 2.0 layout, which is release 2.1; ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit a40adc5 judged it as both grades (signoff-10): SIGNOFF PASS on ``signoff/blff_150.toml`` with its release run, and SIGNOFF OPEN on ``signoff/blff.toml`` with the power goal alone, in 72 minutes; a clean CI run of that commit passed its 23 steps in 7 minutes, and the same target in a clean clone of commit 0ce8f9b, which adds the records, built the same layout byte for byte with the same verdicts and ``runs/signoff.csv`` unchanged, and its clean CI run passed in 8 minutes. Run estimate-1 fitted the layout's wire estimate to sign-off's extraction of 2.1. Run groute-9 built the layout at 150 MHz with its output registers at their pins, and run groute-10 judged three floorplan attempts at its global-route overflow over eight draws, none kept. ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit 23a79d4 built release 3.0 and judged it as both grades (signoff-11): SIGNOFF PASS on ``signoff/blff_150.toml`` with its release run, and SIGNOFF OPEN on ``signoff/blff.toml`` with the power goal alone, in 77 minutes. Run eco-3 made revision 3.1 as a metal-only change of the 3.0 layout, with the clock gates' test enables on ``scan_en`` and the macros' memory enables held low in shift, and ``make signoff SIGNOFF_ARGS=--record`` in clean clones of commits 0d72525 and c0d0eea built 3.0 and 3.1 and judged both as both grades (signoff-12): SIGNOFF PASS on both 150 MHz configurations with their release runs, and SIGNOFF OPEN on both 137.5 MHz configurations with the power goal alone. A clean CI run of commit 0d72525 passed its 30 steps in 9 minutes, and one of commit c0d0eea its 31 steps in 9 minutes. Run eco-4 made revision 3.2 on top of 3.1's change, with the link side's synchronizer sampling the reset pins on ``clk_tl``, and ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit 1e291bf rebuilt 3.0 and 3.2 byte for byte and passed every own check; its sign-off runs were cut short to save time, and the full and release runs of 3.2's two configurations ran in the same build (signoff-13): SIGNOFF PASS on ``signoff/blff_150_eco32.toml`` with its release run, and SIGNOFF OPEN on ``signoff/blff_eco32.toml`` with the power goal alone. A clean CI run of commit f40b34c, whose code is 1e291bf's, passed its 32 steps in 24 minutes beside two sign-off runs. Run floorplan-1 found that every layout up to 3.2 stood the middle and bottom kernels back to back, where the kit's SRAM draws NWell and Metal2 at its edge: the kit's main rules, run round 3.0's macros, which sign-off's DRC takes as black boxes, mark NW.b and M2.b where they meet. It moved the bottom kernels one row lower, chose that placement of the gap over the other by the flow's draw, and added the macro DRC. ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit b709138 built revision 3.3 and judged both layouts as both grades (signoff-14): SIGNOFF PASS on both 150 MHz configurations with their release runs, and SIGNOFF OPEN on both 137.5 MHz configurations with the power goal alone (3.3: 68.63 mW), with every own check passed, in 157 minutes, and a clean CI run of commit 2ce6bad passed its 32 steps in 13 minutes. The DRC column gives sign-off's own markers, with the macros as black boxes; from signoff-14 on it also gives the macro DRC. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and the locked uncertainty, and before the clock tree it uses ideal clocks. Area is standard-cell area, macros aside.
 
 .. list-table::
    :header-rows: 1

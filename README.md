@@ -26,7 +26,7 @@ The frozen sources build the base layout, which `signoff/blff.toml` and `signoff
 | `signoff/blff_150.toml`, the base layout at 150 MHz | **SIGNOFF PASS** | **SIGNOFF PASS** |
 | `signoff/blff.toml`, the base layout at 137.5 MHz | **SIGNOFF OPEN**: the power goal open | SIGNOFF FAIL on the same item |
 
-The target exits with status 1, since both 137.5 MHz configurations are open on 2.0's power goal. The full runs renewed the four configurations' rows of `runs/signoff.csv`. Release 3.3 replaces 3.2 at both grades, since neither grade's verdict is worse and 3.2's GDS breaks the kit's rules: at 150 MHz both end SIGNOFF PASS, with the setup goal of +0.100 ns met at +0.583 ns (3.2: +0.415 ns); at 137.5 MHz both end SIGNOFF OPEN on 2.0's power goal alone, at 68.63 mW (3.2: 67.99 mW, goal 64.9 mW). `make` at this commit builds the base layout, and release 3.2 stays buildable from commit 1e291bf (`doc/release_notes.rst`).
+The target exits with status 1, since both 137.5 MHz configurations are open on 2.0's power goal. The full runs renewed the four configurations' rows of `runs/signoff.csv`. Release 3.3 replaces 3.2 at both grades, since neither grade's verdict is worse and 3.2's GDS breaks the kit's rules: at 150 MHz both end SIGNOFF PASS, with the setup goal of +0.100 ns met at +0.583 ns (3.2: +0.415 ns); at 137.5 MHz both end SIGNOFF OPEN on 2.0's power goal alone, at 68.63 mW (3.2: 67.99 mW, goal 64.9 mW). `make` at this commit builds the base layout, and release 3.2 stays buildable from commit 1e291bf (`doc/release_notes.rst`). A clean CI run of commit 2ce6bad, which adds comments and records to b709138, passed its 32 steps in 13 minutes with an empty home folder.
 
 Sign-off's DRC takes the kit's SRAM macros as black boxes, so its `drc` check cannot see the macros' shapes against each other or against the block; that item stands open in `signoff/pending` as a `tool:` row, and `make check-macro-drc` stands in for it (`doc/plan.rst`, Revision 3.3, Macro DRC). On 3.3 it finds no marker of the block. It lists as the kit's own, and does not count, 8 metal1_pin shapes of the lookahead's macro 1 nm off the 5 nm grid and a Metal2 endcap (M2.c1) in each kernel's row decoder that the kit's extra rules mark whenever the macro stands in both R0 and MX in one layout; the chip's DRC will see both.
 
