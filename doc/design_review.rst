@@ -455,7 +455,7 @@ The plan was reviewed against the requirements by reading before design work, an
    * - N3
      - In the layout the pin's fall reaches stage 2 up to 2.67 ns later at the slow corner, so a fall just before a ``clk_tl`` edge is taken one edge later, the ports can fall one edge apart, and the bench's rule of low at every edge from 16 ns after the fall does not hold there; the zero-delay simulations can't show it.
      - medium
-     - Stated with its figures: a fall less than 1.94 ns before an edge at the slow corner (0.61 ns fast) is taken one edge later, and the rule holds from 17.94 ns (``interface.rst``, Core reset; ``plan.rst``, Revision 3.2, Timing). No timed simulation was run.
+     - Stated with the delivered layout's figures (``interface.rst``, Core reset). In 3.2's layout a fall less than 1.94 ns before an edge at the slow corner (0.61 ns fast) was taken one edge later, and the rule held from 17.94 ns (``plan.rst``, Revision 3.2, Timing). No timed simulation was run.
      - the sampling window of ``make eco-timing`` (``scripts/link_clears.tcl``, run eco-4)
    * - N4
      - The plan gave the joined net's slack into the synchronizers as 3.9 ns and the clears' as 14.6 ns, which no report of the build held; the project's timing gives +1.787 and +13.267 ns.

@@ -41,7 +41,7 @@ Core reset
 ``rst_core_n`` is sampled by a synchronizer, so the core enters reset on a clock edge. This keeps every SRAM access whole: an asynchronous clear of the address and enable registers could break the macros' 0.9 to 1.4 ns hold.
 
 * The core logic is in reset from edge F + 2 until edge R + 2. ``cor_out_valid`` and ``pt_out_valid`` are low from edge F + 2 until the first valid output after release.
-* The core reset also flushes both link FIFOs. The link side samples ``rst_core_n`` on ``clk_tl``, so ``tl_in_ready`` and ``tl_out_valid`` keep their levels until the ``clk_tl`` edge that samples the pin low and fall just after it, never between edges. That edge is the first rising edge after the pin falls, or the next one when the pin falls less than 1.94 ns before the first (the pin's path to the sampling flops in the layout, at the slow corner, and 0.61 ns at the fast corner). Within that window the two outputs can fall one edge apart. A word taken at the sampling edge may be lost with the flush, and the core may already be in reset at that edge (from edge F + 2). A response taken there is delivered. In release 3.0 and revision 3.1 both fall as soon as ``rst_core_n`` falls, at any point of a ``clk_tl`` cycle.
+* The core reset also flushes both link FIFOs. The link side samples ``rst_core_n`` on ``clk_tl``, so ``tl_in_ready`` and ``tl_out_valid`` keep their levels until the ``clk_tl`` edge that samples the pin low and fall just after it, never between edges. That edge is the first rising edge after the pin falls, or the next one when the pin falls less than 1.76 ns before the first (the pin's path to the sampling flops in the layout, at the slow corner, and 0.52 ns at the fast corner). Within that window the two outputs can fall one edge apart. A word taken at the sampling edge may be lost with the flush, and the core may already be in reset at that edge (from edge F + 2). A response taken there is delivered. In release 3.0 and revision 3.1 both fall as soon as ``rst_core_n`` falls, at any point of a ``clk_tl`` cycle.
 * A core reset returns every register of the core to its reset value (see Registers). The kernels keep their contents. The lookahead and the history are cleared by the first pass after the release (see Passes).
 * The residual and pass-through inputs are sampled from edge R + 3. A ``res_in_valid`` at edge R + 3 is captured.
 
